@@ -1,0 +1,136 @@
+// ============================================================================
+// mcf_divider_tb.sv : unit bench of the rounded divider
+// ============================================================================
+
+module mcf_divider_tb;
+
+  localparam int LATENCY   = 9;
+  localparam int DIVISIONS = 40000;
+
+  logic               clk;
+  logic               reset = 1'b1;
+  logic               start = 1'b0;
+  logic signed [31:0] numerator = '0;
+  logic        [16:0] divisor = 17'd1;
+  logic signed [15:0] quotient;
+
+  mcf_divider dut (
+    .clk         (clk),
+    .reset       (reset),
+    .test_enable (1'b0),
+    .start       (start),
+    .numerator   (numerator),
+    .divisor     (divisor),
+    .quotient    (quotient)
+  );
+
+  initial clk = 1'b0;
+  always #1 clk = ~clk;
+
+  // ----------------------------------------------------------------------------
+  // Reference
+  // ----------------------------------------------------------------------------
+
+  function automatic longint rounded(longint value, longint weight);
+    longint magnitude;
+    longint result;
+
+    magnitude = value < 0 ? -value : value;
+    result    = (2 * magnitude + weight) / (2 * weight);
+    return value < 0 ? -result : result;
+  endfunction
+
+  // Any weight, and a numerator whose mean lies in 16 bits
+  task automatic pick(output logic signed [31:0] value, output logic [16:0] weight);
+    longint low;
+    longint high;
+    longint span;
+    int     kind;
+
+    kind = $urandom_range(0, 9);
+    case (kind)
+      0:       weight = 17'd1;
+      1:       weight = 17'h1ffff;
+      2:       weight = 17'(1 << $urandom_range(0, 16));
+      default: weight = 17'($urandom_range(1, 17'h1ffff));
+    endcase
+    low  = -32768 * longint'(weight);
+    high = 32767 * longint'(weight);
+    if (low < -(longint'(1) << 31)) begin
+      low = -(longint'(1) << 31);
+    end
+    if (high > (longint'(1) << 31) - 1) begin
+      high = (longint'(1) << 31) - 1;
+    end
+    span = high - low;
+    case ($urandom_range(0, 7))
+      0:       value = 32'(low);
+      1:       value = 32'(high);
+      2:       value = 32'(longint'($urandom_range(0, 8)) * longint'(weight) / 2 * ($urandom_range(0, 1) == 1 ? 1 : -1));
+      3:       value = 32'($signed(17'($urandom_range(0, 2 * weight))) - $signed(18'(weight)));
+      default: value = 32'(low + longint'({$urandom(), $urandom()} % (span + 1)));
+    endcase
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Stimulus and check
+  // ----------------------------------------------------------------------------
+
+  // Inputs change and outputs are read at the falling edge
+  longint expected [$];
+  int     due [$];
+  int     cycle;
+  int     issued;
+  int     checked;
+  int     errors;
+
+  always @(negedge clk) begin
+    logic signed [31:0] value;
+    logic        [16:0] weight;
+
+    cycle++;
+    if (due.size() != 0 && due[0] == cycle) begin
+      if (longint'(quotient) != expected[0]) begin
+        if (errors < 10) begin
+          $display("divider: cycle %0d result %0d, expected %0d", cycle, quotient, expected[0]);
+        end
+        errors++;
+      end
+      checked++;
+      void'(due.pop_front());
+      void'(expected.pop_front());
+    end
+
+    reset = cycle < 4;
+    start = 1'b0;
+    if (!reset && issued < DIVISIONS) begin
+      pick(value, weight);
+      numerator = value;
+      divisor   = weight;
+      if ($urandom_range(0, 3) != 0) begin
+        start = 1'b1;
+        expected.push_back(rounded(longint'(value), longint'(weight)));
+        due.push_back(cycle + LATENCY);
+        issued++;
+      end
+    end
+
+    if (issued == DIVISIONS && due.size() == 0) begin
+      $display("divider: %0d divisions, %0d errors", checked, errors);
+      if (errors == 0) begin
+        $display("UNIT PASS");
+      end else begin
+        $display("UNIT FAIL");
+      end
+      $finish;
+    end
+  end
+
+  initial begin
+    #2000000;
+    $display("divider: watchdog");
+    $display("UNIT FAIL");
+    $finish;
+  end
+
+endmodule
