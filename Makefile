@@ -1,0 +1,172 @@
+# ============================================================================
+# Makefile : build of the bluebottle_mcf hard macro
+# ============================================================================
+
+include tools/tools.mk
+include flow/config.mk
+
+SHELL          := /bin/bash
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+# ============================================================================
+# Synthesis and layout
+# ============================================================================
+
+FLOW           := build/flow
+LOGS           := $(FLOW)/logs
+STAMPS         := $(FLOW)/stamps
+export RUN_DIR := $(FLOW)
+export THREADS
+
+RTL            := rtl/mcf_pkg.sv $(filter-out rtl/mcf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FLOW_SDC       := constraints/flow.sdc
+LIBRARIES      := flow/libraries.tcl flow/config.mk tools/tools.mk
+STAMP           = flow/stamp.sh
+
+# Each stage's stamp holds the contents of its inputs, so a stage is redone
+# when an input changes, not when it is only rebuilt alike.
+
+# Runs one layout stage in the router, logging it, and fails with its tail.
+define run_stage
+	@mkdir -p $(LOGS)
+	@echo "== $(1)"
+	@$(PNR_RUN) flow/$(1).tcl > $(LOGS)/$(2).log 2>&1 || { tail -20 $(LOGS)/$(2).log; exit 1; }
+endef
+
+.PHONY: all synth floorplan place cts groute route final
+all: final gds views picture
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth: $(FLOW)/synth.v
+
+$(STAMPS)/synth.sha: FORCE
+	@$(STAMP) $@ $(RTL) tools/synth.tcl $(FLOW_SDC) $(LIBRARIES)
+
+$(FLOW)/synth.v: $(STAMPS)/synth.sha
+	@mkdir -p $(LOGS) $(FLOW)
+	@echo "== synthesis"
+	@$(SYNTH_RUN) $(FLOW) $(FLOW_SDC) $(RTL) > $(LOGS)/0_synth.log 2>&1 || { tail -20 $(LOGS)/0_synth.log; exit 1; }
+	@grep -h "FLOW-040" $(LOGS)/0_synth.log
+
+# ----------------------------------------------------------------------------
+# Floorplan, placement, clock tree, routing
+# ----------------------------------------------------------------------------
+
+floorplan: $(FLOW)/1_floorplan.odb
+place:     $(FLOW)/2_place.odb
+cts:       $(FLOW)/3_cts.odb
+groute:    $(FLOW)/4_groute.odb
+route:     $(FLOW)/5_route.odb
+final:     $(FLOW)/6_final.odb
+
+$(STAMPS)/floorplan.sha: FORCE $(FLOW)/synth.v
+	@$(STAMP) $@ $(FLOW)/synth.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/grid.tcl \
+	  $(wildcard flow/scan_swap.tcl) $(FLOW_SDC) $(LIBRARIES) -- $(DIE_HEIGHT)
+$(FLOW)/1_floorplan.odb: $(STAMPS)/floorplan.sha
+	$(call run_stage,floorplan,1_floorplan)
+
+$(STAMPS)/place.sha: FORCE $(FLOW)/1_floorplan.odb
+	@$(STAMP) $@ $(FLOW)/1_floorplan.odb flow/place.tcl flow/layers.tcl \
+	  $(wildcard flow/slices.tcl flow/scan_stitch.tcl) $(FLOW_SDC) $(LIBRARIES)
+$(FLOW)/2_place.odb: $(STAMPS)/place.sha
+	$(call run_stage,place,2_place)
+
+$(STAMPS)/cts.sha: FORCE $(FLOW)/2_place.odb
+	@$(STAMP) $@ $(FLOW)/2_place.odb flow/cts.tcl flow/sram_clocks.tcl flow/layers.tcl $(FLOW_SDC) $(LIBRARIES)
+$(FLOW)/3_cts.odb: $(STAMPS)/cts.sha
+	$(call run_stage,cts,3_cts)
+
+$(STAMPS)/groute.sha: FORCE $(FLOW)/3_cts.odb
+	@$(STAMP) $@ $(FLOW)/3_cts.odb flow/groute.tcl flow/layers.tcl $(FLOW_SDC) $(LIBRARIES)
+$(FLOW)/4_groute.odb: $(STAMPS)/groute.sha
+	$(call run_stage,groute,4_groute)
+
+$(STAMPS)/route.sha: FORCE $(FLOW)/4_groute.odb
+	@$(STAMP) $@ $(FLOW)/4_groute.odb $(FLOW)/4_groute.guide flow/droute.tcl flow/layers.tcl $(LIBRARIES)
+$(FLOW)/5_route.odb: $(STAMPS)/route.sha
+	$(call run_stage,droute,5_route)
+
+$(STAMPS)/final.sha: FORCE $(FLOW)/5_route.odb
+	@$(STAMP) $@ $(FLOW)/5_route.odb flow/finish.tcl $(FLOW_SDC) $(LIBRARIES)
+$(FLOW)/6_final.odb: $(STAMPS)/final.sha
+	$(call run_stage,finish,6_final)
+
+# ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+
+.PHONY: eco
+eco: $(FLOW)/7_eco.odb
+
+$(STAMPS)/eco.sha: FORCE $(FLOW)/6_final.odb
+	@$(STAMP) $@ $(FLOW)/6_final.odb flow/eco.tcl $(wildcard eco/*.tcl) $(FLOW_SDC) $(LIBRARIES)
+$(FLOW)/7_eco.odb: $(STAMPS)/eco.sha
+	$(call run_stage,eco,7_eco)
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+VIEWS          := $(FLOW)/views
+GDS_FILES      := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LEF_FILES      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                  $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+
+.PHONY: views gds lef liberty netlist spef sdc picture
+views: gds lef liberty netlist spef sdc
+
+gds:     $(VIEWS)/$(DESIGN_NAME).gds
+lef:     $(VIEWS)/$(DESIGN_NAME).lef
+liberty: $(VIEWS)/$(DESIGN_NAME)_slow.lib $(VIEWS)/$(DESIGN_NAME)_fast.lib
+netlist: $(VIEWS)/$(DESIGN_NAME).v
+spef:    $(VIEWS)/$(DESIGN_NAME).spef
+sdc:     $(VIEWS)/$(DESIGN_NAME).sdc
+picture: $(FLOW)/layout.png
+
+# The stream tool finds the cell LEFs relative to the DEF's folder, so its
+# technology file is made at run time beside the DEF.
+$(FLOW)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(LEF_FILES) --reference-dir $(FLOW)
+
+$(VIEWS)/$(DESIGN_NAME).gds: $(FLOW)/6_final.odb $(FLOW)/klayout.lyt
+	@mkdir -p $(VIEWS) $(LOGS)
+	@echo "== stream merge"
+	@GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(STREAM_RUN) -rd design_name=$(DESIGN_NAME) \
+	  -rd in_def=$(FLOW)/6_final.def -rd in_files="$(GDS_FILES)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(FLOW)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/7_gds.log 2>&1 || { tail -20 $(LOGS)/7_gds.log; exit 1; }
+
+$(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).sdc: $(FLOW)/6_final.odb flow/views.tcl
+	@mkdir -p $(VIEWS)
+	$(call run_stage,views,8_views)
+
+$(VIEWS)/$(DESIGN_NAME)_%.lib: $(FLOW)/6_final.odb flow/timing_view.tcl
+	@mkdir -p $(VIEWS) $(LOGS)
+	@echo "== timing view $*"
+	@VIEW_CORNER=$* $(PNR_RUN) flow/timing_view.tcl > $(LOGS)/8_timing_$*.log 2>&1 || { tail -20 $(LOGS)/8_timing_$*.log; exit 1; }
+
+$(VIEWS)/$(DESIGN_NAME).v: $(FLOW)/6_final.odb
+	@mkdir -p $(VIEWS)
+	cp $(FLOW)/6_final.v $@
+
+$(VIEWS)/$(DESIGN_NAME).spef: $(FLOW)/6_final.odb
+	@mkdir -p $(VIEWS)
+	cp $(FLOW)/6_final.spef $@
+
+$(FLOW)/layout.png: $(FLOW)/6_final.odb flow/picture.tcl
+	@echo "== picture"
+	@PICTURE_DEF=$(FLOW)/6_final.def PICTURE_PNG=$@ $(VIEWER_RUN) flow/picture.tcl > $(LOGS)/9_picture.log 2>&1 || { tail -20 $(LOGS)/9_picture.log; exit 1; }
+
+# ============================================================================
+# Cleaning
+# ============================================================================
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(FLOW)

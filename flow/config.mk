@@ -1,0 +1,53 @@
+# ============================================================================
+# config.mk : layout settings by stage, as ORFS variables
+# ============================================================================
+
+export DESIGN_NAME             = bluebottle_mcf
+export PLATFORM                = asap7
+export PLATFORM_DIR           ?= $(FLOW_HOME)/platforms/asap7
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Empty: the height follows the netlist at 63% utilization of the L shape.
+export DIE_HEIGHT             ?=
+export CORE_UTILIZATION        = 63
+export MACRO_ROWS_HALO_X       = 2
+export MACRO_ROWS_HALO_Y       = 2
+export IO_PLACER_H             = M4
+export IO_PLACER_V             = M5
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY           = 0.60
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+export CTS_BUF_LIST            = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+export CTS_ROOT_BUF            = BUFx16f_ASAP7_75t_R
+export CTS_MAX_SLEW            = 50
+export CTS_MAX_SKEW            = 25
+export SETUP_SLACK_MARGIN      = 0
+export HOLD_SLACK_MARGIN       = 10
+export CORNERS                 = slow fast
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER       = M2
+export MIN_CLK_ROUTING_LAYER   = M4
+export MAX_ROUTING_LAYER       = M7
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+export GDS_ALLOW_EMPTY         = fake.*

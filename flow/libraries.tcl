@@ -1,0 +1,55 @@
+# ============================================================================
+# libraries.tcl : kit views, corners and cell choice
+# ============================================================================
+
+set platform  $::env(PLATFORM_DIR)
+set lib_dir   $platform/lib/NLDM
+set macros    {fakeram7_64x256 fakeregfile_64x64}
+set vts       {R L SL}
+
+# ----------------------------------------------------------------------------
+# Physical views
+# ----------------------------------------------------------------------------
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $vts {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macros {
+  read_lef $platform/lef/$macro.lef
+}
+
+# ----------------------------------------------------------------------------
+# Timing views: slow (SS, 0.63 V, 100 C) and fast (FF, 0.77 V, 25 C)
+# ----------------------------------------------------------------------------
+
+# The macros have one typical view, read into both corners.
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt $vts {
+    set flavour [expr {$vt eq "SL" ? "SLVT" : "${vt}VT"}]
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_220123.lib
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${tag}_nldm_220122.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${flavour}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${flavour}_${tag}_nldm_211120.lib.gz
+  }
+  foreach macro $macros {
+    read_liberty -corner $corner $lib_dir/$macro.lib
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Cell choice
+# ----------------------------------------------------------------------------
+
+# Small xp cells crowd the pins, so they stay out but for the hold delay cells.
+# DFFHQx4 has no scan twin.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+unset_dont_use {HB*xp67_ASAP7*}
+
+# ----------------------------------------------------------------------------
+# Wire values
+# ----------------------------------------------------------------------------
+
+source $platform/setRC.tcl
