@@ -1,0 +1,88 @@
+// ============================================================================
+// mcf_luma_queue.sv : source luma ring of sixteen block slots
+// ============================================================================
+
+module mcf_luma_queue (
+  input  logic          clk,
+  input  logic          reset,
+
+  input  logic          write,
+  input  logic [3:0]    write_slot,
+  input  logic [5:0]    write_beat,
+  input  logic [31:0]   write_data,
+
+  input  logic          read,
+  input  logic [3:0]    read_slot,
+  input  logic [1:0]    read_group,
+  output logic [511:0]  source_rows
+);
+
+  localparam int BANKS = 8;
+
+  // ----------------------------------------------------------------------------
+  // Write decode
+  // ----------------------------------------------------------------------------
+
+  // A beat is four pixels of one row. Bank 2 * (row mod 4) + column / 8
+  // holds it, in the half of the word that column bit 2 selects.
+  logic [2:0]   write_bank;
+  logic [5:0]   write_address;
+  logic [63:0]  write_mask;
+  logic [63:0]  write_word;
+
+  assign write_bank    = {write_beat[3:2], write_beat[1]};
+  assign write_address = {write_slot, write_beat[5:4]};
+  assign write_mask    = write_beat[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+  assign write_word    = {write_data, write_data};
+
+  // ----------------------------------------------------------------------------
+  // Banks
+  // ----------------------------------------------------------------------------
+
+  logic [5:0]                read_address;
+  logic [BANKS-1:0][63:0]    read_data;
+
+  assign read_address = {read_slot, read_group};
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    mcf_sram_tp_64x64 u_bank (
+      .clk           (clk),
+      .write         (write && write_bank == 3'(bank)),
+      .write_address (write_address),
+      .write_data    (write_word),
+      .write_mask    (write_mask),
+      .read          (read),
+      .read_address  (read_address),
+      .read_data     (read_data[bank])
+    );
+  end
+
+  // ----------------------------------------------------------------------------
+  // Read pipeline
+  // ----------------------------------------------------------------------------
+
+  // Both stages load every cycle. The banks hold their output while idle, so
+  // the rows stay put until the next read reaches them, and no enable is
+  // needed.
+  logic [511:0] read_data_q;
+  logic [511:0] source_rows_q;
+
+  always_ff @(posedge clk) begin
+    read_data_q   <= read_data;
+    source_rows_q <= read_data_q;
+  end
+
+  assign source_rows = source_rows_q;
+
+  // ----------------------------------------------------------------------------
+  // Assertions
+  // ----------------------------------------------------------------------------
+
+  // A slot is read only after its last write, and rewritten only after its
+  // block's search, so a word is never read and written in one cycle.
+  read_write_apart : assert property (
+    @(posedge clk) disable iff (reset)
+    !(read && write && read_address == write_address)
+  );
+
+endmodule
