@@ -1,0 +1,305 @@
+// ============================================================================
+// mcf_sched.sv : block queue, patch requests and SAD jobs
+// ============================================================================
+
+module mcf_sched
+  import mcf_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   reset,
+  input  logic                   test_enable,
+
+  input  logic                   desc_valid,
+  input  block_desc_t            desc,
+
+  output logic                   preq_valid,
+  input  logic                   preq_ready,
+  output logic [PREQ_WIDTH-1:0]  preq_data,
+
+  output logic                   fill_ready,
+  output logic [15:0]            fill_sequence,
+  input  logic                   fill_done,
+  input  logic                   fill_tag_error,
+  input  logic                   fill_framing_error,
+
+  output logic                   job_valid,
+  output sad_job_t               job,
+  input  logic                   job_done,
+
+  output logic                   slot_release
+);
+
+  typedef struct packed {
+    logic [15:0]    block_x;
+    logic [15:0]    block_y;
+    logic [7:0]     reference;
+    logic           hint_framing_error;
+    vector_t [3:0]  means;
+  } entry_t;
+
+  // Nearest integer pel, ties away from zero
+  function automatic logic [15:0] integer_pel(input logic [15:0] quarter_pel);
+    logic signed [16:0] biased;
+    biased = 17'(signed'(quarter_pel)) + (quarter_pel[15] ? 17'sd1 : 17'sd2);
+    return 16'(biased >>> 2);
+  endfunction
+
+  // ----------------------------------------------------------------------------
+  // Block counts
+  // ----------------------------------------------------------------------------
+
+  // Blocks leave in sequence order, so every count is kept from the oldest
+  // block: received, waiting for requests and loaded with patches.
+  logic [15:0]  job_sequence_q;
+  logic [15:0]  request_sequence_q;
+  logic [4:0]   occupancy_q;
+  logic [4:0]   waiting_q;
+  logic [1:0]   loaded_q;
+  logic         requests_done;
+  logic         requests_done_q;
+
+  // A block's last request is counted a cycle after it leaves, so that
+  // preq_ready, which arrives late, reaches no adder.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      job_sequence_q     <= '0;
+      request_sequence_q <= '0;
+      occupancy_q        <= '0;
+      waiting_q          <= '0;
+      loaded_q           <= '0;
+      requests_done_q    <= 1'b0;
+    end else begin
+      job_sequence_q     <= job_sequence_q + 16'(job_done);
+      request_sequence_q <= request_sequence_q + 16'(requests_done_q);
+      occupancy_q        <= occupancy_q + 5'(desc_valid) - 5'(job_done);
+      waiting_q          <= waiting_q + 5'(desc_valid) - 5'(requests_done_q);
+      loaded_q           <= loaded_q + 2'(fill_done) - 2'(job_done);
+      requests_done_q    <= requests_done;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Descriptor queue
+  // ----------------------------------------------------------------------------
+
+  // An entry is indexed by the block's slot and written once per block.
+  entry_t [LUMA_SLOTS-1:0] entry;
+
+  for (genvar index = 0; index < LUMA_SLOTS; index++) begin : g_entry
+
+    logic    entry_clk;
+    entry_t  entry_q;
+
+    mcf_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      ((desc_valid && desc.slot == 4'(index)) || reset),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q.block_x            <= desc.block_x;
+      entry_q.block_y            <= desc.block_y;
+      entry_q.reference          <= desc.reference;
+      entry_q.hint_framing_error <= desc.hint_framing_error;
+      entry_q.means              <= desc.means;
+    end
+
+    assign entry[index] = entry_q;
+
+  end
+
+  // ----------------------------------------------------------------------------
+  // Request read stage
+  // ----------------------------------------------------------------------------
+
+  // One candidate a cycle leaves the queue here, and the origin is added on
+  // the way to the port. The next block's first candidate waits until the
+  // last one of this block has moved on and been counted.
+  logic          stage_valid_q;
+  logic [2:0]    stage_candidate_q;
+  vector_t       stage_mean_q;
+  logic [11:0]   stage_x_q;
+  logic [11:0]   stage_y_q;
+  logic [2:0]    request_candidate_q;
+  logic          stage_load;
+  logic          stage_move;
+  logic [3:0]    request_slot;
+
+  assign request_slot  = request_sequence_q[3:0];
+  assign stage_move    = stage_valid_q && (!preq_valid || preq_ready);
+  assign stage_load    = waiting_q != '0
+                         && !(stage_valid_q && stage_candidate_q == 3'd4)
+                         && !requests_done_q
+                         && (!stage_valid_q || stage_move);
+  assign requests_done = stage_move && stage_candidate_q == 3'd4;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage_valid_q       <= 1'b0;
+      request_candidate_q <= '0;
+    end else begin
+      stage_valid_q <= stage_load || (stage_valid_q && !stage_move);
+      if (stage_load) begin
+        request_candidate_q <= request_candidate_q == 3'd4 ? 3'd0 : request_candidate_q + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_load) begin
+      stage_candidate_q <= request_candidate_q;
+      stage_mean_q      <= request_candidate_q == 3'd4 ? '0 : entry[request_slot].means[request_candidate_q[1:0]];
+      stage_x_q         <= entry[request_slot].block_x[11:0];
+      stage_y_q         <= entry[request_slot].block_y[11:0];
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Request port
+  // ----------------------------------------------------------------------------
+
+  logic                   preq_valid_q;
+  logic [PREQ_WIDTH-1:0]  preq_data_q;
+  logic [15:0]            origin_x;
+  logic [15:0]            origin_y;
+
+  assign origin_x = {stage_x_q, 4'd0} + integer_pel(stage_mean_q.x) - 16'd1;
+  assign origin_y = {stage_y_q, 4'd0} + integer_pel(stage_mean_q.y) - 16'd1;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      preq_valid_q <= 1'b0;
+    end else begin
+      preq_valid_q <= stage_move || (preq_valid_q && !preq_ready);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_move) begin
+      preq_data_q <= {request_sequence_q,
+                      entry[request_slot].reference,
+                      request_sequence_q[3:0],
+                      request_sequence_q[0],
+                      stage_candidate_q,
+                      origin_y,
+                      origin_x};
+    end
+  end
+
+  assign preq_valid = preq_valid_q;
+  assign preq_data  = preq_data_q;
+
+  // ----------------------------------------------------------------------------
+  // Patch fill
+  // ----------------------------------------------------------------------------
+
+  // The next block to fill follows the loaded ones. Its set is free while
+  // fewer than two blocks are loaded, since the block two earlier has then
+  // ended its search.
+  logic [1:0] tag_error_q;
+  logic [1:0] framing_error_q;
+
+  assign fill_ready    = 5'(loaded_q) < occupancy_q && loaded_q != 2'd2;
+  assign fill_sequence = job_sequence_q + 16'(loaded_q);
+
+  always_ff @(posedge clk) begin
+    if (fill_done) begin
+      tag_error_q[fill_sequence[0]]     <= fill_tag_error;
+      framing_error_q[fill_sequence[0]] <= fill_framing_error;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Job port
+  // ----------------------------------------------------------------------------
+
+  // The job register follows the oldest entry while no job is shown and is
+  // held while one is. After job_done it takes a cycle to load the next
+  // block, and job_valid waits for it.
+  logic    job_valid_q;
+  logic    job_clk;
+  entry_t  job_entry_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      job_valid_q <= 1'b0;
+    end else begin
+      job_valid_q <= loaded_q != '0 && !job_done;
+    end
+  end
+
+  mcf_clock_gate u_job_gate (
+    .clk         (clk),
+    .enable      (!job_valid_q || reset),
+    .test_enable (test_enable),
+    .gated_clk   (job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    job_entry_q <= entry[job_sequence_q[3:0]];
+  end
+
+  assign job_valid = job_valid_q;
+
+  assign job.block.block_x            = job_entry_q.block_x;
+  assign job.block.block_y            = job_entry_q.block_y;
+  assign job.block.reference          = job_entry_q.reference;
+  assign job.block.sequence_number    = job_sequence_q;
+  assign job.block.slot               = job_sequence_q[3:0];
+  assign job.block.hint_framing_error = job_entry_q.hint_framing_error;
+  assign job.block.means              = job_entry_q.means;
+  assign job.patch_tag_error          = tag_error_q[job_sequence_q[0]];
+  assign job.patch_framing_error      = framing_error_q[job_sequence_q[0]];
+
+  for (genvar candidate = 0; candidate < 4; candidate++) begin : g_candidate
+    assign job.candidates[candidate].x = integer_pel(job_entry_q.means[candidate].x);
+    assign job.candidates[candidate].y = integer_pel(job_entry_q.means[candidate].y);
+  end
+
+  assign job.candidates[4] = '0;
+
+  // ----------------------------------------------------------------------------
+  // Slot release
+  // ----------------------------------------------------------------------------
+
+  logic slot_release_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_release_q <= 1'b0;
+    end else begin
+      slot_release_q <= job_done;
+    end
+  end
+
+  assign slot_release = slot_release_q;
+
+  // ----------------------------------------------------------------------------
+  // Assertions
+  // ----------------------------------------------------------------------------
+
+  // At most sixteen blocks are in flight, so the queue has room for every
+  // descriptor, and they come in sequence order.
+  queue_room : assert property (
+    @(posedge clk) disable iff (reset)
+    desc_valid |-> occupancy_q < 5'd16
+  );
+
+  desc_in_order : assert property (
+    @(posedge clk) disable iff (reset)
+    desc_valid |-> desc.sequence_number == job_sequence_q + 16'(occupancy_q)
+                   && desc.slot == desc.sequence_number[3:0]
+  );
+
+  job_done_shown : assert property (
+    @(posedge clk) disable iff (reset)
+    job_done |-> job_valid_q && request_sequence_q != job_sequence_q
+  );
+
+  fill_done_ready : assert property (
+    @(posedge clk) disable iff (reset)
+    fill_done |-> fill_ready
+  );
+
+endmodule
