@@ -1,0 +1,267 @@
+// ============================================================================
+// mcf_hint_in.sv : hint stream slave and configuration registers
+// ============================================================================
+
+module mcf_hint_in
+  import mcf_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  reset,
+  input  logic                  test_enable,
+
+  input  logic                  hint_tvalid,
+  output logic                  hint_tready,
+  input  logic [HINT_WIDTH-1:0] hint_tdata,
+  input  logic                  hint_tuser,
+  input  logic                  hint_tlast,
+
+  output logic                  pixel_valid,
+  output logic [5:0]            pixel_beat,
+  output logic [HINT_WIDTH-1:0] pixel_data,
+  output logic                  header_valid,
+  output block_desc_t           header,
+
+  output logic                  luma_write,
+  output logic [3:0]            luma_write_slot,
+  output logic [5:0]            luma_write_beat,
+  output logic [31:0]           luma_write_data,
+
+  input  logic                  slot_release
+);
+
+  localparam int BLOCKS_IN_FLIGHT = LUMA_SLOTS;
+
+  // ----------------------------------------------------------------------------
+  // Boundary registers
+  // ----------------------------------------------------------------------------
+
+  // The stream is registered as it arrives; the handshake is resolved from
+  // these registers one cycle later.
+  logic                  boundary_valid;
+  logic                  boundary_ready;
+  logic [HINT_WIDTH-1:0] boundary_data;
+  logic                  boundary_user;
+  logic                  boundary_last;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      boundary_valid <= 1'b0;
+      boundary_ready <= 1'b0;
+    end else begin
+      boundary_valid <= hint_tvalid;
+      boundary_ready <= hint_tready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    boundary_data <= hint_tdata;
+    boundary_user <= hint_tuser;
+    boundary_last <= hint_tlast;
+  end
+
+  // ----------------------------------------------------------------------------
+  // Beat decode
+  // ----------------------------------------------------------------------------
+
+  logic        accepted;
+  logic        config_write;
+  logic        pixel_accept;
+  logic [5:0]  beat_index;
+  logic        block_start;
+  logic [7:0]  config_address;
+  logic [31:0] config_value;
+
+  assign accepted       = boundary_valid && boundary_ready;
+  assign config_write   = accepted && boundary_user;
+  assign pixel_accept   = accepted && !boundary_user;
+  assign beat_index     = pixel_beat + 6'd1;
+  assign block_start    = pixel_accept && beat_index == 6'd0;
+  assign config_address = boundary_data[7:0];
+  assign config_value   = boundary_data[63:32];
+
+  // ----------------------------------------------------------------------------
+  // Configuration registers
+  // ----------------------------------------------------------------------------
+
+  logic [15:0] position_x;
+  logic [15:0] position_y;
+  logic [15:0] frame_width;
+  logic [15:0] frame_height;
+  logic [7:0]  reference;
+  logic        advance_pending;
+  logic [15:0] advanced_x;
+  logic [15:0] advanced_y;
+
+  // Raster advance from the position the block took
+  always_comb begin
+    advanced_x = block_x + 16'd1;
+    advanced_y = block_y;
+    if (advanced_x == frame_width) begin
+      advanced_x = '0;
+      advanced_y = block_y + 16'd1;
+      if (advanced_y == frame_height) begin
+        advanced_y = '0;
+      end
+    end
+  end
+
+  // The position advances in the cycle after a block starts. A POSITION
+  // write in that cycle comes later in the stream, so it wins.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      position_x      <= '0;
+      position_y      <= '0;
+      frame_width     <= FRAME_WIDTH_RESET;
+      frame_height    <= FRAME_HEIGHT_RESET;
+      reference       <= '0;
+      advance_pending <= 1'b0;
+    end else begin
+      advance_pending <= block_start;
+      if (config_write && config_address == CFG_POSITION) begin
+        position_x <= config_value[15:0];
+        position_y <= config_value[31:16];
+      end else if (advance_pending) begin
+        position_x <= advanced_x;
+        position_y <= advanced_y;
+      end
+      if (config_write && config_address == CFG_FRAME) begin
+        frame_width  <= config_value[15:0];
+        frame_height <= config_value[31:16];
+      end
+      if (config_write && config_address == CFG_REFERENCE) begin
+        reference <= config_value[7:0];
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Block snapshot and framing
+  // ----------------------------------------------------------------------------
+
+  logic [15:0] block_x;
+  logic [15:0] block_y;
+  logic [7:0]  block_reference;
+  logic [15:0] block_sequence;
+  logic        framing_error;
+
+  // The sequence number starts one below zero, so the first block takes 0
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      block_sequence <= '1;
+      framing_error  <= 1'b0;
+    end else if (pixel_accept) begin
+      if (block_start) begin
+        block_sequence <= block_sequence + 16'd1;
+        framing_error  <= boundary_last;
+      end else begin
+        framing_error  <= framing_error || (boundary_last != (beat_index == 6'd63));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (block_start) begin
+      block_x         <= position_x;
+      block_y         <= position_y;
+      block_reference <= reference;
+    end
+  end
+
+  always_comb begin
+    header                    = '0;
+    header.block_x            = block_x;
+    header.block_y            = block_y;
+    header.reference          = block_reference;
+    header.sequence_number    = block_sequence;
+    header.slot               = block_sequence[3:0];
+    header.hint_framing_error = framing_error;
+  end
+
+  // ----------------------------------------------------------------------------
+  // Pixel outputs
+  // ----------------------------------------------------------------------------
+
+  logic pixel_clk;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pixel_valid  <= 1'b0;
+      pixel_beat   <= '1;
+      header_valid <= 1'b0;
+    end else begin
+      pixel_valid  <= pixel_accept;
+      header_valid <= pixel_accept && beat_index == 6'd63;
+      if (pixel_accept) begin
+        pixel_beat <= beat_index;
+      end
+    end
+  end
+
+  mcf_clock_gate u_pixel_gate (
+    .clk         (clk),
+    .enable      (pixel_accept || reset),
+    .test_enable (test_enable),
+    .gated_clk   (pixel_clk)
+  );
+
+  always_ff @(posedge pixel_clk) begin
+    pixel_data <= boundary_data;
+  end
+
+  assign luma_write      = pixel_valid;
+  assign luma_write_slot = block_sequence[3:0];
+  assign luma_write_beat = pixel_beat;
+
+  always_comb begin
+    for (int pixel = 0; pixel < 4; pixel++) begin
+      luma_write_data[8 * pixel +: 8] = pixel_data[64 * pixel + 56 +: 8];
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Blocks in flight and ready
+  // ----------------------------------------------------------------------------
+
+  logic [4:0] in_flight;
+  logic [5:0] next_beat;
+  logic       slots_full;
+  logic       first_beat_next;
+  logic       ready_next;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      in_flight <= '0;
+    end else begin
+      in_flight <= in_flight + 5'(block_start) - 5'(slot_release);
+    end
+  end
+
+  // The beat in flight across the boundary in this cycle is not yet seen,
+  // so a first beat is assumed wherever it could be one.
+  assign next_beat       = pixel_accept ? beat_index + 6'd1 : beat_index;
+  assign slots_full      = in_flight == 5'(BLOCKS_IN_FLIGHT)
+                        || (in_flight == 5'(BLOCKS_IN_FLIGHT - 1) && block_start);
+  assign first_beat_next = next_beat == 6'd0 || (hint_tready && next_beat == 6'd63);
+
+  if (PIXEL_LANES == 4) begin : g_every_cycle
+    assign ready_next = !(slots_full && first_beat_next);
+  end else begin : g_every_other
+    assign ready_next = !(slots_full && first_beat_next) && !hint_tready;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hint_tready <= 1'b0;
+    end else begin
+      hint_tready <= ready_next;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Checks
+  // ----------------------------------------------------------------------------
+
+  release_in_flight : assert property (@(posedge clk) disable iff (reset) slot_release |-> in_flight != '0);
+  flight_limit      : assert property (@(posedge clk) disable iff (reset) in_flight <= 5'(BLOCKS_IN_FLIGHT));
+
+endmodule
