@@ -1,0 +1,668 @@
+// ============================================================================
+// mcf_cluster.sv : two-pass weighted clustering of the hint vectors
+// ============================================================================
+
+module mcf_cluster
+  import mcf_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  reset,
+  input  logic                  test_enable,
+
+  input  logic                  pixel_valid,
+  input  logic [5:0]            pixel_beat,
+  input  logic [HINT_WIDTH-1:0] pixel_data,
+  input  logic                  header_valid,
+  // The slot repeats the sequence number and the means are zero
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  block_desc_t           header,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  output logic                  desc_valid,
+  output block_desc_t           desc
+);
+
+  // ----------------------------------------------------------------------------
+  // Sizes and fixed latencies
+  // ----------------------------------------------------------------------------
+
+  localparam int LANES          = PIXEL_LANES;
+  localparam int GROUPS         = 256 / LANES;
+  localparam int GROUP_BITS     = $clog2(GROUPS);
+  localparam int WORD_GROUPS    = 4 / LANES;
+  localparam int TILE_BITS      = 40;
+
+  // The tile write is delayed by the seed latency S, which equals the
+  // divider latency: two pass-1 stages and the seed registers are matched
+  // by the two cycles from a tile read to the distance stage.
+  localparam int DIVIDE_LATENCY = 9;
+  localparam int SEED_LATENCY   = DIVIDE_LATENCY;
+
+  // ----------------------------------------------------------------------------
+  // Shared helpers
+  // ----------------------------------------------------------------------------
+
+  // Both differences are formed at once and the sign picks one, to keep
+  // the subtraction and the following sum within a cycle.
+  function automatic logic [16:0] absolute_difference(
+    input logic signed [15:0] value,
+    input logic signed [15:0] reference_value
+  );
+    logic signed [16:0] forward;
+    logic signed [16:0] backward;
+
+    forward  = 17'(value) - 17'(reference_value);
+    backward = 17'(reference_value) - 17'(value);
+    if (forward[16]) begin
+      absolute_difference = 17'(backward);
+    end else begin
+      absolute_difference = 17'(forward);
+    end
+  endfunction
+
+  // The weight is at most 256, so the product fits 24 bits
+  function automatic logic signed [23:0] weigh(
+    input logic [7:0]         depth,
+    input logic signed [15:0] value
+  );
+    logic signed [9:0] weight;
+
+    weight = $signed({1'b0, 9'(depth) + 9'd1});
+    weigh  = 24'(weight) * 24'(value);
+  endfunction
+
+  // ----------------------------------------------------------------------------
+  // Pass 1: weights and products
+  // ----------------------------------------------------------------------------
+
+  logic                   pass1_valid;
+  logic                   pass1_last;
+  logic                   pass1_first;
+  logic [1:0]             pass1_quadrant;
+  logic [3:0][23:0]       pass1_product_x;
+  logic [3:0][23:0]       pass1_product_y;
+  logic [10:0]            pass1_weight;
+  logic [10:0]            beat_weight;
+
+  // All four pixels of a beat lie in one quadrant
+  always_comb begin
+    beat_weight = 11'd4;
+    for (int pixel = 0; pixel < 4; pixel++) begin
+      beat_weight = beat_weight + 11'(pixel_data[64 * pixel + 48 +: 8]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pass1_valid <= 1'b0;
+    end else begin
+      pass1_valid <= pixel_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pass1_last     <= pixel_beat == 6'd63;
+    pass1_first    <= pixel_beat[4:2] == 3'd0 && !pixel_beat[0];
+    pass1_quadrant <= {pixel_beat[5], pixel_beat[1]};
+    pass1_weight   <= beat_weight;
+    for (int pixel = 0; pixel < 4; pixel++) begin
+      pass1_product_x[pixel] <= weigh(pixel_data[64 * pixel + 48 +: 8], pixel_data[64 * pixel +: 16]);
+      pass1_product_y[pixel] <= weigh(pixel_data[64 * pixel + 48 +: 8], pixel_data[64 * pixel + 16 +: 16]);
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Pass 1: quadrant sums
+  // ----------------------------------------------------------------------------
+
+  // A quadrant holds 64 pixels, so its sums need 30 and 15 bits
+  logic signed [29:0]     quadrant_sum_x [4];
+  logic signed [29:0]     quadrant_sum_y [4];
+  logic [14:0]            quadrant_weight [4];
+  logic signed [29:0]     quadrant_next_x;
+  logic signed [29:0]     quadrant_next_y;
+  logic [14:0]            quadrant_next_weight;
+  logic                   seed_issue;
+
+  always_comb begin
+    if (pass1_first) begin
+      quadrant_next_x      = '0;
+      quadrant_next_y      = '0;
+      quadrant_next_weight = '0;
+    end else begin
+      quadrant_next_x      = quadrant_sum_x[pass1_quadrant];
+      quadrant_next_y      = quadrant_sum_y[pass1_quadrant];
+      quadrant_next_weight = quadrant_weight[pass1_quadrant];
+    end
+    for (int pixel = 0; pixel < 4; pixel++) begin
+      quadrant_next_x = quadrant_next_x + 30'($signed(pass1_product_x[pixel]));
+      quadrant_next_y = quadrant_next_y + 30'($signed(pass1_product_y[pixel]));
+    end
+    quadrant_next_weight = quadrant_next_weight + 15'(pass1_weight);
+  end
+
+  for (genvar quadrant = 0; quadrant < 4; quadrant++) begin : g_quadrant
+    logic               quadrant_clk;
+    logic signed [29:0] sum_x;
+    logic signed [29:0] sum_y;
+    logic [14:0]        weight;
+
+    mcf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((pass1_valid && pass1_quadrant == quadrant) || reset),
+      .test_enable (test_enable),
+      .gated_clk   (quadrant_clk)
+    );
+
+    always_ff @(posedge quadrant_clk) begin
+      sum_x  <= quadrant_next_x;
+      sum_y  <= quadrant_next_y;
+      weight <= quadrant_next_weight;
+    end
+
+    assign quadrant_sum_x[quadrant]  = sum_x;
+    assign quadrant_sum_y[quadrant]  = sum_y;
+    assign quadrant_weight[quadrant] = weight;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      seed_issue <= 1'b0;
+    end else begin
+      seed_issue <= pass1_valid && pass1_last;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Hint-tile write, delayed by the seed latency
+  // ----------------------------------------------------------------------------
+
+  logic [SEED_LATENCY-1:0]                         write_delay_valid;
+  logic [SEED_LATENCY-1:0][4*TILE_BITS-1:0]        write_delay_data;
+  logic [4*TILE_BITS-1:0]                          beat_tile_data;
+  logic                                            write_valid;
+  logic [5:0]                                      write_address;
+  logic                                            write_tile;
+
+  // Tile word: per pixel x, y and depth[23:16]
+  always_comb begin
+    for (int pixel = 0; pixel < 4; pixel++) begin
+      beat_tile_data[TILE_BITS * pixel +: TILE_BITS] = {pixel_data[64 * pixel + 48 +: 8],
+                                                        pixel_data[64 * pixel +: 32]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_delay_valid <= '0;
+    end else begin
+      write_delay_valid <= {write_delay_valid[SEED_LATENCY-2:0], pixel_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_delay_data <= {write_delay_data[SEED_LATENCY-2:0], beat_tile_data};
+  end
+
+  assign write_valid = write_delay_valid[SEED_LATENCY-1];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_address <= '0;
+      write_tile    <= 1'b0;
+    end else if (write_valid) begin
+      write_address <= write_address + 6'd1;
+      if (write_address == 6'd63) begin
+        write_tile <= ~write_tile;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Divider control
+  // ----------------------------------------------------------------------------
+
+  logic [DIVIDE_LATENCY-1:0] divide_seed;
+  logic [DIVIDE_LATENCY-1:0] divide_final;
+  logic                      final_pending;
+  logic                      final_issue;
+  logic                      pass2_start;
+  logic                      seeds_ready;
+
+  // Seeds take the dividers whenever they are due, so that S is fixed
+  assign final_issue = final_pending && !seed_issue;
+  assign pass2_start = divide_seed[DIVIDE_LATENCY-2];
+  assign seeds_ready = divide_seed[DIVIDE_LATENCY-1];
+  assign desc_valid  = divide_final[DIVIDE_LATENCY-1];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      divide_seed  <= '0;
+      divide_final <= '0;
+    end else begin
+      divide_seed  <= {divide_seed[DIVIDE_LATENCY-2:0], seed_issue};
+      divide_final <= {divide_final[DIVIDE_LATENCY-2:0], final_issue};
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Pass 2: tile reads
+  // ----------------------------------------------------------------------------
+
+  logic                  pass2_active;
+  logic [GROUP_BITS-1:0] group_count;
+  logic                  group_valid;
+  logic                  group_first;
+  logic                  group_last;
+  logic                  group_half;
+  logic                  pass2_a_half;
+  logic                  read_command;
+  logic [5:0]            read_address;
+  logic                  read_tile;
+
+  assign group_valid  = pass2_start || pass2_active;
+  assign group_first  = group_count == '0;
+  assign group_last   = group_count == '1;
+  assign read_address = group_count[GROUP_BITS-1 -: 6];
+  assign read_command = group_valid && !group_half;
+
+  if (WORD_GROUPS > 1) begin : g_half
+    logic half;
+
+    always_ff @(posedge clk) begin
+      half <= group_count[0];
+    end
+
+    assign group_half   = group_count[0];
+    assign pass2_a_half = half;
+  end else begin : g_whole
+    assign group_half   = 1'b0;
+    assign pass2_a_half = 1'b0;
+  end
+
+  // The counter wraps to zero after the last group, ready for the next block
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pass2_active <= 1'b0;
+      group_count  <= '0;
+      read_tile    <= 1'b0;
+    end else if (group_valid) begin
+      group_count  <= group_count + 1'b1;
+      pass2_active <= !group_last;
+      if (group_last) begin
+        read_tile <= ~read_tile;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Hint tiles
+  // ----------------------------------------------------------------------------
+
+  logic [1:0][255:0] tile_read_data;
+
+  for (genvar tile = 0; tile < 2; tile++) begin : g_tile
+    logic tile_write;
+    logic tile_read;
+
+    assign tile_write = write_valid && write_tile == tile;
+    assign tile_read  = read_command && read_tile == tile;
+
+    mcf_sram_sp_64x256 u_tile (
+      .clk        (clk),
+      .enable     (tile_write || tile_read),
+      .write      (tile_write),
+      .address    (tile_write ? write_address : read_address),
+      .write_data ({96'd0, write_delay_data[SEED_LATENCY-1]}),
+      .read_data  (tile_read_data[tile])
+    );
+
+    tile_single_access : assert property (@(posedge clk) disable iff (reset) !(tile_write && tile_read));
+  end
+
+  // ----------------------------------------------------------------------------
+  // Pass 2: lane inputs
+  // ----------------------------------------------------------------------------
+
+  logic                        pass2_a_valid;
+  logic                        pass2_a_first;
+  logic                        pass2_a_last;
+  logic                        pass2_a_tile;
+  logic                        pass2_b_valid;
+  logic                        pass2_b_first;
+  logic                        pass2_b_last;
+  logic [LANES-1:0][15:0]      lane_x;
+  logic [LANES-1:0][15:0]      lane_y;
+  logic [LANES-1:0][7:0]       lane_depth;
+  logic [4*TILE_BITS-1:0]      read_word;
+
+  // The upper 96 bits of a tile word are never written
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [255:0]                read_word_full;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign read_word_full = tile_read_data[pass2_a_tile];
+  assign read_word      = read_word_full[4*TILE_BITS-1:0];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pass2_a_valid <= 1'b0;
+      pass2_b_valid <= 1'b0;
+    end else begin
+      pass2_a_valid <= group_valid;
+      pass2_b_valid <= pass2_a_valid;
+    end
+  end
+
+  // At two lanes the second half of a word is taken a cycle after the first,
+  // while the idle tile holds its read data.
+  always_ff @(posedge clk) begin
+    pass2_a_first <= group_first;
+    pass2_a_last  <= group_last;
+    pass2_a_tile  <= read_tile;
+    pass2_b_first <= pass2_a_first;
+    pass2_b_last  <= pass2_a_last;
+    for (int lane = 0; lane < LANES; lane++) begin
+      {lane_depth[lane], lane_y[lane], lane_x[lane]} <= read_word[TILE_BITS * (LANES * 32'(pass2_a_half) + lane) +: TILE_BITS];
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Seeds, one copy per lane
+  // ----------------------------------------------------------------------------
+
+  logic signed [15:0]                quotient [8];
+  logic signed [LANES-1:0][3:0][15:0] seed_x;
+  logic signed [LANES-1:0][3:0][15:0] seed_y;
+  logic signed [3:0][15:0]           held_x;
+  logic signed [3:0][15:0]           held_y;
+  logic                              seed_clk;
+  logic                              held_clk;
+
+  mcf_clock_gate u_seed_gate (
+    .clk         (clk),
+    .enable      (seeds_ready || reset),
+    .test_enable (test_enable),
+    .gated_clk   (seed_clk)
+  );
+
+  always_ff @(posedge seed_clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int cluster = 0; cluster < 4; cluster++) begin
+        seed_x[lane][cluster] <= quotient[2 * cluster];
+        seed_y[lane][cluster] <= quotient[2 * cluster + 1];
+      end
+    end
+  end
+
+  // The next block's seeds replace the lane copies while this block still
+  // waits for its means, so a copy is held for clusters that stay empty.
+  mcf_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      ((pass2_b_valid && pass2_b_last) || reset),
+    .test_enable (test_enable),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_x <= seed_x[0];
+    held_y <= seed_y[0];
+  end
+
+  // ----------------------------------------------------------------------------
+  // Pass 2: distances
+  // ----------------------------------------------------------------------------
+
+  logic                          pass2_c_valid;
+  logic                          pass2_c_first;
+  logic                          pass2_c_last;
+  logic [LANES-1:0][3:0][17:0]   distance;
+  logic [LANES-1:0][15:0]        lane_c_x;
+  logic [LANES-1:0][15:0]        lane_c_y;
+  logic [LANES-1:0][7:0]         lane_c_depth;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pass2_c_valid <= 1'b0;
+    end else begin
+      pass2_c_valid <= pass2_b_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pass2_c_first <= pass2_b_first;
+    pass2_c_last  <= pass2_b_last;
+    lane_c_x      <= lane_x;
+    lane_c_y      <= lane_y;
+    lane_c_depth  <= lane_depth;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int cluster = 0; cluster < 4; cluster++) begin
+        distance[lane][cluster] <= 18'(absolute_difference(lane_x[lane], seed_x[lane][cluster]))
+                                 + 18'(absolute_difference(lane_y[lane], seed_y[lane][cluster]));
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Pass 2: nearest seed and products
+  // ----------------------------------------------------------------------------
+
+  logic                          pass2_d_valid;
+  logic                          pass2_d_first;
+  logic                          pass2_d_last;
+  logic [LANES-1:0][1:0]         nearest;
+  logic [LANES-1:0][1:0]         lane_nearest;
+  logic [LANES-1:0][23:0]        lane_product_x;
+  logic [LANES-1:0][23:0]        lane_product_y;
+  logic [LANES-1:0][8:0]         lane_weight;
+
+  // Equal distances go to the lower cluster
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [17:0] lower_distance;
+      logic [17:0] upper_distance;
+      logic        lower_pick;
+      logic        upper_pick;
+
+      lower_pick     = distance[lane][1] < distance[lane][0];
+      upper_pick     = distance[lane][3] < distance[lane][2];
+      lower_distance = lower_pick ? distance[lane][1] : distance[lane][0];
+      upper_distance = upper_pick ? distance[lane][3] : distance[lane][2];
+      if (upper_distance < lower_distance) begin
+        nearest[lane] = {1'b1, upper_pick};
+      end else begin
+        nearest[lane] = {1'b0, lower_pick};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pass2_d_valid <= 1'b0;
+    end else begin
+      pass2_d_valid <= pass2_c_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pass2_d_first <= pass2_c_first;
+    pass2_d_last  <= pass2_c_last;
+    lane_nearest  <= nearest;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_product_x[lane] <= weigh(lane_c_depth[lane], lane_c_x[lane]);
+      lane_product_y[lane] <= weigh(lane_c_depth[lane], lane_c_y[lane]);
+      lane_weight[lane]    <= 9'(lane_c_depth[lane]) + 9'd1;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Pass 2: cluster sums
+  // ----------------------------------------------------------------------------
+
+  logic signed [31:0] cluster_sum_x [4];
+  logic signed [31:0] cluster_sum_y [4];
+  logic [16:0]        cluster_weight [4];
+
+  for (genvar cluster = 0; cluster < 4; cluster++) begin : g_cluster
+    logic               cluster_clk;
+    logic               cluster_hit;
+    logic signed [31:0] sum_x;
+    logic signed [31:0] sum_y;
+    logic [16:0]        weight;
+    logic signed [31:0] next_x;
+    logic signed [31:0] next_y;
+    logic [16:0]        next_weight;
+
+    always_comb begin
+      cluster_hit = 1'b0;
+      if (pass2_d_first) begin
+        next_x      = '0;
+        next_y      = '0;
+        next_weight = '0;
+      end else begin
+        next_x      = sum_x;
+        next_y      = sum_y;
+        next_weight = weight;
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_nearest[lane] == cluster) begin
+          cluster_hit = 1'b1;
+          next_x      = next_x + 32'($signed(lane_product_x[lane]));
+          next_y      = next_y + 32'($signed(lane_product_y[lane]));
+          next_weight = next_weight + 17'(lane_weight[lane]);
+        end
+      end
+    end
+
+    mcf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((pass2_d_valid && (pass2_d_first || cluster_hit)) || reset),
+      .test_enable (test_enable),
+      .gated_clk   (cluster_clk)
+    );
+
+    always_ff @(posedge cluster_clk) begin
+      sum_x  <= next_x;
+      sum_y  <= next_y;
+      weight <= next_weight;
+    end
+
+    assign cluster_sum_x[cluster]  = sum_x;
+    assign cluster_sum_y[cluster]  = sum_y;
+    assign cluster_weight[cluster] = weight;
+  end
+
+  // The sums of the last group land one cycle before the next block's
+  // first group may replace them; a final issue delayed by a seed issue
+  // only happens when the next block is further behind.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      final_pending <= 1'b0;
+    end else begin
+      final_pending <= (pass2_d_valid && pass2_d_last) || (final_pending && seed_issue);
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Dividers
+  // ----------------------------------------------------------------------------
+
+  logic [3:0] final_empty;
+
+  for (genvar cluster = 0; cluster < 4; cluster++) begin : g_divide
+    logic signed [31:0] numerator_x;
+    logic signed [31:0] numerator_y;
+    logic        [16:0] divisor;
+
+    // An empty cluster divides by zero; its result is replaced by the seed
+    assign numerator_x = seed_issue ? 32'(quadrant_sum_x[cluster]) : cluster_sum_x[cluster];
+    assign numerator_y = seed_issue ? 32'(quadrant_sum_y[cluster]) : cluster_sum_y[cluster];
+    assign divisor     = seed_issue ? 17'(quadrant_weight[cluster]) : cluster_weight[cluster];
+
+    mcf_divider u_divide_x (
+      .clk         (clk),
+      .reset       (reset),
+      .test_enable (test_enable),
+      .start       (seed_issue || final_issue),
+      .numerator   (numerator_x),
+      .divisor     (divisor),
+      .quotient    (quotient[2 * cluster])
+    );
+
+    mcf_divider u_divide_y (
+      .clk         (clk),
+      .reset       (reset),
+      .test_enable (test_enable),
+      .start       (seed_issue || final_issue),
+      .numerator   (numerator_y),
+      .divisor     (divisor),
+      .quotient    (quotient[2 * cluster + 1])
+    );
+
+    always_ff @(posedge clk) begin
+      if (final_issue) begin
+        final_empty[cluster] <= cluster_weight[cluster] == '0;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Headers and descriptor
+  // ----------------------------------------------------------------------------
+
+  // A block's header waits from its last beat to its means, longer than one
+  // block period, so two are held.
+  logic [1:0][15:0] header_block_x;
+  logic [1:0][15:0] header_block_y;
+  logic [1:0][7:0]  header_reference;
+  logic [1:0][15:0] header_sequence;
+  logic [1:0]       header_framing_error;
+  logic             header_write_index;
+  logic             header_read_index;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      header_write_index <= 1'b0;
+      header_read_index  <= 1'b0;
+    end else begin
+      header_write_index <= header_write_index ^ header_valid;
+      header_read_index  <= header_read_index ^ desc_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header_valid) begin
+      header_block_x[header_write_index]       <= header.block_x;
+      header_block_y[header_write_index]       <= header.block_y;
+      header_reference[header_write_index]     <= header.reference;
+      header_sequence[header_write_index]      <= header.sequence_number;
+      header_framing_error[header_write_index] <= header.hint_framing_error;
+    end
+  end
+
+  always_comb begin
+    desc                    = '0;
+    desc.block_x            = header_block_x[header_read_index];
+    desc.block_y            = header_block_y[header_read_index];
+    desc.reference          = header_reference[header_read_index];
+    desc.sequence_number    = header_sequence[header_read_index];
+    desc.slot               = header_sequence[header_read_index][3:0];
+    desc.hint_framing_error = header_framing_error[header_read_index];
+    for (int cluster = 0; cluster < 4; cluster++) begin
+      if (final_empty[cluster]) begin
+        desc.means[cluster].x = held_x[cluster];
+        desc.means[cluster].y = held_y[cluster];
+      end else begin
+        desc.means[cluster].x = quotient[2 * cluster];
+        desc.means[cluster].y = quotient[2 * cluster + 1];
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Schedule checks
+  // ----------------------------------------------------------------------------
+
+  pass2_one_block : assert property (@(posedge clk) disable iff (reset) !(pass2_start && pass2_active));
+
+endmodule

@@ -1,0 +1,321 @@
+// ============================================================================
+// mcf_cluster_tb.sv : unit bench of the clustering engine
+// ============================================================================
+
+module mcf_cluster_tb;
+  import mcf_pkg::*;
+
+  localparam int BLOCKS      = 120;
+  localparam int RESET_BLOCK = 70;
+
+  // A block that arrives this many cycles later than the full rate has its
+  // seeds due in the cycle in which the previous block's means are.
+  localparam int CLASH_DELAY = 12;
+
+  logic                  clk;
+  logic                  reset = 1'b1;
+  logic                  pixel_valid = 1'b0;
+  logic [5:0]            pixel_beat = '0;
+  logic [HINT_WIDTH-1:0] pixel_data = '0;
+  logic                  header_valid = 1'b0;
+  block_desc_t           header = '0;
+  logic                  desc_valid;
+  block_desc_t           desc;
+
+  mcf_cluster dut (
+    .clk          (clk),
+    .reset        (reset),
+    .test_enable  (1'b0),
+    .pixel_valid  (pixel_valid),
+    .pixel_beat   (pixel_beat),
+    .pixel_data   (pixel_data),
+    .header_valid (header_valid),
+    .header       (header),
+    .desc_valid   (desc_valid),
+    .desc         (desc)
+  );
+
+  initial clk = 1'b0;
+  always #1 clk = ~clk;
+
+  // ----------------------------------------------------------------------------
+  // Reference
+  // ----------------------------------------------------------------------------
+
+  typedef struct {
+    int x [256];
+    int y [256];
+    int depth [256];
+  } block_t;
+
+  function automatic int rounded(longint value, longint weight);
+    longint magnitude;
+    longint result;
+
+    magnitude = value < 0 ? -value : value;
+    result    = (2 * magnitude + weight) / (2 * weight);
+    return int'(value < 0 ? -result : result);
+  endfunction
+
+  function automatic vector_t [3:0] cluster_means(block_t block);
+    longint  sum_x [4];
+    longint  sum_y [4];
+    longint  sum_weight [4];
+    int      seed_x [4];
+    int      seed_y [4];
+    vector_t [3:0] means;
+
+    // Seeds from the quadrants
+    for (int k = 0; k < 4; k++) begin
+      sum_x[k]      = 0;
+      sum_y[k]      = 0;
+      sum_weight[k] = 0;
+    end
+    for (int pixel = 0; pixel < 256; pixel++) begin
+      int quadrant;
+      int weight;
+
+      quadrant = 2 * ((pixel / 16) >= 8 ? 1 : 0) + ((pixel % 16) >= 8 ? 1 : 0);
+      weight   = 1 + block.depth[pixel];
+      sum_x[quadrant]      += longint'(weight) * block.x[pixel];
+      sum_y[quadrant]      += longint'(weight) * block.y[pixel];
+      sum_weight[quadrant] += longint'(weight);
+    end
+    for (int k = 0; k < 4; k++) begin
+      seed_x[k] = rounded(sum_x[k], sum_weight[k]);
+      seed_y[k] = rounded(sum_y[k], sum_weight[k]);
+      sum_x[k]      = 0;
+      sum_y[k]      = 0;
+      sum_weight[k] = 0;
+    end
+
+    // Assignment by L1 distance, lower cluster on ties
+    for (int pixel = 0; pixel < 256; pixel++) begin
+      int best;
+      int best_distance;
+      int weight;
+
+      best          = 0;
+      best_distance = 1 << 30;
+      for (int k = 0; k < 4; k++) begin
+        int distance;
+
+        distance = (block.x[pixel] > seed_x[k] ? block.x[pixel] - seed_x[k] : seed_x[k] - block.x[pixel])
+                 + (block.y[pixel] > seed_y[k] ? block.y[pixel] - seed_y[k] : seed_y[k] - block.y[pixel]);
+        if (distance < best_distance) begin
+          best          = k;
+          best_distance = distance;
+        end
+      end
+      weight = 1 + block.depth[pixel];
+      sum_x[best]      += longint'(weight) * block.x[pixel];
+      sum_y[best]      += longint'(weight) * block.y[pixel];
+      sum_weight[best] += longint'(weight);
+    end
+
+    for (int k = 0; k < 4; k++) begin
+      if (sum_weight[k] == 0) begin
+        means[k].x = 16'(seed_x[k]);
+        means[k].y = 16'(seed_y[k]);
+      end else begin
+        means[k].x = 16'(rounded(sum_x[k], sum_weight[k]));
+        means[k].y = 16'(rounded(sum_y[k], sum_weight[k]));
+      end
+    end
+    return means;
+  endfunction
+
+  // ----------------------------------------------------------------------------
+  // Block patterns
+  // ----------------------------------------------------------------------------
+
+  function automatic int random_component(int kind);
+    case (kind)
+      0:       return $urandom_range(0, 1) == 1 ? 32767 : -32768;
+      1:       return int'($urandom_range(0, 64)) - 32;
+      default: return int'($urandom_range(0, 65535)) - 32768;
+    endcase
+  endfunction
+
+  function automatic block_t make_block(int pattern);
+    block_t block;
+    int     center_x [4];
+    int     center_y [4];
+
+    for (int k = 0; k < 4; k++) begin
+      center_x[k] = random_component(2);
+      center_y[k] = random_component(2);
+    end
+    for (int pixel = 0; pixel < 256; pixel++) begin
+      case (pattern)
+        // Uniform pan: three clusters stay empty
+        0: begin
+          block.x[pixel]     = center_x[0];
+          block.y[pixel]     = center_y[0];
+          block.depth[pixel] = $urandom_range(0, 255);
+        end
+        // Extreme vectors at full weight
+        1: begin
+          block.x[pixel]     = random_component(0);
+          block.y[pixel]     = random_component(0);
+          block.depth[pixel] = 255;
+        end
+        // Four objects with small noise
+        2: begin
+          int object;
+
+          object             = $urandom_range(0, 3);
+          block.x[pixel]     = center_x[object] / 4 + random_component(1);
+          block.y[pixel]     = center_y[object] / 4 + random_component(1);
+          block.depth[pixel] = $urandom_range(0, 255);
+        end
+        // Two halves, many ties
+        3: begin
+          block.x[pixel]     = (pixel % 16) < 8 ? -8 : 8;
+          block.y[pixel]     = 0;
+          block.depth[pixel] = 0;
+        end
+        default: begin
+          block.x[pixel]     = random_component(2);
+          block.y[pixel]     = random_component(2);
+          block.depth[pixel] = $urandom_range(0, 255);
+        end
+      endcase
+    end
+    return block;
+  endfunction
+
+  // ----------------------------------------------------------------------------
+  // Stimulus
+  // ----------------------------------------------------------------------------
+
+  // Inputs change and outputs are read at the falling edge. Beats come at
+  // the full rate for the lane count, with gaps in some blocks.
+  block_t      current;
+  block_desc_t expected [$];
+  int          sent_cycle [$];
+  int          cycle;
+  int          block_count;
+  int          beat;
+  int          wait_cycles;
+  int          gap_percent;
+  int          clash_beat;
+  int          checked;
+  int          errors;
+  int          latency_low = 1 << 30;
+  int          latency_high;
+  int          reset_end;
+  int          dropped;
+
+  task automatic new_block();
+    current     = make_block($urandom_range(0, 5));
+    gap_percent = $urandom_range(0, 3) == 0 ? 30 : 0;
+    clash_beat  = gap_percent == 0 && $urandom_range(0, 2) == 0 ? 10 : -1;
+  endtask
+
+  always @(negedge clk) begin
+    cycle++;
+    pixel_valid  = 1'b0;
+    header_valid = 1'b0;
+    pixel_data   = {HINT_WIDTH{1'bx}};
+
+    // Descriptor check
+    if (desc_valid) begin
+      if (expected.size() == 0) begin
+        $display("cluster: cycle %0d descriptor without a block", cycle);
+        errors++;
+      end else begin
+        if (desc != expected[0]) begin
+          if (errors < 10) begin
+            $display("cluster: cycle %0d descriptor %h, expected %h", cycle, desc, expected[0]);
+          end
+          errors++;
+        end
+        if (cycle - sent_cycle[0] < latency_low) begin
+          latency_low = cycle - sent_cycle[0];
+        end
+        if (cycle - sent_cycle[0] > latency_high) begin
+          latency_high = cycle - sent_cycle[0];
+        end
+        checked++;
+        void'(expected.pop_front());
+        void'(sent_cycle.pop_front());
+      end
+    end
+
+    // Reset at the start and once in the middle of a block, for four
+    // cycles each. Blocks still inside are lost.
+    if (block_count == RESET_BLOCK && beat == 20 && reset_end == 0) begin
+      reset_end = cycle + 4;
+      dropped   = expected.size();
+      expected.delete();
+      sent_cycle.delete();
+      beat      = 0;
+      new_block();
+    end
+    reset = cycle < 6 || cycle < reset_end;
+
+    // Beats
+    if (!reset && block_count < BLOCKS) begin
+      if (block_count == 0 && beat == 0 && cycle == 6) begin
+        new_block();
+      end
+      if (wait_cycles > 0) begin
+        wait_cycles--;
+      end else if ($urandom_range(1, 100) > gap_percent) begin
+        pixel_valid = 1'b1;
+        pixel_beat  = 6'(beat);
+        for (int pixel = 0; pixel < 4; pixel++) begin
+          pixel_data[64 * pixel +: 64] = {8'($urandom()), 8'(current.depth[4 * beat + pixel]), 16'($urandom()),
+                                           16'(current.y[4 * beat + pixel]), 16'(current.x[4 * beat + pixel])};
+        end
+        wait_cycles = 4 / PIXEL_LANES - 1 + (beat == clash_beat ? CLASH_DELAY : 0);
+        if (beat == 63) begin
+          block_desc_t block_header;
+
+          block_header                    = '0;
+          block_header.block_x            = 16'($urandom());
+          block_header.block_y            = 16'($urandom());
+          block_header.reference          = 8'($urandom());
+          block_header.sequence_number    = 16'(block_count);
+          block_header.slot               = 4'(block_count);
+          block_header.hint_framing_error = 1'($urandom());
+          header_valid = 1'b1;
+          header       = block_header;
+          block_header.means = cluster_means(current);
+          expected.push_back(block_header);
+          sent_cycle.push_back(cycle);
+          block_count++;
+          beat = 0;
+          new_block();
+        end else begin
+          beat++;
+        end
+      end
+    end
+
+    if ((block_count == BLOCKS && expected.size() == 0) || cycle > BLOCKS * 300) begin
+      finish_run();
+    end
+  end
+
+  task automatic finish_run();
+    if (expected.size() != 0) begin
+      $display("cluster: %0d blocks never left", expected.size());
+      errors++;
+    end
+    $display("cluster: %0d descriptors, %0d dropped by reset, latency %0d to %0d cycles, %0d errors",
+             checked, dropped, latency_low, latency_high, errors);
+    if (checked != BLOCKS - dropped) begin
+      $display("cluster: %0d descriptors for %0d blocks", checked, BLOCKS - dropped);
+      errors++;
+    end
+    if (errors == 0) begin
+      $display("UNIT PASS");
+    end else begin
+      $display("UNIT FAIL");
+    end
+    $finish;
+  endtask
+
+endmodule
