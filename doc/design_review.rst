@@ -1,0 +1,49 @@
+.. ===========================================================================
+.. design_review.rst : plan review findings and their coverage
+.. ===========================================================================
+
+=====================
+Plan review findings
+=====================
+
+1. Scope
+========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below was shown with a failing case,
+and the plan was corrected before the RTL was written. The last column names
+the test or run that covers the finding in this repository, and section 2
+says which of them have been run.
+
+2. Findings
+===========
+
+The findings, their severity and their fixes are listed in the table below.
+
+=====  =================================================  ========  ===============================================  ==============================================
+No.    Failing case                                       Severity  Fix                                              Test or run
+=====  =================================================  ========  ===============================================  ==============================================
+R1     Luma queue as two columns of four is 112 um tall   serious   Two rows of four, 56 um tall                     Floorplan check (macros legal and apart),
+       in a 58 um region and overlaps patch set 0                                                                    early sign-off on the placed design
+R2     768 slice registers of two banks do not fit the    serious   Span is all data pins (0.05 to 31.8 um); only    Slice check on the placed and routed
+       12.3 um read-pin span of a 20 um channel                     pixels 0 to 17 (144 bits) are registered         databases
+R3     45 ps clock to output assumed; SDFHx1 gives 73 to  serious   Budget at about 80 ps; SAD tree in two stages;   Placed timing at SS; turn-around assertion in
+       105 ps, so a one-stage SAD tree needs 700 ps                 turn-around recounted at 8 of 10 cycles          every bench run; SLVT share script
+R4     A 40 ps early SRAM clock built at SS shrinks to    minor     Offset set at the fast corner                    Hold at FF in the sign-off run; hold-buffer
+       24 ps at FF and misses hold by 5 ps                                                                           count at the first clock tree
+R5     SAD region overlaps the notch by 940 um2           minor     Region limited to x 213 or less above y 90       Floorplan check: notch empty
+R6     Tile write delayed by the divider latency alone    serious   Delay equals the seed latency S                  Workload run meets the throughput goal; tile
+       meets pass 2 of block n, and X * L reaches 260                                                                access assertion in the cluster
+R7     A uniform pan leaves clusters 1 to 3 empty, and    serious   Each block's seeds are held until its final      Bench runs with a uniform pan and empty
+       they take the next block's seeds                             division                                         clusters, back to back with differing blocks
+R8     The luma ring covers about 750 cycles of cache     serious   Covered latency stated as 16 T less request      Bench runs at the stated cache latency and
+       latency, not 16 blocks of requests                           time, 45 beats and 62 SAD cycles                 beyond it
+R9     With a registered reset tree, ready and valid      serious   The four handshake outputs fall with rst_n       Bench: reset in every cycle of a transfer,
+       stay high for R + 1 edges after rst_n falls                  itself                                           with a no-transfer-in-reset assertion
+R10    After a reset of the block alone, earlier patches  serious   Shared reset of the cache path; patches echo     Bench: cache model drops in-flight patches at
+       still arrive and every later block is misjudged              the request tag; a mismatch is flagged           reset; a wrong echoed tag expects the flag
+R11    With scan_en held at 1, gated flops get no hold    serious   The flow's repair constraints leave scan_en and  Sign-off shift mode, hold at FF; scan shift
+       repair on their scan links                                   test_mode free                                   simulation of every chain
+R12    A register behind a closed clock gate misses the   minor     The internal reset is ORed into every gate       Four-state reset simulation; gate-level runs
+       synchronous reset, so preq_valid can rise                    enable                                           from random starts
+=====  =================================================  ========  ===============================================  ==============================================
