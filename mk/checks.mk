@@ -19,6 +19,8 @@ SLVT_LIMIT          = 35
 # Half of the 20 um channel between paired banks
 SLICE_REACH         = 10
 
+# The checks read the layout as it stands and never rebuild it, so that a
+# planted fault is checked as planted. A missing file fails the check.
 .PHONY: checks check-floorplan check-slices check-slvt check-scan
 checks: check-floorplan check-slices check-slvt check-scan
 
@@ -26,16 +28,16 @@ checks: check-floorplan check-slices check-slvt check-scan
 # Layout
 # ----------------------------------------------------------------------------
 
-check-floorplan: $(FLOW)/6_final.odb
+check-floorplan:
 	@python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --lef $(CHECK_LEFS) \
 	  --settings flow/config.mk --chains $(SCAN_CHAINS) --top-layer $(TOP_SIGNAL_LAYER) \
 	  --utilization $(UTILIZATION_TARGET) --growth $(UTILIZATION_GROWTH)
 
-check-slices: $(FLOW)/6_final.odb
+check-slices:
 	@python3 scripts/check_slices.py --def $(FLOW)/6_final.def --lef $(CHECK_LEFS) \
 	  --slices $(FLOW)/slices.txt --reach $(SLICE_REACH)
 
-check-slvt: $(FLOW)/6_final.odb
+check-slvt:
 	@python3 scripts/slvt_share.py $(FLOW)/6_final.v --limit $(SLVT_LIMIT)
 
 # ----------------------------------------------------------------------------
@@ -51,12 +53,10 @@ $(SCAN_SHIFT_DIR)/cells_R.v: $(wildcard $(KIT_CELLS)/*.v)
 $(SCAN_SHIFT_DIR)/cells_%.v: $(SCAN_SHIFT_DIR)/cells_R.v
 	@sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $< > $@
 
-$(SCAN_SHIFT_DIR)/files.f: $(FLOW)/6_final.odb $(foreach vt,R L SL,$(SCAN_SHIFT_DIR)/cells_$(vt).v)
+check-scan: $(foreach vt,R L SL,$(SCAN_SHIFT_DIR)/cells_$(vt).v)
 	@printf '%s\n' $(foreach vt,R L SL,-v $(SCAN_SHIFT_DIR)/cells_$(vt).v) \
 	  models/fakeram7_64x256.sv models/fakeregfile_64x64.sv \
-	  $(FLOW)/6_final.v scripts/scan_shift_tb.sv > $@
-
-check-scan: $(SCAN_SHIFT_DIR)/files.f
-	@$(call SCAN_SHIFT_RUN,$<,$(SCAN_CHAINS)) > $(SCAN_SHIFT_DIR)/shift.log 2>&1; \
+	  $(FLOW)/6_final.v scripts/scan_shift_tb.sv > $(SCAN_SHIFT_DIR)/files.f
+	@$(call SCAN_SHIFT_RUN,$(SCAN_SHIFT_DIR)/files.f,$(SCAN_CHAINS)) > $(SCAN_SHIFT_DIR)/shift.log 2>&1; \
 	  status=$$?; grep -h "^scan_shift:" $(SCAN_SHIFT_DIR)/shift.log || tail -5 $(SCAN_SHIFT_DIR)/shift.log; \
 	  [ $$status -eq 0 ] && grep -q "^scan_shift: PASS" $(SCAN_SHIFT_DIR)/shift.log
