@@ -41,15 +41,15 @@ all: final gds views picture
 # Synthesis
 # ----------------------------------------------------------------------------
 
-synth: $(FLOW)/synth.v
+synth: $(FLOW)/synth/synth.v
 
 $(STAMPS)/synth.sha: FORCE
 	@$(STAMP) $@ $(RTL) tools/synth.tcl $(FLOW_SDC) $(LIBRARIES)
 
-$(FLOW)/synth.v: $(STAMPS)/synth.sha
-	@mkdir -p $(LOGS) $(FLOW)
+$(FLOW)/synth/synth.v: $(STAMPS)/synth.sha
+	@mkdir -p $(LOGS) $(FLOW)/synth
 	@echo "== synthesis"
-	@$(SYNTH_RUN) $(FLOW) $(FLOW_SDC) $(RTL) > $(LOGS)/0_synth.log 2>&1 || { tail -20 $(LOGS)/0_synth.log; exit 1; }
+	@$(SYNTH_RUN) $(FLOW)/synth $(FLOW_SDC) $(RTL) > $(LOGS)/0_synth.log 2>&1 || { tail -20 $(LOGS)/0_synth.log; exit 1; }
 	@grep -h "FLOW-040" $(LOGS)/0_synth.log
 
 # ----------------------------------------------------------------------------
@@ -63,8 +63,8 @@ groute:    $(FLOW)/4_groute.odb
 route:     $(FLOW)/5_route.odb
 final:     $(FLOW)/6_final.odb
 
-$(STAMPS)/floorplan.sha: FORCE $(FLOW)/synth.v
-	@$(STAMP) $@ $(FLOW)/synth.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/grid.tcl \
+$(STAMPS)/floorplan.sha: FORCE $(FLOW)/synth/synth.v
+	@$(STAMP) $@ $(FLOW)/synth/synth.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/grid.tcl \
 	  $(wildcard flow/scan_swap.tcl) $(FLOW_SDC) $(LIBRARIES) -- $(DIE_HEIGHT)
 $(FLOW)/1_floorplan.odb: $(STAMPS)/floorplan.sha
 	$(call run_stage,floorplan,1_floorplan)
@@ -111,7 +111,7 @@ $(FLOW)/7_eco.odb: $(STAMPS)/eco.sha
 # Hand-off views
 # ============================================================================
 
-VIEWS          := $(FLOW)/views
+VIEWS          := $(FLOW)/final
 GDS_FILES      := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 LEF_FILES      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -120,7 +120,7 @@ LEF_FILES      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 .PHONY: views gds lef liberty netlist spef sdc picture
 views: gds lef liberty netlist spef sdc
 
-gds:     $(VIEWS)/$(DESIGN_NAME).gds
+gds:     $(VIEWS)/final.gds
 lef:     $(VIEWS)/$(DESIGN_NAME).lef
 liberty: $(VIEWS)/$(DESIGN_NAME)_slow.lib $(VIEWS)/$(DESIGN_NAME)_fast.lib
 netlist: $(VIEWS)/$(DESIGN_NAME).v
@@ -132,13 +132,13 @@ picture: $(FLOW)/layout.png
 # technology file is made at run time beside the DEF.
 $(FLOW)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-	  --lef-files $(LEF_FILES) --reference-dir $(FLOW)
+	  --lef-files $(LEF_FILES) --reference-dir $(VIEWS)
 
-$(VIEWS)/$(DESIGN_NAME).gds: $(FLOW)/6_final.odb $(FLOW)/klayout.lyt
+$(VIEWS)/final.gds: $(FLOW)/6_final.odb $(FLOW)/klayout.lyt
 	@mkdir -p $(VIEWS) $(LOGS)
 	@echo "== stream merge"
 	@GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(STREAM_RUN) -rd design_name=$(DESIGN_NAME) \
-	  -rd in_def=$(FLOW)/6_final.def -rd in_files="$(GDS_FILES)" -rd seal_file="" \
+	  -rd in_def=$(VIEWS)/final.def -rd in_files="$(GDS_FILES)" -rd seal_file="" \
 	  -rd out_file=$@ -rd tech_file=$(FLOW)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/7_gds.log 2>&1 || { tail -20 $(LOGS)/7_gds.log; exit 1; }
 

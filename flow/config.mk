@@ -44,7 +44,7 @@ export CORNERS                 = slow fast
 export MIN_ROUTING_LAYER       = M2
 export MIN_CLK_ROUTING_LAYER   = M4
 export MAX_ROUTING_LAYER       = M7
-export ROUTING_LAYER_ADJUSTMENT = 0.25
+export ROUTING_LAYER_ADJUSTMENTS = M2 0.40 M3 0.25 M4 0.10 M5 0.10 M6 0.10 M7 0.10
 
 # ----------------------------------------------------------------------------
 # Finishing

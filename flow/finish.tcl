@@ -21,8 +21,10 @@ check_placement -verbose
 
 # The database and DEF are written before extraction, which drops the
 # router's patches.
+file mkdir $run_dir/final
 write_db  $run_dir/6_final.odb
 write_def $run_dir/6_final.def
+write_def $run_dir/final/final.def
 write_verilog $run_dir/6_final.v
 
 # ----------------------------------------------------------------------------

@@ -5,7 +5,7 @@
 source flow/libraries.tcl
 set run_dir $::env(RUN_DIR)
 
-read_verilog $run_dir/synth.v
+read_verilog $run_dir/synth/synth.v
 link_design bluebottle_mcf
 source constraints/flow.sdc
 

@@ -5,5 +5,9 @@
 # Signals on M2 to M7, clocks from M4; M8 and M9 belong to the SoC grid.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  $::env(ROUTING_LAYER_ADJUSTMENT)
+
+# M2 keeps room for pin access. The upper layers carry the buses through the
+# notch's inner corner, so they give up only a little of their tracks.
+foreach {layer share} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $share
+}

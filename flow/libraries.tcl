@@ -23,9 +23,14 @@ foreach macro $macros {
 # Timing views: slow (SS, 0.63 V, 100 C) and fast (FF, 0.77 V, 25 C)
 # ----------------------------------------------------------------------------
 
-# The macros have one typical view, read into both corners.
-define_corners slow fast
+# The macros have one typical view, read into both corners. A session may
+# load one corner alone through CORNERS.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow fast}}]
+define_corners {*}$corners
 foreach {corner tag} {slow SS fast FF} {
+  if {$corner ni $corners} {
+    continue
+  }
   foreach vt $vts {
     set flavour [expr {$vt eq "SL" ? "SLVT" : "${vt}VT"}]
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_220123.lib
