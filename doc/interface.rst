@@ -256,8 +256,12 @@ rising edges of ``clk``. The block has one clock, so this reset clears all of
 it.
 
 While ``rst_n`` is low, ``hint_tready``, ``patch_tready``, ``preq_valid`` and
-``result_tvalid`` are 0 in the same cycle, without waiting for a clock edge, and
-no transfer completes on any port. ``result_tlast`` is 0 from the first edge
+``result_tvalid`` are forced to 0 without waiting for a clock edge. The path
+from ``rst_n`` to these outputs is timed over two cycles, so a transfer can
+still complete at the first rising edge after ``rst_n`` falls, and none
+completes from the second. The logic behind the ports enters reset on the
+third edge, so a transfer at the first edge is taken and then discarded with
+the rest of the block's state. ``result_tlast`` is 0 from the first edge
 of reset. The block accepts its first hint beat within 8 rising edges after
 ``rst_n`` rises, and a beat offered in the first cycle in which
 ``hint_tready`` is high is taken as the first beat of a block.

@@ -312,6 +312,14 @@ module bluebottle_mcf
   assign preq_valid    = preq_valid_q    & rst_n;
   assign result_tvalid = result_tvalid_q & rst_n;
 
+  // The constraints give rst_n two cycles to reach these outputs. That is
+  // safe because the units stay out of reset for two more edges after rst_n
+  // is first seen low, so a transfer taken meanwhile is served and then
+  // discarded by the reset.
+  reset_reaches_units_late : assert property (
+    @(posedge clk) $fell(rst_n) && !reset_tree[0] |=> !reset_front && !reset_memory && !reset_search
+  );
+
   // Scan chains are stitched in the layout
   assign scan_out = '0;
 
