@@ -84,8 +84,13 @@ dict for {name net} $touched {
 global_route -end_incremental
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $run_dir/7_eco_drc.rpt -verbose 1
-filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
-  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set fillers {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
 global_connect
 
 write_db  $run_dir/7_eco.odb
@@ -101,8 +106,7 @@ write_spef $run_dir/7_eco.spef
 read_spef -corner slow $run_dir/7_eco.spef
 read_spef -corner fast $run_dir/7_eco.spef
 foreach corner {slow fast} {
-  puts "Corner $corner"
-  report_worst_slack -max -scene $corner
-  report_worst_slack -min -scene $corner
-  report_tns -scene $corner
+  puts [format "Corner %-4s setup WNS %8.2f TNS %10.2f  hold WNS %8.2f TNS %10.2f" $corner \
+    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+    [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
 }

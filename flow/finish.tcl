@@ -14,8 +14,14 @@ set_propagated_clock [all_clocks]
 # Fill
 # ----------------------------------------------------------------------------
 
-filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
-  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each threshold voltage has its own implant, so each gets its own fillers.
+set fillers {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
@@ -42,10 +48,9 @@ read_spef -corner fast $run_dir/6_final.spef
 # ----------------------------------------------------------------------------
 
 foreach corner {slow fast} {
-  puts "Corner $corner"
-  report_worst_slack -max -scene $corner
-  report_worst_slack -min -scene $corner
-  report_tns -scene $corner
+  puts [format "Corner %-4s setup WNS %8.2f TNS %10.2f  hold WNS %8.2f TNS %10.2f" $corner \
+    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+    [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
 }
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded

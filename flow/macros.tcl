@@ -86,13 +86,15 @@ set hint_tiles_end [expr {$x - $channel}]
 # ----------------------------------------------------------------------------
 
 # Each row is two back-to-back pairs: the inner pins share one channel, and
-# the outer pins face the clustering engine and the SAD array.
+# the outer pins face the clustering engine and the SAD array. The rows stand
+# 0.5 um apart, since their M4 supply pins at the shared edge are too close
+# when they abut.
 set luma_banks [macros_of fakeregfile_64x64 u_luma_queue]
 set luma_x     [expr {round(0.29 * $die_width)}]
 set luma_y     [expr {max(round(0.305 * $die_height), $margin + $ram_height + 4.0)}]
 foreach row {0 1} {
   set x $luma_x
-  set y [expr {$luma_y + $row * $file_height}]
+  set y [expr {$luma_y + $row * ($file_height + 0.5)}]
   foreach bank [lrange $luma_banks [expr {4 * $row}] [expr {4 * $row + 3}]] orient {R0 MY R0 MY} {
     put_macro $bank $x $y $orient
     set x [expr {$x + $file_width + ($orient eq "MY" ? $channel : 0.0)}]

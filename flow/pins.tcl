@@ -20,8 +20,8 @@ proc ports_like {patterns} {
 # Spreads ports evenly along one straight edge, on the tracks of its layer.
 # M4 pins sit on vertical edges and M5 pins on horizontal ones; edge is the
 # fixed coordinate, and inward is +1 or -1 towards the inside of the block.
-# The router takes the notch for an obstruction, so pins on its edges stand
-# gap um inside them to keep the end-of-line spacing.
+# The router takes the notch for a wide obstruction, so pins on its edges
+# stand gap um inside them to keep the wide-metal spacing of 0.072 um.
 proc spread_pins {ports layer edge from to inward {gap 0.0}} {
   set depth 0.240
   set pitch 0.048
@@ -54,14 +54,14 @@ spread_pins [ports_like {hint_*}] M4 0.0 $corner_keepout [expr {$die_height - $c
 # ----------------------------------------------------------------------------
 
 spread_pins [ports_like {preq_*}] M4 $notch_x [expr {$notch_y + $corner_keepout}] \
-  [expr {$die_height - $corner_keepout}] -1 0.048
+  [expr {$die_height - $corner_keepout}] -1 0.096
 
 # ----------------------------------------------------------------------------
 # Patches: the notch's south edge
 # ----------------------------------------------------------------------------
 
 spread_pins [ports_like {patch_*}] M5 $notch_y [expr {$notch_x + $corner_keepout}] \
-  [expr {$die_width - $corner_keepout}] -1 0.048
+  [expr {$die_width - $corner_keepout}] -1 0.096
 
 # ----------------------------------------------------------------------------
 # Results: east edge below the notch
