@@ -1,5 +1,5 @@
 // ============================================================================
-// mcf_divider.sv : rounded weighted-mean divider, pipelined
+// mcf_divider.sv : rounded weighted-mean divider, two bits a cycle
 // ============================================================================
 
 module mcf_divider (
@@ -9,14 +9,16 @@ module mcf_divider (
   input  logic               start,
   input  logic signed [31:0] numerator,
   input  logic        [16:0] divisor,
+  output logic               busy,
+  output logic               done,
   output logic signed [15:0] quotient
 );
 
-  // A mean lies within 16 bits signed, so the rounded magnitude, less one
-  // where the numerator is negative, needs 15 quotient bits.
-  localparam int QUOTIENT_BITS = 15;
-  localparam int STAGE_STEPS   = 2;
-  localparam int STEP_STAGES   = (QUOTIENT_BITS + STAGE_STEPS - 1) / STAGE_STEPS;
+  // A mean lies within 16 bits signed, so the quotient is below 2^15 and
+  // its first bit of 16 is always zero. Sixteen steps keep every cycle alike.
+  localparam int QUOTIENT_BITS = 16;
+  localparam int CYCLE_STEPS   = 2;
+  localparam int STEP_CYCLES   = QUOTIENT_BITS / CYCLE_STEPS;
 
   // ----------------------------------------------------------------------------
   // Dividend
@@ -27,119 +29,102 @@ module mcf_divider (
   // follows the division. Where 2|n| - d is below zero the result is zero.
   logic        negative;
   logic [33:0] dividend_sum;
-  logic        dividend_clk;
-  logic [32:0] dividend;
-  logic [16:0] dividend_divisor;
-  logic        dividend_negate;
   logic        dividend_zero;
 
-  assign negative     = numerator[31];
-  assign dividend_sum = {2'b00, numerator[30:0] ^ {31{negative}}, negative}
-                      + {{16{negative}}, {1'b0, divisor} ^ {18{negative}}}
-                      + {32'd0, negative, 1'b0};
+  assign negative      = numerator[31];
+  assign dividend_sum  = {2'b00, numerator[30:0] ^ {31{negative}}, negative}
+                       + {{16{negative}}, {1'b0, divisor} ^ {18{negative}}}
+                       + {32'd0, negative, 1'b0};
+  assign dividend_zero = dividend_sum[33];
 
-  mcf_clock_gate u_dividend_gate (
-    .clk         (clk),
-    .enable      (start | reset),
-    .test_enable (test_enable),
-    .gated_clk   (dividend_clk)
-  );
+  // ----------------------------------------------------------------------------
+  // Control
+  // ----------------------------------------------------------------------------
 
-  always_ff @(posedge dividend_clk) begin
-    dividend         <= dividend_sum[32:0];
-    dividend_divisor <= divisor;
-    dividend_negate  <= negative;
-    dividend_zero    <= dividend_sum[33];
+  // A start while busy abandons the running division and takes the new one.
+  logic [3:0] remaining;
+
+  assign busy = remaining != '0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      remaining <= '0;
+      done      <= 1'b0;
+    end else begin
+      done <= remaining == 4'd1 && !start;
+      if (start) begin
+        remaining <= 4'(STEP_CYCLES);
+      end else if (busy) begin
+        remaining <= remaining - 4'd1;
+      end
+    end
   end
 
   // ----------------------------------------------------------------------------
-  // Restoring division, two quotient bits a stage
+  // Restoring division
   // ----------------------------------------------------------------------------
 
   // One step shifts the next dividend bit into the remainder and the new
   // quotient bit into the bottom of the same word.
-  function automatic logic [32:0] divide_step(
-    input logic [17:0] remainder,
-    input logic [14:0] shift_bits,
+  function automatic logic [33:0] divide_step(
+    input logic [17:0] remainder_value,
+    input logic [15:0] shift_value,
     input logic [16:0] divisor_value
   );
     logic [18:0] shifted;
     logic [18:0] difference;
-    logic        taken;
 
     // The difference lies between -2d and 2d, so 19 bits hold its sign
-    shifted    = {remainder, shift_bits[14]};
+    shifted    = {remainder_value, shift_value[15]};
     difference = shifted - {1'b0, divisor_value, 1'b0};
-    taken      = ~difference[18];
-    if (taken) begin
-      divide_step = {difference[17:0], shift_bits[13:0], 1'b1};
+    if (difference[18]) begin
+      divide_step = {shifted[17:0], shift_value[14:0], 1'b0};
     end else begin
-      divide_step = {shifted[17:0], shift_bits[13:0], 1'b0};
+      divide_step = {difference[17:0], shift_value[14:0], 1'b1};
     end
   endfunction
 
-  for (genvar stage = 0; stage < STEP_STAGES; stage++) begin : g_stage
+  logic        divide_clk;
+  logic [17:0] remainder;
+  logic [15:0] shift_bits;
+  logic [16:0] stage_divisor;
+  logic        negate;
+  logic [33:0] cycle_word;
 
-    localparam int STEPS = (QUOTIENT_BITS - stage * STAGE_STEPS < STAGE_STEPS)
-                         ? QUOTIENT_BITS - stage * STAGE_STEPS : STAGE_STEPS;
+  for (genvar step = 0; step < CYCLE_STEPS; step++) begin : g_step
+    logic [33:0] step_in;
+    logic [33:0] step_out;
 
-    logic [17:0] remainder_in;
-    logic [14:0] shift_in;
-    logic [16:0] divisor_in;
-    logic        negate_in;
-    // The last stage keeps only the quotient bits of its word
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [32:0] stage_word;
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    // Stage inputs
-    if (stage == 0) begin : g_first
-      assign remainder_in = dividend_zero ? 18'd0 : dividend[32:15];
-      assign shift_in     = dividend_zero ? 15'd0 : dividend[14:0];
-      assign divisor_in   = dividend_divisor;
-      assign negate_in    = dividend_negate & ~dividend_zero;
-    end else begin : g_next
-      assign remainder_in = g_stage[stage - 1].g_register.remainder;
-      assign shift_in     = g_stage[stage - 1].g_register.shift_bits;
-      assign divisor_in   = g_stage[stage - 1].g_register.stage_divisor;
-      assign negate_in    = g_stage[stage - 1].g_register.negate;
+    if (step == 0) begin : g_from_register
+      assign step_in = {remainder, shift_bits};
+    end else begin : g_from_step
+      assign step_in = g_step[step - 1].step_out;
     end
 
-    // Steps
-    for (genvar step = 0; step < STEPS; step++) begin : g_step
-      logic [32:0] step_in;
-      logic [32:0] step_out;
-
-      if (step == 0) begin : g_from_stage
-        assign step_in = {remainder_in, shift_in};
-      end else begin : g_from_step
-        assign step_in = g_step[step - 1].step_out;
-      end
-
-      assign step_out = divide_step(step_in[32:15], step_in[14:0], divisor_in);
-    end
-
-    assign stage_word = g_step[STEPS - 1].step_out;
-
-    // Stage registers, or the signed result after the last stage
-    if (stage < STEP_STAGES - 1) begin : g_register
-      logic [17:0] remainder;
-      logic [14:0] shift_bits;
-      logic [16:0] stage_divisor;
-      logic        negate;
-
-      always_ff @(posedge clk) begin
-        remainder     <= stage_word[32:15];
-        shift_bits    <= stage_word[14:0];
-        stage_divisor <= divisor_in;
-        negate        <= negate_in;
-      end
-    end else begin : g_result
-      always_ff @(posedge clk) begin
-        quotient <= {16{negate_in}} ^ {1'b0, stage_word[14:0]};
-      end
-    end
-
+    assign step_out = divide_step(step_in[33:16], step_in[15:0], stage_divisor);
   end
+
+  assign cycle_word = g_step[CYCLE_STEPS - 1].step_out;
+
+  mcf_clock_gate u_divide_gate (
+    .clk         (clk),
+    .enable      (start || busy || reset),
+    .test_enable (test_enable),
+    .gated_clk   (divide_clk)
+  );
+
+  always_ff @(posedge divide_clk) begin
+    if (start) begin
+      remainder     <= dividend_zero ? 18'd0 : {1'b0, dividend_sum[32:16]};
+      shift_bits    <= dividend_zero ? 16'd0 : dividend_sum[15:0];
+      stage_divisor <= divisor;
+      negate        <= negative && !dividend_zero;
+    end else begin
+      remainder     <= cycle_word[33:16];
+      shift_bits    <= cycle_word[15:0];
+    end
+  end
+
+  assign quotient = {16{negate}} ^ shift_bits;
 
 endmodule

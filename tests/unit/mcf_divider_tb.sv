@@ -12,6 +12,8 @@ module mcf_divider_tb;
   logic               start = 1'b0;
   logic signed [31:0] numerator = '0;
   logic        [16:0] divisor = 17'd1;
+  logic               busy;
+  logic               done;
   logic signed [15:0] quotient;
 
   mcf_divider dut (
@@ -21,6 +23,8 @@ module mcf_divider_tb;
     .start       (start),
     .numerator   (numerator),
     .divisor     (divisor),
+    .busy        (busy),
+    .done        (done),
     .quotient    (quotient)
   );
 
@@ -76,29 +80,43 @@ module mcf_divider_tb;
   // Stimulus and check
   // ----------------------------------------------------------------------------
 
-  // Inputs change and outputs are read at the falling edge
-  longint expected [$];
-  int     due [$];
+  // Inputs change and outputs are read at the falling edge. Most starts wait
+  // for the divider, some come in the cycle of done, and some abandon a
+  // running division, which must then give no result.
+  longint expected;
+  int     due;
   int     cycle;
   int     issued;
+  int     abandoned;
+  int     back_to_back;
   int     checked;
   int     errors;
+
+  task automatic fail(string message);
+    if (errors < 10) begin
+      $display("divider: cycle %0d %s", cycle, message);
+    end
+    errors++;
+  endtask
 
   always @(negedge clk) begin
     logic signed [31:0] value;
     logic        [16:0] weight;
+    logic               take;
 
     cycle++;
-    if (due.size() != 0 && due[0] == cycle) begin
-      if (longint'(quotient) != expected[0]) begin
-        if (errors < 10) begin
-          $display("divider: cycle %0d result %0d, expected %0d", cycle, quotient, expected[0]);
-        end
-        errors++;
+    if (done) begin
+      if (due != cycle) begin
+        fail($sformatf("done, expected at cycle %0d", due));
+      end else if (longint'(quotient) != expected) begin
+        fail($sformatf("result %0d, expected %0d", quotient, expected));
       end
       checked++;
-      void'(due.pop_front());
-      void'(expected.pop_front());
+    end else if (due == cycle) begin
+      fail("no done");
+    end
+    if (busy != (due > cycle)) begin
+      fail($sformatf("busy %0b", busy));
     end
 
     reset = cycle < 4;
@@ -107,17 +125,29 @@ module mcf_divider_tb;
       pick(value, weight);
       numerator = value;
       divisor   = weight;
-      if ($urandom_range(0, 3) != 0) begin
+      if (due > cycle) begin
+        take = $urandom_range(0, 49) == 0;
+      end else begin
+        take = $urandom_range(0, 2) != 0;
+      end
+      if (take) begin
         start = 1'b1;
-        expected.push_back(rounded(longint'(value), longint'(weight)));
-        due.push_back(cycle + LATENCY);
+        if (due > cycle) begin
+          abandoned++;
+        end
+        if (due == cycle) begin
+          back_to_back++;
+        end
+        expected = rounded(longint'(value), longint'(weight));
+        due      = cycle + LATENCY;
         issued++;
       end
     end
 
-    if (issued == DIVISIONS && due.size() == 0) begin
-      $display("divider: %0d divisions, %0d errors", checked, errors);
-      if (errors == 0) begin
+    if (issued == DIVISIONS && due < cycle) begin
+      $display("divider: %0d divisions, %0d abandoned, %0d started in the cycle of done, %0d errors",
+               checked, abandoned, back_to_back, errors);
+      if (errors == 0 && checked == DIVISIONS - abandoned) begin
         $display("UNIT PASS");
       end else begin
         $display("UNIT FAIL");
@@ -127,7 +157,7 @@ module mcf_divider_tb;
   end
 
   initial begin
-    #2000000;
+    #4000000;
     $display("divider: watchdog");
     $display("UNIT FAIL");
     $finish;
