@@ -32,11 +32,18 @@ module mcf_cluster
   localparam int WORD_GROUPS    = 4 / LANES;
   localparam int TILE_BITS      = 40;
 
-  // The tile write is delayed by the seed latency S, which equals the
-  // divider latency: two pass-1 stages and the seed registers are matched
-  // by the two cycles from a tile read to the distance stage.
+  // The tile write is delayed by the seed latency S. A beat's pixel_valid
+  // reaches the seed issue after the three pass-1 stages, the seeds land
+  // after the division, and a tile read reaches the distance stage two
+  // cycles after its command, so S = 3 + 9 - 2.
+  localparam int PASS1_LATENCY  = 3;
   localparam int DIVIDE_LATENCY = 9;
-  localparam int SEED_LATENCY   = DIVIDE_LATENCY;
+  localparam int READ_LATENCY   = 2;
+  localparam int SEED_LATENCY   = PASS1_LATENCY + DIVIDE_LATENCY - READ_LATENCY;
+
+  if (LANES != 2 && LANES != 4) begin : g_lanes_check
+    $fatal(1, "PIXEL_LANES must be 2 or 4, because the lanes must divide the 16 block rows");
+  end
 
   // ----------------------------------------------------------------------------
   // Shared helpers
@@ -60,118 +67,60 @@ module mcf_cluster
     end
   endfunction
 
-  // The weight is at most 256, so the product fits 24 bits
-  function automatic logic signed [23:0] weigh(
-    input logic [7:0]         depth,
-    input logic signed [15:0] value
+  // Three words to a sum and a carry word
+  function automatic logic [63:0] carry_save(
+    input logic [31:0] first,
+    input logic [31:0] second,
+    input logic [31:0] third
   );
-    logic signed [9:0] weight;
+    logic [30:0] majority;
 
-    weight = $signed({1'b0, 9'(depth) + 9'd1});
-    weigh  = 24'(weight) * 24'(value);
+    majority   = (first[30:0] & second[30:0]) | (first[30:0] & third[30:0]) | (second[30:0] & third[30:0]);
+    carry_save = {majority, 1'b0, first ^ second ^ third};
   endfunction
 
-  // ----------------------------------------------------------------------------
-  // Pass 1: weights and products
-  // ----------------------------------------------------------------------------
+  // Nine words to a sum and a carry word in four levels
+  function automatic logic [63:0] reduce_nine(input logic [8:0][31:0] operand);
+    logic [63:0] level_a;
+    logic [63:0] level_b;
+    logic [63:0] level_c;
+    logic [63:0] level_d;
+    logic [63:0] level_e;
+    logic [63:0] level_f;
 
-  logic                   pass1_valid;
-  logic                   pass1_last;
-  logic                   pass1_first;
-  logic [1:0]             pass1_quadrant;
-  logic [3:0][23:0]       pass1_product_x;
-  logic [3:0][23:0]       pass1_product_y;
-  logic [10:0]            pass1_weight;
-  logic [10:0]            beat_weight;
+    level_a     = carry_save(operand[0], operand[1], operand[2]);
+    level_b     = carry_save(operand[3], operand[4], operand[5]);
+    level_c     = carry_save(operand[6], operand[7], operand[8]);
+    level_d     = carry_save(level_a[31:0], level_a[63:32], level_b[31:0]);
+    level_e     = carry_save(level_b[63:32], level_c[31:0], level_c[63:32]);
+    level_f     = carry_save(level_d[31:0], level_d[63:32], level_e[31:0]);
+    reduce_nine = carry_save(level_f[31:0], level_f[63:32], level_e[63:32]);
+  endfunction
 
-  // All four pixels of a beat lie in one quadrant
-  always_comb begin
-    beat_weight = 11'd4;
-    for (int pixel = 0; pixel < 4; pixel++) begin
-      beat_weight = beat_weight + 11'(pixel_data[64 * pixel + 48 +: 8]);
+  // Components are offset by 2^15 so that every partial product is
+  // unsigned, and the carry-save words need no sign extension. The offset
+  // comes back as 2^15 times the weight sum, once per beat or block.
+  // The product is below 2^24, and so is each word. The four lowest carry
+  // bits are always zero and are not kept.
+  function automatic logic [43:0] offset_product(
+    input logic [7:0]  depth,
+    input logic [15:0] value
+  );
+    logic [15:0]       offset_value;
+    logic [8:0][31:0]  partial;
+    // The words stay within their range, so their upper bits are zero
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [63:0]       words;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    offset_value = {~value[15], value[14:0]};
+    partial[0]   = 32'(offset_value);
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      partial[bit_index + 1] = depth[bit_index] ? 32'(offset_value) << bit_index : 32'd0;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      pass1_valid <= 1'b0;
-    end else begin
-      pass1_valid <= pixel_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    pass1_last     <= pixel_beat == 6'd63;
-    pass1_first    <= pixel_beat[4:2] == 3'd0 && !pixel_beat[0];
-    pass1_quadrant <= {pixel_beat[5], pixel_beat[1]};
-    pass1_weight   <= beat_weight;
-    for (int pixel = 0; pixel < 4; pixel++) begin
-      pass1_product_x[pixel] <= weigh(pixel_data[64 * pixel + 48 +: 8], pixel_data[64 * pixel +: 16]);
-      pass1_product_y[pixel] <= weigh(pixel_data[64 * pixel + 48 +: 8], pixel_data[64 * pixel + 16 +: 16]);
-    end
-  end
-
-  // ----------------------------------------------------------------------------
-  // Pass 1: quadrant sums
-  // ----------------------------------------------------------------------------
-
-  // A quadrant holds 64 pixels, so its sums need 30 and 15 bits
-  logic signed [29:0]     quadrant_sum_x [4];
-  logic signed [29:0]     quadrant_sum_y [4];
-  logic [14:0]            quadrant_weight [4];
-  logic signed [29:0]     quadrant_next_x;
-  logic signed [29:0]     quadrant_next_y;
-  logic [14:0]            quadrant_next_weight;
-  logic                   seed_issue;
-
-  always_comb begin
-    if (pass1_first) begin
-      quadrant_next_x      = '0;
-      quadrant_next_y      = '0;
-      quadrant_next_weight = '0;
-    end else begin
-      quadrant_next_x      = quadrant_sum_x[pass1_quadrant];
-      quadrant_next_y      = quadrant_sum_y[pass1_quadrant];
-      quadrant_next_weight = quadrant_weight[pass1_quadrant];
-    end
-    for (int pixel = 0; pixel < 4; pixel++) begin
-      quadrant_next_x = quadrant_next_x + 30'($signed(pass1_product_x[pixel]));
-      quadrant_next_y = quadrant_next_y + 30'($signed(pass1_product_y[pixel]));
-    end
-    quadrant_next_weight = quadrant_next_weight + 15'(pass1_weight);
-  end
-
-  for (genvar quadrant = 0; quadrant < 4; quadrant++) begin : g_quadrant
-    logic               quadrant_clk;
-    logic signed [29:0] sum_x;
-    logic signed [29:0] sum_y;
-    logic [14:0]        weight;
-
-    mcf_clock_gate u_gate (
-      .clk         (clk),
-      .enable      ((pass1_valid && pass1_quadrant == quadrant) || reset),
-      .test_enable (test_enable),
-      .gated_clk   (quadrant_clk)
-    );
-
-    always_ff @(posedge quadrant_clk) begin
-      sum_x  <= quadrant_next_x;
-      sum_y  <= quadrant_next_y;
-      weight <= quadrant_next_weight;
-    end
-
-    assign quadrant_sum_x[quadrant]  = sum_x;
-    assign quadrant_sum_y[quadrant]  = sum_y;
-    assign quadrant_weight[quadrant] = weight;
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      seed_issue <= 1'b0;
-    end else begin
-      seed_issue <= pass1_valid && pass1_last;
-    end
-  end
+    words          = reduce_nine(partial);
+    offset_product = {words[55:36], words[23:0]};
+  endfunction
 
   // ----------------------------------------------------------------------------
   // Hint-tile write, delayed by the seed latency
@@ -219,29 +168,182 @@ module mcf_cluster
   end
 
   // ----------------------------------------------------------------------------
+  // Pass 1: products in carry-save form
+  // ----------------------------------------------------------------------------
+
+  logic                   pass1_last;
+  logic                   pass1_first;
+  logic [1:0]             pass1_quadrant;
+  logic [3:0][43:0]       pass1_product_x;
+  logic [3:0][43:0]       pass1_product_y;
+  logic [9:0]             pass1_offset;
+  logic [9:0]             beat_offset;
+
+  // All four pixels of a beat lie in one quadrant. The beat offset is
+  // 2048 - w of the beat less its bit 10, which is always set, and gives
+  // the weight as 1024 - offset.
+  always_comb begin
+    beat_offset = '0;
+    for (int pixel = 0; pixel < 4; pixel++) begin
+      beat_offset = beat_offset + 10'(~pixel_data[64 * pixel + 48 +: 8]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pass1_last     <= pixel_beat == 6'd63;
+    pass1_first    <= pixel_beat[4:2] == 3'd0 && !pixel_beat[0];
+    pass1_quadrant <= {pixel_beat[5], pixel_beat[1]};
+    pass1_offset   <= beat_offset;
+    for (int pixel = 0; pixel < 4; pixel++) begin
+      pass1_product_x[pixel] <= offset_product(pixel_data[64 * pixel + 48 +: 8], pixel_data[64 * pixel +: 16]);
+      pass1_product_y[pixel] <= offset_product(pixel_data[64 * pixel + 48 +: 8], pixel_data[64 * pixel + 16 +: 16]);
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Pass 1: beat sums
+  // ----------------------------------------------------------------------------
+
+  logic                   beat_valid;
+  logic                   beat_last;
+  logic                   beat_first;
+  logic [1:0]             beat_quadrant;
+  logic [10:0]            beat_sum_weight;
+  logic [50:0]            beat_sum_x;
+  logic [50:0]            beat_sum_y;
+
+  // The offset of 2^15 per unit of weight is taken out as 2^26 - 2^15 w
+  // per beat. A quadrant has 16 beats, so the 2^26 terms add up to 2^30,
+  // which the 30-bit quadrant sums drop. The sum word then needs 26 bits
+  // and the carry word 27.
+  function automatic logic [50:0] beat_words(
+    input logic [3:0][43:0] product,
+    input logic [9:0]       offset
+  );
+    logic [8:0][31:0] operand;
+    // The words stay within their range, so their upper bits are zero
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [63:0]      words;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    for (int pixel = 0; pixel < 4; pixel++) begin
+      operand[2 * pixel]     = 32'(product[pixel][23:0]);
+      operand[2 * pixel + 1] = 32'({product[pixel][43:24], 4'd0});
+    end
+    operand[8] = {6'd0, 1'b1, offset, 15'd0};
+    words      = reduce_nine(operand);
+    beat_words = {words[58:34], words[25:0]};
+  endfunction
+
+  // The tile-write delay carries the valid bits of both pass-1 stages
+  assign beat_valid = write_delay_valid[1];
+
+  always_ff @(posedge clk) begin
+    beat_last       <= pass1_last;
+    beat_first      <= pass1_first;
+    beat_quadrant   <= pass1_quadrant;
+    beat_sum_weight <= 11'd1024 - 11'(pass1_offset);
+    beat_sum_x      <= beat_words(pass1_product_x, pass1_offset);
+    beat_sum_y      <= beat_words(pass1_product_y, pass1_offset);
+  end
+
+  // ----------------------------------------------------------------------------
+  // Pass 1: quadrant sums
+  // ----------------------------------------------------------------------------
+
+  // A quadrant holds 64 pixels, so its sums need 30 and 15 bits
+  logic signed [29:0]     quadrant_sum_x [4];
+  logic signed [29:0]     quadrant_sum_y [4];
+  logic [14:0]            quadrant_weight [4];
+  logic signed [29:0]     quadrant_next_x;
+  logic signed [29:0]     quadrant_next_y;
+  logic [14:0]            quadrant_next_weight;
+  logic                   seed_issue;
+
+  always_comb begin
+    if (beat_first) begin
+      quadrant_next_x      = '0;
+      quadrant_next_y      = '0;
+      quadrant_next_weight = '0;
+    end else begin
+      quadrant_next_x      = quadrant_sum_x[beat_quadrant];
+      quadrant_next_y      = quadrant_sum_y[beat_quadrant];
+      quadrant_next_weight = quadrant_weight[beat_quadrant];
+    end
+    quadrant_next_x      = quadrant_next_x + 30'(beat_sum_x[25:0]) + 30'({beat_sum_x[50:26], 2'b00});
+    quadrant_next_y      = quadrant_next_y + 30'(beat_sum_y[25:0]) + 30'({beat_sum_y[50:26], 2'b00});
+    quadrant_next_weight = quadrant_next_weight + 15'(beat_sum_weight);
+  end
+
+  for (genvar quadrant = 0; quadrant < 4; quadrant++) begin : g_quadrant
+    logic               quadrant_clk;
+    logic signed [29:0] sum_x;
+    logic signed [29:0] sum_y;
+    logic [14:0]        weight;
+
+    mcf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((beat_valid && beat_quadrant == quadrant) || reset),
+      .test_enable (test_enable),
+      .gated_clk   (quadrant_clk)
+    );
+
+    always_ff @(posedge quadrant_clk) begin
+      sum_x  <= quadrant_next_x;
+      sum_y  <= quadrant_next_y;
+      weight <= quadrant_next_weight;
+    end
+
+    assign quadrant_sum_x[quadrant]  = sum_x;
+    assign quadrant_sum_y[quadrant]  = sum_y;
+    assign quadrant_weight[quadrant] = weight;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      seed_issue <= 1'b0;
+    end else begin
+      seed_issue <= beat_valid && beat_last;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
   // Divider control
   // ----------------------------------------------------------------------------
 
   logic [DIVIDE_LATENCY-1:0] divide_seed;
-  logic [DIVIDE_LATENCY-1:0] divide_final;
+  logic [7:0]                divide_busy;
+  logic [7:0]                divide_done;
+  logic                      divide_start;
   logic                      final_pending;
+  logic                      final_running;
   logic                      final_issue;
+  logic                      final_abort;
+  logic                      snapshot_take;
   logic                      pass2_start;
   logic                      seeds_ready;
 
-  // Seeds take the dividers whenever they are due, so that S is fixed
-  assign final_issue = final_pending && !seed_issue;
-  assign pass2_start = divide_seed[DIVIDE_LATENCY-2];
-  assign seeds_ready = divide_seed[DIVIDE_LATENCY-1];
-  assign desc_valid  = divide_final[DIVIDE_LATENCY-1];
+  // Seeds take the dividers whenever they are due, so that S is fixed. A
+  // seed issue during a final division abandons it, and the final means
+  // start again from their snapshot once the seeds are out. The next seed
+  // issue is a block period away, so a final division is abandoned at most
+  // once.
+  assign final_issue  = final_pending && !seed_issue && !divide_busy[0];
+  assign final_abort  = final_running && seed_issue && !divide_done[0];
+  assign divide_start = seed_issue || final_issue;
+  assign pass2_start  = divide_seed[DIVIDE_LATENCY-2];
+  assign seeds_ready  = divide_seed[DIVIDE_LATENCY-1];
+  assign desc_valid   = final_running && divide_done[0];
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      divide_seed  <= '0;
-      divide_final <= '0;
+      divide_seed   <= '0;
+      final_pending <= 1'b0;
+      final_running <= 1'b0;
     end else begin
-      divide_seed  <= {divide_seed[DIVIDE_LATENCY-2:0], seed_issue};
-      divide_final <= {divide_final[DIVIDE_LATENCY-2:0], final_issue};
+      divide_seed   <= {divide_seed[DIVIDE_LATENCY-2:0], seed_issue};
+      final_pending <= snapshot_take || final_abort || (final_pending && !final_issue);
+      final_running <= final_issue || (final_running && !divide_done[0] && !seed_issue);
     end
   end
 
@@ -416,7 +518,7 @@ module mcf_cluster
   logic                          pass2_c_valid;
   logic                          pass2_c_first;
   logic                          pass2_c_last;
-  logic [LANES-1:0][3:0][17:0]   distance;
+  logic [LANES-1:0][3:0][16:0]   distance;
   logic [LANES-1:0][15:0]        lane_c_x;
   logic [LANES-1:0][15:0]        lane_c_y;
   logic [LANES-1:0][7:0]         lane_c_depth;
@@ -437,8 +539,8 @@ module mcf_cluster
     lane_c_depth  <= lane_depth;
     for (int lane = 0; lane < LANES; lane++) begin
       for (int cluster = 0; cluster < 4; cluster++) begin
-        distance[lane][cluster] <= 18'(absolute_difference(lane_x[lane], seed_x[lane][cluster]))
-                                 + 18'(absolute_difference(lane_y[lane], seed_y[lane][cluster]));
+        distance[lane][cluster] <= absolute_difference(lane_x[lane], seed_x[lane][cluster])
+                                 + absolute_difference(lane_y[lane], seed_y[lane][cluster]);
       end
     end
   end
@@ -452,15 +554,15 @@ module mcf_cluster
   logic                          pass2_d_last;
   logic [LANES-1:0][1:0]         nearest;
   logic [LANES-1:0][1:0]         lane_nearest;
-  logic [LANES-1:0][23:0]        lane_product_x;
-  logic [LANES-1:0][23:0]        lane_product_y;
+  logic [LANES-1:0][43:0]        lane_product_x;
+  logic [LANES-1:0][43:0]        lane_product_y;
   logic [LANES-1:0][8:0]         lane_weight;
 
   // Equal distances go to the lower cluster
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      logic [17:0] lower_distance;
-      logic [17:0] upper_distance;
+      logic [16:0] lower_distance;
+      logic [16:0] upper_distance;
       logic        lower_pick;
       logic        upper_pick;
 
@@ -489,9 +591,87 @@ module mcf_cluster
     pass2_d_last  <= pass2_c_last;
     lane_nearest  <= nearest;
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_product_x[lane] <= weigh(lane_c_depth[lane], lane_c_x[lane]);
-      lane_product_y[lane] <= weigh(lane_c_depth[lane], lane_c_y[lane]);
+      lane_product_x[lane] <= offset_product(lane_c_depth[lane], lane_c_x[lane]);
+      lane_product_y[lane] <= offset_product(lane_c_depth[lane], lane_c_y[lane]);
       lane_weight[lane]    <= 9'(lane_c_depth[lane]) + 9'd1;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Pass 2: group sums per cluster
+  // ----------------------------------------------------------------------------
+
+  // A group adds at most four products below 2^24 each, so 26 bits hold
+  // each word, with the offset still in.
+  logic                          pass2_e_valid;
+  logic                          pass2_e_first;
+  logic                          pass2_e_last;
+  logic [3:0][49:0]              group_sum_x;
+  logic [3:0][49:0]              group_sum_y;
+  logic [3:0][10:0]              group_weight;
+  logic [3:0]                    group_hit;
+  logic                          group_clk;
+
+  function automatic logic [49:0] group_words(
+    input logic [LANES-1:0][43:0] product,
+    input logic [LANES-1:0]       member
+  );
+    logic [8:0][31:0] operand;
+    // The words stay within their range, so their upper bits are zero
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [63:0]      words;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    operand = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (member[lane]) begin
+        operand[2 * lane]     = 32'(product[lane][23:0]);
+        operand[2 * lane + 1] = 32'({product[lane][43:24], 4'd0});
+      end
+    end
+    words       = reduce_nine(operand);
+    group_words = {words[57:34], words[25:0]};
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pass2_e_valid <= 1'b0;
+    end else begin
+      pass2_e_valid <= pass2_d_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pass2_e_first <= pass2_d_first;
+    pass2_e_last  <= pass2_d_last;
+  end
+
+  mcf_clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (pass2_d_valid || reset),
+    .test_enable (test_enable),
+    .gated_clk   (group_clk)
+  );
+
+  for (genvar cluster = 0; cluster < 4; cluster++) begin : g_group
+    logic [LANES-1:0] member;
+    logic [10:0]      weight;
+
+    always_comb begin
+      weight = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        member[lane] = lane_nearest[lane] == cluster;
+        if (member[lane]) begin
+          weight = weight + 11'(lane_weight[lane]);
+        end
+      end
+    end
+
+    always_ff @(posedge group_clk) begin
+      group_sum_x[cluster]  <= group_words(lane_product_x, member);
+      group_sum_y[cluster]  <= group_words(lane_product_y, member);
+      group_weight[cluster] <= weight;
+      group_hit[cluster]    <= |member;
     end
   end
 
@@ -499,52 +679,50 @@ module mcf_cluster
   // Pass 2: cluster sums
   // ----------------------------------------------------------------------------
 
-  logic signed [31:0] cluster_sum_x [4];
-  logic signed [31:0] cluster_sum_y [4];
-  logic [16:0]        cluster_weight [4];
+  // The sums keep the offset of 2^15 per unit of weight. Over 256 pixels
+  // they stay below 2^32 unsigned.
+  logic                          pass2_f_valid;
+  logic                          pass2_f_last;
+  logic [31:0]                   cluster_sum_x [4];
+  logic [31:0]                   cluster_sum_y [4];
+  logic [16:0]                   cluster_weight [4];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pass2_f_valid <= 1'b0;
+    end else begin
+      pass2_f_valid <= pass2_e_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pass2_f_last <= pass2_e_last;
+  end
 
   for (genvar cluster = 0; cluster < 4; cluster++) begin : g_cluster
-    logic               cluster_clk;
-    logic               cluster_hit;
-    logic signed [31:0] sum_x;
-    logic signed [31:0] sum_y;
-    logic [16:0]        weight;
-    logic signed [31:0] next_x;
-    logic signed [31:0] next_y;
-    logic [16:0]        next_weight;
+    logic        cluster_clk;
+    logic [31:0] sum_x;
+    logic [31:0] sum_y;
+    logic [16:0] weight;
+    logic [31:0] base_x;
+    logic [31:0] base_y;
+    logic [16:0] base_weight;
 
-    always_comb begin
-      cluster_hit = 1'b0;
-      if (pass2_d_first) begin
-        next_x      = '0;
-        next_y      = '0;
-        next_weight = '0;
-      end else begin
-        next_x      = sum_x;
-        next_y      = sum_y;
-        next_weight = weight;
-      end
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (lane_nearest[lane] == cluster) begin
-          cluster_hit = 1'b1;
-          next_x      = next_x + 32'($signed(lane_product_x[lane]));
-          next_y      = next_y + 32'($signed(lane_product_y[lane]));
-          next_weight = next_weight + 17'(lane_weight[lane]);
-        end
-      end
-    end
+    assign base_x      = pass2_e_first ? 32'd0 : sum_x;
+    assign base_y      = pass2_e_first ? 32'd0 : sum_y;
+    assign base_weight = pass2_e_first ? 17'd0 : weight;
 
     mcf_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((pass2_d_valid && (pass2_d_first || cluster_hit)) || reset),
+      .enable      ((pass2_e_valid && (pass2_e_first || group_hit[cluster])) || reset),
       .test_enable (test_enable),
       .gated_clk   (cluster_clk)
     );
 
     always_ff @(posedge cluster_clk) begin
-      sum_x  <= next_x;
-      sum_y  <= next_y;
-      weight <= next_weight;
+      sum_x  <= base_x + 32'(group_sum_x[cluster][25:0]) + 32'({group_sum_x[cluster][49:26], 2'b00});
+      sum_y  <= base_y + 32'(group_sum_y[cluster][25:0]) + 32'({group_sum_y[cluster][49:26], 2'b00});
+      weight <= base_weight + 17'(group_weight[cluster]);
     end
 
     assign cluster_sum_x[cluster]  = sum_x;
@@ -552,14 +730,34 @@ module mcf_cluster
     assign cluster_weight[cluster] = weight;
   end
 
-  // The sums of the last group land one cycle before the next block's
-  // first group may replace them; a final issue delayed by a seed issue
-  // only happens when the next block is further behind.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      final_pending <= 1'b0;
-    end else begin
-      final_pending <= (pass2_d_valid && pass2_d_last) || (final_pending && seed_issue);
+  // ----------------------------------------------------------------------------
+  // Snapshot of the final sums
+  // ----------------------------------------------------------------------------
+
+  // The next block's first group replaces the cluster sums one cycle after
+  // the last group of this one, so the sums are copied here, with the
+  // offset taken out, and held until the final division has started.
+  logic signed [31:0] snapshot_x [4];
+  logic signed [31:0] snapshot_y [4];
+  logic [16:0]        snapshot_weight [4];
+  logic [3:0]         snapshot_empty;
+  logic               snapshot_clk;
+
+  assign snapshot_take = pass2_f_valid && pass2_f_last;
+
+  mcf_clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (snapshot_take || reset),
+    .test_enable (test_enable),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    for (int cluster = 0; cluster < 4; cluster++) begin
+      snapshot_x[cluster]      <= cluster_sum_x[cluster] - (32'(cluster_weight[cluster]) << 15);
+      snapshot_y[cluster]      <= cluster_sum_y[cluster] - (32'(cluster_weight[cluster]) << 15);
+      snapshot_weight[cluster] <= cluster_weight[cluster];
+      snapshot_empty[cluster]  <= cluster_weight[cluster] == '0;
     end
   end
 
@@ -567,25 +765,25 @@ module mcf_cluster
   // Dividers
   // ----------------------------------------------------------------------------
 
-  logic [3:0] final_empty;
-
   for (genvar cluster = 0; cluster < 4; cluster++) begin : g_divide
     logic signed [31:0] numerator_x;
     logic signed [31:0] numerator_y;
     logic        [16:0] divisor;
 
     // An empty cluster divides by zero; its result is replaced by the seed
-    assign numerator_x = seed_issue ? 32'(quadrant_sum_x[cluster]) : cluster_sum_x[cluster];
-    assign numerator_y = seed_issue ? 32'(quadrant_sum_y[cluster]) : cluster_sum_y[cluster];
-    assign divisor     = seed_issue ? 17'(quadrant_weight[cluster]) : cluster_weight[cluster];
+    assign numerator_x = seed_issue ? 32'(quadrant_sum_x[cluster]) : snapshot_x[cluster];
+    assign numerator_y = seed_issue ? 32'(quadrant_sum_y[cluster]) : snapshot_y[cluster];
+    assign divisor     = seed_issue ? 17'(quadrant_weight[cluster]) : snapshot_weight[cluster];
 
     mcf_divider u_divide_x (
       .clk         (clk),
       .reset       (reset),
       .test_enable (test_enable),
-      .start       (seed_issue || final_issue),
+      .start       (divide_start),
       .numerator   (numerator_x),
       .divisor     (divisor),
+      .busy        (divide_busy[2 * cluster]),
+      .done        (divide_done[2 * cluster]),
       .quotient    (quotient[2 * cluster])
     );
 
@@ -593,17 +791,13 @@ module mcf_cluster
       .clk         (clk),
       .reset       (reset),
       .test_enable (test_enable),
-      .start       (seed_issue || final_issue),
+      .start       (divide_start),
       .numerator   (numerator_y),
       .divisor     (divisor),
+      .busy        (divide_busy[2 * cluster + 1]),
+      .done        (divide_done[2 * cluster + 1]),
       .quotient    (quotient[2 * cluster + 1])
     );
-
-    always_ff @(posedge clk) begin
-      if (final_issue) begin
-        final_empty[cluster] <= cluster_weight[cluster] == '0;
-      end
-    end
   end
 
   // ----------------------------------------------------------------------------
@@ -649,7 +843,7 @@ module mcf_cluster
     desc.slot               = header_sequence[header_read_index][3:0];
     desc.hint_framing_error = header_framing_error[header_read_index];
     for (int cluster = 0; cluster < 4; cluster++) begin
-      if (final_empty[cluster]) begin
+      if (snapshot_empty[cluster]) begin
         desc.means[cluster].x = held_x[cluster];
         desc.means[cluster].y = held_y[cluster];
       end else begin
@@ -663,6 +857,10 @@ module mcf_cluster
   // Schedule checks
   // ----------------------------------------------------------------------------
 
-  pass2_one_block : assert property (@(posedge clk) disable iff (reset) !(pass2_start && pass2_active));
+  pass2_one_block     : assert property (@(posedge clk) disable iff (reset) !(pass2_start && pass2_active));
+  dividers_in_step    : assert property (@(posedge clk) disable iff (reset)
+                                         (divide_busy == '0 || divide_busy == '1) && (divide_done == '0 || divide_done == '1));
+  seeds_on_time       : assert property (@(posedge clk) disable iff (reset) seeds_ready |-> divide_done[0] && !final_running);
+  final_before_next   : assert property (@(posedge clk) disable iff (reset) snapshot_take |-> !final_pending && !final_running);
 
 endmodule

@@ -5,8 +5,13 @@
 module mcf_cluster_tb;
   import mcf_pkg::*;
 
-  localparam int BLOCKS      = 120;
-  localparam int RESET_BLOCK = 70;
+  // Blocks 0 to 19 come at the full rate, block 20 + g after a gap of g
+  // cycles for g = 0 to 70, and the rest at random.
+  localparam int STEADY_BLOCKS = 20;
+  localparam int LARGEST_GAP   = 70;
+  localparam int GAP_END       = STEADY_BLOCKS + LARGEST_GAP + 1;
+  localparam int BLOCKS        = GAP_END + 80;
+  localparam int RESET_BLOCK   = GAP_END + 50;
 
   // A block that arrives this many cycles later than the full rate has its
   // seeds due in the cycle in which the previous block's means are.
@@ -206,11 +211,23 @@ module mcf_cluster_tb;
   int          latency_high;
   int          reset_end;
   int          dropped;
+  int          lead_gap;
+  int          delayed;
+  int          latencies [$];
+  int          steady_low = 1 << 30;
+  int          steady_high;
 
   task automatic new_block();
-    current     = make_block($urandom_range(0, 5));
-    gap_percent = $urandom_range(0, 3) == 0 ? 30 : 0;
-    clash_beat  = gap_percent == 0 && $urandom_range(0, 2) == 0 ? 10 : -1;
+    current = make_block($urandom_range(0, 5));
+    if (block_count < GAP_END) begin
+      gap_percent = 0;
+      clash_beat  = -1;
+      lead_gap    = block_count < STEADY_BLOCKS ? 0 : block_count - STEADY_BLOCKS;
+    end else begin
+      gap_percent = $urandom_range(0, 3) == 0 ? 30 : 0;
+      clash_beat  = gap_percent == 0 && $urandom_range(0, 2) == 0 ? 10 : -1;
+      lead_gap    = 0;
+    end
   endtask
 
   always @(negedge clk) begin
@@ -236,6 +253,11 @@ module mcf_cluster_tb;
         end
         if (cycle - sent_cycle[0] > latency_high) begin
           latency_high = cycle - sent_cycle[0];
+        end
+        latencies.push_back(cycle - sent_cycle[0]);
+        if (checked < STEADY_BLOCKS) begin
+          steady_low  = cycle - sent_cycle[0] < steady_low ? cycle - sent_cycle[0] : steady_low;
+          steady_high = cycle - sent_cycle[0] > steady_high ? cycle - sent_cycle[0] : steady_high;
         end
         checked++;
         void'(expected.pop_front());
@@ -288,13 +310,14 @@ module mcf_cluster_tb;
           block_count++;
           beat = 0;
           new_block();
+          wait_cycles += lead_gap;
         end else begin
           beat++;
         end
       end
     end
 
-    if ((block_count == BLOCKS && expected.size() == 0) || cycle > BLOCKS * 300) begin
+    if ((block_count == BLOCKS && expected.size() == 0) || cycle > BLOCKS * 400) begin
       finish_run();
     end
   end
@@ -306,6 +329,21 @@ module mcf_cluster_tb;
     end
     $display("cluster: %0d descriptors, %0d dropped by reset, latency %0d to %0d cycles, %0d errors",
              checked, dropped, latency_low, latency_high, errors);
+    foreach (latencies[index]) begin
+      if (latencies[index] > latency_low) begin
+        delayed++;
+      end
+    end
+    $display("cluster: full rate latency %0d to %0d cycles, %0d final divisions delayed by a seed division",
+             steady_low, steady_high, delayed);
+    if (steady_low != steady_high) begin
+      $display("cluster: latency varies at the full rate");
+      errors++;
+    end
+    if (delayed == 0) begin
+      $display("cluster: no final division met a seed division");
+      errors++;
+    end
     if (checked != BLOCKS - dropped) begin
       $display("cluster: %0d descriptors for %0d blocks", checked, BLOCKS - dropped);
       errors++;
