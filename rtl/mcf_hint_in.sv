@@ -31,6 +31,10 @@ module mcf_hint_in
 
   localparam int BLOCKS_IN_FLIGHT = LUMA_SLOTS;
 
+  if (PIXEL_LANES != 2 && PIXEL_LANES != 4) begin : g_lanes_check
+    $fatal(1, "PIXEL_LANES must be 2 or 4, because the lanes must divide the 16 block rows");
+  end
+
   // ----------------------------------------------------------------------------
   // Boundary registers
   // ----------------------------------------------------------------------------
@@ -85,22 +89,31 @@ module mcf_hint_in
 
   logic [15:0] position_x;
   logic [15:0] position_y;
-  logic [15:0] frame_width;
-  logic [15:0] frame_height;
+  logic [15:0] frame_last_x;
+  logic [15:0] frame_last_y;
   logic [7:0]  reference;
   logic        advance_pending;
+  logic        wrap_x;
+  logic        wrap_y;
   logic [15:0] advanced_x;
   logic [15:0] advanced_y;
+
+  // The frame is kept as its last column and row, W - 1 and H - 1, so that
+  // the wrap compares run beside the increments. x + 1 equals W exactly
+  // where x equals W - 1, both modulo 2^16.
+  assign wrap_x = block_x == frame_last_x;
+  assign wrap_y = block_y == frame_last_y;
 
   // Raster advance from the position the block took
   always_comb begin
     advanced_x = block_x + 16'd1;
     advanced_y = block_y;
-    if (advanced_x == frame_width) begin
+    if (wrap_x) begin
       advanced_x = '0;
-      advanced_y = block_y + 16'd1;
-      if (advanced_y == frame_height) begin
+      if (wrap_y) begin
         advanced_y = '0;
+      end else begin
+        advanced_y = block_y + 16'd1;
       end
     end
   end
@@ -111,8 +124,8 @@ module mcf_hint_in
     if (reset) begin
       position_x      <= '0;
       position_y      <= '0;
-      frame_width     <= FRAME_WIDTH_RESET;
-      frame_height    <= FRAME_HEIGHT_RESET;
+      frame_last_x    <= FRAME_WIDTH_RESET - 16'd1;
+      frame_last_y    <= FRAME_HEIGHT_RESET - 16'd1;
       reference       <= '0;
       advance_pending <= 1'b0;
     end else begin
@@ -125,8 +138,8 @@ module mcf_hint_in
         position_y <= advanced_y;
       end
       if (config_write && config_address == CFG_FRAME) begin
-        frame_width  <= config_value[15:0];
-        frame_height <= config_value[31:16];
+        frame_last_x <= config_value[15:0] - 16'd1;
+        frame_last_y <= config_value[31:16] - 16'd1;
       end
       if (config_write && config_address == CFG_REFERENCE) begin
         reference <= config_value[7:0];
