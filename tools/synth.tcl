@@ -53,12 +53,6 @@ set_reset_inputs rst_n
 flow_source $::env(PLATFORM_DIR)/setRC.tcl
 read_sdc -read_dir /opt/signoff $sdc_file
 
-# The pass-2 cluster sums add four lanes and the running sum in one cycle,
-# about 250 ps beyond the clock, until the RTL gives them a second stage.
-# They get an aim of their own here, so that they do not slow the rest of
-# the design to their pace.
-set_path_margin -300 -to [get_cells u_cluster.g_cluster*]
-
 # ----------------------------------------------------------------------------
 # Build and write
 # ----------------------------------------------------------------------------
