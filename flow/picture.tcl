@@ -12,14 +12,15 @@ foreach macro {fakeram7_64x256 fakeregfile_64x64} {
 }
 read_def $::env(PICTURE_DEF)
 
-# The display controls need a window, so the supply wires are dropped from
-# this session instead, to let macros and cells show.
+# The display controls need a window, so the wires are dropped from this
+# session instead, to let macros and cells show. Nothing is saved.
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net isSpecial]} {
-    foreach wire [$net getSWires] {
-      odb::dbSWire_destroy $wire
-    }
+  foreach wire [$net getSWires] {
+    odb::dbSWire_destroy $wire
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
 
-save_image -width 900 $::env(PICTURE_PNG)
+save_image -width 640 $::env(PICTURE_PNG)

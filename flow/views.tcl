@@ -7,7 +7,7 @@ set run_dir $::env(RUN_DIR)
 set views   $run_dir/final
 
 read_db $run_dir/6_final.odb
-write_abstract_lef -bloat_occupied_layers $views/bluebottle_mcf.lef
+write_abstract_lef $views/bluebottle_mcf.lef
 
 # The SDC for the SoC is the functional mode, without the driving cell that
 # names the slow library.
