@@ -246,16 +246,15 @@ if {[dict size $patch_lanes] == 0 || [dict size $partial_sums] == 0} {
   error "slices: no SAD lane-input or partial-sum registers found"
 }
 
-# Each SAD lane is a strip of one pixel's patch and source bytes, strips side
-# by side in tiers of 16, three flops apart and a strip's height between
-# tiers, which leaves room for the difference and adder cells around them.
+# Each pixel lane is a tier of strips, one strip for each SAD lane's patch
+# and source bytes and a last one for the lane's partial sum. Strips stand
+# three flops apart and tiers a strip's height apart, which leaves room for
+# the difference and adder cells around them.
 set pixel_bits     8
-set lanes_per_tier 16
 set first_register [lindex [dict get $patch_lanes [lindex [dict keys $patch_lanes] 0]] 0 1]
 set strip_width    [[$first_register getMaster] getWidth]
 set strip_pitch    [expr {3 * $strip_width}]
 set margin         [expr {2 * [$block getDbUnitsPerMicron]}]
-set left_edge      [expr {$corner_x - $lanes_per_tier * $strip_pitch / 2}]
 
 set rows {}
 foreach y [lsort -integer -decreasing [dict keys $::row_segments]] {
@@ -264,11 +263,12 @@ foreach y [lsort -integer -decreasing [dict keys $::row_segments]] {
   }
 }
 
-# Strips in lane and bit order, each as {key members}
-set strips {}
+# Tiers in lane order, each a list of strips in bit order
+set tiers {}
 foreach key [lsort -command key_compare [dict keys $patch_lanes]] {
   set patch_bits  [dict get $patch_lanes $key]
   set source_bits [expr {[dict exists $source_lanes $key] ? [dict get $source_lanes $key] : {}}]
+  set strips {}
   for {set first 0} {$first < [llength $patch_bits]} {incr first $pixel_bits} {
     set last [expr {$first + $pixel_bits - 1}]
     set members {}
@@ -278,68 +278,69 @@ foreach key [lsort -command key_compare [dict keys $patch_lanes]] {
     foreach register [lrange $source_bits $first $last] {
       lappend members [list source_lane {*}$register]
     }
-    lappend strips [list $key $members]
+    lappend strips $members
   }
-}
-set lane_strips [llength $strips]
-foreach key [lsort -command key_compare [dict keys $partial_sums]] {
-  set members {}
-  foreach register [dict get $partial_sums $key] {
-    lappend members [list partial_sum {*}$register]
-  }
-  lappend strips [list $key $members]
-}
-
-# Partial sums start a tier of their own below the lane inputs
-set top_row   0
-set tier_rows 0
-set slot      0
-foreach strip $strips {
-  lassign $strip key members
-  if {$slot == $lane_strips && $slot % $lanes_per_tier != 0} {
-    set slot [expr {($slot / $lanes_per_tier + 1) * $lanes_per_tier}]
-  }
-  set column [expr {$slot % $lanes_per_tier}]
-  if {$column == 0 && $slot > 0} {
-    incr top_row [expr {2 * $tier_rows}]
-    set tier_rows 0
-  }
-  if {[llength $members] > $tier_rows} {
-    set tier_rows [llength $members]
-  }
-  set bottom [expr {$top_row + [llength $members] - 1}]
-  if {$bottom >= [llength $rows]} {
-    error "slices: the SAD strips run out of rows below the notch"
-  }
-
-  # A strip moves right as a whole until every one of its rows is free
-  set start [row_start [expr {$left_edge + $column * $strip_pitch}] [lindex $rows $bottom] 1 $strip_width]
-  for {set step 0} {$step < 400} {incr step} {
-    set x [expr {$start + $step * $::site_width}]
-    set clear 1
-    for {set index 0} {$index < [llength $members]} {incr index} {
-      set inst [lindex $members $index 2]
-      if {[fits $x [lindex $rows [expr {$bottom - $index}]] [[$inst getMaster] getWidth]] eq ""} {
-        set clear 0
-        break
-      }
+  if {[dict exists $partial_sums $key]} {
+    set members {}
+    foreach register [dict get $partial_sums $key] {
+      lappend members [list partial_sum {*}$register]
     }
-    if {$clear} break
+    lappend strips $members
+    dict unset partial_sums $key
   }
-  if {!$clear} {
-    error "slices: no free column for the SAD strip of [join $key ,]"
-  }
+  lappend tiers [list $key $strips]
+}
+if {[dict size $partial_sums] > 0} {
+  error "slices: partial sums of [join [dict keys $partial_sums] {, }] have no lane inputs"
+}
 
-  set index 0
-  foreach member $members {
-    lassign $member group bit inst
-    set y [lindex $rows [expr {$bottom - $index}]]
-    lassign [fix_register $inst $x $y [fits $x $y [[$inst getMaster] getWidth]]] x y orient
-    puts $report "[plain_name $inst] $group [join $key ,] $bit $x $y $orient - -"
-    incr index
+set top_row 0
+set strip_count 0
+foreach tier $tiers {
+  lassign $tier key strips
+  set tier_rows 0
+  foreach members $strips {
+    set tier_rows [expr {max($tier_rows, [llength $members])}]
   }
-  incr slot
+  set left_edge [expr {$corner_x - [llength $strips] * $strip_pitch / 2}]
+  set column 0
+  foreach members $strips {
+    set bottom [expr {$top_row + [llength $members] - 1}]
+    if {$bottom >= [llength $rows]} {
+      error "slices: the SAD strips run out of rows below the notch"
+    }
+
+    # A strip moves right as a whole until every one of its rows is free
+    set start [row_start [expr {$left_edge + $column * $strip_pitch}] [lindex $rows $bottom] 1 $strip_width]
+    for {set step 0} {$step < 400} {incr step} {
+      set x [expr {$start + $step * $::site_width}]
+      set clear 1
+      for {set index 0} {$index < [llength $members]} {incr index} {
+        set inst [lindex $members $index 2]
+        if {[fits $x [lindex $rows [expr {$bottom - $index}]] [[$inst getMaster] getWidth]] eq ""} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} break
+    }
+    if {!$clear} {
+      error "slices: no free column for the SAD strip of [join $key ,]"
+    }
+
+    set index 0
+    foreach member $members {
+      lassign $member group bit inst
+      set y [lindex $rows [expr {$bottom - $index}]]
+      lassign [fix_register $inst $x $y [fits $x $y [[$inst getMaster] getWidth]]] x y orient
+      puts $report "[plain_name $inst] $group [join $key ,] $bit $x $y $orient - -"
+      incr index
+    }
+    incr column
+    incr strip_count
+  }
+  incr top_row [expr {2 * $tier_rows}]
 }
 
 close $report
-puts "slices: [llength $banks] patch banks and [llength $strips] SAD strips placed and fixed, intended places in $run_dir/slices.txt"
+puts "slices: [llength $banks] patch banks and $strip_count SAD strips in [llength $tiers] lanes placed and fixed, intended places in $run_dir/slices.txt"

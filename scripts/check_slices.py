@@ -94,28 +94,27 @@ for key, (macro_key, macro, pins, width) in zip(bank_keys, banks):
             previous = y
 
 # ----------------------------------------------------------------------------
-# SAD lanes: bits up each strip, strips in lane order
+# SAD lanes: bits up each strip, strips in lane order, lanes top down
 # ----------------------------------------------------------------------------
 
 strips = {}
 for register in registers:
     if register["group"] in LANE_GROUPS:
-        strips.setdefault((register["key"], register["bit"] // PIXEL_BITS, register["group"]), []).append(register)
+        strips.setdefault((register["key"], 0, register["bit"] // PIXEL_BITS), []).append(register)
     elif register["group"] == "partial_sum":
-        strips.setdefault((register["key"], 0, register["group"]), []).append(register)
+        strips.setdefault((register["key"], 1, 0), []).append(register)
 
 positions = []
-for strip_key in sorted(strips, key=lambda k: (k[2] == "partial_sum", k[0], k[1], k[2])):
-    members = sorted(strips[strip_key], key=lambda r: r["bit"])
+for strip_key in sorted(strips):
+    members = sorted(strips[strip_key], key=lambda r: (r["group"] == "source_lane", r["bit"]))
     for lower, upper in zip(members, members[1:]):
         if upper["y"] <= lower["y"] or upper["x"] != lower["x"]:
             faults.append("%s out of bit order" % upper["name"])
-    if strip_key[2] != "source_lane":
-        positions.append((strip_key, -members[0]["y"], members[0]["x"]))
+    positions.append((strip_key, -members[-1]["y"], members[0]["x"]))
 
 for (lower_key, lower_y, lower_x), (upper_key, upper_y, upper_x) in zip(positions, positions[1:]):
     if (upper_y, upper_x) <= (lower_y, lower_x):
-        faults.append("strip %s before strip %s" % (upper_key[:2], lower_key[:2]))
+        faults.append("strip %s before strip %s" % (upper_key, lower_key))
 
 # ----------------------------------------------------------------------------
 # Summary
