@@ -1,0 +1,193 @@
+// ============================================================================
+// mcf_sad_array.sv : SAD lanes and evaluation sums
+// ============================================================================
+
+module mcf_sad_array
+  import mcf_pkg::*;
+(
+  input  logic          clk,
+  input  logic          reset,
+  input  logic          test_enable,
+
+  input  logic          lane_valid,
+  input  logic          lane_half,
+  input  logic          lane_first,
+  input  logic          lane_last,
+  input  logic [511:0]  patch_rows,
+  input  logic [511:0]  source_rows,
+
+  output logic          sum_valid,
+  output logic [15:0]   sum
+);
+
+  localparam int LANE_BITS = 128;
+
+  // ----------------------------------------------------------------------------
+  // Control pipeline
+  // ----------------------------------------------------------------------------
+
+  // A row group takes two lane beats at L = 2, so the evaluation starts on the
+  // first half and ends on the second.
+  logic group_start;
+  logic group_end;
+
+  if (PIXEL_LANES == 4) begin : g_full_group
+    assign group_start = lane_first;
+    assign group_end   = lane_last;
+
+    lane_half_unused : assert property (@(posedge clk) disable iff (reset) lane_valid |-> !lane_half);
+  end else begin : g_half_group
+    assign group_start = lane_first & ~lane_half;
+    assign group_end   = lane_last & lane_half;
+  end
+
+  logic input_valid_q;
+  logic input_first_q;
+  logic input_last_q;
+  logic stage_valid_q;
+  logic stage_first_q;
+  logic stage_last_q;
+  logic partial_valid_q;
+  logic partial_first_q;
+  logic partial_last_q;
+  logic sum_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      input_valid_q   <= 1'b0;
+      stage_valid_q   <= 1'b0;
+      partial_valid_q <= 1'b0;
+      sum_valid_q     <= 1'b0;
+    end else begin
+      input_valid_q   <= lane_valid;
+      stage_valid_q   <= input_valid_q;
+      partial_valid_q <= stage_valid_q;
+      sum_valid_q     <= partial_valid_q & partial_last_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    input_first_q   <= group_start;
+    input_last_q    <= group_end;
+    stage_first_q   <= input_first_q;
+    stage_last_q    <= input_last_q;
+    partial_first_q <= stage_first_q;
+    partial_last_q  <= stage_last_q;
+  end
+
+  // ----------------------------------------------------------------------------
+  // Lane-input clock gate
+  // ----------------------------------------------------------------------------
+
+  logic lane_clk;
+
+  mcf_clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (lane_valid | reset),
+    .test_enable (test_enable),
+    .gated_clk   (lane_clk)
+  );
+
+  // ----------------------------------------------------------------------------
+  // Pixel lanes
+  // ----------------------------------------------------------------------------
+
+  logic [PIXEL_LANES-1:0][11:0] lane_sums;
+
+  for (genvar lane = 0; lane < PIXEL_LANES; lane++) begin : g_lane
+
+    // Row select
+    logic [LANE_BITS-1:0] patch_lane_d;
+    logic [LANE_BITS-1:0] source_lane_d;
+
+    if (PIXEL_LANES == 4) begin : g_row
+      assign patch_lane_d  = patch_rows[LANE_BITS*lane +: LANE_BITS];
+      assign source_lane_d = source_rows[LANE_BITS*lane +: LANE_BITS];
+    end else begin : g_row
+      assign patch_lane_d  = lane_half ? patch_rows[LANE_BITS*(lane+2) +: LANE_BITS]
+                                       : patch_rows[LANE_BITS*lane +: LANE_BITS];
+      assign source_lane_d = lane_half ? source_rows[LANE_BITS*(lane+2) +: LANE_BITS]
+                                       : source_rows[LANE_BITS*lane +: LANE_BITS];
+    end
+
+    // Lane inputs
+    logic [LANE_BITS-1:0] patch_lane_q;
+    logic [LANE_BITS-1:0] source_lane_q;
+
+    always_ff @(posedge lane_clk) begin
+      patch_lane_q  <= patch_lane_d;
+      source_lane_q <= source_lane_d;
+    end
+
+    // Stage A: absolute differences and pair sums
+    logic [7:0][8:0] pair_sum_d;
+    logic [7:0][8:0] pair_sum_q;
+
+    for (genvar pair = 0; pair < 8; pair++) begin : g_pair
+      logic [1:0][7:0] difference;
+
+      for (genvar side = 0; side < 2; side++) begin : g_side
+        localparam int PIXEL = 2 * pair + side;
+
+        logic [7:0] patch_pixel;
+        logic [7:0] source_pixel;
+        logic [8:0] forward;
+        logic [7:0] backward;
+
+        assign patch_pixel      = patch_lane_q[8*PIXEL +: 8];
+        assign source_pixel     = source_lane_q[8*PIXEL +: 8];
+        assign forward          = {1'b0, patch_pixel} - {1'b0, source_pixel};
+        assign backward         = source_pixel - patch_pixel;
+        assign difference[side] = forward[8] ? backward : forward[7:0];
+      end
+
+      assign pair_sum_d[pair] = {1'b0, difference[0]} + {1'b0, difference[1]};
+    end
+
+    always_ff @(posedge clk) begin
+      pair_sum_q <= pair_sum_d;
+    end
+
+    // Stage B: rest of the tree
+    logic [3:0][9:0]  quad_sum;
+    logic [1:0][10:0] octet_sum;
+    logic [11:0]      partial_sum_q;
+
+    for (genvar quad = 0; quad < 4; quad++) begin : g_quad
+      assign quad_sum[quad] = {1'b0, pair_sum_q[2*quad]} + {1'b0, pair_sum_q[2*quad+1]};
+    end
+
+    assign octet_sum[0] = {1'b0, quad_sum[0]} + {1'b0, quad_sum[1]};
+    assign octet_sum[1] = {1'b0, quad_sum[2]} + {1'b0, quad_sum[3]};
+
+    always_ff @(posedge clk) begin
+      partial_sum_q <= {1'b0, octet_sum[0]} + {1'b0, octet_sum[1]};
+    end
+
+    assign lane_sums[lane] = partial_sum_q;
+  end
+
+  // ----------------------------------------------------------------------------
+  // Evaluation sum
+  // ----------------------------------------------------------------------------
+
+  logic [15:0] running_sum_q;
+  logic [15:0] group_sum;
+
+  always_comb begin
+    group_sum = '0;
+    for (int lane = 0; lane < PIXEL_LANES; lane++) begin
+      group_sum = group_sum + 16'(lane_sums[lane]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (partial_valid_q) begin
+      running_sum_q <= (partial_first_q ? 16'd0 : running_sum_q) + group_sum;
+    end
+  end
+
+  assign sum_valid = sum_valid_q;
+  assign sum       = running_sum_q;
+
+endmodule
