@@ -29,10 +29,13 @@ module mcf_sched
   output logic                   slot_release
 );
 
+  // The slot is the entry's index, so only the sequence number's upper bits
+  // are kept
   typedef struct packed {
     logic [15:0]    block_x;
     logic [15:0]    block_y;
     logic [7:0]     reference;
+    logic [15:4]    sequence_upper;
     logic           hint_framing_error;
     vector_t [3:0]  means;
   } entry_t;
@@ -50,8 +53,8 @@ module mcf_sched
 
   // Blocks leave in sequence order, so every count is kept from the oldest
   // block: received, waiting for requests and loaded with patches.
-  logic [15:0]  job_sequence_q;
-  logic [15:0]  request_sequence_q;
+  logic [3:0]   job_slot_q;
+  logic [3:0]   request_slot_q;
   logic [4:0]   occupancy_q;
   logic [4:0]   waiting_q;
   logic [1:0]   loaded_q;
@@ -62,15 +65,15 @@ module mcf_sched
   // preq_ready, which arrives late, reaches no adder.
   always_ff @(posedge clk) begin
     if (reset) begin
-      job_sequence_q     <= '0;
-      request_sequence_q <= '0;
+      job_slot_q         <= '0;
+      request_slot_q     <= '0;
       occupancy_q        <= '0;
       waiting_q          <= '0;
       loaded_q           <= '0;
       requests_done_q    <= 1'b0;
     end else begin
-      job_sequence_q     <= job_sequence_q + 16'(job_done);
-      request_sequence_q <= request_sequence_q + 16'(requests_done_q);
+      job_slot_q         <= job_slot_q + 4'(job_done);
+      request_slot_q     <= request_slot_q + 4'(requests_done_q);
       occupancy_q        <= occupancy_q + 5'(desc_valid) - 5'(job_done);
       waiting_q          <= waiting_q + 5'(desc_valid) - 5'(requests_done_q);
       loaded_q           <= loaded_q + 2'(fill_done) - 2'(job_done);
@@ -101,6 +104,7 @@ module mcf_sched
       entry_q.block_x            <= desc.block_x;
       entry_q.block_y            <= desc.block_y;
       entry_q.reference          <= desc.reference;
+      entry_q.sequence_upper     <= desc.sequence_number[15:4];
       entry_q.hint_framing_error <= desc.hint_framing_error;
       entry_q.means              <= desc.means;
     end
@@ -124,9 +128,9 @@ module mcf_sched
   logic [2:0]    request_candidate_q;
   logic          stage_load;
   logic          stage_move;
-  logic [3:0]    request_slot;
+  logic [15:0]   request_sequence;
 
-  assign request_slot  = request_sequence_q[3:0];
+  assign request_sequence = {entry[request_slot_q].sequence_upper, request_slot_q};
   assign stage_move    = stage_valid_q && (!preq_valid || preq_ready);
   assign stage_load    = waiting_q != '0
                          && !(stage_valid_q && stage_candidate_q == 3'd4)
@@ -149,9 +153,9 @@ module mcf_sched
   always_ff @(posedge clk) begin
     if (stage_load) begin
       stage_candidate_q <= request_candidate_q;
-      stage_mean_q      <= request_candidate_q == 3'd4 ? '0 : entry[request_slot].means[request_candidate_q[1:0]];
-      stage_x_q         <= entry[request_slot].block_x[11:0];
-      stage_y_q         <= entry[request_slot].block_y[11:0];
+      stage_mean_q      <= request_candidate_q == 3'd4 ? '0 : entry[request_slot_q].means[request_candidate_q[1:0]];
+      stage_x_q         <= entry[request_slot_q].block_x[11:0];
+      stage_y_q         <= entry[request_slot_q].block_y[11:0];
     end
   end
 
@@ -177,10 +181,10 @@ module mcf_sched
 
   always_ff @(posedge clk) begin
     if (stage_move) begin
-      preq_data_q <= {request_sequence_q,
-                      entry[request_slot].reference,
-                      request_sequence_q[3:0],
-                      request_sequence_q[0],
+      preq_data_q <= {request_sequence,
+                      entry[request_slot_q].reference,
+                      request_slot_q,
+                      request_slot_q[0],
                       stage_candidate_q,
                       origin_y,
                       origin_x};
@@ -197,11 +201,13 @@ module mcf_sched
   // The next block to fill follows the loaded ones. Its set is free while
   // fewer than two blocks are loaded, since the block two earlier has then
   // ended its search.
+  logic [3:0] fill_slot;
   logic [1:0] tag_error_q;
   logic [1:0] framing_error_q;
 
   assign fill_ready    = 5'(loaded_q) < occupancy_q && loaded_q != 2'd2;
-  assign fill_sequence = job_sequence_q + 16'(loaded_q);
+  assign fill_slot     = job_slot_q + 4'(loaded_q);
+  assign fill_sequence = {entry[fill_slot].sequence_upper, fill_slot};
 
   always_ff @(posedge clk) begin
     if (fill_done) begin
@@ -237,7 +243,7 @@ module mcf_sched
   );
 
   always_ff @(posedge job_clk) begin
-    job_entry_q <= entry[job_sequence_q[3:0]];
+    job_entry_q <= entry[job_slot_q];
   end
 
   assign job_valid = job_valid_q;
@@ -245,12 +251,12 @@ module mcf_sched
   assign job.block.block_x            = job_entry_q.block_x;
   assign job.block.block_y            = job_entry_q.block_y;
   assign job.block.reference          = job_entry_q.reference;
-  assign job.block.sequence_number    = job_sequence_q;
-  assign job.block.slot               = job_sequence_q[3:0];
+  assign job.block.sequence_number    = {job_entry_q.sequence_upper, job_slot_q};
+  assign job.block.slot               = job_slot_q;
   assign job.block.hint_framing_error = job_entry_q.hint_framing_error;
   assign job.block.means              = job_entry_q.means;
-  assign job.patch_tag_error          = tag_error_q[job_sequence_q[0]];
-  assign job.patch_framing_error      = framing_error_q[job_sequence_q[0]];
+  assign job.patch_tag_error          = tag_error_q[job_slot_q[0]];
+  assign job.patch_framing_error      = framing_error_q[job_slot_q[0]];
 
   for (genvar candidate = 0; candidate < 4; candidate++) begin : g_candidate
     assign job.candidates[candidate].x = integer_pel(job_entry_q.means[candidate].x);
@@ -288,13 +294,13 @@ module mcf_sched
 
   desc_in_order : assert property (
     @(posedge clk) disable iff (reset)
-    desc_valid |-> desc.sequence_number == job_sequence_q + 16'(occupancy_q)
+    desc_valid |-> desc.slot == job_slot_q + 4'(occupancy_q)
                    && desc.slot == desc.sequence_number[3:0]
   );
 
   job_done_shown : assert property (
     @(posedge clk) disable iff (reset)
-    job_done |-> job_valid_q && request_sequence_q != job_sequence_q
+    job_done |-> job_valid_q && waiting_q < occupancy_q
   );
 
   fill_done_ready : assert property (
