@@ -131,12 +131,12 @@ module mcf_sched
   logic [15:0]   request_sequence;
 
   assign request_sequence = {entry[request_slot_q].sequence_upper, request_slot_q};
-  assign stage_move    = stage_valid_q && (!preq_valid || preq_ready);
-  assign stage_load    = waiting_q != '0
-                         && !(stage_valid_q && stage_candidate_q == 3'd4)
-                         && !requests_done_q
-                         && (!stage_valid_q || stage_move);
-  assign requests_done = stage_move && stage_candidate_q == 3'd4;
+  assign stage_move       = stage_valid_q && (!preq_valid || preq_ready);
+  assign stage_load       = waiting_q != '0
+                            && !(stage_valid_q && stage_candidate_q == 3'd4)
+                            && !requests_done_q
+                            && (!stage_valid_q || stage_move);
+  assign requests_done    = stage_move && stage_candidate_q == 3'd4;
 
   always_ff @(posedge clk) begin
     if (reset) begin
