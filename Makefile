@@ -24,6 +24,16 @@ FLOW_SDC       := constraints/flow.sdc
 LIBRARIES      := flow/libraries.tcl flow/config.mk tools/tools.mk
 STAMP           = flow/stamp.sh
 
+# Settings of flow/config.mk go into every stamp, so a value given on the
+# command line redoes the stages too.
+SETTINGS       := DIE_HEIGHT CORE_UTILIZATION MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y PLACE_DENSITY \
+                  CELL_PAD_IN_SITES_GLOBAL_PLACEMENT CTS_BUF_LIST CTS_ROOT_BUF CTS_MAX_SLEW CTS_MAX_SKEW \
+                  SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
+                  MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENTS
+SETTING_WORDS   = $(foreach setting,$(SETTINGS),$(setting)=$(subst $(space),_,$($(setting))))
+empty          :=
+space          := $(empty) $(empty)
+
 # Each stage's stamp holds the contents of its inputs, so a stage is redone
 # when an input changes, not when it is only rebuilt alike.
 
@@ -65,33 +75,33 @@ final:     $(FLOW)/6_final.odb
 
 $(STAMPS)/floorplan.sha: FORCE $(FLOW)/synth/synth.v
 	@$(STAMP) $@ $(FLOW)/synth/synth.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/grid.tcl \
-	  $(wildcard flow/scan_swap.tcl) $(FLOW_SDC) $(LIBRARIES) -- $(DIE_HEIGHT)
+	  $(wildcard flow/scan_swap.tcl) $(FLOW_SDC) $(LIBRARIES) -- $(SETTING_WORDS)
 $(FLOW)/1_floorplan.odb: $(STAMPS)/floorplan.sha
 	$(call run_stage,floorplan,1_floorplan)
 
 $(STAMPS)/place.sha: FORCE $(FLOW)/1_floorplan.odb
 	@$(STAMP) $@ $(FLOW)/1_floorplan.odb flow/place.tcl flow/layers.tcl \
-	  $(wildcard flow/slices.tcl flow/scan_stitch.tcl) $(FLOW_SDC) $(LIBRARIES)
+	  $(wildcard flow/slices.tcl flow/scan_stitch.tcl) $(FLOW_SDC) $(LIBRARIES) -- $(SETTING_WORDS)
 $(FLOW)/2_place.odb: $(STAMPS)/place.sha
 	$(call run_stage,place,2_place)
 
 $(STAMPS)/cts.sha: FORCE $(FLOW)/2_place.odb
-	@$(STAMP) $@ $(FLOW)/2_place.odb flow/cts.tcl flow/sram_clocks.tcl flow/layers.tcl $(FLOW_SDC) $(LIBRARIES)
+	@$(STAMP) $@ $(FLOW)/2_place.odb flow/cts.tcl flow/sram_clocks.tcl flow/layers.tcl $(FLOW_SDC) $(LIBRARIES) -- $(SETTING_WORDS)
 $(FLOW)/3_cts.odb: $(STAMPS)/cts.sha
 	$(call run_stage,cts,3_cts)
 
 $(STAMPS)/groute.sha: FORCE $(FLOW)/3_cts.odb
-	@$(STAMP) $@ $(FLOW)/3_cts.odb flow/groute.tcl flow/layers.tcl $(FLOW_SDC) $(LIBRARIES)
+	@$(STAMP) $@ $(FLOW)/3_cts.odb flow/groute.tcl flow/layers.tcl $(FLOW_SDC) $(LIBRARIES) -- $(SETTING_WORDS)
 $(FLOW)/4_groute.odb: $(STAMPS)/groute.sha
 	$(call run_stage,groute,4_groute)
 
 $(STAMPS)/route.sha: FORCE $(FLOW)/4_groute.odb
-	@$(STAMP) $@ $(FLOW)/4_groute.odb $(FLOW)/4_groute.guide flow/droute.tcl flow/layers.tcl $(LIBRARIES)
+	@$(STAMP) $@ $(FLOW)/4_groute.odb $(FLOW)/4_groute.guide flow/droute.tcl flow/layers.tcl $(LIBRARIES) -- $(SETTING_WORDS)
 $(FLOW)/5_route.odb: $(STAMPS)/route.sha
 	$(call run_stage,droute,5_route)
 
 $(STAMPS)/final.sha: FORCE $(FLOW)/5_route.odb
-	@$(STAMP) $@ $(FLOW)/5_route.odb flow/finish.tcl $(FLOW_SDC) $(LIBRARIES)
+	@$(STAMP) $@ $(FLOW)/5_route.odb flow/finish.tcl $(FLOW_SDC) $(LIBRARIES) -- $(SETTING_WORDS)
 $(FLOW)/6_final.odb: $(STAMPS)/final.sha
 	$(call run_stage,finish,6_final)
 
@@ -103,7 +113,7 @@ $(FLOW)/6_final.odb: $(STAMPS)/final.sha
 eco: $(FLOW)/7_eco.odb
 
 $(STAMPS)/eco.sha: FORCE $(FLOW)/6_final.odb
-	@$(STAMP) $@ $(FLOW)/6_final.odb flow/eco.tcl $(wildcard eco/*.tcl) $(FLOW_SDC) $(LIBRARIES)
+	@$(STAMP) $@ $(FLOW)/6_final.odb flow/eco.tcl $(wildcard eco/*.tcl) $(FLOW_SDC) $(LIBRARIES) -- $(SETTING_WORDS)
 $(FLOW)/7_eco.odb: $(STAMPS)/eco.sha
 	$(call run_stage,eco,7_eco)
 
