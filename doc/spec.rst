@@ -1,0 +1,356 @@
+.. ===========================================================================
+.. spec.rst : design specification of Bluebottle-MCF
+.. ===========================================================================
+
+=====================================
+Bluebottle-MCF design specification
+=====================================
+
+1. Design
+=========
+
+Bluebottle-MCF is the render-hint motion candidate fuser of one encoder core.
+The SoC carries two instances, one per core. For each 16x16 block it reads the
+renderer's per-pixel motion hints, clusters them into four candidate vectors,
+fetches a reference patch for each candidate and for the zero vector, scores
+the five candidates by SAD, refines the best one over its eight integer
+neighbors and returns the result to the mode decision.
+
+The block is one hard macro in ASAP7, hardened as one level named
+``bluebottle_mcf``, with one clock at 678 ps (1.475 GHz). Its function at the
+ports, with every field and rounding rule, is given in the Interface
+specification. This document gives the implementation: sizes, schedule,
+memories, clocking, timing budget, floorplan, power and scan.
+
+2. Size and throughput
+======================
+
+The sizing parameter is ``PIXEL_LANES`` (L) in ``mcf_pkg``. The macro is built
+at L = 4. The RTL also elaborates and is tested at L = 2. L = 3 lies in the
+accepted range of 2 to 4 but does not divide the 16 block rows, so elaboration
+stops with a message.
+
+The main figures follow from L as the table below shows.
+
+==========================================  =======================  ============
+Figure                                      Rule                     L = 4
+==========================================  =======================  ============
+Block period T                              256 / L                  64 cycles
+SAD lanes                                   16 L                     64
+SAD work per block                          13 evaluations x 16 / L  52 cycles
+Refine turn-around, limit                   fixed                    10 cycles
+Refine turn-around, as built                fixed                    8 cycles
+Search time per block                       52 + 8                   60 cycles
+Patch beats per block                       5 x 9                    45
+==========================================  =======================  ============
+
+The search takes 60 of the 64 cycles of a block period, so four cycles are
+left. Any stage added to the turn-around loop costs throughput once the search
+exceeds T. The testbench's sustained workload measures the mean interval X
+between result packets, and the sign-off goal holds X L to at most 256.
+
+3. Units
+========
+
+The units are listed in the table below with their synthesized cell counts at
+L = 4 before scan and clock tree. The counts are from the synthesis run named
+in the run table (section 12).
+
+===================  ===========================================================
+Module               Function
+===================  ===========================================================
+``mcf_hint_in``      hint stream slave, configuration registers, raster
+                     position, sequence number, framing check, luma write
+                     port, count of blocks in flight
+``mcf_cluster``      two hint tiles, pass-1 quadrant sums, seed division,
+                     delayed tile write, pass 2 with 4 L distance units,
+                     weighted cluster sums, final means
+``mcf_divider``      iterative rounded division, eight instances shared by
+                     seeds and final means
+``mcf_sched``        16-entry block descriptor queue, integer rounding, five
+                     requests per block, patch set tracking, search jobs
+``mcf_patch_in``     patch stream slave, tag and framing checks, writes of two
+                     rows a beat into the filling set
+``mcf_patch_store``  eight patch banks, per-bank read-data and alignment
+                     registers, row rotation and set select
+``mcf_luma_queue``   eight two-port luma banks as a 16-block ring
+``mcf_search``       job sequencing, read commands, best select, refinement,
+                     result fields
+``mcf_sad_array``    lane-input registers, 16 L absolute differences, two-stage
+                     adder tree per pixel lane, evaluation sums
+``mcf_result_out``   result queue and stream master
+wrappers             ``mcf_sram_sp_64x256``, ``mcf_sram_tp_64x64``,
+                     ``mcf_clock_gate``, ``mcf_reset_sync``
+===================  ===========================================================
+
+Weighted sums are exact. A weight is at most 256, so a product with a 16-bit
+component fits 24 bits signed and the sum of 256 products fits 32 bits
+signed. The weight sum of a cluster needs 17 bits. Pass-1 products are kept
+in carry-save form with each component offset by 2^15, so that every partial
+product is unsigned, and the offset is removed with one term per beat.
+
+4. Block schedule
+=================
+
+4.1 Front end
+-------------
+
+Times count from the cycle in which a block's beat leaves the boundary
+register. The seed latency S is the delay of a beat's tile write after its
+pixel output, and is set by the pass-1 pipeline (3 cycles) and the division
+(9 cycles) less the two cycles from a tile read to the distance stage, so
+S = 10. The stages of one block at L = 4 are listed below.
+
+===================================  =======================  ================
+Stage                                Cycles at L = 4          Resource
+===================================  =======================  ================
+Hint receive, pass-1 products        0 to 63                  input slice
+Pass-1 sums, seed division           64 to 75                 dividers
+Hint-tile write, delayed by S        10 to 73                 tile t
+Pass 2, four pixels a cycle          74 to 137                tile t, seeds
+Cluster sums snapshot, final means   about 142 to 152         dividers
+Descriptor to the scheduler          90 cycles after beat 63  queue
+===================================  =======================  ================
+
+A hint tile is single-ported and at L = 4 busy in every cycle, with 64 writes
+and 64 reads per 128 cycles. Because the tile write is delayed by exactly S,
+block n + 2 writes tile t from the cycle in which pass 2 of block n ends. The
+cluster asserts that a tile never gets two accesses in one cycle.
+
+Each division takes 9 cycles on one of the eight dividers. Seeds always take
+the dividers, so that S stays constant. Final means are divided from a
+snapshot of the block's cluster sums, and a final division that meets a seed
+division is restarted after it. The descriptor latency is therefore 90 cycles
+at full rate and at most 107 cycles at L = 4 (154 and 171 at L = 2). Each
+block's seeds are held until its final division, because an empty cluster
+takes its seed as its mean.
+
+4.2 Requests, patches and search
+--------------------------------
+
+The scheduler issues a block's first request three cycles after its
+descriptor and one request a cycle after that. Requests run ahead of the
+patches by as many blocks as the queue holds. The patch sets alternate by
+block, and the set of block n + 2 is filled only after the search of block n
+has ended, so the filling set is only written and the active set only read.
+
+A search job starts once all 45 beats of the oldest block are in its set. It
+reads four rows a cycle for 5 candidates and then 8 neighbors, 13 evaluations
+of 16 / L cycles. A read command reaches the lane-input registers at the
+fourth edge: the macros latch the address at the first, the read-data
+registers load at the second, the alignment registers at the third and the
+lane inputs at the fourth.
+
+4.3 Refine turn-around
+----------------------
+
+From the edge at which the last candidate row group enters the lane-input
+registers, the loop is: stage A (1), partial sums (2), evaluation sum (3),
+best select (4), patch-bank address latched by the macros (5), read-data
+registers (6), alignment registers (7) and lane inputs (8). The best-select
+register drives the read candidate directly, and patch k uses words 8k to
+8k + 4 of each bank, so the bank address is the candidate and the row
+quotient side by side, with no adder on the loop. ``mcf_search`` asserts the
+limit of 10 cycles in every simulation.
+
+4.4 Luma ring and cache latency
+-------------------------------
+
+A block holds its luma slot from its first hint beat to the end of its
+search, so the 16-slot ring covers 16 T = 1,024 cycles at L = 4. Of these the
+block spends about 155 cycles up to its last request, 45 beats receiving
+patches and 60 cycles of search. The reference-cache latency that keeps the
+full throughput, from a block's last request to the last beat of its patches,
+is therefore about 760 cycles at L = 4. A longer latency lowers the
+throughput in proportion. The integration notes state the figure measured by
+the testbench.
+
+5. Memories
+===========
+
+Eighteen ASAP7 fakeram macros are used, each behind a wrapper. Their Liberty
+views are single-corner typical, so every figure that rests on them is an
+estimate, and sign-off derates them by 10%.
+
+===================  ===================  =====  ===========  =============  ==========================
+Use                  Macro                Count  Words x bits Size (um)      Accesses per block
+===================  ===================  =====  ===========  =============  ==========================
+Hint tiles           fakeram7_64x256      2      64 x 256     33.25 x 46.8   64 writes, 64 reads
+Patch banks          fakeram7_64x256      8      64 x 256     33.25 x 46.8   90 row writes, 52 reads
+Luma queue           fakeregfile_64x64    8      64 x 64      8.36 x 28.0    64 masked writes, 52 reads
+===================  ===================  =====  ===========  =============  ==========================
+
+A patch row of 32 pixels is one 256-bit word. Row r of candidate k's patch
+lies in bank r mod 4 of its set, at word 8k + r / 4, so that any four
+consecutive rows lie in four banks. Only pixels 0 to 17 of a row can reach the
+SAD lanes, so only those 144 bits of each bank are registered. Each bank's
+row is shifted by dx (0 to 2 pixels) to 16 pixels, and the four rows are
+rotated by dy mod 4 into lane order.
+
+A hint-tile word holds the four pixels of one beat, 40 bits each (x, y and
+``depth[23:16]``). A luma word is 512 bits across the eight banks and holds
+four source rows of 16 pixels. Beat b of slot t goes to word 4t + b / 16 of
+bank 2((b / 4) mod 4) + (b mod 4) / 2.
+
+Every macro has all its pins on its west edge on M4, with read data in the
+lower 12.3 um and write data from 19.5 to 31.8 um. The views give 218 ps from
+clock to output, 50 ps setup and 50 ps hold.
+
+6. Clocks, resets and modes
+===========================
+
+6.1 Clock
+---------
+
+There is one clock, ``clk``, at 678 ps. Scan shift runs the same port at
+10 ns. The two timing modes are listed in the table below.
+
+========  ==========  ====================================  =======================
+Mode      Period      Case analysis                         Constraints
+========  ==========  ====================================  =======================
+func      0.678 ns    ``scan_en`` = 0, ``test_mode`` = 0    ``constraints/func.sdc``
+shift     10.0 ns     ``scan_en`` = 1, ``test_mode`` = 1    ``constraints/shift.sdc``
+========  ==========  ====================================  =======================
+
+Uncertainty is 20 ps for setup and 8 ps for hold in both modes. Port delays
+count from the mean clock arrival at the registers. Inputs take a minimum
+delay of 0. In shift mode every port has 4.0 ns of input and output delay, 40%
+of the shift period. The flow's own repair constraints leave ``scan_en`` and
+``test_mode`` free, with the shift budget on ``scan_en``, because an ICG whose
+test enable is held at 1 passes no edge in the timer and its registers would
+get no hold repair in shift.
+
+Clock gates are ASAP7 ICG cells behind ``mcf_clock_gate``, with the test
+enable driven by ``scan_en``. Each gate's enable is ORed with the unit's
+reset, so a synchronous reset reaches the registers behind a closed gate.
+
+6.2 Reset
+---------
+
+``rst_n`` is synchronized by a two-flop wrapper, bypassed by ``rst_n`` in test
+mode, whose output feeds a two-stage registered reset tree and one reset
+register per unit group (front end, memory side, search). Every other
+register takes a synchronous reset or none, so every functional register can
+be a scan flop. The units' registers are cleared from the fourth edge after
+``rst_n`` is first seen low, and run again from the sixth edge after it
+rises. The minimum
+reset length of 8 cycles covers the synchronizer, the tree and one edge of
+the units' synchronous reset with margin.
+
+``hint_tready``, ``patch_tready``, ``preq_valid`` and ``result_tvalid`` are
+ANDed with ``rst_n`` at the top, so that no transfer completes once the logic
+behind them is in reset. That path crosses the die and cannot fit the time
+that the two port budgets leave in one cycle, so it is timed over two cycles.
+The top asserts that the units stay out of reset for the first two edges
+after ``rst_n`` is seen low, which is what makes the second cycle safe.
+
+7. Timing budget
+================
+
+At the slow corner (SS, 0.63 V, 100 C) a register-to-register path gets 678 ps
+less 20 ps of uncertainty, the scan flop's clock to output (73 ps in LVT,
+about 100 ps in RVT for SDFHx1), about 25 ps of setup and 5% derate on data
+and clock. About 500 to 520 ps remain for logic and wire. Paths into and out
+of the macros carry a further 10% derate.
+
+The paths that shape the RTL are listed below.
+
+=============================================  ==========  =======================================
+Path                                           Estimate    Implementation
+=============================================  ==========  =======================================
+SRAM read data to read-data register           240+40 ps   register beside the bank's pins
+Read-data register, shift, alignment register  150 ps      in the bank's slice
+Alignment, rotation, set select, lane input    300 ps      lane inputs near the notch corner
+Lane input, differences, first compression     350 ps      stage A
+Stage A, rest of the tree, partial sum         400 ps      stage B
+Seeds to distance units, argmin of four        600 ps      two stages, seeds copied per lane
+Weight multiply and accumulate                 650 ps      carry-save products, lane-sum stage
+Hint input to first register                   388 ps      boundary register, no logic before it
+Patch input to first register                  318 ps      boundary register, no logic before it
+=============================================  ==========  =======================================
+
+Hold into the macros is 50 ps at every corner on 3,776 macro inputs. The flow
+clocks the macros early by a planned offset rather than padding every input
+with delay buffers.
+
+8. Floorplan
+============
+
+The outline is a 2:1 rectangle of W by H less a north-east notch of 0.35 W by
+0.45 H, so its area is 0.8425 W H. The macros take 17,434 um2. At the plan's
+cell area of 11,200 um2 and 63% utilization the outline needs about
+45,450 um2, which gives W = 328 um and H = 164 um. The flow fits H to the
+synthesized netlist at 63% of the L shape, rounded to the row grid, and W is
+2 H.
+
+The notch is left empty in every layer. The die is a polygon with the notch
+cut out, so its edges are part of the die boundary. The macro regions are
+listed below, as fractions of the outline where the flow scales them.
+
+=========================  ===============================================  ==========================================
+Region                     Place                                            Reason
+=========================  ===============================================  ==========================================
+Patch set 0                top edge, west of the notch                      beside the notch's west edge
+Patch set 1                bottom edge, below the notch, flipped in y       read pins facing north
+Hint tiles                 bottom edge, west end, pins facing each other    next to the hint pins
+Luma queue                 two rows of four in the middle                   between clustering and the SAD array
+Clustering                 west half                                        between the hint tiles and the luma queue
+Scheduler, patch input     along both notch edges                           beside the request and patch pins
+SAD array, search          around the notch's inner corner                  equidistant from both patch sets
+Result output              east edge below the notch                        beside the result pins
+=========================  ===============================================  ==========================================
+
+Banks in a row are paired with their pin edges facing a shared channel,
+because the read-data and alignment registers of both banks sit there. A
+bank's data-pin span is its read and write data pins, y 0.05 to 31.8 um of the
+macro, and the bit-slice script places each bank's read-data and alignment
+registers in bit order within that span. The SAD lane-input and partial-sum
+registers are placed in lane and bit order near the notch's inner corner. All
+these locations are fixed before global placement and are checked again on
+the routed database.
+
+Pins are on M4 on vertical edges and on M5 on horizontal ones. Hints use the
+west edge, patch requests and patches the two inner edges of the notch,
+results the east edge below the notch, and clock, reset and test the south
+edge.
+
+9. Power, IR drop and threshold voltage
+=======================================
+
+Signals route on M1 to M7. The grid has rails on M1 and M2, straps on M5 and
+M6, and M7 straps that are the block's supply pins. M8 and M9 belong to the
+SoC grid. Sign-off feeds each rail where the SoC's M8 straps cross the
+block's M7 straps, at the pitch given in the integration notes. Static drop
+is held to 3% per rail, counting 2.5 mW for each 64x256 and 1.2 mW for each
+64x64 macro. Synthesis and repair may use LVT, RVT and SLVT cells, with SLVT
+at most 35% of cells.
+
+10. Scan
+========
+
+Sixteen chains are balanced to within one flop and stitched by placement
+after the first global placement. ASAP7's scan flops have only QN and no
+asynchronous reset, so chains invert between stages, and the synchronous
+reset allows every functional register to be scanned. The reset
+synchronizer's flops are not scanned, so no chain ends on a synchronizer
+stage. Shift mode is timed at 10 ns, and a shift simulation flushes every
+chain of the routed netlist.
+
+11. Sign-off and own checks
+===========================
+
+The installed sign-off command judges the macro, configured by
+``signoff/bluebottle_mcf.toml``, which includes the locked limits. The
+project's own scripts cover what the command does not measure: utilization
+inside the notched outline, the SLVT share, pin edges and layers, macro
+orientation, scan chain count and balance, the bit-slice locations in the
+routed database, the refine turn-around (the assertion in ``mcf_search``),
+a scan shift simulation of every chain and a short four-state reset
+simulation in which no control output is unknown after reset.
+
+12. Runs
+========
+
+The run table in ``runs/`` lists every flow run that decided something, with
+its stage, slack, overflow, DRC count and area, and each figure in this
+document that comes from a run names it there.
