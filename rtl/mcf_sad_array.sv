@@ -119,49 +119,60 @@ module mcf_sad_array
       source_lane_q <= source_lane_d;
     end
 
-    // Stage A: absolute differences and pair sums
-    logic [7:0][8:0] pair_sum_d;
-    logic [7:0][8:0] pair_sum_q;
+    // Stage A: absolute differences, then two carry-save levels that take
+    // each quad of pixels to a sum and a carry word
+    logic [15:0][7:0] difference;
+    logic [3:0][8:0]  quad_sum_q;
+    logic [3:0][8:0]  quad_carry_q;
 
-    for (genvar pair = 0; pair < 8; pair++) begin : g_pair
-      logic [1:0][7:0] difference;
+    for (genvar pixel = 0; pixel < 16; pixel++) begin : g_pixel
+      logic [7:0] patch_pixel;
+      logic [7:0] source_pixel;
+      logic [8:0] forward;
+      logic [7:0] backward;
 
-      for (genvar side = 0; side < 2; side++) begin : g_side
-        localparam int PIXEL = 2 * pair + side;
-
-        logic [7:0] patch_pixel;
-        logic [7:0] source_pixel;
-        logic [8:0] forward;
-        logic [7:0] backward;
-
-        assign patch_pixel      = patch_lane_q[8*PIXEL +: 8];
-        assign source_pixel     = source_lane_q[8*PIXEL +: 8];
-        assign forward          = {1'b0, patch_pixel} - {1'b0, source_pixel};
-        assign backward         = source_pixel - patch_pixel;
-        assign difference[side] = forward[8] ? backward : forward[7:0];
-      end
-
-      assign pair_sum_d[pair] = {1'b0, difference[0]} + {1'b0, difference[1]};
+      assign patch_pixel       = patch_lane_q[8*pixel +: 8];
+      assign source_pixel      = source_lane_q[8*pixel +: 8];
+      assign forward           = {1'b0, patch_pixel} - {1'b0, source_pixel};
+      assign backward          = source_pixel - patch_pixel;
+      assign difference[pixel] = forward[8] ? backward : forward[7:0];
     end
-
-    always_ff @(posedge clk) begin
-      pair_sum_q <= pair_sum_d;
-    end
-
-    // Stage B: rest of the tree
-    logic [3:0][9:0]  quad_sum;
-    logic [1:0][10:0] octet_sum;
-    logic [11:0]      partial_sum_q;
 
     for (genvar quad = 0; quad < 4; quad++) begin : g_quad
-      assign quad_sum[quad] = {1'b0, pair_sum_q[2*quad]} + {1'b0, pair_sum_q[2*quad+1]};
+      logic [7:0] first_sum;
+      logic [7:0] first_carry;
+      logic [8:0] second_a;
+      logic [8:0] second_b;
+      logic [8:0] second_c;
+
+      assign first_sum   = difference[4*quad] ^ difference[4*quad+1] ^ difference[4*quad+2];
+      assign first_carry = (difference[4*quad] & difference[4*quad+1])
+                           | (difference[4*quad] & difference[4*quad+2])
+                           | (difference[4*quad+1] & difference[4*quad+2]);
+
+      assign second_a = {1'b0, first_sum};
+      assign second_b = {first_carry, 1'b0};
+      assign second_c = {1'b0, difference[4*quad+3]};
+
+      always_ff @(posedge clk) begin
+        quad_sum_q[quad]   <= second_a ^ second_b ^ second_c;
+        quad_carry_q[quad] <= (second_a & second_b) | (second_a & second_c) | (second_b & second_c);
+      end
     end
 
-    assign octet_sum[0] = {1'b0, quad_sum[0]} + {1'b0, quad_sum[1]};
-    assign octet_sum[1] = {1'b0, quad_sum[2]} + {1'b0, quad_sum[3]};
+    // Stage B: the eight words to one sum
+    logic [11:0] lane_total;
+    logic [11:0] partial_sum_q;
+
+    always_comb begin
+      lane_total = '0;
+      for (int quad = 0; quad < 4; quad++) begin
+        lane_total = lane_total + 12'(quad_sum_q[quad]) + {2'b0, quad_carry_q[quad], 1'b0};
+      end
+    end
 
     always_ff @(posedge clk) begin
-      partial_sum_q <= {1'b0, octet_sum[0]} + {1'b0, octet_sum[1]};
+      partial_sum_q <= lane_total;
     end
 
     assign lane_sums[lane] = partial_sum_q;
