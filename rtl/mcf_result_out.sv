@@ -18,78 +18,109 @@ module mcf_result_out
   output logic                     result_tlast
 );
 
-  // Two blocks of two beats each
-  localparam int DEPTH = 4;
+  // With the port register this holds two blocks
+  localparam int QUEUE_DEPTH = 3;
 
   // ----------------------------------------------------------------------------
-  // Occupancy
+  // Control
   // ----------------------------------------------------------------------------
 
-  logic [2:0] count_q;
-  logic [2:0] count_d;
-  logic [2:0] kept;
   logic       tvalid_q;
+  logic       tlast_q;
+  logic [1:0] queue_count_q;
+  logic [1:0] queue_count_d;
+  logic [1:0] kept;
   logic       pop;
+  logic       load_head;
+  logic       shift;
+  logic       direct;
 
-  assign pop     = tvalid_q & result_tready;
-  assign kept    = count_q - {2'd0, pop};
-  assign count_d = kept + (result_valid ? 3'd2 : 3'd0);
+  // The port register is refilled only in a cycle in which it is empty, so
+  // result_tready, which arrives late, reaches a few control bits and none of
+  // the data. A beat is followed by an idle cycle, which the two beats per
+  // block leave plenty of room for.
+  assign pop       = tvalid_q & result_tready;
+  assign load_head = !tvalid_q && (queue_count_q != 2'd0 || result_valid);
+  assign shift     = load_head && queue_count_q != 2'd0;
+  assign direct    = load_head && queue_count_q == 2'd0;
+  assign kept      = queue_count_q - {1'b0, shift};
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      count_q  <= 3'd0;
-      tvalid_q <= 1'b0;
-    end else begin
-      count_q  <= count_d;
-      tvalid_q <= count_d != 3'd0;
+  always_comb begin
+    queue_count_d = kept;
+    if (result_valid) begin
+      queue_count_d = kept + (direct ? 2'd1 : 2'd2);
     end
   end
 
-  // The search starts a job only while the buffer is empty. At that moment
-  // at most the job before it still has a result on the way, so both fit.
-  assign result_space = count_q == 3'd0;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tvalid_q      <= 1'b0;
+      tlast_q       <= 1'b0;
+      queue_count_q <= 2'd0;
+    end else begin
+      tvalid_q      <= load_head || (tvalid_q && !pop);
+      queue_count_q <= queue_count_d;
+      if (load_head) begin
+        tlast_q <= shift && queue_q[0][RESULT_WIDTH];
+      end else if (pop) begin
+        tlast_q <= 1'b0;
+      end
+    end
+  end
+
+  // The search starts a job only while everything here is empty. At that
+  // moment at most the job before it still has a result on the way, so both
+  // fit.
+  assign result_space = !tvalid_q && queue_count_q == 2'd0;
 
   // ----------------------------------------------------------------------------
   // Beat queue
   // ----------------------------------------------------------------------------
 
-  // Entry 0 is the beat on the port. A result lands behind the beats that
-  // stay, first beat ahead of second.
-  logic [DEPTH-1:0][RESULT_WIDTH-1:0] beat_q;
+  // Each entry carries a beat and, above it, whether it is a second beat
+  logic [QUEUE_DEPTH-1:0][RESULT_WIDTH:0] queue_q;
+  logic [RESULT_WIDTH:0]                  arriving_first;
+  logic [RESULT_WIDTH:0]                  arriving_second;
 
-  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
-    logic load_first;
-    logic load_second;
+  // A first beat that goes straight to the port leaves only the second here
+  assign arriving_first  = direct ? {1'b1, result.second_beat} : {1'b0, result.first_beat};
+  assign arriving_second = {1'b1, result.second_beat};
 
-    assign load_first  = result_valid && kept == 3'(entry);
-    assign load_second = result_valid && kept + 3'd1 == 3'(entry);
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
+    logic [RESULT_WIDTH:0] next_entry;
 
-    if (entry < DEPTH - 1) begin : g_shift
-      always_ff @(posedge clk) begin
-        if (load_first) begin
-          beat_q[entry] <= result.first_beat;
-        end else if (load_second) begin
-          beat_q[entry] <= result.second_beat;
-        end else if (pop) begin
-          beat_q[entry] <= beat_q[entry+1];
-        end
-      end
-    end else begin : g_tail
-      always_ff @(posedge clk) begin
-        if (load_first) begin
-          beat_q[entry] <= result.first_beat;
-        end else if (load_second) begin
-          beat_q[entry] <= result.second_beat;
-        end
+    if (entry < QUEUE_DEPTH - 1) begin : g_next
+      assign next_entry = queue_q[entry+1];
+    end else begin : g_last
+      assign next_entry = queue_q[entry];
+    end
+
+    always_ff @(posedge clk) begin
+      if (result_valid && kept == 2'(entry)) begin
+        queue_q[entry] <= arriving_first;
+      end else if (result_valid && !direct && kept + 2'd1 == 2'(entry)) begin
+        queue_q[entry] <= arriving_second;
+      end else if (shift) begin
+        queue_q[entry] <= next_entry;
       end
     end
   end
 
-  // Blocks enter as pairs and leave a beat at a time, so the head is a
-  // second beat exactly when the count is odd.
+  // ----------------------------------------------------------------------------
+  // Port register
+  // ----------------------------------------------------------------------------
+
+  logic [RESULT_WIDTH-1:0] head_q;
+
+  always_ff @(posedge clk) begin
+    if (load_head) begin
+      head_q <= shift ? queue_q[0][RESULT_WIDTH-1:0] : result.first_beat;
+    end
+  end
+
   assign result_tvalid = tvalid_q;
-  assign result_tdata  = beat_q[0];
-  assign result_tlast  = count_q[0];
+  assign result_tdata  = head_q;
+  assign result_tlast  = tlast_q;
 
   // ----------------------------------------------------------------------------
   // Assertions
@@ -97,7 +128,7 @@ module mcf_result_out
 
   no_overflow : assert property (
     @(posedge clk) disable iff (reset)
-    result_valid |-> kept <= 3'(DEPTH - 2)
+    result_valid |-> kept + (direct ? 2'd1 : 2'd2) <= 2'(QUEUE_DEPTH)
   );
 
 endmodule
