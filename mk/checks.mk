@@ -5,7 +5,9 @@
 include tools/scan_shift.mk
 
 CHECK_LEFS          = $(LEF_FILES)
-FLOORPLAN_DEF      ?= $(FLOW)/6_final.def
+LAYOUT_DEF         ?= $(FLOW)/6_final.def
+LAYOUT_NETLIST     ?= $(FLOW)/6_final.v
+FLOORPLAN_DEF      ?= $(LAYOUT_DEF)
 SCAN_CHAINS         = $(FLOW)/scan_chains.txt
 SCAN_SHIFT_DIR      = $(FLOW)/scan_shift
 KIT_CELLS           = $(PLATFORM_DIR)/verilog/stdcell
@@ -34,11 +36,11 @@ check-floorplan:
 	  --utilization $(UTILIZATION_TARGET) --growth $(UTILIZATION_GROWTH)
 
 check-slices:
-	@python3 scripts/check_slices.py --def $(FLOW)/6_final.def --lef $(CHECK_LEFS) \
+	@python3 scripts/check_slices.py --def $(LAYOUT_DEF) --lef $(CHECK_LEFS) \
 	  --slices $(FLOW)/slices.txt --reach $(SLICE_REACH)
 
 check-slvt:
-	@python3 scripts/slvt_share.py $(FLOW)/6_final.v --limit $(SLVT_LIMIT)
+	@python3 scripts/slvt_share.py $(LAYOUT_NETLIST) --limit $(SLVT_LIMIT)
 
 # ----------------------------------------------------------------------------
 # Scan shift on the routed netlist
@@ -56,7 +58,7 @@ $(SCAN_SHIFT_DIR)/cells_%.v: $(SCAN_SHIFT_DIR)/cells_R.v
 check-scan: $(foreach vt,R L SL,$(SCAN_SHIFT_DIR)/cells_$(vt).v)
 	@printf '%s\n' $(foreach vt,R L SL,-v $(SCAN_SHIFT_DIR)/cells_$(vt).v) \
 	  models/fakeram7_64x256.sv models/fakeregfile_64x64.sv \
-	  $(FLOW)/6_final.v scripts/scan_shift_tb.sv > $(SCAN_SHIFT_DIR)/files.f
+	  $(LAYOUT_NETLIST) scripts/scan_shift_tb.sv > $(SCAN_SHIFT_DIR)/files.f
 	@$(call SCAN_SHIFT_RUN,$(SCAN_SHIFT_DIR)/files.f,$(SCAN_CHAINS)) > $(SCAN_SHIFT_DIR)/shift.log 2>&1; \
 	  status=$$?; grep -h "^scan_shift:" $(SCAN_SHIFT_DIR)/shift.log || tail -5 $(SCAN_SHIFT_DIR)/shift.log; \
 	  [ $$status -eq 0 ] && grep -q "^scan_shift: PASS" $(SCAN_SHIFT_DIR)/shift.log
