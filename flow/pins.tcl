@@ -50,17 +50,19 @@ set corner_keepout 3.0
 spread_pins [ports_like {hint_*}] M4 0.0 $corner_keepout [expr {$die_height - $corner_keepout}] 1
 
 # ----------------------------------------------------------------------------
-# Patch requests: the notch's west edge
+# Patches: the notch's west edge, beside patch set 0
 # ----------------------------------------------------------------------------
 
-spread_pins [ports_like {preq_*}] M4 $notch_x [expr {$notch_y + $corner_keepout}] \
+# The SAD lane registers fill the corridor below the notch's corner, so the
+# patch data enters above it, where patch set 0 takes it at once.
+spread_pins [ports_like {patch_*}] M4 $notch_x [expr {$notch_y + 8.0}] \
   [expr {$die_height - $corner_keepout}] -1 0.096
 
 # ----------------------------------------------------------------------------
-# Patches: the notch's south edge
+# Patch requests: the notch's south edge
 # ----------------------------------------------------------------------------
 
-spread_pins [ports_like {patch_*}] M5 $notch_y [expr {$notch_x + $corner_keepout}] \
+spread_pins [ports_like {preq_*}] M5 $notch_y [expr {$notch_x + 20.0}] \
   [expr {$die_width - $corner_keepout}] -1 0.096
 
 # ----------------------------------------------------------------------------

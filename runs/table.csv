@@ -1,0 +1,5 @@
+run,netlist_cells,stage_reached,wns_ps,tns_ps,hold_ps,overflow_edges,drc,area_um2,record
+flow01,71850,groute (failed),-240.5,-260969,10.0,21,,30546,flow01_notch_congestion.rst
+flow02,69232,groute,-399.0,-485178,10.0,0,,31003,flow01_notch_congestion.rst
+flow03,74003,route,-255.9,-266610,2.0,0,593,31687,flow03_notch_pins.rst
+flow04,60029,final,-20.4,-22.2,1.9,0,0,29677,flow04_first_route.rst
