@@ -954,6 +954,10 @@ module mcf_tb;
     int  skip;
     real cycles_per_block;
 
+    // A latency given on the command line replaces the run's own
+    if ($value$plusargs("latency=%d", latency))
+      $display("cache latency set to %0d", latency);
+
     blocks        = 40;
     skip          = 20;
     cache_latency = latency;
