@@ -18,15 +18,16 @@ unset ::clock_tree_built
 
 # Each SRAM gets a clock buffer of its own beside its clock pins, fed from
 # a tree net ahead of the registers. Of the nearest such nets, the one that
-# clocks the SRAM closest to 50 ps ahead at the fast corner is kept (about
-# 65 ps at the slow one), so the macros' 50 ps of hold is met without
+# clocks the SRAM closest to 55 ps ahead at the fast corner is kept (about
+# 90 ps at the slow one), so the macros' 50 ps of hold is met without
 # padding while the paths into them keep their budget.
-set target     50.0
+set target     55.0
 set tap_least  40.0
 set tap_most   220.0
 set tries      12
 
-# Tree nets driven by buffers, with their drivers' place.
+# Tree nets driven by buffers, with their drivers' place and lead. Each feeds
+# one SRAM buffer at most, so that one choice does not move another.
 set taps {}
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -42,7 +43,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
   set ahead [expr {$register_fast - $arrival}]
   if {$ahead >= $tap_least && $ahead <= $tap_most} {
-    lappend taps [list $net {*}[lrange [$driver getAvgXY] 1 2]]
+    lappend taps [list $net {*}[lrange [$driver getAvgXY] 1 2] $ahead]
   }
 }
 puts "SRAM clocks: [llength $taps] tree nets between $tap_least and $tap_most ps ahead at the fast corner"
@@ -74,7 +75,10 @@ dict for {macro iterms} $by_macro {
   set pin "$macro/[[[lindex $iterms 0] getMTerm] getName]"
 
   set near [lsort -real -index 0 [lmap tap $taps {
-    lassign $tap tap_net tap_x tap_y
+    lassign $tap tap_net tap_x tap_y tap_ahead
+    if {$tap_ahead < $target} {
+      continue
+    }
     list [expr {abs($tap_x - $x) + abs($tap_y - $y)}] $tap_net
   }]]
   set best ""
@@ -91,6 +95,7 @@ dict for {macro iterms} $by_macro {
   }
   [$inst findITerm A] disconnect
   [$inst findITerm A] connect $best
+  set taps [lsearch -all -inline -not -index 0 $taps $best]
   incr index
 }
 global_connect
