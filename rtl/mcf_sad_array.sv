@@ -123,7 +123,7 @@ module mcf_sad_array
     // each quad of pixels to a sum and a carry word
     logic [15:0][7:0] difference;
     logic [3:0][8:0]  quad_sum_q;
-    logic [3:0][8:0]  quad_carry_q;
+    logic [3:0][7:0]  quad_carry_q;
 
     for (genvar pixel = 0; pixel < 16; pixel++) begin : g_pixel
       logic [7:0] patch_pixel;
@@ -154,9 +154,13 @@ module mcf_sad_array
       assign second_b = {first_carry, 1'b0};
       assign second_c = {1'b0, difference[4*quad+3]};
 
+      // The carry out of the top bit is always zero, since two of its three
+      // inputs are, so only eight carry bits are kept.
       always_ff @(posedge clk) begin
         quad_sum_q[quad]   <= second_a ^ second_b ^ second_c;
-        quad_carry_q[quad] <= (second_a & second_b) | (second_a & second_c) | (second_b & second_c);
+        quad_carry_q[quad] <= (second_a[7:0] & second_b[7:0])
+                              | (second_a[7:0] & second_c[7:0])
+                              | (second_b[7:0] & second_c[7:0]);
       end
     end
 
@@ -167,7 +171,7 @@ module mcf_sad_array
     always_comb begin
       lane_total = '0;
       for (int quad = 0; quad < 4; quad++) begin
-        lane_total = lane_total + 12'(quad_sum_q[quad]) + {2'b0, quad_carry_q[quad], 1'b0};
+        lane_total = lane_total + 12'(quad_sum_q[quad]) + {3'b0, quad_carry_q[quad], 1'b0};
       end
     end
 
