@@ -60,8 +60,12 @@ module mcf_result_out
     end else begin
       tvalid_q      <= load_head || (tvalid_q && !pop);
       queue_count_q <= queue_count_d;
+
+      // Blocks arrive whole and leave a beat at a time, so the beat that
+      // moves up from the queue is a second beat exactly when the queue
+      // holds an odd count.
       if (load_head) begin
-        tlast_q <= shift && queue_q[0][RESULT_WIDTH];
+        tlast_q <= shift && queue_count_q[0];
       end else if (pop) begin
         tlast_q <= 1'b0;
       end
@@ -77,17 +81,14 @@ module mcf_result_out
   // Beat queue
   // ----------------------------------------------------------------------------
 
-  // Each entry carries a beat and, above it, whether it is a second beat
-  logic [QUEUE_DEPTH-1:0][RESULT_WIDTH:0] queue_q;
-  logic [RESULT_WIDTH:0]                  arriving_first;
-  logic [RESULT_WIDTH:0]                  arriving_second;
+  logic [QUEUE_DEPTH-1:0][RESULT_WIDTH-1:0] queue_q;
+  logic [RESULT_WIDTH-1:0]                  arriving_first;
 
   // A first beat that goes straight to the port leaves only the second here
-  assign arriving_first  = direct ? {1'b1, result.second_beat} : {1'b0, result.first_beat};
-  assign arriving_second = {1'b1, result.second_beat};
+  assign arriving_first = direct ? result.second_beat : result.first_beat;
 
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
-    logic [RESULT_WIDTH:0] next_entry;
+    logic [RESULT_WIDTH-1:0] next_entry;
 
     if (entry < QUEUE_DEPTH - 1) begin : g_next
       assign next_entry = queue_q[entry+1];
@@ -98,8 +99,8 @@ module mcf_result_out
     always_ff @(posedge clk) begin
       if (result_valid && kept == 2'(entry)) begin
         queue_q[entry] <= arriving_first;
-      end else if (result_valid && !direct && kept + 2'd1 == 2'(entry)) begin
-        queue_q[entry] <= arriving_second;
+      end else if (result_valid && kept + 2'd1 == 2'(entry)) begin
+        queue_q[entry] <= result.second_beat;
       end else if (shift) begin
         queue_q[entry] <= next_entry;
       end
@@ -114,7 +115,7 @@ module mcf_result_out
 
   always_ff @(posedge clk) begin
     if (load_head) begin
-      head_q <= shift ? queue_q[0][RESULT_WIDTH-1:0] : result.first_beat;
+      head_q <= shift ? queue_q[0] : result.first_beat;
     end
   end
 
