@@ -96,7 +96,8 @@ $(FLOW)/4_groute.odb: $(STAMPS)/groute.sha
 	$(call run_stage,groute,4_groute)
 
 $(STAMPS)/route.sha: FORCE $(FLOW)/4_groute.odb
-	@$(STAMP) $@ $(FLOW)/4_groute.odb $(FLOW)/4_groute.guide flow/droute.tcl flow/layers.tcl $(LIBRARIES) -- $(SETTING_WORDS)
+	@$(STAMP) $@ $(FLOW)/4_groute.odb $(FLOW)/4_groute.guide flow/droute.tcl flow/repair_round.tcl \
+	  flow/layers.tcl $(FLOW_SDC) $(LIBRARIES) -- $(SETTING_WORDS)
 $(FLOW)/5_route.odb: $(STAMPS)/route.sha
 	$(call run_stage,droute,5_route)
 
@@ -113,7 +114,8 @@ $(FLOW)/6_final.odb: $(STAMPS)/final.sha
 eco: $(FLOW)/7_eco.odb
 
 $(STAMPS)/eco.sha: FORCE $(FLOW)/6_final.odb
-	@$(STAMP) $@ $(FLOW)/6_final.odb flow/eco.tcl $(wildcard eco/*.tcl) $(FLOW_SDC) $(LIBRARIES) -- $(SETTING_WORDS)
+	@$(STAMP) $@ $(FLOW)/6_final.odb flow/eco.tcl flow/repair_round.tcl $(wildcard eco/*.tcl) \
+	  $(FLOW_SDC) $(LIBRARIES) -- $(SETTING_WORDS)
 $(FLOW)/7_eco.odb: $(STAMPS)/eco.sha
 	$(call run_stage,eco,7_eco)
 

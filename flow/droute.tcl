@@ -1,5 +1,5 @@
 # ============================================================================
-# droute.tcl : detailed route
+# droute.tcl : detailed route and one repair round on extracted wires
 # ============================================================================
 
 source flow/libraries.tcl
@@ -7,10 +7,37 @@ set run_dir $::env(RUN_DIR)
 
 read_db $run_dir/4_groute.odb
 read_guides $run_dir/4_groute.guide
+set ::clock_tree_built 1
+source constraints/flow.sdc
+set_propagated_clock [all_clocks]
 source flow/layers.tcl
 
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -save_guide_updates \
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $run_dir/5_route_drc.rpt -verbose 1
+
+# ----------------------------------------------------------------------------
+# Repair on extracted wires
+# ----------------------------------------------------------------------------
+
+# Setup comes out some ten to forty picoseconds apart from the estimate on
+# global routes, so the last misses are repaired on the extraction.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $run_dir/5_route_first.spef
+read_spef -corner slow $run_dir/5_route_first.spef
+read_spef -corner fast $run_dir/5_route_first.spef
+foreach corner {slow fast} {
+  puts [format "Before repair, %-4s setup WNS %8.2f  hold WNS %8.2f" $corner \
+    [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+
+set edits {}
+set round_name 5_route_repair
+source flow/repair_round.tcl
 
 write_db  $run_dir/5_route.odb
 write_def $run_dir/5_route.def

@@ -14,76 +14,16 @@ read_spef -corner slow $run_dir/6_final.spef
 read_spef -corner fast $run_dir/6_final.spef
 
 # ----------------------------------------------------------------------------
-# Places before the change
-# ----------------------------------------------------------------------------
-
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-
-# ----------------------------------------------------------------------------
-# Edits
+# Round
 # ----------------------------------------------------------------------------
 
 # Scripted edits of a change request stand in eco/ and run in name order;
 # without them the round repairs timing on the extracted wires.
 remove_fillers
-global_route -start_incremental
 set edits [lsort [glob -nocomplain eco/*.tcl]]
-if {[llength $edits]} {
-  foreach edit $edits {
-    puts "ECO: $edit"
-    source $edit
-  }
-} else {
-  repair_design
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-}
+set round_name 7_eco
+source flow/repair_round.tcl
 
-# Cells that stood keep their places, so only new and resized cells move.
-set unchanged {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend unchanged $inst
-  }
-}
-detailed_placement
-foreach inst $unchanged {
-  $inst setPlacementStatus PLACED
-}
-
-# ----------------------------------------------------------------------------
-# Reroute what changed
-# ----------------------------------------------------------------------------
-
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-}
-puts "ECO: [dict size $touched] nets rerouted"
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $run_dir/7_eco_drc.rpt -verbose 1
 set fillers {}
 foreach vt {R L SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
