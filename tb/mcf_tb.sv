@@ -756,7 +756,13 @@ module mcf_tb;
   task automatic apply_reset(int edges, real assert_phase = 0.3, real release_phase = 0.6);
     #(period_ns * assert_phase);
     rst_n = 1'b0;
-    repeat (edges) @(posedge clk);
+    @(posedge clk);
+
+    // A block is always on offer at release, to be taken in the first cycle
+    source.restart();
+    if (source.beats.size() == 0)
+      source.push_block(KIND_MOTION);
+    repeat (edges - 1) @(posedge clk);
     #(period_ns * release_phase);
     rst_n = 1'b1;
     resets_applied++;
@@ -787,7 +793,6 @@ module mcf_tb;
       endcase
     end
     apply_reset(edges, 0.2 + 0.05 * (beat % 8), 0.5);
-    source.restart();
   endtask
 
   // ----------------------------------------------------------------------------
@@ -1075,12 +1080,13 @@ module mcf_tb;
     result_stall_percent  = 20;
     cache_latency         = 60;
 
-    // Alone, twice, with two cycles between
+    // Alone, then again at every spacing up to ten edges after release
     wait_cycles(5);
     apply_reset(8);
-    wait_cycles(2);
-    apply_reset(8, 0.8, 0.1);
-    source.push_block(KIND_MOTION);
+    for (int gap = 0; gap <= 10; gap++) begin
+      wait_cycles(gap);
+      apply_reset(8, 0.8, 0.1);
+    end
     source.push_block(KIND_PAN);
     wait_idle();
 
@@ -1090,7 +1096,6 @@ module mcf_tb;
         source.push_block(random_range(0, KINDS - 1));
       wait_cycles(random_range(10, 8 * BLOCK_PERIOD));
       apply_reset(n % 2 == 0 ? 8 : random_range(9, 40), 0.05 * random_range(1, 18), 0.5);
-      source.restart();
     end
 
     // Configuration from before a reset is gone after it
@@ -1100,7 +1105,6 @@ module mcf_tb;
     source.push_block(KIND_MOTION);
     wait_idle();
     apply_reset(8);
-    source.restart();
     source.push_block(KIND_MOTION);
     source.push_block(KIND_MOTION);
     wait_idle();
@@ -1133,7 +1137,6 @@ module mcf_tb;
       if (n % 2 == 1) begin
         wait_cycles(random_range(50, 600));
         apply_reset(random_range(8, 12), 0.05 * random_range(1, 18), 0.05 * random_range(1, 18));
-        source.restart();
       end
     end
     wait_idle();
@@ -1186,6 +1189,8 @@ module mcf_tb;
 
     $display("%0d blocks started, %0d results checked, %0d resets", blocks_started,
              results_seen, resets_applied);
+    $display("%0d with an empty cluster, %0d with tied costs, status bits %0d %0d %0d",
+             empty_seen, tie_seen, status_seen[0], status_seen[1], status_seen[2]);
     if (results_seen == 0)
       fail("no result checked");
     if (errors == 0) begin
