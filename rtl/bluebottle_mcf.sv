@@ -133,6 +133,7 @@ module bluebottle_mcf
   logic                    patch_tready_q;
   logic                    preq_valid_q;
   logic                    result_tvalid_q;
+  logic                    result_tlast_q;
 
   // ----------------------------------------------------------------------------
   // Front end
@@ -298,7 +299,7 @@ module bluebottle_mcf
     .result_tvalid (result_tvalid_q),
     .result_tready (result_tready),
     .result_tdata  (result_tdata),
-    .result_tlast  (result_tlast)
+    .result_tlast  (result_tlast_q)
   );
 
   // ----------------------------------------------------------------------------
@@ -306,11 +307,13 @@ module bluebottle_mcf
   // ----------------------------------------------------------------------------
 
   // These fall with rst_n itself, so that no transfer completes while the
-  // reset tree is still on its way to the registers behind them.
+  // reset tree is still on its way to the registers behind them. The last
+  // flag falls with them, so that it is never seen high without a beat.
   assign hint_tready   = hint_tready_q   & rst_n;
   assign patch_tready  = patch_tready_q  & rst_n;
   assign preq_valid    = preq_valid_q    & rst_n;
   assign result_tvalid = result_tvalid_q & rst_n;
+  assign result_tlast  = result_tlast_q  & rst_n;
 
   // The constraints give rst_n two cycles to reach these outputs. That is
   // safe because the units stay out of reset for two more edges after rst_n
