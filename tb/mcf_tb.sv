@@ -628,6 +628,10 @@ module mcf_tb;
       int object;
       int row;
       int column;
+      int x;
+      int y;
+      int level;
+      int luma;
 
       extremes     = '{-32768, 32767, -32767, 0};
       objects      = random.range(1, 4);
@@ -639,38 +643,55 @@ module mcf_tb;
         depth[o]    = random.range(0, 255);
       end
 
+      // One draw a statement, so that every simulator makes the same block
       for (int i = 0; i < 256; i++) begin
         row    = i / 16;
         column = i % 16;
         case (kind)
           KIND_PAN: begin
-            pixels[i] = fuser_model::make_pixel(motion_x[0], motion_y[0], random.range(0, 255),
-                          source_luma(header, row, column, motion_x[0], motion_y[0], 1));
+            x     = motion_x[0];
+            y     = motion_y[0];
+            level = random.range(0, 255);
+            luma  = source_luma(header, row, column, x, y, 1);
           end
           KIND_QUADRANTS: begin
-            object    = 2 * int'(row >= 8) + int'(column >= 8);
-            pixels[i] = fuser_model::make_pixel(motion_x[object], motion_y[object], depth[object],
-                          source_luma(header, row, column, motion_x[object], motion_y[object], 2));
+            object = 2 * int'(row >= 8) + int'(column >= 8);
+            x      = motion_x[object];
+            y      = motion_y[object];
+            level  = depth[object];
+            luma   = source_luma(header, row, column, x, y, 2);
           end
           KIND_LATTICE: begin
-            pixels[i] = fuser_model::make_pixel(4 * random.range(-1, 1), 4 * random.range(-1, 1),
-                          0, source_luma(header, row, column, 0, 0, 0));
+            x     = 4 * random.range(-1, 1);
+            y     = 4 * random.range(-1, 1);
+            level = 0;
+            luma  = source_luma(header, row, column, 0, 0, 0);
           end
           KIND_NOISE: begin
-            pixels[i] = {random.word(), random.word()};
+            x     = random.range(0, 65535);
+            y     = random.range(0, 65535);
+            level = random.range(0, 255);
+            luma  = random.range(0, 255);
           end
           KIND_EXTREME: begin
-            pixels[i] = fuser_model::make_pixel(extremes[random.range(0, 3)],
-                          extremes[random.range(0, 3)], 255, random.range(0, 255));
+            x     = extremes[random.range(0, 3)];
+            y     = extremes[random.range(0, 3)];
+            level = 255;
+            luma  = random.range(0, 255);
           end
           default: begin
-            object    = (2 * int'(row >= split_row) + int'(column >= split_column)) % objects;
-            pixels[i] = fuser_model::make_pixel(motion_x[object] + random.range(-3, 3),
-                          motion_y[object] + random.range(-3, 3),
-                          clamp(depth[object] + random.range(-8, 8), 0, 255),
-                          source_luma(header, row, column, motion_x[object], motion_y[object], 3));
+            object = (2 * int'(row >= split_row) + int'(column >= split_column)) % objects;
+            x      = motion_x[object] + random.range(-3, 3);
+            y      = motion_y[object] + random.range(-3, 3);
+            level  = clamp(depth[object] + random.range(-8, 8), 0, 255);
+            luma   = source_luma(header, row, column, motion_x[object], motion_y[object], 3);
           end
         endcase
+        pixels[i] = fuser_model::make_pixel(x, y, level, luma);
+
+        // Noise pixels also fill the depth bits that are not used
+        if (kind == KIND_NOISE)
+          pixels[i][47:32] = 16'(random.range(0, 65535));
       end
     endfunction
 
@@ -924,14 +945,19 @@ module mcf_tb;
   endtask
 
   task automatic test_errors();
+    int kind;
+    int framing;
+
     request_stall_percent = 20;
     patch_idle_percent    = 20;
     tag_error_percent     = 15;
     patch_last_percent    = 15;
     source.push_reference(8'h27);
-    for (int n = 0; n < 30; n++)
-      source.push_block(random_range(0, 1) == 0 ? KIND_MOTION : KIND_QUADRANTS,
-                        n % 3 == 1 ? random_range(1, 4) : FRAMING_NONE);
+    for (int n = 0; n < 30; n++) begin
+      kind    = random_range(0, 1) == 0 ? KIND_MOTION : KIND_QUADRANTS;
+      framing = n % 3 == 1 ? random_range(1, 4) : FRAMING_NONE;
+      source.push_block(kind, framing);
+    end
     wait_idle();
 
     for (int k = 0; k < 3; k++)
@@ -1074,6 +1100,9 @@ module mcf_tb;
   endtask
 
   task automatic test_reset_traffic();
+    int  edges;
+    real phase;
+
     hint_idle_percent     = 10;
     request_stall_percent = 10;
     patch_idle_percent    = 10;
@@ -1095,7 +1124,9 @@ module mcf_tb;
       for (int k = 0; k < 6; k++)
         source.push_block(random_range(0, KINDS - 1));
       wait_cycles(random_range(10, 8 * BLOCK_PERIOD));
-      apply_reset(n % 2 == 0 ? 8 : random_range(9, 40), 0.05 * random_range(1, 18), 0.5);
+      edges = n % 2 == 0 ? 8 : random_range(9, 40);
+      phase = 0.05 * random_range(1, 18);
+      apply_reset(edges, phase, 0.5);
     end
 
     // Configuration from before a reset is gone after it
@@ -1111,6 +1142,15 @@ module mcf_tb;
   endtask
 
   task automatic test_mixed();
+    inner_write_t write;
+    int           width;
+    int           height;
+    int           kind;
+    int           framing;
+    int           edges;
+    real          assert_phase;
+    real          release_phase;
+
     for (int n = 0; n < 6; n++) begin
       hint_idle_percent     = random_range(0, 50);
       request_stall_percent = random_range(0, 50);
@@ -1120,23 +1160,38 @@ module mcf_tb;
       patch_last_percent    = random_range(0, 5);
       cache_latency         = random_range(9, 400);
       cache_latency_spread  = random_range(0, 100);
-      if (random_range(0, 1) == 1)
-        source.push_write(8'h01, {16'(random_range(1, 6)), 16'(random_range(1, 6))});
-      source.push_position(random_range(0, 5), random_range(0, 5));
+      if (random_range(0, 1) == 1) begin
+        width  = random_range(1, 6);
+        height = random_range(1, 6);
+        source.push_write(8'h01, {16'(height), 16'(width)});
+      end
+      width  = random_range(0, 5);
+      height = random_range(0, 5);
+      source.push_position(width, height);
+
       for (int k = 0; k < 5; k++) begin
         if (random_range(0, 3) == 0)
           source.push_reference(random_range(0, 255));
-        if (random_range(0, 3) == 0)
-          source.inner_writes.push_back('{beat:    random_range(0, 63),
-                                          address: 8'(random_range(0, 3)),
-                                          value:   32'(random_range(0, 65535)) << 16
-                                                   | 32'(random_range(0, 7))});
-        source.push_block(random_range(0, KINDS - 1),
-                          random_range(0, 9) == 0 ? random_range(1, 4) : FRAMING_NONE);
+        if (random_range(0, 3) == 0) begin
+          write.beat          = random_range(0, 63);
+          write.address       = 8'(random_range(0, 3));
+          write.value[31:16]  = 16'(random_range(0, 65535));
+          write.value[15:0]   = 16'(random_range(0, 7));
+          source.inner_writes.push_back(write);
+        end
+        kind    = random_range(0, KINDS - 1);
+        framing = FRAMING_NONE;
+        if (random_range(0, 9) == 0)
+          framing = random_range(1, 4);
+        source.push_block(kind, framing);
       end
+
       if (n % 2 == 1) begin
         wait_cycles(random_range(50, 600));
-        apply_reset(random_range(8, 12), 0.05 * random_range(1, 18), 0.05 * random_range(1, 18));
+        edges         = random_range(8, 12);
+        assert_phase  = 0.05 * random_range(1, 18);
+        release_phase = 0.05 * random_range(1, 18);
+        apply_reset(edges, assert_phase, release_phase);
       end
     end
     wait_idle();
