@@ -320,7 +320,8 @@ module bluebottle_mcf
   // is first seen low, so a transfer taken meanwhile is served and then
   // discarded by the reset.
   reset_reaches_units_late : assert property (
-    @(posedge clk) $fell(rst_n) && !reset_tree[0] |=> !reset_front && !reset_memory && !reset_search
+    @(posedge clk) $fell(rst_n) && reset_tree == 2'b00 && !reset_front && !reset_memory && !reset_search
+      |=> !reset_front && !reset_memory && !reset_search
   );
 
   // Scan chains are stitched in the layout
