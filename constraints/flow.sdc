@@ -14,6 +14,8 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # Boundary cells
 # ----------------------------------------------------------------------------
 
+# The block's timing views are written without the driving cell, which would
+# otherwise count into every arc of the model.
 if {![info exists ::no_driving_cell]} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }

@@ -23,6 +23,8 @@ set_case_analysis 1 [get_ports test_mode]
 # Boundary cells
 # ----------------------------------------------------------------------------
 
+# The block's timing views are written without the driving cell, which would
+# otherwise count into every arc of the model.
 if {![info exists ::no_driving_cell]} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }

@@ -11,47 +11,81 @@ proc rising_arrival {pin corner} {
   return ""
 }
 
+# The tree buffer that drives a net, or nothing.
+proc tree_driver {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match "BUF*" [[[$driver getInst] getMaster] getName]]} {
+    return ""
+  }
+  return [$driver getInst]
+}
+
+# Nets from a leaf net up to the root that run free of every clock gate, in
+# that order. A net behind a gate stops with its registers, so it can never
+# clock an SRAM.
+proc free_branch {net} {
+  set branch {}
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match "BUF*" $master]} {
+      lappend branch $net
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match "ICG*" $master]} {
+      set branch {}
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      break
+    }
+  }
+  return $branch
+}
+
 set ::clock_tree_built 1
 set register_fast [mean_clock_arrival clk fast]
 set register_slow [mean_clock_arrival clk slow]
 unset ::clock_tree_built
 
-# Each SRAM gets a clock buffer of its own beside its clock pins, fed from
-# a tree net ahead of the registers. Of the nearest such nets, the one that
-# clocks the SRAM closest to 55 ps ahead at the fast corner is kept (about
-# 90 ps at the slow one), so the macros' 50 ps of hold is met without
-# padding while the paths into them keep their budget.
-set target     55.0
-set tap_least  40.0
-set tap_most   220.0
-set tries      12
+# Each SRAM gets a clock buffer of its own beside its clock pins. It is fed
+# from the branch of the register tree that clocks the registers nearest the
+# SRAM, as many levels up as it takes to clock the SRAM at least 45 ps ahead
+# of the registers at the fast corner (about 65 ps at the slow one). The
+# macros' 50 ps of hold is then met without padding, and the paths into them
+# keep their budget.
+set least 45.0
+set most  90.0
 
-# Tree nets driven by buffers, with their drivers' place and lead. Each feeds
-# one SRAM buffer at most, so that one choice does not move another.
-set taps {}
+# ----------------------------------------------------------------------------
+# Leaf buffers of the register tree
+# ----------------------------------------------------------------------------
+
+set leaves {}
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match "BUF*" [[[$driver getInst] getMaster] getName]]} {
+  set driver [tree_driver $net]
+  if {$driver eq ""} {
     continue
   }
-  set arrival [rising_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]" fast]
-  if {$arrival eq ""} {
-    continue
-  }
-  set ahead [expr {$register_fast - $arrival}]
-  if {$ahead >= $tap_least && $ahead <= $tap_most} {
-    lappend taps [list $net {*}[lrange [$driver getAvgXY] 1 2] $ahead]
+  foreach iterm [$net getITerms] {
+    set sink [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isInputSignal] && ([string match "DFF*" $sink] || [string match "SDF*" $sink])} {
+      lappend leaves [list $driver {*}[lrange [[$driver findITerm Y] getAvgXY] 1 2]]
+      break
+    }
   }
 }
-puts "SRAM clocks: [llength $taps] tree nets between $tap_least and $tap_most ps ahead at the fast corner"
-if {![llength $taps]} {
-  error "SRAM clocks: no tree net runs $tap_least ps ahead of the registers"
-}
+puts "SRAM clocks: [llength $leaves] leaf buffers"
 
-# Clock pins grouped by macro.
+# ----------------------------------------------------------------------------
+# One buffer a macro, on the branch above its nearest leaf
+# ----------------------------------------------------------------------------
+
 set by_macro [dict create]
 foreach entry $sram_clocks {
   set iterm [lindex $entry 0]
@@ -59,47 +93,57 @@ foreach entry $sram_clocks {
 }
 
 set block  [ord::get_db_block]
-set buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
+set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
 set index  0
+set placed {}
 dict for {macro iterms} $by_macro {
   lassign [[lindex $iterms 0] getAvgXY] found x y
-  set inst [odb::dbInst_create $block $buffer sram_clock_buffer_$index]
-  set net  [odb::dbNet_create $block sram_clock_$index]
+  set buffer [odb::dbInst_create $block $master sram_clock_buffer_$index]
+  set net    [odb::dbNet_create $block sram_clock_$index]
   $net setSigType CLOCK
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  [$inst findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm Y] connect $net
   foreach iterm $iterms {
     $iterm connect $net
   }
-  set pin "$macro/[[[lindex $iterms 0] getMTerm] getName]"
-
-  set near [lsort -real -index 0 [lmap tap $taps {
-    lassign $tap tap_net tap_x tap_y tap_ahead
-    if {$tap_ahead < $target} {
-      continue
-    }
-    list [expr {abs($tap_x - $x) + abs($tap_y - $y)}] $tap_net
-  }]]
-  set best ""
-  foreach candidate [lrange $near 0 [expr {$tries - 1}]] {
-    set tap_net [lindex $candidate 1]
-    [$inst findITerm A] disconnect
-    [$inst findITerm A] connect $tap_net
-    estimate_parasitics -placement
-    set miss [expr {abs($register_fast - [rising_arrival $pin fast] - $target)}]
-    if {$best eq "" || $miss < $best_miss} {
-      set best $tap_net
-      set best_miss $miss
-    }
-  }
-  [$inst findITerm A] disconnect
-  [$inst findITerm A] connect $best
-  set taps [lsearch -all -inline -not -index 0 $taps $best]
+  lappend placed [list $buffer "$macro/[[[lindex $iterms 0] getMTerm] getName]"]
   incr index
 }
+
+# The buffers are legalized before their taps are chosen, since the channels
+# beside the SRAM pins are full of slice registers and a buffer can land
+# some way off.
 global_connect
 detailed_placement
+
+foreach entry $placed {
+  lassign $entry buffer pin
+  lassign [[$buffer findITerm Y] getAvgXY] found x y
+
+  # Free branch from the nearest leaf up to the root.
+  set leaf [lindex [lsort -real -index 0 [lmap leaf_entry $leaves {
+    lassign $leaf_entry driver leaf_x leaf_y
+    list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $driver
+  }]] 0 1]
+  set branch [free_branch [[$leaf findITerm Y] getNet]]
+
+  # Up the branch until the SRAM is clocked early enough.
+  foreach tap $branch {
+    if {[[$buffer findITerm A] getNet] ne "NULL"} {
+      [$buffer findITerm A] disconnect
+    }
+    [$buffer findITerm A] connect $tap
+    estimate_parasitics -placement
+    set ahead [expr {$register_fast - [rising_arrival $pin fast]}]
+    if {$ahead >= $least} {
+      break
+    }
+  }
+  if {$ahead > $most} {
+    puts [format "SRAM clocks: %s is %.1f ps ahead, the nearest level above %.0f ps" $pin $ahead $least]
+  }
+}
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
