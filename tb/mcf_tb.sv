@@ -196,6 +196,7 @@ module mcf_tb;
   longint       result_cycles  [$];
 
   int           blocks_started  = 0;
+  int           beats_taken     = 0;
   int           results_seen    = 0;
   int           resets_applied  = 0;
   int           status_seen [3] = '{0, 0, 0};
@@ -267,6 +268,7 @@ module mcf_tb;
     end else begin
       if (hint_tvalid && hint_tready) begin
         take_hint_beat(source.beats.pop_front());
+        beats_taken++;
         hint_present    = 1'b0;
         hint_first_owed = 1'b0;
       end
@@ -554,18 +556,20 @@ module mcf_tb;
   // Watchdog
   // ----------------------------------------------------------------------------
 
-  longint cycle_limit    = 200000;
+  longint cycle_limit    = 100000;
   longint progress_cycle = 0;
   int     progress_count = 0;
 
+  // Progress is a result or a hint beat, while either is awaited
   always @(posedge clk) begin
-    if (results_seen != progress_count || result_blocks.size() == 0 || !rst_n || result_hold
-        || request_hold)
+    if (results_seen + beats_taken != progress_count || !rst_n || result_hold || request_hold
+        || (result_blocks.size() == 0 && source.beats.size() == 0))
       progress_cycle = cycle;
-    progress_count = results_seen;
+    progress_count = results_seen + beats_taken;
     if (cycle > cycle_limit || cycle - progress_cycle > 3000 + 2 * cache_latency) begin
-      fail($sformatf("watchdog: %0d results awaited, %0d requests awaited, %0d patches queued",
-                     result_blocks.size(), request_blocks.size(), cache_jobs.size()));
+      fail($sformatf("watchdog: %0d hint beats, %0d results, %0d requests, %0d patches waiting",
+                     source.beats.size(), result_blocks.size(), request_blocks.size(),
+                     cache_jobs.size()));
       $display("BENCH FAIL: %0d errors", errors);
       $fatal(1, "watchdog");
     end
