@@ -19,22 +19,62 @@
     "rtl/bluebottle_mcf.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.678, "target_ns": 0.678}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.678,
+      "target_ns": 0.678
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "mcf_tb",
-    "files": ["tb/mcf_model.sv", "tb/mcf_tb.sv"],
+    "files": [
+      "tb/mcf_model.sv",
+      "tb/mcf_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload +seed=1"]
+    "plusargs": [
+      "+test=directed +seed=1",
+      "+test=workload +seed=2",
+      "+test=stalls +seed=3",
+      "+test=configuration +seed=4",
+      "+test=errors +seed=5",
+      "+test=ties +seed=6",
+      "+test=latency_covered +seed=7",
+      "+test=latency_beyond +seed=8",
+      "+test=backpressure +seed=9",
+      "+test=reset_sweep +seed=10",
+      "+test=reset_traffic +seed=11",
+      "+test=mixed +seed=12"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/mcf_model.sv",
-  "macros": ["fakeram7_64x256", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "block_interval_x_lanes", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "block_interval_x_lanes",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
