@@ -31,6 +31,7 @@ module mcf_tb;
   localparam int STREAM_REQUEST = 1;
   localparam int STREAM_PATCH   = 2;
   localparam int STREAM_RESULT  = 3;
+  localparam int STREAM_SEARCH  = 4;
 
   // ----------------------------------------------------------------------------
   // Clock, reset and cycle count
@@ -354,7 +355,8 @@ module mcf_tb;
   // Reference cache: patches in request order after the latency
   // ----------------------------------------------------------------------------
 
-  int patch_beat_index = 0;
+  int     patch_beat_index = 0;
+  longint patches_loaded   = 0;
 
   always @(posedge clk) begin
     patch_job job;
@@ -373,6 +375,8 @@ module mcf_tb;
         if (patch_tlast != (patch_beat_index == 8))
           job.block.patch_framing_error = 1'b1;
         patch_beat_index++;
+        if (patch_beat_index == 9 && job.request[34:32] == 3'd4)
+          patches_loaded++;
         if (patch_beat_index == 9) begin
           void'(cache_jobs.pop_front());
           patch_beat_index = 0;
@@ -793,10 +797,13 @@ module mcf_tb;
     resets_applied++;
   endtask
 
-  // Wait for the chosen beat of a stream to be on offer, then reset
+  // Wait for the chosen beat of a stream to be on offer, or for the chosen
+  // cycle of a search after its block's last patch beat, then reset
   task automatic reset_in_transfer(int stream, int beat, int edges);
-    int waited;
+    int     waited;
+    longint loaded;
     waited = 0;
+    loaded = patches_loaded;
     forever begin
       @(posedge clk);
       #(period_ns * 0.1);
@@ -813,6 +820,11 @@ module mcf_tb;
         STREAM_PATCH:
           if (patch_tvalid && 9 * int'(cache_jobs[0].request[34:32]) + patch_beat_index == beat)
             break;
+        STREAM_SEARCH:
+          if (patches_loaded != loaded) begin
+            wait_cycles(beat);
+            break;
+          end
         default:
           if (result_tvalid && result_beat_index == beat) break;
       endcase
@@ -1085,6 +1097,12 @@ module mcf_tb;
       reset_in_transfer(STREAM_PATCH, beat, 8);
     end
     patch_idle_percent = 0;
+
+    // Every cycle of a search and its turn-around
+    for (int offset = 0; offset < BLOCK_PERIOD + 16; offset++) begin
+      source.push_block(KIND_MOTION);
+      reset_in_transfer(STREAM_SEARCH, offset, 8);
+    end
 
     // Both result beats, held and flowing
     for (int beat = 0; beat < 2; beat++) begin
