@@ -117,19 +117,16 @@ dict for {macro iterms} $by_macro {
 global_connect
 detailed_placement
 
-foreach entry $placed {
-  lassign $entry buffer pin
+# Hangs a buffer on the free branch above the leaf nearest to it, as many
+# levels up as it takes to clock its SRAM least ps ahead of the registers.
+proc hang {buffer pin} {
+  global leaves register_fast least
   lassign [[$buffer findITerm Y] getAvgXY] found x y
-
-  # Free branch from the nearest leaf up to the root.
   set leaf [lindex [lsort -real -index 0 [lmap leaf_entry $leaves {
     lassign $leaf_entry driver leaf_x leaf_y
     list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $driver
   }]] 0 1]
-  set branch [free_branch [[$leaf findITerm Y] getNet]]
-
-  # Up the branch until the SRAM is clocked early enough.
-  foreach tap $branch {
+  foreach tap [free_branch [[$leaf findITerm Y] getNet]] {
     if {[[$buffer findITerm A] getNet] ne "NULL"} {
       [$buffer findITerm A] disconnect
     }
@@ -140,11 +137,30 @@ foreach entry $placed {
       break
     }
   }
-  if {$ahead > $most} {
-    puts [format "SRAM clocks: %s is %.1f ps ahead, the nearest level above %.0f ps" $pin $ahead $least]
+  return $ahead
+}
+
+# Each buffer loads the branch of the ones hung before it, so those that end
+# out of the window are hung again once all stand.
+foreach entry $placed {
+  hang {*}$entry
+}
+set ::clock_tree_built 1
+set register_fast [mean_clock_arrival clk fast]
+unset ::clock_tree_built
+foreach entry $placed {
+  lassign $entry buffer pin
+  set ahead [expr {$register_fast - [rising_arrival $pin fast]}]
+  if {$ahead < $least - 5.0 || $ahead > $most} {
+    set ahead [hang $buffer $pin]
+    puts [format "SRAM clocks: %s hung again, %.1f ps ahead" $pin $ahead]
   }
 }
 estimate_parasitics -placement
+set ::clock_tree_built 1
+set register_fast [mean_clock_arrival clk fast]
+set register_slow [mean_clock_arrival clk slow]
+unset ::clock_tree_built
 
 # ----------------------------------------------------------------------------
 # Report
