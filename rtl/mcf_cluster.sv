@@ -419,7 +419,7 @@ module mcf_cluster
       .read_data  (tile_read_data[tile])
     );
 
-    tile_single_access : assert property (@(posedge clk) disable iff (reset) !(tile_write && tile_read));
+    tile_single_access : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(tile_write && tile_read));
   end
 
   // ----------------------------------------------------------------------------
@@ -857,10 +857,10 @@ module mcf_cluster
   // Schedule checks
   // ----------------------------------------------------------------------------
 
-  pass2_one_block     : assert property (@(posedge clk) disable iff (reset) !(pass2_start && pass2_active));
-  dividers_in_step    : assert property (@(posedge clk) disable iff (reset)
+  pass2_one_block     : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(pass2_start && pass2_active));
+  dividers_in_step    : assert property (@(posedge clk) disable iff (reset !== 1'b0)
                                          (divide_busy == '0 || divide_busy == '1) && (divide_done == '0 || divide_done == '1));
-  seeds_on_time       : assert property (@(posedge clk) disable iff (reset) seeds_ready |-> divide_done[0] && !final_running);
-  final_before_next   : assert property (@(posedge clk) disable iff (reset) snapshot_take |-> !final_pending && !final_running);
+  seeds_on_time       : assert property (@(posedge clk) disable iff (reset !== 1'b0) seeds_ready |-> divide_done[0] && !final_running);
+  final_before_next   : assert property (@(posedge clk) disable iff (reset !== 1'b0) snapshot_take |-> !final_pending && !final_running);
 
 endmodule

@@ -274,7 +274,7 @@ module mcf_hint_in
   // Checks
   // ----------------------------------------------------------------------------
 
-  release_in_flight : assert property (@(posedge clk) disable iff (reset) slot_release |-> in_flight != '0);
-  flight_limit      : assert property (@(posedge clk) disable iff (reset) in_flight <= 5'(BLOCKS_IN_FLIGHT));
+  release_in_flight : assert property (@(posedge clk) disable iff (reset !== 1'b0) slot_release |-> in_flight != '0);
+  flight_limit      : assert property (@(posedge clk) disable iff (reset !== 1'b0) in_flight <= 5'(BLOCKS_IN_FLIGHT));
 
 endmodule

@@ -81,7 +81,7 @@ module mcf_luma_queue (
   // A slot is read only after its last write, and rewritten only after its
   // block's search, so a word is never read and written in one cycle.
   read_write_apart : assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset !== 1'b0)
     !(read && write && read_address == write_address)
   );
 

@@ -159,7 +159,7 @@ module mcf_patch_store (
       assign aligned[set][bank] = align_q;
 
       no_access_clash : assert property (
-        @(posedge clk) disable iff (reset)
+        @(posedge clk) disable iff (reset !== 1'b0)
         !(bank_read && bank_write)
       );
 

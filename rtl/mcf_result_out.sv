@@ -128,7 +128,7 @@ module mcf_result_out
   // ----------------------------------------------------------------------------
 
   no_overflow : assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset !== 1'b0)
     result_valid |-> kept + (direct ? 2'd1 : 2'd2) <= 2'(QUEUE_DEPTH)
   );
 

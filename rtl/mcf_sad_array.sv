@@ -35,7 +35,7 @@ module mcf_sad_array
     assign group_start = lane_first;
     assign group_end   = lane_last;
 
-    lane_half_unused : assert property (@(posedge clk) disable iff (reset) lane_valid |-> !lane_half);
+    lane_half_unused : assert property (@(posedge clk) disable iff (reset !== 1'b0) lane_valid |-> !lane_half);
   end else begin : g_half_group
     assign group_start = lane_first & ~lane_half;
     assign group_end   = lane_last & lane_half;

@@ -288,23 +288,23 @@ module mcf_sched
   // At most sixteen blocks are in flight, so the queue has room for every
   // descriptor, and they come in sequence order.
   queue_room : assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset !== 1'b0)
     desc_valid |-> occupancy_q < 5'd16
   );
 
   desc_in_order : assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset !== 1'b0)
     desc_valid |-> desc.slot == job_slot_q + 4'(occupancy_q)
                    && desc.slot == desc.sequence_number[3:0]
   );
 
   job_done_shown : assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset !== 1'b0)
     job_done |-> job_valid_q && waiting_q < occupancy_q
   );
 
   fill_done_ready : assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset !== 1'b0)
     fill_done |-> fill_ready
   );
 

@@ -343,21 +343,24 @@ module mcf_search
   assign refine_in     = lane_valid && lane_first && !lane_half && state_q == STATE_REFINE
                          && dx_q == 2'd0 && dy_q == 2'd0;
 
+  // A reset inside the window ends the loop, so such windows are left out.
   turn_around : assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset !== 1'b0)
     $past(candidates_in, TURN_AROUND_LIMIT)
+      && !$past(reset, 1) && !$past(reset, 2) && !$past(reset, 3) && !$past(reset, 4) && !$past(reset, 5)
+      && !$past(reset, 6) && !$past(reset, 7) && !$past(reset, 8) && !$past(reset, 9)
     |-> refine_in || $past(refine_in, 1) || $past(refine_in, 2) || $past(refine_in, 3)
         || $past(refine_in, 4) || $past(refine_in, 5) || $past(refine_in, 6)
         || $past(refine_in, 7) || $past(refine_in, 8) || $past(refine_in, 9)
   );
 
   job_held : assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset !== 1'b0)
     state_q != STATE_IDLE |-> job_valid && $stable(job)
   );
 
   vector_order : assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset !== 1'b0)
     !(refine_end && final_q)
   );
 
