@@ -296,7 +296,10 @@ stated in the integration notes.
 10. Test ports
 ==============
 
-In functional mode ``scan_en`` and ``test_mode`` are 0. With ``scan_en`` = 1
+In functional mode ``scan_en`` and ``test_mode`` are 0. With ``test_mode``
+= 1 and ``scan_en`` = 0 the block works as in functional mode, except that the
+reset synchronizer is bypassed, so ``rst_n`` reaches the reset tree directly
+and every reset release takes effect exactly two rising edges earlier. With ``scan_en`` = 1
 and ``test_mode`` = 1 the clock shifts sixteen scan chains from ``scan_in``
 to ``scan_out`` at up to 100 MHz. Chains hold every functional register but
 the reset synchronizer, and their lengths differ by at most one.
