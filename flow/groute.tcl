@@ -25,13 +25,14 @@ report_worst_slack -min
 # ----------------------------------------------------------------------------
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # Hold cells on shared input paths, such as behind preq_ready, take setup
 # time from every register behind them, so setup is repaired once more.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $run_dir/4_congestion_repaired.rpt
 check_placement -verbose

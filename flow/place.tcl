@@ -37,8 +37,10 @@ if {[file exists flow/scan_stitch.tcl]} {
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
+# The sign-off extraction reads slews a little above the flow's, so every
+# repair of wires keeps 10% of each limit in hand.
 buffer_ports -inputs -outputs
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 report_design_area
 
 # ----------------------------------------------------------------------------

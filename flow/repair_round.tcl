@@ -21,9 +21,13 @@ if {[llength $edits]} {
     source $edit
   }
 } else {
-  repair_design
+  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+  # Hold cells are weak, and one at the end of a long wire can break the slew
+  # limit, so the wires are repaired once more after them.
+  repair_design -slew_margin 10 -cap_margin 10
 }
 
 # Cells that stood keep their places, so only new and resized cells move.
