@@ -40,6 +40,7 @@ module mcf_tb;
   real    period_ns = 0.678;
   logic   clk       = 1'b0;
   logic   rst_n     = 1'b0;
+  logic   test_mode = 1'b0;
   longint cycle     = 0;
 
   initial begin
@@ -95,7 +96,7 @@ module mcf_tb;
     .result_tdata  (result_tdata),
     .result_tlast  (result_tlast),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (16'h0000),
     .scan_out      (scan_out)
   );
@@ -159,6 +160,8 @@ module mcf_tb;
   int cache_latency_spread  = 0;
   bit request_hold          = 1'b0;
   bit result_hold           = 1'b0;
+  int result_pulse_gap      = 0;
+  bit planned_test_mode     = 1'b0;
 
   // ----------------------------------------------------------------------------
   // Scoreboard records
@@ -212,6 +215,7 @@ module mcf_tb;
   int           hint_beat_count   = 0;
   block_record  hint_block        = null;
   int           hint_edges_after  = 0;
+  int           hint_first_edge   = 0;
   bit           hint_first_owed   = 1'b0;
   bit           hint_present      = 1'b0;
 
@@ -267,9 +271,12 @@ module mcf_tb;
       hint_first_owed  = hint_present;
       hint_edges_after = 0;
     end else begin
+      hint_edges_after++;
       if (hint_tvalid && hint_tready) begin
         take_hint_beat(source.beats.pop_front());
         beats_taken++;
+        if (hint_first_owed)
+          hint_first_edge = hint_edges_after;
         hint_present    = 1'b0;
         hint_first_owed = 1'b0;
       end
@@ -277,10 +284,10 @@ module mcf_tb;
           && hint_random.percent() >= hint_idle_percent)
         hint_present = 1'b1;
 
-      // First beat after release
-      hint_edges_after++;
-      if (hint_first_owed && hint_edges_after > 8) begin
-        fail("no hint beat taken within 8 edges of reset release");
+      // First beat after release, two edges sooner in test mode
+      if (hint_first_owed && hint_edges_after >= (test_mode ? 6 : 8)) begin
+        fail($sformatf("no hint beat taken within %0d edges of reset release",
+                       test_mode ? 6 : 8));
         hint_first_owed = 1'b0;
       end
     end
@@ -406,6 +413,7 @@ module mcf_tb;
 
   int           result_beat_index = 0;
   logic [127:0] result_first      = '0;
+  int           result_pulse_wait = 0;
 
   function automatic void compare_field(block_record block, string name, logic [127:0] seen,
                                         logic [127:0] expected);
@@ -477,7 +485,16 @@ module mcf_tb;
       end
     end
 
-    result_tready <= !result_hold && result_random.percent() >= result_stall_percent;
+    // Single-cycle pulses, one to result_pulse_gap cycles apart
+    if (result_pulse_gap > 0) begin
+      result_tready <= result_pulse_wait == 0;
+      if (result_pulse_wait == 0)
+        result_pulse_wait = result_random.range(1, result_pulse_gap);
+      else
+        result_pulse_wait--;
+    end else begin
+      result_tready <= !result_hold && result_random.percent() >= result_stall_percent;
+    end
   end
 
   // ----------------------------------------------------------------------------
@@ -560,7 +577,7 @@ module mcf_tb;
   // Watchdog
   // ----------------------------------------------------------------------------
 
-  longint cycle_limit    = 100000;
+  longint cycle_limit    = 200000;
   longint progress_cycle = 0;
   int     progress_count = 0;
 
@@ -787,6 +804,9 @@ module mcf_tb;
     rst_n = 1'b0;
     @(posedge clk);
 
+    // Test mode changes only while rst_n is low
+    test_mode = planned_test_mode;
+
     // A block is always on offer at release, to be taken in the first cycle
     source.restart();
     if (source.beats.size() == 0)
@@ -795,6 +815,16 @@ module mcf_tb;
     #(period_ns * release_phase);
     rst_n = 1'b1;
     resets_applied++;
+  endtask
+
+  // Edge after release at which the first hint beat is taken
+  task automatic measure_release(bit mode, output int edges);
+    wait_idle();
+    planned_test_mode = mode;
+    hint_first_edge   = 0;
+    apply_reset(8, 0.3, 0.5);
+    wait_cycles(12);
+    edges = hint_first_edge;
   endtask
 
   // Wait for the chosen beat of a stream to be on offer, or for the chosen
@@ -1067,6 +1097,13 @@ module mcf_tb;
     result_hold  = 1'b0;
     request_hold = 1'b0;
     wait_idle();
+
+    // Results released one cycle at a time, with searches waiting
+    for (int n = 0; n < 24; n++)
+      source.push_block(KIND_MOTION);
+    result_pulse_gap = 150;
+    wait_idle();
+    result_pulse_gap = 0;
   endtask
 
   task automatic test_reset_sweep();
@@ -1104,6 +1141,19 @@ module mcf_tb;
       reset_in_transfer(STREAM_SEARCH, offset, 8);
     end
 
+    // Hint beats and search cycles again in test mode
+    planned_test_mode = 1'b1;
+    for (int beat = 0; beat < 64; beat++) begin
+      source.push_block(KIND_MOTION);
+      source.push_block(KIND_MOTION);
+      reset_in_transfer(STREAM_HINT, beat, 8);
+    end
+    for (int offset = 0; offset < BLOCK_PERIOD + 16; offset++) begin
+      source.push_block(KIND_MOTION);
+      reset_in_transfer(STREAM_SEARCH, offset, 8);
+    end
+    planned_test_mode = 1'b0;
+
     // Both result beats, held and flowing
     for (int beat = 0; beat < 2; beat++) begin
       for (int held = 0; held < 2; held++) begin
@@ -1124,6 +1174,8 @@ module mcf_tb;
   task automatic test_reset_traffic();
     int  edges;
     real phase;
+    int  functional_edges;
+    int  test_edges;
 
     hint_idle_percent     = 10;
     request_stall_percent = 10;
@@ -1150,6 +1202,30 @@ module mcf_tb;
       phase = 0.05 * random_range(1, 18);
       apply_reset(edges, phase, 0.5);
     end
+
+    // Release in both modes
+    measure_release(1'b0, functional_edges);
+    measure_release(1'b1, test_edges);
+    $display("first hint beat at edge %0d after release, at edge %0d in test mode",
+             functional_edges, test_edges);
+    if (functional_edges == 0 || test_edges != functional_edges - 2)
+      fail($sformatf("release in test mode at edge %0d, functional at edge %0d",
+                     test_edges, functional_edges));
+
+    // Test mode: every spacing after release, then mid-traffic at the shortest reset
+    for (int gap = 0; gap <= 10; gap++) begin
+      wait_cycles(gap);
+      apply_reset(8, 0.8, 0.1);
+    end
+    for (int n = 0; n < 6; n++) begin
+      for (int k = 0; k < 6; k++)
+        source.push_block(random_range(0, KINDS - 1));
+      wait_cycles(random_range(10, 8 * BLOCK_PERIOD));
+      phase = 0.05 * random_range(1, 18);
+      apply_reset(8, phase, 0.5);
+    end
+    wait_idle();
+    planned_test_mode = 1'b0;
 
     // Configuration from before a reset is gone after it
     source.push_write(8'h01, {16'd4, 16'd4});
