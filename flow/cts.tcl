@@ -66,7 +66,7 @@ report_clock_skew -hold
 
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_hold
 detailed_placement
 check_placement -verbose
 

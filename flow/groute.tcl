@@ -27,7 +27,7 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_hold
 
 # Hold cells on shared input paths, such as behind preq_ready, take setup
 # time from every register behind them, so setup is repaired once more.

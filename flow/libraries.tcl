@@ -48,10 +48,16 @@ foreach {corner tag} {slow SS fast FF} {
 # Cell choice
 # ----------------------------------------------------------------------------
 
-# Small xp cells crowd the pins, so they stay out but for the hold delay cells.
-# DFFHQx4 has no scan twin.
+# Small xp cells crowd the pins, so they stay out. DFFHQx4 has no scan twin.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
-unset_dont_use {HB*xp67_ASAP7*}
+
+# Hold repair alone may take the delay cells, so that no other repair puts a
+# weak delay cell on a long wire as a buffer.
+proc repair_hold {} {
+  unset_dont_use {HB*xp67_ASAP7*}
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  set_dont_use {HB*xp67_ASAP7*}
+}
 
 # ----------------------------------------------------------------------------
 # Wire values

@@ -23,7 +23,7 @@ if {[llength $edits]} {
 } else {
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  repair_hold
 
   # Hold cells are weak, and one at the end of a long wire can break the slew
   # limit, so the wires are repaired once more after them.

@@ -3,3 +3,6 @@ flow01,71850,groute (failed),-240.5,-260969,10.0,21,,30546,flow01_notch_congesti
 flow02,69232,groute,-399.0,-485178,10.0,0,,31003,flow01_notch_congestion.rst
 flow03,74003,route,-255.9,-266610,2.0,0,593,31687,flow03_notch_pins.rst
 flow04,60029,final,-20.4,-22.2,1.9,0,0,29677,flow04_first_route.rst
+flow05,59938,final (all views),-35.4,-1139,4.7,0,0,29581,flow05_patch_pins_and_slices.rst
+flow06,59584,final (all views),-2.2,-6.2,8.3,0,0,29870,flow06_sram_clocks.rst
+flow07,59584,final (all views),1.6,0,8.1,0,0,29752,flow06_sram_clocks.rst
