@@ -6,3 +6,5 @@ flow04,60029,final,-20.4,-22.2,1.9,0,0,29677,flow04_first_route.rst
 flow05,59938,final (all views),-35.4,-1139,4.7,0,0,29581,flow05_patch_pins_and_slices.rst
 flow06,59584,final (all views),-2.2,-6.2,8.3,0,0,29870,flow06_sram_clocks.rst
 flow07,59584,final (all views),1.6,0,8.1,0,0,29752,flow06_sram_clocks.rst
+flow08,59584,final (all views),1.1,0,8.5,0,0,29640,flow08_signoff_slack.rst
+flow09,59584,final (all views),-0.1,-0.1,7.6,0,0,29930,flow08_signoff_slack.rst
