@@ -4,6 +4,12 @@
 
 include tools/tools.mk
 include flow/config.mk
+include tools/equiv.mk
+include tools/sim.mk
+include tests/bench.mk
+include mk/gate.mk
+include mk/checks.mk
+include mk/verify.mk
 
 SHELL          := /bin/bash
 .DELETE_ON_ERROR:

@@ -2,14 +2,18 @@
 # bluebottle_mcf.toml : sign-off configuration of the macro
 # =============================================================================
 
-include  = "signoff/bluebottle_mcf.limits.toml"
+include  = ["signoff/bluebottle_mcf.limits.toml", "signoff/power_sources.toml"]
 design   = "design.json"
 patience = 3
 
+# The layout under judgement; -D flow=DIR points at a kept copy of a run.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/synth.v"
-def   = "build/flow/final/final.def"
-gds   = "build/flow/final/final.gds"
+synth = "$flow/synth/synth.v"
+def   = "$flow/final/final.def"
+gds   = "$flow/final/final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -54,3 +58,38 @@ scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
 reason = "asserted asynchronously and released through the two-stage synchronizer"
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+
+# Depth bits 15:0 of pixels 1 to 3. Pixel 0's are the configuration value.
+[[allow]]
+what   = "unread_input"
+names  = ["hint_tdata[96]", "hint_tdata[97]", "hint_tdata[98]", "hint_tdata[99]", "hint_tdata[100]", "hint_tdata[101]", "hint_tdata[102]", "hint_tdata[103]", "hint_tdata[104]", "hint_tdata[105]", "hint_tdata[106]", "hint_tdata[107]", "hint_tdata[108]", "hint_tdata[109]", "hint_tdata[110]", "hint_tdata[111]", "hint_tdata[160]", "hint_tdata[161]", "hint_tdata[162]", "hint_tdata[163]", "hint_tdata[164]", "hint_tdata[165]", "hint_tdata[166]", "hint_tdata[167]", "hint_tdata[168]", "hint_tdata[169]", "hint_tdata[170]", "hint_tdata[171]", "hint_tdata[172]", "hint_tdata[173]", "hint_tdata[174]", "hint_tdata[175]", "hint_tdata[224]", "hint_tdata[225]", "hint_tdata[226]", "hint_tdata[227]", "hint_tdata[228]", "hint_tdata[229]", "hint_tdata[230]", "hint_tdata[231]", "hint_tdata[232]", "hint_tdata[233]", "hint_tdata[234]", "hint_tdata[235]", "hint_tdata[236]", "hint_tdata[237]", "hint_tdata[238]", "hint_tdata[239]"]
+reason = "the weight uses depth[23:16] alone, and depth[15:0] of pixels 1 to 3 carries no configuration field"
+
+# -----------------------------------------------------------------------------
+# Own checks, each seen to fail on a planted fault
+# -----------------------------------------------------------------------------
+
+[[fault]]
+name    = "scan_link_tied_low"
+build   = '''sed -i "0,/[.]SI(/s/[.]SI([^)]*)/.SI(1'b0)/" build/flow/6_final.v'''
+command = "make check-scan"
+says    = "scan_shift: FAIL 1 of 16 chains"
+needs   = ["build/flow/6_final.v", "build/flow/scan_chains.txt"]
+
+[[fault]]
+name    = "slice_register_moved"
+build   = '''sed -i '0,/align_q.*FIXED ( /s/FIXED ( \([0-9]*\) /FIXED ( 1\1 /' build/flow/6_final.def'''
+command = "make check-slices"
+says    = "check_slices: FAIL"
+needs   = ["build/flow/6_final.def", "build/flow/slices.txt"]
+
+[[fault]]
+name    = "netlist_all_slvt"
+build   = "sed -i 's/_ASAP7_75t_R /_ASAP7_75t_SL /g' build/flow/6_final.v"
+command = "make check-slvt"
+says    = "slvt_share: FAIL"
+needs   = ["build/flow/6_final.v"]
