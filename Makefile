@@ -50,6 +50,7 @@ define run_stage
 	@$(PNR_RUN) flow/$(1).tcl > $(LOGS)/$(2).log 2>&1 || { tail -20 $(LOGS)/$(2).log; exit 1; }
 endef
 
+.DEFAULT_GOAL  := all
 .PHONY: all synth floorplan place cts groute route final
 all: final gds views picture
 

@@ -10,8 +10,10 @@ export PLATFORM_DIR           ?= $(FLOW_HOME)/platforms/asap7
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Empty: the height follows the netlist at 63% utilization of the L shape.
-export DIE_HEIGHT             ?=
+# Fixed from the first synthesis of the full RTL: 9,312 um2 of cells and
+# 17,434 um2 of macros at 63% of the L shape give 158.73 um, on 588 rows.
+# Empty, the height follows the netlist.
+export DIE_HEIGHT             ?= 158.76
 export CORE_UTILIZATION        = 63
 export MACRO_ROWS_HALO_X       = 2
 export MACRO_ROWS_HALO_Y       = 2
