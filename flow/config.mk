@@ -10,8 +10,9 @@ export PLATFORM_DIR           ?= $(FLOW_HOME)/platforms/asap7
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Fixed from the first synthesis of the full RTL: 9,312 um2 of cells and
-# 17,434 um2 of macros at 63% of the L shape give 158.73 um, on 588 rows.
+# Fixed from the synthesis of the full RTL (59,584 cells): 9,312 um2 of
+# cells and 17,434 um2 of macros at 63% of the L shape give 158.73 um, and
+# 158.76 um on whole rows.
 # Empty, the height follows the netlist.
 export DIE_HEIGHT             ?= 158.76
 export CORE_UTILIZATION        = 63
