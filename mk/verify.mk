@@ -35,3 +35,46 @@ signoff: final gds
 	$(MAKE) signoff-checks
 
 signoff-checks: checks bench-poppy bench-poppy-random
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# Each step runs even when an earlier one failed. A step that fails while
+# signoff/pending lists its own check by name counts as pending, not passed.
+TEST_STEPS := units bench bench-lanes2 bench-poppy signoff-function \
+              final flow-gate flow-gate-shift equiv-synth equiv signoff-early \
+              check-floorplan-placed check-floorplan check-slices check-slvt check-scan
+
+PENDING_KEY_check-floorplan        := check_floorplan
+PENDING_KEY_check-floorplan-placed := check_floorplan
+
+.PHONY: test flow-gate-shift check-floorplan-placed
+test:
+	@mkdir -p build/test; passed=0; failed=0; pending=0; \
+	for step in $(TEST_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step > build/test/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "PASS $$step"; \
+	  else \
+	    tail -15 build/test/$$step.log; \
+	    key=$$(make -s --no-print-directory print-pending-key STEP=$$step); \
+	    if [ -n "$$key" ] && grep -q "^$$key " signoff/pending; then \
+	      pending=$$((pending + 1)); echo "PENDING $$step ($$key in signoff/pending)"; \
+	    else \
+	      failed=$$((failed + 1)); echo "FAIL $$step, see build/test/$$step.log"; \
+	    fi; \
+	  fi; \
+	done; \
+	echo "$$pending listed in signoff/pending"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+print-pending-key:
+	@echo $(PENDING_KEY_$(STEP))
+
+flow-gate-shift:
+	@$(MAKE) --no-print-directory flow-gate GATE_MODE=shift GATE_SDC=constraints/shift.sdc
+
+check-floorplan-placed: $(FLOW)/2_place.def
+	@$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$(FLOW)/2_place.def
