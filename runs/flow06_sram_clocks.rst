@@ -50,10 +50,15 @@ The table compares the runs on one netlist of 59,584 cells.
      - 20.4 to 134.2
      - -2.2
      - 8.3
-   * - Flow 07
-     - 44.5 to 99.4
-     - 1.6
-     - 8.1
+   * - Flow 10
+     - 39.1 to 164.9
+     - -0.1
+     - 7.6
+
+Sixteen of the eighteen SRAMs lead by 43 to 95 ps at the fast corner. Hint
+tile 1 leads by 165 ps (290 ps at the slow corner), since the level below
+its tap gave less than 35 ps, and patch bank 7 by 39 ps. The paths into
+these SRAMs still met setup, and no hold cell ends on an SRAM pin.
 
 The sign-off command, run on flow 07 with ``--only slack,electrical``,
 passed slack in both modes at every corner (setup 6.4 ps, hold 2.0 ps) and

@@ -8,3 +8,4 @@ flow06,59584,final (all views),-2.2,-6.2,8.3,0,0,29870,flow06_sram_clocks.rst
 flow07,59584,final (all views),1.6,0,8.1,0,0,29752,flow06_sram_clocks.rst
 flow08,59584,final (all views),1.1,0,8.5,0,0,29640,flow08_signoff_slack.rst
 flow09,59584,final (all views),-0.1,-0.1,7.6,0,0,29930,flow08_signoff_slack.rst
+flow10,59584,final (all views; outline fixed),-0.1,-0.1,7.6,0,0,29930,flow06_sram_clocks.rst
