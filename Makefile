@@ -4,12 +4,6 @@
 
 include tools/tools.mk
 include flow/config.mk
-include tools/equiv.mk
-include tools/sim.mk
-include tests/bench.mk
-include mk/gate.mk
-include mk/checks.mk
-include mk/verify.mk
 
 SHELL          := /bin/bash
 .DELETE_ON_ERROR:
@@ -189,3 +183,14 @@ $(FLOW)/layout.png: $(FLOW)/6_final.odb flow/picture.tcl
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(FLOW)
+
+# ============================================================================
+# Verification, checks and sign-off
+# ============================================================================
+
+include tools/equiv.mk
+include tools/sim.mk
+include tests/bench.mk
+include mk/gate.mk
+include mk/checks.mk
+include mk/verify.mk
