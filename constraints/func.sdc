@@ -78,16 +78,3 @@ set_input_delay  {*}$outside -max 270 [get_ports {rst_n scan_en test_mode scan_i
 set_input_delay  {*}$outside -min 0   [get_ports {rst_n scan_en test_mode scan_in[*]}]
 set_output_delay {*}$outside -max 270 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]
-
-# ----------------------------------------------------------------------------
-# Reset to the handshake outputs
-# ----------------------------------------------------------------------------
-
-# hint_tready, patch_tready, preq_valid, result_tvalid and result_tlast fall with rst_n
-# itself. Its way across the die to these pins cannot fit the 48 ps that the
-# two port budgets leave in one cycle, so it gets a second cycle: the units
-# enter reset three edges after rst_n falls (two synchronizer stages and the
-# reset tree), so a transfer taken at the first edge is still served.
-set reset_outputs [get_ports {hint_tready patch_tready preq_valid result_tvalid result_tlast}]
-set_multicycle_path -setup 2 -from [get_ports rst_n] -to $reset_outputs
-set_multicycle_path -hold  1 -from [get_ports rst_n] -to $reset_outputs

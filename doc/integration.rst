@@ -82,11 +82,10 @@ registers by a planned offset, to meet their 50 ps hold.
 ``rst_n`` may be asserted at any time and is released through a synchronizer.
 It must stay low for at least 8 clock cycles. The reference cache's request
 and patch path for this macro must be reset by the same reset, so that no
-patch of an earlier request arrives after release. ``hint_tready``,
-``patch_tready``, ``preq_valid``, ``result_tvalid`` and ``result_tlast`` are
-gated by ``rst_n`` inside the macro and are timed over two cycles from
-``rst_n``, so a transfer can still complete on the first edge after
-``rst_n`` falls and none completes from the second.
+patch of an earlier request arrives after release. The handshake outputs come
+from registers and fall on the first clock edge at which ``rst_n`` is low, so
+a transfer can still complete at that edge and none completes from the
+second. No output changes between clock edges.
 
 5. Reference cache
 ==================

@@ -255,16 +255,13 @@ synchronizer and a registered reset tree. It must stay low for at least 8
 rising edges of ``clk``. The block has one clock, so this reset clears all of
 it.
 
-While ``rst_n`` is low, ``hint_tready``, ``patch_tready``, ``preq_valid`` and
-``result_tvalid`` are forced to 0 without waiting for a clock edge. The path
-from ``rst_n`` to these outputs is timed over two cycles, so a transfer can
-still complete at the first rising edge after ``rst_n`` falls, and none
-completes from the second. The logic behind the ports enters reset on the
-third edge, so a transfer at the first edge is taken and then discarded with
-the rest of the block's state. ``result_tlast`` is 0 from the first edge
-of reset. The block accepts its first hint beat within 8 rising edges after
-``rst_n`` rises, and a beat offered in the first cycle in which
-``hint_tready`` is high is taken as the first beat of a block.
+``hint_tready``, ``patch_tready``, ``preq_valid``, ``result_tvalid`` and
+``result_tlast`` come from registers and fall on the first rising edge of
+``clk`` at which ``rst_n`` is low. A transfer can therefore still complete at
+that edge, and none completes from the second such edge until the block has
+left reset. The logic behind the ports enters reset on the fourth edge, so a
+transfer at the first edge is taken and then discarded with the rest of the
+block's state. No output changes between clock edges.
 
 Reset discards every block in flight. Registers return to the values in
 section 3.2, and the sequence number returns to 0. The reference cache's

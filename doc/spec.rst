@@ -237,12 +237,17 @@ rises. The minimum
 reset length of 8 cycles covers the synchronizer, the tree and one edge of
 the units' synchronous reset with margin.
 
-``hint_tready``, ``patch_tready``, ``preq_valid`` and ``result_tvalid`` are
-ANDed with ``rst_n`` at the top, so that no transfer completes once the logic
-behind them is in reset. That path crosses the die and cannot fit the time
-that the two port budgets leave in one cycle, so it is timed over two cycles.
-The top asserts that the units stay out of reset for the first two edges
-after ``rst_n`` is seen low, which is what makes the second cycle safe.
+The handshake outputs ``hint_tready``, ``patch_tready``, ``preq_valid``,
+``result_tvalid`` and ``result_tlast`` are each ANDed at the top with an
+enable register of their interface, loaded from the synchronizer's output.
+The synchronizer's flops are cleared asynchronously, so these enables fall on
+the first edge after ``rst_n`` falls, three edges before the units' registers
+are cleared, and no transfer completes once the logic behind a port is in
+reset. Every output comes from a register and an AND gate, so no output of
+the macro changes between clock edges and the neighbours never sample a
+changing handshake. The top asserts that the units enter reset only after
+every interface has closed. The path from ``rst_n`` through the
+synchronizer's clear to the enables is an ordinary timed path of one cycle.
 
 7. Timing budget
 ================

@@ -306,22 +306,30 @@ module bluebottle_mcf
   // Handshake outputs
   // ----------------------------------------------------------------------------
 
-  // These fall with rst_n itself, so that no transfer completes while the
-  // reset tree is still on its way to the registers behind them. The last
-  // flag falls with them, so that it is never seen high without a beat.
-  assign hint_tready   = hint_tready_q   & rst_n;
-  assign patch_tready  = patch_tready_q  & rst_n;
-  assign preq_valid    = preq_valid_q    & rst_n;
-  assign result_tvalid = result_tvalid_q & rst_n;
-  assign result_tlast  = result_tlast_q  & rst_n;
+  // Each interface's handshake closes on the first edge after rst_n falls,
+  // from the synchronizer's asynchronous clear, and only then does the
+  // reset tree reach the logic behind it. One register per interface lets
+  // each sit beside its own ports.
+  logic hint_open_q;
+  logic patch_open_q;
+  logic request_open_q;
+  logic result_open_q;
 
-  // The constraints give rst_n two cycles to reach these outputs. That is
-  // safe because the units stay out of reset for two more edges after rst_n
-  // is first seen low, so a transfer taken meanwhile is served and then
-  // discarded by the reset.
-  reset_reaches_units_late : assert property (
-    @(posedge clk) $fell(rst_n) && reset_tree == 2'b00 && !reset_front && !reset_memory && !reset_search
-      |=> !reset_front && !reset_memory && !reset_search
+  always_ff @(posedge clk) begin
+    hint_open_q    <= rst_sync_n;
+    patch_open_q   <= rst_sync_n;
+    request_open_q <= rst_sync_n;
+    result_open_q  <= rst_sync_n;
+  end
+
+  assign hint_tready   = hint_tready_q   & hint_open_q;
+  assign patch_tready  = patch_tready_q  & patch_open_q;
+  assign preq_valid    = preq_valid_q    & request_open_q;
+  assign result_tvalid = result_tvalid_q & result_open_q;
+  assign result_tlast  = result_tlast_q  & result_open_q;
+
+  ports_close_before_reset : assert property (
+    @(posedge clk) $rose(reset_front) |-> !hint_open_q && !patch_open_q && !request_open_q && !result_open_q
   );
 
   // Scan chains are stitched in the layout
