@@ -12,8 +12,9 @@ Plan review findings
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each finding below was shown with a failing case,
 and the plan was corrected before the RTL was written. The last column names
-the test or run that covers the finding in this repository, and section 2
-says which of them have been run.
+the test or run that covers the finding in this repository, and section 4
+says which of them have been run. Section 3 holds the cases of a second
+review, made after the RTL existed.
 
 2. Findings
 ===========
@@ -46,4 +47,28 @@ R11    With scan_en held at 1, gated flops get no hold    serious   The flow's r
        repair on their scan links                                   test_mode free                                   simulation of every chain
 R12    A register behind a closed clock gate misses the   minor     The internal reset is ORed into every gate       Four-state reset simulation; gate-level runs
        synchronous reset, so preq_valid can rise                    enable                                           from random starts
+=====  =================================================  ========  ===============================================  ==============================================
+
+3. Second review
+================
+
+A second reading of the plan and the requirements gave the cases below. Each
+was worked on the design as built, and the table gives the outcome.
+
+=====  =================================================  ========  ===============================================  ==============================================
+No.    Failing case                                       Severity  Outcome                                          Test or run
+=====  =================================================  ========  ===============================================  ==============================================
+S1     Shift mode holds scan_en at 1, so registers        serious   Already handled: the sign-off timer times the    Sign-off constrained (clock/shift: no register
+       behind clock gates get no clock in the timer                 gated registers in shift mode, and no register   without a clock), slack hold/shift/FF
+       and their scan hold is never checked                         clock pin is left without a clock
+S2     A block that ends late makes its seed division     serious   Already handled: seeds pre-empt a final          Cluster unit bench, one block after each gap
+       meet the previous block's final division, so                 division, which restarts from a snapshot of its  from 0 to 70 cycles; stalls run
+       pass 2 starts late or on unfinished seeds                    sums and held seeds
+S3     Sixteen blocks admitted by the luma ring do not    serious   Already handled: the descriptor queue has 16     Backpressure run: requests held for 38 block
+       fit a 14-entry descriptor queue when requests                entries, one per luma slot                       periods and results for 48, every result
+       are held                                                                                                      checked after release
+S4     rst_n gates the handshake outputs between clock    serious   Fixed: each interface's outputs are gated by a   Reset runs: outputs low from the second edge at
+       edges, so a neighbour samples a changing ready                register loaded from the reset synchronizer,     which rst_n is low, no change between edges;
+       or valid that no reset repairs                               so they fall on the first edge after rst_n       top-level assertion that the units enter reset
+                                                                    falls and never between edges                    after every interface has closed
 =====  =================================================  ========  ===============================================  ==============================================
