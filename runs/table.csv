@@ -9,3 +9,6 @@ flow07,59584,final (all views),1.6,0,8.1,0,0,29752,flow06_sram_clocks.rst
 flow08,59584,final (all views),1.1,0,8.5,0,0,29640,flow08_signoff_slack.rst
 flow09,59584,final (all views),-0.1,-0.1,7.6,0,0,29930,flow08_signoff_slack.rst
 flow10,59584,final (all views; outline fixed),-0.1,-0.1,7.6,0,0,29930,flow06_sram_clocks.rst
+flow11,59584,final,-38.8,-13292,8.1,0,0,29946,flow11_luma_grid.rst
+flow12,59584,final (pins flush with the notch),0.7,0,8.5,0,1178,29724,flow12_notch_pins_flush.rst
+flow13,59584,final,6.5,0,8.0,0,0,29860,flow11_luma_grid.rst
