@@ -39,7 +39,7 @@ module mcf_tb;
 
   real    period_ns = 0.678;
   logic   clk       = 1'b0;
-  logic   rst_n     = 1'b0;
+  logic   rst_n     = 1'b1;
   logic   test_mode = 1'b0;
   longint cycle     = 0;
 
@@ -261,7 +261,9 @@ module mcf_tb;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      // A block cut by reset is dropped from the source as well
+      // A block cut by reset is dropped from the source as well. A beat taken
+      // at the first edge of reset is discarded with the block's state, so the
+      // source offers it again if it starts a block.
       hint_registers  = fuser_model::registers_reset();
       hint_beat_count = 0;
       hint_block      = null;
@@ -312,10 +314,7 @@ module mcf_tb;
     block_record block;
     int          latency;
 
-    if (!rst_n) begin
-      request_index    = 0;
-      last_ready_cycle = 0;
-    end else if (preq_valid && preq_ready) begin
+    if (preq_valid && preq_ready) begin
       if (request_blocks.size() == 0) begin
         fail($sformatf("request %h with no block waiting", preq_data));
       end else begin
@@ -325,27 +324,31 @@ module mcf_tb;
                          block.header.sequence_number, request_index,
                          block.requests[request_index], preq_data));
 
-        job                 = new;
-        job.request         = preq_data;
-        job.block           = block;
-        job.tag_error_beat  = -1;
-        job.tag_flip        = '0;
-        job.last_error_beat = -1;
-        if (request_random.percent() < tag_error_percent) begin
-          job.tag_error_beat = request_random.range(0, 8);
-          job.tag_flip       = 8'(1 << request_random.range(0, 7));
-        end
-        if (request_random.percent() < patch_last_percent)
-          job.last_error_beat = request_random.range(0, 8);
+        // A request sent at the first edge of reset is checked, then dropped
+        // with the cache's jobs in flight
+        if (rst_n) begin
+          job                 = new;
+          job.request         = preq_data;
+          job.block           = block;
+          job.tag_error_beat  = -1;
+          job.tag_flip        = '0;
+          job.last_error_beat = -1;
+          if (request_random.percent() < tag_error_percent) begin
+            job.tag_error_beat = request_random.range(0, 8);
+            job.tag_flip       = 8'(1 << request_random.range(0, 7));
+          end
+          if (request_random.percent() < patch_last_percent)
+            job.last_error_beat = request_random.range(0, 8);
 
-        latency = cache_latency;
-        if (cache_latency_spread > 0)
-          latency += request_random.range(0, cache_latency_spread);
-        job.ready_cycle = cycle + latency - 8;
-        if (job.ready_cycle < last_ready_cycle)
-          job.ready_cycle = last_ready_cycle;
-        last_ready_cycle = job.ready_cycle;
-        cache_jobs.push_back(job);
+          latency = cache_latency;
+          if (cache_latency_spread > 0)
+            latency += request_random.range(0, cache_latency_spread);
+          job.ready_cycle = cycle + latency - 8;
+          if (job.ready_cycle < last_ready_cycle)
+            job.ready_cycle = last_ready_cycle;
+          last_ready_cycle = job.ready_cycle;
+          cache_jobs.push_back(job);
+        end
 
         request_index++;
         if (request_index == 5) begin
@@ -353,6 +356,13 @@ module mcf_tb;
           request_index = 0;
         end
       end
+    end
+
+    // Reset discards every block in flight
+    if (!rst_n) begin
+      request_blocks.delete();
+      request_index    = 0;
+      last_ready_cycle = 0;
     end
 
     preq_ready <= !request_hold && request_random.percent() >= request_stall_percent;
@@ -369,6 +379,7 @@ module mcf_tb;
     patch_job job;
     bit       taken;
 
+    // A beat taken at the first edge of reset is dropped with its job
     if (!rst_n) begin
       cache_jobs.delete();
       patch_beat_index = 0;
@@ -468,9 +479,7 @@ module mcf_tb;
   endfunction
 
   always @(posedge clk) begin
-    if (!rst_n) begin
-      result_beat_index = 0;
-    end else if (result_tvalid && result_tready) begin
+    if (result_tvalid && result_tready) begin
       if (result_beat_index == 0) begin
         if (result_tlast !== 1'b0)
           fail("result_tlast on the first beat");
@@ -483,6 +492,13 @@ module mcf_tb;
         result_cycles.push_back(cycle);
         result_beat_index = 0;
       end
+    end
+
+    // A beat sent at the first edge of reset is checked, then every block in
+    // flight is discarded
+    if (!rst_n) begin
+      result_blocks.delete();
+      result_beat_index = 0;
     end
 
     // Single-cycle pulses, one to result_pulse_gap cycles apart
@@ -498,53 +514,48 @@ module mcf_tb;
   end
 
   // ----------------------------------------------------------------------------
-  // Reset of the scoreboard
-  // ----------------------------------------------------------------------------
-
-  // Reset discards every block in flight, here and in the cache
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      request_blocks.delete();
-      result_blocks.delete();
-    end
-  end
-
-  // ----------------------------------------------------------------------------
   // Protocol checks
   // ----------------------------------------------------------------------------
 
-  int           reset_edges   = 0;
-  bit           reset_known   = 1'b0;
+  int           reset_edges    = 0;
+  bit           reset_known    = 1'b0;
+  int           first_edge [4] = '{0, 0, 0, 0};
   logic         preq_stalled   = 1'b0;
   logic [63:0]  preq_held      = '0;
   logic         result_stalled = 1'b0;
   logic [128:0] result_held    = '0;
 
-  property no_transfer_in_reset(logic valid, logic ready);
-    @(posedge clk) !rst_n |-> !(valid && ready);
-  endproperty
-
-  assert property (no_transfer_in_reset(hint_tvalid, hint_tready))
-    else fail("hint beat taken while rst_n is low");
-  assert property (no_transfer_in_reset(preq_valid, preq_ready))
-    else fail("patch request sent while rst_n is low");
-  assert property (no_transfer_in_reset(patch_tvalid, patch_tready))
-    else fail("patch beat taken while rst_n is low");
-  assert property (no_transfer_in_reset(result_tvalid, result_tready))
-    else fail("result beat sent while rst_n is low");
-
-  // Handshake outputs fall with rst_n, before any clock edge
-  always @(negedge rst_n) begin
-    #(period_ns / 20.0);
-    if (!rst_n && (hint_tready !== 1'b0 || patch_tready !== 1'b0 || preq_valid !== 1'b0
-                   || result_tvalid !== 1'b0))
-      fail("handshake output still high after rst_n fell");
-  end
-
+  // Handshakes close at the first edge of reset
   always @(posedge clk) begin
+    logic [4:0] handshake;
+
+    // Outputs as loaded at the previous edge, while reset_edges still counts
+    // the edges with rst_n low up to that one
+    handshake = {hint_tready, patch_tready, preq_valid, result_tvalid, result_tlast};
+    if (reset_edges >= 1 && handshake !== 5'b00000)
+      fail($sformatf("handshake %b (hint, patch, request, result, last) after %0d edges of reset",
+                     handshake, reset_edges));
+
+    // Transfers at the first edge, by stream, for the runs to reach
+    if (!rst_n && reset_edges == 0) begin
+      first_edge[STREAM_HINT]    += int'(hint_tvalid && hint_tready);
+      first_edge[STREAM_REQUEST] += int'(preq_valid && preq_ready);
+      first_edge[STREAM_PATCH]   += int'(patch_tvalid && patch_tready);
+      first_edge[STREAM_RESULT]  += int'(result_tvalid && result_tready);
+    end
+
+    if (!rst_n && reset_edges >= 1) begin
+      if (hint_tvalid && hint_tready)
+        fail($sformatf("hint beat taken at edge %0d of reset", reset_edges + 1));
+      if (preq_valid && preq_ready)
+        fail($sformatf("patch request sent at edge %0d of reset", reset_edges + 1));
+      if (patch_tvalid && patch_tready)
+        fail($sformatf("patch beat taken at edge %0d of reset", reset_edges + 1));
+      if (result_tvalid && result_tready)
+        fail($sformatf("result beat sent at edge %0d of reset", reset_edges + 1));
+    end
+
     if (!rst_n) begin
-      if (reset_known && reset_edges >= 1 && result_tlast !== 1'b0)
-        fail($sformatf("result_tlast high at edge %0d of reset", reset_edges + 1));
       reset_edges++;
       if (reset_edges >= 8)
         reset_known = 1'b1;
@@ -561,10 +572,10 @@ module mcf_tb;
     if (reset_known && result_tvalid === 1'b1 && $isunknown(result_tdata))
       fail("result_tdata unknown while valid");
 
-    // Sources hold valid and data while stalled
-    if (rst_n && preq_stalled && (preq_valid !== 1'b1 || preq_data !== preq_held))
+    // Sources hold valid and data while stalled, up to the first edge of reset
+    if (preq_stalled && (preq_valid !== 1'b1 || preq_data !== preq_held))
       fail("patch request withdrawn or changed while stalled");
-    if (rst_n && result_stalled
+    if (result_stalled
         && (result_tvalid !== 1'b1 || {result_tlast, result_tdata} !== result_held))
       fail("result beat withdrawn or changed while stalled");
     preq_stalled   = rst_n && preq_valid && !preq_ready;
@@ -572,6 +583,20 @@ module mcf_tb;
     result_stalled = rst_n && result_tvalid && !result_tready;
     result_held    = {result_tlast, result_tdata};
   end
+
+  // Outputs change only at a rising edge of clk
+  realtime edge_time = 0.0;
+  bit      edge_seen = 1'b0;
+
+  always @(posedge clk) begin
+    edge_time = $realtime;
+    edge_seen = 1'b1;
+  end
+
+  always @(hint_tready or patch_tready or preq_valid or preq_data or result_tvalid
+           or result_tdata or result_tlast or scan_out)
+    if (edge_seen && $realtime != edge_time)
+      fail($sformatf("output changed %.3f ns after a clock edge", $realtime - edge_time));
 
   // ----------------------------------------------------------------------------
   // Watchdog
@@ -1169,6 +1194,10 @@ module mcf_tb;
     for (int n = 0; n < 4; n++)
       source.push_block(KIND_MOTION);
     wait_idle();
+
+    for (int stream = STREAM_HINT; stream <= STREAM_RESULT; stream++)
+      if (first_edge[stream] == 0)
+        fail($sformatf("no transfer at the first edge of reset on stream %0d", stream));
   endtask
 
   task automatic test_reset_traffic();
@@ -1317,7 +1346,9 @@ module mcf_tb;
     $display("test %s, seed %0d, %0d pixel lanes, period %.3f ns", test_name, seed, LANES,
              period_ns);
 
-    // Power-up reset
+    // Power-up reset, asserted before the first edge so that the
+    // synchronizer's asynchronous clear acts as it does at any other reset
+    #(period_ns * 0.25);
     rst_n = 1'b0;
     repeat (10) @(posedge clk);
     #(period_ns * 0.5);
@@ -1344,6 +1375,9 @@ module mcf_tb;
              results_seen, resets_applied);
     $display("%0d with an empty cluster, %0d with tied costs, status bits %0d %0d %0d",
              empty_seen, tie_seen, status_seen[0], status_seen[1], status_seen[2]);
+    $display("taken at the first edge of reset: %0d hint, %0d request, %0d patch, %0d result beats",
+             first_edge[STREAM_HINT], first_edge[STREAM_REQUEST], first_edge[STREAM_PATCH],
+             first_edge[STREAM_RESULT]);
     if (results_seen == 0)
       fail("no result checked");
     if (errors == 0) begin
