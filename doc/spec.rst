@@ -52,9 +52,8 @@ between result packets, and the sign-off goal holds X L to at most 256.
 3. Units
 ========
 
-The units are listed in the table below with their synthesized cell counts at
-L = 4 before scan and clock tree. The counts are from the synthesis run named
-in the run table (section 12).
+The units are listed in the table below. Their cell counts at L = 4 before
+scan and clock tree are given in section 3.1.
 
 ===================  ===========================================================
 Module               Function
@@ -82,6 +81,36 @@ Module               Function
 wrappers             ``mcf_sram_sp_64x256``, ``mcf_sram_tp_64x64``,
                      ``mcf_clock_gate``, ``mcf_reset_sync``
 ===================  ===========================================================
+
+3.1 Cell counts
+---------------
+
+The synthesis of the whole macro gives 59,566 cells (59,386 without buffers
+and ties) and 15,962 registers at L = 4. The table below splits it by unit,
+from a synthesis of each unit alone with the same script and libraries, so
+the unit counts add up to within 1% of the whole. The plan's estimates are
+beside them. L = 4 is the top of the accepted range and gives 83,153 placed
+cells with scan, clock tree, repair and taps, the nearest of the range to the
+planned 80,000. The runs are recorded in the synthesis record of ``runs/``.
+
+===================  =========  ==========
+Module               Cells      Plan
+===================  =========  ==========
+``mcf_cluster``      31,574     26,000
+``mcf_sched``        7,251      5,500
+``mcf_patch_store``  5,923      8,000
+``mcf_sad_array``    4,806      14,000
+``mcf_result_out``   2,225      1,500
+``mcf_patch_in``     2,147      2,500
+``mcf_luma_queue``   2,069      2,500
+``mcf_hint_in``      1,864      4,000
+``mcf_search``       1,107      2,500
+===================  =========  ==========
+
+The cluster count includes the eight dividers. The SAD array is at full
+size, 64 SAD lanes and 1,024 bits of lane inputs, and comes out below the
+plan's estimate because stage A reduces each group of four differences in
+carry-save form.
 
 Weighted sums are exact. A weight is at most 256, so a product with a 16-bit
 component fits 24 bits signed and the sum of 256 products fits 32 bits
@@ -287,6 +316,12 @@ cell area of 11,200 um2 and 63% utilization the outline needs about
 45,450 um2, which gives W = 328 um and H = 164 um. The flow fits H to the
 synthesized netlist at 63% of the L shape, rounded to the row grid, and W is
 2 H.
+
+The RTL is frozen with the outline that 63% of the L shape gives on the
+synthesized netlist: W = 317.52 um and H = 158.76 um, the notch from
+x = 206.388 um and y = 87.210 um (111.132 um by 71.550 um), and a die area of
+50,409.5 um2. Later RTL changes name the report, review case or failing test
+that asks for them.
 
 The notch is left empty in every layer. The die is a polygon with the notch
 cut out, so its edges are part of the die boundary. The macro regions are
