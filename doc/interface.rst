@@ -263,6 +263,10 @@ left reset. The logic behind the ports enters reset on the fourth edge, so a
 transfer at the first edge is taken and then discarded with the rest of the
 block's state. No output changes between clock edges.
 
+The block accepts its first hint beat within 8 rising edges after ``rst_n``
+rises, and a beat offered in the first cycle in which ``hint_tready`` is high
+is taken as the first beat of a block.
+
 Reset discards every block in flight. Registers return to the values in
 section 3.2, and the sequence number returns to 0. The reference cache's
 request and patch path for this block must be reset by the same reset, so

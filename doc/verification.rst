@@ -44,10 +44,14 @@ reset_traffic          reset alone, at every spacing after release, mid-traffic,
 mixed                  all of the above together
 =====================  ===============================================================  ==========
 
-Every run also checks that no transfer completes while ``rst_n`` is low, that
-the handshake outputs fall without a clock edge, that a hint beat offered at
-every release is taken within 8 edges (6 in test mode), that outputs hold
-while stalled, and that no control output is unknown once reset has acted.
+Every run also checks that the handshake outputs are low and no transfer
+completes from the second edge at which ``rst_n`` is low, that no output
+changes except at a rising clock edge, that a transfer at the first edge of a
+reset is taken and its block discarded, that a hint beat offered at every
+release is taken within 8 edges (6 in test mode), that outputs hold while
+stalled, and that no control output is unknown once reset has acted. The
+reset checks were seen to fail on copies of the RTL whose output enables
+load a cycle late, lack the gating, or gate combinationally with ``rst_n``.
 ``mcf_search`` asserts the refine turn-around limit of 10 cycles in every run.
 
 2. Results
@@ -62,7 +66,7 @@ Check                                      Result                            Sou
 Bench, 12 runs, Verilator, L = 4           all pass, 0.8 s of simulation     sign-off bench
 Bench, 12 runs, Verilator, L = 2           all pass                          ``make bench-lanes2``
 Bench, 12 runs, Poppy, four states         all pass                          ``make bench-poppy``
-Reset runs from three random starts        2 of 3 starts pass (section 3)    ``make bench-poppy-random``
+Reset runs from three random starts        outputs pass, exit 1 (section 3)  ``make bench-poppy-random``
 Throughput, X L                            64.00 x 4 = 256                   workload run
 Cache latency at full rate, L = 4          762 cycles                        latency runs
 Line and branch coverage                   100% of lines, 248 of 248         sign-off coverage
@@ -80,14 +84,14 @@ beyond 762, so a latency of 900 cycles gives 71.2 cycles a block.
 3. Known misses and survivors
 =============================
 
-From a random start, the units' own assertions read their unreset state in
-the first three edges, before the registered reset tree carries ``rst_n`` to
-them. With the second of three random starts the reset runs end in
-``BENCH PASS`` with every output checked, but exit with an assertion failure
-(``flight_limit``, ``dividers_in_step``, ``job_held``). This stands in the
-pending list as ``random_start_assertions``. The sign-off gate-level runs from
-three random starts and from all ones pass, because netlists carry no
-assertions.
+From a random start, the RTL's own assertions read unreset registers in the
+first edges, before the registered reset tree reaches them. With each of the
+three random starts the reset runs end in ``BENCH PASS`` with every output
+checked, but exit with an assertion failure: ``ports_close_before_reset`` at
+the first edge in all three, and ``flight_limit``, ``dividers_in_step`` and
+``job_held`` with the second. This stands in the pending list as
+``random_start_assertions``. The sign-off gate-level runs from three random
+starts and from all ones pass, because netlists carry no assertions.
 
 Three mutants of the recorded draw survive the testbench. None of them is
 reachable from the ports, for the reasons below, which were worked through
