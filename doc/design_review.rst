@@ -72,3 +72,36 @@ S4     rst_n gates the handshake outputs between clock    serious   Fixed: each 
        or valid that no reset repairs                               so they fall on the first edge after rst_n       top-level assertion that the units enter reset
                                                                     falls and never between edges                    after every interface has closed
 =====  =================================================  ========  ===============================================  ==============================================
+
+4. Coverage status
+==================
+
+Every covering test or run named above has been run on the design as built,
+with the results below. Figures name the sign-off run recorded in
+``runs/signoff.csv``.
+
+=====  =========================================================================
+No.    Result
+=====  =========================================================================
+R1     Macros legal and apart in the sign-off placement and macros checks
+R2     Slice check passes on the routed database: 3,248 registers in span, in
+       bit order and at their placed locations
+R3     Setup met at SS in both modes; the turn-around assertion holds in every
+       bench run (8 cycles as built); SLVT 15.3% of cells
+R4     Hold met at FF in both modes; SRAMs clocked 39 to 165 ps ahead of the
+       registers at the fast corner (flow 06 record)
+R5     Notch empty of cells and wires in the floorplan check
+R6     Workload run gives 64.00 cycles a block; the tile assertion holds
+R7     Directed run with pans and empty clusters back to back passes against
+       the model
+R8     750 cycles of cache latency keep 64.00 cycles a block, 900 give 71.21
+R9     Superseded by S4: the outputs now close on the first edge of reset from
+       a register, and the reset runs check that no transfer completes from
+       the second edge
+R10    Errors run sets the tag and framing bits; the cache model drops
+       in-flight patches at reset
+R11    Hold met in shift mode at FF (sign-off slack), and the shift simulation
+       flushes all 16 chains of the routed netlist
+R12    Four-state bench runs show no unknown control output after reset;
+       gate-level runs from three random starts and all ones pass
+=====  =========================================================================
