@@ -85,12 +85,13 @@ wrappers             ``mcf_sram_sp_64x256``, ``mcf_sram_tp_64x64``,
 3.1 Cell counts
 ---------------
 
-The synthesis of the whole macro gives 59,566 cells (59,386 without buffers
-and ties) and 15,962 registers at L = 4. The table below splits it by unit,
+The synthesis of the whole macro gave 59,566 cells (59,386 without buffers
+and ties) and 15,962 registers at L = 4 before the second review's reset change, which
+added four registers (59,633 cells in flow 14). The table below splits it by unit,
 from a synthesis of each unit alone with the same script and libraries, so
 the unit counts add up to within 1% of the whole. The plan's estimates are
-beside them. L = 4 is the top of the accepted range and gives 83,153 placed
-cells with scan, clock tree, repair and taps, the nearest of the range to the
+beside them. L = 4 is the top of the accepted range and gives 80,756 placed
+cells (flow 14) with scan, clock tree, repair and taps, the nearest of the range to the
 planned 80,000. The runs are recorded in the synthesis record of ``runs/``.
 
 ===================  =========  ==========

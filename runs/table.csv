@@ -12,3 +12,4 @@ flow10,59584,final (all views; outline fixed),-0.1,-0.1,7.6,0,0,29930,flow06_sra
 flow11,59584,final,-38.8,-13292,8.1,0,0,29946,flow11_luma_grid.rst
 flow12,59584,final (pins flush with the notch),0.7,0,8.5,0,1178,29724,flow12_notch_pins_flush.rst
 flow13,59584,final,6.5,0,8.0,0,0,29860,flow11_luma_grid.rst
+flow14,59633,final (all views; registered handshake close; sign-off figures),13.7,0,8.4,0,0,,signoff02_pass.rst
