@@ -108,3 +108,12 @@ load_ff   = 4
 figure = "block_interval_x_lanes"
 value  = "bench_cycles_per_block * bench_pixel_lanes"
 max    = 256.0
+
+# -----------------------------------------------------------------------------
+# Outline at RTL freeze: 317.52 x 158.76 um bounding box of the notched die
+# (63% starting utilization of the L shape on the frozen netlist)
+# -----------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 50409.5
