@@ -130,6 +130,11 @@ LEF_FILES      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                   $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 
+# The picture is drawn from a routed DEF, by default the one that the
+# finishing stage writes beside its database.
+PICTURE_DEF    ?= $(FLOW)/6_final.def
+PICTURE_PNG    ?= $(FLOW)/layout.png
+
 .PHONY: views gds lef liberty netlist spef sdc picture
 views: gds lef liberty netlist spef sdc
 
@@ -139,7 +144,7 @@ liberty: $(VIEWS)/$(DESIGN_NAME)_slow.lib $(VIEWS)/$(DESIGN_NAME)_fast.lib
 netlist: $(VIEWS)/$(DESIGN_NAME).v
 spef:    $(VIEWS)/$(DESIGN_NAME).spef
 sdc:     $(VIEWS)/$(DESIGN_NAME).sdc
-picture: $(FLOW)/layout.png
+picture: $(PICTURE_PNG)
 
 # The stream tool finds the cell LEFs relative to the DEF's folder, so its
 # technology file is made at run time beside the DEF.
@@ -172,9 +177,13 @@ $(VIEWS)/$(DESIGN_NAME).spef: $(FLOW)/6_final.odb
 	@mkdir -p $(VIEWS)
 	cp $(FLOW)/6_final.spef $@
 
-$(FLOW)/layout.png: $(FLOW)/6_final.odb flow/picture.tcl
+$(FLOW)/6_final.def: $(FLOW)/6_final.odb
+
+$(PICTURE_PNG): $(PICTURE_DEF) scripts/picture.py scripts/layout.py
+	@mkdir -p $(LOGS)
 	@echo "== picture"
-	@PICTURE_DEF=$(FLOW)/6_final.def PICTURE_PNG=$@ $(VIEWER_RUN) flow/picture.tcl > $(LOGS)/9_picture.log 2>&1 || { tail -20 $(LOGS)/9_picture.log; exit 1; }
+	@$(PYTHON_EXE) scripts/picture.py --def $(PICTURE_DEF) --lef $(LEF_FILES) --out $@ \
+	  > $(LOGS)/9_picture.log 2>&1 || { tail -20 $(LOGS)/9_picture.log; exit 1; }
 
 # ============================================================================
 # Cleaning
