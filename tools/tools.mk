@@ -19,11 +19,9 @@ PNR              := laypnr
 PNR_RUN           = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 
 # ----------------------------------------------------------------------------
-# Open tools for views, pictures and the stream merge
+# Open tools for the stream merge
 # ----------------------------------------------------------------------------
 
-VIEWER           := openroad
-VIEWER_RUN        = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
 STREAM           := klayout
 STREAM_RUN        = $(STREAM) -zz
 
