@@ -155,11 +155,15 @@ $(VIEWS)/final.gds: $(FLOW)/6_final.odb $(FLOW)/klayout.lyt
 	  -rd out_file=$@ -rd tech_file=$(FLOW)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/7_gds.log 2>&1 || { tail -20 $(LOGS)/7_gds.log; exit 1; }
 
-$(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).sdc: $(FLOW)/6_final.odb flow/views.tcl
+$(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).sdc &: $(FLOW)/6_final.odb flow/views.tcl \
+  scripts/abstract_outline.py constraints/func.sdc
 	@mkdir -p $(VIEWS)
 	$(call run_stage,views,8_views)
+	@python3 scripts/abstract_outline.py --lef $(VIEWS)/$(DESIGN_NAME).raw.lef --def $(FLOW)/6_final.def \
+	  --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --output $(VIEWS)/$(DESIGN_NAME).lef
+	@rm $(VIEWS)/$(DESIGN_NAME).raw.lef
 
-$(VIEWS)/$(DESIGN_NAME)_%.lib: $(FLOW)/6_final.odb flow/timing_view.tcl
+$(VIEWS)/$(DESIGN_NAME)_%.lib: $(FLOW)/6_final.odb flow/timing_view.tcl constraints/func.sdc
 	@mkdir -p $(VIEWS) $(LOGS)
 	@echo "== timing view $*"
 	@VIEW_CORNER=$* $(PNR_RUN) flow/timing_view.tcl > $(LOGS)/8_timing_$*.log 2>&1 || { tail -20 $(LOGS)/8_timing_$*.log; exit 1; }
@@ -171,6 +175,15 @@ $(VIEWS)/$(DESIGN_NAME).v: $(FLOW)/6_final.odb
 $(VIEWS)/$(DESIGN_NAME).spef: $(FLOW)/6_final.odb
 	@mkdir -p $(VIEWS)
 	cp $(FLOW)/6_final.spef $@
+
+# The committed copies of the small views are renewed from a built run.
+COMMITTED_VIEWS := $(DESIGN_NAME).lef $(DESIGN_NAME)_slow.lib $(DESIGN_NAME)_fast.lib $(DESIGN_NAME).sdc
+
+.PHONY: update-views
+update-views: lef liberty sdc
+	@mkdir -p views
+	@cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
+	@echo "views: $(COMMITTED_VIEWS) copied from $(VIEWS)"
 
 $(FLOW)/layout.png: $(FLOW)/6_final.odb flow/picture.tcl
 	@echo "== picture"

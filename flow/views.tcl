@@ -7,12 +7,42 @@ set run_dir $::env(RUN_DIR)
 set views   $run_dir/final
 
 read_db $run_dir/6_final.odb
-write_abstract_lef $views/bluebottle_mcf.lef
 
-# The SDC for the SoC is the functional mode, without the driving cell that
-# names the slow library.
-set ::no_driving_cell 1
+# ----------------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------------
+
+# The writer closes the notch on every layer and knows no OVERLAP, so the
+# raw abstract is cut to the L outline by scripts/abstract_outline.py.
+write_abstract_lef $views/bluebottle_mcf.raw.lef
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+foreach corner {slow fast} {
+  read_spef -corner $corner $run_dir/6_final.spef
+}
 set ::clock_tree_built 1
 source constraints/func.sdc
-set_propagated_clock [all_clocks]
-write_sdc $views/bluebottle_mcf.sdc
+set reference [get_full_name [lindex $outside end]]
+
+# The SoC has no copy of the helper that finds the mean clock arrival, so
+# the view names the register that it chose. write_sdc is not used, because
+# it drops the derates on the macros' library cells.
+set input [open constraints/func.sdc]
+set text  [read $input]
+close $input
+
+set helper "source /opt/signoff/sdc.tcl\nset outside \[at_mean_arrival clk\]\n"
+set resolved "set_propagated_clock \[get_clocks clk\]\nset outside \[list -clock clk -reference_pin \[get_pins {$reference}\]\]\n"
+if {[string first $helper $text] < 0} {
+  error "views: constraints/func.sdc no longer sets the port budgets through at_mean_arrival"
+}
+regsub {^#[^\n]*\n# func.sdc :[^\n]*\n#[^\n]*\n} $text "" text
+set header "# [string repeat = 76]\n# bluebottle_mcf.sdc : functional constraints (ps, fF) from make views\n# [string repeat = 76]\n"
+
+set output [open $views/bluebottle_mcf.sdc w]
+puts -nonewline $output $header[string map [list $helper $resolved] $text]
+close $output
+puts "views: port budgets from the clock pin of $reference"
