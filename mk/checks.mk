@@ -21,10 +21,20 @@ SLVT_LIMIT          = 35
 # Half of the 20 um channel between paired banks
 SLICE_REACH         = 10
 
+# Hand-off views
+CLOCK_PERIOD        = 678
+SUPPLY_LAYER        = M7
+VIEW_SLEW           = 20
+VIEW_LOAD           = 4
+
+# The notch pins stand 0.096 um inside the notch edges until the open item
+# in signoff/pending is closed.
+NOTCH_REACH         = 0.096
+
 # The checks read the layout as it stands and never rebuild it, so that a
 # planted fault is checked as planted. A missing file fails the check.
-.PHONY: checks check-floorplan check-slices check-slvt check-scan
-checks: check-floorplan check-slices check-slvt check-scan
+.PHONY: checks check-floorplan check-slices check-slvt check-scan check-views
+checks: check-floorplan check-slices check-slvt check-scan check-views
 
 # ----------------------------------------------------------------------------
 # Layout
@@ -41,6 +51,18 @@ check-slices:
 
 check-slvt:
 	@python3 scripts/slvt_share.py $(LAYOUT_NETLIST) --limit $(SLVT_LIMIT)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+check-views:
+	@python3 scripts/check_views.py --design $(DESIGN_NAME) --def $(LAYOUT_DEF) \
+	  --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --lef $(VIEWS)/$(DESIGN_NAME).lef \
+	  --liberty $(VIEWS)/$(DESIGN_NAME)_slow.lib $(VIEWS)/$(DESIGN_NAME)_fast.lib \
+	  --sdc $(VIEWS)/$(DESIGN_NAME).sdc --netlist $(VIEWS)/$(DESIGN_NAME).v --spef $(VIEWS)/$(DESIGN_NAME).spef \
+	  --config signoff/bluebottle_mcf.toml --period $(CLOCK_PERIOD) --top-layer $(TOP_SIGNAL_LAYER) \
+	  --supply-layer $(SUPPLY_LAYER) --notch-reach $(NOTCH_REACH) --slew $(VIEW_SLEW) --load $(VIEW_LOAD)
 
 # ----------------------------------------------------------------------------
 # Scan shift on the routed netlist

@@ -62,21 +62,76 @@ def clip(rect):
     return parts
 
 
+def subtract(rect, cut):
+    """Parts of a rectangle outside another."""
+    if rect[2] <= cut[0] or cut[2] <= rect[0] or rect[3] <= cut[1] or cut[3] <= rect[1]:
+        return [rect]
+    parts = []
+    if rect[0] < cut[0]:
+        parts.append((rect[0], rect[1], cut[0], rect[3]))
+    if cut[2] < rect[2]:
+        parts.append((cut[2], rect[1], rect[2], rect[3]))
+    low, high = max(rect[0], cut[0]), min(rect[2], cut[2])
+    if rect[1] < cut[1]:
+        parts.append((low, rect[1], high, cut[1]))
+    if cut[3] < rect[3]:
+        parts.append((low, cut[3], high, rect[3]))
+    return parts
+
+
+def channel(rect, space):
+    """The pin with its way in from the nearest outline edge, one spacing
+    wider on each side, which no obstruction may cover."""
+    best = None
+    for (x0, y0), (x1, y1) in zip(outline, outline[1:] + outline[:1]):
+        if x0 == x1 and min(y0, y1) <= (rect[1] + rect[3]) / 2 <= max(y0, y1):
+            distance = min(abs(rect[0] - x0), abs(rect[2] - x0))
+            way = (min(x0, rect[0]), rect[1] - space, max(x0, rect[2]), rect[3] + space)
+        elif y0 == y1 and min(x0, x1) <= (rect[0] + rect[2]) / 2 <= max(x0, x1):
+            distance = min(abs(rect[1] - y0), abs(rect[3] - y0))
+            way = (rect[0] - space, min(y0, rect[1]), rect[2] + space, max(y0, rect[3]))
+        else:
+            continue
+        if best is None or distance < best[0]:
+            best = (distance, way)
+    return best[1]
+
+
 # ----------------------------------------------------------------------------
 # Layers that the top's placer and router read
 # ----------------------------------------------------------------------------
 
 with open(arguments.tech) as handle:
     tech = handle.read()
-kept = {name for name, body in re.findall(r"^LAYER\s+(\S+)\s*\n(.*?)^END\s+\1\b", tech, re.S | re.M)
-        if re.search(r"TYPE\s+(ROUTING|CUT)\s*;", body)}
+layers = re.findall(r"^LAYER\s+(\S+)\s*\n(.*?)^END\s+\1\b", tech, re.S | re.M)
+kept = {name for name, body in layers if re.search(r"TYPE\s+(ROUTING|CUT)\s*;", body)}
+spacing = {}
+for name, body in layers:
+    rule = re.search(r"^\s*SPACING\s+([\d.]+)\s*;", body, re.M)
+    if rule:
+        spacing[name] = dbu(rule.group(1))
 
 # ----------------------------------------------------------------------------
 # Obstructions
 # ----------------------------------------------------------------------------
 
 with open(arguments.lef) as handle:
-    lines = handle.read().splitlines()
+    text = handle.read()
+lines = text.splitlines()
+
+# The writer grows every shape into the obstructions, the pins' own too,
+# so each signal pin gets its way in from the edge cut free again.
+channels = {}
+for name, body in re.findall(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1\s*$", text, re.S | re.M):
+    if re.search(r"USE\s+(POWER|GROUND)", body):
+        continue
+    layer = None
+    for kind, values in re.findall(r"(LAYER|RECT)\s+([^;]*);", body):
+        if kind == "LAYER":
+            layer = values.split()[0]
+        else:
+            rect = tuple(dbu(value) for value in values.split())
+            channels.setdefault(layer, []).append(channel(rect, spacing.get(layer, 0)))
 
 output = ["# " + "=" * 76,
           "# bluebottle_mcf.lef : abstract of the routed macro, from make views",
@@ -98,6 +153,9 @@ for line in lines:
         continue
     if words[:1] == ["END"]:
         in_obstruction = False
+        for name, ways in channels.items():
+            for way in ways:
+                shapes[name] = [part for rect in shapes.get(name, []) for part in subtract(rect, way)]
         output.append("  OBS")
         output.append("    LAYER OVERLAP ;")
         output.append("      POLYGON " + " ".join("%s %s" % (microns(x), microns(y)) for x, y in outline) + " ;")
@@ -124,5 +182,6 @@ for line in lines:
 
 with open(arguments.output, "w") as handle:
     handle.write("\n".join(output) + "\n")
-print("abstract_outline: notch %s %s to %s %s left free, %d implant and base shapes left out" % (
-    microns(notch[0]), microns(notch[1]), microns(notch[2]), microns(notch[3]), dropped))
+print("abstract_outline: notch %s %s to %s %s left free, %d pin ways cut free, %d implant and base shapes left out" % (
+    microns(notch[0]), microns(notch[1]), microns(notch[2]), microns(notch[3]),
+    sum(len(ways) for ways in channels.values()), dropped))

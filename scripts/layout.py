@@ -194,3 +194,62 @@ def overlap(a, b):
 
 def indices(name):
     return [int(index) for index in re.findall(r"\[(\d+)\]", name)]
+
+
+# ----------------------------------------------------------------------------
+# Die outline and abstract of a hardened block
+# ----------------------------------------------------------------------------
+
+def die_outline(path):
+    """Die polygon in microns, read from the head of a DEF."""
+    head = ""
+    with open(path) as handle:
+        for line in handle:
+            head += line
+            if "DIEAREA" in line:
+                break
+    units = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", head).group(1))
+    die = re.search(r"DIEAREA\s+(.*?);", head).group(1)
+    points = [(int(x) / units, int(y) / units) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", die)]
+    if len(points) == 2:
+        (x0, y0), (x1, y1) = points
+        points = [(x0, y0), (x1, y0), (x1, y1), (x0, y1)]
+    return points
+
+
+class Abstract:
+    """One MACRO of a LEF, with its shapes by layer in microns."""
+
+    def __init__(self, path, name):
+        text = read_text(path)
+        match = re.search(r"^MACRO\s+%s\s*\n(.*?)^END\s+%s\b" % (re.escape(name), re.escape(name)), text, re.S | re.M)
+        if not match:
+            raise ValueError("no MACRO %s in %s" % (name, path))
+        body = match.group(1)
+        size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+        self.size = (float(size.group(1)), float(size.group(2))) if size else None
+        self.pins = {}
+        for pin in re.finditer(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1(?=\s)", body, re.S | re.M):
+            direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
+            use = re.search(r"USE\s+(\w+)", pin.group(2))
+            self.pins[pin.group(1)] = {
+                "direction": direction.group(1) if direction else "",
+                "use": use.group(1) if use else "SIGNAL",
+                "shapes": self.shapes(pin.group(2)),
+            }
+        obstruction = re.search(r"^\s*OBS\s*\n(.*?)^\s*END\s*$", body, re.S | re.M)
+        self.obstructions = self.shapes(obstruction.group(1)) if obstruction else []
+
+    @staticmethod
+    def shapes(text):
+        """(layer, kind, values) for each RECT or POLYGON, in order."""
+        found = []
+        layer = None
+        for statement in re.finditer(r"(LAYER|RECT|POLYGON)\s+([^;]*);", text):
+            kind, values = statement.groups()
+            if kind == "LAYER":
+                layer = values.split()[0]
+                continue
+            numbers = [float(value) for value in values.split() if not value.isalpha()]
+            found.append((layer, kind, numbers))
+        return found
