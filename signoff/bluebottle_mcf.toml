@@ -93,3 +93,41 @@ build   = "sed -i 's/_ASAP7_75t_R /_ASAP7_75t_SL /g' build/flow/6_final.v"
 command = "make check-slvt"
 says    = "slvt_share: FAIL"
 needs   = ["build/flow/6_final.v"]
+
+[[fault]]
+name    = "abstract_shape_in_notch"
+build   = '''sed -i '0,/^    LAYER M1 ;/s//    LAYER M4 ;\n      RECT  210 90 220 100 ;\n    LAYER M1 ;/' build/flow/final/bluebottle_mcf.lef'''
+command = "make check-views"
+says    = "check_views: FAIL lef: 1 (1 obstructions on M4 in the notch)"
+needs   = ["build/flow/6_final.def", "build/flow/final/bluebottle_mcf.lef", "build/flow/final/bluebottle_mcf_slow.lib",
+           "build/flow/final/bluebottle_mcf_fast.lib", "build/flow/final/bluebottle_mcf.sdc",
+           "build/flow/final/bluebottle_mcf.v", "build/flow/final/bluebottle_mcf.spef"]
+
+[[fault]]
+name    = "timing_view_setup_arc_lost"
+build   = "sed -i '0,/timing_type : setup_rising;/s//timing_type : hold_rising;/' build/flow/final/bluebottle_mcf_fast.lib"
+command = "make check-views"
+says    = "check_views: FAIL liberty_fast: 1 (1 ports without their arcs (hint_tlast))"
+needs   = ["build/flow/6_final.def", "build/flow/final/bluebottle_mcf.lef", "build/flow/final/bluebottle_mcf_slow.lib",
+           "build/flow/final/bluebottle_mcf_fast.lib", "build/flow/final/bluebottle_mcf.sdc",
+           "build/flow/final/bluebottle_mcf.v", "build/flow/final/bluebottle_mcf.spef"]
+
+# -----------------------------------------------------------------------------
+# Hand-off views, committed by make update-views
+# -----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/bluebottle_mcf.lef"
+built     = "$flow/final/bluebottle_mcf.lef"
+
+[[rebuilt]]
+committed = "views/bluebottle_mcf_slow.lib"
+built     = "$flow/final/bluebottle_mcf_slow.lib"
+
+[[rebuilt]]
+committed = "views/bluebottle_mcf_fast.lib"
+built     = "$flow/final/bluebottle_mcf_fast.lib"
+
+[[rebuilt]]
+committed = "views/bluebottle_mcf.sdc"
+built     = "$flow/final/bluebottle_mcf.sdc"
