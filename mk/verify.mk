@@ -30,7 +30,7 @@ signoff-timing:
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out $(SIGNOFF_OUT)/timing
 
 # The whole run, then the project's own checks on the same layout.
-signoff: final gds
+signoff: final gds views
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) signoff-checks
 
