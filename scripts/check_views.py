@@ -31,8 +31,10 @@ EPSILON          = 0.0005
 
 # The SDC's uncertainties and derates. The model's arcs hold neither the
 # uncertainty nor the far side's clock, so budgets count from the mean
-# clock arrival derated as in an on-chip-variation check: launch late,
-# capture early.
+# clock arrival, late in setup checks and early in hold checks, as the
+# timer counts a delay given from a reference pin. The clock-to-output arcs
+# are written without derates, which the top puts on the macro's delays as
+# on any cell's, while the setup and hold arcs hold them already.
 SETUP_UNCERTAINTY = 20.0
 HOLD_UNCERTAINTY  = 8.0
 EARLY_DERATE      = 0.95
@@ -545,11 +547,11 @@ for path in arguments.liberty:
         if not early_groups or not late_groups:
             no_arcs.append(name)
             continue
-        latest_out = worst(late_groups, ("cell_rise", "cell_fall"), arguments.slew, arguments.load, max)
-        earliest_out = worst(early_groups, ("cell_rise", "cell_fall"), arguments.slew, arguments.load, min)
+        latest_out = LATE_DERATE * worst(late_groups, ("cell_rise", "cell_fall"), arguments.slew, arguments.load, max)
+        earliest_out = EARLY_DERATE * worst(early_groups, ("cell_rise", "cell_fall"), arguments.slew, arguments.load, min)
         budget = first_match(BUDGETS, name)
-        port_margins[(name, "setup")] = early + arguments.period - SETUP_UNCERTAINTY - budget - latest_out
-        port_margins[(name, "hold")] = earliest_out - late - HOLD_UNCERTAINTY
+        port_margins[(name, "setup")] = late + arguments.period - SETUP_UNCERTAINTY - budget - latest_out
+        port_margins[(name, "hold")] = earliest_out - early - HOLD_UNCERTAINTY
         margins["output setup"].append((port_margins[(name, "setup")], name))
         margins["output hold"].append((port_margins[(name, "hold")], name))
     if no_arcs:
