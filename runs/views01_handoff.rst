@@ -98,7 +98,10 @@ SDC's 20 ps and 8 ps uncertainty. The least margins were::
 
 Some arcs were compared with the port slacks of sign-off run 02
 (``timing/func/SS`` and ``FF``, the least slack of any path that starts or
-ends at the port), as the table below gives them in ps.
+ends at the port), as the table below gives them in ps. The table was
+printed by ``scripts/check_views.py`` with the arguments of ``make
+check-views`` and ``--compare build/signoff/bluebottle_mcf/timing/func`` (the folder of that run)
+``--ports`` followed by the ports.
 
 ====================  ======  ======  ==========  ==========
 Port                  Corner  Check   Sign-off    Liberty
