@@ -176,6 +176,15 @@ $(VIEWS)/$(DESIGN_NAME).spef: $(FLOW)/6_final.odb
 	@mkdir -p $(VIEWS)
 	cp $(FLOW)/6_final.spef $@
 
+# The netlist and SPEF are timed once by another timer, with the committed
+# form of the constraints, and compared with sign-off's slack.
+.PHONY: time-views
+time-views:
+	@mkdir -p $(LOGS)
+	@echo "== views timed at the slow corner"
+	@$(STA_RUN) flow/time_views.tcl > $(LOGS)/8_time_views.log 2>&1 || { tail -20 $(LOGS)/8_time_views.log; exit 1; }
+	@grep -h "^views slow:" $(LOGS)/8_time_views.log
+
 # The committed copies of the small views are renewed from a built run.
 COMMITTED_VIEWS := $(DESIGN_NAME).lef $(DESIGN_NAME)_slow.lib $(DESIGN_NAME)_fast.lib $(DESIGN_NAME).sdc
 
