@@ -19,11 +19,13 @@ PNR              := laypnr
 PNR_RUN           = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 
 # ----------------------------------------------------------------------------
-# Open tools for the stream merge
+# Open tools for the stream merge and view timing
 # ----------------------------------------------------------------------------
 
 STREAM           := klayout
 STREAM_RUN        = $(STREAM) -zz
+STA              := sta
+STA_RUN           = $(STA) -no_init -no_splash -threads $(THREADS) -exit
 
 # ----------------------------------------------------------------------------
 # Simulation and equivalence
