@@ -98,7 +98,7 @@ $(FLOW)/4_groute.odb: $(STAMPS)/groute.sha
 
 $(STAMPS)/route.sha: FORCE $(FLOW)/4_groute.odb
 	@$(STAMP) $@ $(FLOW)/4_groute.odb $(FLOW)/4_groute.guide flow/droute.tcl flow/repair_round.tcl \
-	  flow/layers.tcl $(FLOW_SDC) $(LIBRARIES) -- $(SETTING_WORDS)
+	  flow/notch.tcl flow/layers.tcl $(FLOW_SDC) $(LIBRARIES) -- $(SETTING_WORDS)
 $(FLOW)/5_route.odb: $(STAMPS)/route.sha
 	$(call run_stage,droute,5_route)
 
@@ -115,7 +115,7 @@ $(FLOW)/6_final.odb: $(STAMPS)/final.sha
 eco: $(FLOW)/7_eco.odb
 
 $(STAMPS)/eco.sha: FORCE $(FLOW)/6_final.odb
-	@$(STAMP) $@ $(FLOW)/6_final.odb flow/eco.tcl flow/repair_round.tcl $(wildcard eco/*.tcl) \
+	@$(STAMP) $@ $(FLOW)/6_final.odb flow/eco.tcl flow/repair_round.tcl flow/notch.tcl $(wildcard eco/*.tcl) \
 	  $(FLOW_SDC) $(LIBRARIES) -- $(SETTING_WORDS)
 $(FLOW)/7_eco.odb: $(STAMPS)/eco.sha
 	$(call run_stage,eco,7_eco)

@@ -11,13 +11,16 @@ set ::clock_tree_built 1
 source constraints/flow.sdc
 set_propagated_clock [all_clocks]
 source flow/layers.tcl
+source flow/notch.tcl
 
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
 
+notch_hold
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $run_dir/5_route_drc.rpt -verbose 1
+notch_release
 
 # ----------------------------------------------------------------------------
 # Repair on extracted wires

@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 source constraints/flow.sdc
 set_propagated_clock [all_clocks]
 source flow/layers.tcl
+source flow/notch.tcl
 read_spef -corner slow $run_dir/6_final.spef
 read_spef -corner fast $run_dir/6_final.spef
 

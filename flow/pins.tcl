@@ -20,10 +20,7 @@ proc ports_like {patterns} {
 # Spreads ports evenly along one straight edge, on the tracks of its layer.
 # M4 pins sit on vertical edges and M5 pins on horizontal ones; edge is the
 # fixed coordinate, and inward is +1 or -1 towards the inside of the block.
-# The router takes the notch for a wide obstruction, so pins on its edges
-# stand gap um inside them to keep the wide-metal spacing of 0.072 um.
-proc spread_pins {ports layer edge from to inward {gap 0.0}} {
-  set depth 0.240
+proc spread_pins {ports layer edge from to inward {depth 0.240}} {
   set pitch 0.048
   set offset 0.012
   set count [llength $ports]
@@ -31,7 +28,7 @@ proc spread_pins {ports layer edge from to inward {gap 0.0}} {
   set position [expr {$from + $step / 2.0}]
   foreach port $ports {
     set track [expr {$offset + round(($position - $offset) / $pitch) * $pitch}]
-    set middle [expr {$edge + $inward * ($gap + $depth / 2.0)}]
+    set middle [expr {$edge + $inward * $depth / 2.0}]
     if {$layer eq "M4"} {
       place_pin -pin_name $port -layer M4 -location [list $middle $track] -pin_size [list $depth 0.024]
     } else {
@@ -54,16 +51,17 @@ spread_pins [ports_like {hint_*}] M4 0.0 $corner_keepout [expr {$die_height - $c
 # ----------------------------------------------------------------------------
 
 # The SAD lane registers fill the corridor below the notch's corner, so the
-# patch data enters above it, where patch set 0 takes it at once.
+# patch data enters above it, where patch set 0 takes it at once. The notch
+# pins reach 0.336 um in, to where the router first joined them clean.
 spread_pins [ports_like {patch_*}] M4 $notch_x [expr {$notch_y + 8.0}] \
-  [expr {$die_height - $corner_keepout}] -1 0.096
+  [expr {$die_height - $corner_keepout}] -1 0.336
 
 # ----------------------------------------------------------------------------
 # Patch requests: the notch's south edge
 # ----------------------------------------------------------------------------
 
 spread_pins [ports_like {preq_*}] M5 $notch_y [expr {$notch_x + 20.0}] \
-  [expr {$die_width - $corner_keepout}] -1 0.096
+  [expr {$die_width - $corner_keepout}] -1 0.336
 
 # ----------------------------------------------------------------------------
 # Results: east edge below the notch

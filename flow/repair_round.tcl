@@ -67,5 +67,7 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental
+notch_hold
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $run_dir/${round_name}_drc.rpt -verbose 1
+notch_release
