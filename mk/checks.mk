@@ -17,6 +17,7 @@ UTILIZATION_TARGET  = 63
 UTILIZATION_GROWTH  = 15
 TOP_SIGNAL_LAYER    = M7
 SLVT_LIMIT          = 35
+TURN_AROUND_LIMIT   = 10
 
 # Half of the 20 um channel between paired banks
 SLICE_REACH         = 10
@@ -33,8 +34,8 @@ NOTCH_REACH         = 0.096
 
 # The checks read the layout as it stands and never rebuild it, so that a
 # planted fault is checked as planted. A missing file fails the check.
-.PHONY: checks check-floorplan check-slices check-slvt check-scan check-views
-checks: check-floorplan check-slices check-slvt check-scan check-views
+.PHONY: checks check-floorplan check-slices check-slvt check-scan check-views check-turn-around
+checks: check-floorplan check-slices check-slvt check-scan check-views check-turn-around
 
 # ----------------------------------------------------------------------------
 # Layout
@@ -84,3 +85,32 @@ check-scan: $(foreach vt,R L SL,$(SCAN_SHIFT_DIR)/cells_$(vt).v)
 	@$(call SCAN_SHIFT_RUN,$(SCAN_SHIFT_DIR)/files.f,$(SCAN_CHAINS)) > $(SCAN_SHIFT_DIR)/shift.log 2>&1; \
 	  status=$$?; grep -h "^scan_shift:" $(SCAN_SHIFT_DIR)/shift.log || tail -5 $(SCAN_SHIFT_DIR)/shift.log; \
 	  [ $$status -eq 0 ] && grep -q "^scan_shift: PASS" $(SCAN_SHIFT_DIR)/shift.log
+
+# ----------------------------------------------------------------------------
+# Refine turn-around in the workload run
+# ----------------------------------------------------------------------------
+
+TRACE_DIR           = build/tb/trace
+TRACE_VCD           = $(TRACE_DIR)/workload.vcd
+TRACE_SCOPE         = mcf_tb.dut.u_search.u_trace
+TRACE_RUN           = $(filter test=workload$(comma)%,$(BENCH_RUNS))
+TRACE_SOURCES       = $(RTL) $(sort $(wildcard models/*.sv)) tests/unit/ICGx1_ASAP7_75t_R.sv \
+                      tb/mcf_model.sv tb/mcf_tb.sv tb/trace_search.sv
+comma              := ,
+
+# The trace is made again only when a source is newer, so that a planted
+# edit of it is read as planted.
+$(TRACE_VCD): $(TRACE_SOURCES) tb/trace_search.vlt tests/bench.mk
+	@test -n "$(TRACE_RUN)" || { echo "turn_around: FAIL no workload run in BENCH_RUNS"; exit 1; }
+	@rm -rf $(TRACE_DIR)
+	@mkdir -p $(TRACE_DIR)
+	@verilator tb/trace_search.vlt --binary --timing --trace -j 4 --timescale 1ns/1ps -Wno-fatal \
+	  --top-module mcf_tb --Mdir $(TRACE_DIR) -o bench $(TRACE_SOURCES) > $(TRACE_DIR)/build.log 2>&1 \
+	  || { tail -20 $(TRACE_DIR)/build.log; exit 1; }
+	@$(TRACE_DIR)/bench +$(subst $(comma), +,$(TRACE_RUN)) +period_ns=$(BENCH_PERIOD_NS) +trace=$@.part \
+	  > $(TRACE_DIR)/run.log 2>&1 && [ "$$(grep -v '^- ' $(TRACE_DIR)/run.log | tail -n 1)" = "BENCH PASS" ] \
+	  || { echo "turn_around: FAIL workload run ($(TRACE_RUN)), see $(TRACE_DIR)/run.log"; exit 1; }
+	@mv $@.part $@
+
+check-turn-around: $(TRACE_VCD)
+	@python3 scripts/turn_around.py $(TRACE_VCD) --scope $(TRACE_SCOPE) --limit $(TURN_AROUND_LIMIT)
