@@ -112,6 +112,14 @@ needs   = ["build/flow/6_final.def", "build/flow/final/bluebottle_mcf.lef", "bui
            "build/flow/final/bluebottle_mcf_fast.lib", "build/flow/final/bluebottle_mcf.sdc",
            "build/flow/final/bluebottle_mcf.v", "build/flow/final/bluebottle_mcf.spef"]
 
+# The workload trace with every refine_in change moved 2,034 ps (three
+# cycles) later, so that each turn-around reads 11 cycles.
+[[fault]]
+name    = "refine_three_cycles_late"
+build   = '''make build/tb/trace/workload.vcd && awk '/ refine_in /{code=$4} /^#/{print; time=substr($0,2); if (time in late) print late[time]; next} code!="" && time>0 && substr($0,2)==code {late[time+2034]=$0; next} {print}' build/tb/trace/workload.vcd > build/tb/trace/late.vcd && mv build/tb/trace/late.vcd build/tb/trace/workload.vcd'''
+command = "make check-turn-around"
+says    = "turn_around: FAIL longest 11 cycles"
+
 # -----------------------------------------------------------------------------
 # Hand-off views, committed by make update-views
 # -----------------------------------------------------------------------------
