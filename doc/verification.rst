@@ -53,6 +53,9 @@ stalled, and that no control output is unknown once reset has acted. The
 reset checks were seen to fail on copies of the RTL whose output enables
 load a cycle late, lack the gating, or gate combinationally with ``rst_n``.
 ``mcf_search`` asserts the refine turn-around limit of 10 cycles in every run.
+``make check-turn-around`` reads a trace of the workload run (seed 2, L = 4)
+and measured 8 cycles in each of its 48 searches, and it was seen to fail on a
+copy of that trace with ``refine_in`` three cycles late.
 
 2. Results
 ==========

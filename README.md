@@ -35,7 +35,7 @@ of section 8 of the design specification.
 | Signal layers | M1 to M7, pins on M4 and M5 | met | sign-off routing, own floorplan check |
 | SLVT share | <= 35% of cells | 15.3% | `make check-slvt` |
 | Utilization at start | 63% of the L shape | 63% at floorplan, 69.5% routed | `make check-floorplan` |
-| Refine turn-around | <= 10 cycles | 8 cycles | assertion in every bench run |
+| Refine turn-around | <= 10 cycles | 8 cycles in all 48 searches of the workload run | `make check-turn-around`, assertion in every bench run |
 | Cells | about 80,000 placed | 59,633 synthesized, 80,756 placed, 18 macros | sign-off size, placement |
 | Router and DRC | no violation | 0 and 0 | sign-off routing, drc |
 | Coverage, mutants | 90%, 85% and 70% | 100% lines and branches, 28 of 30, 19 of 20 | sign-off coverage, mutants |
