@@ -2,16 +2,20 @@
 # sim.mk : top-level testbench runs in Poppy
 # ============================================================================
 
-BENCH_POPPY_DIR   := build/tb/poppy
-BENCH_POPPY_FILES := $(BENCH_POPPY_DIR)/files.f
-BENCH_PERIOD_NS   := 0.678
+BENCH_POPPY_DIR     := build/tb/poppy
+BENCH_POPPY_FILES   := $(BENCH_POPPY_DIR)/files.f
+BENCH_PERIOD_NS     := 0.678
+
+# A planted fault runs on a changed copy of the RTL folder
+BENCH_RTL           ?= rtl
+BENCH_RANDOM_STARTS ?= 1 2 3
 
 .PHONY: bench-poppy bench-poppy-random $(BENCH_POPPY_FILES)
 
 $(BENCH_POPPY_FILES):
 	@mkdir -p $(BENCH_POPPY_DIR)
-	@{ echo rtl/mcf_pkg.sv; \
-	   ls rtl/*.sv models/*.sv | grep -v mcf_pkg.sv; \
+	@{ echo $(BENCH_RTL)/mcf_pkg.sv; \
+	   ls $(BENCH_RTL)/*.sv models/*.sv | grep -v mcf_pkg.sv; \
 	   echo tests/unit/ICGx1_ASAP7_75t_R.sv; \
 	   echo tb/mcf_model.sv; \
 	   echo tb/mcf_tb.sv; } > $@
@@ -45,7 +49,7 @@ bench-poppy: $(BENCH_POPPY_FILES)
 # Two states from a random start of every register in the design
 bench-poppy-random: $(BENCH_POPPY_FILES)
 	@status=0; \
-	for start in 1 2 3; do \
+	for start in $(BENCH_RANDOM_STARTS); do \
 	  for run in $(BENCH_RANDOM_RUNS); do \
 	    $(call bench_poppy_run,$$run,$(BENCH_POPPY_DIR)/random$$start.$$run.log, \
 	      --two-state=random:$$start --two-state-module bluebottle_mcf); \
