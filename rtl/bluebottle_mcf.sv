@@ -328,9 +328,28 @@ module bluebottle_mcf
   assign result_tvalid = result_tvalid_q & result_open_q;
   assign result_tlast  = result_tlast_q  & result_open_q;
 
+`ifndef SYNTHESIS
+  // The synchronizer holds a defined value once rst_n has been low, and
+  // each stage of the tree an edge later. The assertion reads reset_front
+  // at two edges, so it starts on the fifth.
+  logic       sync_defined = 1'b0;
+  logic [4:0] tree_defined = '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sync_defined <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tree_defined <= {tree_defined[3:0], sync_defined};
+  end
+
   ports_close_before_reset : assert property (
-    @(posedge clk) $rose(reset_front) |-> !hint_open_q && !patch_open_q && !request_open_q && !result_open_q
+    @(posedge clk) disable iff (!tree_defined[4])
+    $rose(reset_front) |-> !hint_open_q && !patch_open_q && !request_open_q && !result_open_q
   );
+`endif
 
   // Scan chains are stitched in the layout
   assign scan_out = '0;

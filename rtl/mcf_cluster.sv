@@ -418,8 +418,6 @@ module mcf_cluster
       .write_data ({96'd0, write_delay_data[SEED_LATENCY-1]}),
       .read_data  (tile_read_data[tile])
     );
-
-    tile_single_access : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(tile_write && tile_read));
   end
 
   // ----------------------------------------------------------------------------
@@ -857,10 +855,28 @@ module mcf_cluster
   // Schedule checks
   // ----------------------------------------------------------------------------
 
-  pass2_one_block     : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(pass2_start && pass2_active));
-  dividers_in_step    : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+`ifndef SYNTHESIS
+  // From a random start the reset branch registers differ only in their
+  // first value, so a reset seen on two edges in a row has reached every
+  // unit. The assertions start one edge later.
+  logic [1:0] reset_history = '0;
+  logic       reset_defined = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[0], reset};
+    reset_defined <= reset_defined || reset_history == 2'b11;
+  end
+
+  for (genvar tile = 0; tile < 2; tile++) begin : g_tile_check
+    tile_single_access : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_defined)
+                                          !(g_tile[tile].tile_write && g_tile[tile].tile_read));
+  end
+
+  pass2_one_block     : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_defined) !(pass2_start && pass2_active));
+  dividers_in_step    : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_defined)
                                          (divide_busy == '0 || divide_busy == '1) && (divide_done == '0 || divide_done == '1));
-  seeds_on_time       : assert property (@(posedge clk) disable iff (reset !== 1'b0) seeds_ready |-> divide_done[0] && !final_running);
-  final_before_next   : assert property (@(posedge clk) disable iff (reset !== 1'b0) snapshot_take |-> !final_pending && !final_running);
+  seeds_on_time       : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_defined) seeds_ready |-> divide_done[0] && !final_running);
+  final_before_next   : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_defined) snapshot_take |-> !final_pending && !final_running);
+`endif
 
 endmodule

@@ -274,7 +274,20 @@ module mcf_hint_in
   // Checks
   // ----------------------------------------------------------------------------
 
-  release_in_flight : assert property (@(posedge clk) disable iff (reset !== 1'b0) slot_release |-> in_flight != '0);
-  flight_limit      : assert property (@(posedge clk) disable iff (reset !== 1'b0) in_flight <= 5'(BLOCKS_IN_FLIGHT));
+`ifndef SYNTHESIS
+  // From a random start the reset branch registers differ only in their
+  // first value, so a reset seen on two edges in a row has reached every
+  // unit. The assertions start one edge later.
+  logic [1:0] reset_history = '0;
+  logic       reset_defined = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[0], reset};
+    reset_defined <= reset_defined || reset_history == 2'b11;
+  end
+
+  release_in_flight : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_defined) slot_release |-> in_flight != '0);
+  flight_limit      : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_defined) in_flight <= 5'(BLOCKS_IN_FLIGHT));
+`endif
 
 endmodule

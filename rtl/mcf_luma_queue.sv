@@ -78,11 +78,24 @@ module mcf_luma_queue (
   // Assertions
   // ----------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+  // From a random start the reset branch registers differ only in their
+  // first value, so a reset seen on two edges in a row has reached every
+  // unit. The assertions start one edge later.
+  logic [1:0] reset_history = '0;
+  logic       reset_defined = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[0], reset};
+    reset_defined <= reset_defined || reset_history == 2'b11;
+  end
+
   // A slot is read only after its last write, and rewritten only after its
   // block's search, so a word is never read and written in one cycle.
   read_write_apart : assert property (
-    @(posedge clk) disable iff (reset !== 1'b0)
+    @(posedge clk) disable iff (reset !== 1'b0 || !reset_defined)
     !(read && write && read_address == write_address)
   );
+`endif
 
 endmodule

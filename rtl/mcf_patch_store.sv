@@ -158,11 +158,6 @@ module mcf_patch_store (
 
       assign aligned[set][bank] = align_q;
 
-      no_access_clash : assert property (
-        @(posedge clk) disable iff (reset !== 1'b0)
-        !(bank_read && bank_write)
-      );
-
     end
 
   end
@@ -174,5 +169,31 @@ module mcf_patch_store (
   for (genvar row = 0; row < 4; row++) begin : g_row
     assign patch_rows[128*row +: 128] = aligned[set_rows_q][2'(dy_rows_q + 2'(row))];
   end
+
+  // ----------------------------------------------------------------------------
+  // Assertions
+  // ----------------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+  // From a random start the reset branch registers differ only in their
+  // first value, so a reset seen on two edges in a row has reached every
+  // unit. The assertions start one edge later.
+  logic [1:0] reset_history = '0;
+  logic       reset_defined = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[0], reset};
+    reset_defined <= reset_defined || reset_history == 2'b11;
+  end
+
+  for (genvar set = 0; set < SETS; set++) begin : g_set_check
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_check
+      no_access_clash : assert property (
+        @(posedge clk) disable iff (reset !== 1'b0 || !reset_defined)
+        !(g_set[set].g_bank[bank].bank_read && g_set[set].g_bank[bank].bank_write)
+      );
+    end
+  end
+`endif
 
 endmodule

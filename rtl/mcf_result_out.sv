@@ -127,9 +127,22 @@ module mcf_result_out
   // Assertions
   // ----------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+  // From a random start the reset branch registers differ only in their
+  // first value, so a reset seen on two edges in a row has reached every
+  // unit. The assertions start one edge later.
+  logic [1:0] reset_history = '0;
+  logic       reset_defined = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[0], reset};
+    reset_defined <= reset_defined || reset_history == 2'b11;
+  end
+
   no_overflow : assert property (
-    @(posedge clk) disable iff (reset !== 1'b0)
+    @(posedge clk) disable iff (reset !== 1'b0 || !reset_defined)
     result_valid |-> kept + (direct ? 2'd1 : 2'd2) <= 2'(QUEUE_DEPTH)
   );
+`endif
 
 endmodule

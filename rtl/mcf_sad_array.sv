@@ -34,8 +34,6 @@ module mcf_sad_array
   if (PIXEL_LANES == 4) begin : g_full_group
     assign group_start = lane_first;
     assign group_end   = lane_last;
-
-    lane_half_unused : assert property (@(posedge clk) disable iff (reset !== 1'b0) lane_valid |-> !lane_half);
   end else begin : g_half_group
     assign group_start = lane_first & ~lane_half;
     assign group_end   = lane_last & lane_half;
@@ -204,5 +202,26 @@ module mcf_sad_array
 
   assign sum_valid = sum_valid_q;
   assign sum       = running_sum_q;
+
+  // ----------------------------------------------------------------------------
+  // Assertions
+  // ----------------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+  // From a random start the reset branch registers differ only in their
+  // first value, so a reset seen on two edges in a row has reached every
+  // unit. The assertions start one edge later.
+  logic [1:0] reset_history = '0;
+  logic       reset_defined = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[0], reset};
+    reset_defined <= reset_defined || reset_history == 2'b11;
+  end
+
+  if (PIXEL_LANES == 4) begin : g_full_check
+    lane_half_unused : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_defined) lane_valid |-> !lane_half);
+  end
+`endif
 
 endmodule

@@ -285,27 +285,40 @@ module mcf_sched
   // Assertions
   // ----------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+  // From a random start the reset branch registers differ only in their
+  // first value, so a reset seen on two edges in a row has reached every
+  // unit. The assertions start one edge later.
+  logic [1:0] reset_history = '0;
+  logic       reset_defined = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[0], reset};
+    reset_defined <= reset_defined || reset_history == 2'b11;
+  end
+
   // At most sixteen blocks are in flight, so the queue has room for every
   // descriptor, and they come in sequence order.
   queue_room : assert property (
-    @(posedge clk) disable iff (reset !== 1'b0)
+    @(posedge clk) disable iff (reset !== 1'b0 || !reset_defined)
     desc_valid |-> occupancy_q < 5'd16
   );
 
   desc_in_order : assert property (
-    @(posedge clk) disable iff (reset !== 1'b0)
+    @(posedge clk) disable iff (reset !== 1'b0 || !reset_defined)
     desc_valid |-> desc.slot == job_slot_q + 4'(occupancy_q)
                    && desc.slot == desc.sequence_number[3:0]
   );
 
   job_done_shown : assert property (
-    @(posedge clk) disable iff (reset !== 1'b0)
+    @(posedge clk) disable iff (reset !== 1'b0 || !reset_defined)
     job_done |-> job_valid_q && waiting_q < occupancy_q
   );
 
   fill_done_ready : assert property (
-    @(posedge clk) disable iff (reset !== 1'b0)
+    @(posedge clk) disable iff (reset !== 1'b0 || !reset_defined)
     fill_done |-> fill_ready
   );
+`endif
 
 endmodule

@@ -333,6 +333,18 @@ module mcf_search
   // Assertions
   // ----------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+  // From a random start the reset branch registers differ only in their
+  // first value, so a reset seen on two edges in a row has reached every
+  // unit. The assertions start one edge later.
+  logic [1:0] reset_history = '0;
+  logic       reset_defined = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[0], reset};
+    reset_defined <= reset_defined || reset_history == 2'b11;
+  end
+
   // The last candidate row group enters the lane inputs at candidates_in
   // and the first refine row group at refine_in. The second must follow
   // within the turn-around limit.
@@ -345,7 +357,7 @@ module mcf_search
 
   // A reset inside the window ends the loop, so such windows are left out.
   turn_around : assert property (
-    @(posedge clk) disable iff (reset !== 1'b0)
+    @(posedge clk) disable iff (reset !== 1'b0 || !reset_defined)
     $past(candidates_in, TURN_AROUND_LIMIT)
       && !$past(reset, 1) && !$past(reset, 2) && !$past(reset, 3) && !$past(reset, 4) && !$past(reset, 5)
       && !$past(reset, 6) && !$past(reset, 7) && !$past(reset, 8) && !$past(reset, 9)
@@ -355,13 +367,14 @@ module mcf_search
   );
 
   job_held : assert property (
-    @(posedge clk) disable iff (reset !== 1'b0)
+    @(posedge clk) disable iff (reset !== 1'b0 || !reset_defined)
     state_q != STATE_IDLE |-> job_valid && $stable(job)
   );
 
   vector_order : assert property (
-    @(posedge clk) disable iff (reset !== 1'b0)
+    @(posedge clk) disable iff (reset !== 1'b0 || !reset_defined)
     !(refine_end && final_q)
   );
+`endif
 
 endmodule
