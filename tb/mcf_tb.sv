@@ -1328,14 +1328,17 @@ module mcf_tb;
   // Run
   // ----------------------------------------------------------------------------
 
-  string test_name = "directed";
-  int    seed      = 1;
+  string test_name      = "directed";
+  int    seed           = 1;
+  int    power_up_edges = 10;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "directed";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("power_up_edges=%d", power_up_edges))
+      power_up_edges = 10;
 
     generator_random = new(32'(seed) * 32'h9E37_79B9);
     hint_random      = new(generator_random.word());
@@ -1350,7 +1353,7 @@ module mcf_tb;
     // synchronizer's asynchronous clear acts as it does at any other reset
     #(period_ns * 0.25);
     rst_n = 1'b0;
-    repeat (10) @(posedge clk);
+    repeat (power_up_edges) @(posedge clk);
     #(period_ns * 0.5);
     rst_n = 1'b1;
     @(posedge clk);

@@ -16,8 +16,11 @@ BENCH_RUNS := test=directed,seed=1        \
               test=reset_traffic,seed=11  \
               test=mixed,seed=12
 
-# Runs that start from a random state
-BENCH_RANDOM_RUNS := test=reset_traffic,seed=11 test=reset_sweep,seed=10
+# Runs that start from a random state, the last with the power-up reset
+# at its minimum length
+BENCH_RANDOM_RUNS := test=reset_traffic,seed=11                  \
+                     test=reset_sweep,seed=10                    \
+                     test=reset_traffic,seed=11,power_up_edges=8
 
 .PHONY: bench bench-lanes2
 
