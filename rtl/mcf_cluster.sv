@@ -877,6 +877,13 @@ module mcf_cluster
                                          (divide_busy == '0 || divide_busy == '1) && (divide_done == '0 || divide_done == '1));
   seeds_on_time       : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_defined) seeds_ready |-> divide_done[0] && !final_running);
   final_before_next   : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_defined) snapshot_take |-> !final_pending && !final_running);
+
+  // Reset discards every block in flight
+  empty_after_reset : assert property (
+    @(posedge clk) disable iff (reset !== 1'b0 || !reset_defined)
+    $fell(reset) |-> write_delay_valid == '0 && !pass2_a_valid && !pass2_b_valid && !pass2_c_valid
+                     && !pass2_d_valid && !pass2_e_valid && !pass2_f_valid
+  );
 `endif
 
 endmodule

@@ -127,4 +127,28 @@ module mcf_divider (
 
   assign quotient = {16{negate}} ^ shift_bits;
 
+  // ----------------------------------------------------------------------------
+  // Assertions
+  // ----------------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+  // From a random start the reset branch registers differ only in their
+  // first value, so a reset seen on two edges in a row has reached every
+  // unit. The assertions start one edge later.
+  logic [1:0] reset_history = '0;
+  logic       reset_defined = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[0], reset};
+    reset_defined <= reset_defined || reset_history == 2'b11;
+  end
+
+  // The gate is closed while the divider holds no job, so nothing behind
+  // it moves.
+  gate_closed_when_idle : assert property (
+    @(posedge clk) disable iff (reset !== 1'b0 || !reset_defined)
+    !(start || busy || reset) |=> $stable({remainder, shift_bits, stage_divisor, negate})
+  );
+`endif
+
 endmodule

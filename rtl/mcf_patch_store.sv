@@ -186,6 +186,12 @@ module mcf_patch_store (
     reset_defined <= reset_defined || reset_history == 2'b11;
   end
 
+  // Reset discards every read in flight
+  idle_after_reset : assert property (
+    @(posedge clk) disable iff (reset !== 1'b0 || !reset_defined)
+    $fell(reset) |-> read_pending_q == '0 && align_pending_q == '0
+  );
+
   for (genvar set = 0; set < SETS; set++) begin : g_set_check
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_check
       no_access_clash : assert property (
