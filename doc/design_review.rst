@@ -103,5 +103,6 @@ R10    Errors run sets the tag and framing bits; the cache model drops
 R11    Hold met in shift mode at FF (sign-off slack), and the shift simulation
        flushes all 16 chains of the routed netlist
 R12    Four-state bench runs show no unknown control output after reset;
-       gate-level runs from three random starts and all ones pass
+       gate-level runs from three random starts and all ones pass, and the RTL
+       reset runs from random starts pass with every assertion active
 =====  =========================================================================

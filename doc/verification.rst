@@ -39,7 +39,7 @@ latency_beyond         cache latency of 900 cycles shows the slowdown           
 backpressure           held results and requests, single-cycle result releases
 reset_sweep            reset in every cycle of a block, request, patch beat, search     R9, R10
                        and result beat, at the 8-edge minimum, also in test mode
-reset_traffic          reset alone, at every spacing after release, mid-traffic,       R9, R12
+reset_traffic          reset alone, at every spacing after release, mid-traffic,        R9, R12
                        release timing measured in functional and test mode
 mixed                  all of the above together
 =====================  ===============================================================  ==========
@@ -54,25 +54,32 @@ reset checks were seen to fail on copies of the RTL whose output enables
 load a cycle late, lack the gating, or gate combinationally with ``rst_n``.
 ``mcf_search`` asserts the refine turn-around limit of 10 cycles in every run.
 
+Three runs also start from a random value in every register of the design
+(``make bench-poppy-random``, starts 1, 2 and 3). They are reset_traffic,
+reset_sweep, and reset_traffic with the power-up reset at its minimum of 8
+edges (plusarg ``power_up_edges=8``; the other runs hold it for 10).
+
 2. Results
 ==========
 
-The figures below come from the sign-off run recorded in ``runs/signoff.csv``
-and from the make targets named in the table.
+The figures below come from the sign-off run recorded in ``runs/signoff.csv``,
+from the function sign-off runs of section 4 (``so_mut``, ``so_mut2``) and
+from the make targets named in the table.
 
 =========================================  ================================  =====================
 Check                                      Result                            Source
 =========================================  ================================  =====================
 Bench, 12 runs, Verilator, L = 4           all pass, 0.8 s of simulation     sign-off bench
 Bench, 12 runs, Verilator, L = 2           all pass                          ``make bench-lanes2``
-Bench, 12 runs, Poppy, four states         all pass                          ``make bench-poppy``
-Reset runs from three random starts        outputs pass, exit 1 (section 3)  ``make bench-poppy-random``
+Bench, 12 runs, four states                all pass                          ``make bench-poppy``
+Reset runs, 3 runs from 3 random starts    9 of 9 pass (section 3)           ``make bench-poppy-random``
+Reset runs, 3 runs from 40 random starts   120 of 120 pass                   ``make bench-poppy-random``
 Throughput, X L                            64.00 x 4 = 256                   workload run
 Cache latency at full rate, L = 4          762 cycles                        latency runs
-Line and branch coverage                   100% of lines, 248 of 248         sign-off coverage
-                                           branches
-Mutants, all modules                       28 of 30                          sign-off mutants
-Mutants, control logic                     19 of 20                          sign-off mutants
+Line and branch coverage                   100%, 772 of 772 lines and 250    sign-off coverage, ``so_mut``
+                                           of 250 branches
+Mutants, all modules                       28 of 30, second draw 30 of 30    sign-off mutants, ``so_mut``, ``so_mut2``
+Mutants, control logic                     19 of 20, second draw 19 of 20    sign-off mutants, ``so_mut``, ``so_mut2``
 Gate-level runs, synthesized and final     24 of 24                          sign-off gatesim
 Unit benches, ten units, L = 4 and L = 2   all pass                          ``make units``
 =========================================  ================================  =====================
@@ -81,39 +88,114 @@ The cache latency is measured from a request to the last beat of its patch.
 At L = 4 the throughput falls by about one cycle a block for every 19 cycles
 beyond 762, so a latency of 900 cycles gives 71.2 cycles a block.
 
-3. Known misses and survivors
-=============================
+3. Assertions from a random start
+=================================
 
-From a random start, the RTL's own assertions read unreset registers in the
-first edges, before the registered reset tree reaches them. With each of the
-three random starts the reset runs end in ``BENCH PASS`` with every output
-checked, but exit with an assertion failure: ``ports_close_before_reset`` at
-the first edge in all three, and ``flight_limit``, ``dividers_in_step`` and
-``job_held`` with the second. This stands in the pending list as
-``random_start_assertions``. The sign-off gate-level runs from three random
-starts and from all ones pass, because netlists carry no assertions.
+The RTL carries its own assertions, such as ``ports_close_before_reset`` at
+the top, ``flight_limit`` in ``mcf_hint_in``, ``dividers_in_step`` in
+``mcf_cluster`` and ``job_held`` in ``mcf_search``. From a random start they
+read registers that the registered reset tree has not yet reached, so the
+reset runs from random starts ended in ``BENCH PASS`` with every output
+checked, but exited 1. ``ports_close_before_reset`` failed at the first edge
+(0.339 ns) from all three starts, and the other three from start 2. A sweep
+of 40 starts failed eleven more unit assertions at the first or second edge.
 
-Three mutants of the recorded draw survive the testbench. None of them is
-reachable from the ports, for the reasons below, which were worked through
-on the RTL and tried with directed runs.
+Each module now enables its assertions only once the registers that they
+read hold values set by the reset. The top follows the synchronizer and the
+reset tree stage by stage from the first low ``rst_n``, so
+``ports_close_before_reset``, which reads ``reset_front`` at two edges,
+starts on the fifth edge. Each unit starts its assertions on the edge after
+its reset has been seen on two edges in a row. From the first edge on, the
+three branch registers all carry ``reset_tree[1]``, so such a reset has
+reached every unit. The properties themselves are unchanged. The flags and
+the assertions stand under ``ifndef SYNTHESIS``, and synthesis of the
+changed RTL (``make synth``) gives a netlist byte-identical to the one of
+the current layout (SHA-256 166d1720).
 
-* The reset value of ``u_patch_store.read_pending_q`` inverted: the mutant
-  reloads one set's alignment registers once after reset, but those reach the
-  SAD lanes only through registers that load with the next search's own
-  reads.
-* ``u_cluster.header_sequence[16]`` stuck at 1: that entry of the two-entry
-  header queue always holds an odd sequence number, also across the 16-bit
-  wrap, so the forced bit never differs.
-* The reset value of ``u_cluster.pass2_f_valid`` inverted: the spurious valid
-  after release only matters with the pass-2 last flag, which reset clears
-  within the minimum reset length. Resets of 5 to 7 edges still pass, and a
-  3-edge reset, below the minimum, already fails the unmutated design.
+The runs before and after the change are compared in the table below.
 
-A second draw (seed 2) left one survivor, a divider's ``busy`` stuck at 1 in
-its clock-gate enable, which only lets the divider keep stepping after its
-quotient has been read.
+=====================================  ==========================  ==========================
+Runs                                   Before                      After
+=====================================  ==========================  ==========================
+3 runs from starts 1, 2 and 3          0 of 9 exit 0               9 of 9 exit 0
+reset_traffic from starts 1 to 40      6 of 40 exit 0              40 of 40 exit 0
+3 runs from starts 1 to 40             not run                     120 of 120 exit 0
+12 runs in four states                 12 of 12 pass               12 of 12 pass
+12 runs in Verilator, L = 4 and 2      24 of 24 pass               24 of 24 pass
+=====================================  ==========================  ==========================
 
-4. Own checks
+Each of the four assertions was seen to fail after reset on a copy of the
+RTL with a planted fault, run by ``make bench-poppy-random
+BENCH_RTL=build/planted``. The faults and the first failure in reset_traffic
+from start 1 are listed in the table below. The same failure came at the
+same time from starts 2 and 3.
+
+==========================  =============================================  ==========  ===============
+Assertion                   Planted fault                                  Runs that   First failure
+                                                                           fail
+==========================  =============================================  ==========  ===============
+ports_close_before_reset    ``hint_open_q <= !reset_front``, so the hint   9 of 9      13.221 ns,
+                            port closes an edge after the units enter                  first reset
+                            reset                                                      after power-up
+flight_limit                ``in_flight`` counts each block start twice    6 of 9      2,852.685 ns
+dividers_in_step            the y dividers take ``seed_issue`` as start    9 of 9      226.113 ns
+job_held                    ``job_start`` without ``job_valid``            9 of 9      11.187 ns, just
+                                                                                       after the
+                                                                                       power-up reset
+==========================  =============================================  ==========  ===============
+
+reset_sweep keeps too few blocks in flight for the doubled count to pass
+16, so the ``flight_limit`` fault shows in the reset_traffic runs only.
+
+4. Mutants
+==========
+
+The sign-off mutants check draws its mutants from the RTL without its
+assertions, and counts one as caught when a bench run fails.
+On commit cad7e3b the recorded draw gives 28 of 30 mutants over all modules
+and 19 of 20 in control logic, and the second draw (``--seed 2``) gives 30 of
+30 and 19 of 20. Both runs were ``signoff run signoff/bluebottle_mcf.toml
+--only lock,design,bench,coverage,mutants``, with ``--out build/so_mut`` and
+``--out build/so_mut2``. The first also covered 772 of 772 lines and 250 of
+250 branches, the assertion flags included.
+
+Four mutants survive the bench, three in the recorded draw and one in the
+second. Each was planted by hand in a copy of the RTL and run through the 12
+bench runs in four states (``make bench-poppy BENCH_RTL=build/planted``),
+with the results in the table below. Three are caught by assertions written
+from the specification's rule that reset discards every block in flight and
+from the clock-gating rule, which also fail in Verilator on the same copies.
+Sign-off's count cannot see these assertions, so it still lists the three as
+survivors. The divider mutant was planted in ``g_divide[3].u_divide_y``
+alone, through a parameter of that instance in the copy.
+
+==========================================  ======  ===========================  ==========  ============
+Mutant                                      Draw    Assertion                    Runs that   First
+                                                                                 fail        failure
+==========================================  ======  ===========================  ==========  ============
+``u_patch_store.read_pending_q`` reset      first   ``idle_after_reset``: no     12 of 12    10.509 ns,
+value, bit 0 inverted                               read pending in the first                first cycle
+                                                    cycle after reset                        after reset
+``u_cluster.pass2_f_valid`` reset value     first   ``empty_after_reset``: no    12 of 12    10.509 ns
+inverted                                            tile-write or pass-2 stage
+                                                    valid in the first cycle
+                                                    after reset
+``g_divide[3].u_divide_y.busy`` stuck       second  ``gate_closed_when_idle``:   12 of 12    64.749 ns,
+at 1 in its clock-gate enable                       nothing behind the gate                  after the
+                                                    moves while the divider                  first
+                                                    holds no job                             division
+``u_cluster.header_sequence[16]`` stuck     first   none                         0 of 12     none
+at 1 in the descriptor's slot
+==========================================  ======  ===========================  ==========  ============
+
+No test can tell the fourth from the design. The header queue's write index
+and the sequence number both start at 0 after reset and step once for every
+block, so entry 1 of the two-entry queue always holds an odd sequence
+number, also across the 16-bit wrap, and its forced bit never differs. The
+12 runs pass on the planted copy, and the sign-off run in ``build/so_mut``
+left it a survivor, with no proof found in its time.
+
+5. Own checks
 =============
 
 The project's own scripts cover the targets that the sign-off command does

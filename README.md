@@ -18,8 +18,8 @@ the M7 supply straps and the notch; standard cells are not drawn).
 The installed sign-off command gives **SIGNOFF PASS** (29 checks passed, none
 failed) on the layout built from commit 78f2411; the RTL, constraints and
 flow are unchanged since, later commits touch documents and the pending list
-only. The design is **not yet signed off as a whole**, because two of the
-project's own checks stay open (listed below). The block is one level, so no
+only. The design is **not yet signed off as a whole**, because one of the
+project's own checks stays open (listed below). The block is one level, so no
 flat timing across a hierarchy is needed. The RTL is frozen with the outline
 of section 8 of the design specification.
 
@@ -54,10 +54,6 @@ Open items stand in `signoff/pending`, each with its figure and reason:
 - `check_floorplan`: the 589 `preq_*` and `patch_*` pins stand 0.048 to 0.096 um
   inside the notch edges. Pins flush with the edges gave 1,178 router
   violations against the router's notch obstruction (flow 12 record).
-- `random_start_assertions`: from a random start the RTL's own assertions read
-  unreset registers in the first edges, so the Poppy reset runs from random
-  starts exit 1 although every output is checked and passes (verification
-  record, section 3).
 
 ## Layout of the repository
 
