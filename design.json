@@ -34,7 +34,7 @@
   "bench": {
     "top": "mcf_tb",
     "files": [
-      "tb/mcf_model.sv",
+      "model/mcf_model.sv",
       "tb/mcf_tb.sv"
     ],
     "inc": [],
@@ -57,7 +57,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "tb/mcf_model.sv",
+  "model": "model/mcf_model.sv",
   "macros": [
     "fakeram7_64x256",
     "fakeregfile_64x64"

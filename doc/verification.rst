@@ -13,12 +13,12 @@ The top-level testbench ``mcf_tb`` was written from the Interface
 specification by an engineer who did not write the RTL. It instantiates the
 macro once, drives hint and configuration beats, models the reference cache
 and takes results with ready patterns of its own. Every result beat is
-compared with the reference model ``mcf_model``, a SystemVerilog package of
-the specification's registers, clustering, rounding, requests, SAD search and
-result fields. The cache model returns each request's 45 beats in request
-order after a latency set by plusarg, echoes the request's tag, takes its
-pixels from a deterministic function of reference id and position, and drops
-its in-flight patches at reset.
+compared with the reference model ``mcf_model`` (``model/mcf_model.sv``), a
+SystemVerilog package of the specification's registers, clustering,
+rounding, requests, SAD search and result fields. The cache model returns
+each request's 45 beats in request order after a latency set by plusarg,
+echoes the request's tag, takes its pixels from a deterministic function of
+reference id and position, and drops its in-flight patches at reset.
 
 The runs are listed in the table below, with the review finding that each
 answers (Plan review findings, section 2).

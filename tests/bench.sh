@@ -22,7 +22,7 @@ for file in "$root"/rtl/*.sv "$root"/models/*.sv; do
     *)            sources="$sources ${file#$root/}" ;;
   esac
 done
-sources="$sources tests/unit/ICGx1_ASAP7_75t_R.sv tb/mcf_model.sv tb/mcf_tb.sv"
+sources="$sources tests/unit/ICGx1_ASAP7_75t_R.sv model/mcf_model.sv tb/mcf_tb.sv"
 
 # ----------------------------------------------------------------------------
 # Build

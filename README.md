@@ -61,7 +61,8 @@ Open items stand in `signoff/pending`, each with its figure and reason:
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `mcf_pkg.sv` holds `PIXEL_LANES` |
 | `models/` | behavioural models of the SRAM macros |
-| `tb/` | top-level testbench and reference model |
+| `tb/` | top-level testbench |
+| `model/` | reference model of the specification, a SystemVerilog package |
 | `tests/` | unit benches, bench run scripts, test inputs |
 | `constraints/` | `func.sdc`, `shift.sdc` and the flow's repair constraints |
 | `flow/` | floorplan, grid, placement, scan, slices, clock tree, routing, ECO and view scripts |
