@@ -17,7 +17,7 @@ $(BENCH_POPPY_FILES):
 	@{ echo $(BENCH_RTL)/mcf_pkg.sv; \
 	   ls $(BENCH_RTL)/*.sv models/*.sv | grep -v mcf_pkg.sv; \
 	   echo tests/unit/ICGx1_ASAP7_75t_R.sv; \
-	   echo tb/mcf_model.sv; \
+	   echo model/mcf_model.sv; \
 	   echo tb/mcf_tb.sv; } > $@
 
 # A run passes on exit 0 with BENCH PASS as its last line of its own.
