@@ -105,7 +105,7 @@ read hold values set by the reset. The top follows the synchronizer and the
 reset tree stage by stage from the first low ``rst_n``, so
 ``ports_close_before_reset``, which reads ``reset_front`` at two edges,
 starts on the fifth edge. Each unit starts its assertions on the edge after
-its reset has been seen on two edges in a row. From the first edge on, the
+its reset has been seen on two edges in a row. After the first edge the
 three branch registers all carry ``reset_tree[1]``, so such a reset has
 reached every unit. The properties themselves are unchanged. The flags and
 the assertions stand under ``ifndef SYNTHESIS``, and synthesis of the
