@@ -28,9 +28,7 @@ SUPPLY_LAYER        = M7
 VIEW_SLEW           = 20
 VIEW_LOAD           = 4
 
-# The notch pins stand 0.096 um inside the notch edges until the open item
-# in signoff/pending is closed.
-NOTCH_REACH         = 0.096
+NOTCH_REACH         = 0
 
 # The checks read the layout as it stands and never rebuild it, so that a
 # planted fault is checked as planted. A missing file fails the check.

@@ -44,7 +44,8 @@ signoff-checks: checks bench-poppy bench-poppy-random
 # signoff/pending lists its own check by name counts as pending, not passed.
 TEST_STEPS := units bench bench-lanes2 bench-poppy signoff-function \
               final flow-gate flow-gate-shift equiv-synth equiv signoff-early \
-              check-floorplan-placed check-floorplan check-slices check-slvt check-scan
+              check-floorplan-placed check-floorplan check-slices check-slvt check-scan \
+              check-turn-around views check-views
 
 PENDING_KEY_check-floorplan        := check_floorplan
 PENDING_KEY_check-floorplan-placed := check_floorplan
