@@ -29,10 +29,13 @@ signoff-early: $(FLOW)/2_place.def
 signoff-timing:
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out $(SIGNOFF_OUT)/timing
 
-# The whole run, then the project's own checks on the same layout.
+# The whole run, recorded in runs/signoff.csv, then the project's own checks
+# on the same layout. Every check runs, whatever failed before it.
 signoff: final gds views
-	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) signoff-checks
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --record || status=1; \
+	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
+	exit $$status
 
 signoff-checks: checks bench-poppy bench-poppy-random
 
