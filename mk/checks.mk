@@ -93,7 +93,7 @@ TRACE_VCD           = $(TRACE_DIR)/workload.vcd
 TRACE_SCOPE         = mcf_tb.dut.u_search.u_trace
 TRACE_RUN           = $(filter test=workload$(comma)%,$(BENCH_RUNS))
 TRACE_SOURCES       = $(RTL) $(sort $(wildcard models/*.sv)) tests/unit/ICGx1_ASAP7_75t_R.sv \
-                      tb/mcf_model.sv tb/mcf_tb.sv tb/trace_search.sv
+                      model/mcf_model.sv tb/mcf_tb.sv tb/trace_search.sv
 comma              := ,
 
 # The trace is made again only when a source is newer, so that a planted
