@@ -34,8 +34,8 @@ NOTCH_REACH         = 0.096
 
 # The checks read the layout as it stands and never rebuild it, so that a
 # planted fault is checked as planted. A missing file fails the check.
-.PHONY: checks check-floorplan check-slices check-slvt check-scan check-views check-turn-around
-checks: check-floorplan check-slices check-slvt check-scan check-views check-turn-around
+.PHONY: checks check-floorplan check-slices check-slvt check-scan check-views check-turn-around check-soc-place
+checks: check-floorplan check-slices check-slvt check-scan check-views check-turn-around check-soc-place
 
 # ----------------------------------------------------------------------------
 # Layout
@@ -64,6 +64,44 @@ check-views:
 	  --sdc $(VIEWS)/$(DESIGN_NAME).sdc --netlist $(VIEWS)/$(DESIGN_NAME).v --spef $(VIEWS)/$(DESIGN_NAME).spef \
 	  --config signoff/bluebottle_mcf.toml --period $(CLOCK_PERIOD) --top-layer $(TOP_SIGNAL_LAYER) \
 	  --supply-layer $(SUPPLY_LAYER) --notch-reach $(NOTCH_REACH) --slew $(VIEW_SLEW) --load $(VIEW_LOAD)
+
+# ----------------------------------------------------------------------------
+# Placement scripts in a trial top
+# ----------------------------------------------------------------------------
+
+# The origins are whole microns, off the placement grid, so that the
+# script's snap has work to do.
+SOC_DIR             = build/soc
+SOC_DIE             = 680 180
+SOC_MCF0_AT        ?= 10 10
+SOC_MCF1_AT        ?= 350 10
+SOC_HALO            = 2.16
+
+# Two instances side by side with their notches facing each other, then the
+# same pair flipped, so that every allowed orientation is placed once.
+SOC_ORIENTATIONS    = R0,MY MX,R180
+
+# The kit's technology LEF leaves OVERLAP commented out, so the trial reads
+# a copy with the layer defined, made here at run time.
+check-soc-place: THREADS = 2
+check-soc-place: flow/soc_place.tcl scripts/soc_trial.tcl scripts/check_soc_place.py views/$(DESIGN_NAME).lef
+	@rm -rf $(SOC_DIR)
+	@mkdir -p $(SOC_DIR)
+	@sed -e 's/^#\(LAYER OVERLAP\)/\1/' -e 's/^#\(  TYPE OVERLAP ;\)/\1/' -e 's/^#\(END OVERLAP\)/\1/' \
+	  $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef > $(SOC_DIR)/tech.lef
+	@grep -q "^LAYER OVERLAP" $(SOC_DIR)/tech.lef || { echo "check_soc_place: FAIL no OVERLAP layer in the copy"; exit 1; }
+	@printf 'module soc_top;\n  %s u_mcf0 ();\n  %s u_mcf1 ();\nendmodule\n' $(DESIGN_NAME) $(DESIGN_NAME) \
+	  > $(SOC_DIR)/soc_top.v
+	@status=0; for pair in $(SOC_ORIENTATIONS); do \
+	  first=$${pair%,*}; second=$${pair#*,}; trial=$(SOC_DIR)/$${first}_$${second}; \
+	  echo "== u_mcf0 $$first, u_mcf1 $$second"; \
+	  SOC_DIR=$(SOC_DIR) SOC_DEF=$$trial.def SOC_DIE="$(SOC_DIE)" \
+	    SOC_MCF0="$(SOC_MCF0_AT) $$first" SOC_MCF1="$(SOC_MCF1_AT) $$second" \
+	    $(PNR_RUN) scripts/soc_trial.tcl > $$trial.log 2>&1 || { tail -5 $$trial.log; status=1; continue; }; \
+	  python3 scripts/check_soc_place.py --def $$trial.def --lef views/$(DESIGN_NAME).lef \
+	    --tech $(SOC_DIR)/tech.lef --log $$trial.log --macro $(DESIGN_NAME) --instances u_mcf0 u_mcf1 \
+	    --halo $(SOC_HALO) || status=1; \
+	done; exit $$status
 
 # ----------------------------------------------------------------------------
 # Scan shift on the routed netlist
