@@ -120,6 +120,22 @@ build   = '''make build/tb/trace/workload.vcd && awk '/ refine_in /{code=$4} /^#
 command = "make check-turn-around"
 says    = "turn_around: FAIL longest 11 cycles"
 
+# The SoC placement script without its snap: the trial's origins, (10, 10)
+# and (350, 10) um, then reach the layout as given, off the M4 and M5 tracks.
+[[fault]]
+name    = "soc_place_snap_skipped"
+build   = "sed -i 's/% .pitch == 0/% 1 == 0/' flow/soc_place.tcl"
+command = "make check-soc-place"
+says    = "check_soc_place: FAIL tracks: 2 (1016 of 1016 pins of u_mcf0 off their tracks"
+
+# The second instance asked for 240 um from the die's west edge, where its
+# L overlaps the first one's.
+[[fault]]
+name    = "soc_instances_overlap"
+build   = "sed -i 's/^SOC_MCF1_AT .*/SOC_MCF1_AT ?= 240 10/' mk/checks.mk"
+command = "make check-soc-place"
+says    = "check_soc_place: FAIL outline: 1 (u_mcf0 overlaps u_mcf1)"
+
 # -----------------------------------------------------------------------------
 # Hand-off views, committed by make update-views
 # -----------------------------------------------------------------------------
