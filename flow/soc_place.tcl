@@ -119,6 +119,11 @@ proc place_bluebottle {instance x y orientation} {
 
   set left [bluebottle_snap [expr {round($x * $dbu)}] $row_x [$site getWidth] $pin_x $track_x $pitch_x]
   set bottom [bluebottle_snap [expr {round($y * $dbu)}] $row_y [$site getHeight] $pin_y $track_y $pitch_y]
+  set die [$block getDieArea]
+  if {$left < [$die xMin] || $bottom < [$die yMin] || $left + $width > [$die xMax] || $bottom + $height > [$die yMax]} {
+    error [format "place_bluebottle: %s at %.3f %.3f leaves the die" $instance \
+      [expr {double($left) / $dbu}] [expr {double($bottom) / $dbu}]]
+  }
 
   # Placed again: free it and drop its old halo
   foreach blockage [$block getBlockages] {
@@ -135,7 +140,6 @@ proc place_bluebottle {instance x y orientation} {
   # The notch edges get none, because the top places the reference cache's
   # data banks against them.
   set halo [expr {round($bluebottle_halo * $dbu)}]
-  set die [$block getDieArea]
   set strips [list \
     [list -$halo -$halo 0 [expr {$height + $halo}]] \
     [list 0 -$halo [expr {$width + $halo}] 0] \
