@@ -48,7 +48,7 @@ signoff-checks: checks bench-poppy bench-poppy-random
 TEST_STEPS := units bench bench-lanes2 bench-poppy signoff-function \
               final flow-gate flow-gate-shift equiv-synth equiv signoff-early \
               check-floorplan-placed check-floorplan check-slices check-slvt check-scan \
-              check-turn-around views check-views
+              check-turn-around views check-views check-soc-place
 
 PENDING_KEY_check-floorplan        := check_floorplan
 PENDING_KEY_check-floorplan-placed := check_floorplan
