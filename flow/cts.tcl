@@ -50,6 +50,211 @@ estimate_parasitics -placement
 source flow/sram_clocks.tcl
 
 # ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+
+# The chains were stitched by location before the tree, so half of the links
+# joined flops on different leaves, most of them behind different clock
+# gates, and each took hold cells. Each chain keeps its flops and is
+# stitched again leaf by leaf. From one leaf it moves on to the nearest leaf
+# that is clocked no later, where one is near, since a link into a later
+# leaf needs hold cells.
+set block    [ord::get_db_block]
+set dbu      [$block getDbUnitsPerMicron]
+set run_dir  $::env(RUN_DIR)
+
+set scan_flops [dict create]
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    dict set scan_flops [string map {\\ {}} [$inst getName]] $inst
+  }
+}
+set chain_members [dict create]
+set chain_file [open $run_dir/scan_chains.txt]
+foreach line [split [read $chain_file] \n] {
+  if {[string match #* $line] || [llength $line] < 3} continue
+  dict lappend chain_members [lindex $line 0] [dict get $scan_flops [lindex $line 2]]
+}
+close $chain_file
+
+# Chain ends: the net behind the scan_in port's buffers and inverter pairs,
+# and the input of the first buffer between the last flop and scan_out.
+proc chain_head {block chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set inverted 0
+  while {$net ne "NULL"} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI" && !$inverted} {
+        return $net
+      }
+      if {[regexp {^(BUF|HB|INV)} $master]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+        set step [string match INV* $master]
+      }
+    }
+    set net $next
+    if {$next ne "NULL"} {
+      set inverted [expr {$inverted ^ $step}]
+    }
+  }
+  error "scan chains: no scan input behind scan_in\[$chain\]"
+}
+
+proc chain_tail {block chain} {
+  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set input "NULL"
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set inst [[$net getFirstOutput] getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+      return $input
+    }
+    if {![regexp {^(BUF|HB|INV)} $master]} break
+    set input [$inst findITerm A]
+    set net [$input getNet]
+  }
+  error "scan chains: no scan flop ahead of scan_out\[$chain\]"
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Removes buffers and inverters that drive nothing, up their input nets.
+proc drop_unloaded {net} {
+  while {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} return
+    }
+    if {[llength [$net getBTerms]] > 0} return
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} return
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} return
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+# Nearest-neighbour order of one leaf's flops from a point
+proc leaf_order {flops x y} {
+  set order {}
+  while {[llength $flops]} {
+    set best 0
+    set best_distance inf
+    set index 0
+    foreach flop $flops {
+      lassign [centre $flop] flop_x flop_y
+      set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set flop [lindex $flops $best]
+    lappend order $flop
+    set flops [lreplace $flops $best $best]
+    lassign [centre $flop] x y
+  }
+  return $order
+}
+
+# A leaf clocked later than the last one costs as much as 4 um of wire for
+# each ps past 2 ps.
+set later_weight 4.0
+set later_allowed 2.0
+
+set leaf_arrival [dict create]
+set old_nets {}
+set chain_order [dict create]
+dict for {chain flops} $chain_members {
+  set chain_leaves [dict create]
+  foreach flop $flops {
+    set leaf [[[$flop findITerm CLK] getNet] getName]
+    dict lappend chain_leaves $leaf $flop
+    if {![dict exists $leaf_arrival $leaf]} {
+      dict set leaf_arrival $leaf [rising_arrival "[$flop getName]/CLK" fast]
+    }
+  }
+
+  set head [chain_head $block $chain]
+  set head_driver [$head getFirstOutput]
+  lassign [centre [$head_driver getInst]] x y
+  set arrival ""
+  set order {}
+  while {[dict size $chain_leaves]} {
+    set best ""
+    set best_cost inf
+    dict for {leaf members} $chain_leaves {
+      set distance inf
+      foreach flop $members {
+        lassign [centre $flop] flop_x flop_y
+        set distance [expr {min($distance, abs($flop_x - $x) + abs($flop_y - $y))}]
+      }
+      set cost [expr {double($distance) / $dbu}]
+      if {$arrival ne ""} {
+        set later [expr {[dict get $leaf_arrival $leaf] - $arrival - $later_allowed}]
+        set cost [expr {$cost + $later_weight * max(0.0, $later)}]
+      }
+      if {$cost < $best_cost} {
+        set best $leaf
+        set best_cost $cost
+      }
+    }
+    set members [leaf_order [dict get $chain_leaves $best] $x $y]
+    lappend order {*}$members
+    lassign [centre [lindex $members end]] x y
+    set arrival [dict get $leaf_arrival $best]
+    dict unset chain_leaves $best
+  }
+  dict set chain_order $chain [list $head $order]
+
+  foreach flop $flops {
+    lappend old_nets [[$flop findITerm SI] getNet]
+    [$flop findITerm SI] disconnect
+  }
+}
+
+set link_count 0
+# The order is written aside first, since a rerun of this stage reads the
+# chains' flops from the file.
+set report [open $run_dir/scan_chains.txt.new w]
+puts $report "# chain position instance x y (database units)"
+dict for {chain entry} $chain_order {
+  lassign $entry previous order
+  set position 0
+  foreach flop $order {
+    [$flop findITerm SI] connect $previous
+    set previous [[$flop findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_link_leaf_[incr link_count]"]
+      [$flop findITerm QN] connect $previous
+    }
+    puts $report "$chain $position [string map {\\ {}} [$flop getName]] [join [centre $flop]]"
+    incr position
+  }
+
+  set tail [chain_tail $block $chain]
+  lappend old_nets [$tail getNet]
+  $tail disconnect
+  $tail connect $previous
+  [$tail getInst] setLocation {*}[centre [lindex $order end]]
+  [$tail getInst] setPlacementStatus PLACED
+}
+close $report
+file rename -force $run_dir/scan_chains.txt.new $run_dir/scan_chains.txt
+
+foreach net [lsort -unique $old_nets] {
+  drop_unloaded $net
+}
+# ----------------------------------------------------------------------------
 # Port budgets against the built tree
 # ----------------------------------------------------------------------------
 
