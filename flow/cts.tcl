@@ -78,7 +78,9 @@ foreach line [split [read $chain_file] \n] {
 close $chain_file
 
 # Chain ends: the net behind the scan_in port's buffers and inverter pairs,
-# and the input of the first buffer between the last flop and scan_out.
+# and the input of the buffers that serve scan_out alone. The last flop's
+# output can also feed logic through a buffer or inverter, which must stay,
+# so an inverter makes up for one left behind.
 proc chain_head {block chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set inverted 0
@@ -105,18 +107,37 @@ proc chain_head {block chain} {
 
 proc chain_tail {block chain} {
   set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-  set input "NULL"
-  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
-    set inst [[$net getFirstOutput] getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match SDF* $master]} {
-      return $input
+  set steps {}
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "scan chains: no scan flop ahead of scan_out\[$chain\]"
     }
-    if {![regexp {^(BUF|HB|INV)} $master]} break
-    set input [$inst findITerm A]
-    set net [$input getNet]
+    set inst [$driver getInst]
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      incr loads [$iterm isInputSignal]
+    }
+    lappend steps [list $inst $loads]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} break
+    if {![regexp {^(BUF|HB|INV)} $master]} {
+      error "scan chains: [$inst getName] ahead of scan_out\[$chain\]"
+    }
+    set net [[$inst findITerm A] getNet]
   }
-  error "scan chains: no scan flop ahead of scan_out\[$chain\]"
+
+  # The pin to move, and whether the shared part ahead of it inverts
+  set index 0
+  foreach step $steps {
+    if {[lindex $step 1] > 1} break
+    incr index
+  }
+  set inverted 0
+  foreach step [lrange $steps $index end] {
+    set inverted [expr {$inverted ^ [string match INV* [[[lindex $step 0] getMaster] getName]]}]
+  }
+  list [[lindex $steps [expr {$index - 1}] 0] findITerm A] $inverted
 }
 
 proc centre {inst} {
@@ -222,7 +243,9 @@ dict for {chain flops} $chain_members {
   }
 }
 
+set inverter_master [[ord::get_db] findMaster INVx1_ASAP7_75t_R]
 set link_count 0
+
 # The order is written aside first, since a rerun of this stage reads the
 # chains' flops from the file.
 set report [open $run_dir/scan_chains.txt.new w]
@@ -241,12 +264,21 @@ dict for {chain entry} $chain_order {
     incr position
   }
 
-  set tail [chain_tail $block $chain]
+  lassign [chain_tail $block $chain] tail inverted
   lappend old_nets [$tail getNet]
   $tail disconnect
-  $tail connect $previous
   [$tail getInst] setLocation {*}[centre [lindex $order end]]
   [$tail getInst] setPlacementStatus PLACED
+  if {$inverted} {
+    set inverter [odb::dbInst_create $block $inverter_master scan_out_inverter_$chain]
+    set net [odb::dbNet_create $block scan_out_inverted_$chain]
+    [$inverter findITerm A] connect $previous
+    [$inverter findITerm Y] connect $net
+    $inverter setLocation {*}[centre [lindex $order end]]
+    $inverter setPlacementStatus PLACED
+    set previous $net
+  }
+  $tail connect $previous
 }
 close $report
 file rename -force $run_dir/scan_chains.txt.new $run_dir/scan_chains.txt
@@ -254,6 +286,8 @@ file rename -force $run_dir/scan_chains.txt.new $run_dir/scan_chains.txt
 foreach net [lsort -unique $old_nets] {
   drop_unloaded $net
 }
+global_connect
+
 # ----------------------------------------------------------------------------
 # Port budgets against the built tree
 # ----------------------------------------------------------------------------
