@@ -52,13 +52,11 @@ unset ::clock_tree_built
 
 # Each SRAM gets a clock buffer of its own beside its clock pins. It is fed
 # from the branch of the register tree that clocks the registers nearest the
-# SRAM, as many levels up as it takes to clock the SRAM at least 30 ps ahead
-# of the registers at the fast corner (about 55 ps at the slow one). With the
-# register's clock to output and the shortest path into the macro, that meets
-# its 50 ps of hold nearly without padding. A larger lead doubles at the slow
-# corner, where the macros' typical views give early read data, and every
-# read register then takes hold cells.
-set least 30.0
+# SRAM, as many levels up as it takes to clock the SRAM at least 45 ps ahead
+# of the registers at the fast corner (about 65 ps at the slow one). The
+# macros' 50 ps of hold is then met without padding, and the paths into them
+# keep their budget.
+set least 45.0
 set most  90.0
 
 # ----------------------------------------------------------------------------
@@ -158,49 +156,6 @@ foreach entry $placed {
     puts [format "SRAM clocks: %s hung again, %.1f ps ahead" $pin $ahead]
   }
 }
-
-# ----------------------------------------------------------------------------
-# Series buffers on macros far ahead
-# ----------------------------------------------------------------------------
-
-# One level up the branch can move a macro from under least ps ahead to 75 ps
-# ahead. Buffers in series take some 15 ps (fast) off at a time while the
-# lead stays least ps.
-set series_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-set series_count 0
-foreach entry $placed {
-  lassign $entry buffer pin
-  while {1} {
-    set input [$buffer findITerm A]
-    set tap [$input getNet]
-    set series [odb::dbInst_create $block $series_master sram_clock_series_$series_count]
-    set net [odb::dbNet_create $block sram_clock_series_$series_count]
-    $net setSigType CLOCK
-    $series setLocation {*}[lrange [$input getAvgXY] 1 2]
-    $series setPlacementStatus PLACED
-    [$series findITerm A] connect $tap
-    [$series findITerm Y] connect $net
-    $input disconnect
-    $input connect $net
-    global_connect
-    estimate_parasitics -placement
-    set ::clock_tree_built 1
-    set register_fast [mean_clock_arrival clk fast]
-    unset ::clock_tree_built
-    set ahead [expr {$register_fast - [rising_arrival $pin fast]}]
-    if {$ahead >= $least} {
-      puts [format "SRAM clocks: %s behind a series buffer, %.1f ps ahead" $pin $ahead]
-      incr series_count
-      continue
-    }
-    $input disconnect
-    $input connect $tap
-    odb::dbInst_destroy $series
-    odb::dbNet_destroy $net
-    break
-  }
-}
-global_connect
 estimate_parasitics -placement
 set ::clock_tree_built 1
 set register_fast [mean_clock_arrival clk fast]
