@@ -37,9 +37,13 @@ proc is_buffer {inst} {
 }
 
 set hold_cells {}
+set hold_area 0.0
+set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   if {[is_hold_cell $inst]} {
     lappend hold_cells $inst
+    set master [$inst getMaster]
+    set hold_area [expr {$hold_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
 }
 
@@ -384,8 +388,8 @@ foreach inst [$block getInsts] {
 
 set output [open $run_dir/hold_breakdown.txt w]
 foreach channel [list stdout $output] {
-  puts $channel [format "hold_breakdown: %s, %d hold cells, %d pins served, margin %s ps" \
-    $stage [llength $hold_cells] [dict size $pin_cells] $margin]
+  puts $channel [format "hold_breakdown: %s, %d hold cells of %.1f um2, %d pins served, margin %s ps" \
+    $stage [llength $hold_cells] $hold_area [dict size $pin_cells] $margin]
   puts $channel [format "hold_breakdown: %d scan links, %d across clock leaves, %d across clock gates" \
     $links $crossing $crossing_gates]
   set tables [list "pins served" $endpoint_count $classes "hold cells" $cell_count $classes]
