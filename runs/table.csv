@@ -13,3 +13,12 @@ flow11,59584,final,-38.8,-13292,8.1,0,0,29946,flow11_luma_grid.rst
 flow12,59584,final (pins flush with the notch),0.7,0,8.5,0,1178,29724,flow12_notch_pins_flush.rst
 flow13,59584,final,6.5,0,8.0,0,0,29860,flow11_luma_grid.rst
 flow14,59633,final (all views; registered handshake close; sign-off figures),13.7,0,8.4,0,0,,signoff02_pass.rst
+flow15a,59633,final (scan chains by clock leaf; not equivalent: chain tail),-2.8,-5.1,8.7,0,0,29444,flow15_hold_cells.rst
+flow15b,59633,final (SRAM series buffers on a stale register mean; not equivalent),-0.9,-1.7,8.6,0,0,29304,flow15_hold_cells.rst
+flow15c,59633,final (SRAM lead 30 ps; not equivalent),2.2,0,8.2,0,0,29317,flow15_hold_cells.rst
+flow15d,59633,final (chain tail mended; sign-off setup -10.2 ps),-1.4,-4.9,8.7,0,0,29270,flow15_hold_cells.rst
+flow15e,59633,final (second setup repair in the routing round; layout of flow15d),-1.4,-4.9,8.7,0,0,29270,flow15_hold_cells.rst
+flow15f,59633,final (later leaf at 10 um a ps; net and buffer named alike),10.9,0,8.6,0,0,29260,flow15_hold_cells.rst
+flow15g,59633,final (flow15f with the buffer renamed),-6.5,-6.8,8.7,0,0,29290,flow15_hold_cells.rst
+flow15h,59633,final (scan chains by clock leaf; SRAM lead 45 ps; sign-off setup 2.4 ps),0.4,0,8.8,0,0,29417,flow15_hold_cells.rst
+flow15i,59633,final (flow15h with a later leaf at 10 um a ps; sign-off setup 0.7 ps),2.1,0,8.8,0,0,29420,flow15_hold_cells.rst
