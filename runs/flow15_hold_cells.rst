@@ -258,24 +258,30 @@ The table compares flow 14 with flow 15h, the layout kept. Sign-off ran
    * - Routed utilization (floorplan check)
      - 69.5%
      - 68.9%
-   * - Flow setup, slow (ps)
-     - 9.9
-     - 0.4
-   * - Flow hold, fast (ps)
-     - 8.7
-     - 8.8
-   * - Sign-off setup, SS (ps)
-     - 13.7
-     - 2.4
-   * - Sign-off hold, FF (ps)
-     - 8.4
-     - 8.6
+   * - Flow setup, slow and fast (ps)
+     - 9.9 and 154.9
+     - 0.4 and 147.1
+   * - Flow hold, slow and fast (ps)
+     - 23.3 and 8.7
+     - 23.7 and 8.8
+   * - Sign-off setup, SS and FF (ps)
+     - 13.7 and 156.0
+     - 2.4 and 146.6
+   * - Sign-off hold, SS and FF (ps)
+     - 23.4 and 8.4
+     - 23.6 and 8.6
    * - Sign-off power (mW)
      - 198.6
-     - not yet read
-   * - Sign-off clocks, electrical
+     - 198.5
+   * - Combinational and sequential power (mW)
+     - 24.0 and 24.4
+     - 23.8 and 24.5
+   * - Clock skew and port skew (ps)
+     - 64.0 and 30.8
+     - 57.3 and 23.5
+   * - Sign-off clocks, electrical, slack, power
      - pass
-     - not yet read
+     - pass
 
 The flow 15h hold cells by class and cause follow.
 
@@ -292,6 +298,9 @@ The flow 15h hold cells by class and cause follow.
 Setup at sign-off fell from 13.7 to 2.4 ps, on the patch inputs, whose
 window between the 340 ps input delay at the slow corner and the hold
 cells at the fast corner is the narrowest in the design. It is still met.
+The power is 0.1 mW lower, since the hold cells draw little of it. The
+power and the SRAM paths rest on typical-only SRAM views and are
+estimates.
 
 6. Not done
 ===========
