@@ -92,9 +92,9 @@ proc chain_head {block chain} {
       if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI" && !$inverted} {
         return $net
       }
-      if {[regexp {^(BUF|HB|INV)} $master]} {
+      if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
         set next [[[$iterm getInst] findITerm Y] getNet]
-        set step [string match INV* $master]
+        set step [regexp {^(INV|CKINV)} $master]
       }
     }
     set net $next
@@ -121,7 +121,7 @@ proc chain_tail {block chain} {
     lappend steps [list $inst $loads]
     set master [[$inst getMaster] getName]
     if {[string match SDF* $master]} break
-    if {![regexp {^(BUF|HB|INV)} $master]} {
+    if {![regexp {^(BUF|HB|INV|CKINV)} $master]} {
       error "scan chains: [$inst getName] ahead of scan_out\[$chain\]"
     }
     set net [[$inst findITerm A] getNet]
@@ -135,7 +135,7 @@ proc chain_tail {block chain} {
   }
   set inverted 0
   foreach step [lrange $steps $index end] {
-    set inverted [expr {$inverted ^ [string match INV* [[[lindex $step 0] getMaster] getName]]}]
+    set inverted [expr {$inverted ^ [regexp {^(INV|CKINV)} [[[lindex $step 0] getMaster] getName]]}]
   }
   list [[lindex $steps [expr {$index - 1}] 0] findITerm A] $inverted
 }
@@ -155,8 +155,9 @@ proc drop_unloaded {net} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} return
     set inst [$driver getInst]
-    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} return
+    if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} return
     set input [[$inst findITerm A] getNet]
+    $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
     set net $input
@@ -192,17 +193,67 @@ proc leaf_order {flops x y} {
 set later_weight 4.0
 set later_allowed 2.0
 
+# The first and last flops of a chain face scan_in and scan_out, so they
+# count as port registers in the port skew, which sign-off limits to 5% of
+# the period at the slow corner. They are taken from leaves clocked within
+# 10 ps of the mean arrival at the fast corner, about 18 ps at the slow one.
+set port_window 10.0
+
 set leaf_arrival [dict create]
+set arrival_sum 0.0
+set arrival_count 0
+dict for {chain flops} $chain_members {
+  foreach flop $flops {
+    set leaf [[[$flop findITerm CLK] getNet] getName]
+    if {![dict exists $leaf_arrival $leaf]} {
+      dict set leaf_arrival $leaf [rising_arrival "[$flop getName]/CLK" fast]
+    }
+    set arrival_sum [expr {$arrival_sum + [dict get $leaf_arrival $leaf]}]
+    incr arrival_count
+  }
+}
+set mean_arrival [expr {$arrival_sum / $arrival_count}]
+puts [format "Scan chains: mean clock arrival %.1f ps at the fast corner" $mean_arrival]
+
+proc near_mean {leaf} {
+  global leaf_arrival mean_arrival port_window
+  expr {abs([dict get $leaf_arrival $leaf] - $mean_arrival) <= $port_window}
+}
+
 set old_nets {}
 set chain_order [dict create]
 dict for {chain flops} $chain_members {
   set chain_leaves [dict create]
   foreach flop $flops {
-    set leaf [[[$flop findITerm CLK] getNet] getName]
-    dict lappend chain_leaves $leaf $flop
-    if {![dict exists $leaf_arrival $leaf]} {
-      dict set leaf_arrival $leaf [rising_arrival "[$flop getName]/CLK" fast]
+    dict lappend chain_leaves [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+
+  # Last flop: the one nearest scan_out among those near the mean arrival,
+  # else the one nearest the mean arrival.
+  set out_box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+  set out_x [$out_box xMin]
+  set out_y [$out_box yMin]
+  set last ""
+  set last_cost inf
+  dict for {leaf members} $chain_leaves {
+    foreach flop $members {
+      lassign [centre $flop] flop_x flop_y
+      set cost [expr {abs($flop_x - $out_x) + abs($flop_y - $out_y)}]
+      if {![near_mean $leaf]} {
+        set cost [expr {1e12 + abs([dict get $leaf_arrival $leaf] - $mean_arrival)}]
+      }
+      if {$cost < $last_cost} {
+        set last $flop
+        set last_leaf $leaf
+        set last_cost $cost
+      }
     }
+  }
+  set members [lsearch -all -inline -not -exact [dict get $chain_leaves $last_leaf] $last]
+  if {[llength $members]} {
+    dict set chain_leaves $last_leaf $members
+  } else {
+    dict unset chain_leaves $last_leaf
   }
 
   set head [chain_head $block $chain]
@@ -213,7 +264,14 @@ dict for {chain flops} $chain_members {
   while {[dict size $chain_leaves]} {
     set best ""
     set best_cost inf
+    set first_near 0
+    if {$arrival eq ""} {
+      dict for {leaf members} $chain_leaves {
+        set first_near [expr {$first_near || [near_mean $leaf]}]
+      }
+    }
     dict for {leaf members} $chain_leaves {
+      if {$first_near && ![near_mean $leaf]} continue
       set distance inf
       foreach flop $members {
         lassign [centre $flop] flop_x flop_y
@@ -235,6 +293,7 @@ dict for {chain flops} $chain_members {
     set arrival [dict get $leaf_arrival $best]
     dict unset chain_leaves $best
   }
+  lappend order $last
   dict set chain_order $chain [list $head $order]
 
   foreach flop $flops {
@@ -265,6 +324,8 @@ dict for {chain entry} $chain_order {
   }
 
   lassign [chain_tail $block $chain] tail inverted
+  set kept [[$tail getInst] isDoNotTouch]
+  [$tail getInst] setDoNotTouch 0
   lappend old_nets [$tail getNet]
   $tail disconnect
   [$tail getInst] setLocation {*}[centre [lindex $order end]]
@@ -279,6 +340,7 @@ dict for {chain entry} $chain_order {
     set previous $net
   }
   $tail connect $previous
+  [$tail getInst] setDoNotTouch $kept
 }
 close $report
 file rename -force $run_dir/scan_chains.txt.new $run_dir/scan_chains.txt

@@ -40,6 +40,16 @@ estimate_parasitics -placement
 # The sign-off extraction reads slews a little above the flow's, so every
 # repair of wires keeps 10% of each limit in hand.
 buffer_ports -inputs -outputs
+
+# Setup repair removes port buffers where it can, and sign-off wants a
+# buffer between every port and its logic, so the port buffers are kept.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
+}
 repair_design -slew_margin 10 -cap_margin 10
 report_design_area
 
