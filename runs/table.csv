@@ -22,3 +22,11 @@ flow15f,59633,final (later leaf at 10 um a ps; net and buffer named alike),10.9,
 flow15g,59633,final (flow15f with the buffer renamed),-6.5,-6.8,8.7,0,0,29290,flow15_hold_cells.rst
 flow15h,59633,final (scan chains by clock leaf; SRAM lead 45 ps; sign-off setup 2.4 ps),0.4,0,8.8,0,0,29417,flow15_hold_cells.rst
 flow15i,59633,final (flow15h with a later leaf at 10 um a ps; sign-off setup 0.7 ps),2.1,0,8.8,0,0,29420,flow15_hold_cells.rst
+flow16,59633,final (notch pins on the notch edges; zero-spacing notch on M4 and M5; sign-off routing fails on 19 wires near the notch),-2.8,-3.6,8.3,0,0,29649,flow16_notch_edges.rst
+flow17,59633,final (notch windows and guards; sign-off routing passes),-4.4,-5.1,8.3,0,0,,flow16_notch_edges.rst
+flow18,59633,final (flow 15h and flow 17 together; sign-off fails port skew and a port buffer),-0.6,-2.1,8.2,0,0,,flow18_port_closure.rst
+flow19,59633,final (port buffers kept; chain ends near the mean arrival),-2.2,-19.6,8.7,0,0,,flow18_port_closure.rst
+flow19eco,59633,eco (one repair round on the routed flow 19),-0.3,-0.3,8.7,0,0,,flow18_port_closure.rst
+flow20a,59633,final (repairs aim at 5 ps),-31.9,-4850.6,8.0,0,0,,flow18_port_closure.rst
+flow20,59633,final (repairs aim at 10 ps; the layout signed off),8.0,0,8.5,0,0,29860,flow18_port_closure.rst
+flow20c,59633,final (repairs aim at 15 ps),-6.5,-7.4,7.9,0,0,29645,flow18_port_closure.rst
