@@ -12,51 +12,65 @@ Bluebottle-MCF integration notes
 ``bluebottle_mcf`` is one hard macro in ASAP7 with one clock, ``clk``, at
 678 ps. The SoC carries two instances, one per encoder core, and each has its
 own reference-cache port. The outline is a rectangle of 317.52 um by
-158.76 um less a north-east notch that starts at x = 206.388 um and
-y = 87.210 um, where the reference cache's data banks are placed. The die in
-the DEF and the LEF abstract is the L-shaped polygon, so the notch carries no
-shape of the macro in any layer.
+158.76 um less a north-east notch, where the reference cache's data banks are
+placed. The outline's corners are given in the table below, in the macro's
+own coordinates.
 
-The hand-off views are built by ``make views`` and listed below. Every file
-comes from the same routed database.
+===================  ==========  ==========
+Corner               x (um)      y (um)
+===================  ==========  ==========
+South-west           0           0
+South-east           317.52      0
+Notch, south-east    317.52      87.210
+Notch, inner         206.388     87.210
+Notch, north-west    206.388     158.76
+North-west           0           158.76
+===================  ==========  ==========
+
+The die in the DEF is the L-shaped polygon, and the LEF abstract carries it
+as an OVERLAP polygon, so the notch holds no shape of the macro in any layer
+and no obstruction. The top must read a technology LEF that defines the
+OVERLAP layer, which the kit's own file leaves commented out.
+
+The hand-off views come from one routed database and are listed below. The
+small views are committed in ``views/`` and compared with the rebuilt ones
+by sign-off. The others are products of ``make views``.
 
 ===============================  ==============================================
-View                             File under ``build/flow/final``
+View                             File
 ===============================  ==============================================
-Layout                           ``final.gds``
-Abstract                         ``bluebottle_mcf.lef``
-Timing, slow and fast corners    ``bluebottle_mcf_slow.lib``, ``bluebottle_mcf_fast.lib``
-Netlist                          ``bluebottle_mcf.v``
-Parasitics                       ``bluebottle_mcf.spef``
-Constraints                      ``bluebottle_mcf.sdc``, and ``constraints/``
-Placement scripts                ``flow/floorplan.tcl``, ``flow/macros.tcl``,
-                                 ``flow/pins.tcl``, ``flow/slices.tcl``
+Abstract                         ``views/bluebottle_mcf.lef``
+Timing, slow corner              ``views/bluebottle_mcf_slow.lib``
+Timing, fast corner              ``views/bluebottle_mcf_fast.lib``
+Constraints, functional mode     ``views/bluebottle_mcf.sdc``
+Layout                           ``build/flow/final/final.gds``
+Netlist                          ``build/flow/final/bluebottle_mcf.v``
+Parasitics                       ``build/flow/final/bluebottle_mcf.spef``
+Placement script for the SoC     ``flow/soc_place.tcl``
 ===============================  ==============================================
 
-The timing views were written one corner per session, from constraints
-without the driving cell of the boundary, so that the top does not count the
-port's driver twice. The SRAM macros inside have typical timing views only,
-so every figure that rests on them is an estimate.
+The timing views were written one corner a session, from constraints
+without the driving cell of the boundary, so that the top does not count a
+port's driver twice. Their clock-to-output arcs carry no on-chip variation
+derate, while their setup and hold arcs do, so the top must apply its own
+5% derate to the macro's output delays. The SRAM macros inside have typical
+timing views only, so every figure that rests on them is an estimate.
 
 2. Pins
 =======
 
-Pins lie on M4 on vertical edges and on M5 on horizontal ones, as the table
-below gives them.
+Every signal pin ends on the macro's edge, on M4 on vertical edges and on M5
+on horizontal ones, 24 nm wide and on the 48 nm track grid of its layer. The
+pins by interface are given in the table below, from the abstract of
+{{RUN}}.
 
-=============================================  ===============================
-Ports                                          Edge
-=============================================  ===============================
-``hint_*``                                     west
-``patch_*``                                    the notch's west edge
-``preq_*``                                     the notch's south edge
-``result_*``                                   east, below the notch
-``clk``, ``rst_n``, ``scan_*``, ``test_mode``  south
-=============================================  ===============================
+{{PIN_TABLE}}
 
-The pins on the notch's edges stand 0.048 to 0.096 um inside the edge,
-because the block's router keeps wide-metal spacing to the notch. The top's
-wires must reach in by that much.
+The pins on the notch's edges touch the notch edge, so the top's router
+reaches them from inside the notch. Within the macro, no other wire comes
+nearer to a notch edge than {{NOTCH_WIRE_GAP}} on any layer ({{RUN}}), so the
+top keeps its own layers' spacing from the notch edges as from any
+obstruction.
 
 3. Power
 ========
@@ -64,40 +78,126 @@ wires must reach in by that much.
 The macro's supply pins are its M7 straps, 0.544 um wide, one VDD and one
 VSS strap every 10.8 um, running north and south over the whole height of
 each part of the L. M8 and M9 are left to the SoC grid, and the macro draws
-no shape on them. The SoC's M8 straps must cross the M7 straps and connect to
-them. Sign-off feeds each rail at those crossings, with the SoC's M8 straps
-taken every 21.6 um for each net, VDD first at 5.4 um above the macro's
-bottom edge and VSS 10.8 um above each VDD strap. A coarser M8 pitch must be
-checked again for drop, because the 3% limit of the specification is the
-macro's share of the whole drop.
+no shape on them. The SoC's M8 straps must cross the M7 straps and connect
+to them. Sign-off feeds each rail at those crossings, with the SoC's M8
+straps taken every 21.6 um for each net, VDD first at 5.4 um above the
+macro's bottom edge and VSS 10.8 um above each VDD strap, which gives 192
+feed points on VDD and 177 on VSS.
 
-4. Clock and reset
-==================
+With those feed points the macro's own static drop is {{IR_VDD}} on VDD and
+{{IR_VSS}} on VSS ({{SIGNOFF_RUN}}), against the specification's 3% for each
+rail, which is this level's share of the whole drop. The SoC grid's drop
+from the bumps to the M8 straps comes on top of it. A coarser M8 pitch must
+be checked again for drop. The figures rest on the SRAM views and on the
+specification's charge of 2.5 mW for each 64x256 and 1.2 mW for each 64x64
+macro, so they are estimates.
+
+4. Clock
+========
 
 Port budgets count from the mean clock arrival at the macro's registers, so
 the top must balance its clock to that arrival, which the timing views give
-as the clock pin's latency. The SRAM macros inside are clocked ahead of the
-registers by a planned offset, to meet their 50 ps hold.
+as the clock pin's latency. The figures of {{RUN}} are given in the table
+below.
 
-``rst_n`` may be asserted at any time and is released through a synchronizer.
-It must stay low for at least 8 clock cycles. The reference cache's request
-and patch path for this macro must be reset by the same reset, so that no
-patch of an earlier request arrives after release. The handshake outputs come
-from registers and fall on the first clock edge at which ``rst_n`` is low, so
-a transfer can still complete at that edge and none completes from the
-second. No output changes between clock edges.
+==========================  ================  ================
+Figure                      Slow corner       Fast corner
+==========================  ================  ================
+Mean arrival (latency)      {{LAT_SLOW}}      {{LAT_FAST}}
+Clock tree, earliest sink   {{EARLY_SLOW}}    {{EARLY_FAST}}
+Clock tree, latest sink     {{LATE_SLOW}}     {{LATE_FAST}}
+==========================  ================  ================
 
-5. Reference cache
+The earliest sinks are the SRAM macros' clock pins. Each SRAM is clocked at
+least 45 ps ahead of the registers that drive it, so that its 50 ps hold is
+met with few delay cells. The top balances to the mean arrival and never to
+an SRAM's pin, and it needs no clock of its own into the macro.
+
+5. Reset
+========
+
+``rst_n`` may be asserted at any time and is released through a
+synchronizer. It must stay low for at least 8 rising edges of ``clk``. The
+reference cache's request and patch path for this macro must be reset by the
+same reset, so that no patch of an earlier request arrives after release.
+The behaviour of each port during and after reset is given in the table
+below.
+
+=====================================  ======================================  =====================================
+Ports                                  During reset                            After release
+=====================================  ======================================  =====================================
+``hint_tready``, ``patch_tready``      low from the first edge at which        high once the block can take a beat,
+                                       ``rst_n`` is low                        the first hint beat within 8 edges
+``preq_valid``, ``result_tvalid``,     low from the first edge at which        low until the first request or result
+``result_tlast``                       ``rst_n`` is low
+``preq_data``, ``result_tdata``        no meaning while valid is low           valid only with their valid signal
+Stream inputs                          ignored from the second edge            taken from the first edge with ready
+=====================================  ======================================  =====================================
+
+A transfer can still complete at the first edge at which ``rst_n`` is low.
+The logic behind the ports enters reset on the fourth edge and discards
+that transfer with every block in flight. No output changes between clock
+edges.
+
+6. Reference cache
 ==================
 
 The cache must return each request's 45 beats in request order, echo the
-request's ``preq_data[39:32]`` on ``patch_tuser``, and answer origins outside
-the frame with edge-extended pixels. A latency of up to 762 cycles at L = 4,
-from a request to the last beat of its patch, keeps the full rate of one
-block every 64 cycles. Beyond that, the macro slows by about one cycle a
-block for every 19 cycles of extra latency.
+request's ``preq_data[39:32]`` on ``patch_tuser``, and answer origins
+outside the frame with edge-extended pixels. The macro checks the echoed tag
+against the expected order and reports a mismatch in the result's status
+field. A latency of up to 762 cycles at L = 4, from a block's last request
+to the last beat of its patches, keeps the full rate of one block every 64
+cycles. Beyond that, the macro slows by about one cycle a block for every 19
+cycles of extra latency, so 900 cycles give 71.2 cycles a block. The figures
+come from the testbench's latency runs (verification record, section 2).
 
-6. Scan
+7. Placement in the SoC
+=======================
+
+The macro's own placement scripts are handed over with it:
+``flow/floorplan.tcl``, ``flow/macros.tcl``, ``flow/pins.tcl`` and
+``flow/slices.tcl``. For the SoC, ``flow/soc_place.tcl`` places one instance
+with OpenROAD commands. The top sources it after its floorplan, rows and
+tracks exist, and calls ``place_bluebottle INSTANCE X Y ORIENTATION`` once
+for each instance, with X and Y the lower-left corner of the macro's box in
+microns.
+
+Only R0, MX, MY and R180 are accepted, so that the M4 pins on the vertical
+edges and the M5 pins on the horizontal edges keep their layers' preferred
+directions. The origin is moved to the nearest point where the macro lies on
+the top's row grid (0.054 um sites, 0.270 um rows) and every pin lies on an
+M4 or M5 track (0.048 um pitch, 0.012 um offset). The width, 317.52 um, is
+exactly 6,615 pitches, so a mirror in x would put the pins half a pitch off
+their tracks, and MY and R180 therefore move x by 0.216 um. For a top whose
+die and rows start at (0, 0), the allowed corners are given in the table
+below.
+
+===========  ============  ====================  ==============
+Orientation  Notch         x (um)                y (um)
+===========  ============  ====================  ==============
+R0           north-east    k x 0.432             k x 2.160
+MX           south-east    k x 0.432             k x 2.160
+MY           north-west    0.216 + k x 0.432     k x 2.160
+R180         south-west    0.216 + k x 0.432     k x 2.160
+===========  ============  ====================  ==============
+
+The instance is placed fixed, with a placement blockage 2.16 um wide along
+the outer edges of the L. The first 1.08 um matches the macro's own core
+margin, and the second keeps the top's cells clear of the M2 and M3 wires
+that drop from the pins. The notch gets no blockage, because the top places
+the reference cache's data banks there. Two instances side by side, R0 and
+MY, have their notches facing each other, so the two caches' banks sit
+together between them. ``make check-soc-place`` places both instances so in
+a trial top, and also MX and R180, and checks that the outlines stay apart,
+that both notches stay free and that every pin of both instances lies on its
+track.
+
+The router's own detailed placer takes the macro's bounding box, not its
+OVERLAP polygon, so cells that the top puts in the notch need a placer that
+honours OVERLAP or must be placed fixed.
+
+8. Scan
 =======
 
 Sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]``, with 997 or

@@ -104,9 +104,10 @@ recorded in ``runs/signoff03_clean.rst``.
 
 The hold cells of flow 20, counted by ``scripts/hold_breakdown.tcl`` on
 the finished database, are given by class and cause below. Against flow 15h
-they fall from 6,844 to 6,235 (408.7 um2), while the fixed port buffers move
-cells from the ports' own buffers onto the port paths (2,286 for input
-ports, against 1,964).
+they fall from 6,844 to 6,235 (408.7 um2). Those for input ports rise from
+1,964 to 2,286. In flow 18 the hold repair had resized the buffer of
+``patch_tdata[75]`` into a delay cell (``input13209``, HB1xp67); with the port
+buffers fixed it adds a cell behind the buffer instead.
 
 .. code-block:: text
 
