@@ -42,5 +42,17 @@ set edits {}
 set round_name 5_route_repair
 source flow/repair_round.tcl
 
+# ----------------------------------------------------------------------------
+# Port registers near the mean arrival
+# ----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $run_dir/5_route_second.spef
+read_spef -corner slow $run_dir/5_route_second.spef
+read_spef -corner fast $run_dir/5_route_second.spef
+set edits [list flow/port_skew.tcl]
+set round_name 5_route_port_skew
+source flow/repair_round.tcl
+
 write_db  $run_dir/5_route.odb
 write_def $run_dir/5_route.def

@@ -33,7 +33,7 @@ signoff-timing:
 # on the same layout. Every check runs, whatever failed before it.
 signoff: final gds views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --record || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --record $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
 	exit $$status
 
