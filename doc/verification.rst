@@ -221,4 +221,11 @@ Check                               What it holds                               
                                     supplies, routing, router DRC and slack on the
                                     routed database
 ``tools/equiv.mk``                  synthesized and routed netlists against the RTL  ``make equiv-synth equiv``
+``scripts/turn_around.py``          longest refine turn-around in a trace of the     ``make check-turn-around``
+                                    workload run, at most 10 cycles
+``scripts/check_views.py``          hand-off abstract, timing views, constraints,    ``make check-views``
+                                    netlist and SPEF as the SoC reads them
+``scripts/check_soc_place.py``      two instances placed by ``flow/soc_place.tcl``   ``make check-soc-place``
+                                    in a trial top: apart, notches free, pins on
+                                    tracks
 ==================================  ===============================================  ============================

@@ -121,10 +121,54 @@ buffers fixed it adds a cell behind the buffer instead.
    other                  0          13           0           0           0           0           0           0           0       13
    total               2361        2286         549         933          74          25           5           2           0     6235
 
-5. Weakness
-===========
+5. Port skew of flow 20
+=======================
+
+The whole sign-off of flow 20 from a clean checkout (commit 2572a96,
+``runs/signoff03_clean.rst``) passed every check but one:
+
+.. code-block:: text
+
+   FAIL  clocks       9 of 10 items passed, 1663 s
+           fail port_skew/func/SS/clk: 0.03669 ns (at most 0.0339), u_hint_in.boundary_data[63]$_DFF_P_/CLK at 0.4442, mean 0.4075; 1 of 1030 port registers over
+
+The register is a hint data register in the middle of a scan chain, so the
+chain ends of section 3 do not cover it. A check of the flow's own
+extraction (the arrival of every register's clock pin at the slow corner
+against the mean) read it 40.3 ps late, about 10% above sign-off's figure,
+and found no other port register beyond 29 ps.
+
+Flow 21 moved late port registers at the clock tree stage, with the reset
+and test ports left out of the fan-out (with them, every register counted
+as a port register and 781 were moved, which cost 107 ps of setup). At that
+stage no port register stood more than 14 ps from the mean at the fast
+corner, so none moved, and the register grows late only through the
+repairs and the routing. The change was not kept.
+
+Flow 22 moves such registers on the routed extraction instead, in a second
+round of the route stage (``flow/port_skew.tcl``): a port register more
+than 28 ps from the mean in the flow's extraction moves to the nearest leaf
+behind the same clock gate whose registers lie within 10 ps of the mean, and
+hold is repaired. Only ``u_hint_in.boundary_data[63]`` qualified, and it
+moved 9.8 um to ``clknet_leaf_109_clk``. A first version matched leaves by
+name only and moved five cluster registers from gated leaves onto free
+ones, which would have clocked them every cycle; leaves are now matched by
+the clock gate above them. Flow 22 reads +3.93 ps of setup and +8.52 ps of
+hold in the flow's report, and its worst port register 33.2 ps late in the
+flow's extraction. Its whole sign-off is recorded in
+``runs/signoff04_release.rst``.
+
+6. Weakness
+============
 
 The setup of the port paths moves by 10 to 40 ps between runs that differ
 in one setting or one instance name, and so does the result of the
 repairs. A change to the flow or the netlist can therefore miss setup
 again, and the margin of 10 ps is no rule for other netlists.
+
+The clock tree stage reads each chain's flops from ``scan_chains.txt`` and
+writes the new order back to it. Run again on a used build, it starts from
+its own earlier order and gives another layout than an empty build does.
+The first copies of the flow 22 views came from such a build and differed
+from the rebuilt ones. Every figure in this record and in the sign-off
+records comes from an empty build.

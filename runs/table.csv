@@ -28,5 +28,7 @@ flow18,59633,final (flow 15h and flow 17 together; sign-off fails port skew and 
 flow19,59633,final (port buffers kept; chain ends near the mean arrival),-2.2,-19.6,8.7,0,0,,flow18_port_closure.rst
 flow19eco,59633,eco (one repair round on the routed flow 19),-0.3,-0.3,8.7,0,0,,flow18_port_closure.rst
 flow20a,59633,final (repairs aim at 5 ps),-31.9,-4850.6,8.0,0,0,,flow18_port_closure.rst
-flow20,59633,final (repairs aim at 10 ps; the layout signed off),8.0,0,8.5,0,0,29860,flow18_port_closure.rst
+flow20,59633,final (repairs aim at 10 ps; whole sign-off fails port skew by 2.8 ps),8.0,0,8.5,0,0,29860,flow18_port_closure.rst
 flow20c,59633,final (repairs aim at 15 ps),-6.5,-7.4,7.9,0,0,29645,flow18_port_closure.rst
+flow21,59633,final (port registers checked at the tree stage; none moved),2.2,0,8.0,0,0,,flow18_port_closure.rst
+flow22,59633,final (late port registers moved on the routed extraction; whole sign-off run signoff04),3.9,0,8.5,0,0,29864,flow18_port_closure.rst

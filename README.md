@@ -8,52 +8,55 @@ by SAD, refines the best over its eight integer neighbors and returns two
 128-bit result beats. It is an ASAP7 hard macro at 1.475 GHz (678 ps) with
 18 SRAM macros, built at four pixel lanes (one block every 64 cycles).
 
-![Layout: macros, pins, M7 supply straps and the empty north-east notch](doc/layout.png)
+![Layout of flow 22: placed cells with registers coloured by unit, the slice registers and the SAD array at the notch's corner, SRAM macros, pins and M7 straps](doc/layout.png)
 
-The picture is made by `make picture` from the routed layout (macros, pins,
-the M7 supply straps and the notch; standard cells are not drawn).
+The picture is drawn by `make picture` from the routed DEF of flow 22.
+Registers are coloured by unit along the data flow: from the hint pins on the
+west edge, through clustering and the luma queue, to the SAD array at the
+notch's inner corner, then through search to the result pins on the east
+edge. The patch store's read-data and alignment slice registers (brown) stand
+beside their banks' data pins. The SAD lane-input and partial-sum slice
+registers (magenta) form four tiers below the notch's corner, among the adder
+tree's registers (pink). Logic, buffers and hold cells are grey, and filler,
+decap and tap cells are not drawn. The notch is left empty for the reference
+cache.
 
 ## Status
 
-The installed sign-off command gives **SIGNOFF PASS** (29 checks passed, none
-failed) on the layout built from commit 78f2411; the RTL, constraints and
-flow are unchanged since, later commits touch documents and the pending list
-only. The design is **not yet signed off as a whole**, because one of the
-project's own checks stays open (listed below). The block is one level, so no
-flat timing across a hierarchy is needed. The RTL is frozen with the outline
-of section 8 of the design specification.
+@@STATUS@@
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, func, SS with 5% OCV | 678 ps, setup slack >= 0 | +13.7 ps | sign-off slack |
-| Hold, func and shift, FF | >= 0 | +8.4 ps | sign-off slack |
-| Scan shift, SS | 10 ns | +5.61 ns | sign-off slack |
+| Clock, func, SS with 5% OCV | 678 ps, setup slack >= 0 | @@SETUP@@ | sign-off slack |
+| Hold, func and shift, FF | >= 0 | @@HOLD@@ | sign-off slack |
+| Port register skew, SS | <= 33.9 ps (5% of the period) | @@PORTSKEW@@ | sign-off clocks |
 | Uncertainty | 20 ps setup, 8 ps hold | as limited | sign-off sdc |
 | Port budgets | hints 270, patches 340, requests 340, results 270 ps | met | sign-off sdc, slack |
-| Throughput, X L | <= 256 | 64.00 x 4 = 256 | workload run |
-| Static IR drop per rail | <= 3% | 2.71% VDD, 2.61% VSS (estimate, fakeram views) | sign-off ir |
-| Signal layers | M1 to M7, pins on M4 and M5 | met | sign-off routing, own floorplan check |
-| SLVT share | <= 35% of cells | 15.3% | `make check-slvt` |
-| Utilization at start | 63% of the L shape | 63% at floorplan, 69.5% routed | `make check-floorplan` |
+| Throughput, X L | <= 256 | 64 x 4 = 256 | workload run |
+| Static IR drop per rail | <= 3% | @@IR@@ (estimate, SRAM views typical only) | sign-off ir |
+| Signal layers | M1 to M7, pins on M4 and M5 | met | sign-off routing, `make check-floorplan` |
+| SLVT share | <= 35% of cells | 29.7% | `make check-slvt` |
+| Utilization at start | 63% of the L shape | 63% at floorplan, 69.9% routed | `make check-floorplan` |
 | Refine turn-around | <= 10 cycles | 8 cycles in all 48 searches of the workload run | `make check-turn-around`, assertion in every bench run |
-| Cells | about 80,000 placed | 59,633 synthesized, 80,756 placed, 18 macros | sign-off size, placement |
+| Cells | about 80,000 placed | 59,633 synthesized, 80,217 placed, 18 macros | sign-off size, `make check-slvt` |
 | Router and DRC | no violation | 0 and 0 | sign-off routing, drc |
-| Coverage, mutants | 90%, 85% and 70% | 100% lines and branches, 28 of 30, 19 of 20 | sign-off coverage, mutants |
+| Coverage, mutants | 90%, 85% and 70% | 100% lines and branches, 28 of 30 and 19 of 20 | sign-off coverage, mutants |
 | Bit slices | in span and unchanged in the routed database | 3,248 registers pass | `make check-slices` |
 | Scan | 16 chains, balanced | 16 chains of 997 to 998 flops, shift simulation passes | `make check-scan` |
-| Pin edges | hints west, patches and requests on the notch, results east | met, but notch pins stand 0.048 to 0.096 um inside the notch edges | `make check-floorplan` (open) |
+| Pin edges | hints west, patches and requests on the notch, results east | met, notch pins on the notch edges | `make check-floorplan`, `make check-views` |
+| Hand-off views | abstract, timing, constraints as the SoC reads them | pass | `make check-views`, sign-off rebuilt, `make check-soc-place` |
 
-Power at the workload is 198.6 mW at the typical corner, of which 141 mW is
-the SRAM macros' estimate. Every figure that rests on the SRAM macros is an
-estimate, because their views are typical only. The figures come from the
-sign-off run recorded in `runs/signoff.csv` and the flow run flow 14 in
-`runs/table.csv`.
+Power at the workload is @@POWER@@ at the typical corner. Every figure that
+rests on the SRAM macros is an estimate, because their views are typical
+only. The sign-off figures come from @@RUNNAME@@ (`runs/signoff.csv`), the
+flow figures from flow 22 and the hold cells from the flow 15 and flow 18 to
+20 records in `runs/`. The setup of the port paths moves by 10 to 40 ps
+between runs that differ in one setting (flow 18 to 20 record), so a change
+to the flow can miss setup again.
 
-Open items stand in `signoff/pending`, each with its figure and reason:
+@@OPEN@@
 
-- `check_floorplan`: the 589 `preq_*` and `patch_*` pins stand 0.048 to 0.096 um
-  inside the notch edges. Pins flush with the edges gave 1,178 router
-  violations against the router's notch obstruction (flow 12 record).
+@@RELEASE@@
 
 ## Layout of the repository
 
@@ -69,6 +72,7 @@ Open items stand in `signoff/pending`, each with its figure and reason:
 | `tools/` | tool names and options, the synthesis script, and which tool runs each step (`tools/README.rst`) |
 | `mk/`, `scripts/` | own checks, the CI gate and the test and sign-off targets |
 | `signoff/` | sign-off configuration, locked limits, feed points and open items |
+| `views/` | hand-off abstract, timing views and constraints, generated by `make views` and `make update-views` |
 | `doc/` | specification, interface, integration notes, verification, review table |
 | `runs/` | table of flow runs, records of decisive runs, recorded sign-off figures |
 
@@ -82,11 +86,16 @@ command `signoff`. `build/` may be a link to a cache folder.
 | Command | What it does |
 |---|---|
 | `make test` | what CI runs: unit benches, the top-level bench at 4 and 2 lanes and in four states, sign-off of lock, design, bench, coverage and mutants, the flow to the routed and finished layout, the routed-layout gate in both modes, equivalence of the synthesized and routed netlists with the RTL, the early sign-off on the placed layout, and the own checks |
-| `make` | the flow from synthesis to GDS and every hand-off view (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) under `build/flow/final/` |
-| `make signoff` | the layout, the whole sign-off run and the own checks |
+| `make` | the flow from synthesis to GDS, every hand-off view (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) under `build/flow/final/`, and the layout picture |
+| `make signoff` | the layout, the whole sign-off run with its figures recorded in `runs/signoff.csv`, and every own check (floorplan, slices, SLVT share, scan shift, views, turn-around, SoC placement trial, four-state and random-start reset runs) |
+| `signoff run signoff/bluebottle_mcf.toml --release` | the whole run again under the release bars |
+| `make update-views` | copies the small hand-off views into `views/` |
 | `make eco` | a repair round on the routed database, with any `eco/*.tcl` edits |
 
-Each flow stage is redone only when the content of its inputs changes.
+Each flow stage is redone only when the content of its inputs changes. Every
+figure in the documents comes from an empty `build/`, since the clock tree
+stage reads the chain order that it wrote itself when it runs again on a
+used build (flow 18 to 20 record, section 6).
 
 ## Documents
 
