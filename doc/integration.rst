@@ -62,13 +62,21 @@ timing views only, so every figure that rests on them is an estimate.
 Every signal pin ends on the macro's edge, on M4 on vertical edges and on M5
 on horizontal ones, 24 nm wide and on the 48 nm track grid of its layer. The
 pins by interface are given in the table below, from the abstract of
-{{RUN}}.
+flow 22.
 
-{{PIN_TABLE}}
+==============================================  =====  ==============================  =====  ========================
+Ports                                           Layer  Edge                            Pins   Span (um)
+==============================================  =====  ==============================  =====  ========================
+``hint_*``                                      M4     west                            260    y 3.276 to 155.484
+``patch_*``                                     M4     notch, west edge (x 206.388)    523    y 95.244 to 155.724
+``preq_*``                                      M5     notch, south edge (y 87.210)    66     x 227.052 to 313.836
+``result_*``                                    M4     east, below the notch           131    y 3.324 to 83.916
+``clk``, ``rst_n``, ``scan_*``, ``test_mode``   M5     south                           36     x 99.996 to 129.036
+==============================================  =====  ==============================  =====  ========================
 
 The pins on the notch's edges touch the notch edge, so the top's router
 reaches them from inside the notch. Within the macro, no other wire comes
-nearer to a notch edge than {{NOTCH_WIRE_GAP}} on any layer ({{RUN}}), so the
+nearer to a notch edge than 36 nm on any layer (flow 22), so the
 top keeps its own layers' spacing from the notch edges as from any
 obstruction.
 
@@ -84,8 +92,8 @@ straps taken every 21.6 um for each net, VDD first at 5.4 um above the
 macro's bottom edge and VSS 10.8 um above each VDD strap, which gives 192
 feed points on VDD and 177 on VSS.
 
-With those feed points the macro's own static drop is {{IR_VDD}} on VDD and
-{{IR_VSS}} on VSS ({{SIGNOFF_RUN}}), against the specification's 3% for each
+With those feed points the macro's own static drop is 2.72% on VDD and
+2.62% on VSS (sign-off 04, flow 22), against the specification's 3% for each
 rail, which is this level's share of the whole drop. The SoC grid's drop
 from the bumps to the M8 straps comes on top of it. A coarser M8 pitch must
 be checked again for drop. The figures rest on the SRAM views and on the
@@ -97,15 +105,15 @@ macro, so they are estimates.
 
 Port budgets count from the mean clock arrival at the macro's registers, so
 the top must balance its clock to that arrival, which the timing views give
-as the clock pin's latency. The figures of {{RUN}} are given in the table
+as the clock pin's latency. The figures of flow 22 are given in the table
 below.
 
 ==========================  ================  ================
 Figure                      Slow corner       Fast corner
 ==========================  ================  ================
-Mean arrival (latency)      {{LAT_SLOW}}      {{LAT_FAST}}
-Clock tree, earliest sink   {{EARLY_SLOW}}    {{EARLY_FAST}}
-Clock tree, latest sink     {{LATE_SLOW}}     {{LATE_FAST}}
+Mean arrival (latency)      391.9 ps      214.3 ps
+Clock tree, earliest sink   243.3 ps    142.8 ps
+Clock tree, latest sink     457.6 ps     252.4 ps
 ==========================  ================  ================
 
 The earliest sinks are the SRAM macros' clock pins. Each SRAM is clocked at

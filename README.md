@@ -23,17 +23,24 @@ cache.
 
 ## Status
 
-@@STATUS@@
+The design is **signed off**: one `make signoff` from a clean checkout of
+commit 4b0b8c0, with an empty `build/`, rebuilt it from synthesis to GDS
+(flow 22) and gave **SIGNOFF PASS** (30 checks passed, none failed, 4 not
+applicable), and every own check passed (sign-off 04, `runs/signoff04_release.rst`).
+Later commits change documents only. The block is one level, so no flat timing
+across a hierarchy is needed. The RTL is frozen with the outline of section 8
+of the design specification. The table gives the targets against sign-off 04
+and flow 22.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, func, SS with 5% OCV | 678 ps, setup slack >= 0 | @@SETUP@@ | sign-off slack |
-| Hold, func and shift, FF | >= 0 | @@HOLD@@ | sign-off slack |
-| Port register skew, SS | <= 33.9 ps (5% of the period) | @@PORTSKEW@@ | sign-off clocks |
+| Clock, func, SS with 5% OCV | 678 ps, setup slack >= 0 | +5.5 ps | sign-off slack |
+| Hold, func and shift, FF | >= 0 | +8.1 ps (FF), +15.2 ps (SS) | sign-off slack |
+| Port register skew, SS | <= 33.9 ps (5% of the period) | 28.3 ps | sign-off clocks |
 | Uncertainty | 20 ps setup, 8 ps hold | as limited | sign-off sdc |
 | Port budgets | hints 270, patches 340, requests 340, results 270 ps | met | sign-off sdc, slack |
 | Throughput, X L | <= 256 | 64 x 4 = 256 | workload run |
-| Static IR drop per rail | <= 3% | @@IR@@ (estimate, SRAM views typical only) | sign-off ir |
+| Static IR drop per rail | <= 3% | 2.72% VDD, 2.62% VSS (estimate, SRAM views typical only) | sign-off ir |
 | Signal layers | M1 to M7, pins on M4 and M5 | met | sign-off routing, `make check-floorplan` |
 | SLVT share | <= 35% of cells | 29.7% | `make check-slvt` |
 | Utilization at start | 63% of the L shape | 63% at floorplan, 69.9% routed | `make check-floorplan` |
@@ -46,17 +53,27 @@ cache.
 | Pin edges | hints west, patches and requests on the notch, results east | met, notch pins on the notch edges | `make check-floorplan`, `make check-views` |
 | Hand-off views | abstract, timing, constraints as the SoC reads them | pass | `make check-views`, sign-off rebuilt, `make check-soc-place` |
 
-Power at the workload is @@POWER@@ at the typical corner. Every figure that
+Power at the workload is 200.6 mW, of which 141.5 mW is the SRAM macros' estimate at the typical corner. Every figure that
 rests on the SRAM macros is an estimate, because their views are typical
-only. The sign-off figures come from @@RUNNAME@@ (`runs/signoff.csv`), the
+only. The sign-off figures come from sign-off 04 (`runs/signoff.csv`), the
 flow figures from flow 22 and the hold cells from the flow 15 and flow 18 to
 20 records in `runs/`. The setup of the port paths moves by 10 to 40 ps
 between runs that differ in one setting (flow 18 to 20 record), so a change
 to the flow can miss setup again.
 
-@@OPEN@@
+Nothing is listed in `signoff/pending`. Three mutants of the recorded draw
+survive in the sign-off count. Assertions written from the specification
+catch two of them when planted by hand, but the sign-off bench runs without
+the RTL's assertions, and no test can tell the third (`header_sequence[16]`
+stuck at 1) from the design (verification record, section 4). The CI
+script passed in a fresh clone with an empty HOME on commit e800fd9, whose
+flow and checks equal those of the signed-off commit (20 passed, 0 failed,
+1,180 s while a sign-off run shared the machine).
 
-@@RELEASE@@
+## Release
+
+Release 1.0 is being made from commit 4b0b8c0 by the release run recorded in
+`runs/signoff04_release.rst`.
 
 ## Layout of the repository
 
