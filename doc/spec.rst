@@ -90,9 +90,9 @@ and ties) and 15,962 registers at L = 4 before the second review's reset change,
 added four registers (59,633 cells in flow 14). The table below splits it by unit,
 from a synthesis of each unit alone with the same script and libraries, so
 the unit counts add up to within 1% of the whole. The plan's estimates are
-beside them. L = 4 is the top of the accepted range and gives 80,756 placed
-cells (flow 14) with scan, clock tree, repair and taps, the nearest of the range to the
-planned 80,000. The runs are recorded in the synthesis record of ``runs/``.
+beside them. L = 4 is the top of the accepted range and gives 80,217 placed
+cells (flow 22, sign-off 04) with scan, clock tree, repair and taps, the nearest of
+the range to the planned 80,000. The runs are recorded in the synthesis record of ``runs/``.
 
 ===================  =========  ==========
 Module               Cells      Plan
