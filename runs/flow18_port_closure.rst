@@ -158,6 +158,45 @@ hold in the flow's report, and its worst port register 33.2 ps late in the
 flow's extraction. Its whole sign-off is recorded in
 ``runs/signoff04_release.rst``.
 
+The table follows the hold cells, power and slacks from flow 14 to the
+signed-off flow 22. Flows 14 and 15h were judged by ``--only
+slack,electrical,clocks,power``, flow 22 by the whole sign-off 04.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Flow 14
+     - Flow 15h
+     - Flow 22
+   * - Hold cells
+     - 10,922
+     - 6,844
+     - 6,298
+   * - Hold cell area (um2)
+     - 705.0
+     - 459.5
+     - 412.4
+   * - Sign-off setup, func SS (ps)
+     - +13.7
+     - +2.4
+     - +5.5
+   * - Sign-off hold, func FF (ps)
+     - +8.4
+     - +8.6
+     - +8.1
+   * - Sign-off power (mW)
+     - 198.6
+     - 198.5
+     - 200.6
+   * - SLVT share
+     - 15.3%
+     - 15.9%
+     - 29.7%
+
+The power rose by 2 mW and the SLVT share doubled with the repairs' setup
+margin of 10 ps, not with the hold cells.
+
 6. Weakness
 ============
 
