@@ -194,8 +194,8 @@ slack,electrical,clocks,power``, flow 22 by the whole sign-off 04.
      - 15.9%
      - 29.7%
 
-The power rose by 2 mW and the SLVT share doubled with the repairs' setup
-margin of 10 ps, not with the hold cells.
+The power rose by 2 mW and the SLVT share doubled once the repairs aimed at
+10 ps of setup (flow 20), while the hold cells fell over the same runs.
 
 6. Weakness
 ============
