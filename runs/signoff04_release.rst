@@ -102,4 +102,45 @@ typical views and are estimates.
 3. Release run
 ==============
 
-The release run on the same checkout was started after sign-off 04.
+The release run on the same checkout, under the release bars and with its
+figures compared with the record of sign-off 04, passed every check in 26
+minutes. Release 1.0 is commit 4b0b8c0, which both runs built.
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 37 s
+   PASS  size         2 of 2 items passed, 38 s
+   PASS  structure    7 of 7 items passed, 44 s
+   PASS  design       14 of 14 items passed, 48 s
+   PASS  coverage     3 of 3 items passed, 50 s
+   PASS  grid         7 of 7 items passed, 52 s
+   PASS  bench        15 of 15 items passed, 58 s
+   PASS  macros       11 of 11 items passed, 82 s
+   PASS  crossings    3 of 3 items passed, 123 s
+   PASS  equiv        6 of 6 items passed, 148 s
+   PASS  electrical   13 of 13 items passed, 251 s
+   PASS  parasitics   3 of 3 items passed, 252 s
+   PASS  slack        48 of 48 items passed, 264 s
+   PASS  mutants      2 of 2 items passed, 265 s
+   PASS  corners      11 of 11 items passed, 270 s
+   PASS  gatesim      24 of 24 items passed, 307 s
+   PASS  lvs          7 of 7 items passed, 323 s
+   PASS  rtl          7 of 7 items passed, 424 s
+   PASS  routing      6 of 6 items passed, 552 s
+   PASS  power        3 of 3 items passed, 567 s
+   PASS  drc          3 of 3 items passed, 681 s
+   PASS  ir           2 of 2 items passed, 694 s
+   PASS  exceptions   3 of 3 items passed, 1527 s
+   PASS  clocks       10 of 10 items passed, 1528 s
+   PASS  constrained  19 of 19 items passed, 1529 s
+   PASS  sdc          20 of 20 items passed, 1530 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 33 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS bluebottle_mcf: 31 passed; not applicable: frozen, antenna, levels
+

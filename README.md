@@ -72,8 +72,18 @@ flow and checks equal those of the signed-off commit (20 passed, 0 failed,
 
 ## Release
 
-Release 1.0 is being made from commit 4b0b8c0 by the release run recorded in
-`runs/signoff04_release.rst`.
+Release 1.0 is commit 4b0b8c0. From a clean checkout of it with an empty
+`build/`, `make signoff` rebuilt the layout (flow 22) and gave SIGNOFF PASS
+with every own check passing (sign-off 04), and
+`signoff run signoff/bluebottle_mcf.toml --release` on the same checkout then
+gave SIGNOFF PASS under the release bars (31 checks passed, 3 not
+applicable). The figures of the status table come from sign-off 04, and the
+verdict lines of both runs stand in `runs/signoff04_release.rst`. Nothing is
+open in `signoff/pending`; the three surviving mutants and the weaknesses
+above are listed in the records. To rebuild the release, check out 4b0b8c0,
+make `build/` empty and run `make signoff` and then the release command above.
+The hand-off views are in `views/` and, with the GDS, netlist and SPEF, in
+`build/flow/final/` after `make views`.
 
 ## Layout of the repository
 
