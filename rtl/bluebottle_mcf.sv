@@ -71,6 +71,8 @@ module bluebottle_mcf
   block_desc_t             header;
 
   // Luma writes
+  logic                    luma_write_next;
+  logic [5:0]              luma_write_beat_next;
   logic                    luma_write;
   logic [3:0]              luma_write_slot;
   logic [5:0]              luma_write_beat;
@@ -91,6 +93,9 @@ module bluebottle_mcf
   logic                    fill_framing_error;
 
   // Patch input to patch store
+  logic                    patch_write_next;
+  logic                    patch_write_set_next;
+  logic                    patch_write_half_next;
   logic                    patch_write;
   logic                    patch_write_set;
   logic [2:0]              patch_write_candidate;
@@ -103,6 +108,8 @@ module bluebottle_mcf
   logic                    job_done;
 
   // Search read commands
+  logic                    read_valid_next;
+  logic                    read_set_next;
   logic                    read_valid;
   logic                    read_set;
   logic [2:0]              read_candidate;
@@ -140,24 +147,26 @@ module bluebottle_mcf
   // ----------------------------------------------------------------------------
 
   mcf_hint_in u_hint_in (
-    .clk             (clk),
-    .reset           (reset_front),
-    .test_enable     (scan_en),
-    .hint_tvalid     (hint_tvalid),
-    .hint_tready     (hint_tready_q),
-    .hint_tdata      (hint_tdata),
-    .hint_tuser      (hint_tuser),
-    .hint_tlast      (hint_tlast),
-    .pixel_valid     (pixel_valid),
-    .pixel_beat      (pixel_beat),
-    .pixel_data      (pixel_data),
-    .header_valid    (header_valid),
-    .header          (header),
-    .luma_write      (luma_write),
-    .luma_write_slot (luma_write_slot),
-    .luma_write_beat (luma_write_beat),
-    .luma_write_data (luma_write_data),
-    .slot_release    (slot_release)
+    .clk                  (clk),
+    .reset                (reset_front),
+    .test_enable          (scan_en),
+    .hint_tvalid          (hint_tvalid),
+    .hint_tready          (hint_tready_q),
+    .hint_tdata           (hint_tdata),
+    .hint_tuser           (hint_tuser),
+    .hint_tlast           (hint_tlast),
+    .pixel_valid          (pixel_valid),
+    .pixel_beat           (pixel_beat),
+    .pixel_data           (pixel_data),
+    .header_valid         (header_valid),
+    .header               (header),
+    .luma_write_next      (luma_write_next),
+    .luma_write_beat_next (luma_write_beat_next),
+    .luma_write           (luma_write),
+    .luma_write_slot      (luma_write_slot),
+    .luma_write_beat      (luma_write_beat),
+    .luma_write_data      (luma_write_data),
+    .slot_release         (slot_release)
   );
 
   mcf_cluster u_cluster (
@@ -210,6 +219,9 @@ module bluebottle_mcf
     .fill_done          (fill_done),
     .fill_tag_error     (fill_tag_error),
     .fill_framing_error (fill_framing_error),
+    .write_next         (patch_write_next),
+    .write_set_next     (patch_write_set_next),
+    .write_half_next    (patch_write_half_next),
     .write              (patch_write),
     .write_set          (patch_write_set),
     .write_candidate    (patch_write_candidate),
@@ -221,11 +233,16 @@ module bluebottle_mcf
     .clk             (clk),
     .reset           (reset_memory),
     .test_enable     (scan_en),
+    .write_next      (patch_write_next),
+    .write_set_next  (patch_write_set_next),
+    .write_half_next (patch_write_half_next),
     .write           (patch_write),
     .write_set       (patch_write_set),
     .write_candidate (patch_write_candidate),
     .write_beat      (patch_write_beat),
     .write_data      (patch_write_data),
+    .read_next       (read_valid_next),
+    .read_set_next   (read_set_next),
     .read            (read_valid),
     .read_set        (read_set),
     .read_candidate  (read_candidate),
@@ -236,16 +253,20 @@ module bluebottle_mcf
   );
 
   mcf_luma_queue u_luma_queue (
-    .clk          (clk),
-    .reset        (reset_memory),
-    .write        (luma_write),
-    .write_slot   (luma_write_slot),
-    .write_beat   (luma_write_beat),
-    .write_data   (luma_write_data),
-    .read         (read_valid),
-    .read_slot    (read_slot),
-    .read_group   (read_group),
-    .source_rows  (source_rows)
+    .clk             (clk),
+    .reset           (reset_memory),
+    .test_enable     (scan_en),
+    .write_next      (luma_write_next),
+    .write_beat_next (luma_write_beat_next),
+    .write           (luma_write),
+    .write_slot      (luma_write_slot),
+    .write_beat      (luma_write_beat),
+    .write_data      (luma_write_data),
+    .read_next       (read_valid_next),
+    .read            (read_valid),
+    .read_slot       (read_slot),
+    .read_group      (read_group),
+    .source_rows     (source_rows)
   );
 
   // ----------------------------------------------------------------------------
@@ -253,27 +274,29 @@ module bluebottle_mcf
   // ----------------------------------------------------------------------------
 
   mcf_search u_search (
-    .clk            (clk),
-    .reset          (reset_search),
-    .job_valid      (job_valid),
-    .job            (job),
-    .job_done       (job_done),
-    .read_valid     (read_valid),
-    .read_set       (read_set),
-    .read_candidate (read_candidate),
-    .read_group     (read_group),
-    .read_dx        (read_dx),
-    .read_dy        (read_dy),
-    .read_slot      (read_slot),
-    .lane_valid     (lane_valid),
-    .lane_half      (lane_half),
-    .lane_first     (lane_first),
-    .lane_last      (lane_last),
-    .sum_valid      (sum_valid),
-    .sum            (sum),
-    .result_valid   (result_valid),
-    .result         (result),
-    .result_space   (result_space)
+    .clk             (clk),
+    .reset           (reset_search),
+    .job_valid       (job_valid),
+    .job             (job),
+    .job_done        (job_done),
+    .read_valid_next (read_valid_next),
+    .read_set_next   (read_set_next),
+    .read_valid      (read_valid),
+    .read_set        (read_set),
+    .read_candidate  (read_candidate),
+    .read_group      (read_group),
+    .read_dx         (read_dx),
+    .read_dy         (read_dy),
+    .read_slot       (read_slot),
+    .lane_valid      (lane_valid),
+    .lane_half       (lane_half),
+    .lane_first      (lane_first),
+    .lane_last       (lane_last),
+    .sum_valid       (sum_valid),
+    .sum             (sum),
+    .result_valid    (result_valid),
+    .result          (result),
+    .result_space    (result_space)
   );
 
   mcf_sad_array u_sad_array (

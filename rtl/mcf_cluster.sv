@@ -361,6 +361,8 @@ module mcf_cluster
   logic                  read_command;
   logic [5:0]            read_address;
   logic                  read_tile;
+  logic [GROUP_BITS-1:0] group_count_next;
+  logic                  group_half_next;
 
   assign group_valid  = pass2_start || pass2_active;
   assign group_first  = group_count == '0;
@@ -375,11 +377,13 @@ module mcf_cluster
       half <= group_count[0];
     end
 
-    assign group_half   = group_count[0];
-    assign pass2_a_half = half;
+    assign group_half      = group_count[0];
+    assign group_half_next = group_count_next[0];
+    assign pass2_a_half    = half;
   end else begin : g_whole
-    assign group_half   = 1'b0;
-    assign pass2_a_half = 1'b0;
+    assign group_half      = 1'b0;
+    assign group_half_next = 1'b0;
+    assign pass2_a_half    = 1'b0;
   end
 
   // The counter wraps to zero after the last group, ready for the next block
@@ -398,6 +402,25 @@ module mcf_cluster
   end
 
   // ----------------------------------------------------------------------------
+  // Next cycle's tile accesses, for the tiles' clock gates
+  // ----------------------------------------------------------------------------
+
+  // The reset terms sit only in the valids, because the tile and count
+  // matter only where a valid is set.
+  logic write_valid_next;
+  logic write_tile_next;
+  logic group_valid_next;
+  logic read_command_next;
+  logic read_tile_next;
+
+  assign write_valid_next  = !reset && write_delay_valid[SEED_LATENCY-2];
+  assign write_tile_next   = write_valid && write_address == 6'd63 ? ~write_tile : write_tile;
+  assign group_valid_next  = !reset && (divide_seed[DIVIDE_LATENCY-3] || (group_valid ? !group_last : pass2_active));
+  assign group_count_next  = group_valid ? group_count + 1'b1 : group_count;
+  assign read_command_next = group_valid_next && !group_half_next;
+  assign read_tile_next    = group_valid && group_last ? ~read_tile : read_tile;
+
+  // ----------------------------------------------------------------------------
   // Hint tiles
   // ----------------------------------------------------------------------------
 
@@ -406,17 +429,22 @@ module mcf_cluster
   for (genvar tile = 0; tile < 2; tile++) begin : g_tile
     logic tile_write;
     logic tile_read;
+    logic tile_enable_next;
 
-    assign tile_write = write_valid && write_tile == tile;
-    assign tile_read  = read_command && read_tile == tile;
+    assign tile_write       = write_valid && write_tile == tile;
+    assign tile_read        = read_command && read_tile == tile;
+    assign tile_enable_next = (write_valid_next && write_tile_next == tile)
+                              || (read_command_next && read_tile_next == tile);
 
     mcf_sram_sp_64x256 u_tile (
-      .clk        (clk),
-      .enable     (tile_write || tile_read),
-      .write      (tile_write),
-      .address    (tile_write ? write_address : read_address),
-      .write_data ({96'd0, write_delay_data[SEED_LATENCY-1]}),
-      .read_data  (tile_read_data[tile])
+      .clk         (clk),
+      .test_enable (test_enable),
+      .enable_next (tile_enable_next),
+      .enable      (tile_write || tile_read),
+      .write       (tile_write),
+      .address     (tile_write ? write_address : read_address),
+      .write_data  ({96'd0, write_delay_data[SEED_LATENCY-1]}),
+      .read_data   (tile_read_data[tile])
     );
   end
 
@@ -870,6 +898,13 @@ module mcf_cluster
   for (genvar tile = 0; tile < 2; tile++) begin : g_tile_check
     tile_single_access : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_defined)
                                           !(g_tile[tile].tile_write && g_tile[tile].tile_read));
+
+    // The gate's register repeats the chip enable, and the
+    // macro sees no clock edge while the enable is low
+    tile_gate_enable   : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_defined)
+                                          g_tile[tile].u_tile.gate_enable == (g_tile[tile].tile_write || g_tile[tile].tile_read));
+    tile_clock_idle    : assert property (@(posedge g_tile[tile].u_tile.ram_clk) disable iff (test_enable !== 1'b0 || reset !== 1'b0 || !reset_defined)
+                                          g_tile[tile].tile_write || g_tile[tile].tile_read);
   end
 
   pass2_one_block     : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_defined) !(pass2_start && pass2_active));

@@ -21,6 +21,8 @@ module mcf_hint_in
   output logic                  header_valid,
   output block_desc_t           header,
 
+  output logic                  luma_write_next,
+  output logic [5:0]            luma_write_beat_next,
   output logic                  luma_write,
   output logic [3:0]            luma_write_slot,
   output logic [5:0]            luma_write_beat,
@@ -221,9 +223,13 @@ module mcf_hint_in
     pixel_data <= boundary_data;
   end
 
-  assign luma_write      = pixel_valid;
-  assign luma_write_slot = block_sequence[3:0];
-  assign luma_write_beat = pixel_beat;
+  // The next cycle's write, for the luma banks' clock gates
+  assign luma_write_next      = !reset && pixel_accept;
+  assign luma_write_beat_next = beat_index;
+
+  assign luma_write           = pixel_valid;
+  assign luma_write_slot      = block_sequence[3:0];
+  assign luma_write_beat      = pixel_beat;
 
   always_comb begin
     for (int pixel = 0; pixel < 4; pixel++) begin

@@ -5,12 +5,16 @@
 module mcf_luma_queue (
   input  logic          clk,
   input  logic          reset,
+  input  logic          test_enable,
 
+  input  logic          write_next,
+  input  logic [5:0]    write_beat_next,
   input  logic          write,
   input  logic [3:0]    write_slot,
   input  logic [5:0]    write_beat,
   input  logic [31:0]   write_data,
 
+  input  logic          read_next,
   input  logic          read,
   input  logic [3:0]    read_slot,
   input  logic [1:0]    read_group,
@@ -26,14 +30,16 @@ module mcf_luma_queue (
   // A beat is four pixels of one row. Bank 2 * (row mod 4) + column / 8
   // holds it, in the half of the word that column bit 2 selects.
   logic [2:0]   write_bank;
+  logic [2:0]   write_bank_next;
   logic [5:0]   write_address;
   logic [63:0]  write_mask;
   logic [63:0]  write_word;
 
-  assign write_bank    = {write_beat[3:2], write_beat[1]};
-  assign write_address = {write_slot, write_beat[5:4]};
-  assign write_mask    = write_beat[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
-  assign write_word    = {write_data, write_data};
+  assign write_bank      = {write_beat[3:2], write_beat[1]};
+  assign write_bank_next = {write_beat_next[3:2], write_beat_next[1]};
+  assign write_address   = {write_slot, write_beat[5:4]};
+  assign write_mask      = write_beat[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+  assign write_word      = {write_data, write_data};
 
   // ----------------------------------------------------------------------------
   // Banks
@@ -47,10 +53,13 @@ module mcf_luma_queue (
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     mcf_sram_tp_64x64 u_bank (
       .clk           (clk),
+      .test_enable   (test_enable),
+      .write_next    (write_next && write_bank_next == 3'(bank)),
       .write         (write && write_bank == 3'(bank)),
       .write_address (write_address),
       .write_data    (write_word),
       .write_mask    (write_mask),
+      .read_next     (read_next),
       .read          (read),
       .read_address  (read_address),
       .read_data     (read_data[bank])
@@ -96,6 +105,19 @@ module mcf_luma_queue (
     @(posedge clk) disable iff (reset !== 1'b0 || !reset_defined)
     !(read && write && read_address == write_address)
   );
+
+  // Each gate's register repeats its port enable, and the
+  // bank sees no clock edge on a port while its enable is low
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_check
+    write_gate_enable : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_defined)
+                                         g_bank[bank].u_bank.write_gate_enable == g_bank[bank].u_bank.write);
+    read_gate_enable  : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_defined)
+                                         g_bank[bank].u_bank.read_gate_enable == read);
+    write_clock_idle  : assert property (@(posedge g_bank[bank].u_bank.write_clk) disable iff (test_enable !== 1'b0 || reset !== 1'b0 || !reset_defined)
+                                         g_bank[bank].u_bank.write);
+    read_clock_idle   : assert property (@(posedge g_bank[bank].u_bank.read_clk) disable iff (test_enable !== 1'b0 || reset !== 1'b0 || !reset_defined)
+                                         read);
+  end
 `endif
 
 endmodule

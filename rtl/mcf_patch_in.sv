@@ -23,6 +23,9 @@ module mcf_patch_in
   output logic                    fill_tag_error,
   output logic                    fill_framing_error,
 
+  output logic                    write_next,
+  output logic                    write_set_next,
+  output logic                    write_half_next,
   output logic                    write,
   output logic                    write_set,
   output logic [2:0]              write_candidate,
@@ -155,6 +158,11 @@ module mcf_patch_in
     write_beat_q      <= beat_q;
     write_data_q      <= beat_data_q;
   end
+
+  // The next cycle's write, for the patch banks' clock gates
+  assign write_next      = !reset && accepted;
+  assign write_set_next  = fill_sequence[0];
+  assign write_half_next = beat_q[0];
 
   assign write           = write_q;
   assign write_set       = write_set_q;

@@ -7,12 +7,17 @@ module mcf_patch_store (
   input  logic          reset,
   input  logic          test_enable,
 
+  input  logic          write_next,
+  input  logic          write_set_next,
+  input  logic          write_half_next,
   input  logic          write,
   input  logic          write_set,
   input  logic [2:0]    write_candidate,
   input  logic [3:0]    write_beat,
   input  logic [511:0]  write_data,
 
+  input  logic          read_next,
+  input  logic          read_set_next,
   input  logic          read,
   input  logic          read_set,
   input  logic [2:0]    read_candidate,
@@ -92,14 +97,19 @@ module mcf_patch_store (
 
     logic set_read;
     logic set_write;
+    logic set_read_next;
+    logic set_write_next;
 
-    assign set_read  = read && read_set == 1'(set);
-    assign set_write = write && write_set == 1'(set);
+    assign set_read       = read && read_set == 1'(set);
+    assign set_write      = write && write_set == 1'(set);
+    assign set_read_next  = read_next && read_set_next == 1'(set);
+    assign set_write_next = write_next && write_set_next == 1'(set);
 
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
 
       logic                        bank_read;
       logic                        bank_write;
+      logic                        bank_enable_next;
       logic [2:0]                  row_word;
       logic [5:0]                  read_address;
       // Pixels 18 to 31 never reach the lanes
@@ -119,13 +129,17 @@ module mcf_patch_store (
       assign row_word     = 3'(read_group) + 3'(bank < read_dy);
       assign read_address = {read_candidate, row_word};
 
+      assign bank_enable_next = set_read_next || (set_write_next && write_half_next == 1'(bank / 2));
+
       mcf_sram_sp_64x256 u_bank (
-        .clk        (clk),
-        .enable     (bank_read || bank_write),
-        .write      (bank_write),
-        .address    (bank_write ? write_address : read_address),
-        .write_data (write_data[256*(bank%2) +: 256]),
-        .read_data  (read_data)
+        .clk         (clk),
+        .test_enable (test_enable),
+        .enable_next (bank_enable_next),
+        .enable      (bank_read || bank_write),
+        .write       (bank_write),
+        .address     (bank_write ? write_address : read_address),
+        .write_data  (write_data[256*(bank%2) +: 256]),
+        .read_data   (read_data)
       );
 
       // Read data, pixels 0 to 17
@@ -197,6 +211,19 @@ module mcf_patch_store (
       no_access_clash : assert property (
         @(posedge clk) disable iff (reset !== 1'b0 || !reset_defined)
         !(g_set[set].g_bank[bank].bank_read && g_set[set].g_bank[bank].bank_write)
+      );
+
+      // The gate's register repeats the chip enable, and the
+      // bank sees no clock edge while the enable is low
+      bank_gate_enable : assert property (
+        @(posedge clk) disable iff (reset !== 1'b0 || !reset_defined)
+        g_set[set].g_bank[bank].u_bank.gate_enable
+          == (g_set[set].g_bank[bank].bank_read || g_set[set].g_bank[bank].bank_write)
+      );
+
+      bank_clock_idle : assert property (
+        @(posedge g_set[set].g_bank[bank].u_bank.ram_clk) disable iff (test_enable !== 1'b0 || reset !== 1'b0 || !reset_defined)
+        g_set[set].g_bank[bank].bank_read || g_set[set].g_bank[bank].bank_write
       );
     end
   end

@@ -12,6 +12,8 @@ module mcf_search
   input  sad_job_t    job,
   output logic        job_done,
 
+  output logic        read_valid_next,
+  output logic        read_set_next,
   output logic        read_valid,
   output logic        read_set,
   output logic [2:0]  read_candidate,
@@ -49,6 +51,7 @@ module mcf_search
   search_state_t state_q;
   search_state_t state_d;
   logic          read_valid_q;
+  logic          read_valid_d;
   logic [2:0]    candidate_q;
   logic [1:0]    group_q;
   logic [1:0]    dx_q;
@@ -97,10 +100,13 @@ module mcf_search
     endcase
   end
 
-  assign offset_step = refine_start || (state_q == STATE_REFINE && read_valid_q && group_q == 2'd3);
-
   // At L = 2 a command is followed by an idle cycle, since each row group
   // takes two lane beats.
+  assign read_valid_d = job_start || refine_start
+                        || (searching && !candidate_end && !refine_end && (FULL_RATE || !read_valid_q));
+
+  assign offset_step = refine_start || (state_q == STATE_REFINE && read_valid_q && group_q == 2'd3);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       state_q      <= STATE_IDLE;
@@ -111,8 +117,7 @@ module mcf_search
       dy_q         <= 2'd1;
     end else begin
       state_q      <= state_d;
-      read_valid_q <= job_start || refine_start
-                      || (searching && !candidate_end && !refine_end && (FULL_RATE || !read_valid_q));
+      read_valid_q <= read_valid_d;
 
       if (read_valid_q) begin
         group_q <= group_q + 2'd1;
@@ -134,6 +139,10 @@ module mcf_search
       slot_q <= job.block.slot;
     end
   end
+
+  // The next cycle's read, for the SRAM clock gates
+  assign read_valid_next = !reset && read_valid_d;
+  assign read_set_next   = job_start ? job.block.sequence_number[0] : set_q;
 
   // The first refine command leaves in the cycle after the best select, so
   // the candidate comes straight from that register.
