@@ -1,5 +1,5 @@
 # ============================================================================
-# power.mk : power breakdown of the sign-off run
+# power.mk : power breakdown and SRAM enable duty
 # ============================================================================
 
 POWER_DIR          ?= build/signoff/power
@@ -7,7 +7,16 @@ POWER_NETLIST      ?= $(FLOW)/6_final.v
 POWER_OUT          ?= build/power
 POWER_TOLERANCE     = 0.1
 
-.PHONY: power-breakdown signoff-power
+SRAM_TRACE_DIR      = build/tb/sram_trace
+SRAM_TRACE          = $(SRAM_TRACE_DIR)/workload.vcd
+SRAM_TRACE_RUN      = $(filter test=workload$(power_comma)%,$(BENCH_RUNS))
+SRAM_TRACE_SOURCES  = $(RTL) $(sort $(wildcard models/*.sv)) tests/unit/ICGx1_ASAP7_75t_R.sv \
+                      model/mcf_model.sv tb/mcf_tb.sv tb/trace_sram.sv tb/trace_sram_enable.sv
+SRAM_BLOCKS         = 48
+SRAM_BLOCK_CYCLES   = 64
+power_comma        := ,
+
+.PHONY: power-breakdown signoff-power sram-duty
 
 # ----------------------------------------------------------------------------
 # Breakdown of sign-off's power figure
@@ -24,3 +33,25 @@ power-breakdown:
 # Sign-off's power check alone, into the folder that the breakdown reads
 signoff-power:
 	signoff run $(SIGNOFF_CONFIG) --only power --out $(POWER_DIR)
+
+# ----------------------------------------------------------------------------
+# SRAM enable duty in the workload run
+# ----------------------------------------------------------------------------
+
+$(SRAM_TRACE): $(SRAM_TRACE_SOURCES) tb/trace_sram.vlt tests/bench.mk
+	@test -n "$(SRAM_TRACE_RUN)" || { echo "sram_duty: FAIL no workload run in BENCH_RUNS"; exit 1; }
+	@rm -rf $(SRAM_TRACE_DIR)
+	@mkdir -p $(SRAM_TRACE_DIR)
+	@verilator tb/trace_sram.vlt --binary --timing --trace -j 4 --timescale 1ns/1ps -Wno-fatal \
+	  --top-module mcf_tb --Mdir $(SRAM_TRACE_DIR) -o bench $(SRAM_TRACE_SOURCES) > $(SRAM_TRACE_DIR)/build.log 2>&1 \
+	  || { tail -20 $(SRAM_TRACE_DIR)/build.log; echo "sram_duty: FAIL build, see $(SRAM_TRACE_DIR)/build.log"; exit 1; }
+	@$(SRAM_TRACE_DIR)/bench +$(subst $(power_comma), +,$(SRAM_TRACE_RUN)) +period_ns=$(BENCH_PERIOD_NS) \
+	  +sram_trace=$@.part > $(SRAM_TRACE_DIR)/run.log 2>&1 \
+	  && [ "$$(grep -v '^- ' $(SRAM_TRACE_DIR)/run.log | tail -n 1)" = "BENCH PASS" ] \
+	  || { echo "sram_duty: FAIL workload run ($(SRAM_TRACE_RUN)), see $(SRAM_TRACE_DIR)/run.log"; exit 1; }
+	@mv $@.part $@
+
+sram-duty: $(SRAM_TRACE)
+	@mkdir -p $(POWER_OUT)
+	@python3 scripts/sram_duty.py $(SRAM_TRACE) --blocks $(SRAM_BLOCKS) --block-cycles $(SRAM_BLOCK_CYCLES) \
+	  --csv $(POWER_OUT)/sram_duty.csv
