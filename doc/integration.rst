@@ -80,6 +80,14 @@ nearer to a notch edge than 36 nm on any layer (flow 22), so the
 top keeps its own layers' spacing from the notch edges as from any
 obstruction.
 
+The pins, the OVERLAP polygon and the SIZE of the abstract are those of
+release 1.0 (commit 4b0b8c0), so a SoC floorplan made with that release
+holds for later ones. ``views/abstract_release10.csv`` lists them, generated
+by ``scripts/abstract_table.py`` from release 1.0's abstract, and
+``make check-views`` compares the built abstract with it to the nanometre.
+A pin moved, missing or added, or a changed direction, OVERLAP or SIZE,
+fails the check. The other obstructions follow the routing and may change.
+
 3. Power
 ========
 

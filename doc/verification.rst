@@ -224,7 +224,9 @@ Check                               What it holds                               
 ``scripts/turn_around.py``          longest refine turn-around in a trace of the     ``make check-turn-around``
                                     workload run, at most 10 cycles
 ``scripts/check_views.py``          hand-off abstract, timing views, constraints,    ``make check-views``
-                                    netlist and SPEF as the SoC reads them
+                                    netlist and SPEF as the SoC reads them, and
+                                    the abstract's pins, OVERLAP and SIZE against
+                                    release 1.0's table
 ``scripts/check_soc_place.py``      two instances placed by ``flow/soc_place.tcl``   ``make check-soc-place``
                                     in a trial top: apart, notches free, pins on
                                     tracks

@@ -27,6 +27,7 @@ CLOCK_PERIOD        = 678
 SUPPLY_LAYER        = M7
 VIEW_SLEW           = 20
 VIEW_LOAD           = 4
+ABSTRACT_TABLE      = views/abstract_release10.csv
 
 NOTCH_REACH         = 0
 
@@ -58,6 +59,7 @@ check-slvt:
 check-views:
 	@python3 scripts/check_views.py --design $(DESIGN_NAME) --def $(LAYOUT_DEF) \
 	  --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --lef $(VIEWS)/$(DESIGN_NAME).lef \
+	  --abstract-table $(ABSTRACT_TABLE) \
 	  --liberty $(VIEWS)/$(DESIGN_NAME)_slow.lib $(VIEWS)/$(DESIGN_NAME)_fast.lib \
 	  --sdc $(VIEWS)/$(DESIGN_NAME).sdc --netlist $(VIEWS)/$(DESIGN_NAME).v --spef $(VIEWS)/$(DESIGN_NAME).spef \
 	  --config signoff/bluebottle_mcf.toml --period $(CLOCK_PERIOD) --top-layer $(TOP_SIGNAL_LAYER) \
