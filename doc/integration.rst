@@ -119,9 +119,9 @@ below.
 ==========================  ================  ================
 Figure                      Slow corner       Fast corner
 ==========================  ================  ================
-Mean arrival (latency)      391.9 ps      214.3 ps
-Clock tree, earliest sink   243.3 ps    142.8 ps
-Clock tree, latest sink     457.6 ps     252.4 ps
+Mean arrival (latency)      391.9 ps          214.3 ps
+Clock tree, earliest sink   243.3 ps          142.8 ps
+Clock tree, latest sink     457.6 ps          252.4 ps
 ==========================  ================  ================
 
 The earliest sinks are the SRAM macros' clock pins. Each SRAM is clocked at
