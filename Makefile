@@ -225,3 +225,4 @@ include tests/bench.mk
 include mk/gate.mk
 include mk/checks.mk
 include mk/verify.mk
+include mk/power.mk

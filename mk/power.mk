@@ -11,7 +11,7 @@ SRAM_TRACE_DIR      = build/tb/sram_trace
 SRAM_TRACE          = $(SRAM_TRACE_DIR)/workload.vcd
 SRAM_TRACE_RUN      = $(filter test=workload$(power_comma)%,$(BENCH_RUNS))
 SRAM_TRACE_SOURCES  = $(RTL) $(sort $(wildcard models/*.sv)) tests/unit/ICGx1_ASAP7_75t_R.sv \
-                      model/mcf_model.sv tb/mcf_tb.sv tb/trace_sram.sv tb/trace_sram_enable.sv
+                      model/mcf_model.sv tb/mcf_tb.sv tests/trace/trace_sram.sv tests/trace/trace_sram_enable.sv
 SRAM_BLOCKS         = 48
 SRAM_BLOCK_CYCLES   = 64
 power_comma        := ,
@@ -38,11 +38,11 @@ signoff-power:
 # SRAM enable duty in the workload run
 # ----------------------------------------------------------------------------
 
-$(SRAM_TRACE): $(SRAM_TRACE_SOURCES) tb/trace_sram.vlt tests/bench.mk
+$(SRAM_TRACE): $(SRAM_TRACE_SOURCES) tests/trace/trace_sram.vlt tests/bench.mk
 	@test -n "$(SRAM_TRACE_RUN)" || { echo "sram_duty: FAIL no workload run in BENCH_RUNS"; exit 1; }
 	@rm -rf $(SRAM_TRACE_DIR)
 	@mkdir -p $(SRAM_TRACE_DIR)
-	@verilator tb/trace_sram.vlt --binary --timing --trace -j 4 --timescale 1ns/1ps -Wno-fatal \
+	@verilator tests/trace/trace_sram.vlt --binary --timing --trace -j 4 --timescale 1ns/1ps -Wno-fatal \
 	  --top-module mcf_tb --Mdir $(SRAM_TRACE_DIR) -o bench $(SRAM_TRACE_SOURCES) > $(SRAM_TRACE_DIR)/build.log 2>&1 \
 	  || { tail -20 $(SRAM_TRACE_DIR)/build.log; echo "sram_duty: FAIL build, see $(SRAM_TRACE_DIR)/build.log"; exit 1; }
 	@$(SRAM_TRACE_DIR)/bench +$(subst $(power_comma), +,$(SRAM_TRACE_RUN)) +period_ns=$(BENCH_PERIOD_NS) \

@@ -288,7 +288,7 @@ gates group as shown below.
 ===================
 
 ``make sram-duty`` builds the testbench with a trace of the SRAM enables
-and the block framing (``tb/trace_sram.sv``), runs the workload run, and
+and the block framing (``tests/trace/trace_sram.sv``), runs the workload run, and
 samples every signal at each rising clock edge with
 ``scripts/sram_duty.py``. The run passed and has 3,422 edges. The steady
 state starts at the first result beat (edge 406), when every unit holds a
