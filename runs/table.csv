@@ -32,3 +32,5 @@ flow20,59633,final (repairs aim at 10 ps; whole sign-off fails port skew by 2.8 
 flow20c,59633,final (repairs aim at 15 ps),-6.5,-7.4,7.9,0,0,29645,flow18_port_closure.rst
 flow21,59633,final (port registers checked at the tree stage; none moved),2.2,0,8.0,0,0,,flow18_port_closure.rst
 flow22,59633,final (late port registers moved on the routed extraction; whole sign-off run signoff04),3.9,0,8.5,0,0,29864,flow18_port_closure.rst
+repair01a,59633,final (global placer keeps none of its own buffering; setup missed on preq_ready),-0.71,-2.18,8.4,,0,29727,repair01_buffers.rst
+repair01b,59633,final (repairs may size the scan flops; setup missed on patch_tdata[174]),-0.77,-2.11,7.3,,0,29531,repair01_buffers.rst
