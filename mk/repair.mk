@@ -7,7 +7,7 @@ REPAIR_STAGE       ?= 6_final
 REPAIR_POWER_CORNER = typical
 ACTIVITY_DIR        = build/tb/activity
 ACTIVITY_VCD        = $(ACTIVITY_DIR)/workload.vcd
-ACTIVITY_SOURCES    = $(filter-out tb/trace_search.sv,$(TRACE_SOURCES)) scripts/activity_dump.sv
+ACTIVITY_SOURCES    = $(filter-out tb/trace_search.sv,$(TRACE_SOURCES)) tests/trace/activity_dump.sv
 
 .PHONY: repair-breakdown
 
@@ -17,11 +17,11 @@ ACTIVITY_SOURCES    = $(filter-out tb/trace_search.sv,$(TRACE_SOURCES)) scripts/
 
 # The RTL run of the workload gives every register's toggle rate. Their names
 # survive synthesis, so the router propagates them through the netlist.
-$(ACTIVITY_VCD): $(ACTIVITY_SOURCES) scripts/activity_dump.vlt tests/bench.mk
+$(ACTIVITY_VCD): $(ACTIVITY_SOURCES) tests/trace/activity_dump.vlt tests/bench.mk
 	@test -n "$(TRACE_RUN)" || { echo "repair_breakdown: FAIL no workload run in BENCH_RUNS"; exit 1; }
 	@rm -rf $(ACTIVITY_DIR)
 	@mkdir -p $(ACTIVITY_DIR)
-	@verilator scripts/activity_dump.vlt --binary --timing --trace -j 4 --timescale 1ns/1ps -Wno-fatal \
+	@verilator tests/trace/activity_dump.vlt --binary --timing --trace -j 4 --timescale 1ns/1ps -Wno-fatal \
 	  --top-module mcf_tb --Mdir $(ACTIVITY_DIR) -o bench $(ACTIVITY_SOURCES) > $(ACTIVITY_DIR)/build.log 2>&1 \
 	  || { tail -20 $(ACTIVITY_DIR)/build.log; exit 1; }
 	@$(ACTIVITY_DIR)/bench +$(subst $(comma), +,$(TRACE_RUN)) +period_ns=$(BENCH_PERIOD_NS) +activity=$@.part \

@@ -44,7 +44,7 @@ reached through up to six levels of logic.
 Power is read at the typical corner from the router's power engine. The
 register outputs, SRAM read data and input ports take their toggle rates
 from an RTL run of the workload test (seed 2, 3,422 cycles), which
-``scripts/activity_dump.sv`` traces, and the logic between them takes
+``tests/trace/activity_dump.sv`` traces, and the logic between them takes
 propagated rates. The whole design then reads 200.5 mW against 200.6 mW in
 sign-off 04, and the repair cells 11.6 mW against 10.7 mW. Every power
 figure below is this estimate. It rests on typical SRAM views and on
