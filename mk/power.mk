@@ -16,7 +16,7 @@ SRAM_BLOCKS         = 48
 SRAM_BLOCK_CYCLES   = 64
 power_comma        := ,
 
-.PHONY: power-breakdown signoff-power sram-duty
+.PHONY: power-breakdown signoff-power sram-duty register-load
 
 # ----------------------------------------------------------------------------
 # Breakdown of sign-off's power figure
@@ -55,3 +55,29 @@ sram-duty: $(SRAM_TRACE)
 	@mkdir -p $(POWER_OUT)
 	@python3 scripts/sram_duty.py $(SRAM_TRACE) --blocks $(SRAM_BLOCKS) --block-cycles $(SRAM_BLOCK_CYCLES) \
 	  --csv $(POWER_OUT)/sram_duty.csv
+
+# ----------------------------------------------------------------------------
+# Load share of register groups in the workload run
+# ----------------------------------------------------------------------------
+
+LOAD_TRACE_DIR      = build/tb/register_load
+LOAD_TRACE_SOURCES  = $(RTL) $(sort $(wildcard models/*.sv)) tests/unit/ICGx1_ASAP7_75t_R.sv \
+                      model/mcf_model.sv tb/mcf_tb.sv tests/trace/trace_register_load.sv
+LOAD_GROUPS         = $(shell grep -c '^bind ' tests/trace/trace_register_load.sv)
+
+# Every group prints one line at the end of a passing run
+register-load: $(LOAD_TRACE_SOURCES)
+	@test -n "$(SRAM_TRACE_RUN)" || { echo "register_load: FAIL no workload run in BENCH_RUNS"; exit 1; }
+	@rm -rf $(LOAD_TRACE_DIR)
+	@mkdir -p $(LOAD_TRACE_DIR)
+	@verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal --top-module mcf_tb \
+	  --Mdir $(LOAD_TRACE_DIR) -o bench $(LOAD_TRACE_SOURCES) > $(LOAD_TRACE_DIR)/build.log 2>&1 \
+	  || { echo "register_load: FAIL build, see $(LOAD_TRACE_DIR)/build.log"; exit 1; }
+	@$(LOAD_TRACE_DIR)/bench +$(subst $(power_comma), +,$(SRAM_TRACE_RUN)) +period_ns=$(BENCH_PERIOD_NS) \
+	  > $(LOAD_TRACE_DIR)/run.log 2>&1 \
+	  && grep -q "^BENCH PASS" $(LOAD_TRACE_DIR)/run.log \
+	  || { echo "register_load: FAIL workload run ($(SRAM_TRACE_RUN)), see $(LOAD_TRACE_DIR)/run.log"; exit 1; }
+	@awk -v groups=$(LOAD_GROUPS) '/^register_load / { split($$3, f, "="); split($$4, l, "="); split($$5, e, "="); \
+	  printf "%-44s %5d flops %5d of %5d edges %5.1f%%\n", $$2, f[2], l[2], e[2], 100 * l[2] / e[2]; lines++ } \
+	  END { if (lines != groups) { printf "register_load: FAIL %d groups reported, %d expected\n", lines, groups; exit 1 } }' \
+	  $(LOAD_TRACE_DIR)/run.log
