@@ -276,6 +276,7 @@ module bluebottle_mcf
   mcf_search u_search (
     .clk             (clk),
     .reset           (reset_search),
+    .test_enable     (scan_en),
     .job_valid       (job_valid),
     .job             (job),
     .job_done        (job_done),
@@ -316,6 +317,7 @@ module bluebottle_mcf
   mcf_result_out u_result_out (
     .clk           (clk),
     .reset         (reset_search),
+    .test_enable   (scan_en),
     .result_valid  (result_valid),
     .result        (result),
     .result_space  (result_space),

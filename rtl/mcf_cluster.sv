@@ -850,7 +850,16 @@ module mcf_cluster
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic header_clk;
+
+  mcf_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (header_valid || reset),
+    .test_enable (test_enable),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
     if (header_valid) begin
       header_block_x[header_write_index]       <= header.block_x;
       header_block_y[header_write_index]       <= header.block_y;

@@ -120,18 +120,33 @@ module mcf_hint_in
     end
   end
 
-  // The position advances in the cycle after a block starts. A POSITION
-  // write in that cycle comes later in the stream, so it wins.
+  logic config_clk;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      position_x      <= '0;
-      position_y      <= '0;
-      frame_last_x    <= FRAME_WIDTH_RESET - 16'd1;
-      frame_last_y    <= FRAME_HEIGHT_RESET - 16'd1;
-      reference       <= '0;
       advance_pending <= 1'b0;
     end else begin
       advance_pending <= block_start;
+    end
+  end
+
+  mcf_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (config_write || advance_pending || reset),
+    .test_enable (test_enable),
+    .gated_clk   (config_clk)
+  );
+
+  // The position advances in the cycle after a block starts. A POSITION
+  // write in that cycle comes later in the stream, so it wins.
+  always_ff @(posedge config_clk) begin
+    if (reset) begin
+      position_x   <= '0;
+      position_y   <= '0;
+      frame_last_x <= FRAME_WIDTH_RESET - 16'd1;
+      frame_last_y <= FRAME_HEIGHT_RESET - 16'd1;
+      reference    <= '0;
+    end else begin
       if (config_write && config_address == CFG_POSITION) begin
         position_x <= config_value[15:0];
         position_y <= config_value[31:16];
@@ -174,7 +189,16 @@ module mcf_hint_in
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic block_clk;
+
+  mcf_clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (block_start || reset),
+    .test_enable (test_enable),
+    .gated_clk   (block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
     if (block_start) begin
       block_x         <= position_x;
       block_y         <= position_y;

@@ -7,6 +7,7 @@ module mcf_result_out
 (
   input  logic                     clk,
   input  logic                     reset,
+  input  logic                     test_enable,
 
   input  logic                     result_valid,
   input  result_t                  result,
@@ -87,6 +88,15 @@ module mcf_result_out
   // A first beat that goes straight to the port leaves only the second here
   assign arriving_first = direct ? result.second_beat : result.first_beat;
 
+  logic queue_clk;
+
+  mcf_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (result_valid || shift || reset),
+    .test_enable (test_enable),
+    .gated_clk   (queue_clk)
+  );
+
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
     logic [RESULT_WIDTH-1:0] next_entry;
 
@@ -96,7 +106,7 @@ module mcf_result_out
       assign next_entry = queue_q[entry];
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge queue_clk) begin
       if (result_valid && kept == 2'(entry)) begin
         queue_q[entry] <= arriving_first;
       end else if (result_valid && kept + 2'd1 == 2'(entry)) begin

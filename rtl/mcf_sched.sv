@@ -150,7 +150,18 @@ module mcf_sched
     end
   end
 
-  always_ff @(posedge clk) begin
+  // A load needs a waiting block, so the gate opens on that count alone and
+  // the late preq_ready stays out of its enable.
+  logic stage_clk;
+
+  mcf_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (waiting_q != '0 || reset),
+    .test_enable (test_enable),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
     if (stage_load) begin
       stage_candidate_q <= request_candidate_q;
       stage_mean_q      <= request_candidate_q == 3'd4 ? '0 : entry[request_slot_q].means[request_candidate_q[1:0]];

@@ -7,6 +7,7 @@ module mcf_search
 (
   input  logic        clk,
   input  logic        reset,
+  input  logic        test_enable,
 
   input  logic        job_valid,
   input  sad_job_t    job,
@@ -304,7 +305,16 @@ module mcf_search
   // The job leaves the scheduler with job_done, so everything the result
   // still needs is copied then. The final vector is added a cycle after the
   // last neighbor's sum.
-  always_ff @(posedge clk) begin
+  logic result_clk;
+
+  mcf_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (refine_end || final_q || reset),
+    .test_enable (test_enable),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     if (refine_end) begin
       block_x_q   <= job.block.block_x;
       block_y_q   <= job.block.block_y;

@@ -20,6 +20,7 @@ module mcf_result_out_tb;
   mcf_result_out dut (
     .clk           (clk),
     .reset         (reset),
+    .test_enable   (1'b0),
     .result_valid  (result_valid),
     .result        (result),
     .result_space  (result_space),

@@ -45,6 +45,7 @@ module mcf_search_tb;
   mcf_search u_search (
     .clk            (clk),
     .reset          (reset),
+    .test_enable    (1'b0),
     .job_valid      (job_valid),
     .job            (job),
     .job_done       (job_done),
@@ -83,6 +84,7 @@ module mcf_search_tb;
   mcf_result_out u_result_out (
     .clk           (clk),
     .reset         (reset),
+    .test_enable   (1'b0),
     .result_valid  (result_valid),
     .result        (result),
     .result_space  (result_space),
