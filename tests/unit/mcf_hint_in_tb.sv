@@ -41,6 +41,8 @@ module mcf_hint_in_tb;
     .pixel_data      (pixel_data),
     .header_valid    (header_valid),
     .header          (header),
+    .luma_write_next      (),
+    .luma_write_beat_next (),
     .luma_write      (luma_write),
     .luma_write_slot (luma_write_slot),
     .luma_write_beat (luma_write_beat),

@@ -49,6 +49,8 @@ module mcf_search_tb;
     .job_valid      (job_valid),
     .job            (job),
     .job_done       (job_done),
+    .read_valid_next (),
+    .read_set_next  (),
     .read_valid     (read_valid),
     .read_set       (read_set),
     .read_candidate (read_candidate),
