@@ -106,16 +106,16 @@ from its port, so its gate opens whenever a block waits for its requests
 ====================
 
 The clustering engine's accumulators, seeds, snapshot, held seeds and
-dividers were already behind gates in release 1.0 (power 01, section 4). Its
-2,922 remaining free-running flops are pipelines without a load condition
-that carry the pixel or pass 2 valid, which is high in 90% of the edges, so
+dividers were already behind gates in release 1.0 (power 01, section 4). Of
+its 3,161 remaining free-running flops, 2,922 are pipelines without a load
+condition that carry the pixel or pass 2 valid, which is high in 90% of the edges, so
 a gate would save at most a tenth of their power and would change the values
 that they hold while idle. The same holds for the patch input's write data
 (63.5%) and the luma queue's read rows (73.3%, whose two stages load every
 cycle because the banks hold their read data). The patch input's beat
 registers sample the port with no logic in front and are left as they are.
 
-The two port registers groups, the request port ``preq_data_q`` (64 flops,
+The two groups of port registers, the request port ``preq_data_q`` (64 flops,
 0.138 mW) and the result port ``head_q`` (128 flops, 0.226 mW), load in 7.4%
 and 3.2% of the edges but are left free-running. Sign-off limits the clock
 skew of the port registers to 33.9 ps, release 1.0 reached 28.3 ps, and a
@@ -149,8 +149,9 @@ Synthesis (``make synth``, four threads) gives the line below, against
 
 The register names of the synthesized netlist equal those of the main
 branch, all 15,992 of them, and the netlist holds 61 register clock gates
-where it held 55. The slack estimate is of the synthesis alone, since the
-estimate's latest path moved from a divider to the result port.
+where it held 55. The slack is the synthesis estimate only. Its latest path
+moved from a divider to the result port (``u_result_out.tvalid_q`` to
+``result_tvalid``), which the gates do not touch.
 
 6. Not covered
 ==============
