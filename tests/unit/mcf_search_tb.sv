@@ -45,9 +45,12 @@ module mcf_search_tb;
   mcf_search u_search (
     .clk            (clk),
     .reset          (reset),
+    .test_enable    (1'b0),
     .job_valid      (job_valid),
     .job            (job),
     .job_done       (job_done),
+    .read_valid_next (),
+    .read_set_next  (),
     .read_valid     (read_valid),
     .read_set       (read_set),
     .read_candidate (read_candidate),
@@ -83,6 +86,7 @@ module mcf_search_tb;
   mcf_result_out u_result_out (
     .clk           (clk),
     .reset         (reset),
+    .test_enable   (1'b0),
     .result_valid  (result_valid),
     .result        (result),
     .result_space  (result_space),
