@@ -10,26 +10,74 @@ source constraints/flow.sdc
 source flow/layers.tcl
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins off the tree
+# SRAM clock gates off the tree
 # ----------------------------------------------------------------------------
 
-# The SRAM clock pins are left out of the tree and hung back on it afterwards
-# at a point that clocks them early, so the macros' 50 ps of hold is met
-# without thousands of hold buffers. The tree builder would otherwise put
-# them on a macro tree of their own, out of step with the registers.
+# Each SRAM clock pin is driven by a clock gate of its own. The gates are
+# left out of the tree and hung back on it afterwards at a point that clocks
+# the SRAM pins early, so the macros' 50 ps of hold is met without thousands
+# of hold buffers. The tree builder would otherwise balance them with the
+# registers, or put them on a macro tree of their own.
 set sram_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {clk wclk rclk}} {
-      lappend sram_clocks [list $iterm [$iterm getNet]]
-      $iterm disconnect
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ni {clk wclk rclk}} {
+      continue
     }
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match "ICG*" [[[$driver getInst] getMaster] getName]]} {
+      error "SRAM clocks: [$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
+    }
+    set gate [$driver getInst]
+    $net setSigType CLOCK
+    lappend sram_clocks [list $iterm $gate]
+    [$gate findITerm CLK] disconnect
   }
 }
-puts "Clock tree: [llength $sram_clocks] SRAM clock pins held apart"
+puts "Clock tree: [llength $sram_clocks] SRAM clock gates held apart"
+
+# The register behind a gate's enable, through any buffers and inverters.
+proc enable_register {gate} {
+  set net [[$gate findITerm ENA] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match "SDF*" $master] || [string match "DFF*" $master]} {
+      return $inst
+    }
+    if {![regexp {^(BUF|HB|INV)} $master]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  error "SRAM clocks: no register behind the enable of [$gate getName]"
+}
+
+# Each gate and its enable register go beside the clock pin before the tree
+# is built, so that the register is clocked by a leaf near the gate. The
+# gate drives the 25 fF pin over a few microns: ICGx4 keeps the slew there
+# well inside the 227 ps of the macro views at SS, and takes about 38 ps at
+# FF, which the tap choice counts.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+foreach entry $sram_clocks {
+  lassign $entry iterm gate
+  lassign [$iterm getAvgXY] found x y
+  $gate swapMaster $gate_master
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  set register [enable_register $gate]
+  $register setLocation $x $y
+  $register setPlacementStatus PLACED
+}
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Register tree
@@ -70,7 +118,7 @@ foreach inst [$block getInsts] {
   }
 }
 set chain_members [dict create]
-set chain_file [open $run_dir/scan_chains.txt]
+set chain_file [open $run_dir/2_scan_chains.txt]
 foreach line [split [read $chain_file] \n] {
   if {[string match #* $line] || [llength $line] < 3} continue
   dict lappend chain_members [lindex $line 0] [dict get $scan_flops [lindex $line 2]]
@@ -305,9 +353,10 @@ dict for {chain flops} $chain_members {
 set inverter_master [[ord::get_db] findMaster INVx1_ASAP7_75t_R]
 set link_count 0
 
-# The order is written aside first, since a rerun of this stage reads the
-# chains' flops from the file.
-set report [open $run_dir/scan_chains.txt.new w]
+# The chains' flops are read from the placement stage's order, and the new
+# order goes to a file of its own, so a rerun of this stage on a used build
+# starts from the same chains.
+set report [open $run_dir/scan_chains.txt w]
 puts $report "# chain position instance x y (database units)"
 dict for {chain entry} $chain_order {
   lassign $entry previous order
@@ -343,7 +392,6 @@ dict for {chain entry} $chain_order {
   [$tail getInst] setDoNotTouch $kept
 }
 close $report
-file rename -force $run_dir/scan_chains.txt.new $run_dir/scan_chains.txt
 
 foreach net [lsort -unique $old_nets] {
   drop_unloaded $net

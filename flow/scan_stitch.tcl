@@ -141,7 +141,7 @@ foreach pin $pin_order region $region_order {
 # ----------------------------------------------------------------------------
 
 set run_dir $::env(RUN_DIR)
-set report  [open $run_dir/scan_chains.txt w]
+set report  [open $run_dir/2_scan_chains.txt w]
 puts $report "# chain position instance x y (database units)"
 
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
@@ -196,4 +196,4 @@ if {[llength [$block getGlobalConnects]] > 0} {
 }
 
 set lengths [lsort -integer -unique $sizes]
-puts "scan_stitch: $total scan flops in $chains chains of [join $lengths { or }], order in $run_dir/scan_chains.txt"
+puts "scan_stitch: $total scan flops in $chains chains of [join $lengths { or }], order in $run_dir/2_scan_chains.txt"

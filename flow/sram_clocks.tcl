@@ -1,5 +1,5 @@
 # ============================================================================
-# sram_clocks.tcl : SRAM clock pins hung early on the register tree
+# sram_clocks.tcl : SRAM clock gates hung early on the register tree
 # ============================================================================
 
 # Mean of the early and late rising arrival at a pin, at one corner.
@@ -50,14 +50,15 @@ set register_fast [mean_clock_arrival clk fast]
 set register_slow [mean_clock_arrival clk slow]
 unset ::clock_tree_built
 
-# Each SRAM gets a clock buffer of its own beside its clock pins. It is fed
-# from the branch of the register tree that clocks the registers nearest the
-# SRAM, as many levels up as it takes to clock the SRAM at least 45 ps ahead
-# of the registers at the fast corner (about 65 ps at the slow one). The
-# macros' 50 ps of hold is then met without padding, and the paths into them
-# keep their budget.
-set least 45.0
-set most  90.0
+# Each SRAM clock pin has a clock gate of its own, placed beside the pin.
+# The gates of a macro are fed from a branch of the register tree near
+# them, at the level that clocks the pins 45 to 90 ps ahead of the
+# registers at the fast corner, counting the gate's own delay. The macros'
+# 50 ps of hold is then met without padding, and the paths into them keep
+# their budget.
+set least  45.0
+set most   90.0
+set target 62.0
 
 # ----------------------------------------------------------------------------
 # Leaf buffers of the register tree
@@ -83,79 +84,111 @@ foreach net [[ord::get_db_block] getNets] {
 puts "SRAM clocks: [llength $leaves] leaf buffers"
 
 # ----------------------------------------------------------------------------
-# One buffer a macro, on the branch above its nearest leaf
+# One buffer a macro, at its tap
 # ----------------------------------------------------------------------------
+
+# A macro's gates are fed by a clock buffer of their own, which stands at
+# its tap on the register tree and drives the wire to the gates. The tap
+# then carries a short stub and one buffer pin. Hung straight on the tree,
+# the gates' wires loaded its upper branches, and the registers' mean
+# arrival rose by 49 ps at the slow corner with a spread of 70 ps.
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
 
 set by_macro [dict create]
 foreach entry $sram_clocks {
-  set iterm [lindex $entry 0]
-  dict lappend by_macro [[$iterm getInst] getName] $iterm
+  lassign $entry iterm gate
+  dict lappend by_macro [[$iterm getInst] getName] [list $gate "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-set block  [ord::get_db_block]
-set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
-set index  0
 set placed {}
-dict for {macro iterms} $by_macro {
-  lassign [[lindex $iterms 0] getAvgXY] found x y
-  set buffer [odb::dbInst_create $block $master sram_clock_buffer_$index]
+set index 0
+dict for {macro gates} $by_macro {
+  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
   set net    [odb::dbNet_create $block sram_clock_$index]
   $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach entry $gates {
+    [[lindex $entry 0] findITerm CLK] connect $net
+  }
+  lassign [[[lindex $gates 0 0] findITerm CLK] getAvgXY] found x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm Y] connect $net
-  foreach iterm $iterms {
-    $iterm connect $net
-  }
-  lappend placed [list $buffer "$macro/[[[lindex $iterms 0] getMTerm] getName]"]
+  lappend placed [list $buffer [lindex $gates 0 1] $x $y]
   incr index
 }
 
-# The buffers are legalized before their taps are chosen, since the channels
-# beside the SRAM pins are full of slice registers and a buffer can land
-# some way off.
-global_connect
-detailed_placement
-
-# Hangs a buffer on the free branch above the leaf nearest to it, as many
-# levels up as it takes to clock its SRAM least ps ahead of the registers.
-proc hang {buffer pin} {
-  global leaves register_fast least
-  lassign [[$buffer findITerm Y] getAvgXY] found x y
-  set leaf [lindex [lsort -real -index 0 [lmap leaf_entry $leaves {
-    lassign $leaf_entry driver leaf_x leaf_y
-    list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $driver
-  }]] 0 1]
-  foreach tap [free_branch [[$leaf findITerm Y] getNet]] {
-    if {[[$buffer findITerm A] getNet] ne "NULL"} {
-      [$buffer findITerm A] disconnect
-    }
-    [$buffer findITerm A] connect $tap
-    estimate_parasitics -placement
-    set ahead [expr {$register_fast - [rising_arrival $pin fast]}]
-    if {$ahead >= $least} {
-      break
-    }
+# Puts a buffer on a tap, beside the tap's driver.
+proc connect_tap {buffer tap} {
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
   }
-  return $ahead
+  $input connect $tap
+  $buffer setLocation {*}[[[$tap getFirstOutput] getInst] getLocation]
+  estimate_parasitics -placement
 }
 
-# Each buffer loads the branch of the ones hung before it, so those that end
-# out of the window are hung again once all stand.
+# Hangs a buffer on the free branch above one of the three leaves nearest
+# its gates. Each branch is climbed until the SRAM pin leads the registers
+# by least ps, and of all the taps tried the one nearest the target lead
+# inside the window is kept, or else the one nearest the window.
+proc hang {buffer pin x y} {
+  global leaves register_fast least most target
+  set nearest [lrange [lsort -real -index 0 [lmap leaf_entry $leaves {
+    lassign $leaf_entry driver leaf_x leaf_y
+    list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $driver
+  }]] 0 2]
+  set tried [dict create]
+  foreach entry $nearest {
+    foreach tap [free_branch [[[lindex $entry 1] findITerm Y] getNet]] {
+      if {![dict exists $tried $tap]} {
+        connect_tap $buffer $tap
+        dict set tried $tap [expr {$register_fast - [rising_arrival $pin fast]}]
+      }
+      if {[dict get $tried $tap] >= $least} {
+        break
+      }
+    }
+  }
+  set best ""
+  set best_cost inf
+  dict for {tap ahead} $tried {
+    set outside [expr {max(0.0, $least - $ahead, $ahead - $most)}]
+    set cost [expr {1000.0 * $outside + abs($ahead - $target)}]
+    if {$cost < $best_cost} {
+      set best $tap
+      set best_cost $cost
+    }
+  }
+  connect_tap $buffer $best
+  return [dict get $tried $best]
+}
+
 foreach entry $placed {
   hang {*}$entry
 }
-set ::clock_tree_built 1
-set register_fast [mean_clock_arrival clk fast]
-unset ::clock_tree_built
-foreach entry $placed {
-  lassign $entry buffer pin
-  set ahead [expr {$register_fast - [rising_arrival $pin fast]}]
-  if {$ahead < $least - 5.0 || $ahead > $most} {
-    set ahead [hang $buffer $pin]
-    puts [format "SRAM clocks: %s hung again, %.1f ps ahead" $pin $ahead]
+
+# The buffers are legalized beside their taps. Each loads the branch of the
+# ones hung before it, so those that end out of the window are hung again
+# once all stand, twice at most.
+foreach pass {1 2} {
+  detailed_placement
+  estimate_parasitics -placement
+  set ::clock_tree_built 1
+  set register_fast [mean_clock_arrival clk fast]
+  unset ::clock_tree_built
+  foreach entry $placed {
+    lassign $entry buffer pin
+    set ahead [expr {$register_fast - [rising_arrival $pin fast]}]
+    if {$ahead < $least - 5.0 || $ahead > $most} {
+      set ahead [hang {*}$entry]
+      puts [format "SRAM clocks: %s hung again, %.1f ps ahead" $pin $ahead]
+    }
   }
 }
+detailed_placement
 estimate_parasitics -placement
 set ::clock_tree_built 1
 set register_fast [mean_clock_arrival clk fast]

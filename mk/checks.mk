@@ -33,8 +33,10 @@ NOTCH_REACH         = 0
 
 # The checks read the layout as it stands and never rebuild it, so that a
 # planted fault is checked as planted. A missing file fails the check.
-.PHONY: checks check-floorplan check-slices check-slvt check-scan check-views check-turn-around check-soc-place
-checks: check-floorplan check-slices check-slvt check-scan check-views check-turn-around check-soc-place
+.PHONY: checks check-floorplan check-slices check-slvt check-scan check-views check-turn-around check-soc-place \
+        check-sram-clocks
+checks: check-floorplan check-slices check-slvt check-scan check-views check-turn-around check-soc-place \
+        check-sram-clocks
 
 # ----------------------------------------------------------------------------
 # Layout
@@ -51,6 +53,27 @@ check-slices:
 
 check-slvt:
 	@python3 scripts/slvt_share.py $(LAYOUT_NETLIST) --limit $(SLVT_LIMIT)
+
+# Lead, slew, gate enable setup and hold of every SRAM clock pin, one corner
+# a session, on the routed layout by default (SRAM_CLOCK_STAGE=3_cts after
+# the clock tree)
+SRAM_CLOCK_STAGE   ?= 6_final
+
+check-sram-clocks:
+	@mkdir -p $(LOGS)
+	@status=0; \
+	for corner in fast slow; do \
+	  log=$(LOGS)/sram_clocks_$(SRAM_CLOCK_STAGE)_$$corner.log; \
+	  REPORT_STAGE=$(SRAM_CLOCK_STAGE) CORNERS=$$corner $(PNR_RUN) flow/sram_clock_report.tcl > $$log 2>&1; \
+	  code=$$?; \
+	  verdict=$$(grep -h '^sram_clocks: \(PASS\|FAIL\)' $$log); \
+	  if [ $$code -ne 0 ] || [ -z "$$verdict" ]; then \
+	    echo "$${verdict:-sram_clocks: FAIL $(SRAM_CLOCK_STAGE) $$corner: no verdict, see $$log}"; status=1; \
+	  else \
+	    echo "$$verdict"; \
+	  fi; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Hand-off views
