@@ -29,7 +29,7 @@ if {[file exists $run_dir/$stage.spef]} {
 
 # Lead window at the fast corner, and the slew that the macro views are
 # characterized for
-set lead_least 40.0
+set lead_least 45.0
 set lead_most  90.0
 set slew_most  227.0
 

@@ -56,9 +56,11 @@ unset ::clock_tree_built
 # registers at the fast corner, counting the gate's own delay. The macros'
 # 50 ps of hold is then met without padding, and the paths into them keep
 # their budget.
-set least  45.0
-set most   90.0
-set target 62.0
+# The window is kept 5 ps inside the plan's 45 to 90 ps, which routing can
+# shift by that much.
+set least  50.0
+set most   85.0
+set target 65.0
 
 # ----------------------------------------------------------------------------
 # Leaf buffers of the register tree
@@ -182,11 +184,43 @@ foreach pass {1 2} {
   foreach entry $placed {
     lassign $entry buffer pin
     set ahead [expr {$register_fast - [rising_arrival $pin fast]}]
-    if {$ahead < $least - 5.0 || $ahead > $most} {
+    if {$ahead < $least || $ahead > $most} {
       set ahead [hang {*}$entry]
       puts [format "SRAM clocks: %s hung again, %.1f ps ahead" $pin $ahead]
     }
   }
+}
+detailed_placement
+estimate_parasitics -placement
+set ::clock_tree_built 1
+set register_fast [mean_clock_arrival clk fast]
+unset ::clock_tree_built
+
+# ----------------------------------------------------------------------------
+# Buffer sizes
+# ----------------------------------------------------------------------------
+
+# A level of the tree is worth about 40 ps, so a buffer's size trims its
+# lead by up to 10 ps either way, toward the target.
+set sizes {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+foreach entry $placed {
+  lassign $entry buffer pin
+  set best_master [$buffer getMaster]
+  set best_ahead [expr {$register_fast - [rising_arrival $pin fast]}]
+  if {abs($best_ahead - $target) <= 10.0} {
+    continue
+  }
+  foreach size $sizes {
+    $buffer swapMaster [[ord::get_db] findMaster $size]
+    estimate_parasitics -placement
+    set ahead [expr {$register_fast - [rising_arrival $pin fast]}]
+    if {abs($ahead - $target) < abs($best_ahead - $target)} {
+      set best_master [$buffer getMaster]
+      set best_ahead $ahead
+    }
+  }
+  $buffer swapMaster $best_master
+  puts [format "SRAM clocks: %s buffer %s, %.1f ps ahead" $pin [$best_master getName] $best_ahead]
 }
 detailed_placement
 estimate_parasitics -placement
