@@ -29,15 +29,18 @@ signoff-early: $(FLOW)/2_place.def
 signoff-timing:
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out $(SIGNOFF_OUT)/timing
 
-# The whole run, recorded in runs/signoff.csv, then the project's own checks
-# on the same layout. Every check runs, whatever failed before it.
+# The power check alone comes first, so that the whole run's planted fault
+# in the power table finds a folder to plant it in. Then the whole run,
+# recorded in runs/signoff.csv, and the project's own checks on the same
+# layout. Every check runs, whatever failed before it.
 signoff: final gds views
 	@status=0; \
+	$(MAKE) --no-print-directory signoff-power || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --record $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
 	exit $$status
 
-signoff-checks: checks bench-poppy bench-poppy-random
+signoff-checks: checks bench-poppy bench-poppy-random power-breakdown sram-duty
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -48,7 +51,7 @@ signoff-checks: checks bench-poppy bench-poppy-random
 TEST_STEPS := units bench bench-lanes2 bench-poppy signoff-function \
               final flow-gate flow-gate-shift equiv-synth equiv signoff-early \
               check-floorplan-placed check-floorplan check-slices check-slvt check-scan \
-              check-turn-around views check-views check-soc-place
+              check-turn-around check-sram-clocks views check-views check-soc-place
 
 PENDING_KEY_check-floorplan        := check_floorplan
 PENDING_KEY_check-floorplan-placed := check_floorplan

@@ -136,6 +136,36 @@ build   = "sed -i 's/^SOC_MCF1_AT .*/SOC_MCF1_AT ?= 240 10/' mk/checks.mk"
 command = "make check-soc-place"
 says    = "check_soc_place: FAIL outline: 1 (u_mcf0 overlaps u_mcf1)"
 
+# hint_tdata[0] one M4 track south, where no obstruction stands, so that only
+# the comparison with release 1.0's pins sees it.
+[[fault]]
+name    = "abstract_pin_moved"
+build   = '''sed -i '/^  PIN hint_tdata\[0\]$/,/^  END hint_tdata\[0\]$/s/RECT  0 3.264 0.24 3.288 ;/RECT  0 3.216 0.24 3.24 ;/' build/flow/final/bluebottle_mcf.lef'''
+command = "make check-views"
+says    = "check_views: FAIL abstract: 1 (pin hint_tdata[0] moved from M4 0 3.264 0.24 3.288 to M4 0 3.216 0.24 3.24)"
+needs   = ["build/flow/6_final.def", "build/flow/final/bluebottle_mcf.lef", "build/flow/final/bluebottle_mcf_slow.lib",
+           "build/flow/final/bluebottle_mcf_fast.lib", "build/flow/final/bluebottle_mcf.sdc",
+           "build/flow/final/bluebottle_mcf.v", "build/flow/final/bluebottle_mcf.spef"]
+
+# The power check's instance table cut after its first 100,000 lines, as a
+# run stopped while writing it would leave it.
+[[fault]]
+name    = "power_table_truncated"
+build   = "head -n 100000 build/signoff/power/power/instances.tsv > build/signoff/power/instances.cut && mv build/signoff/power/instances.cut build/signoff/power/power/instances.tsv"
+command = "make power-breakdown"
+says    = "power_breakdown: FAIL truncated table"
+needs   = ["build/signoff/power/report.json", "build/signoff/power/power/instances.tsv", "build/flow/6_final.v"]
+
+# One luma bank's write clock gate swapped for the smallest gate in the
+# routed DEF: its pin's lead falls below the window and its slew rises past
+# the 227 ps of the macro view.
+[[fault]]
+name    = "sram_gate_undersized"
+build   = '''sed -i 's/\(u_luma_queue.g_bank\\\[0\\\].u_bank.u_write_gate.u_icg\) ICGx4_ASAP7_75t_R/\1 ICGx1_ASAP7_75t_R/' build/flow/6_final.def'''
+command = "make check-sram-clocks"
+says    = "sram_clocks: FAIL 6_final fast: 1 (u_luma_queue.g_bank\\[0\\].u_bank.u_ram/wclk leads by"
+needs   = ["build/flow/6_final.def", "build/flow/6_final.spef"]
+
 # -----------------------------------------------------------------------------
 # Hand-off views, committed by make update-views
 # -----------------------------------------------------------------------------
