@@ -202,13 +202,13 @@ Eighteen ASAP7 fakeram macros are used, each behind a wrapper. Their Liberty
 views are single-corner typical, so every figure that rests on them is an
 estimate, and sign-off derates them by 10%.
 
-===================  ===================  =====  ===========  =============  ==========================
-Use                  Macro                Count  Words x bits Size (um)      Accesses per block
-===================  ===================  =====  ===========  =============  ==========================
-Hint tiles           fakeram7_64x256      2      64 x 256     33.25 x 46.8   64 writes, 64 reads
-Patch banks          fakeram7_64x256      8      64 x 256     33.25 x 46.8   90 row writes, 52 reads
-Luma queue           fakeregfile_64x64    8      64 x 64      8.36 x 28.0    64 masked writes, 52 reads
-===================  ===================  =====  ===========  =============  ==========================
+===================  ===================  =====  ============  =============  ==========================
+Use                  Macro                Count  Words x bits  Size (um)      Accesses per block
+===================  ===================  =====  ============  =============  ==========================
+Hint tiles           fakeram7_64x256      2      64 x 256      33.25 x 46.8   64 writes, 64 reads
+Patch banks          fakeram7_64x256      8      64 x 256      33.25 x 46.8   90 row writes, 52 reads
+Luma queue           fakeregfile_64x64    8      64 x 64       8.36 x 28.0    64 masked writes, 52 reads
+===================  ===================  =====  ============  =============  ==========================
 
 A patch row of 32 pixels is one 256-bit word. Row r of candidate k's patch
 lies in bank r mod 4 of its set, at word 8k + r / 4, so that any four
@@ -250,11 +250,114 @@ of the shift period. The flow's own repair constraints leave ``scan_en`` and
 test enable is held at 1 passes no edge in the timer and its registers would
 get no hold repair in shift.
 
-Clock gates are ASAP7 ICG cells behind ``mcf_clock_gate``, with the test
-enable driven by ``scan_en``. Each gate's enable is ORed with the unit's
-reset, so a synchronous reset reaches the registers behind a closed gate.
+6.2 Clock gates
+---------------
 
-6.2 Reset
+Clock gates are ASAP7 ICG cells behind ``mcf_clock_gate``, with the test
+enable driven by ``scan_en``. The macro holds 87 gates: 61 on register
+groups and 26 on SRAM clock pins. The gates are listed in the table below.
+
+==========================================================  =====  ==========================================
+Gate                                                        Count  Clocks
+==========================================================  =====  ==========================================
+``u_sad_array.u_lane_gate``                                 1      SAD lane-input registers
+``u_patch_store`` read and align gates                      16     read-data and alignment registers, by bank
+``u_cluster.u_group_gate``                                  1      pass-2 group stage
+``u_cluster`` quadrant, cluster and divider gates           16     quadrant sums, cluster sums, dividers
+``u_cluster`` seed, snapshot and held gates                 3      seeds, sum snapshot, held seeds
+``u_hint_in.u_pixel_gate``                                  1      pixel input registers
+``u_sched`` entry and job gates                             17     descriptor entries, search job
+``u_hint_in.u_config_gate``                                 1      configuration registers (72 flops)
+``u_hint_in.u_block_gate``                                  1      block position (40 flops)
+``u_cluster.u_header_gate``                                 1      descriptor headers (114 flops)
+``u_sched.u_stage_gate``                                    1      request stage (59 flops)
+``u_search.u_result_gate``                                  1      result fields (217 flops)
+``u_result_out.u_queue_gate``                               1      result queue (384 flops)
+Hint tile wrappers, ``u_clock_gate``                        2      ``clk`` of the hint tiles
+Patch bank wrappers, ``u_clock_gate``                       8      ``clk`` of the patch banks
+Luma bank wrappers, ``u_write_gate`` and ``u_read_gate``    16     ``wclk`` and ``rclk`` of the luma banks
+==========================================================  =====  ==========================================
+
+The last six register gates were added in release 1.1 on groups that hold
+their value in most cycles of the workload run, 886 flops in all. Every
+load condition stays behind its gate, so each register holds the same value
+in every cycle as before. Each register gate's enable is ORed with the
+unit's reset, so a synchronous reset reaches the registers behind a closed
+gate. The SRAM gates clock no registers, so their enables need no reset
+term.
+
+6.3 SRAM clocks
+---------------
+
+Each SRAM clock pin is driven by its own gate inside the SRAM wrapper. The
+gate passes an edge only in cycles in which the macro's enable for that
+clock is high: the chip enable of a 64x256 macro, and the write or read
+enable of a 64x64 macro for ``wclk`` or ``rclk``. A cycle without an edge
+leaves the macro as a cycle with that enable low would, so the read data
+that the design holds in idle cycles and the function at the ports are
+unchanged. With ``scan_en`` high every gate is open.
+
+The gate samples its enable at its own clock pin, which runs ahead of the
+register clock by the SRAM lead plus the gate's delay. The enable therefore
+comes from a register in the wrapper, loaded one cycle ahead with the next
+cycle's enable. The units compute the wrapper's ``*_next`` inputs from the
+D side of the registers that drive the macro's enable pins. The gate
+registers are given in the table below.
+
+======================  ================  ======  =====================  ===============  ====================
+Wrapper                 Gate              Pin     Register               Loaded from      Equals
+======================  ================  ======  =====================  ===============  ====================
+``mcf_sram_sp_64x256``  ``u_clock_gate``  clk     ``gate_enable``        ``enable_next``  ``enable`` (ce_in)
+``mcf_sram_tp_64x64``   ``u_write_gate``  wclk    ``write_gate_enable``  ``write_next``   ``write`` (wen_in)
+``mcf_sram_tp_64x64``   ``u_read_gate``   rclk    ``read_gate_enable``   ``read_next``    ``read`` (ren_in)
+======================  ================  ======  =====================  ===============  ====================
+
+The macros need 50 ps of hold on every input. Rather than padding 3,776
+inputs with delay cells, the SRAM clock pins are clocked early: at FF each
+pin must lead the registers' mean clock arrival by 45 to 90 ps on the
+routed layout, gate delay included. The SS lead is larger, since cell delay
+scales, and the paths into the macros are budgeted with it (section 7).
+
+The clock tree stage builds this as follows. The 26 gates are held out of
+the register tree. Each gate is sized to ICGx4 and placed with its enable
+register beside its macro pin before the tree is built, so that the
+register is clocked by a nearby leaf and the gate drives a short wire into
+the 25 fF pin. After the register tree is built, the gates of one macro are
+fed by one BUFx8 clock buffer that stands at its tap on the register tree.
+The tap is taken on a branch free of clock gates, at the level that clocks
+the pins 50 to 85 ps ahead of the registers at FF (target 65 ps), and the
+buffer is then sized between BUFx4 and BUFx12f to trim the lead toward the
+target. The stage's window lies 5 ps inside the routed window because
+routing moves the lead. The buffer keeps the gates' wire off the upper
+branches of the tree. In a flow trial with the gates hung straight on the
+tree, the registers' mean arrival rose by 49 ps at SS, their spread grew to
+70 ps, and 136 port registers were moved at routing. With a buffer at each
+tap the register spread stayed within -10 to +20 ps and no port register
+was beyond 28 ps.
+
+The SRAM clock figures of flow 23, the first routed layout of release 1.1,
+are given in the table below against their limits. Flow 23 was built with
+a stage window of 45 to 90 ps, and its routed leads at FF fall outside the
+routed window at both ends, with five pins over 90 ps. The stage window was
+narrowed to 50 to 85 ps for that reason, and no routed layout with it has
+been measured yet.
+
+============================  ==================  ================================
+Figure                        Limit               Flow 23
+============================  ==================  ================================
+Lead at the SRAM clock pin    45 to 90 ps at FF   40.3 to 93.7 ps at FF,
+                                                  68.7 to 155.2 ps at SS
+Slew at the SRAM clock pin    227 ps at SS        35.8 ps at FF, 79.2 ps at SS,
+                                                  worst pin
+Gate enable setup slack       0 or more           139.5 ps at SS, worst gate
+Hold slack into the macros    0 or more           43.0 ps at FF, worst input
+============================  ==================  ================================
+
+The slew limit is the range for which the macro views are characterized.
+``make check-sram-clocks`` measures every figure of the table on every SRAM
+clock pin (section 11).
+
+6.4 Reset
 ---------
 
 ``rst_n`` is synchronized by a two-flop wrapper, bypassed by ``rst_n`` in test
@@ -304,9 +407,32 @@ Hint input to first register                   388 ps      boundary register, no
 Patch input to first register                  318 ps      boundary register, no logic before it
 =============================================  ==========  =======================================
 
-Hold into the macros is 50 ps at every corner on 3,776 macro inputs. The flow
-clocks the macros early by a planned offset rather than padding every input
-with delay buffers.
+The paths that end at the SRAM macros or their clock gates lose the SRAM
+lead, because those clock pins run ahead of the registers (section 6.3).
+At SS the lead is up to about 155 ps (flow 23), the gate's delay included.
+A path into a macro input gets 678 ps less 20 ps of uncertainty, the lead
+and the 50 ps setup of the views. A gate samples its enable at its own
+clock pin, one ICGx4 delay (about 50 ps at SS) ahead of the macro pin, so
+the path from the gate's enable register gets 678 ps less 20 ps, the lead
+and the gate's delay. Each leaves about 450 ps, of which about 400 ps are
+budgeted as the table below gives. The enable register stands beside its
+gate, so its path is mostly the register's clock to output.
+
+=============================================  ==========================  ======================================
+Path                                           Budget at SS                Implementation
+=============================================  ==========================  ======================================
+Register to SRAM input (address, data,         400 ps for clock to         budgeted with the SS lead
+enables)                                       output, logic and wire
+Gate enable register to SRAM clock gate        400 ps for clock to         register in the wrapper beside the
+                                               output, wire and the        gate, loaded a cycle ahead
+                                               gate's setup
+=============================================  ==========================  ======================================
+
+Flow 23 met the enable paths with at least 139.5 ps of setup slack at SS.
+
+Hold into the macros is 50 ps at every corner on 3,776 macro inputs. The
+SRAM lead of 45 to 90 ps at FF covers it without delay cells on the inputs.
+Flow 23 kept at least 43.0 ps of hold slack into the macros at FF.
 
 8. Floorplan
 ============
@@ -358,6 +484,9 @@ edge.
 9. Power, IR drop and threshold voltage
 =======================================
 
+9.1 Grid, IR drop and threshold voltage
+---------------------------------------
+
 Signals route on M1 to M7. The grid has rails on M1 and M2, straps on M5 and
 M6, and M7 straps that are the block's supply pins. M8 and M9 belong to the
 SoC grid. Sign-off feeds each rail where the SoC's M8 straps cross the
@@ -365,6 +494,65 @@ block's M7 straps, at the pitch given in the integration notes. Static drop
 is held to 3% per rail, counting 2.5 mW for each 64x256 and 1.2 mW for each
 64x64 macro. Synthesis and repair may use LVT, RVT and SLVT cells, with SLVT
 at most 35% of cells.
+
+9.2 Power
+---------
+
+Power is measured by the sign-off power check at TT in mode func, with
+extracted parasitics, on the testbench's workload run (``test=workload``,
+``seed=2``). The run carries 48 blocks and includes their fill and drain.
+Release 1.0 draws 200.6 mW on it (sign-off 04). Release 1.1 must draw at
+most 160 mW on the same run, with every other target of this specification
+unchanged.
+
+The groups of flow 23, the first routed layout of release 1.1, are given in
+the table below in mW, beside those of release 1.0 (flow 22, sign-off 04).
+The release figures will come from the sign-off run of release 1.1.
+
+=======================================  ===========  ========
+Group                                    Release 1.0  Flow 23
+=======================================  ===========  ========
+SRAM macros, views (estimate)            106.9        54.2
+SRAM macros, fixed power (estimate)      34.6         34.6
+Registers                                24.5         23.0
+Clock tree                               9.2          8.4
+Setup-repair buffers and inverters       10.7         11.0
+Hold cells                               0.8          0.8
+Other combinational                      13.7         13.0
+Total                                    200.6        145.0
+Leakage, all groups (within the above)   2.6          2.5
+=======================================  ===========  ========
+
+The SRAM views rows include the macros' leakage, so the leakage of all
+groups is given apart and is not added to the total. The fixed power is the
+2.5 mW per 64x256 and 1.2 mW per 64x64 macro that the IR-drop limit
+assumes, which no clock gate changes. The views' part falls by the SRAM
+clock gates.
+
+The SRAM figures are estimates. The macros' views are typical only and
+charge energy to every clock edge whatever the enables, so the gates remove
+the share of edges in which the enable is low. A compiled SRAM that draws
+little with its enable low would draw less in release 1.0 and gain less
+from the gates.
+
+The enables are asserted in the shares of cycles given in the table below,
+over the whole workload run and over its steady state (41 whole block
+intervals from the first result beat, power 01). The function is unchanged
+in release 1.1, so the shares are those of release 1.0.
+
+===========================  =========  =============  =============
+SRAMs                        Clock pin  Whole run      Steady state
+===========================  =========  =============  =============
+Hint tiles                   clk        89.8%          100%
+Luma banks, write            wclk       11.2%          12.5%
+Luma banks, read             rclk       72.9%          81.2%
+Patch banks                  clk        50.5 to 54.0%  55.8 to 60.5%
+===========================  =========  =============  =============
+
+The whole run's shares are about 0.9 of the steady state's, because of the
+fill and drain. The steady-state power is therefore higher than the run's
+figure, by about 6 mW as estimated in the Bluebottle-MCF architecture plan,
+section 13. No power run over the steady-state window has been made.
 
 10. Scan
 ========
@@ -377,6 +565,12 @@ synchronizer's flops are not scanned, so no chain ends on a synchronizer
 stage. Shift mode is timed at 10 ns, and a shift simulation flushes every
 chain of the routed netlist.
 
+The clock tree stage stitches each chain again by clock leaf, keeping its
+flops. It reads the chains from the placement stage's file
+(``2_scan_chains.txt``) and writes the new order to a file of its own
+(``scan_chains.txt``), so a rerun of the stage on a used build starts from
+the same chains. No such rerun has been made yet to show it.
+
 11. Sign-off and own checks
 ===========================
 
@@ -388,6 +582,16 @@ orientation, scan chain count and balance, the bit-slice locations in the
 routed database, the refine turn-around (the assertion in ``mcf_search``),
 a scan shift simulation of every chain and a short four-state reset
 simulation in which no control output is unknown after reset.
+
+The SRAM clocks of section 6.3 are checked on every SRAM clock pin, one
+corner a session, on the routed layout or after the clock tree. The check
+fails on a lead outside 45 to 90 ps at FF, a pin slew over 227 ps at SS, or
+negative setup slack on a gate's enable or hold slack into the macro. The
+power figure of section 9.2 is split into its groups from the sign-off
+power folder, and the groups must add up to the report's total. The SRAM
+enable shares are measured in the workload run, over the whole run and the
+steady state. The Verification document lists the scripts and their make
+targets.
 
 12. Runs
 ========
