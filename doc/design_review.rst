@@ -14,7 +14,9 @@ requirements and the plan. Each finding below was shown with a failing case,
 and the plan was corrected before the RTL was written. The last column names
 the test or run that covers the finding in this repository, and section 4
 says which of them have been run. Section 3 holds the cases of a second
-review, made after the RTL existed.
+review, made after the RTL existed. Sections 5 and 6 hold the review of
+release 1.1, which gates the SRAM clocks and more registers to lower the
+power at the same targets, and the state of its coverage.
 
 2. Findings
 ===========
@@ -105,4 +107,75 @@ R11    Hold met in shift mode at FF (sign-off slack), and the shift simulation
 R12    Four-state bench runs show no unknown control output after reset;
        gate-level runs from three random starts and all ones pass, and the RTL
        reset runs from random starts pass with every assertion active
+=====  =========================================================================
+
+5. Release 1.1 review
+=====================
+
+Release 1.1 (Bluebottle-MCF architecture plan, section 13) was reviewed
+before its design work by one reviewer given only the requirements and the
+plan. Every finding was confirmed against the plan, the sign-off power
+report of release 1.0 and the kit's views before the plan was changed. The
+findings and their fixes are listed in the table below.
+
+=====  =================================================  ========  ===============================================  ==============================================
+No.    Failing case                                       Severity  Fix                                              Test or run
+=====  =================================================  ========  ===============================================  ==============================================
+P1     A gate in place of the SRAM clock buffer adds its  serious   The gate's delay is counted when its tap is      ``make check-sram-clocks`` at the clock tree
+       own delay. Into a 25 fF pin at FF, ICGx4 takes               picked. The gate is ICGx4, placed at the pin,    stage and on the routed layout; sign-off hold
+       about 38 ps and ICGx1 85 ps, against 24 ps for               and fed by a buffer of its own at the tap. The   at FF and electrical (slew)
+       BUFx12f, so a 45 ps lead falls to 31 ps or turns             lead of 45 to 90 ps at FF is measured on every
+       into a 16 ps lag. Hold into a macro input fed                SRAM clock pin after the clock tree and on the
+       straight from a flop drops from +16 ps to +2 ps              routed layout, and the pin slew at SS
+       or -45 ps, and an ICGx1 gives the pin 399 ps of
+       slew at SS against the views' 227 ps
+P2     The gate samples its enable one gate delay plus    serious   The enable comes from a register beside the      The enable setup column of
+       the SRAM lead before the register clock. At SS               gate, loaded one cycle ahead with the next       ``make check-sram-clocks``; sign-off slack
+       that costs 97 ps (ICGx4) to 218 ps (ICGx1) of the            cycle's enable, and its path has a row of its    (gating checks) in func at SS
+       400 ps of the SRAM input paths, and up to 81 ps              own in the timing budget (Bluebottle-MCF
+       more at a 90 ps lead at FF. Patch bank P0's                  design specification, section 7)
+       enable also runs 150 to 260 um from the notch
+       corner
+P3     The plan's SRAM power could not be rebuilt from    minor     The SRAM row is split into the views' part and   ``scripts/power_breakdown.py``
+       the views, which give about 107 mW for the 18                the fixed part, and each item states what it     (``make power-breakdown``) on the sign-off
+       macros where the report gives 141.5 mW. The                  should save: about 52 mW from the SRAM gates,    power folder, its groups reconciled to the
+       34.6 mW between is the fixed macro power that                about 148 mW in all before the other items       report's total
+       the IR-drop limit assumes, beyond any gate's
+       reach
+P4     The workload run contains the fill and drain of    minor     Both releases are measured on one and the same   ``make sram-duty`` over the whole run and over
+       its 48 blocks, so its enable shares are about 0.9            run, and the steady-state shares stand beside    the steady-state window
+       of those at one block every 64 cycles, and its               the whole run's in the records
+       power lies about 6 mW below the steady state
+=====  =================================================  ========  ===============================================  ==============================================
+
+The reviewer also worked through cases that held: a gated cycle leaves the
+macro as a cycle with its enable low does, no luma word is read and written
+in one cycle, the enable keeps over 100 ps of hold at FF, and a reset in
+mid-traffic and the first access after it behave as in release 1.0. The
+review eased no requirement.
+
+6. Release 1.1 coverage status
+==============================
+
+The covering tests and runs of section 5 stand as given below. The layout
+figures come from flow 23, the first routed layout of release 1.1, and will
+be replaced by those of its sign-off run.
+
+=====  =========================================================================
+No.    Result
+=====  =========================================================================
+P1     Flow 23, routed: leads of 40.3 to 93.7 ps at FF, outside the window at
+       both ends with five pins over 90 ps, so the clock tree stage's window
+       was narrowed to 50 to 85 ps, which no routed layout has shown yet.
+       Pin slew at most 35.8 ps at FF and 79.2 ps at SS, hold into the
+       macros at least 43.0 ps at FF. The check failed as intended on a
+       planted ICGx1 in place of one ICGx4 in the clock tree stage's DEF
+       (lead 6.8 ps at FF, slew 293 ps at SS). Sign-off hold and electrical
+       checks not yet run on release 1.1
+P2     Flow 23, routed: gate enable setup slack at least 139.5 ps at SS.
+       Sign-off slack in func at SS not yet run on release 1.1
+P3     Flow 23: 145.0 mW by the sign-off power check, against 200.6 mW for
+       release 1.0, split by group in the design specification, section 9.2
+P4     Enable shares over the whole run and the steady state measured in the
+       workload run (power 01); the function is unchanged in release 1.1
 =====  =========================================================================
