@@ -57,6 +57,28 @@ load a cycle late, lack the gating, or gate combinationally with ``rst_n``.
 and measured 8 cycles in each of its 48 searches, and it was seen to fail on a
 copy of that trace with ``refine_in`` three cycles late.
 
+The SRAM clock gates are checked in the units that hold the macros. For
+every gate one assertion holds its register equal to the enable of its
+macro port in each cycle, and another holds that no edge reaches the
+macro's clock pin while that enable is low, outside reset and test mode.
+The assertions are listed in the table below. Each was seen to fail on a
+copy of the RTL with a gate register tied to 1.
+
+====================  =====================  ==========================================
+Unit                  Assertion              Holds for every bank or tile
+====================  =====================  ==========================================
+``mcf_luma_queue``    ``write_gate_enable``  ``write_gate_enable`` equals ``write``
+``mcf_luma_queue``    ``read_gate_enable``   ``read_gate_enable`` equals ``read``
+``mcf_luma_queue``    ``write_clock_idle``   no ``wclk`` edge while ``write`` is low
+``mcf_luma_queue``    ``read_clock_idle``    no ``rclk`` edge while ``read`` is low
+``mcf_patch_store``   ``bank_gate_enable``   ``gate_enable`` equals the bank's read or
+                                             write
+``mcf_patch_store``   ``bank_clock_idle``    no ``clk`` edge without a read or write
+``mcf_cluster``       ``tile_gate_enable``   ``gate_enable`` equals the tile's read or
+                                             write
+``mcf_cluster``       ``tile_clock_idle``    no ``clk`` edge without a read or write
+====================  =====================  ==========================================
+
 Three runs also start from a random value in every register of the design
 (``make bench-poppy-random``, starts 1, 2 and 3). They are reset_traffic,
 reset_sweep, and reset_traffic with the power-up reset at its minimum of 8
@@ -86,6 +108,11 @@ Mutants, control logic                     19 of 20, second draw 19 of 20    sig
 Gate-level runs, synthesized and final     24 of 24                          sign-off gatesim
 Unit benches, ten units, L = 4 and L = 2   all pass                          ``make units``
 =========================================  ================================  =====================
+
+The figures above are those of release 1.0. On the RTL of release 1.1,
+with the SRAM clock gates and the six added register gates, the locked
+testbench passes unchanged: the 12 runs at L = 4 and at L = 2, the 12 runs
+in four states and the reset runs from random starts.
 
 The cache latency is measured from a request to the last beat of its patch.
 At L = 4 the throughput falls by about one cycle a block for every 19 cycles
@@ -230,4 +257,22 @@ Check                               What it holds                               
 ``scripts/check_soc_place.py``      two instances placed by ``flow/soc_place.tcl``   ``make check-soc-place``
                                     in a trial top: apart, notches free, pins on
                                     tracks
+``flow/sram_clock_report.tcl``      on every SRAM clock pin, one corner a session:   ``make check-sram-clocks``
+                                    lead against the registers' mean arrival, 45
+                                    to 90 ps at FF; pin slew, at most 227 ps at
+                                    SS; setup slack of the gate's enable and hold
+                                    slack into the macro, not negative; routed
+                                    layout, or the clock tree stage with
+                                    ``SRAM_CLOCK_STAGE=3_cts``
+``scripts/power_breakdown.py``      sign-off's power figure split by group, SRAM     ``make power-breakdown``
+                                    and register clock gate, the groups adding up
+                                    to the report's total within 0.1%
+``scripts/sram_duty.py``            share of cycles with each SRAM enable asserted   ``make sram-duty``
+                                    in the workload run, over the whole run and
+                                    the steady-state window
 ==================================  ===============================================  ============================
+
+The SRAM clock check failed on the clock tree stage's DEF with one ICGx4
+replaced by ICGx1, where it read a lead of 6.8 ps at FF and a slew of 293 ps
+at SS. The power breakdown and the duty script failed on the cut, missing
+and altered inputs listed in the power 01 record, section 6.
