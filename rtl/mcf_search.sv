@@ -394,6 +394,14 @@ module mcf_search
     @(posedge clk) disable iff (reset !== 1'b0 || !reset_defined)
     !(refine_end && final_q)
   );
+
+  // The SRAM read gates load read_valid_next on every edge, reset included,
+  // so the read it announces must be the next command in reset too. This
+  // check is therefore not disabled by reset, only by an unknown start.
+  read_announced : assert property (
+    @(posedge clk) disable iff (reset_defined !== 1'b1)
+    read_valid_q == $past(read_valid_next)
+  );
 `endif
 
 endmodule
