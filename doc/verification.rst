@@ -66,8 +66,8 @@ edges (plusarg ``power_up_edges=8``; the other runs hold it for 10).
 ==========
 
 The figures below come from the sign-off run recorded in ``runs/signoff.csv``,
-from the function sign-off runs of section 4 (``so_mut``, ``so_mut2``) and
-from the make targets named in the table.
+from the coverage and mutant runs of section 4 and from the make targets
+named in the table.
 
 =========================================  ================================  =====================
 Check                                      Result                            Source
@@ -79,10 +79,10 @@ Reset runs, 3 runs from 3 random starts    9 of 9 pass (section 3)           ``m
 Reset runs, 3 runs from 40 random starts   120 of 120 pass                   ``make bench-poppy-random``
 Throughput, X L                            64.00 x 4 = 256                   workload run
 Cache latency at full rate, L = 4          762 cycles                        latency runs
-Line and branch coverage                   100%, 772 of 772 lines and 250    sign-off coverage, ``so_mut``
-                                           of 250 branches
-Mutants, all modules                       28 of 30, second draw 30 of 30    sign-off mutants, ``so_mut``, ``so_mut2``
-Mutants, control logic                     19 of 20, second draw 19 of 20    sign-off mutants, ``so_mut``, ``so_mut2``
+Line and branch coverage                   100%, 783 of 783 lines and 260    sign-off coverage, section 4
+                                           of 260 branches
+Mutants, all modules                       27 of 30                          sign-off mutants, section 4
+Mutants, control logic                     18 of 20                          sign-off mutants, section 4
 Gate-level runs, synthesized and final     24 of 24                          sign-off gatesim
 Unit benches, ten units, L = 4 and L = 2   all pass                          ``make units``
 =========================================  ================================  =====================
@@ -154,49 +154,83 @@ reset_sweep keeps too few blocks in flight for the doubled count to pass
 ==========
 
 The sign-off mutants check draws its mutants from the RTL without its
-assertions, and counts one as caught when a bench run fails.
-On commit cad7e3b the recorded draw gives 28 of 30 mutants over all modules
-and 19 of 20 in control logic, and the second draw (``--seed 2``) gives 30 of
-30 and 19 of 20. Both runs were ``signoff run signoff/bluebottle_mcf.toml
---only lock,design,bench,coverage,mutants``, with ``--out build/so_mut`` and
-``--out build/so_mut2``. The first also covered 772 of 772 lines and 250 of
-250 branches, the assertion flags included.
+assertions, and counts one as caught when a bench run fails. The draw follows
+the RTL's text, so the clock gates of release 1.1 changed it. On commit
+03fcd30 the recorded draw gives 27 of 30 mutants over all modules and 18 of
+20 in control logic, against bars of 26 and 14. The run was ``signoff run
+signoff/bluebottle_mcf.toml --only coverage,mutants -j 4``, which also
+covered 783 of 783 lines and 260 of 260 branches. The same run on the commit
+that adds ``read_announced`` gives the same figures and survivors, since the
+draw leaves assertions out. The second draw (``--seed 2``) was not repeated
+on the release 1.1 RTL. On release 1.0's RTL (commit cad7e3b) the recorded
+draw gave 28 of 30 and 19 of 20, and the second 30 of 30 and 19 of 20.
 
-Four mutants survive the bench, three in the recorded draw and one in the
-second. Each was planted by hand in a copy of the RTL and run through the 12
-bench runs in four states (``make bench-poppy BENCH_RTL=build/planted``),
-with the results in the table below. Three are caught by assertions written
-from the specification's rule that reset discards every block in flight and
-from the clock-gating rule, which also fail in Verilator on the same copies.
-Sign-off's count cannot see these assertions, so it still lists the three as
-survivors. The divider mutant was planted in ``g_divide[3].u_divide_y``
-alone, through a parameter of that instance in the copy.
+Five mutants survive the bench, three over all modules and two in control
+logic. Three of them were also survivors of release 1.0's draw. The other two
+sit in the enables of the SRAM clock gates, where a fault clocks a macro with
+its enable low. The macro then does nothing, so only the power changes and no
+port shows the fault. Sign-off's proof did not decide either of them within
+its time.
 
-==========================================  ======  ===========================  ==========  ============
-Mutant                                      Draw    Assertion                    Runs that   First
-                                                                                 fail        failure
-==========================================  ======  ===========================  ==========  ============
-``u_patch_store.read_pending_q`` reset      first   ``idle_after_reset``: no     12 of 12    10.509 ns,
-value, bit 0 inverted                               read pending in the first                first cycle
-                                                    cycle after reset                        after reset
-``u_cluster.pass2_f_valid`` reset value     first   ``empty_after_reset``: no    12 of 12    10.509 ns
-inverted                                            tile-write or pass-2 stage
-                                                    valid in the first cycle
-                                                    after reset
-``g_divide[3].u_divide_y.busy`` stuck       second  ``gate_closed_when_idle``:   12 of 12    64.749 ns,
-at 1 in its clock-gate enable                       nothing behind the gate                  after the
-                                                    moves while the divider                  first
-                                                    holds no job                             division
-``u_cluster.header_sequence[16]`` stuck     first   none                         0 of 12     none
+Each survivor was planted by hand in a copy of the RTL and run through the 12
+bench runs in four states (``make bench-poppy BENCH_RTL=build/planted/NAME``),
+with the results in the table below. The luma bank mutant was planted in bank
+3 alone, through a parameter of that instance in the copy. Four are caught by
+assertions, which also pass on the design in the 12 runs, in the 9 runs from
+random starts and in Verilator at 4 and 2 lanes. Sign-off's count cannot see
+these assertions, so it still lists the four as survivors.
+
+==========================================  =======  ===========================  ==========  ============
+Mutant                                      Draw     Assertion                    Runs that   First
+                                                                                  fail        failure
+==========================================  =======  ===========================  ==========  ============
+``u_patch_store.read_pending_q`` reset      all      ``idle_after_reset``: no     12 of 12    10.509 ns,
+value, bit 0 inverted                                read pending in the first                first cycle
+(``mcf_patch_store.sv``, line 63)                    cycle after reset                        after reset
+``u_luma_queue.g_bank[3].u_bank``           all      ``read_gate_enable``: each   12 of 12    9.831 ns,
+``.read_gate_enable`` stuck at 1                     bank's read gate register                just after
+(``mcf_sram_tp_64x64.sv``, line 31)                  equals the read enable                   the power-up
+                                                                                              reset
+``u_search.read_valid_next`` loses its      control  ``read_announced``: the      3 of 12     698.001 ns
+reset term (``mcf_search.sv``, line 145)             read announced to the gates              (mixed), in
+                                                     is the next read command,                a reset
+                                                     in reset too                             during a
+                                                                                              search
+``u_cluster.pass2_f_valid`` reset value     control  ``empty_after_reset``: no    12 of 12    10.509 ns
+inverted (``mcf_cluster.sv``, line 718)              tile-write or pass-2 stage
+                                                     valid in the first cycle
+                                                     after reset
+``u_cluster.header_sequence[16]`` stuck     all      none                         0 of 12     none
 at 1 in the descriptor's slot
-==========================================  ======  ===========================  ==========  ============
+(``mcf_cluster.sv``, line 878)
+==========================================  =======  ===========================  ==========  ============
 
-No test can tell the fourth from the design. The header queue's write index
+The read gates of the luma banks and patch banks load ``read_valid_next`` at
+every edge. Without its reset term they take the read of a search that the
+reset has just ended, so each read clock gives one edge in reset with the
+enable low. The gate-enable assertions of ``mcf_luma_queue`` and
+``mcf_patch_store`` stand down in reset and pass on it. ``read_announced`` in
+``mcf_search`` is therefore checked in reset as well, from the edge at which
+the reset is first known.
+It fails in the three runs that reset the design in traffic (mixed,
+reset_traffic at 780.039 ns, reset_sweep at 9,488.949 ns), and the nine
+without such a reset pass on the fault, as expected. Built by Verilator
+(``tests/bench.sh``) from the same copy, reset_traffic fails on the same
+assertion at 780 ns.
+
+No test can tell the fifth from the design. The header queue's write index
 and the sequence number both start at 0 after reset and step once for every
 block, so entry 1 of the two-entry queue always holds an odd sequence
 number, also across the 16-bit wrap, and its forced bit never differs. The
-12 runs pass on the planted copy, and the sign-off run in ``build/so_mut``
-left it a survivor, with no proof found in its time.
+queue's clock gate opens on every header write, which leaves this unchanged.
+The 12 runs pass on the planted copy, and sign-off left it a survivor with no
+proof found in its time, as in release 1.0.
+
+The divider mutant of release 1.0's second draw (``busy`` stuck at 1 in the
+clock-gate enable of ``g_divide[3].u_divide_y``) was caught on that release's
+RTL by ``gate_closed_when_idle``, which is unchanged. None of the six register clock
+gates of release 1.1 (``mcf_hint_in``, ``mcf_cluster``, ``mcf_sched``,
+``mcf_search``, ``mcf_result_out``) holds a survivor of the recorded draw.
 
 5. Own checks
 =============
