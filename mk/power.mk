@@ -16,7 +16,7 @@ SRAM_BLOCKS         = 48
 SRAM_BLOCK_CYCLES   = 64
 power_comma        := ,
 
-.PHONY: power-breakdown signoff-power sram-duty register-load
+.PHONY: power-breakdown signoff-power sram-duty sram-clock-activity register-load
 
 # ----------------------------------------------------------------------------
 # Breakdown of sign-off's power figure
@@ -29,6 +29,10 @@ power-breakdown:
 	@python3 scripts/power_breakdown.py $(POWER_DIR) --netlist $(POWER_NETLIST) \
 	  --limits signoff/$(DESIGN_NAME).limits.toml --tolerance $(POWER_TOLERANCE) \
 	  --csv $(POWER_OUT)/power_breakdown.csv
+
+# Each SRAM clock pin against its enable in the power check's activity
+sram-clock-activity:
+	@python3 scripts/sram_clock_activity.py $(POWER_DIR)/activity/activity.tcl
 
 # Sign-off's power check alone, into the folder that the breakdown reads
 signoff-power:

@@ -40,7 +40,7 @@ signoff: final gds views
 	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
 	exit $$status
 
-signoff-checks: checks bench-poppy bench-poppy-random power-breakdown sram-duty
+signoff-checks: checks bench-poppy bench-poppy-random power-breakdown sram-clock-activity sram-duty
 
 # ----------------------------------------------------------------------------
 # Continuous integration

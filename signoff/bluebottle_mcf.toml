@@ -156,6 +156,15 @@ command = "make power-breakdown"
 says    = "power_breakdown: FAIL truncated table"
 needs   = ["build/signoff/power/report.json", "build/signoff/power/power/instances.tsv", "build/flow/6_final.v"]
 
+# One luma bank's write clock pulsing in every cycle in the power check's
+# activity, as a gate held open would give.
+[[fault]]
+name    = "sram_clock_free_running"
+build   = '''sed -i 's/^\(set "::so::activity(u_luma_queue.g_bank\\\[0\\\].u_bank.u_ram.wclk)" {\)[^ ]*/\12.95e+09/' build/signoff/power/activity/activity.tcl'''
+command = "make sram-clock-activity"
+says    = "sram_clock_activity: FAIL 1 (u_luma_queue.g_bank[0].u_bank.u_ram.wclk pulses in 100.0% of cycles"
+needs   = ["build/signoff/power/activity/activity.tcl"]
+
 # One luma bank's write clock gate swapped for the smallest gate in the
 # routed DEF: its pin's lead falls below the window and its slew rises past
 # the 227 ps of the macro view.
