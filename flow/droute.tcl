@@ -54,5 +54,17 @@ set edits [list flow/port_skew.tcl]
 set round_name 5_route_port_skew
 source flow/repair_round.tcl
 
+# ----------------------------------------------------------------------------
+# Hold cells on paths short of setup
+# ----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $run_dir/5_route_third.spef
+read_spef -corner slow $run_dir/5_route_third.spef
+read_spef -corner fast $run_dir/5_route_third.spef
+set edits [list flow/hold_trim.tcl]
+set round_name 5_route_hold_trim
+source flow/repair_round.tcl
+
 write_db  $run_dir/5_route.odb
 write_def $run_dir/5_route.def

@@ -33,7 +33,9 @@ if {[llength $edits]} {
 # Cells that stood keep their places, so only new and resized cells move.
 set unchanged {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend unchanged $inst
   }

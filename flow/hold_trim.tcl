@@ -1,0 +1,72 @@
+# ============================================================================
+# hold_trim.tcl : hold cells trimmed on paths short of setup
+# ============================================================================
+
+# Hold cells go in at the clock tree stage, on estimates. On the extracted
+# routed design some input paths carry 40 ps more hold slack at FF than they
+# need while missing setup at SS by a few ps, and a delay cell costs about
+# three times as much at SS as at FF. Each hold cell in a chain that feeds
+# such an endpoint alone is stepped down in size, or to a buffer, while the
+# endpoint's hold slack stays above the hold margin.
+# Sign-off read these input paths about 10 ps worse than the flow's own
+# extraction (flow 24: -12.0 ps against -2.3 ps), so both aims carry 10 ps
+# and 5 ps over the flow's margins.
+set setup_aim    [expr {$::env(SETUP_SLACK_MARGIN) + 10.0}]
+set hold_keep    [expr {$::env(HOLD_SLACK_MARGIN) + 5.0}]
+set smaller      {HB4xp67 HB3xp67 HB2xp67 HB1xp67 BUFx2}
+
+proc step_down {master} {
+  global smaller
+  regexp {^(.*)_ASAP7_75t_(.*)$} $master -> base vt
+  set index [lsearch $smaller $base]
+  if {$index < 0 || $index == [llength $smaller] - 1} {
+    return ""
+  }
+  return "[lindex $smaller [expr {$index + 1}]]_ASAP7_75t_$vt"
+}
+
+# Hold cells in a chain in front of a pin, each driving that chain alone
+proc hold_chain {pin_name} {
+  set chain {}
+  set net [get_nets -of_objects [get_pins $pin_name]]
+  while {1} {
+    set drivers [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} break
+    set cell [get_cells -of_objects $drivers]
+    if {![string match hold* [get_full_name $cell]]} break
+    if {[llength [get_pins -of_objects $net -filter "direction == input"]] != 1} break
+    lappend chain [get_full_name $cell]
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+  }
+  return $chain
+}
+
+set block [ord::get_db_block]
+set short {}
+foreach pin [get_pins -hierarchical */D] {
+  set slack [get_property $pin slack_max]
+  if {$slack ne "" && $slack ne "INF" && $slack < $setup_aim} {
+    lappend short [get_full_name $pin]
+  }
+}
+puts "Hold trim: [llength $short] endpoints below $setup_aim ps of setup slack"
+
+set stepped 0
+foreach pin_name $short {
+  foreach name [hold_chain $pin_name] {
+    set inst [$block findInst $name]
+    while {[get_property [get_pins $pin_name] slack_max] < $setup_aim} {
+      set old [[$inst getMaster] getName]
+      set new [step_down $old]
+      if {$new eq ""} break
+      $inst swapMaster [[ord::get_db] findMaster $new]
+      if {[get_property [get_pins $pin_name] slack_min] < $hold_keep} {
+        $inst swapMaster [[ord::get_db] findMaster $old]
+        break
+      }
+      incr stepped
+    }
+  }
+}
+puts [format "Hold trim: %d steps, worst setup %.2f ps, worst hold %.2f ps" $stepped \
+  [worst_slack -max] [worst_slack -min]]
