@@ -34,3 +34,8 @@ flow21,59633,final (port registers checked at the tree stage; none moved),2.2,0,
 flow22,59633,final (late port registers moved on the routed extraction; whole sign-off run signoff04),3.9,0,8.5,0,0,29864,flow18_port_closure.rst
 repair01a,59633,final (global placer keeps none of its own buffering; setup missed on preq_ready),-0.71,-2.18,8.4,,0,29727,repair01_buffers.rst
 repair01b,59633,final (repairs may size the scan flops; setup missed on patch_tdata[174]),-0.77,-2.11,7.3,,0,29531,repair01_buffers.rst
+flow23a,59986,final (SRAM clock gates hung straight on the tree after it; 830 port registers moved to one leaf),-14893.8,-5264961.8,-3201.8,,0,30124,flow23_sram_gates.rst
+flow23b,59986,final (SRAM clock gates placed before the tree and hung on nearby taps; 136 port registers moved),-5020.4,-1129197.3,-39.5,,0,30710,flow23_sram_gates.rst
+flow23,59940,final (SRAM gates fed by buffers at their taps; register gates; 145.0 mW; five SRAM leads over 90 ps),-0.5,-0.5,7.9,,0,29603,flow23_sram_gates.rst
+flow24,59940,final (stage lead window 50 to 85 ps and buffer sizes; sign-off setup -12.0 ps on patch inputs),-2.3,-6.4,8.0,,0,29657,flow23_sram_gates.rst
+flow25,59940,final (hold cells stepped down on paths short of setup; sign-off slack met),6.4,0,8.0,,0,29654,flow23_sram_gates.rst
