@@ -70,6 +70,14 @@ names  = ["hint_tdata[96]", "hint_tdata[97]", "hint_tdata[98]", "hint_tdata[99]"
 reason = "the weight uses depth[23:16] alone, and depth[15:0] of pixels 1 to 3 carries no configuration field"
 
 # -----------------------------------------------------------------------------
+# Release 1.1: power at the workload, from the power check (TT, mode func)
+# -----------------------------------------------------------------------------
+
+[[goal]]
+figure = "power_mw"
+max    = 160.0
+
+# -----------------------------------------------------------------------------
 # Own checks, each seen to fail on a planted fault
 # -----------------------------------------------------------------------------
 
