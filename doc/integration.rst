@@ -113,21 +113,25 @@ macro, so they are estimates.
 
 Port budgets count from the mean clock arrival at the macro's registers, so
 the top must balance its clock to that arrival, which the timing views give
-as the clock pin's latency. The figures of flow 22 are given in the table
-below.
+as the clock pin's latency. The figures of flow 25 (release 1.1) are given
+in the table below.
 
 ==========================  ================  ================
 Figure                      Slow corner       Fast corner
 ==========================  ================  ================
-Mean arrival (latency)      391.9 ps          214.3 ps
-Clock tree, earliest sink   243.3 ps          142.8 ps
-Clock tree, latest sink     457.6 ps          252.4 ps
+Mean arrival (latency)      376.2 ps          210.6 ps
+Clock tree, earliest sink   230.4 ps          131.9 ps
+Clock tree, latest sink     443.8 ps          243.6 ps
 ==========================  ================  ================
 
-The earliest sinks are the SRAM macros' clock pins. Each SRAM is clocked at
-least 45 ps ahead of the registers that drive it, so that its 50 ps hold is
-met with few delay cells. The top balances to the mean arrival and never to
-an SRAM's pin, and it needs no clock of its own into the macro.
+The earliest sinks are the SRAM macros' clock pins and the gates in front of
+them. Each SRAM clock pin is driven by a clock gate of its own inside the
+macro, which passes an edge only in cycles that use the SRAM, and each pin
+is clocked 45 to 90 ps ahead of the registers at the fast corner, so that
+the SRAM's 50 ps hold is met with few delay cells. The top balances to the
+mean arrival and never to an SRAM's pin, and it needs no clock of its own
+into the macro. Release 1.0 had a mean arrival of 391.9 ps (slow) and 214.3
+ps (fast).
 
 5. Reset
 ========
