@@ -121,14 +121,21 @@ dict for {macro gates} $by_macro {
   incr index
 }
 
-# Puts a buffer on a tap, beside the tap's driver.
-proc connect_tap {buffer tap} {
+# Puts a buffer on a tap, up to 15 um from the tap's driver toward its
+# gates at x y. Buffers stood beside their drivers at first, and five of
+# them shared one upper branch's driver at a row end, where sign-off read
+# 4.3% of static drop on VDD (flow 25).
+proc connect_tap {buffer tap x y} {
+  global dbu
   set input [$buffer findITerm A]
   if {[$input getNet] ne "NULL"} {
     $input disconnect
   }
   $input connect $tap
-  $buffer setLocation {*}[[[$tap getFirstOutput] getInst] getLocation]
+  lassign [[[$tap getFirstOutput] getInst] getLocation] tap_x tap_y
+  set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+  set share [expr {$distance > 0 ? min(1.0, 15.0 * $dbu / $distance) : 0.0}]
+  $buffer setLocation [expr {round($tap_x + $share * ($x - $tap_x))}] [expr {round($tap_y + $share * ($y - $tap_y))}]
   estimate_parasitics -placement
 }
 
@@ -146,7 +153,7 @@ proc hang {buffer pin x y} {
   foreach entry $nearest {
     foreach tap [free_branch [[[lindex $entry 1] findITerm Y] getNet]] {
       if {![dict exists $tried $tap]} {
-        connect_tap $buffer $tap
+        connect_tap $buffer $tap $x $y
         dict set tried $tap [expr {$register_fast - [rising_arrival $pin fast]}]
       }
       if {[dict get $tried $tap] >= $least} {
@@ -164,7 +171,7 @@ proc hang {buffer pin x y} {
       set best_cost $cost
     }
   }
-  connect_tap $buffer $best
+  connect_tap $buffer $best $x $y
   return [dict get $tried $best]
 }
 
