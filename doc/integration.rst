@@ -113,15 +113,15 @@ macro, so they are estimates.
 
 Port budgets count from the mean clock arrival at the macro's registers, so
 the top must balance its clock to that arrival, which the timing views give
-as the clock pin's latency. The figures of flow 25 (release 1.1) are given
+as the clock pin's latency. The figures of flow 26 (release 1.1) are given
 in the table below.
 
 ==========================  ================  ================
 Figure                      Slow corner       Fast corner
 ==========================  ================  ================
-Mean arrival (latency)      376.2 ps          210.6 ps
-Clock tree, earliest sink   230.4 ps          131.9 ps
-Clock tree, latest sink     443.8 ps          243.6 ps
+Mean arrival (latency)      385.6 ps          217.9 ps
+Clock tree, earliest sink   252.2 ps          137.1 ps
+Clock tree, latest sink     448.2 ps          249.2 ps
 ==========================  ================  ================
 
 The earliest sinks are the SRAM macros' clock pins and the gates in front of

@@ -320,35 +320,37 @@ scales, and the paths into the macros are budgeted with it (section 7).
 
 The clock tree stage builds this as follows. The 26 gates are held out of
 the register tree. Each gate is sized to ICGx4 and placed with its enable
-register beside its macro pin before the tree is built, so that the
-register is clocked by a nearby leaf and the gate drives a short wire into
-the 25 fF pin. After the register tree is built, the gates of one macro are
-fed by one BUFx8 clock buffer that stands at its tap on the register tree.
-The tap is taken on a branch free of clock gates, at the level that clocks
-the pins 50 to 85 ps ahead of the registers at FF (target 65 ps), and the
-buffer is then sized between BUFx4 and BUFx12f to trim the lead toward the
-target. The stage's window lies 5 ps inside the routed window because
-routing moves the lead. The buffer keeps the gates' wire off the upper
-branches of the tree. In a flow trial with the gates hung straight on the
-tree, the registers' mean arrival rose by 49 ps at SS, their spread grew to
-79 ps, and 136 port registers were moved at routing (flow 23b). With a buffer at each
-tap the register spread stayed within -10 to +20 ps and no port register
-was beyond 28 ps.
+register beside its macro pin before the tree is built, so that the register
+is clocked by a nearby leaf and the gate drives a short wire into the 25 fF
+pin. After the register tree is built, the gates of one macro are fed by one
+BUFx8 clock buffer that stands up to 15 um from its tap on the register
+tree, toward the gates, so that buffers on one tap do not crowd beside its
+driver (flow 25 put five there and read 4.3% of static drop). The tap is
+taken on a branch free of clock gates, at the level that clocks the pins 50
+to 85 ps ahead of the registers at FF (target 65 ps), and the buffer is then
+sized between BUFx4 and BUFx12f to trim the lead toward the target. The
+stage's window lies 5 ps inside the routed window because routing moves the
+lead. The buffer keeps the gates' wire off the upper branches of the tree.
+In a flow trial with the gates hung straight on the tree, the registers'
+mean arrival rose by 49 ps at SS, their spread grew to 79 ps, and 136 port
+registers were moved at routing (flow 23b). With a buffer at each tap the
+register spread stayed within -10 to +20 ps and no port register was beyond
+28 ps.
 
-The SRAM clock figures of flow 25, the signed-off layout of release 1.1,
+The SRAM clock figures of flow 26, the layout of release 1.1,
 are given in the table below against their limits. Flow 23 had been built
 with a stage window of 45 to 90 ps, and five of its routed leads came out
 over 90 ps, so the stage window was narrowed to 50 to 85 ps.
 
 ============================  ==================  ================================
-Figure                        Limit               Flow 25, routed
+Figure                        Limit               Flow 26, routed
 ============================  ==================  ================================
-Lead at the SRAM clock pin    45 to 90 ps at FF   50.0 to 83.2 ps at FF,
-                                                  85.3 to 151.5 ps at SS
-Slew at the SRAM clock pin    227 ps at SS        35.7 ps at FF, 79.2 ps at SS,
+Lead at the SRAM clock pin    45 to 90 ps at FF   51.4 to 83.9 ps at FF,
+                                                  86.0 to 137.2 ps at SS
+Slew at the SRAM clock pin    227 ps at SS        35.4 ps at FF, 79.0 ps at SS,
                                                   worst pin
-Gate enable setup slack       0 or more           139.6 ps at SS, worst gate
-Hold slack into the macros    0 or more           42.1 ps at FF, worst input
+Gate enable setup slack       0 or more           141.9 ps at SS, worst gate
+Hold slack into the macros    0 or more           43.2 ps at FF, worst input
 ============================  ==================  ================================
 
 The slew limit is the range for which the macro views are characterized.
@@ -407,7 +409,7 @@ Patch input to first register                  318 ps      boundary register, no
 
 The paths that end at the SRAM macros or their clock gates lose the SRAM
 lead, because those clock pins run ahead of the registers (section 6.3).
-At SS the lead is up to about 152 ps (flow 25), the gate's delay included.
+At SS the lead is up to about 140 ps (flow 26), the gate's delay included.
 A path into a macro input gets 678 ps less 20 ps of uncertainty, the lead
 and the 50 ps setup of the views. A gate samples its enable at its own
 clock pin, one ICGx4 delay (about 50 ps at SS) ahead of the macro pin, so
@@ -426,11 +428,11 @@ Gate enable register to SRAM clock gate        400 ps for clock to         regis
                                                gate's setup
 =============================================  ==========================  ======================================
 
-Flow 25 met the enable paths with at least 139.6 ps of setup slack at SS.
+Flow 26 met the enable paths with at least 141.9 ps of setup slack at SS.
 
 Hold into the macros is 50 ps at every corner on 3,776 macro inputs. The
 SRAM lead of 45 to 90 ps at FF covers it without delay cells on the inputs.
-Flow 25 kept at least 42.1 ps of hold slack into the macros at FF.
+Flow 26 kept at least 43.2 ps of hold slack into the macros at FF.
 
 8. Floorplan
 ============

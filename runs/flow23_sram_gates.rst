@@ -1,5 +1,5 @@
 ===================================================
-Flows 23 to 25: SRAM clock gates on the clock tree
+Flows 23 to 26: SRAM clock gates on the clock tree
 ===================================================
 
 1. Change
@@ -173,7 +173,7 @@ report, sign-off's from ``signoff run --only slack,electrical,clocks``.
      - +6.4
      - +8.0
      - 3
-     - met (48 of 48 items)
+     - +1.0 ps
      - 50.0 to 83.2
 
 Flow 25's SRAM clock pins, from ``make check-sram-clocks`` at the clock
@@ -216,9 +216,38 @@ the clock tree stage on flow 24's used build, after its stamp was removed,
 wrote a byte-identical ``3_cts.def`` (sha256 8737344c...) and chain order,
 since the stage now reads the chains from the placement stage's file.
 
-6. Not checked here
+6. Static drop at the SRAM clock buffers (flow 26)
+==================================================
+
+The whole sign-off run of a clean build of flow 25 passed slack, clocks
+and every layout check but failed static drop:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 776 s
+           fail drop/VDD: 4.311 % (at most 3), 30.2 mV at sram_clock_buffer_8 (147.771, 71.01)
+           fail drop/VSS: 3.3313 % (at most 3), 23.3 mV at sram_clock_buffer_14 (148.122, 71.28)
+
+Five of the 18 SRAM clock buffers (0, 6, 8, 14 and 16) had been hung on one
+upper branch, ``clkbuf_1_0_0_clk``, and legalized beside its driver at the
+west end of two rows next to the luma queue, so six strong clock drivers
+switching every cycle drew from a few microns of rail. Each buffer now
+stands up to 15 um from its tap's driver toward its gates. In flow 26 the
+same run, ``--only power,ir``, reads 2.80% on VDD (at
+``sram_clock_buffer_6``) and 2.49% on VSS, against 2.72% and 2.62% for
+release 1.0. The flow's report gives setup +3.4 ps and hold +7.8 ps, and
+the SRAM clock pins of flow 26 lead by 51.4 to 83.9 ps at FF and 86.0 to
+137.2 ps at SS on the routed layout.
+
+The same run also failed its planted faults, because the machine's disk
+filled while sign-off copied the project for them
+(``[Errno 28] No space left on device``); intermediate builds were removed
+before the next run.
+
+7. Not checked here
 ===================
 
-The clocks check of sign-off (port skew) on flows 23 to 25 and the whole
-sign-off run are left to the release record. The SRAM figures rest on
+Sign-off's clocks check (port skew) passed on flow 25 (10 of 10 items)
+and was not run alone on flows 23 and 24. The whole sign-off run of flow
+26 is in the release record. The SRAM figures rest on
 typical-only views and are estimates.

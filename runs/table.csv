@@ -39,3 +39,4 @@ flow23b,59986,final (SRAM clock gates placed before the tree and hung on nearby 
 flow23,59940,final (SRAM gates fed by buffers at their taps; register gates; 145.0 mW; five SRAM leads over 90 ps),-0.5,-0.5,7.9,,0,29603,flow23_sram_gates.rst
 flow24,59940,final (stage lead window 50 to 85 ps and buffer sizes; sign-off setup -12.0 ps on patch inputs),-2.3,-6.4,8.0,,0,29657,flow23_sram_gates.rst
 flow25,59940,final (hold cells stepped down on paths short of setup; sign-off slack met),6.4,0,8.0,,0,29654,flow23_sram_gates.rst
+flow26,59940,final (SRAM clock buffers moved toward their gates; sign-off drop 2.80% VDD and 2.49% VSS),3.4,0,7.8,,0,29640,flow23_sram_gates.rst
