@@ -113,9 +113,9 @@ R12    Four-state bench runs show no unknown control output after reset;
 =====================
 
 Release 1.1 (Bluebottle-MCF architecture plan, section 13) was reviewed
-before its design work by one reviewer given only the requirements and the
-plan. Every finding was confirmed against the plan, the sign-off power
-report of release 1.0 and the kit's views before the plan was changed. The
+before its design work from the requirements and the plan alone. Every
+finding was confirmed against the plan, the sign-off power report of
+release 1.0 and the kit's views before the plan was changed. The
 findings and their fixes are listed in the table below.
 
 =====  =================================================  ========  ===============================================  ==============================================
@@ -148,11 +148,11 @@ P4     The workload run contains the fill and drain of    minor     Both release
        power lies about 6 mW below the steady state
 =====  =================================================  ========  ===============================================  ==============================================
 
-The reviewer also worked through cases that held: a gated cycle leaves the
-macro as a cycle with its enable low does, no luma word is read and written
-in one cycle, the enable keeps over 100 ps of hold at FF, and a reset in
-mid-traffic and the first access after it behave as in release 1.0. The
-review eased no requirement.
+Cases that held were also worked through: a gated cycle leaves the macro as
+a cycle with its enable low does, no luma word is read and written in one
+cycle, the enable keeps over 100 ps of hold at FF, and a reset in mid-
+traffic and the first access after it behave as in release 1.0. The review
+eased no requirement.
 
 6. Release 1.1 coverage status
 ==============================
