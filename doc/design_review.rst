@@ -157,25 +157,29 @@ eased no requirement.
 6. Release 1.1 coverage status
 ==============================
 
-The covering tests and runs of section 5 stand as given below. The layout
-figures come from flow 23, the first routed layout of release 1.1, and will
-be replaced by those of its sign-off run.
+The covering tests and runs of section 5 stand as given below, on flow 26
+and its whole sign-off run, sign-off 05.
 
 =====  =========================================================================
 No.    Result
 =====  =========================================================================
-P1     Flow 23, routed: leads of 40.3 to 93.7 ps at FF, outside the window at
-       both ends with five pins over 90 ps, so the clock tree stage's window
-       was narrowed to 50 to 85 ps, which no routed layout has shown yet.
-       Pin slew at most 35.8 ps at FF and 79.2 ps at SS, hold into the
-       macros at least 43.0 ps at FF. The check failed as intended on a
-       planted ICGx1 in place of one ICGx4 in the clock tree stage's DEF
-       (lead 6.8 ps at FF, slew 293 ps at SS). Sign-off hold and electrical
-       checks not yet run on release 1.1
-P2     Flow 23, routed: gate enable setup slack at least 139.5 ps at SS.
-       Sign-off slack in func at SS not yet run on release 1.1
-P3     Flow 23: 145.0 mW by the sign-off power check, against 200.6 mW for
-       release 1.0, split by group in the design specification, section 9.2
-P4     Enable shares over the whole run and the steady state measured in the
-       workload run (power 01); the function is unchanged in release 1.1
+P1     Routed flow 26: leads of 51.4 to 83.9 ps at FF on all 26 SRAM clock
+       pins (86.0 to 137.2 ps at SS), pin slew at most 35.4 ps at FF and
+       79.0 ps at SS, hold into the macros at least 43.2 ps at FF. Flow 23,
+       with the clock tree stage aiming at 45 to 90 ps, had routed five
+       pins to 91 to 94 ps, so the stage now aims at 50 to 85 ps. The check
+       fails on a planted ICGx1 in place of one ICGx4 (planted fault
+       ``sram_gate_undersized``). Sign-off 05 passes hold at FF and
+       electrical
+P2     Routed flow 26: gate enable setup slack at least 141.9 ps at SS.
+       Sign-off 05 passes slack in func at SS, gating checks included
+P3     Sign-off 05: 145.2 mW by the power check, against 200.6 mW for
+       release 1.0, split by group in the design specification, section 9.2,
+       and reconciled to the report's total by ``make power-breakdown``,
+       which fails on a truncated table (planted fault
+       ``power_table_truncated``)
+P4     Enable shares over the whole run and the steady state measured by
+       ``make sram-duty`` in the workload run; the function is unchanged in
+       release 1.1, and ``make sram-clock-activity`` shows every SRAM clock
+       pin pulsing in exactly its enabled share of the run's cycles
 =====  =========================================================================

@@ -505,23 +505,22 @@ Release 1.0 draws 200.6 mW on it (sign-off 04). Release 1.1 must draw at
 most 160 mW on the same run, with every other target of this specification
 unchanged.
 
-The groups of flow 23, the first routed layout of release 1.1, are given in
-the table below in mW, beside those of release 1.0 (flow 22, sign-off 04).
-The release figures will come from the sign-off run of release 1.1.
+The groups of release 1.1 (sign-off 05, flow 26) are given in the table
+below in mW, beside those of release 1.0 (sign-off 04, flow 22).
 
-=======================================  ===========  ========
-Group                                    Release 1.0  Flow 23
-=======================================  ===========  ========
+=======================================  ===========  ===========
+Group                                    Release 1.0  Release 1.1
+=======================================  ===========  ===========
 SRAM macros, views (estimate)            106.9        54.2
 SRAM macros, fixed power (estimate)      34.6         34.6
 Registers                                24.5         23.0
 Clock tree                               9.2          8.4
 Setup-repair buffers and inverters       10.7         11.0
-Hold cells                               0.8          0.8
-Other combinational                      13.7         13.0
-Total                                    200.6        145.0
+Hold cells                               0.8          0.9
+Other combinational                      13.7         13.1
+Total                                    200.6        145.2
 Leakage, all groups (within the above)   2.6          2.5
-=======================================  ===========  ========
+=======================================  ===========  ===========
 
 The SRAM views rows include the macros' leakage, so the leakage of all
 groups is given apart and is not added to the total. The fixed power is the

@@ -109,10 +109,17 @@ Gate-level runs, synthesized and final     24 of 24                          sig
 Unit benches, ten units, L = 4 and L = 2   all pass                          ``make units``
 =========================================  ================================  =====================
 
-The figures above are those of release 1.0. On the RTL of release 1.1,
-with the SRAM clock gates and the six added register gates, the locked
-testbench passes unchanged: the 12 runs at L = 4 and at L = 2, the 12 runs
-in four states and the reset runs from random starts.
+The coverage, mutant and gate-level figures above come from release 1.1
+(sign-off 05, and the mutant run of section 4), the others from release 1.0.
+On the RTL of release 1.1, with the SRAM clock gates and the six added
+register gates, the locked testbench passes unchanged: the 12 runs at
+L = 4 and at L = 2, the 12 runs in four states, the reset runs from three
+random starts (the 40-start sweep was not run again) and the throughput of
+64 cycles a block. The unit benches pass at both lane counts, those of the
+luma queue and the patch store with their stimulus one cycle ahead, a check
+that each SRAM clock pin has an edge exactly in the cycles whose enable is
+high, and a directed case that opens and closes every gate. Each of their
+new checks failed on a planted gate fault in a copy of the RTL.
 
 The cache latency is measured from a request to the last beat of its patch.
 At L = 4 the throughput falls by about one cycle a block for every 19 cycles

@@ -2,7 +2,8 @@
 # power.mk : power breakdown and SRAM enable duty
 # ============================================================================
 
-POWER_DIR          ?= build/signoff/power
+POWER_RUN_DIR      ?= build/signoff/power
+POWER_DIR          ?= build/power/run
 POWER_NETLIST      ?= $(FLOW)/6_final.v
 POWER_OUT          ?= build/power
 POWER_TOLERANCE     = 0.1
@@ -16,7 +17,7 @@ SRAM_BLOCKS         = 48
 SRAM_BLOCK_CYCLES   = 64
 power_comma        := ,
 
-.PHONY: power-breakdown signoff-power sram-duty sram-clock-activity register-load
+.PHONY: power-breakdown signoff-power power-files sram-duty sram-clock-activity register-load
 
 # ----------------------------------------------------------------------------
 # Breakdown of sign-off's power figure
@@ -34,9 +35,19 @@ power-breakdown:
 sram-clock-activity:
 	@python3 scripts/sram_clock_activity.py $(POWER_DIR)/activity/activity.tcl
 
-# Sign-off's power check alone, into the folder that the breakdown reads
+# Sign-off's power check alone. The files that the breakdown reads are copied
+# out of its folder, because sign-off leaves its own folders out of the
+# project copies in which it plants faults.
 signoff-power:
-	signoff run $(SIGNOFF_CONFIG) --only power --out $(POWER_DIR)
+	signoff run $(SIGNOFF_CONFIG) --only power --out $(POWER_RUN_DIR)
+	@$(MAKE) --no-print-directory power-files
+
+power-files:
+	@rm -rf $(POWER_DIR)
+	@mkdir -p $(POWER_DIR)/power $(POWER_DIR)/activity
+	@cp $(POWER_RUN_DIR)/report.json $(POWER_DIR)/
+	@cp $(POWER_RUN_DIR)/power/instances.tsv $(POWER_DIR)/power/
+	@cp $(POWER_RUN_DIR)/activity/activity.tcl $(POWER_DIR)/activity/
 
 # ----------------------------------------------------------------------------
 # SRAM enable duty in the workload run

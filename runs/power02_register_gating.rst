@@ -153,14 +153,27 @@ where it held 55. The slack is the synthesis estimate only. Its latest path
 moved from a divider to the result port (``u_result_out.tvalid_q`` to
 ``result_tvalid``), which the gates do not touch.
 
-6. Not covered
-==============
+6. Measured on the layout
+=========================
 
-The unit benches of the luma queue and the patch store fail to build, as on
-the main branch, because they do not drive the ``*_next`` inputs that the
-SRAM clock gates added. The other three that had the same fault, on outputs
-only, were mended. The saving is an estimate from release 1.0's instance
-table. No layout, sign-off power run or equivalence proof was made on this
-branch, and the enable paths, the clock tree with the six gates and the port
-skew are unchecked. ``make register-load`` was seen to fail with no workload
-run and with a group count that does not match its binds.
+The gates went into flow 23 and every later flow. Sign-off 05 (flow 26)
+measured the registers as given in the table below, by
+``make power-breakdown`` on its power folder.
+
+======================  ==============================  ==============================
+Registers               Release 1.0 (sign-off 04)       Release 1.1 (sign-off 05)
+======================  ==============================  ==============================
+Gated                   8,923 flops, 7.73 mW            9,809 flops, 7.78 mW
+Free-running            7,043 flops, 16.80 mW           6,183 flops, 15.24 mW
+All registers           15,966 flops, 24.52 mW          15,992 flops, 23.03 mW
+======================  ==============================  ==============================
+
+The registers draw 1.49 mW less, against the 1.48 mW estimated above. The
+26 gate enable registers of the SRAM wrappers are among the free-running
+ones. The unit benches of the luma queue and the patch store, which did not
+build on this branch, were reworked afterwards and pass. The equivalence
+proofs of the synthesized and routed netlists pass on flow 25. The enable
+paths of the new gates are met in sign-off 05.
+
+``make register-load`` was seen to fail with no workload run and with a
+group count that does not match its binds.

@@ -447,7 +447,20 @@ The patch lanes keep their buffers: the slices of the requirements fix
 both ends of those wires, and a register stage half way would take one of
 the two spare cycles of the refine turn-around.
 
-7. Not run
+7. Release 1.1
+==============
+
+Neither trial was kept, because each missed setup. Release 1.1 keeps the
+repair settings of release 1.0. Its sign-off power breakdown (sign-off 05,
+flow 26) counts 9,117 setup-repair buffers and inverters drawing 11.02 mW,
+against 10,053 cells and 10.68 mW in release 1.0, and 6,373 hold cells
+drawing 0.87 mW (6,298 and 0.75 mW). The setup-repair cells fell by 936
+with the new clock tree, while their power rose by 0.3 mW. The RTL
+proposals of section 6 (per-set copies of the patch write data, whole luma
+words every second beat) were not tried, since each changes a unit whose
+timing or order would need checking again.
+
+8. Not run
 ==========
 
 The trials stand in the run table as repair01a and repair01b. Neither

@@ -159,19 +159,19 @@ needs   = ["build/flow/6_final.def", "build/flow/final/bluebottle_mcf.lef", "bui
 # run stopped while writing it would leave it.
 [[fault]]
 name    = "power_table_truncated"
-build   = "head -n 100000 build/signoff/power/power/instances.tsv > build/signoff/power/instances.cut && mv build/signoff/power/instances.cut build/signoff/power/power/instances.tsv"
+build   = "head -n 100000 build/power/run/power/instances.tsv > build/power/run/instances.cut && mv build/power/run/instances.cut build/power/run/power/instances.tsv"
 command = "make power-breakdown"
 says    = "power_breakdown: FAIL truncated table"
-needs   = ["build/signoff/power/report.json", "build/signoff/power/power/instances.tsv", "build/flow/6_final.v"]
+needs   = ["build/power/run/report.json", "build/power/run/power/instances.tsv", "build/flow/6_final.v"]
 
 # One luma bank's write clock pulsing in every cycle in the power check's
 # activity, as a gate held open would give.
 [[fault]]
 name    = "sram_clock_free_running"
-build   = '''sed -i 's/^\(set "::so::activity(u_luma_queue.g_bank\\\[0\\\].u_bank.u_ram.wclk)" {\)[^ ]*/\12.95e+09/' build/signoff/power/activity/activity.tcl'''
+build   = '''sed -i 's/^\(set "::so::activity(u_luma_queue.g_bank\\\[0\\\].u_bank.u_ram.wclk)" {\)[^ ]*/\12.95e+09/' build/power/run/activity/activity.tcl'''
 command = "make sram-clock-activity"
 says    = "sram_clock_activity: FAIL 1 (u_luma_queue.g_bank[0].u_bank.u_ram.wclk pulses in 100.0% of cycles"
-needs   = ["build/signoff/power/activity/activity.tcl"]
+needs   = ["build/power/run/activity/activity.tcl"]
 
 # One luma bank's write clock gate swapped for the smallest gate in the
 # routed DEF: its pin's lead falls below the window and its slew rises past
