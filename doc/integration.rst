@@ -100,11 +100,14 @@ straps taken every 21.6 um for each net, VDD first at 5.4 um above the
 macro's bottom edge and VSS 10.8 um above each VDD strap, which gives 192
 feed points on VDD and 177 on VSS.
 
-With those feed points the macro's own static drop is 2.72% on VDD and
-2.62% on VSS (sign-off 04, flow 22), against the specification's 3% for each
-rail, which is this level's share of the whole drop. The SoC grid's drop
-from the bumps to the M8 straps comes on top of it. A coarser M8 pitch must
-be checked again for drop. The figures rest on the SRAM views and on the
+With those feed points the macro's own static drop is 2.80% on VDD and 2.49%
+on VSS (sign-off 05, flow 26), against the specification's 3% for each rail,
+which is this level's share of the whole drop. The macro draws 145.2 mW at
+TT on the workload run of its testbench, one block every 64 cycles after
+fill (sign-off 05), against 200.6 mW in release 1.0, since release 1.1
+clocks each SRAM only in the cycles that use it. The SoC grid's drop from
+the bumps to the M8 straps comes on top of it. A coarser M8 pitch must be
+checked again for drop. The figures rest on the SRAM views and on the
 specification's charge of 2.5 mW for each 64x256 and 1.2 mW for each 64x64
 macro, so they are estimates.
 

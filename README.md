@@ -25,12 +25,17 @@ cache.
 
 ## Status
 
-SIGNOFF_STATUS_PARAGRAPH
+Release 1.1 is **signed off**: one `make signoff` of commit 3c01f06, on a
+build made from an empty `build/` (flow 26), gave **SIGNOFF PASS** (30
+checks passed, none failed, 4 not applicable), and every own check passed
+(sign-off 05, `runs/signoff05_release11.rst`). The block is one level, so no
+flat timing across a hierarchy is needed. The table gives the targets
+against sign-off 05 and flow 26.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, func, SS with 5% OCV | 678 ps, setup slack >= 0 | SETUP_SLACK | sign-off slack |
-| Hold, func and shift, FF | >= 0 | HOLD_SLACK | sign-off slack |
+| Clock, func, SS with 5% OCV | 678 ps, setup slack >= 0 | +3.0 ps | sign-off slack |
+| Hold, func and shift, FF | >= 0 | +7.8 ps (worst of FF and SS) | sign-off slack |
 | Port register skew, SS | <= 33.9 ps (5% of the period) | passes | sign-off clocks |
 | Uncertainty | 20 ps setup, 8 ps hold | as limited | sign-off sdc |
 | Port budgets | hints 270, patches 340, requests 340, results 270 ps | met | sign-off sdc, slack |
@@ -133,7 +138,7 @@ command `signoff`. `build/` may be a link to a cache folder.
 | `make update-views` | copies the small hand-off views into `views/` |
 | `make eco` | a repair round on the routed database, with any `eco/*.tcl` edits |
 | `make check-sram-clocks` | lead, pin slew, gate enable setup and macro hold of every SRAM clock pin (`SRAM_CLOCK_STAGE=3_cts` after the clock tree) |
-| `make power-breakdown`, `make sram-clock-activity` | sign-off's power figure by group, and each SRAM clock pin's pulses against its enable, from `build/signoff/power` |
+| `make power-breakdown`, `make sram-clock-activity` | sign-off's power figure by group, and each SRAM clock pin's pulses against its enable, from the copy of the power check's files in `build/power/run` |
 | `make sram-duty`, `make register-load`, `make repair-breakdown` | SRAM enable shares and register load shares of the workload run, setup-repair buffers by stage, unit and tree |
 
 Each flow stage is redone only when the content of its inputs changes. The
