@@ -36,7 +36,7 @@ against sign-off 05 and flow 26.
 |---|---|---|---|
 | Clock, func, SS with 5% OCV | 678 ps, setup slack >= 0 | +3.0 ps | sign-off slack |
 | Hold, func and shift, FF | >= 0 | +7.8 ps (worst of FF and SS) | sign-off slack |
-| Port register skew, SS | <= 33.9 ps (5% of the period) | passes | sign-off clocks |
+| Port register skew, SS | <= 33.9 ps (5% of the period) | 21.7 ps (25.1 ps at FF) | sign-off clocks |
 | Uncertainty | 20 ps setup, 8 ps hold | as limited | sign-off sdc |
 | Port budgets | hints 270, patches 340, requests 340, results 270 ps | met | sign-off sdc, slack |
 | Throughput, X L | <= 256 | 64 x 4 = 256 | workload run |
@@ -102,7 +102,25 @@ buffers, two trials not kept) and `runs/flow23_sram_gates.rst`.
 
 ## Release
 
-RELEASE_PARAGRAPH
+Release 1.1 is commit 3c01f06. A build of it made from an empty `build/`
+(flow 26) gave SIGNOFF PASS in `make signoff` with every own check passing
+(sign-off 05), and `signoff run signoff/bluebottle_mcf.toml --release` on
+the same checkout then gave SIGNOFF PASS under the release bars (31 checks
+passed, 3 not applicable). The figures of the status table come from
+sign-off 05, and the verdict lines of both runs stand in
+`runs/signoff05_release11.rst`. Later commits change documents and the
+recorded figures only. To rebuild release 1.1, check out 3c01f06, make
+`build/` empty and run `make signoff` and then the release command above.
+The CI script passed in a fresh clone of 3c01f06 with an empty HOME
+(21 passed, 0 failed, about 32 minutes while a sign-off run shared the
+machine).
+
+Release 1.0 is commit 4b0b8c0 (sign-off 04, `runs/signoff04_release.rst`),
+rebuilt the same way from a checkout of that commit. The hand-off views are
+in `views/` and, with the GDS, netlist and SPEF, in `build/flow/final/`
+after `make views`. The abstract's pins, OVERLAP and SIZE equal release
+1.0's, so the SoC floorplan is unchanged, and the timing views carry the
+new clock latency (integration notes, section 4).
 
 ## Layout of the repository
 
