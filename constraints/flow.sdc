@@ -2,11 +2,17 @@
 # flow.sdc : repair constraints for the layout flow (ps, fF)
 # ============================================================================
 
+# One layout serves both speed grades, so the flow closes the faster one:
+# 625 ps with the 1.6 GHz grade's port budgets. The 1.475 GHz grade's
+# constraints (func.sdc) then hold with 53 ps more on register paths, but
+# only 26 ps more on patch and request port paths and 32 ps more on hint
+# and result port paths, since their budgets scale with the period.
+
 # ----------------------------------------------------------------------------
 # Clock
 # ----------------------------------------------------------------------------
 
-create_clock -name clk -period 678 [get_ports clk]
+create_clock -name clk -period 625 [get_ports clk]
 set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -42,33 +48,33 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Hint stream from the adjacent unpacker
-set_input_delay  {*}$outside -max 270 [get_ports {hint_tvalid hint_tdata[*] hint_tuser hint_tlast}]
+set_input_delay  {*}$outside -max 249 [get_ports {hint_tvalid hint_tdata[*] hint_tuser hint_tlast}]
 set_input_delay  {*}$outside -min 0   [get_ports {hint_tvalid hint_tdata[*] hint_tuser hint_tlast}]
-set_output_delay {*}$outside -max 270 [get_ports hint_tready]
+set_output_delay {*}$outside -max 249 [get_ports hint_tready]
 set_output_delay {*}$outside -min 0   [get_ports hint_tready]
 
 # Patch requests to the reference cache
-set_output_delay {*}$outside -max 340 [get_ports {preq_valid preq_data[*]}]
+set_output_delay {*}$outside -max 313 [get_ports {preq_valid preq_data[*]}]
 set_output_delay {*}$outside -min 0   [get_ports {preq_valid preq_data[*]}]
-set_input_delay  {*}$outside -max 340 [get_ports preq_ready]
+set_input_delay  {*}$outside -max 313 [get_ports preq_ready]
 set_input_delay  {*}$outside -min 0   [get_ports preq_ready]
 
 # Patches from the reference cache
-set_input_delay  {*}$outside -max 340 [get_ports {patch_tvalid patch_tdata[*] patch_tuser[*] patch_tlast}]
+set_input_delay  {*}$outside -max 313 [get_ports {patch_tvalid patch_tdata[*] patch_tuser[*] patch_tlast}]
 set_input_delay  {*}$outside -min 0   [get_ports {patch_tvalid patch_tdata[*] patch_tuser[*] patch_tlast}]
-set_output_delay {*}$outside -max 340 [get_ports patch_tready]
+set_output_delay {*}$outside -max 313 [get_ports patch_tready]
 set_output_delay {*}$outside -min 0   [get_ports patch_tready]
 
 # Results to the adjacent mode decision
-set_output_delay {*}$outside -max 270 [get_ports {result_tvalid result_tdata[*] result_tlast}]
+set_output_delay {*}$outside -max 249 [get_ports {result_tvalid result_tdata[*] result_tlast}]
 set_output_delay {*}$outside -min 0   [get_ports {result_tvalid result_tdata[*] result_tlast}]
-set_input_delay  {*}$outside -max 270 [get_ports result_tready]
+set_input_delay  {*}$outside -max 249 [get_ports result_tready]
 set_input_delay  {*}$outside -min 0   [get_ports result_tready]
 
 # Reset and test ports
-set_input_delay  {*}$outside -max 270 [get_ports {rst_n test_mode scan_in[*]}]
+set_input_delay  {*}$outside -max 249 [get_ports {rst_n test_mode scan_in[*]}]
 set_input_delay  {*}$outside -min 0   [get_ports {rst_n test_mode scan_in[*]}]
-set_output_delay {*}$outside -max 270 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 249 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]
 
 # ----------------------------------------------------------------------------
@@ -77,7 +83,7 @@ set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]
 
 # scan_en and test_mode stay free here, unlike in the sign-off modes, so that
 # the clock gates pass edges and the scan links get hold repair. scan_en keeps
-# its shift budget: 4 ns from the tester and 14 cycles (9.49 ns, under the
+# its shift budget: 4 ns from the tester and 14 cycles (8.75 ns, under the
 # 10 ns shift period) to reach the scan flops and clock gates.
 set_input_delay  {*}$outside -max 4000 [get_ports scan_en]
 set_input_delay  {*}$outside -min 0    [get_ports scan_en]

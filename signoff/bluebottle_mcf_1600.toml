@@ -1,0 +1,119 @@
+# =============================================================================
+# bluebottle_mcf_1600.toml : sign-off configuration of the 1.6 GHz grade
+# =============================================================================
+
+# The same layout as the 1.475 GHz grade (bluebottle_mcf.toml, under the
+# locked limits), judged at 625 ps with the grade's own limits and
+# constraints. Its report stands in build/signoff/bluebottle_mcf_1600 and its
+# figures in runs/signoff.csv under its own name.
+#
+# =============================================================================
+
+include  = ["signoff/bluebottle_mcf_1600.limits.toml", "signoff/power_sources.toml"]
+name     = "bluebottle_mcf_1600"
+design   = "design.json"
+patience = 3
+
+# The layout under judgement; -D flow=DIR points at a kept copy of a run.
+[vars]
+flow = "build/flow"
+
+[files]
+synth = "$flow/synth/synth.v"
+def   = "$flow/final/final.def"
+gds   = "$flow/final/final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func_1600.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift_1600.sdc"]
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asserted asynchronously and released through the two-stage synchronizer"
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+
+# Depth bits 15:0 of pixels 1 to 3. Pixel 0's are the configuration value.
+[[allow]]
+what   = "unread_input"
+names  = ["hint_tdata[96]", "hint_tdata[97]", "hint_tdata[98]", "hint_tdata[99]", "hint_tdata[100]", "hint_tdata[101]", "hint_tdata[102]", "hint_tdata[103]", "hint_tdata[104]", "hint_tdata[105]", "hint_tdata[106]", "hint_tdata[107]", "hint_tdata[108]", "hint_tdata[109]", "hint_tdata[110]", "hint_tdata[111]", "hint_tdata[160]", "hint_tdata[161]", "hint_tdata[162]", "hint_tdata[163]", "hint_tdata[164]", "hint_tdata[165]", "hint_tdata[166]", "hint_tdata[167]", "hint_tdata[168]", "hint_tdata[169]", "hint_tdata[170]", "hint_tdata[171]", "hint_tdata[172]", "hint_tdata[173]", "hint_tdata[174]", "hint_tdata[175]", "hint_tdata[224]", "hint_tdata[225]", "hint_tdata[226]", "hint_tdata[227]", "hint_tdata[228]", "hint_tdata[229]", "hint_tdata[230]", "hint_tdata[231]", "hint_tdata[232]", "hint_tdata[233]", "hint_tdata[234]", "hint_tdata[235]", "hint_tdata[236]", "hint_tdata[237]", "hint_tdata[238]", "hint_tdata[239]"]
+reason = "the weight uses depth[23:16] alone, and depth[15:0] of pixels 1 to 3 carries no configuration field"
+
+# -----------------------------------------------------------------------------
+# Release 1.2: power at the workload, from the power check (TT, mode func),
+# at most release 1.1's energy a block with leakage held:
+# (160 - 2.6) x 678 / 625 + 2.6 = 173 mW
+# -----------------------------------------------------------------------------
+
+[[goal]]
+figure = "power_mw"
+max    = 173.0
+
+# -----------------------------------------------------------------------------
+# Own checks whose limits follow the period or the constraints, each seen to
+# fail on a planted fault; the others are judged under bluebottle_mcf.toml
+# -----------------------------------------------------------------------------
+
+# The grade's power check's instance table cut after its first 100,000
+# lines, as a run stopped while writing it would leave it.
+[[fault]]
+name    = "power_table_truncated"
+build   = "head -n 100000 build/power/run_1600/power/instances.tsv > build/power/run_1600/instances.cut && mv build/power/run_1600/instances.cut build/power/run_1600/power/instances.tsv"
+command = "make power-breakdown GRADE=1600"
+says    = "power_breakdown: FAIL truncated table"
+needs   = ["build/power/run_1600/report.json", "build/power/run_1600/power/instances.tsv", "build/flow/6_final.v"]
+
+# One luma bank's write clock gate swapped for the smallest gate in the
+# routed DEF, judged with the grade's constraints.
+[[fault]]
+name    = "sram_gate_undersized"
+build   = '''sed -i 's/\(u_luma_queue.g_bank\\\[0\\\].u_bank.u_write_gate.u_icg\) ICGx4_ASAP7_75t_R/\1 ICGx1_ASAP7_75t_R/' build/flow/6_final.def'''
+command = "make check-sram-clocks GRADE=1600"
+says    = "sram_clocks: FAIL 6_final fast: 1 (u_luma_queue.g_bank\\[0\\].u_bank.u_ram/wclk leads by"
+needs   = ["build/flow/6_final.def", "build/flow/6_final.spef"]
+
+# -----------------------------------------------------------------------------
+# Hand-off views of the grade, committed by make update-views
+# -----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/bluebottle_mcf_1600.sdc"
+built     = "$flow/final/bluebottle_mcf_1600.sdc"
