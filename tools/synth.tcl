@@ -2,7 +2,7 @@
 # synth.tcl : gatesyn synthesis of the block
 # ============================================================================
 
-lassign $argv out_dir sdc_file
+lassign $argv out_dir sdc_files
 set sources [lrange $argv 2 end]
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 
@@ -51,7 +51,9 @@ set_keep_registers
 set_reset_inputs rst_n
 
 flow_source $::env(PLATFORM_DIR)/setRC.tcl
-read_sdc -read_dir /opt/signoff $sdc_file
+foreach sdc_file [split $sdc_files ,] {
+  read_sdc -read_dir /opt/signoff $sdc_file
+}
 
 # ----------------------------------------------------------------------------
 # Build and write
