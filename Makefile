@@ -21,6 +21,7 @@ export THREADS
 
 RTL            := rtl/mcf_pkg.sv $(filter-out rtl/mcf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_SDC       := constraints/flow.sdc
+SYNTH_SDC      := $(FLOW_SDC) constraints/synth_margin.sdc
 LIBRARIES      := flow/libraries.tcl flow/config.mk tools/tools.mk
 STAMP           = flow/stamp.sh
 
@@ -33,6 +34,7 @@ SETTINGS       := DIE_HEIGHT CORE_UTILIZATION MACRO_ROWS_HALO_X MACRO_ROWS_HALO_
 SETTING_WORDS   = $(foreach setting,$(SETTINGS),$(setting)=$(subst $(space),_,$($(setting))))
 empty          :=
 space          := $(empty) $(empty)
+comma          := ,
 
 # Each stage's stamp holds the contents of its inputs, so a stage is redone
 # when an input changes, not when it is only rebuilt alike.
@@ -55,12 +57,12 @@ all: final gds views picture
 synth: $(FLOW)/synth/synth.v
 
 $(STAMPS)/synth.sha: FORCE
-	@$(STAMP) $@ $(RTL) tools/synth.tcl $(FLOW_SDC) $(LIBRARIES)
+	@$(STAMP) $@ $(RTL) tools/synth.tcl $(SYNTH_SDC) $(LIBRARIES)
 
 $(FLOW)/synth/synth.v: $(STAMPS)/synth.sha
 	@mkdir -p $(LOGS) $(FLOW)/synth
 	@echo "== synthesis"
-	@$(SYNTH_RUN) $(FLOW)/synth $(FLOW_SDC) $(RTL) > $(LOGS)/0_synth.log 2>&1 || { tail -20 $(LOGS)/0_synth.log; exit 1; }
+	@$(SYNTH_RUN) $(FLOW)/synth $(subst $(space),$(comma),$(SYNTH_SDC)) $(RTL) > $(LOGS)/0_synth.log 2>&1 || { tail -20 $(LOGS)/0_synth.log; exit 1; }
 	@grep -h "FLOW-040" $(LOGS)/0_synth.log
 
 # ----------------------------------------------------------------------------
