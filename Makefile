@@ -89,7 +89,7 @@ $(FLOW)/2_place.odb: $(STAMPS)/place.sha
 	$(call run_stage,place,2_place)
 
 $(STAMPS)/cts.sha: FORCE $(FLOW)/2_place.odb
-	@$(STAMP) $@ $(FLOW)/2_place.odb $(FLOW)/2_scan_chains.txt flow/cts.tcl flow/sram_clocks.tcl flow/layers.tcl $(FLOW_SDC) $(LIBRARIES) -- $(SETTING_WORDS)
+	@$(STAMP) $@ $(FLOW)/2_place.odb $(FLOW)/2_scan_chains.txt flow/cts.tcl flow/sram_clocks.tcl flow/port_clocks.tcl flow/layers.tcl $(FLOW_SDC) $(LIBRARIES) -- $(SETTING_WORDS)
 $(FLOW)/3_cts.odb: $(STAMPS)/cts.sha
 	$(call run_stage,cts,3_cts)
 
@@ -100,7 +100,7 @@ $(FLOW)/4_groute.odb: $(STAMPS)/groute.sha
 
 $(STAMPS)/route.sha: FORCE $(FLOW)/4_groute.odb
 	@$(STAMP) $@ $(FLOW)/4_groute.odb $(FLOW)/4_groute.guide flow/droute.tcl flow/repair_round.tcl \
-	  flow/port_skew.tcl flow/hold_trim.tcl flow/notch.tcl flow/layers.tcl $(FLOW_SDC) $(LIBRARIES) -- $(SETTING_WORDS)
+	  flow/port_clocks.tcl flow/hold_trim.tcl flow/notch.tcl flow/layers.tcl $(FLOW_SDC) $(LIBRARIES) -- $(SETTING_WORDS)
 $(FLOW)/5_route.odb: $(STAMPS)/route.sha
 	$(call run_stage,droute,5_route)
 

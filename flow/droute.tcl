@@ -50,12 +50,13 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $run_dir/5_route_second.spef
 read_spef -corner slow $run_dir/5_route_second.spef
 read_spef -corner fast $run_dir/5_route_second.spef
-set edits [list flow/port_skew.tcl]
+set port_clock_stage route
+set edits [list flow/port_clocks.tcl]
 set round_name 5_route_port_skew
 source flow/repair_round.tcl
 
 # ----------------------------------------------------------------------------
-# Hold cells on paths short of setup
+# Hold, and hold cells trimmed on paths short of setup
 # ----------------------------------------------------------------------------
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

@@ -11,6 +11,9 @@
 # Sign-off read these input paths about 10 ps worse than the flow's own
 # extraction (flow 24: -12.0 ps against -2.3 ps), so both aims carry 10 ps
 # and 5 ps over the flow's margins.
+# Hold first, on the extraction that follows the port clock edits
+repair_hold
+
 set setup_aim    [expr {$::env(SETUP_SLACK_MARGIN) + 10.0}]
 set hold_keep    [expr {$::env(HOLD_SLACK_MARGIN) + 5.0}]
 set smaller      {HB4xp67 HB3xp67 HB2xp67 HB1xp67 BUFx2}
