@@ -4,6 +4,7 @@
 
 include tools/tools.mk
 include flow/config.mk
+include mk/grade.mk
 
 SHELL          := /bin/bash
 .DELETE_ON_ERROR:
@@ -145,7 +146,7 @@ lef:     $(VIEWS)/$(DESIGN_NAME).lef
 liberty: $(VIEWS)/$(DESIGN_NAME)_slow.lib $(VIEWS)/$(DESIGN_NAME)_fast.lib
 netlist: $(VIEWS)/$(DESIGN_NAME).v
 spef:    $(VIEWS)/$(DESIGN_NAME).spef
-sdc:     $(VIEWS)/$(DESIGN_NAME).sdc
+sdc:     $(VIEWS)/$(DESIGN_NAME).sdc $(VIEWS)/$(DESIGN_NAME)_1600.sdc
 picture: $(PICTURE_PNG)
 
 # The stream tool finds the cell LEFs relative to the DEF's folder, so its
@@ -162,8 +163,8 @@ $(VIEWS)/final.gds: $(FLOW)/6_final.odb $(FLOW)/klayout.lyt
 	  -rd out_file=$@ -rd tech_file=$(FLOW)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/7_gds.log 2>&1 || { tail -20 $(LOGS)/7_gds.log; exit 1; }
 
-$(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).sdc &: $(FLOW)/6_final.odb flow/views.tcl \
-  scripts/abstract_outline.py constraints/func.sdc
+$(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).sdc $(VIEWS)/$(DESIGN_NAME)_1600.sdc &: $(FLOW)/6_final.odb \
+  flow/views.tcl scripts/abstract_outline.py constraints/func.sdc constraints/func_1600.sdc
 	@mkdir -p $(VIEWS)
 	$(call run_stage,views,8_views)
 	@python3 scripts/abstract_outline.py --lef $(VIEWS)/$(DESIGN_NAME).raw.lef --def $(FLOW)/6_final.def \
@@ -193,7 +194,8 @@ time-views:
 	@grep -h "^views slow:" $(LOGS)/8_time_views.log
 
 # The committed copies of the small views are renewed from a built run.
-COMMITTED_VIEWS := $(DESIGN_NAME).lef $(DESIGN_NAME)_slow.lib $(DESIGN_NAME)_fast.lib $(DESIGN_NAME).sdc
+COMMITTED_VIEWS := $(DESIGN_NAME).lef $(DESIGN_NAME)_slow.lib $(DESIGN_NAME)_fast.lib $(DESIGN_NAME).sdc \
+                   $(DESIGN_NAME)_1600.sdc
 
 .PHONY: update-views
 update-views: lef liberty sdc

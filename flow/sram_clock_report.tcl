@@ -13,7 +13,7 @@ read_def $run_dir/$stage.def
 source flow/layers.tcl
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
-source constraints/flow.sdc
+source $::env(REPORT_SDC)
 set_propagated_clock [all_clocks]
 if {[file exists $run_dir/$stage.spef]} {
   read_spef -corner $corner $run_dir/$stage.spef

@@ -23,7 +23,7 @@ TURN_AROUND_LIMIT   = 10
 SLICE_REACH         = 10
 
 # Hand-off views
-CLOCK_PERIOD        = 678
+CLOCK_PERIOD        = $(GRADE_PERIOD)
 SUPPLY_LAYER        = M7
 VIEW_SLEW           = 20
 VIEW_LOAD           = 4
@@ -63,8 +63,9 @@ check-sram-clocks:
 	@mkdir -p $(LOGS)
 	@status=0; \
 	for corner in fast slow; do \
-	  log=$(LOGS)/sram_clocks_$(SRAM_CLOCK_STAGE)_$$corner.log; \
-	  REPORT_STAGE=$(SRAM_CLOCK_STAGE) CORNERS=$$corner $(PNR_RUN) flow/sram_clock_report.tcl > $$log 2>&1; \
+	  log=$(LOGS)/sram_clocks_$(SRAM_CLOCK_STAGE)_$$corner$(GRADE_SUFFIX).log; \
+	  REPORT_STAGE=$(SRAM_CLOCK_STAGE) REPORT_SDC=$(GRADE_FUNC_SDC) CORNERS=$$corner \
+	    $(PNR_RUN) flow/sram_clock_report.tcl > $$log 2>&1; \
 	  code=$$?; \
 	  verdict=$$(grep -h '^sram_clocks: \(PASS\|FAIL\)' $$log); \
 	  if [ $$code -ne 0 ] || [ -z "$$verdict" ]; then \
@@ -84,8 +85,8 @@ check-views:
 	  --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --lef $(VIEWS)/$(DESIGN_NAME).lef \
 	  --abstract-table $(ABSTRACT_TABLE) \
 	  --liberty $(VIEWS)/$(DESIGN_NAME)_slow.lib $(VIEWS)/$(DESIGN_NAME)_fast.lib \
-	  --sdc $(VIEWS)/$(DESIGN_NAME).sdc --netlist $(VIEWS)/$(DESIGN_NAME).v --spef $(VIEWS)/$(DESIGN_NAME).spef \
-	  --config signoff/bluebottle_mcf.toml --period $(CLOCK_PERIOD) --top-layer $(TOP_SIGNAL_LAYER) \
+	  --sdc $(VIEWS)/$(GRADE_NAME).sdc --netlist $(VIEWS)/$(DESIGN_NAME).v --spef $(VIEWS)/$(DESIGN_NAME).spef \
+	  --config $(SIGNOFF_CONFIG) --period $(CLOCK_PERIOD) --top-layer $(TOP_SIGNAL_LAYER) \
 	  --supply-layer $(SUPPLY_LAYER) --notch-reach $(NOTCH_REACH) --slew $(VIEW_SLEW) --load $(VIEW_LOAD)
 
 # ----------------------------------------------------------------------------

@@ -2,8 +2,8 @@
 # power.mk : power breakdown and SRAM enable duty
 # ============================================================================
 
-POWER_RUN_DIR      ?= build/signoff/power
-POWER_DIR          ?= build/power/run
+POWER_RUN_DIR      ?= build/signoff/power$(GRADE_SUFFIX)
+POWER_DIR          ?= build/power/run$(GRADE_SUFFIX)
 POWER_NETLIST      ?= $(FLOW)/6_final.v
 POWER_OUT          ?= build/power
 POWER_TOLERANCE     = 0.1
@@ -28,8 +28,8 @@ power_comma        := ,
 power-breakdown:
 	@mkdir -p $(POWER_OUT)
 	@python3 scripts/power_breakdown.py $(POWER_DIR) --netlist $(POWER_NETLIST) \
-	  --limits signoff/$(DESIGN_NAME).limits.toml --tolerance $(POWER_TOLERANCE) \
-	  --csv $(POWER_OUT)/power_breakdown.csv
+	  --limits $(SIGNOFF_LIMITS) --tolerance $(POWER_TOLERANCE) \
+	  --csv $(POWER_OUT)/power_breakdown$(GRADE_SUFFIX).csv
 
 # Each SRAM clock pin against its enable in the power check's activity
 sram-clock-activity:

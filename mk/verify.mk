@@ -2,7 +2,6 @@
 # verify.mk : simulation, sign-off and continuous integration targets
 # ============================================================================
 
-SIGNOFF_CONFIG  := signoff/bluebottle_mcf.toml
 SIGNOFF_OUT     := build/signoff
 UNIT_BENCHES    := $(patsubst tests/unit/%_tb.sv,%,$(wildcard tests/unit/*_tb.sv))
 
@@ -19,7 +18,7 @@ units:
 # ----------------------------------------------------------------------------
 
 # The function group needs only the sources, so CI runs it on every landing.
-.PHONY: signoff-function signoff-early signoff-timing signoff signoff-checks
+.PHONY: signoff-function signoff-early signoff-timing signoff signoff-checks print-signoff-config
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
@@ -27,20 +26,46 @@ signoff-early: $(FLOW)/2_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/2_place.def
 
 signoff-timing:
-	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out $(SIGNOFF_OUT)/timing
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out $(SIGNOFF_OUT)/timing$(GRADE_SUFFIX)
 
-# The power check alone comes first, so that the whole run's planted fault
-# in the power table finds a folder to plant it in. Then the whole run,
-# recorded in runs/signoff.csv, and the project's own checks on the same
-# layout. Every check runs, whatever failed before it.
+# The layout is signed off once for each speed grade. Each grade's power
+# check alone comes first, so that the whole run's planted fault in the power
+# table finds a folder to plant it in. Then each grade's whole run, recorded
+# in runs/signoff.csv under the configuration's name, and the project's own
+# checks on the same layout: all of them under the 1.475 GHz grade, and again
+# those that read the period or the constraints under the 1.6 GHz grade.
+# Every check runs, whatever failed before it.
 signoff: final gds views
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-power || status=1; \
-	signoff run $(SIGNOFF_CONFIG) --record $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
+	for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory signoff-power GRADE=$$grade || status=1; \
+	done; \
+	for grade in $(GRADES); do \
+	  signoff run $$($(MAKE) -s --no-print-directory print-signoff-config GRADE=$$grade) --record $(SIGNOFF_FLAGS) \
+	    || status=1; \
+	done; \
+	for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory -k signoff-checks GRADE=$$grade || status=1; \
+	done; \
 	exit $$status
 
-signoff-checks: checks bench-poppy bench-poppy-random power-breakdown sram-clock-activity sram-duty
+# The release bars, each grade in turn
+.PHONY: release
+release:
+	@status=0; \
+	for grade in $(GRADES); do \
+	  signoff run $$($(MAKE) -s --no-print-directory print-signoff-config GRADE=$$grade) --release $(SIGNOFF_FLAGS) \
+	    || status=1; \
+	done; \
+	exit $$status
+
+print-signoff-config:
+	@echo $(SIGNOFF_CONFIG)
+
+GRADE_CHECKS_1475 = checks bench-poppy bench-poppy-random power-breakdown sram-clock-activity sram-duty
+GRADE_CHECKS_1600 = check-views check-sram-clocks power-breakdown sram-clock-activity
+
+signoff-checks: $(GRADE_CHECKS_$(GRADE))
 
 # ----------------------------------------------------------------------------
 # Continuous integration
