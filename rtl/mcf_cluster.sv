@@ -299,12 +299,12 @@ module mcf_cluster
     assign quadrant_weight[quadrant] = weight;
   end
 
+  logic seed_issue_next;
+
+  assign seed_issue_next = !reset && beat_valid && beat_last;
+
   always_ff @(posedge clk) begin
-    if (reset) begin
-      seed_issue <= 1'b0;
-    end else begin
-      seed_issue <= beat_valid && beat_last;
-    end
+    seed_issue <= seed_issue_next;
   end
 
   // ----------------------------------------------------------------------------
@@ -313,6 +313,7 @@ module mcf_cluster
 
   logic [DIVIDE_LATENCY-1:0] divide_seed;
   logic [7:0]                divide_busy;
+  logic [7:0]                divide_busy_next;
   logic [7:0]                divide_done;
   logic                      divide_start;
   logic                      final_pending;
@@ -335,16 +336,35 @@ module mcf_cluster
   assign seeds_ready  = divide_seed[DIVIDE_LATENCY-1];
   assign desc_valid   = final_running && divide_done[0];
 
+  logic       final_pending_next;
+  logic       final_issue_next;
+  logic       divide_start_next;
+  logic [7:0] divider_start;
+  logic [7:0] divider_seed;
+  logic [3:0] divisor_seed;
+
+  assign final_pending_next = !reset && (snapshot_take || final_abort || (final_pending && !final_issue));
+  assign final_issue_next   = final_pending_next && !seed_issue_next && !divide_busy_next[0];
+  assign divide_start_next  = seed_issue_next || final_issue_next;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       divide_seed   <= '0;
-      final_pending <= 1'b0;
       final_running <= 1'b0;
     end else begin
       divide_seed   <= {divide_seed[DIVIDE_LATENCY-2:0], seed_issue};
-      final_pending <= snapshot_take || final_abort || (final_pending && !final_issue);
       final_running <= final_issue || (final_running && !divide_done[0] && !seed_issue);
     end
+  end
+
+  // The start and the operand select are decoded a cycle early into a copy
+  // per divider, because one register cannot drive all eight dividers'
+  // operand muxes within the cycle.
+  always_ff @(posedge clk) begin
+    final_pending <= final_pending_next;
+    divider_start <= {8{divide_start_next}};
+    divider_seed  <= {8{seed_issue_next}};
+    divisor_seed  <= {4{seed_issue_next}};
   end
 
   // ----------------------------------------------------------------------------
@@ -797,18 +817,19 @@ module mcf_cluster
     logic        [16:0] divisor;
 
     // An empty cluster divides by zero; its result is replaced by the seed
-    assign numerator_x = seed_issue ? 32'(quadrant_sum_x[cluster]) : snapshot_x[cluster];
-    assign numerator_y = seed_issue ? 32'(quadrant_sum_y[cluster]) : snapshot_y[cluster];
-    assign divisor     = seed_issue ? 17'(quadrant_weight[cluster]) : snapshot_weight[cluster];
+    assign numerator_x = divider_seed[2 * cluster] ? 32'(quadrant_sum_x[cluster]) : snapshot_x[cluster];
+    assign numerator_y = divider_seed[2 * cluster + 1] ? 32'(quadrant_sum_y[cluster]) : snapshot_y[cluster];
+    assign divisor     = divisor_seed[cluster] ? 17'(quadrant_weight[cluster]) : snapshot_weight[cluster];
 
     mcf_divider u_divide_x (
       .clk         (clk),
       .reset       (reset),
       .test_enable (test_enable),
-      .start       (divide_start),
+      .start       (divider_start[2 * cluster]),
       .numerator   (numerator_x),
       .divisor     (divisor),
       .busy        (divide_busy[2 * cluster]),
+      .busy_next   (divide_busy_next[2 * cluster]),
       .done        (divide_done[2 * cluster]),
       .quotient    (quotient[2 * cluster])
     );
@@ -817,10 +838,11 @@ module mcf_cluster
       .clk         (clk),
       .reset       (reset),
       .test_enable (test_enable),
-      .start       (divide_start),
+      .start       (divider_start[2 * cluster + 1]),
       .numerator   (numerator_y),
       .divisor     (divisor),
       .busy        (divide_busy[2 * cluster + 1]),
+      .busy_next   (divide_busy_next[2 * cluster + 1]),
       .done        (divide_done[2 * cluster + 1]),
       .quotient    (quotient[2 * cluster + 1])
     );

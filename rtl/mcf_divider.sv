@@ -10,6 +10,7 @@ module mcf_divider (
   input  logic signed [31:0] numerator,
   input  logic        [16:0] divisor,
   output logic               busy,
+  output logic               busy_next,
   output logic               done,
   output logic signed [15:0] quotient
 );
@@ -44,7 +45,8 @@ module mcf_divider (
   // A start while busy abandons the running division and takes the new one.
   logic [3:0] remaining;
 
-  assign busy = remaining != '0;
+  assign busy      = remaining != '0;
+  assign busy_next = !reset && (start || remaining > 4'd1);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -61,50 +63,50 @@ module mcf_divider (
   end
 
   // ----------------------------------------------------------------------------
-  // Restoring division
+  // Restoring division, radix 4
   // ----------------------------------------------------------------------------
 
-  // One step shifts the next dividend bit into the remainder and the new
-  // quotient bit into the bottom of the same word.
-  function automatic logic [33:0] divide_step(
-    input logic [17:0] remainder_value,
-    input logic [15:0] shift_value,
-    input logic [16:0] divisor_value
-  );
-    logic [18:0] shifted;
-    logic [18:0] difference;
-
-    // The difference lies between -2d and 2d, so 19 bits hold its sign
-    shifted    = {remainder_value, shift_value[15]};
-    difference = shifted - {1'b0, divisor_value, 1'b0};
-    if (difference[18]) begin
-      divide_step = {shifted[17:0], shift_value[14:0], 1'b0};
-    end else begin
-      divide_step = {difference[17:0], shift_value[14:0], 1'b1};
-    end
-  endfunction
-
+  // Both bits of a cycle come from one step: the remainder with the next
+  // two dividend bits is compared with 2d, 4d and 6d at once, rather than
+  // with 2d twice in a chain. The remainder stays below 2d, so the word
+  // stays below 8d and the step gives the two restoring steps' bits.
   logic        divide_clk;
   logic [17:0] remainder;
   logic [15:0] shift_bits;
   logic [16:0] stage_divisor;
+  logic [18:0] triple_divisor;
   logic        negate;
+  logic        zero_result;
+  logic [19:0] step_word;
+  logic [20:0] less_two;
+  logic [20:0] less_four;
+  logic [20:0] less_six;
+  logic [1:0]  step_bits;
+  logic [17:0] step_remainder;
   logic [33:0] cycle_word;
 
-  for (genvar step = 0; step < CYCLE_STEPS; step++) begin : g_step
-    logic [33:0] step_in;
-    logic [33:0] step_out;
+  assign step_word = {remainder, shift_bits[15:14]};
+  assign less_two  = 21'(step_word) - 21'({stage_divisor, 1'b0});
+  assign less_four = 21'(step_word) - 21'({stage_divisor, 2'b00});
+  assign less_six  = 21'(step_word) - 21'({triple_divisor, 1'b0});
 
-    if (step == 0) begin : g_from_register
-      assign step_in = {remainder, shift_bits};
-    end else begin : g_from_step
-      assign step_in = g_step[step - 1].step_out;
+  always_comb begin
+    if (!less_six[20]) begin
+      step_bits      = 2'd3;
+      step_remainder = less_six[17:0];
+    end else if (!less_four[20]) begin
+      step_bits      = 2'd2;
+      step_remainder = less_four[17:0];
+    end else if (!less_two[20]) begin
+      step_bits      = 2'd1;
+      step_remainder = less_two[17:0];
+    end else begin
+      step_bits      = 2'd0;
+      step_remainder = step_word[17:0];
     end
-
-    assign step_out = divide_step(step_in[33:16], step_in[15:0], stage_divisor);
   end
 
-  assign cycle_word = g_step[CYCLE_STEPS - 1].step_out;
+  assign cycle_word = {step_remainder, shift_bits[13:0], step_bits};
 
   mcf_clock_gate u_divide_gate (
     .clk         (clk),
@@ -113,19 +115,24 @@ module mcf_divider (
     .gated_clk   (divide_clk)
   );
 
+  // A zero result is flagged at the start and forced at the output, so the
+  // dividend's sign does not select all 34 bits of the start word. The
+  // division that runs meanwhile is discarded.
   always_ff @(posedge divide_clk) begin
     if (start) begin
-      remainder     <= dividend_zero ? 18'd0 : {1'b0, dividend_sum[32:16]};
-      shift_bits    <= dividend_zero ? 16'd0 : dividend_sum[15:0];
-      stage_divisor <= divisor;
-      negate        <= negative && !dividend_zero;
+      remainder      <= {1'b0, dividend_sum[32:16]};
+      shift_bits     <= dividend_sum[15:0];
+      stage_divisor  <= divisor;
+      triple_divisor <= 19'(divisor) + {1'b0, divisor, 1'b0};
+      negate         <= negative && !dividend_zero;
+      zero_result    <= dividend_zero;
     end else begin
-      remainder     <= cycle_word[33:16];
-      shift_bits    <= cycle_word[15:0];
+      remainder      <= cycle_word[33:16];
+      shift_bits     <= cycle_word[15:0];
     end
   end
 
-  assign quotient = {16{negate}} ^ shift_bits;
+  assign quotient = zero_result ? 16'd0 : {16{negate}} ^ shift_bits;
 
   // ----------------------------------------------------------------------------
   // Assertions
@@ -147,7 +154,44 @@ module mcf_divider (
   // it moves.
   gate_closed_when_idle : assert property (
     @(posedge clk) disable iff (reset !== 1'b0 || !reset_defined)
-    !(start || busy || reset) |=> $stable({remainder, shift_bits, stage_divisor, negate})
+    !(start || busy || reset) |=> $stable({remainder, shift_bits, stage_divisor, triple_divisor, negate, zero_result})
+  );
+
+  // Two restoring steps of one bit, as the reference for the radix-4 step
+  function automatic logic [33:0] divide_step(
+    input logic [17:0] remainder_value,
+    input logic [15:0] shift_value,
+    input logic [16:0] divisor_value
+  );
+    logic [18:0] shifted;
+    logic [18:0] difference;
+
+    shifted    = {remainder_value, shift_value[15]};
+    difference = shifted - {1'b0, divisor_value, 1'b0};
+    if (difference[18]) begin
+      divide_step = {shifted[17:0], shift_value[14:0], 1'b0};
+    end else begin
+      divide_step = {difference[17:0], shift_value[14:0], 1'b1};
+    end
+  endfunction
+
+  logic [33:0] first_step;
+  logic [33:0] second_step;
+
+  assign first_step  = divide_step(remainder, shift_bits, stage_divisor);
+  assign second_step = divide_step(first_step[33:16], first_step[15:0], stage_divisor);
+
+  triple_held       : assert property (
+    @(posedge clk) disable iff (reset !== 1'b0 || !reset_defined)
+    busy |-> triple_divisor == 19'(stage_divisor) * 19'd3
+  );
+  radix_four_step   : assert property (
+    @(posedge clk) disable iff (reset !== 1'b0 || !reset_defined)
+    busy && !zero_result |-> cycle_word == second_step
+  );
+  busy_next_matches : assert property (
+    @(posedge clk) disable iff (reset !== 1'b0 || !reset_defined)
+    1'b1 |=> busy == $past(busy_next)
   );
 `endif
 

@@ -13,6 +13,8 @@ module mcf_divider_tb;
   logic signed [31:0] numerator = '0;
   logic        [16:0] divisor = 17'd1;
   logic               busy;
+  logic               busy_next;
+  logic               busy_next_seen;
   logic               done;
   logic signed [15:0] quotient;
 
@@ -24,6 +26,7 @@ module mcf_divider_tb;
     .numerator   (numerator),
     .divisor     (divisor),
     .busy        (busy),
+    .busy_next   (busy_next),
     .done        (done),
     .quotient    (quotient)
   );
@@ -99,6 +102,11 @@ module mcf_divider_tb;
     errors++;
   endtask
 
+  // The early busy must hold what busy shows after the edge
+  always @(posedge clk) begin
+    busy_next_seen <= busy_next;
+  end
+
   always @(negedge clk) begin
     logic signed [31:0] value;
     logic        [16:0] weight;
@@ -117,6 +125,9 @@ module mcf_divider_tb;
     end
     if (busy != (due > cycle)) begin
       fail($sformatf("busy %0b", busy));
+    end
+    if (cycle > 1 && busy != busy_next_seen) begin
+      fail($sformatf("busy %0b, early busy %0b", busy, busy_next_seen));
     end
 
     reset = cycle < 4;
