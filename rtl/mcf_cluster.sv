@@ -558,13 +558,17 @@ module mcf_cluster
   end
 
   // ----------------------------------------------------------------------------
-  // Pass 2: distances
+  // Pass 2: absolute differences
   // ----------------------------------------------------------------------------
 
+  // The two differences of a seed are kept apart, and their sum is left to
+  // the compares of the next stage. The sum's carry chain would otherwise
+  // follow the subtraction within this cycle.
   logic                          pass2_c_valid;
   logic                          pass2_c_first;
   logic                          pass2_c_last;
-  logic [LANES-1:0][3:0][16:0]   distance;
+  logic [LANES-1:0][3:0][15:0]   difference_x;
+  logic [LANES-1:0][3:0][15:0]   difference_y;
   logic [LANES-1:0][15:0]        lane_c_x;
   logic [LANES-1:0][15:0]        lane_c_y;
   logic [LANES-1:0][7:0]         lane_c_depth;
@@ -577,6 +581,7 @@ module mcf_cluster
     end
   end
 
+  // A difference of two 16-bit values is below 2^16 in magnitude
   always_ff @(posedge clk) begin
     pass2_c_first <= pass2_b_first;
     pass2_c_last  <= pass2_b_last;
@@ -585,8 +590,8 @@ module mcf_cluster
     lane_c_depth  <= lane_depth;
     for (int lane = 0; lane < LANES; lane++) begin
       for (int cluster = 0; cluster < 4; cluster++) begin
-        distance[lane][cluster] <= absolute_difference(lane_x[lane], seed_x[lane][cluster])
-                                 + absolute_difference(lane_y[lane], seed_y[lane][cluster]);
+        difference_x[lane][cluster] <= 16'(absolute_difference(lane_x[lane], seed_x[lane][cluster]));
+        difference_y[lane][cluster] <= 16'(absolute_difference(lane_y[lane], seed_y[lane][cluster]));
       end
     end
   end
@@ -598,28 +603,53 @@ module mcf_cluster
   logic                          pass2_d_valid;
   logic                          pass2_d_first;
   logic                          pass2_d_last;
-  logic [LANES-1:0][1:0]         nearest;
-  logic [LANES-1:0][1:0]         lane_nearest;
+  logic [LANES-1:0][3:0]         nearest;
+  logic [LANES-1:0][3:0]         lane_member;
+  logic [LANES-1:0][3:0]         lane_member_x;
+  logic [LANES-1:0][3:0]         lane_member_y;
   logic [LANES-1:0][43:0]        lane_product_x;
   logic [LANES-1:0][43:0]        lane_product_y;
   logic [LANES-1:0][8:0]         lane_weight;
 
-  // Equal distances go to the lower cluster
+  // Whether seed i is at most as far as seed j, from the sign of
+  // dj - di with both distances still as two differences
+  function automatic logic not_farther(
+    input logic [15:0] near_x,
+    input logic [15:0] near_y,
+    input logic [15:0] far_x,
+    input logic [15:0] far_y
+  );
+    logic [17:0] margin;
+
+    margin      = 18'(far_x) + 18'(far_y) - 18'(near_x) - 18'(near_y);
+    not_farther = !margin[17];
+  endfunction
+
+  // All six pairs are compared at once. Equal distances go to the lower
+  // cluster, so the nearest seed is one-hot.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      logic [16:0] lower_distance;
-      logic [16:0] upper_distance;
-      logic        lower_pick;
-      logic        upper_pick;
+      logic [3:0][3:0] wins;
 
-      lower_pick     = distance[lane][1] < distance[lane][0];
-      upper_pick     = distance[lane][3] < distance[lane][2];
-      lower_distance = lower_pick ? distance[lane][1] : distance[lane][0];
-      upper_distance = upper_pick ? distance[lane][3] : distance[lane][2];
-      if (upper_distance < lower_distance) begin
-        nearest[lane] = {1'b1, upper_pick};
-      end else begin
-        nearest[lane] = {1'b0, lower_pick};
+      for (int first = 0; first < 4; first++) begin
+        for (int second = 0; second < 4; second++) begin
+          wins[first][second] = 1'b0;
+        end
+      end
+      for (int first = 0; first < 4; first++) begin
+        for (int second = first + 1; second < 4; second++) begin
+          wins[first][second] = not_farther(difference_x[lane][first], difference_y[lane][first],
+                                            difference_x[lane][second], difference_y[lane][second]);
+          wins[second][first] = !wins[first][second];
+        end
+      end
+      for (int cluster = 0; cluster < 4; cluster++) begin
+        nearest[lane][cluster] = 1'b1;
+        for (int other = 0; other < 4; other++) begin
+          if (other != cluster) begin
+            nearest[lane][cluster] = nearest[lane][cluster] && wins[cluster][other];
+          end
+        end
       end
     end
   end
@@ -632,10 +662,14 @@ module mcf_cluster
     end
   end
 
+  // The member bits are copied for the x sums, the y sums and the weights,
+  // to keep each copy's load to one group tree.
   always_ff @(posedge clk) begin
     pass2_d_first <= pass2_c_first;
     pass2_d_last  <= pass2_c_last;
-    lane_nearest  <= nearest;
+    lane_member   <= nearest;
+    lane_member_x <= nearest;
+    lane_member_y <= nearest;
     for (int lane = 0; lane < LANES; lane++) begin
       lane_product_x[lane] <= offset_product(lane_c_depth[lane], lane_c_x[lane]);
       lane_product_y[lane] <= offset_product(lane_c_depth[lane], lane_c_y[lane]);
@@ -701,12 +735,16 @@ module mcf_cluster
 
   for (genvar cluster = 0; cluster < 4; cluster++) begin : g_group
     logic [LANES-1:0] member;
+    logic [LANES-1:0] member_x;
+    logic [LANES-1:0] member_y;
     logic [10:0]      weight;
 
     always_comb begin
       weight = '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        member[lane] = lane_nearest[lane] == cluster;
+        member[lane]   = lane_member[lane][cluster];
+        member_x[lane] = lane_member_x[lane][cluster];
+        member_y[lane] = lane_member_y[lane][cluster];
         if (member[lane]) begin
           weight = weight + 11'(lane_weight[lane]);
         end
@@ -714,8 +752,8 @@ module mcf_cluster
     end
 
     always_ff @(posedge group_clk) begin
-      group_sum_x[cluster]  <= group_words(lane_product_x, member);
-      group_sum_y[cluster]  <= group_words(lane_product_y, member);
+      group_sum_x[cluster]  <= group_words(lane_product_x, member_x);
+      group_sum_y[cluster]  <= group_words(lane_product_y, member_y);
       group_weight[cluster] <= weight;
       group_hit[cluster]    <= |member;
     end
@@ -753,10 +791,21 @@ module mcf_cluster
     logic [31:0] base_x;
     logic [31:0] base_y;
     logic [16:0] base_weight;
+    logic        first_x;
+    logic        first_y;
+    logic        first_weight;
 
-    assign base_x      = pass2_e_first ? 32'd0 : sum_x;
-    assign base_y      = pass2_e_first ? 32'd0 : sum_y;
-    assign base_weight = pass2_e_first ? 17'd0 : weight;
+    // Copies of pass2_e_first, one for each sum, so that no single
+    // register clears all twelve accumulators
+    always_ff @(posedge clk) begin
+      first_x      <= pass2_d_first;
+      first_y      <= pass2_d_first;
+      first_weight <= pass2_d_first;
+    end
+
+    assign base_x      = first_x ? 32'd0 : sum_x;
+    assign base_y      = first_y ? 32'd0 : sum_y;
+    assign base_weight = first_weight ? 17'd0 : weight;
 
     mcf_clock_gate u_gate (
       .clk         (clk),
@@ -937,6 +986,44 @@ module mcf_cluster
     tile_clock_idle    : assert property (@(posedge g_tile[tile].u_tile.ram_clk) disable iff (test_enable !== 1'b0 || reset !== 1'b0 || !reset_defined)
                                           g_tile[tile].tile_write || g_tile[tile].tile_read);
   end
+
+  // Copies and precomputed selects against the signals that they replace
+  divider_copies      : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_defined)
+                                         divider_start == {8{divide_start}} && divider_seed == {8{seed_issue}}
+                                         && divisor_seed == {4{seed_issue}});
+  member_copies       : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_defined)
+                                         lane_member_x === lane_member && lane_member_y === lane_member);
+
+  for (genvar cluster = 0; cluster < 4; cluster++) begin : g_first_check
+    first_copies : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_defined)
+                                    g_cluster[cluster].first_x === pass2_e_first
+                                    && g_cluster[cluster].first_y === pass2_e_first
+                                    && g_cluster[cluster].first_weight === pass2_e_first);
+  end
+
+  // The one-hot member against the argmin of the summed distances, lower
+  // cluster on ties
+  logic [LANES-1:0][3:0] member_reference;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [16:0] best_distance;
+      logic [16:0] distance;
+
+      member_reference[lane] <= 4'd1;
+      best_distance          = 17'(difference_x[lane][0]) + 17'(difference_y[lane][0]);
+      for (int cluster = 1; cluster < 4; cluster++) begin
+        distance = 17'(difference_x[lane][cluster]) + 17'(difference_y[lane][cluster]);
+        if (distance < best_distance) begin
+          best_distance          = distance;
+          member_reference[lane] <= 4'd1 << cluster;
+        end
+      end
+    end
+  end
+
+  member_is_nearest   : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_defined)
+                                         pass2_d_valid |-> lane_member == member_reference);
 
   pass2_one_block     : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_defined) !(pass2_start && pass2_active));
   dividers_in_step    : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_defined)
