@@ -172,16 +172,21 @@ module mcf_hint_in
   logic [15:0] block_y;
   logic [7:0]  block_reference;
   logic [15:0] block_sequence;
+  logic [3:0]  luma_slot;
   logic        framing_error;
 
-  // The sequence number starts one below zero, so the first block takes 0
+  // The sequence number starts one below zero, so the first block takes 0.
+  // The luma banks' write address takes a copy of its slot bits of its own,
+  // placed by the banks rather than beside the header registers.
   always_ff @(posedge clk) begin
     if (reset) begin
       block_sequence <= '1;
+      luma_slot      <= '1;
       framing_error  <= 1'b0;
     end else if (pixel_accept) begin
       if (block_start) begin
         block_sequence <= block_sequence + 16'd1;
+        luma_slot      <= luma_slot + 4'd1;
         framing_error  <= boundary_last;
       end else begin
         framing_error  <= framing_error || (boundary_last != (beat_index == 6'd63));
@@ -252,7 +257,7 @@ module mcf_hint_in
   assign luma_write_beat_next = beat_index;
 
   assign luma_write           = pixel_valid;
-  assign luma_write_slot      = block_sequence[3:0];
+  assign luma_write_slot      = luma_slot;
   assign luma_write_beat      = pixel_beat;
 
   always_comb begin
@@ -318,6 +323,7 @@ module mcf_hint_in
 
   release_in_flight : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_defined) slot_release |-> in_flight != '0);
   flight_limit      : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_defined) in_flight <= 5'(BLOCKS_IN_FLIGHT));
+  luma_slot_copy    : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_defined) luma_slot == block_sequence[3:0]);
 `endif
 
 endmodule
