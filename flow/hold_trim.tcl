@@ -6,11 +6,12 @@
 # routed design some input paths carry 40 ps more hold slack at FF than they
 # need while missing setup at SS by a few ps, and a delay cell costs about
 # three times as much at SS as at FF. Each hold cell in a chain that feeds
-# such an endpoint alone is stepped down in size, or to a buffer, while the
-# endpoint's hold slack stays above the hold margin.
+# such an endpoint alone is stepped down in size, to a buffer, and then out
+# of the chain, while the endpoint's hold slack stays above the hold margin.
 # Sign-off read these input paths about 10 ps worse than the flow's own
 # extraction (flow 24: -12.0 ps against -2.3 ps), so both aims carry 10 ps
 # and 5 ps over the flow's margins.
+
 # Hold first, on the extraction that follows the port clock edits
 repair_hold
 
@@ -54,7 +55,47 @@ foreach pin [get_pins -hierarchical */D] {
 }
 puts "Hold trim: [llength $short] endpoints below $setup_aim ps of setup slack"
 
+# A hold cell that is already the smallest is taken out of its chain, and
+# put back if the endpoint's hold falls below the margin.
+proc take_out {inst pin_name} {
+  global block hold_keep
+  set name     [$inst getName]
+  set master   [$inst getMaster]
+  set location [$inst getLocation]
+  set in_net   [[$inst findITerm A] getNet]
+  set out_net  [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach load $loads {
+    $load disconnect
+    $load connect $in_net
+  }
+  odb::dbInst_destroy $inst
+  if {[get_property [get_pins $pin_name] slack_min] >= $hold_keep} {
+    odb::dbNet_destroy $out_net
+    if {[$in_net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$in_net getWire]
+    }
+    return 1
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $in_net
+  [$inst findITerm Y] connect $out_net
+  foreach load $loads {
+    $load disconnect
+    $load connect $out_net
+  }
+  return 0
+}
+
 set stepped 0
+set removed 0
 foreach pin_name $short {
   foreach name [hold_chain $pin_name] {
     set inst [$block findInst $name]
@@ -69,7 +110,13 @@ foreach pin_name $short {
       }
       incr stepped
     }
+    if {[get_property [get_pins $pin_name] slack_max] >= $setup_aim} break
+    if {[step_down [[$inst getMaster] getName]] eq "" && [string match BUF* [[$inst getMaster] getName]]} {
+      if {![take_out $inst $pin_name]} break
+      incr removed
+    }
   }
 }
-puts [format "Hold trim: %d steps, worst setup %.2f ps, worst hold %.2f ps" $stepped \
+global_connect
+puts [format "Hold trim: %d steps, %d cells taken out, worst setup %.2f ps, worst hold %.2f ps" $stepped $removed \
   [worst_slack -max] [worst_slack -min]]
