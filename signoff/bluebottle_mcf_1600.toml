@@ -87,6 +87,10 @@ reason = "the weight uses depth[23:16] alone, and depth[15:0] of pixels 1 to 3 c
 figure = "power_mw"
 max    = 173.0
 
+# The workload run of the bench, with its clock at the grade's period
+[power]
+workload = "+test=workload +seed=2 +period_ns=0.625"
+
 # -----------------------------------------------------------------------------
 # Own checks whose limits follow the period or the constraints, each seen to
 # fail on a planted fault; the others are judged under bluebottle_mcf.toml
