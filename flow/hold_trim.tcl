@@ -62,6 +62,7 @@ proc take_out {inst pin_name} {
   set name     [$inst getName]
   set master   [$inst getMaster]
   set location [$inst getLocation]
+  set orient   [$inst getOrient]
   set in_net   [[$inst findITerm A] getNet]
   set out_net  [[$inst findITerm Y] getNet]
   set loads {}
@@ -83,6 +84,7 @@ proc take_out {inst pin_name} {
     return 1
   }
   set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
   $inst setLocation {*}$location
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $in_net
