@@ -47,6 +47,17 @@ module mcf_sched
     return 16'(biased >>> 2);
   endfunction
 
+  // Slot read with a one-hot select, decoded a cycle ahead
+  function automatic entry_t entry_read(input entry_t [LUMA_SLOTS-1:0] table_in,
+                                        input logic [LUMA_SLOTS-1:0] select);
+    entry_t value;
+    value = '0;
+    for (int index = 0; index < LUMA_SLOTS; index++) begin
+      value = value | (table_in[index] & {$bits(entry_t){select[index]}});
+    end
+    return value;
+  endfunction
+
   // ----------------------------------------------------------------------------
   // Block counts
   // ----------------------------------------------------------------------------
@@ -55,6 +66,7 @@ module mcf_sched
   // block: received, waiting for requests and loaded with patches.
   logic [3:0]   job_slot_q;
   logic [3:0]   request_slot_q;
+  logic [15:0]  request_select_q;
   logic [4:0]   occupancy_q;
   logic [4:0]   waiting_q;
   logic [1:0]   loaded_q;
@@ -62,7 +74,8 @@ module mcf_sched
   logic         requests_done_q;
 
   // A block's last request is counted a cycle after it leaves, so that
-  // preq_ready, which arrives late, reaches no adder.
+  // preq_ready, which arrives late, reaches no adder. The one-hot select
+  // turns with its slot.
   always_ff @(posedge clk) begin
     if (reset) begin
       job_slot_q         <= '0;
@@ -71,9 +84,13 @@ module mcf_sched
       waiting_q          <= '0;
       loaded_q           <= '0;
       requests_done_q    <= 1'b0;
+      request_select_q   <= 16'd1;
     end else begin
       job_slot_q         <= job_slot_q + 4'(job_done);
       request_slot_q     <= request_slot_q + 4'(requests_done_q);
+      if (requests_done_q) begin
+        request_select_q <= {request_select_q[14:0], request_select_q[15]};
+      end
       occupancy_q        <= occupancy_q + 5'(desc_valid) - 5'(job_done);
       waiting_q          <= waiting_q + 5'(desc_valid) - 5'(requests_done_q);
       loaded_q           <= loaded_q + 2'(fill_done) - 2'(job_done);
@@ -126,11 +143,15 @@ module mcf_sched
   logic [11:0]   stage_x_q;
   logic [11:0]   stage_y_q;
   logic [2:0]    request_candidate_q;
+  logic [3:0]    request_pick_q;
   logic          stage_load;
   logic          stage_move;
+  entry_t        request_entry;
+  vector_t       request_mean;
   logic [15:0]   request_sequence;
 
-  assign request_sequence = {entry[request_slot_q].sequence_upper, request_slot_q};
+  assign request_entry    = entry_read(entry, request_select_q);
+  assign request_sequence = {request_entry.sequence_upper, request_slot_q};
   assign stage_move       = stage_valid_q && (!preq_valid || preq_ready);
   assign stage_load       = waiting_q != '0
                             && !(stage_valid_q && stage_candidate_q == 3'd4)
@@ -138,14 +159,25 @@ module mcf_sched
                             && (!stage_valid_q || stage_move);
   assign requests_done    = stage_move && stage_candidate_q == 3'd4;
 
+  // The candidate's mean is picked by a one-hot copy of the candidate count.
+  // Candidate 4 is the zero vector, so its pick is empty.
+  always_comb begin
+    request_mean = '0;
+    for (int candidate = 0; candidate < 4; candidate++) begin
+      request_mean = request_mean | (request_entry.means[candidate] & {$bits(vector_t){request_pick_q[candidate]}});
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       stage_valid_q       <= 1'b0;
       request_candidate_q <= '0;
+      request_pick_q      <= 4'd1;
     end else begin
       stage_valid_q <= stage_load || (stage_valid_q && !stage_move);
       if (stage_load) begin
         request_candidate_q <= request_candidate_q == 3'd4 ? 3'd0 : request_candidate_q + 3'd1;
+        request_pick_q      <= {request_pick_q[2:0], request_candidate_q == 3'd4};
       end
     end
   end
@@ -164,9 +196,9 @@ module mcf_sched
   always_ff @(posedge stage_clk) begin
     if (stage_load) begin
       stage_candidate_q <= request_candidate_q;
-      stage_mean_q      <= request_candidate_q == 3'd4 ? '0 : entry[request_slot_q].means[request_candidate_q[1:0]];
-      stage_x_q         <= entry[request_slot_q].block_x[11:0];
-      stage_y_q         <= entry[request_slot_q].block_y[11:0];
+      stage_mean_q      <= request_mean;
+      stage_x_q         <= request_entry.block_x[11:0];
+      stage_y_q         <= request_entry.block_y[11:0];
     end
   end
 
@@ -193,7 +225,7 @@ module mcf_sched
   always_ff @(posedge clk) begin
     if (stage_move) begin
       preq_data_q <= {request_sequence,
-                      entry[request_slot_q].reference,
+                      request_entry.reference,
                       request_slot_q,
                       request_slot_q[0],
                       stage_candidate_q,
@@ -253,8 +285,36 @@ module mcf_sched
     .gated_clk   (job_clk)
   );
 
+  // Three copies of the slot select each read a third of the entry, so
+  // that no select flop drives the whole register.
+  localparam int ENTRY_BITS = $bits(entry_t);
+  localparam int PART_BITS  = (ENTRY_BITS + 2) / 3;
+
+  logic [2:0][15:0] job_select_q;
+  entry_t [2:0]     job_read;
+  entry_t           job_word;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      job_select_q <= {3{16'd1}};
+    end else if (job_done) begin
+      for (int part = 0; part < 3; part++) begin
+        job_select_q[part] <= {job_select_q[part][14:0], job_select_q[part][15]};
+      end
+    end
+  end
+
+  always_comb begin
+    for (int part = 0; part < 3; part++) begin
+      job_read[part] = entry_read(entry, job_select_q[part]);
+    end
+    for (int index = 0; index < ENTRY_BITS; index++) begin
+      job_word[index] = job_read[index / PART_BITS][index];
+    end
+  end
+
   always_ff @(posedge job_clk) begin
-    job_entry_q <= entry[job_slot_q];
+    job_entry_q <= job_word;
   end
 
   assign job_valid = job_valid_q;
@@ -329,6 +389,15 @@ module mcf_sched
   fill_done_ready : assert property (
     @(posedge clk) disable iff (reset !== 1'b0 || !reset_defined)
     fill_done |-> fill_ready
+  );
+
+  // Selects decoded ahead must match the slots and candidate that they
+  // replace.
+  select_match : assert property (
+    @(posedge clk) disable iff (reset !== 1'b0 || !reset_defined)
+    job_select_q == {3{16'd1 << job_slot_q}}
+    && request_select_q == 16'd1 << request_slot_q
+    && request_pick_q == (request_candidate_q == 3'd4 ? 4'd0 : 4'd1 << request_candidate_q[1:0])
   );
 `endif
 
