@@ -160,7 +160,11 @@ takes its seed as its mean.
 
 The scheduler issues a block's first request three cycles after its
 descriptor and one request a cycle after that. Requests run ahead of the
-patches by as many blocks as the queue holds. The patch sets alternate by
+patches by as many blocks as the queue holds. The request stage moves on
+whenever the skid register behind it is empty, and a request that leaves
+the stage while ``preq_ready`` is low waits there. ``preq_ready`` therefore
+loads only the port and skid registers, and with the port always ready the
+requests leave in the same cycles as without the skid register. The patch sets alternate by
 block, and the set of block n + 2 is filled only after the search of block n
 has ended, so the filling set is only written and the active set only read.
 
@@ -270,7 +274,7 @@ Gate                                                        Count  Clocks
 ``u_hint_in.u_config_gate``                                 1      configuration registers (72 flops)
 ``u_hint_in.u_block_gate``                                  1      block position (40 flops)
 ``u_cluster.u_header_gate``                                 1      descriptor headers (114 flops)
-``u_sched.u_stage_gate``                                    1      request stage (59 flops)
+``u_sched.u_stage_gate``                                    1      request stage (59 flops) and skid (64)
 ``u_search.u_result_gate``                                  1      result fields (217 flops)
 ``u_result_out.u_queue_gate``                               1      result queue (384 flops)
 Hint tile wrappers, ``u_clock_gate``                        2      ``clk`` of the hint tiles
@@ -279,7 +283,8 @@ Luma bank wrappers, ``u_write_gate`` and ``u_read_gate``    16     ``wclk`` and 
 ==========================================================  =====  ==========================================
 
 The last six register gates were added in release 1.1 on groups that hold
-their value in most cycles of the workload run, 886 flops in all. Every
+their value in most cycles of the workload run, 886 flops in all. Release
+1.2 puts the request skid register behind the request stage's gate. Every
 load condition stays behind its gate, so each register holds the same value
 in every cycle as before. Each register gate's enable is ORed with the
 unit's reset, so a synchronous reset reaches the registers behind a closed

@@ -73,9 +73,8 @@ module mcf_sched
   logic         requests_done;
   logic         requests_done_q;
 
-  // A block's last request is counted a cycle after it leaves, so that
-  // preq_ready, which arrives late, reaches no adder. The one-hot select
-  // turns with its slot.
+  // A block's last request is counted a cycle after it leaves the stage.
+  // The one-hot select turns with its slot.
   always_ff @(posedge clk) begin
     if (reset) begin
       job_slot_q         <= '0;
@@ -136,7 +135,9 @@ module mcf_sched
 
   // One candidate a cycle leaves the queue here, and the origin is added on
   // the way to the port. The next block's first candidate waits until the
-  // last one of this block has moved on and been counted.
+  // last one of this block has moved on and been counted. The stage moves
+  // whenever the skid register is empty, so preq_ready reaches no register
+  // of this stage.
   logic          stage_valid_q;
   logic [2:0]    stage_candidate_q;
   vector_t       stage_mean_q;
@@ -146,13 +147,14 @@ module mcf_sched
   logic [3:0]    request_pick_q;
   logic          stage_load;
   logic          stage_move;
+  logic          skid_valid_q;
   entry_t        request_entry;
   vector_t       request_mean;
   logic [15:0]   request_sequence;
 
   assign request_entry    = entry_read(entry, request_select_q);
   assign request_sequence = {request_entry.sequence_upper, request_slot_q};
-  assign stage_move       = stage_valid_q && (!preq_valid || preq_ready);
+  assign stage_move       = stage_valid_q && !skid_valid_q;
   assign stage_load       = waiting_q != '0
                             && !(stage_valid_q && stage_candidate_q == 3'd4)
                             && !requests_done_q
@@ -182,8 +184,7 @@ module mcf_sched
     end
   end
 
-  // A load needs a waiting block, so the gate opens on that count alone and
-  // the late preq_ready stays out of its enable.
+  // A load needs a waiting block, so the gate opens on that count alone.
   logic stage_clk;
 
   mcf_clock_gate u_stage_gate (
@@ -206,31 +207,55 @@ module mcf_sched
   // Request port
   // ----------------------------------------------------------------------------
 
+  // A request that leaves the stage while the port is stalled waits in the
+  // skid register. preq_ready then loads only the port and skid registers.
   logic                   preq_valid_q;
   logic [PREQ_WIDTH-1:0]  preq_data_q;
+  logic [PREQ_WIDTH-1:0]  skid_data_q;
+  logic [PREQ_WIDTH-1:0]  request_word;
   logic [15:0]            origin_x;
   logic [15:0]            origin_y;
 
-  assign origin_x = {stage_x_q, 4'd0} + integer_pel(stage_mean_q.x) - 16'd1;
-  assign origin_y = {stage_y_q, 4'd0} + integer_pel(stage_mean_q.y) - 16'd1;
+  assign origin_x     = {stage_x_q, 4'd0} + integer_pel(stage_mean_q.x) - 16'd1;
+  assign origin_y     = {stage_y_q, 4'd0} + integer_pel(stage_mean_q.y) - 16'd1;
+  assign request_word = {request_sequence,
+                         request_entry.reference,
+                         request_slot_q,
+                         request_slot_q[0],
+                         stage_candidate_q,
+                         origin_y,
+                         origin_x};
 
   always_ff @(posedge clk) begin
     if (reset) begin
       preq_valid_q <= 1'b0;
+      skid_valid_q <= 1'b0;
     end else begin
-      preq_valid_q <= stage_move || (preq_valid_q && !preq_ready);
+      preq_valid_q <= stage_move || skid_valid_q || (preq_valid_q && !preq_ready);
+      skid_valid_q <= !preq_ready && (skid_valid_q || (stage_move && preq_valid_q));
     end
   end
 
+  // The port register takes the new word, the skid word or its own, and
+  // preq_ready only forms the three selects from registered states.
+  logic take_word;
+  logic take_skid;
+  logic keep_word;
+
+  assign take_word = preq_ready ? !skid_valid_q : !preq_valid_q;
+  assign take_skid = preq_ready && skid_valid_q;
+  assign keep_word = !preq_ready && preq_valid_q;
+
   always_ff @(posedge clk) begin
+    preq_data_q <= ({PREQ_WIDTH{take_word}} & request_word)
+                   | ({PREQ_WIDTH{take_skid}} & skid_data_q)
+                   | ({PREQ_WIDTH{keep_word}} & preq_data_q);
+  end
+
+  // The skid register loads with every move, which needs a waiting block.
+  always_ff @(posedge stage_clk) begin
     if (stage_move) begin
-      preq_data_q <= {request_sequence,
-                      request_entry.reference,
-                      request_slot_q,
-                      request_slot_q[0],
-                      stage_candidate_q,
-                      origin_y,
-                      origin_x};
+      skid_data_q <= request_word;
     end
   end
 
@@ -398,6 +423,18 @@ module mcf_sched
     job_select_q == {3{16'd1 << job_slot_q}}
     && request_select_q == 16'd1 << request_slot_q
     && request_pick_q == (request_candidate_q == 3'd4 ? 4'd0 : 4'd1 << request_candidate_q[1:0])
+  );
+
+  // The skid register fills only behind a stalled request, and its clock
+  // runs while a block waits.
+  skid_behind_port : assert property (
+    @(posedge clk) disable iff (reset !== 1'b0 || !reset_defined)
+    skid_valid_q |-> preq_valid_q
+  );
+
+  stage_clock_open : assert property (
+    @(posedge clk) disable iff (reset !== 1'b0 || !reset_defined)
+    stage_valid_q |-> waiting_q != '0
   );
 `endif
 
