@@ -47,6 +47,43 @@ module mcf_sched
     return 16'(biased >>> 2);
   endfunction
 
+  // Sum with a carry-in, by a prefix of generate and propagate bits
+  function automatic logic [11:0] prefix_sum(input logic [11:0] left, input logic [11:0] right,
+                                             input logic carry_in);
+    logic [11:0] propagate_bits;
+    logic [11:0] group_generate;
+    logic [11:0] group_propagate;
+    logic [11:0] carry;
+    propagate_bits  = left ^ right;
+    group_generate  = left & right;
+    group_propagate = propagate_bits;
+    for (int span = 1; span < 12; span = span * 2) begin
+      for (int index = 11; index >= span; index--) begin
+        group_generate[index]  = group_generate[index] || (group_propagate[index] && group_generate[index - span]);
+        group_propagate[index] = group_propagate[index] && group_propagate[index - span];
+      end
+    end
+    carry = {group_generate[10:0] | (group_propagate[10:0] & {11{carry_in}}), carry_in};
+    return propagate_bits ^ carry;
+  endfunction
+
+  // Patch origin 16 block + I(mean) - 1. The low four bits depend on the
+  // mean alone, and they borrow from the block position only when the
+  // rounding adds nothing and the floor's low bits are zero. The upper
+  // bits are block + high - 1 in carry-save form, and the borrow's absence
+  // is the carry-in, which enters the prefix last.
+  function automatic logic [15:0] origin(input logic [11:0] block, input logic [15:0] mean);
+    logic        round;
+    logic        borrow;
+    logic [3:0]  low;
+    logic [11:0] high;
+    round  = mean[1] && (mean[0] || !mean[15]);
+    low    = mean[5:2] - 4'(!round);
+    borrow = !round && mean[5:2] == 4'd0;
+    high   = {{2{mean[15]}}, mean[15:6]};
+    return {prefix_sum(~(block ^ high), {block[10:0] | high[10:0], 1'b0}, !borrow), low};
+  endfunction
+
   // Slot read with a one-hot select, decoded a cycle ahead
   function automatic entry_t entry_read(input entry_t [LUMA_SLOTS-1:0] table_in,
                                         input logic [LUMA_SLOTS-1:0] select);
@@ -216,8 +253,8 @@ module mcf_sched
   logic [15:0]            origin_x;
   logic [15:0]            origin_y;
 
-  assign origin_x     = {stage_x_q, 4'd0} + integer_pel(stage_mean_q.x) - 16'd1;
-  assign origin_y     = {stage_y_q, 4'd0} + integer_pel(stage_mean_q.y) - 16'd1;
+  assign origin_x     = origin(stage_x_q, stage_mean_q.x);
+  assign origin_y     = origin(stage_y_q, stage_mean_q.y);
   assign request_word = {request_sequence,
                          request_entry.reference,
                          request_slot_q,
@@ -417,12 +454,18 @@ module mcf_sched
   );
 
   // Selects decoded ahead must match the slots and candidate that they
-  // replace.
+  // replace, and the split origin must equal the plain sum.
   select_match : assert property (
     @(posedge clk) disable iff (reset !== 1'b0 || !reset_defined)
     job_select_q == {3{16'd1 << job_slot_q}}
     && request_select_q == 16'd1 << request_slot_q
     && request_pick_q == (request_candidate_q == 3'd4 ? 4'd0 : 4'd1 << request_candidate_q[1:0])
+  );
+
+  origin_match : assert property (
+    @(posedge clk) disable iff (reset !== 1'b0 || !reset_defined)
+    stage_valid_q |-> origin_x == {stage_x_q, 4'd0} + integer_pel(stage_mean_q.x) - 16'd1
+                      && origin_y == {stage_y_q, 4'd0} + integer_pel(stage_mean_q.y) - 16'd1
   );
 
   // The skid register fills only behind a stalled request, and its clock
