@@ -47,6 +47,22 @@ module mcf_sched
     return 16'(biased >>> 2);
   endfunction
 
+  // The same rounding as an increment of the floor, carried by the run of
+  // ones above bit 2, so that no adder stands between the job register and
+  // the search's vector register.
+  function automatic logic [15:0] integer_pel_fast(input logic [15:0] quarter_pel);
+    logic [15:0] floor;
+    logic        round;
+    logic [15:0] ones_below;
+    floor         = {{2{quarter_pel[15]}}, quarter_pel[15:2]};
+    round         = quarter_pel[1] && (quarter_pel[0] || !quarter_pel[15]);
+    ones_below[0] = round;
+    for (int index = 1; index < 16; index++) begin
+      ones_below[index] = ones_below[index - 1] && floor[index - 1];
+    end
+    return floor ^ ones_below;
+  endfunction
+
   // Sum with a carry-in, by a prefix of generate and propagate bits
   function automatic logic [11:0] prefix_sum(input logic [11:0] left, input logic [11:0] right,
                                              input logic carry_in);
@@ -392,8 +408,8 @@ module mcf_sched
   assign job.patch_framing_error      = framing_error_q[job_slot_q[0]];
 
   for (genvar candidate = 0; candidate < 4; candidate++) begin : g_candidate
-    assign job.candidates[candidate].x = integer_pel(job_entry_q.means[candidate].x);
-    assign job.candidates[candidate].y = integer_pel(job_entry_q.means[candidate].y);
+    assign job.candidates[candidate].x = integer_pel_fast(job_entry_q.means[candidate].x);
+    assign job.candidates[candidate].y = integer_pel_fast(job_entry_q.means[candidate].y);
   end
 
   assign job.candidates[4] = '0;
@@ -466,6 +482,21 @@ module mcf_sched
     @(posedge clk) disable iff (reset !== 1'b0 || !reset_defined)
     stage_valid_q |-> origin_x == {stage_x_q, 4'd0} + integer_pel(stage_mean_q.x) - 16'd1
                       && origin_y == {stage_y_q, 4'd0} + integer_pel(stage_mean_q.y) - 16'd1
+  );
+
+  function automatic logic candidates_exact(input entry_t held, input sad_job_t shown);
+    logic exact;
+    exact = 1'b1;
+    for (int candidate = 0; candidate < 4; candidate++) begin
+      exact = exact && shown.candidates[candidate].x == integer_pel(held.means[candidate].x)
+                    && shown.candidates[candidate].y == integer_pel(held.means[candidate].y);
+    end
+    return exact;
+  endfunction
+
+  candidate_match : assert property (
+    @(posedge clk) disable iff (reset !== 1'b0 || !reset_defined)
+    job_valid_q |-> candidates_exact(job_entry_q, job)
   );
 
   // The skid register fills only behind a stalled request, and its clock

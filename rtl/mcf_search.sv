@@ -230,6 +230,7 @@ module mcf_search
   logic [15:0] cost_q;
   logic [15:0] zero_cost_q;
   logic [3:0]  refine_q;
+  logic [3:0]  best_pick_q;
   logic        final_q;
   logic        result_valid_q;
   logic        last_evaluation;
@@ -259,7 +260,8 @@ module mcf_search
       if (take) begin
         cost_q <= sum;
         if (evaluation_q <= 4'd4) begin
-          best_q <= evaluation_q[2:0];
+          best_q      <= evaluation_q[2:0];
+          best_pick_q <= evaluation_q == 4'd4 ? 4'd0 : 4'd1 << evaluation_q[1:0];
         end else begin
           refine_q <= evaluation_q - 4'd4;
         end
@@ -302,6 +304,17 @@ module mcf_search
     endcase
   end
 
+  // The best candidate by a one-hot pick kept beside best_q. Candidate 4 is
+  // the zero vector, so its pick is empty.
+  vector_t best_vector;
+
+  always_comb begin
+    best_vector = '0;
+    for (int candidate = 0; candidate < 4; candidate++) begin
+      best_vector = best_vector | (job.candidates[candidate] & {$bits(vector_t){best_pick_q[candidate]}});
+    end
+  end
+
   // The job leaves the scheduler with job_done, so everything the result
   // still needs is copied then. The final vector is added a cycle after the
   // last neighbor's sum.
@@ -322,8 +335,8 @@ module mcf_search
       sequence_q  <= job.block.sequence_number[13:0];
       status_q    <= {job.patch_framing_error, job.patch_tag_error, job.block.hint_framing_error};
       means_q     <= job.block.means;
-      vector_x_q  <= job.candidates[best_q].x;
-      vector_y_q  <= job.candidates[best_q].y;
+      vector_x_q  <= best_vector.x;
+      vector_y_q  <= best_vector.y;
     end else if (final_q) begin
       vector_x_q  <= vector_x_q + 16'(refine_dx);
       vector_y_q  <= vector_y_q + 16'(refine_dy);
@@ -383,6 +396,11 @@ module mcf_search
     |-> refine_in || $past(refine_in, 1) || $past(refine_in, 2) || $past(refine_in, 3)
         || $past(refine_in, 4) || $past(refine_in, 5) || $past(refine_in, 6)
         || $past(refine_in, 7) || $past(refine_in, 8) || $past(refine_in, 9)
+  );
+
+  best_match : assert property (
+    @(posedge clk) disable iff (reset !== 1'b0 || !reset_defined)
+    refine_end |-> best_vector == job.candidates[best_q]
   );
 
   job_held : assert property (
