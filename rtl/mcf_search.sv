@@ -230,6 +230,10 @@ module mcf_search
   logic [15:0] cost_q;
   logic [15:0] zero_cost_q;
   logic [3:0]  refine_q;
+  logic [1:0]  step_x_q;
+  logic [1:0]  step_y_q;
+  logic [1:0]  step_x;
+  logic [1:0]  step_y;
   logic [3:0]  best_pick_q;
   logic        final_q;
   logic        result_valid_q;
@@ -254,6 +258,23 @@ module mcf_search
     end
   end
 
+  // Neighbor n of the raster walk moves the vector by one pel in each
+  // component, down (bit 1) or up (bit 0). The step is kept beside the
+  // neighbor's number, so the final add reads it from a register.
+  always_comb begin
+    case (evaluation_q)
+      4'd5:    {step_x, step_y} = {2'b10, 2'b10};
+      4'd6:    {step_x, step_y} = {2'b00, 2'b10};
+      4'd7:    {step_x, step_y} = {2'b01, 2'b10};
+      4'd8:    {step_x, step_y} = {2'b10, 2'b00};
+      4'd9:    {step_x, step_y} = {2'b01, 2'b00};
+      4'd10:   {step_x, step_y} = {2'b10, 2'b01};
+      4'd11:   {step_x, step_y} = {2'b00, 2'b01};
+      4'd12:   {step_x, step_y} = {2'b01, 2'b01};
+      default: {step_x, step_y} = {2'b00, 2'b00};
+    endcase
+  end
+
   // Strictly less, so the lower candidate and the center win ties
   always_ff @(posedge clk) begin
     if (sum_valid) begin
@@ -264,10 +285,14 @@ module mcf_search
           best_pick_q <= evaluation_q == 4'd4 ? 4'd0 : 4'd1 << evaluation_q[1:0];
         end else begin
           refine_q <= evaluation_q - 4'd4;
+          step_x_q <= step_x;
+          step_y_q <= step_y;
         end
       end
       if (evaluation_q == 4'd0) begin
         refine_q <= 4'd0;
+        step_x_q <= 2'b00;
+        step_y_q <= 2'b00;
       end
       if (evaluation_q == 4'd4) begin
         zero_cost_q <= sum;
@@ -287,22 +312,20 @@ module mcf_search
   vector_t [3:0]     means_q;
   logic [15:0]       vector_x_q;
   logic [15:0]       vector_y_q;
-  logic signed [1:0] refine_dx;
-  logic signed [1:0] refine_dy;
 
-  always_comb begin
-    case (refine_q)
-      4'd0:    {refine_dx, refine_dy} = { 2'sd0,  2'sd0};
-      4'd1:    {refine_dx, refine_dy} = {-2'sd1, -2'sd1};
-      4'd2:    {refine_dx, refine_dy} = { 2'sd0, -2'sd1};
-      4'd3:    {refine_dx, refine_dy} = { 2'sd1, -2'sd1};
-      4'd4:    {refine_dx, refine_dy} = {-2'sd1,  2'sd0};
-      4'd5:    {refine_dx, refine_dy} = { 2'sd1,  2'sd0};
-      4'd6:    {refine_dx, refine_dy} = {-2'sd1,  2'sd1};
-      4'd7:    {refine_dx, refine_dy} = { 2'sd0,  2'sd1};
-      default: {refine_dx, refine_dy} = { 2'sd1,  2'sd1};
-    endcase
-  end
+  // One pel up or down, by the run of ones or zeros below each bit, so the
+  // step needs no carry chain.
+  function automatic logic [15:0] step_pel(input logic [15:0] value, input logic [1:0] step);
+    logic [15:0] ones_below;
+    logic [15:0] zeros_below;
+    ones_below[0]  = 1'b1;
+    zeros_below[0] = 1'b1;
+    for (int index = 1; index < 16; index++) begin
+      ones_below[index]  = ones_below[index - 1] && value[index - 1];
+      zeros_below[index] = zeros_below[index - 1] && !value[index - 1];
+    end
+    return value ^ ({16{step[0]}} & ones_below | {16{step[1]}} & zeros_below);
+  endfunction
 
   // The best candidate by a one-hot pick kept beside best_q. Candidate 4 is
   // the zero vector, so its pick is empty.
@@ -338,8 +361,8 @@ module mcf_search
       vector_x_q  <= best_vector.x;
       vector_y_q  <= best_vector.y;
     end else if (final_q) begin
-      vector_x_q  <= vector_x_q + 16'(refine_dx);
-      vector_y_q  <= vector_y_q + 16'(refine_dy);
+      vector_x_q  <= step_pel(vector_x_q, step_x_q);
+      vector_y_q  <= step_pel(vector_y_q, step_y_q);
     end
   end
 
@@ -396,6 +419,32 @@ module mcf_search
     |-> refine_in || $past(refine_in, 1) || $past(refine_in, 2) || $past(refine_in, 3)
         || $past(refine_in, 4) || $past(refine_in, 5) || $past(refine_in, 6)
         || $past(refine_in, 7) || $past(refine_in, 8) || $past(refine_in, 9)
+  );
+
+  // The final vector must equal the plain sum of the best candidate and the
+  // offset of the kept neighbor number.
+  function automatic logic [3:0] refine_offset(input logic [3:0] refine);
+    case (refine)
+      4'd0:    return { 2'sd0,  2'sd0};
+      4'd1:    return {-2'sd1, -2'sd1};
+      4'd2:    return { 2'sd0, -2'sd1};
+      4'd3:    return { 2'sd1, -2'sd1};
+      4'd4:    return {-2'sd1,  2'sd0};
+      4'd5:    return { 2'sd1,  2'sd0};
+      4'd6:    return {-2'sd1,  2'sd1};
+      4'd7:    return { 2'sd0,  2'sd1};
+      default: return { 2'sd1,  2'sd1};
+    endcase
+  endfunction
+
+  logic [3:0] offset;
+
+  assign offset = refine_offset(refine_q);
+
+  step_match : assert property (
+    @(posedge clk) disable iff (reset !== 1'b0 || !reset_defined)
+    final_q |-> step_pel(vector_x_q, step_x_q) == vector_x_q + {{14{offset[3]}}, offset[3:2]}
+                && step_pel(vector_y_q, step_y_q) == vector_y_q + {{14{offset[1]}}, offset[1:0]}
   );
 
   best_match : assert property (
