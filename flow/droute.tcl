@@ -67,5 +67,19 @@ set edits [list flow/hold_trim.tcl]
 set round_name 5_route_hold_trim
 source flow/repair_round.tcl
 
+# ----------------------------------------------------------------------------
+# Setup once more
+# ----------------------------------------------------------------------------
+
+# The hold round and the port clock edits move setup by some picoseconds
+# either way, so the last misses are repaired on a fresh extraction.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $run_dir/5_route_fourth.spef
+read_spef -corner slow $run_dir/5_route_fourth.spef
+read_spef -corner fast $run_dir/5_route_fourth.spef
+set edits {}
+set round_name 5_route_last
+source flow/repair_round.tcl
+
 write_db  $run_dir/5_route.odb
 write_def $run_dir/5_route.def
