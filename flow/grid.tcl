@@ -20,10 +20,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 
 # The M6 straps take the next width of the M6 width table, 0.416 um, for the
-# luma banks' current on its way across to the M7 straps.
+# luma banks' current on its way across to the M7 straps. The 18 nm rails
+# carry each cell's current along the row to the nearest M5 strap, and at
+# 625 ps that rail segment set the peak drop (3.08% on VDD at 159 mW in
+# flow C, beside a group of large repair buffers), so the M5 straps stand
+# 2.7 um apart, a quarter of the M7 pitch, which halves the longest rail
+# segment and doubles the rail vias.
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400  -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.700  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.416 -spacing 0.096 -pitch 5.400  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.800 -offset 2.000
 add_pdn_connect -grid core -layers {M1 M2}
