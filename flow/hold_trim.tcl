@@ -9,13 +9,15 @@
 # such an endpoint alone is stepped down in size, to a buffer, and then out
 # of the chain, while the endpoint's hold slack stays above the hold margin.
 # Sign-off read these input paths about 10 ps worse than the flow's own
-# extraction (flow 24: -12.0 ps against -2.3 ps), so both aims carry 10 ps
-# and 5 ps over the flow's margins.
+# extraction (flow 24: -12.0 ps against -2.3 ps), and flow F still missed
+# 625 ps by 4.2 ps on patch inputs that kept 22 ps of hold slack at FF in
+# sign-off, so the setup aim carries 20 ps over the flow's margin and the
+# hold aim 5 ps.
 
 # Hold first, on the extraction that follows the port clock edits
 repair_hold
 
-set setup_aim    [expr {$::env(SETUP_SLACK_MARGIN) + 10.0}]
+set setup_aim    [expr {$::env(SETUP_SLACK_MARGIN) + 20.0}]
 set hold_keep    [expr {$::env(HOLD_SLACK_MARGIN) + 5.0}]
 set smaller      {HB4xp67 HB3xp67 HB2xp67 HB1xp67 BUFx2}
 
