@@ -72,12 +72,15 @@ source flow/repair_round.tcl
 # ----------------------------------------------------------------------------
 
 # The hold round and the port clock edits move setup by some picoseconds
-# either way, so the last misses are repaired on a fresh extraction.
+# either way, so the last misses are repaired on a fresh extraction. Hold
+# follows through the trim: a plain repair round put a 42 ps buffer on a
+# patch input in flow G, which then missed 625 ps by 5.1 ps in the flow's
+# extraction.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $run_dir/5_route_fourth.spef
 read_spef -corner slow $run_dir/5_route_fourth.spef
 read_spef -corner fast $run_dir/5_route_fourth.spef
-set edits {}
+set edits [list flow/setup_repair.tcl flow/hold_trim.tcl]
 set round_name 5_route_last
 source flow/repair_round.tcl
 
