@@ -20,13 +20,6 @@ PIN_SIDES = [
     ("result_*",   {"east"}),
     ("*",          {"south"}),
 ]
-BUDGETS = [
-    ("hint_*",     270),
-    ("result_*",   270),
-    ("preq_*",     340),
-    ("patch_*",    340),
-    ("*",          270),
-]
 VERTICAL_LAYER   = "M4"
 HORIZONTAL_LAYER = "M5"
 EPSILON          = 0.0005
@@ -62,6 +55,19 @@ parser.add_argument("--load", type=float, required=True, help="output load, fF")
 parser.add_argument("--compare", help="sign-off timing folder of the functional mode, for a table of port slacks")
 parser.add_argument("--ports", nargs="*", default=[], help="ports for the table")
 arguments = parser.parse_args()
+
+with open(arguments.config, "rb") as handle:
+    config = tomllib.load(handle)
+
+# Port budgets of the grade's functional mode, in the order of its limits
+BUDGETS = []
+for entry in [config] + [tomllib.load(open(path, "rb")) for path in config.get("include", [])]:
+    for port in entry.get("timing", {}).get("port", []):
+        if "func" in port.get("modes", []):
+            BUDGETS.append((port["name"], round(1000.0 * port["input_ns"][1])))
+if not BUDGETS or BUDGETS[-1][0] != "*":
+    sys.exit("check_views: FAIL %s gives no functional port budgets ending in '*'" % arguments.config)
+
 
 faults = {}
 notes = []
@@ -561,8 +567,6 @@ def lookup(table, templates, first, second=None):
     return low + (high - low) * row_share
 
 
-with open(arguments.config, "rb") as handle:
-    config = tomllib.load(handle)
 unread = {name for entry in config.get("allow", []) if entry.get("what") == "unread_input" for name in entry["names"]}
 
 libraries = {}
