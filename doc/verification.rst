@@ -98,19 +98,26 @@ Bench, 12 runs, Verilator, L = 4           all pass, 0.8 s of simulation     sig
 Bench, 12 runs, Verilator, L = 2           all pass                          ``make bench-lanes2``
 Bench, 12 runs, four states                all pass                          ``make bench-poppy``
 Reset runs, 3 runs from 3 random starts    9 of 9 pass (section 3)           ``make bench-poppy-random``
-Reset runs, 3 runs from 40 random starts   120 of 120 pass                   ``make bench-poppy-random``
+Reset runs, 3 runs from 40 random starts   120 of 120 exit 0, commit         ``make bench-poppy-random``,
+                                           11b4e11                           section 3
 Throughput, X L                            64.00 x 4 = 256                   workload run
 Cache latency at full rate, L = 4          762 cycles                        latency runs
-Line and branch coverage                   100%, 783 of 783 lines and 260    sign-off coverage, section 4
-                                           of 260 branches
-Mutants, all modules                       27 of 30                          sign-off mutants, section 4
-Mutants, control logic                     18 of 20                          sign-off mutants, section 4
+Line and branch coverage                   100%, 913 of 913 lines and 265    sign-off coverage, section 4
+                                           of 265 branches, commit 11b4e11
+Mutants, first draw, all modules           27 of 30, commit 11b4e11          sign-off mutants, section 4
+Mutants, first draw, control logic         18 of 20, commit 11b4e11          sign-off mutants, section 4
+Mutants, second draw, all modules          29 of 30, commit 11b4e11          sign-off mutants, section 4
+Mutants, second draw, control logic        18 of 20, commit 11b4e11          sign-off mutants, section 4
 Gate-level runs, synthesized and final     24 of 24                          sign-off gatesim
 Unit benches, ten units, L = 4 and L = 2   all pass                          ``make units``
 =========================================  ================================  =====================
 
-The coverage, mutant and gate-level figures above come from release 1.1
-(sign-off 05, and the mutant run of section 4), the others from release 1.0.
+The reset sweep, coverage and mutant figures above come from the RTL of
+release 1.2 (commit 11b4e11, sections 3 and 4), the gate-level figures from
+release 1.1 (sign-off 05), and the others from release 1.0. On the RTL of
+release 1.2 the locked testbench passes unchanged in its 12 runs at L = 4
+and at L = 2 and in four states, the workload run prints 64.00 cycles a
+block at L = 4, and the unit benches pass at both lane counts.
 On the RTL of release 1.1, with the SRAM clock gates and the six added
 register gates, the locked testbench passes unchanged: the 12 runs at
 L = 4 and at L = 2, the 12 runs in four states, the reset runs from three
@@ -184,60 +191,106 @@ job_held                    ``job_start`` without ``job_valid``            9 of 
 reset_sweep keeps too few blocks in flight for the doubled count to pass
 16, so the ``flight_limit`` fault shows in the reset_traffic runs only.
 
+Release 1.2 changed the clustering engine, the hint input and the scheduler,
+and added assertions that hold each register copy and early decode to the
+signal that it replaces (such as ``member_is_nearest``,
+``radix_four_step``, ``luma_slot_copy`` and ``select_match``). They start
+on the same reset flags as the others. The sweep was run again on commit
+11b4e11 with ``make bench-poppy-random BENCH_RANDOM_STARTS="1 2 ... 40"``.
+Every run exited 0 with ``BENCH PASS`` from every start, and no assertion
+fired. The results by run are given in the table below. Each run printed
+the same report from all 40 starts, since the testbench judges nothing
+before the reset has acted.
+
+==============================================  ===========  ==========  ===========
+Run                                             Starts       Exit 0      Assertions
+                                                                         fired
+==============================================  ===========  ==========  ===========
+reset_traffic                                   1 to 40      40 of 40    none
+reset_sweep                                     1 to 40      40 of 40    none
+reset_traffic, ``power_up_edges=8``             1 to 40      40 of 40    none
+==============================================  ===========  ==========  ===========
+
 4. Mutants
 ==========
 
 The sign-off mutants check draws its mutants from the RTL without its
-assertions, and counts one as caught when a bench run fails. The draw follows
-the RTL's text, so the clock gates of release 1.1 changed it. On commit
-03fcd30 the recorded draw gives 27 of 30 mutants over all modules and 18 of
-20 in control logic, against bars of 26 and 14. The run was ``signoff run
-signoff/bluebottle_mcf.toml --only coverage,mutants -j 4``, which also
-covered 783 of 783 lines and 260 of 260 branches. The same run on the commit
-that adds ``read_announced`` gives the same figures and survivors, since the
-draw leaves assertions out. The second draw (``--seed 2``) was not repeated
-on the release 1.1 RTL. On release 1.0's RTL (commit cad7e3b) the recorded
-draw gave 28 of 30 and 19 of 20, and the second 30 of 30 and 19 of 20.
+assertions, and counts one as caught when a bench run fails. A mutant that
+its proof shows to change no output is replaced and not counted. The draw
+follows the RTL's text, so the changes of release 1.2 to the clustering
+engine, the hint input and the scheduler moved it. Both draws were run on the
+RTL of release 1.2 (commit 11b4e11), the first by ``signoff run
+signoff/bluebottle_mcf.toml --only coverage,mutants -j 4`` and the second by
+the same command with ``--seed 2``. Each run also covered 913 of 913 lines
+and 265 of 265 branches. The figures of both draws are given in the table
+below with those of the earlier releases, against bars of 26 over all
+modules and 14 in control logic.
 
-Five mutants survive the bench, three over all modules and two in control
-logic. Three of them were also survivors of release 1.0's draw. The other two
-sit in the enables of the SRAM clock gates, where a fault clocks a macro with
-its enable low. The macro then does nothing, so only the power changes and no
-port shows the fault. Sign-off's proof did not decide either of them within
-its time.
+=======================  ============  ===========  ===========  ===========  ==========
+Draw                     Commit        All modules  Control      Replaced as  Survivors
+                                                    logic        equivalent
+=======================  ============  ===========  ===========  ===========  ==========
+first                    11b4e11, 1.2  27 of 30     18 of 20     1 and 3      5
+second (``--seed 2``)    11b4e11, 1.2  29 of 30     18 of 20     1 and 1      3
+first                    03fcd30, 1.1  27 of 30     18 of 20                  5
+first                    cad7e3b, 1.0  28 of 30     19 of 20                  3
+second (``--seed 2``)    cad7e3b, 1.0  30 of 30     19 of 20                  1
+=======================  ============  ===========  ===========  ===========  ==========
+
+The second draw was not run on release 1.1's RTL. On release 1.2 the first
+draw leaves the five survivors of release 1.1's draw, at the lines to which
+the release moved them. The second draw leaves three, all in the enables of
+clock gates: a hint tile's gate register held at 1, a divider's register gate
+held open, and a luma bank's write gate enabled by the writes of every bank.
+A macro clocked with its enable low does nothing, and the dividers' quotients
+are read only in the cycle of their done, so only the power changes and no
+port shows these faults. Sign-off's proof did not decide any of the three
+within its time.
 
 Each survivor was planted by hand in a copy of the RTL and run through the 12
 bench runs in four states (``make bench-poppy BENCH_RTL=build/planted/NAME``),
-with the results in the table below. The luma bank mutant was planted in bank
-3 alone, through a parameter of that instance in the copy. Four are caught by
-assertions, which also pass on the design in the 12 runs, in the 9 runs from
-random starts and in Verilator at 4 and 2 lanes. Sign-off's count cannot see
-these assertions, so it still lists the four as survivors.
+with the results in the table below. A mutant of one instance was planted in
+that instance alone, through a parameter of the instance or a term on its
+bank number in the copy. Seven are caught by assertions that pass on the
+design in its 12 runs in four states and in the 120 runs from random starts,
+so no check was added. Sign-off's count cannot see these assertions, and it
+still lists the seven as survivors.
 
-==========================================  =======  ===========================  ==========  ============
-Mutant                                      Draw     Assertion                    Runs that   First
-                                                                                  fail        failure
-==========================================  =======  ===========================  ==========  ============
-``u_patch_store.read_pending_q`` reset      all      ``idle_after_reset``: no     12 of 12    10.509 ns,
-value, bit 0 inverted                                read pending in the first                first cycle
-(``mcf_patch_store.sv``, line 63)                    cycle after reset                        after reset
-``u_luma_queue.g_bank[3].u_bank``           all      ``read_gate_enable``: each   12 of 12    9.831 ns,
-``.read_gate_enable`` stuck at 1                     bank's read gate register                just after
-(``mcf_sram_tp_64x64.sv``, line 31)                  equals the read enable                   the power-up
-                                                                                              reset
-``u_search.read_valid_next`` loses its      control  ``read_announced``: the      3 of 12     698.001 ns
-reset term (``mcf_search.sv``, line 145)             read announced to the gates              (mixed), in
-                                                     is the next read command,                a reset
-                                                     in reset too                             during a
-                                                                                              search
-``u_cluster.pass2_f_valid`` reset value     control  ``empty_after_reset``: no    12 of 12    10.509 ns
-inverted (``mcf_cluster.sv``, line 718)              tile-write or pass-2 stage
-                                                     valid in the first cycle
-                                                     after reset
-``u_cluster.header_sequence[16]`` stuck     all      none                         0 of 12     none
-at 1 in the descriptor's slot
-(``mcf_cluster.sv``, line 878)
-==========================================  =======  ===========================  ==========  ============
+==========================================  =========  ===========================  ==========  ============
+Mutant                                      Draw       Assertion                    Runs that   First
+                                                                                    fail        failure
+==========================================  =========  ===========================  ==========  ============
+``u_patch_store.read_pending_q`` reset      first,     ``idle_after_reset``: no     12 of 12    10.509 ns,
+value, bit 0 inverted                       all        read pending in the first                first cycle
+(``mcf_patch_store.sv``, line 63)                      cycle after reset                        after reset
+``u_luma_queue.g_bank[3].u_bank``           first,     ``read_gate_enable``: each   12 of 12    9.831 ns,
+``.read_gate_enable`` stuck at 1            all        bank's read gate register                just after
+(``mcf_sram_tp_64x64.sv``, line 31)                    equals the read enable                   the power-up
+                                                                                                reset
+``u_search.read_valid_next`` loses its      first,     ``read_announced``: the      3 of 12     698.001 ns
+reset term (``mcf_search.sv``, line 145)    control    read announced to the gates              (mixed), in
+                                                       is the next read command,                a reset
+                                                       in reset too                             during a
+                                                                                                search
+``u_cluster.pass2_f_valid`` reset value     first,     ``empty_after_reset``: no    12 of 12    10.509 ns
+inverted (``mcf_cluster.sv``, line 776)     control    tile-write or pass-2 stage
+                                                       valid in the first cycle
+                                                       after reset
+``u_cluster.header_sequence[16]`` stuck     first,     none                         0 of 12     none
+at 1 in the descriptor's slot               all
+(``mcf_cluster.sv``, line 949)
+``u_cluster.g_tile[1].u_tile``              second,    ``tile_gate_enable``: each   12 of 12    9.831 ns,
+``.gate_enable`` stuck at 1                 all        tile's gate register                     just after
+(``mcf_sram_sp_64x256.sv``, line 27)                   equals its read or write                 the power-up
+                                                                                                reset
+``u_cluster.g_divide[3].u_divide_y.busy``   second,    ``gate_closed_when_idle``:   12 of 12    11.187 ns,
+stuck at 1 in the gate enable               control    no register behind the                   just after
+``start || busy``                                      gate changes while the                   the power-up
+(``mcf_divider.sv``, line 113)                         divider is idle                          reset
+``u_luma_queue.g_bank[3].u_bank``           second,    ``write_gate_enable``: each  12 of 12    13.221 ns,
+``.write_next`` set by the write of every   control    bank's write gate register               first luma
+bank (``mcf_luma_queue.sv``, line 57)                  equals the write enable                  write
+==========================================  =========  ===========================  ==========  ============
 
 The read gates of the luma banks and patch banks load ``read_valid_next`` at
 every edge. Without its reset term they take the read of a search that the
@@ -248,23 +301,32 @@ enable low. The gate-enable assertions of ``mcf_luma_queue`` and
 the reset is first known.
 It fails in the three runs that reset the design in traffic (mixed,
 reset_traffic at 780.039 ns, reset_sweep at 9,488.949 ns), and the nine
-without such a reset pass on the fault, as expected. Built by Verilator
-(``tests/bench.sh``) from the same copy, reset_traffic fails on the same
-assertion at 780 ns.
+without such a reset pass on the fault, as expected. On release 1.1's RTL a
+Verilator build of the same copy (``tests/bench.sh``) failed reset_traffic
+on the same assertion at 780 ns. That build was not repeated on release 1.2.
 
-No test can tell the fifth from the design. The header queue's write index
-and the sequence number both start at 0 after reset and step once for every
-block, so entry 1 of the two-entry queue always holds an odd sequence
-number, also across the 16-bit wrap, and its forced bit never differs. The
-queue's clock gate opens on every header write, which leaves this unchanged.
-The 12 runs pass on the planted copy, and sign-off left it a survivor with no
-proof found in its time, as in release 1.0.
+The three survivors of the second draw are of the same kind as the luma
+bank's read gate of the first. With the tile's gate or the bank's write gate
+held open, ``tile_clock_idle`` and ``write_clock_idle`` fail in the same
+runs, since the macro then gets clock edges with its enable low. The divider's gate held open was
+the survivor of release 1.0's second draw too. ``gate_closed_when_idle``
+still catches it after the radix-4 step of release 1.2, and it now holds the
+added ``triple_divisor`` and ``zero_result`` registers as well. The first
+failure of that fault in reset_sweep comes at 2,235.027 ns, and in the other
+runs at 11.187 ns.
 
-The divider mutant of release 1.0's second draw (``busy`` stuck at 1 in the
-clock-gate enable of ``g_divide[3].u_divide_y``) was caught on that release's
-RTL by ``gate_closed_when_idle``, which is unchanged. None of the six register clock
-gates of release 1.1 (``mcf_hint_in``, ``mcf_cluster``, ``mcf_sched``,
-``mcf_search``, ``mcf_result_out``) holds a survivor of the recorded draw.
+No test can tell the fifth survivor of the first draw from the design. The
+header queue's write index and the sequence number both start at 0 after
+reset and step once for every block, so entry 1 of the two-entry queue
+always holds an odd sequence number, also across the 16-bit wrap, and its
+forced bit never differs. The queue's clock gate opens on every header
+write, which leaves this unchanged. The 12 runs pass on the planted copy,
+and sign-off left it a survivor with no proof found in its time, as in
+releases 1.0 and 1.1.
+
+None of the six register clock gates of release 1.1 (``mcf_hint_in``,
+``mcf_cluster``, ``mcf_sched``, ``mcf_search``, ``mcf_result_out``) holds a
+survivor of either draw on release 1.2.
 
 5. Own checks
 =============
