@@ -63,7 +63,7 @@ check-sram-clocks:
 	@mkdir -p $(LOGS)
 	@status=0; \
 	for corner in fast slow; do \
-	  log=$(LOGS)/sram_clocks_$(SRAM_CLOCK_STAGE)_$$corner$(GRADE_SUFFIX).log; \
+	  log=$(LOGS)/sram_clocks_$(SRAM_CLOCK_STAGE)_$${corner}$(GRADE_SUFFIX).log; \
 	  REPORT_STAGE=$(SRAM_CLOCK_STAGE) REPORT_SDC=$(GRADE_FUNC_SDC) CORNERS=$$corner \
 	    $(PNR_RUN) flow/sram_clock_report.tcl > $$log 2>&1; \
 	  code=$$?; \

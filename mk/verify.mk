@@ -76,12 +76,13 @@ signoff-checks: $(GRADE_CHECKS_$(GRADE))
 TEST_STEPS := units bench bench-lanes2 bench-poppy signoff-function \
               final flow-gate flow-gate-shift equiv-synth equiv signoff-early \
               check-floorplan-placed check-floorplan check-slices check-slvt check-scan \
-              check-turn-around check-sram-clocks views check-views check-soc-place
+              check-turn-around check-sram-clocks check-sram-clocks-1600 views check-views \
+              check-views-1600 check-soc-place
 
 PENDING_KEY_check-floorplan        := check_floorplan
 PENDING_KEY_check-floorplan-placed := check_floorplan
 
-.PHONY: test flow-gate-shift check-floorplan-placed
+.PHONY: test flow-gate-shift check-floorplan-placed check-sram-clocks-1600 check-views-1600
 test:
 	@mkdir -p build/test; passed=0; failed=0; pending=0; \
 	for step in $(TEST_STEPS); do \
@@ -107,6 +108,10 @@ print-pending-key:
 
 flow-gate-shift:
 	@$(MAKE) --no-print-directory flow-gate GATE_MODE=shift GATE_SDC=constraints/shift.sdc
+
+# The 1.6 GHz grade's own checks of the period and constraints
+check-sram-clocks-1600 check-views-1600: check-%-1600:
+	@$(MAKE) --no-print-directory check-$* GRADE=1600
 
 check-floorplan-placed: $(FLOW)/2_place.def
 	@$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$(FLOW)/2_place.def

@@ -70,9 +70,28 @@ def main():
     parser.add_argument("--csv", help="write the family rows to this file")
     parser.add_argument("--label", default="", help="name of the run, for the CSV")
     parser.add_argument("--top", type=int, default=30, help="families printed")
+    parser.add_argument("--ports", action="store_true",
+                        help="print the worst slack of the port paths by interface instead")
     args = parser.parse_args()
 
     worst, rows = read(args.table, args.check)
+    if args.ports:
+        interfaces = {}
+        for slack, end, start in rows:
+            for pin, direction in ((start, "in"), (end, "out")):
+                if "/" in pin or "." in pin:
+                    continue
+                name = pin.split("[")[0]
+                prefix = name.split("_")[0] if name.split("_")[0] in ("hint", "patch", "preq", "result") else name
+                key = (prefix, direction)
+                if key not in interfaces or slack < interfaces[key][0]:
+                    interfaces[key] = (slack, start, end)
+        if not interfaces:
+            sys.exit(f"timing_families: FAIL {args.table}: no port paths")
+        print(f"timing_families: {args.check} of port paths by interface")
+        for (prefix, direction), (slack, start, end) in sorted(interfaces.items()):
+            print(f"{prefix:<14} {direction:<4} {slack:>8.1f}  {start} -> {end}")
+        return
     below = [row for row in rows if row[0] < args.below]
     tns = sum(min(row[0], 0.0) for row in rows)
     families = {}
