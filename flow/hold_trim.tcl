@@ -57,32 +57,6 @@ foreach pin [get_pins -hierarchical */D] {
 }
 puts "Hold trim: [llength $short] endpoints below $setup_aim ps of setup slack"
 
-# At FF a zero minimum input delay needs only the hold margin, yet the input
-# paths kept chains of 100 to 190 ps at SS that the earlier stages had put in
-# on estimates, and which of them kept how much changed from run to run. So
-# every endpoint behind a data input is trimmed to its hold margin, whatever
-# its setup slack.
-set data_inputs {}
-foreach port [all_inputs -no_clocks] {
-  if {[get_full_name $port] ni {rst_n scan_en test_mode}} {
-    lappend data_inputs $port
-  }
-}
-set port_ends [dict create]
-foreach pin [get_fanout -from $data_inputs -endpoints_only -flat] {
-  dict set port_ends [get_full_name $pin] 1
-}
-foreach pin_name $short {
-  dict unset port_ends $pin_name
-}
-puts "Hold trim: [dict size $port_ends] more endpoints behind data inputs"
-set short [concat $short [dict keys $port_ends]]
-
-proc wanted {pin_name} {
-  global setup_aim port_ends
-  expr {[dict exists $port_ends $pin_name] || [get_property [get_pins $pin_name] slack_max] < $setup_aim}
-}
-
 # A hold cell that is already the smallest is taken out of its chain, and
 # put back if the endpoint's hold falls below the margin.
 proc take_out {inst pin_name} {
@@ -129,7 +103,7 @@ set removed 0
 foreach pin_name $short {
   foreach name [hold_chain $pin_name] {
     set inst [$block findInst $name]
-    while {[wanted $pin_name]} {
+    while {[get_property [get_pins $pin_name] slack_max] < $setup_aim} {
       set old [[$inst getMaster] getName]
       set new [step_down $old]
       if {$new eq ""} break
@@ -140,7 +114,7 @@ foreach pin_name $short {
       }
       incr stepped
     }
-    if {![wanted $pin_name]} break
+    if {[get_property [get_pins $pin_name] slack_max] >= $setup_aim} break
     if {[step_down [[$inst getMaster] getName]] eq "" && [string match BUF* [[$inst getMaster] getName]]} {
       if {![take_out $inst $pin_name]} break
       incr removed
