@@ -183,3 +183,43 @@ P4     Enable shares over the whole run and the steady state measured by
        release 1.1, and ``make sram-clock-activity`` shows every SRAM clock
        pin pulsing in exactly its enabled share of the run's cycles
 =====  =========================================================================
+
+7. Release 1.2 review
+=====================
+
+Release 1.2 (Bluebottle-MCF architecture plan, section 14) was reviewed
+before its design work from the requirements, the plan and the timing,
+power and latency figures of release 1.1. Each finding was checked against
+the plan and a re-timing of the rebuilt release 1.1 layout before the plan
+was corrected. The findings and their fixes are listed in the table below.
+
+=====  =================================================  ========  ===============================================  ==============================================
+No.    Failing case                                       Severity  Fix                                              Test or run
+=====  =================================================  ========  ===============================================  ==============================================
+G1     The static drop scales with power. 2.80% on VDD    serious   The grid is planned for the grade from its       Sign-off ir under both configurations, each
+       at 145.2 mW reaches 3.0% near 155 mW on release              first routed layout. The drop per mW and its     at its grade's workload power; the drop per
+       1.1's grid, and the grade's estimate is 154 to               peaks are measured there, the SRAM allowance     100 mW and the peak places of the grade's
+       157 mW before any timing fix, so the 173 mW goal             scales with the clock (2.71 and 1.30 mW), and    first routed layout and of the release
+       would admit 3.34% and the grade would fail the 3%            the drop at the grade's power binds, not the     (``scripts/ir_map.py``)
+       limit once its fixes add a few mW                            power goal
+G2     The ``preq_data_q`` family's worst slack was       minor     Row corrected, and the patch input row names     Both grades' worst paths read by family on
+       given as the ``preq_ready`` path, which would have           its cause (up to three hold cells, 214 ps at     every candidate layout
+       missed the 1.475 GHz grade by 3.9 ps; re-timed,              SS)                                              (``scripts/timing_families.py``)
+       that path is -23.0 ps at 625 ps and the -30.3 ps
+       endpoint is reached by a register path
+G3     Closing 625 ps gives register paths 53 ps at       minor     Gains stated by path kind; the swing is removed  Port paths' setup at both grades on two runs
+       678 ps, but patch and request port paths only                at its cause, the port registers' clock          that differ in one setting; port register
+       26 ps and hint and result port paths 32 ps, since            arrival and the hold cells on the inputs         skew at both grades
+       their budgets scale with the period; a 40 ps
+       swing between runs would still fail the
+       1.475 GHz grade
+G4     The dynamic share was given as 117 mW, which is    minor     Dynamic 108 mW stated; the goal is               Power breakdown by group at both grades
+       108 mW already scaled to 625 ps, and the energy-             (160 - 2.6) x 678 / 625 + 2.6 = 173 mW, with     (``make power-breakdown``, ``GRADE=1600``)
+       per-block goal scaled the leakage with the clock             the SRAM allowance scaled as power per access
+=====  =================================================  ========  ===============================================  ==============================================
+
+Checked and found sound in the same review: the port budgets of 249 and
+313 ps, the port register skew limit of 31.3 ps, the throughput of 25.0 M
+blocks a second, the turn-around budget, and the 12 cycles of covered cache
+latency, of which a stage for each failing family would take about 8 or 9.
+The review eased no requirement.

@@ -17,8 +17,9 @@ the five candidates by SAD, refines the best one over its eight integer
 neighbors and returns the result to the mode decision.
 
 The block is one hard macro in ASAP7, hardened as one level named
-``bluebottle_mcf``, with one clock at 678 ps (1.475 GHz). Its function at the
-ports, with every field and rounding rule, is given in the Interface
+``bluebottle_mcf``, with one clock. One layout is signed off in two speed
+grades, at 678 ps (1.475 GHz) and at 625 ps (1.6 GHz, section 12). Its
+function at the ports, with every field and rounding rule, is given in the Interface
 specification. This document gives the implementation: sizes, schedule,
 memories, clocking, timing budget, floorplan, power and scan.
 
@@ -236,15 +237,17 @@ clock to output, 50 ps setup and 50 ps hold.
 6.1 Clock
 ---------
 
-There is one clock, ``clk``, at 678 ps. Scan shift runs the same port at
-10 ns. The two timing modes are listed in the table below.
+There is one clock, ``clk``, at 678 ps in the 1.475 GHz grade and 625 ps in
+the 1.6 GHz grade. Scan shift runs the same port at 10 ns. The two timing
+modes of each grade are listed in the table below.
 
-========  ==========  ====================================  =======================
-Mode      Period      Case analysis                         Constraints
-========  ==========  ====================================  =======================
-func      0.678 ns    ``scan_en`` = 0, ``test_mode`` = 0    ``constraints/func.sdc``
-shift     10.0 ns     ``scan_en`` = 1, ``test_mode`` = 1    ``constraints/shift.sdc``
-========  ==========  ====================================  =======================
+========  ==========  ====================================  ==============================================
+Mode      Period      Case analysis                         Constraints (1.475 GHz, 1.6 GHz)
+========  ==========  ====================================  ==============================================
+func      0.678 ns,   ``scan_en`` = 0, ``test_mode`` = 0    ``constraints/func.sdc``, ``func_1600.sdc``
+          0.625 ns
+shift     10.0 ns     ``scan_en`` = 1, ``test_mode`` = 1    ``constraints/shift.sdc``, ``shift_1600.sdc``
+========  ==========  ====================================  ==============================================
 
 Uncertainty is 20 ps for setup and 8 ps for hold in both modes. Port delays
 count from the mean clock arrival at the registers. Inputs take a minimum
@@ -252,7 +255,9 @@ delay of 0. In shift mode every port has 4.0 ns of input and output delay, 40%
 of the shift period. The flow's own repair constraints leave ``scan_en`` and
 ``test_mode`` free, with the shift budget on ``scan_en``, because an ICG whose
 test enable is held at 1 passes no edge in the timer and its registers would
-get no hold repair in shift.
+get no hold repair in shift. Since release 1.2 the flow closes the 1.6 GHz
+grade's 625 ps and port budgets, and synthesis alone takes a further 50 ps of
+setup margin (``constraints/synth_margin.sdc``, section 12.2).
 
 6.2 Clock gates
 ---------------
@@ -492,8 +497,9 @@ edge.
 9.1 Grid, IR drop and threshold voltage
 ---------------------------------------
 
-Signals route on M1 to M7. The grid has rails on M1 and M2, straps on M5 and
-M6, and M7 straps that are the block's supply pins. M8 and M9 belong to the
+Signals route on M1 to M7. The grid has rails on M1 and M2, straps on M5
+every 2.7 um and on M6 every 5.4 um, and M7 straps that are the block's
+supply pins. M8 and M9 belong to the
 SoC grid. Sign-off feeds each rail where the SoC's M8 straps cross the
 block's M7 straps, at the pitch given in the integration notes. Static drop
 is held to 3% per rail, counting 2.5 mW for each 64x256 and 1.2 mW for each
@@ -508,24 +514,31 @@ extracted parasitics, on the testbench's workload run (``test=workload``,
 ``seed=2``). The run carries 48 blocks and includes their fill and drain.
 Release 1.0 draws 200.6 mW on it (sign-off 04). Release 1.1 must draw at
 most 160 mW on the same run, with every other target of this specification
-unchanged.
+unchanged, and release 1.2 at most 160 mW at 678 ps and 173 mW with the
+run's clock at 625 ps.
 
-The groups of release 1.1 (sign-off 05, flow 26) are given in the table
-below in mW, beside those of release 1.0 (sign-off 04, flow 22).
+The groups of each release are given in the table below in mW: release 1.0
+(sign-off 04, flow 22), release 1.1 (sign-off 05, flow 26) and release 1.2
+at both grades (sign-off 06, flow H).
 
-=======================================  ===========  ===========
-Group                                    Release 1.0  Release 1.1
-=======================================  ===========  ===========
-SRAM macros, views (estimate)            106.9        54.2
-SRAM macros, fixed power (estimate)      34.6         34.6
-Registers                                24.5         23.0
-Clock tree                               9.2          8.4
-Setup-repair buffers and inverters       10.7         11.0
-Hold cells                               0.8          0.9
-Other combinational                      13.7         13.1
-Total                                    200.6        145.2
-Leakage, all groups (within the above)   2.6          2.5
-=======================================  ===========  ===========
+=======================================  ===========  ===========  ===========  ===========
+Group                                    Release 1.0  Release 1.1  1.2, 678 ps  1.2, 625 ps
+=======================================  ===========  ===========  ===========  ===========
+SRAM macros, views (estimate)            106.9        54.2         54.2         58.5
+SRAM macros, fixed power (estimate)      34.6         34.6         34.6         37.5
+Registers                                24.5         23.0         24.5         26.5
+Clock tree                               9.2          8.4          8.9          9.7
+Setup-repair buffers and inverters       10.7         11.0         12.3         13.3
+Hold cells                               0.8          0.9          1.2          1.3
+Other combinational                      13.7         13.1         12.6         13.6
+Total                                    200.6        145.2        148.3        160.4
+Leakage, all groups (within the above)   2.6          2.5          2.5          2.5
+=======================================  ===========  ===========  ===========  ===========
+
+At 625 ps the fixed power is the grade's 2.71 and 1.30 mW a macro. The
+workload's energy is the same at both periods (343.9 and 343.6 nJ), so the
+dynamic groups scale with the clock. Release 1.2 adds 617 registers for the
+copies and early decodes of section 12.2, and more setup-repair buffers.
 
 The SRAM views rows include the macros' leakage, so the leakage of all
 groups is given apart and is not added to the total. The fixed power is the
@@ -579,7 +592,8 @@ the same chains. No such rerun has been made yet to show it.
 ===========================
 
 The installed sign-off command judges the macro, configured by
-``signoff/bluebottle_mcf.toml``, which includes the locked limits. The
+``signoff/bluebottle_mcf.toml``, which includes the locked limits, and the
+1.6 GHz grade by ``signoff/bluebottle_mcf_1600.toml`` on the same layout. The
 project's own scripts cover what the command does not measure: utilization
 inside the notched outline, the SLVT share, pin edges and layers, macro
 orientation, scan chain count and balance, the bit-slice locations in the
@@ -594,10 +608,114 @@ negative setup slack on a gate's enable or hold slack into the macro. The
 power figure of section 9.2 is split into its groups from the sign-off
 power folder, and the groups must add up to the report's total. The SRAM
 enable shares are measured in the workload run, over the whole run and the
-steady state. The Verification document lists the scripts and their make
-targets.
+steady state. The views, SRAM clock, power breakdown and SRAM clock pulse
+checks run for both grades, each with its grade's constraints, period and
+power folder (``GRADE=1600``). The Verification document lists the scripts
+and their make targets.
 
-12. Runs
+12. The 1.6 GHz grade
+=====================
+
+12.1 Targets
+------------
+
+Release 1.2 signs off the same layout at 625 ps (1.6 GHz) beside the
+1.475 GHz grade. Function, ports, pins, outline, macro places, scan chains
+and every target of the 1.475 GHz grade are unchanged. The corners and
+derates are the same (SS 0.63 V 100 C with 5% OCV, macros 10%; hold at FF
+and SS). The grade's targets are listed in the table below.
+
+==================================================  ====================  ====================
+Item                                                1.475 GHz grade       1.6 GHz grade
+==================================================  ====================  ====================
+Period                                              678 ps                625 ps
+Uncertainty                                         20 ps setup, 8 ps     the same
+                                                    hold
+Hint input, result output, their readies, reset     270 ps                249 ps
+and test ports
+Patch input, request output, their readies          340 ps                313 ps
+Scan shift                                          100 MHz, 16 chains    the same
+Port register skew                                  33.9 ps               31.3 ps
+Power at the workload run                           160 mW                173 mW
+Static drop per rail, at the grade's power          3%                    3%
+SRAM allowance of the drop, 64x256 and 64x64        2.5 and 1.2 mW        2.71 and 1.30 mW
+Throughput                                          one block every 64 cycles (23.0 and 25.0 M blocks/s)
+SLVT share, refine turn-around, layers, outline     as released           the same
+==================================================  ====================  ====================
+
+The port budgets keep their share of the period (39.8% and 50.1%), since the
+neighbours run at the grade's clock. The SRAM allowance is power per access
+and scales with the clock. The power goal keeps release 1.1's energy per
+block with the leakage held: (160 - 2.6) x 678 / 625 + 2.6 = 173 mW. The
+grade has its own sign-off configuration (``signoff/bluebottle_mcf_1600.toml``
+with ``signoff/bluebottle_mcf_1600.limits.toml``), and every own check whose
+limit follows the period or the constraints runs for both grades.
+
+12.2 Timing budget at 625 ps
+----------------------------
+
+A register-to-register path at SS gets 625 ps less 20 ps of uncertainty, the
+scan flop's clock to output, about 25 ps of setup and the 5% derate on data
+and clock, which leaves about 450 to 470 ps for logic and wire. An input
+path gets 625 ps less its budget, the uncertainty, the setup and the derate
+on the whole clock latency, about 225 ps behind a patch pin and 290 ps
+behind a hint pin, which the boundary register, the port buffer and the
+input's hold cells share.
+
+Timed at 625 ps, release 1.1's layout failed at 820 endpoints by up to
+35.1 ps (grade 01 record). The fixes went to each family's cause, and no
+stage was added. The table below gives them.
+
+==========================================  ===========  ============================================================
+Family                                      Worst at     Fix
+                                            625 ps (1.1)
+==========================================  ===========  ============================================================
+Clustering, seeds to distance, argmin       -35.1 ps     absolute differences registered, all six pairs of seeds
+                                                         compared at once, the nearest seed one-hot with a copy for
+                                                         each load
+Clustering, group sums, SAD quad and        -30.1 ps     synthesis margin: synthesis aims 50 ps inside the period,
+partial sums, quadrant sums                              and 470 ps to the SAD array's adder stages, so that it maps
+                                                         the carry-save trees for speed
+Clustering, divider remainder               -22.7 ps     start and operand selects decoded a cycle early into one
+                                                         register a divider, two quotient bits a step
+Scheduler, ``preq_ready`` and stage         -30.3 ps     a skid register at the request port keeps ``preq_ready``
+registers, descriptor queue                              out of the stage registers; slot and candidate selects
+                                                         decoded a cycle early
+Search, vector registers                    -13.9 ps     refine step kept in registers beside the neighbor number
+Patch input boundary registers              -12.6 ps     hold cells trimmed to the hold margin on endpoints within
+                                                         30 ps of setup, after every routed round
+Luma bank write address                     -14.3 ps     a slot register of its own in the hint input (the figure
+                                                         is flow C's)
+==========================================  ===========  ============================================================
+
+Every new register has an assertion that it equals what it stands for. Port
+registers are held within 25 ps of the mean clock arrival after the tree and
+on the routed extraction, by delay buffers on early leaves and moves of late
+registers to nearby leaves (``flow/port_clocks.tcl``). A fourth routed round
+repairs setup on the extraction after the hold round.
+
+12.3 Cycle budgets
+------------------
+
+No stage was added, so the three budgets that bind a stage hold as in
+release 1.1. They are listed in the table below.
+
+=========================================  ===================  ====================================================
+Budget                                     Limit                Release 1.2
+=========================================  ===================  ====================================================
+Refine turn-around                         10 cycles            8 cycles in all 48 searches of the workload run
+Seed latency S and the hint tile write     write delayed by S   S = 10, unchanged; the tile access assertion holds
+                                                                in every bench run
+Covered cache latency at L = 4             the locked bench's   750 cycles keep 64.00 cycles a block; the largest
+                                           750 cycles           latency that does is 763 cycles (762 in release 1.1)
+=========================================  ===================  ====================================================
+
+The covered latency grows by one cycle because a request may now wait in
+the skid register while the port is held, which the latency runs do not
+do. It was found by the bench's latency run with ``+latency=N`` from 750 to
+768 cycles (64.05 cycles a block at 764).
+
+13. Runs
 ========
 
 The run table in ``runs/`` lists every flow run that decided something, with

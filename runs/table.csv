@@ -40,3 +40,12 @@ flow23,59940,final (SRAM gates fed by buffers at their taps; register gates; 145
 flow24,59940,final (stage lead window 50 to 85 ps and buffer sizes; sign-off setup -12.0 ps on patch inputs),-2.3,-6.4,8.0,,0,29657,flow23_sram_gates.rst
 flow25,59940,final (hold cells stepped down on paths short of setup; sign-off slack met),6.4,0,8.0,,0,29654,flow23_sram_gates.rst
 flow26,59940,final (SRAM clock buffers moved toward their gates; sign-off drop 2.80% VDD and 2.49% VSS),3.4,0,7.8,,0,29640,flow23_sram_gates.rst
+flowA,62854,final (flow constraints at 625 ps; port skew round moved 184 registers 100 um and hold repair on stale parasitics strung 50 hold cells on single paths),-5347.0,-1500021,17.9,,,,grade02_closure.rst
+flowB,62854,final (port registers to the mean: late window 5 ps and hold repaired in the edit round; -865 ps on patch inputs),-865.0,-66758,19.1,,,,grade02_closure.rst
+flowC,62070,final (synthesis margin; port registers within 25 ps; sign-off -14.3 ps at 625 and +12.5 ps at 678; drop 3.08% VDD at 159.4 mW),-19.0,-1394,8.4,,,,grade02_closure.rst
+flowD,64413,finish (clustering RTL, luma slot copy, hold cells taken out; nine cells put back outside their rows stopped the finishing stage),,,,,,,grade02_closure.rst
+flowE,64413,final (M5 straps at 2.7 um; sign-off -10.1 ps at 625),-10.8,-351,8.2,,,,grade02_closure.rst
+flowF,64413,final (fourth routed round; sign-off -5.6 ps at 625 and +20.4 ps at 678; drop 1.60% VDD at 160.7 mW),-3.2,-6.9,8.2,,,,grade02_closure.rst
+flowG,61525,final (scheduler and search RTL; hold trim within 30 ps; sign-off +2.6 ps at 625),-5.1,-10.5,8.4,,,,grade02_closure.rst
+flowH,61525,final (last round's hold through the trim; sign-off +4.2 ps at 625 and +30.2 ps at 678; release 1.2),0.6,0,8.0,,0,,grade02_closure.rst
+flowI,61525,final (every input endpoint trimmed to the hold margin; sign-off +4.2 ps at 625 and +32.5 ps at 678; input swing stayed; not kept),0.5,0,8.1,,,,grade02_closure.rst
