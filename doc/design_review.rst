@@ -223,3 +223,32 @@ Checked and found sound in the same review: the port budgets of 249 and
 blocks a second, the turn-around budget, and the 12 cycles of covered cache
 latency, of which a stage for each failing family would take about 8 or 9.
 The review eased no requirement.
+
+8. Release 1.2 coverage status
+==============================
+
+The covering tests and runs of section 7 stand as given below, on flow H
+and its whole sign-off runs under both configurations, sign-off 06.
+
+=====  =========================================================================
+No.    Result
+=====  =========================================================================
+G1     Flow C, the grade's first routed layout, read 3.08% on VDD and 2.39% on
+       VSS at 159.4 mW (1.93% and 1.50% per 100 mW), peaking at (148, 103) um
+       beside a group of large repair buffers between two M5 straps; release
+       1.1 read 2.80% and 2.49% at 145.2 mW (1.93% and 1.71%). With the M5
+       straps at 2.7 um, sign-off 06 reads 1.53% and 1.38% at 148.3 mW under
+       the locked configuration and 1.66% VDD, 1.50% VSS at 160.4 mW under the grade's,
+       with its SRAM allowance of 2.71 and 1.30 mW (grade 02 record, section 6)
+G2     The worst path of every family read at both grades on flows C to I
+       from sign-off's endpoint tables (grade 02 record, section 1)
+G3     The port paths' setup at both grades on flows H and I and on each run
+       again with the placement density at 0.62 (grade 02 record, section 7):
+       every input path meets both grades, but the swing between two runs is
+       still 8 to 43 ps at 625 ps. Its causes are named there and are not
+       removed. Port register skew in sign-off 06 is 30.2 ps at SS, within
+       the 1.475 GHz grade's 33.9 ps and the 1.6 GHz grade's 31.3 ps
+G4     ``make power-breakdown`` at both grades on sign-off 06's power
+       folders: 148.3 mW and 160.4 mW, with the fixed SRAM allowance at
+       34.6 mW and 37.5 mW (design specification, section 9.2)
+=====  =========================================================================

@@ -9,8 +9,10 @@ Bluebottle-MCF integration notes
 1. Macro
 ========
 
-``bluebottle_mcf`` is one hard macro in ASAP7 with one clock, ``clk``, at
-678 ps. The SoC carries two instances, one per encoder core, and each has its
+``bluebottle_mcf`` is one hard macro in ASAP7 with one clock, ``clk``. The
+same layout is signed off in two speed grades, at 678 ps (1.475 GHz) and at
+625 ps (1.6 GHz), and the SoC uses the constraints of the grade it runs at.
+The SoC carries two instances, one per encoder core, and each has its
 own reference-cache port. The outline is a rectangle of 317.52 um by
 158.76 um less a north-east notch, where the reference cache's data banks are
 placed. The outline's corners are given in the table below, in the macro's
@@ -42,7 +44,8 @@ View                             File
 Abstract                         ``views/bluebottle_mcf.lef``
 Timing, slow corner              ``views/bluebottle_mcf_slow.lib``
 Timing, fast corner              ``views/bluebottle_mcf_fast.lib``
-Constraints, functional mode     ``views/bluebottle_mcf.sdc``
+Constraints, functional mode     ``views/bluebottle_mcf.sdc`` (1.475 GHz),
+                                 ``views/bluebottle_mcf_1600.sdc`` (1.6 GHz)
 Layout                           ``build/flow/final/final.gds``
 Netlist                          ``build/flow/final/bluebottle_mcf.v``
 Parasitics                       ``build/flow/final/bluebottle_mcf.spef``
@@ -100,12 +103,21 @@ straps taken every 21.6 um for each net, VDD first at 5.4 um above the
 macro's bottom edge and VSS 10.8 um above each VDD strap, which gives 192
 feed points on VDD and 177 on VSS.
 
-With those feed points the macro's own static drop is 2.80% on VDD and 2.49%
-on VSS (sign-off 05, flow 26), against the specification's 3% for each rail,
-which is this level's share of the whole drop. The macro draws 145.2 mW at
-TT on the workload run of its testbench, one block every 64 cycles after
-fill (sign-off 05), against 200.6 mW in release 1.0, since release 1.1
-clocks each SRAM only in the cycles that use it. The SoC grid's drop from
+With those feed points the macro's own static drop is given in the table
+below for each grade (sign-off 06, flow H), against the specification's 3%
+for each rail, which is this level's share of the whole drop. The power is
+drawn at TT on the workload run of the macro's testbench, one block every
+64 cycles after fill, with the run's clock at the grade's period.
+
+=========  =========  ========  ========
+Grade      Power      VDD drop  VSS drop
+=========  =========  ========  ========
+1.475 GHz  148.3 mW   1.53%     1.38%
+1.6 GHz    160.4 mW   1.66%     1.50%
+=========  =========  ========  ========
+
+Release 1.1 drew 145.2 mW with 2.80% and 2.49% of drop. Release 1.2 runs the
+macro's M5 straps every 2.7 um, which halved the drop per mW. The SoC grid's drop from
 the bumps to the M8 straps comes on top of it. A coarser M8 pitch must be
 checked again for drop. The figures rest on the SRAM views and on the
 specification's charge of 2.5 mW for each 64x256 and 1.2 mW for each 64x64
@@ -116,16 +128,27 @@ macro, so they are estimates.
 
 Port budgets count from the mean clock arrival at the macro's registers, so
 the top must balance its clock to that arrival, which the timing views give
-as the clock pin's latency. The figures of flow 26 (release 1.1) are given
-in the table below.
+as the clock pin's latency. The figures of flow H (release 1.2) are given
+in the table below, from its timing views, which serve both grades.
 
 ==========================  ================  ================
 Figure                      Slow corner       Fast corner
 ==========================  ================  ================
-Mean arrival (latency)      385.6 ps          217.9 ps
-Clock tree, earliest sink   252.2 ps          137.1 ps
-Clock tree, latest sink     448.2 ps          249.2 ps
+Mean arrival (latency)      419.1 ps          223.0 ps
+Clock tree, earliest sink   281.8 ps          149.4 ps
+Clock tree, latest sink     465.1 ps          256.8 ps
 ==========================  ================  ================
+
+The port budgets of each grade count from that arrival and are listed in
+the table below. Minimum input and output delays are 0 in both.
+
+===============================================  =========  =========
+Ports                                            1.475 GHz  1.6 GHz
+===============================================  =========  =========
+``hint_*``, ``result_*``, reset and test ports   270 ps     249 ps
+``patch_*``, ``preq_*``                          340 ps     313 ps
+Clock period                                     678 ps     625 ps
+===============================================  =========  =========
 
 The earliest sinks are the SRAM macros' clock pins and the gates in front of
 them. Each SRAM clock pin is driven by a clock gate of its own inside the
@@ -134,7 +157,7 @@ is clocked 45 to 90 ps ahead of the registers at the fast corner, so that
 the SRAM's 50 ps hold is met with few delay cells. The top balances to the
 mean arrival and never to an SRAM's pin, and it needs no clock of its own
 into the macro. Release 1.0 had a mean arrival of 391.9 ps (slow) and 214.3
-ps (fast).
+ps (fast), and release 1.1 385.6 ps and 217.9 ps.
 
 5. Reset
 ========
@@ -169,9 +192,9 @@ The cache must return each request's 45 beats in request order, echo the
 request's ``preq_data[39:32]`` on ``patch_tuser``, and answer origins
 outside the frame with edge-extended pixels. The macro checks the echoed tag
 against the expected order and reports a mismatch in the result's status
-field. A latency of up to 762 cycles at L = 4, from a block's last request
-to the last beat of its patches, keeps the full rate of one block every 64
-cycles. Beyond that, the macro slows by about one cycle a block for every 19
+field. A latency of up to 763 cycles at L = 4 (762 in release 1.1), from a
+block's last request to the last beat of its patches, keeps the full rate of
+one block every 64 cycles at either grade, since the latency counts cycles. Beyond that, the macro slows by about one cycle a block for every 19
 cycles of extra latency, so 900 cycles give 71.2 cycles a block. The figures
 come from the testbench's latency runs (verification record, section 2).
 

@@ -101,20 +101,21 @@ Reset runs, 3 runs from 3 random starts    9 of 9 pass (section 3)           ``m
 Reset runs, 3 runs from 40 random starts   120 of 120 exit 0, commit         ``make bench-poppy-random``,
                                            11b4e11                           section 3
 Throughput, X L                            64.00 x 4 = 256                   workload run
-Cache latency at full rate, L = 4          762 cycles                        latency runs
+Cache latency at full rate, L = 4          763 cycles, commit 11b4e11        latency runs
 Line and branch coverage                   100%, 913 of 913 lines and 265    sign-off coverage, section 4
                                            of 265 branches, commit 11b4e11
 Mutants, first draw, all modules           27 of 30, commit 11b4e11          sign-off mutants, section 4
 Mutants, first draw, control logic         18 of 20, commit 11b4e11          sign-off mutants, section 4
 Mutants, second draw, all modules          29 of 30, commit 11b4e11          sign-off mutants, section 4
 Mutants, second draw, control logic        18 of 20, commit 11b4e11          sign-off mutants, section 4
-Gate-level runs, synthesized and final     24 of 24                          sign-off gatesim
+Gate-level runs, synthesized and final     24 of 24, flow H                  sign-off gatesim
 Unit benches, ten units, L = 4 and L = 2   all pass                          ``make units``
 =========================================  ================================  =====================
 
 The reset sweep, coverage and mutant figures above come from the RTL of
-release 1.2 (commit 11b4e11, sections 3 and 4), the gate-level figures from
-release 1.1 (sign-off 05), and the others from release 1.0. On the RTL of
+release 1.2 (commit 11b4e11, sections 3 and 4), the gate-level figures and
+the sign-off bench from release 1.2's sign-off 06 (flow H), and the others
+from release 1.0. On the RTL of
 release 1.2 the locked testbench passes unchanged in its 12 runs at L = 4
 and at L = 2 and in four states, the workload run prints 64.00 cycles a
 block at L = 4, and the unit benches pass at both lane counts.
@@ -129,8 +130,10 @@ high, and a directed case that opens and closes every gate. Each of their
 new checks failed on a planted gate fault in a copy of the RTL.
 
 The cache latency is measured from a request to the last beat of its patch.
-At L = 4 the throughput falls by about one cycle a block for every 19 cycles
-beyond 762, so a latency of 900 cycles gives 71.2 cycles a block.
+On the RTL of release 1.2 the latency run with ``+latency=N`` keeps 64.00
+cycles a block up to 763 cycles at L = 4 (762 in release 1.1) and gives
+64.05 at 764. The throughput falls by about one cycle a block for every 19
+cycles beyond that, so a latency of 900 cycles gives 71.2 cycles a block.
 
 3. Assertions from a random start
 =================================
