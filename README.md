@@ -5,14 +5,16 @@ encoder SoC, one instance per encoder core. For every 16x16 block it clusters
 the renderer's per-pixel motion hints into four candidate vectors, fetches a
 reference patch for each candidate and for the zero vector, scores the five
 by SAD, refines the best over its eight integer neighbors and returns two
-128-bit result beats. It is an ASAP7 hard macro at 1.475 GHz (678 ps) with
-18 SRAM macros, built at four pixel lanes (one block every 64 cycles).
-Release 1.1 gates every SRAM clock pin and six more register groups, which
-lowers the workload power from 200.6 mW to 145.2 mW at the same targets.
+128-bit result beats. It is an ASAP7 hard macro with 18 SRAM macros, built at
+four pixel lanes (one block every 64 cycles), and one layout is signed off in
+two speed grades: 1.475 GHz (678 ps) under the locked limits and 1.6 GHz
+(625 ps) under a configuration of its own. Release 1.1 gated every SRAM clock
+pin and lowered the workload power from 200.6 mW to 145.2 mW. Release 1.2
+adds the 1.6 GHz grade on the same outline, pins and macro places.
 
-![Layout of flow 26: placed cells with registers coloured by unit, the slice registers and the SAD array at the notch's corner, SRAM macros, pins and M7 straps](doc/layout.png)
+![Layout of flow H: placed cells with registers coloured by unit, the slice registers and the SAD array at the notch's corner, SRAM macros, pins and M7 straps](doc/layout.png)
 
-The picture is drawn by `make picture` from the routed DEF of flow 26.
+The picture is drawn by `make picture` from the routed DEF of flow H (release 1.2).
 Registers are coloured by unit along the data flow: from the hint pins on the
 west edge, through clustering and the luma queue, to the SAD array at the
 notch's inner corner, then through search to the result pins on the east
@@ -25,49 +27,85 @@ cache.
 
 ## Status
 
-Release 1.1 is **signed off**: one `make signoff` of commit 3c01f06, on a
-build made from an empty `build/` (flow 26), gave **SIGNOFF PASS** (30
-checks passed, none failed, 4 not applicable), and every own check passed
-(sign-off 05, `runs/signoff05_release11.rst`). The block is one level, so no
-flat timing across a hierarchy is needed. The table gives the targets
-against sign-off 05 and flow 26.
+Release 1.2 is **signed off** at both grades: one `make signoff` of commit
+317e69c, on a build made from an empty `build/` (flow H), gave **SIGNOFF
+PASS** under `signoff/bluebottle_mcf.toml` (30 checks passed, none failed,
+4 not applicable) and under `signoff/bluebottle_mcf_1600.toml` (30 checks passed, none failed, 4 not applicable),
+and every own check passed at both grades (sign-off 06,
+`runs/signoff06_release12.rst`). `make release` then gave SIGNOFF PASS under the release bars for both (31 checks passed, 3 not applicable, each). The block is one level, so no flat
+timing across a hierarchy is needed. The table gives the targets of both
+grades against sign-off 06 and flow H.
 
-| Target (specification) | Limit | Measured | Source |
+| Target (specification) | 1.475 GHz limit | 1.475 GHz measured | 1.6 GHz limit | 1.6 GHz measured | Source |
+|---|---|---|---|---|---|
+| Clock, func, SS with 5% OCV | 678 ps, setup slack >= 0 | +30.2 ps | 625 ps, setup slack >= 0 | +4.2 ps | sign-off slack |
+| Hold, func and shift, FF and SS | >= 0 | +8.1 ps | >= 0 | +8.1 ps | sign-off slack |
+| Port register skew, SS | <= 33.9 ps | 30.2 ps | <= 31.3 ps | 30.2 ps | sign-off clocks |
+| Uncertainty | 20 ps setup, 8 ps hold | as limited | the same | as limited | sign-off sdc |
+| Port budgets | hints, results 270 ps; patches, requests 340 ps | met | 249 ps; 313 ps | met | sign-off sdc, slack |
+| Throughput, X L | <= 256 | 64 x 4 = 256 | <= 256 | 64 x 4 = 256 | workload run |
+| Power at the workload | <= 160 mW | 148.3 mW | <= 173 mW | 160.4 mW | sign-off power, goal |
+| Static IR drop per rail, at the grade's power | <= 3% | 1.53% VDD, 1.38% VSS | <= 3% | 1.66% VDD, 1.50% VSS | sign-off ir |
+| SLVT share | <= 35% of cells | 19.0% | the same | 19.0% | `make check-slvt` |
+| Refine turn-around | <= 10 cycles | 8 cycles | the same | 8 cycles | `make check-turn-around` |
+| Covered cache latency at L = 4 | 750 cycles (locked run) | 763 cycles keep 64 cycles a block | the same | the same | latency runs |
+| Cells | about 80,000 placed | 61,507 synthesized, 82,425 placed, 18 macros | | | sign-off size, `make check-slvt` |
+| Router and DRC | no violation | 0 and 0 | | | sign-off routing, drc |
+| Coverage, mutants | 90%, 85% and 70% | 100% lines and branches, 27 of 30 and 18 of 20 | | | sign-off coverage, mutants |
+| Scan | 16 chains, balanced | 16 chains of 1,037 to 1,038 flops, shift simulation passes | | | `make check-scan` |
+| SRAM clock lead at FF | 45 to 90 ps | 52.9 to 76.7 ps | the same | the same, enable setup at least 72.5 ps at SS | `make check-sram-clocks` (`GRADE=1600`) |
+| Hand-off views | abstract, timing, constraints; pins, OVERLAP and SIZE as release 1.0 | pass | the grade's constraints | pass | `make check-views` (`GRADE=1600`), sign-off rebuilt |
+
+The sign-off figures come from sign-off 06 (`runs/signoff.csv`, under the
+names `bluebottle_mcf` and `bluebottle_mcf_1600`), the flow figures from
+flow H (grade 02 record). Every figure that rests on the SRAM macros is an
+estimate, because their views are typical only. The setup of the input port
+paths still moves by 8 to 43 ps between two runs that differ in one setting
+(grade 02 record, section 7), though every input path meets both grades in
+the four runs compared there; the cause is named there and is not removed. The
+port register skew of 30.2 ps leaves 1.1 ps of the 1.6 GHz grade's
+31.3 ps, set by a scan chain's last flop ahead of `scan_out`.
+
+Nothing is listed in `signoff/pending`. Five mutants of the first draw and
+three of the second survive in the sign-off count, which runs without the
+RTL's assertions. Assertions catch seven of them when planted by hand, and
+no test can tell the eighth (`header_sequence[16]` stuck at 1) from the
+design (verification record, section 4).
+
+## Release 1.2: the 1.6 GHz grade
+
+Release 1.2 signs off the same layout at 625 ps with the grade's own
+constraints (`constraints/func_1600.sdc`, `shift_1600.sdc`) and limits
+(`signoff/bluebottle_mcf_1600.limits.toml`, written from the specification's
+section 12), while the 1.475 GHz grade keeps the locked limits and every
+target. The flow closes the 625 ps constraints. Timed at 625 ps, release
+1.1's layout failed 820 endpoints by up to 35.1 ps (`runs/grade01_release11_625.rst`).
+The fixes went to each family's cause, and no pipeline stage was added
+(`runs/grade02_closure.rst`):
+
+- synthesis takes 50 ps of setup margin of its own, since its estimate of the
+  layout was 40 to 60 ps optimistic and it mapped the adder trees slowly;
+- the clustering engine compares all pairs of seeds at once and decodes the
+  dividers' selects a cycle early; the scheduler keeps `preq_ready` out of its
+  stage registers with a skid register; search keeps the refine step in
+  registers; every new register has an assertion;
+- port registers are held near the mean clock arrival after the tree and on
+  the routed extraction, and hold cells are trimmed on paths short of setup;
+- the M5 straps stand 2.7 um apart, which halved the static drop per mW
+  (3.08% on VDD at 159.4 mW on the grade's first routed layout, 1.53% at
+  148.3 mW on the release).
+
+The refine turn-around stays at 8 cycles, the seed latency at 10 cycles, and
+a cache latency of up to 763 cycles keeps the full rate. The power by group
+at both grades is given in the specification, section 9.2.
+
+| Figure | Release 1.1 (sign-off 05) | Release 1.2, 678 ps (sign-off 06) | Release 1.2, 625 ps (sign-off 06) |
 |---|---|---|---|
-| Clock, func, SS with 5% OCV | 678 ps, setup slack >= 0 | +3.0 ps | sign-off slack |
-| Hold, func and shift, FF | >= 0 | +7.8 ps (worst of FF and SS) | sign-off slack |
-| Port register skew, SS | <= 33.9 ps (5% of the period) | 21.7 ps (25.1 ps at FF) | sign-off clocks |
-| Uncertainty | 20 ps setup, 8 ps hold | as limited | sign-off sdc |
-| Port budgets | hints 270, patches 340, requests 340, results 270 ps | met | sign-off sdc, slack |
-| Throughput, X L | <= 256 | 64 x 4 = 256 | workload run |
-| Power at the workload (release 1.1) | <= 160 mW | 145.2 mW (estimate, SRAM views typical only) | sign-off power, goal |
-| Static IR drop per rail | <= 3% | 2.80% VDD, 2.49% VSS (estimate) | sign-off ir |
-| Signal layers | M1 to M7, pins on M4 and M5 | met | sign-off routing, `make check-floorplan` |
-| SLVT share | <= 35% of cells | 19.7% | `make check-slvt` |
-| Utilization at start | 63% of the L shape | 63% at floorplan, 69.4% routed | `make check-floorplan` |
-| Refine turn-around | <= 10 cycles | 8 cycles in all 48 searches of the workload run | `make check-turn-around`, assertion in every bench run |
-| Cells | about 80,000 placed | 59,922 synthesized, 77,847 placed, 18 macros | sign-off size, `make check-slvt` |
-| Router and DRC | no violation | 0 and 0 | sign-off routing, drc |
-| Coverage, mutants | 90%, 85% and 70% | 100% lines and branches, 27 of 30 and 18 of 20 | sign-off coverage, mutants |
-| Bit slices | in span and unchanged in the routed database | 3,248 registers pass | `make check-slices` |
-| Scan | 16 chains, balanced | 16 chains of 999 to 1,000 flops, shift simulation passes | `make check-scan` |
-| SRAM clock lead at FF (plan) | 45 to 90 ps on every SRAM clock pin | 51.4 to 83.9 ps, slew at most 79.0 ps at SS | `make check-sram-clocks` |
-| SRAM clock pulses | only in enabled cycles | 26 of 26 pins | `make sram-clock-activity` |
-| Pin edges | hints west, patches and requests on the notch, results east | met, notch pins on the notch edges | `make check-floorplan`, `make check-views` |
-| Hand-off views | abstract, timing, constraints as the SoC reads them; pins, OVERLAP and SIZE as release 1.0 | pass | `make check-views`, sign-off rebuilt, `make check-soc-place` |
-
-The sign-off figures come from sign-off 05 (`runs/signoff.csv`), the flow
-figures from flow 26 (flow 23 to 26 record). Every figure that rests on the
-SRAM macros is an estimate, because their views are typical only. The setup
-of the port paths moves by several ps between runs that differ in one
-setting (flow 18 to 20 record, flow 23 to 26 record), so a change to the
-flow can miss setup again.
-
-Nothing is listed in `signoff/pending`. Five mutants of the release 1.1
-draw survive in the sign-off count, which runs without the RTL's
-assertions. Assertions catch four of them when planted by hand, and no test
-can tell the fifth (`header_sequence[16]` stuck at 1) from the design
-(verification record, section 4).
+| Setup slack, func, SS | +3.0 ps | +30.2 ps | +4.2 ps |
+| Hold slack | +7.8 ps | +8.1 ps | +8.1 ps |
+| Power at the workload | 145.2 mW | 148.3 mW | 160.4 mW |
+| Static drop VDD / VSS | 2.80% / 2.49% | 1.53% / 1.38% | 1.66% VDD, 1.50% VSS |
+| Registers, placed cells | 15,992, 77,847 | 16,609, 82,425 | the same layout |
 
 ## Release 1.1: power
 
@@ -102,25 +140,29 @@ buffers, two trials not kept) and `runs/flow23_sram_gates.rst`.
 
 ## Release
 
-Release 1.1 is commit 3c01f06. A build of it made from an empty `build/`
-(flow 26) gave SIGNOFF PASS in `make signoff` with every own check passing
-(sign-off 05), and `signoff run signoff/bluebottle_mcf.toml --release` on
-the same checkout then gave SIGNOFF PASS under the release bars (31 checks
-passed, 3 not applicable). The figures of the status table come from
-sign-off 05, and the verdict lines of both runs stand in
-`runs/signoff05_release11.rst`. Later commits change documents and the
-recorded figures only. To rebuild release 1.1, check out 3c01f06, make
-`build/` empty and run `make signoff` and then the release command above.
-The CI script passed in a fresh clone of 3c01f06 with an empty HOME
-(21 passed, 0 failed, about 32 minutes while a sign-off run shared the
-machine).
+Release 1.2 is commit 317e69c. A build of it made from an empty `build/`
+(flow H) gave SIGNOFF PASS under both configurations in `make signoff`, with
+every own check passing at both grades (sign-off 06), and `make release`
+then ran each configuration with `--release` on the same checkout, and both
+gave SIGNOFF PASS (31 checks passed, 3 not applicable, each).
+The verdict lines of all four runs stand in `runs/signoff06_release12.rst`.
+Commit 317e69c adds only the hand-off views and the picture to 40b66b0, from
+which the build was made; later commits change documents, the recorded
+figures and the CI steps only. To rebuild release 1.2, check out 317e69c,
+make `build/` empty and run `make signoff` and then `make release`. The CI
+script passed in a fresh clone with an empty HOME on d2940be, whose flow
+inputs equal 317e69c's (23 passed, 0 failed).
 
-Release 1.0 is commit 4b0b8c0 (sign-off 04, `runs/signoff04_release.rst`),
-rebuilt the same way from a checkout of that commit. The hand-off views are
-in `views/` and, with the GDS, netlist and SPEF, in `build/flow/final/`
-after `make views`. The abstract's pins, OVERLAP and SIZE equal release
-1.0's, so the SoC floorplan is unchanged, and the timing views carry the
-new clock latency (integration notes, section 4).
+Release 1.1 is commit 3c01f06 (sign-off 05, `runs/signoff05_release11.rst`):
+check out that commit, make `build/` empty and run `make signoff` and then
+`signoff run signoff/bluebottle_mcf.toml --release`. Release 1.0 is commit
+4b0b8c0 (sign-off 04, `runs/signoff04_release.rst`), rebuilt the same way.
+The hand-off views are in `views/` and, with the GDS, netlist and SPEF, in
+`build/flow/final/` after `make views`. The abstract's pins, OVERLAP and SIZE
+equal release 1.0's, so the SoC floorplan is unchanged, and the timing views
+carry the new clock latency (integration notes, section 4). The views serve
+both grades; only the constraints differ (`views/bluebottle_mcf.sdc` and
+`views/bluebottle_mcf_1600.sdc`).
 
 ## Layout of the repository
 
@@ -131,11 +173,11 @@ new clock latency (integration notes, section 4).
 | `tb/` | top-level testbench |
 | `model/` | reference model of the specification, a SystemVerilog package |
 | `tests/` | unit benches, bench run scripts, trace modules of the workload run |
-| `constraints/` | `func.sdc`, `shift.sdc` and the flow's repair constraints |
+| `constraints/` | `func.sdc`, `shift.sdc`, the 1.6 GHz grade's `func_1600.sdc` and `shift_1600.sdc`, the flow's repair constraints and the synthesis margin |
 | `flow/` | floorplan, grid, placement, scan, slices, clock tree, routing, ECO and view scripts |
 | `tools/` | tool names and options, the synthesis script, and which tool runs each step (`tools/README.rst`) |
 | `mk/`, `scripts/` | own checks, the CI gate and the test and sign-off targets |
-| `signoff/` | sign-off configuration, locked limits, feed points and open items |
+| `signoff/` | sign-off configurations of both grades, locked limits, the 1.6 GHz grade's limits, feed points and open items |
 | `views/` | hand-off abstract, timing views and constraints, generated by `make views` and `make update-views` |
 | `doc/` | specification, interface, integration notes, verification, review table |
 | `runs/` | table of flow runs, records of decisive runs, recorded sign-off figures |
@@ -151,19 +193,23 @@ command `signoff`. `build/` may be a link to a cache folder.
 |---|---|
 | `make test` | what CI runs: unit benches, the top-level bench at 4 and 2 lanes and in four states, sign-off of lock, design, bench, coverage and mutants, the flow to the routed and finished layout, the routed-layout gate in both modes, equivalence of the synthesized and routed netlists with the RTL, the early sign-off on the placed layout, and the own checks |
 | `make` | the flow from synthesis to GDS, every hand-off view (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) under `build/flow/final/`, and the layout picture |
-| `make signoff` | the layout, sign-off's power check alone (for its planted faults), the whole sign-off run with its figures recorded in `runs/signoff.csv`, and every own check (floorplan, slices, SLVT share, scan shift, views, turn-around, SoC placement trial, SRAM clocks, power breakdown, SRAM clock pulses, SRAM enable duty, four-state and random-start reset runs) |
-| `signoff run signoff/bluebottle_mcf.toml --release` | the whole run again under the release bars |
+| `make signoff` | the layout, each grade's power check alone (for its planted faults), each grade's whole sign-off run with its figures recorded in `runs/signoff.csv`, every own check under the 1.475 GHz grade (floorplan, slices, SLVT share, scan shift, views, turn-around, SoC placement trial, SRAM clocks, power breakdown, SRAM clock pulses, SRAM enable duty, four-state and random-start reset runs) and again those that read the period or the constraints under the 1.6 GHz grade |
+| `make release` | each grade's whole run again under the release bars |
+| `make <check> GRADE=1600` | an own check under the 1.6 GHz grade's constraints, period and power folder |
 | `make update-views` | copies the small hand-off views into `views/` |
 | `make eco` | a repair round on the routed database, with any `eco/*.tcl` edits |
 | `make check-sram-clocks` | lead, pin slew, gate enable setup and macro hold of every SRAM clock pin (`SRAM_CLOCK_STAGE=3_cts` after the clock tree) |
-| `make power-breakdown`, `make sram-clock-activity` | sign-off's power figure by group, and each SRAM clock pin's pulses against its enable, from the copy of the power check's files in `build/power/run` |
+| `make power-breakdown`, `make sram-clock-activity` | sign-off's power figure by group, and each SRAM clock pin's pulses against its enable, from the copy of the power check's files in `build/power/run` (`run_1600` for the 1.6 GHz grade) |
 | `make sram-duty`, `make register-load`, `make repair-breakdown` | SRAM enable shares and register load shares of the workload run, setup-repair buffers by stage, unit and tree |
 
 Each flow stage is redone only when the content of its inputs changes. The
 clock tree stage reads the scan chains from the placement stage's own file,
 so a second run of it on a used build writes the same DEF as the first
-(flow 23 to 26 record, section 5). The sign-off figures come from an empty
-`build/`.
+(flow 23 to 26 record, section 5), and flow H built from an empty `build/`
+gave the same DEF and views as on a used one. The sign-off figures come
+from an empty `build/`. `scripts/timing_families.py` reads sign-off's
+endpoint table by unit and register family, and `scripts/ir_map.py` its
+static drop by place.
 
 ## Documents
 
