@@ -29,12 +29,14 @@ cache.
 
 Release 1.2 is **signed off** at both grades: one `make signoff` of commit
 317e69c, on a build made from an empty `build/` (flow H), gave **SIGNOFF
-PASS** under `signoff/bluebottle_mcf.toml` (30 checks passed, none failed,
-4 not applicable) and under `signoff/bluebottle_mcf_1600.toml` (30 checks passed, none failed, 4 not applicable),
-and every own check passed at both grades (sign-off 06,
-`runs/signoff06_release12.rst`). `make release` then gave SIGNOFF PASS under the release bars for both (31 checks passed, 3 not applicable, each). The block is one level, so no flat
-timing across a hierarchy is needed. The table gives the targets of both
-grades against sign-off 06 and flow H.
+PASS** under `signoff/bluebottle_mcf.toml` (30 checks passed, none failed, 4
+not applicable) and under `signoff/bluebottle_mcf_1600.toml` (30 checks
+passed, none failed, 4 not applicable), and every own check passed at both
+grades (sign-off 06, `runs/signoff06_release12.rst`). `make release` then
+gave SIGNOFF PASS under the release bars for both (31 checks passed, 3 not
+applicable, each). The block is one level, so no flat timing across a
+hierarchy is needed. The table gives the targets of both grades against
+sign-off 06 and flow H.
 
 | Target (specification) | 1.475 GHz limit | 1.475 GHz measured | 1.6 GHz limit | 1.6 GHz measured | Source |
 |---|---|---|---|---|---|
