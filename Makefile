@@ -85,7 +85,7 @@ $(FLOW)/1_floorplan.odb: $(STAMPS)/floorplan.sha
 
 $(STAMPS)/place.sha: FORCE $(FLOW)/1_floorplan.odb
 	@$(STAMP) $@ $(FLOW)/1_floorplan.odb flow/place.tcl flow/layers.tcl \
-	  $(wildcard flow/slices.tcl flow/scan_stitch.tcl) $(FLOW_SDC) $(LIBRARIES) -- $(SETTING_WORDS)
+	  $(wildcard flow/slices.tcl flow/scan_stitch.tcl flow/spares.tcl) $(FLOW_SDC) $(LIBRARIES) -- $(SETTING_WORDS)
 $(FLOW)/2_place.odb: $(STAMPS)/place.sha
 	$(call run_stage,place,2_place)
 
@@ -101,12 +101,12 @@ $(FLOW)/4_groute.odb: $(STAMPS)/groute.sha
 
 $(STAMPS)/route.sha: FORCE $(FLOW)/4_groute.odb
 	@$(STAMP) $@ $(FLOW)/4_groute.odb $(FLOW)/4_groute.guide flow/droute.tcl flow/repair_round.tcl \
-	  flow/port_clocks.tcl flow/hold_trim.tcl flow/setup_repair.tcl flow/notch.tcl flow/layers.tcl $(FLOW_SDC) $(LIBRARIES) -- $(SETTING_WORDS)
+	  flow/port_clocks.tcl flow/port_reference.tcl flow/hold_trim.tcl flow/setup_repair.tcl flow/notch.tcl flow/layers.tcl $(FLOW_SDC) $(LIBRARIES) -- $(SETTING_WORDS)
 $(FLOW)/5_route.odb: $(STAMPS)/route.sha
 	$(call run_stage,droute,5_route)
 
 $(STAMPS)/final.sha: FORCE $(FLOW)/5_route.odb
-	@$(STAMP) $@ $(FLOW)/5_route.odb flow/finish.tcl $(FLOW_SDC) $(LIBRARIES) -- $(SETTING_WORDS)
+	@$(STAMP) $@ $(FLOW)/5_route.odb flow/finish.tcl flow/port_reference.tcl $(FLOW_SDC) $(LIBRARIES) -- $(SETTING_WORDS)
 $(FLOW)/6_final.odb: $(STAMPS)/final.sha
 	$(call run_stage,finish,6_final)
 

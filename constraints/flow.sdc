@@ -45,37 +45,48 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fa
 # ----------------------------------------------------------------------------
 
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+# Sign-off times one corner a session, from the register nearest the mean
+# at that corner. Once the layout's wires are extracted, the flow names the
+# slow corner's register for setup and the fast corner's for hold
+# (::port_reference, from flow/port_reference.tcl), in place of one register
+# for both corners.
+if {[info exists ::port_reference]} {
+  set outside     [list -clock clk -reference_pin [dict get $::port_reference slow]]
+  set outside_min [list -clock clk -reference_pin [dict get $::port_reference fast]]
+} else {
+  set outside     [at_mean_arrival clk]
+  set outside_min $outside
+}
 
 # Hint stream from the adjacent unpacker
 set_input_delay  {*}$outside -max 249 [get_ports {hint_tvalid hint_tdata[*] hint_tuser hint_tlast}]
-set_input_delay  {*}$outside -min 0   [get_ports {hint_tvalid hint_tdata[*] hint_tuser hint_tlast}]
+set_input_delay  {*}$outside_min -min 0   [get_ports {hint_tvalid hint_tdata[*] hint_tuser hint_tlast}]
 set_output_delay {*}$outside -max 249 [get_ports hint_tready]
-set_output_delay {*}$outside -min 0   [get_ports hint_tready]
+set_output_delay {*}$outside_min -min 0   [get_ports hint_tready]
 
 # Patch requests to the reference cache
 set_output_delay {*}$outside -max 313 [get_ports {preq_valid preq_data[*]}]
-set_output_delay {*}$outside -min 0   [get_ports {preq_valid preq_data[*]}]
+set_output_delay {*}$outside_min -min 0   [get_ports {preq_valid preq_data[*]}]
 set_input_delay  {*}$outside -max 313 [get_ports preq_ready]
-set_input_delay  {*}$outside -min 0   [get_ports preq_ready]
+set_input_delay  {*}$outside_min -min 0   [get_ports preq_ready]
 
 # Patches from the reference cache
 set_input_delay  {*}$outside -max 313 [get_ports {patch_tvalid patch_tdata[*] patch_tuser[*] patch_tlast}]
-set_input_delay  {*}$outside -min 0   [get_ports {patch_tvalid patch_tdata[*] patch_tuser[*] patch_tlast}]
+set_input_delay  {*}$outside_min -min 0   [get_ports {patch_tvalid patch_tdata[*] patch_tuser[*] patch_tlast}]
 set_output_delay {*}$outside -max 313 [get_ports patch_tready]
-set_output_delay {*}$outside -min 0   [get_ports patch_tready]
+set_output_delay {*}$outside_min -min 0   [get_ports patch_tready]
 
 # Results to the adjacent mode decision
 set_output_delay {*}$outside -max 249 [get_ports {result_tvalid result_tdata[*] result_tlast}]
-set_output_delay {*}$outside -min 0   [get_ports {result_tvalid result_tdata[*] result_tlast}]
+set_output_delay {*}$outside_min -min 0   [get_ports {result_tvalid result_tdata[*] result_tlast}]
 set_input_delay  {*}$outside -max 249 [get_ports result_tready]
-set_input_delay  {*}$outside -min 0   [get_ports result_tready]
+set_input_delay  {*}$outside_min -min 0   [get_ports result_tready]
 
 # Reset and test ports
 set_input_delay  {*}$outside -max 249 [get_ports {rst_n test_mode scan_in[*]}]
-set_input_delay  {*}$outside -min 0   [get_ports {rst_n test_mode scan_in[*]}]
+set_input_delay  {*}$outside_min -min 0   [get_ports {rst_n test_mode scan_in[*]}]
 set_output_delay {*}$outside -max 249 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]
+set_output_delay {*}$outside_min -min 0   [get_ports {scan_out[*]}]
 
 # ----------------------------------------------------------------------------
 # Scan enable
@@ -86,6 +97,6 @@ set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]
 # its shift budget: 4 ns from the tester and 14 cycles (8.75 ns, under the
 # 10 ns shift period) to reach the scan flops and clock gates.
 set_input_delay  {*}$outside -max 4000 [get_ports scan_en]
-set_input_delay  {*}$outside -min 0    [get_ports scan_en]
+set_input_delay  {*}$outside_min -min 0    [get_ports scan_en]
 set_multicycle_path -setup 14 -from [get_ports scan_en]
 set_multicycle_path -hold  13 -from [get_ports scan_en]

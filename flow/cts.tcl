@@ -242,30 +242,50 @@ set later_weight 4.0
 set later_allowed 2.0
 
 # The first and last flops of a chain face scan_in and scan_out, so they
-# count as port registers in the port skew, which sign-off limits to 5% of
-# the period at the slow corner. They are taken from leaves clocked within
-# 10 ps of the mean arrival at the fast corner, about 18 ps at the slow one.
+# count as port registers. The last flop of each chain is exchanged for one
+# on a leaf within 10 ps of the mean arrival at both corners, nearest
+# scan_out. Flops that load an SRAM clock gate's enable stand beside their
+# macro, far from the edge, and no chain ends on a synchronizer.
 set port_window 10.0
 
 set leaf_arrival [dict create]
-set arrival_sum 0.0
+set arrival_sum {slow 0.0 fast 0.0}
 set arrival_count 0
 dict for {chain flops} $chain_members {
   foreach flop $flops {
     set leaf [[[$flop findITerm CLK] getNet] getName]
     if {![dict exists $leaf_arrival $leaf]} {
-      dict set leaf_arrival $leaf [rising_arrival "[$flop getName]/CLK" fast]
+      foreach corner {slow fast} {
+        dict set leaf_arrival $leaf $corner [rising_arrival "[$flop getName]/CLK" $corner]
+      }
     }
-    set arrival_sum [expr {$arrival_sum + [dict get $leaf_arrival $leaf]}]
+    foreach corner {slow fast} {
+      dict set arrival_sum $corner [expr {[dict get $arrival_sum $corner] + [dict get $leaf_arrival $leaf $corner]}]
+    }
     incr arrival_count
   }
 }
-set mean_arrival [expr {$arrival_sum / $arrival_count}]
-puts [format "Scan chains: mean clock arrival %.1f ps at the fast corner" $mean_arrival]
+set mean_arrival [dict map {corner sum} $arrival_sum {expr {$sum / $arrival_count}}]
+puts [format "Scan chains: mean clock arrival %.1f ps at the slow corner and %.1f ps at the fast one" \
+  [dict get $mean_arrival slow] [dict get $mean_arrival fast]]
+
+proc leaf_offset {leaf} {
+  global leaf_arrival mean_arrival
+  set offset 0.0
+  foreach corner {slow fast} {
+    set offset [expr {max($offset, abs([dict get $leaf_arrival $leaf $corner] - [dict get $mean_arrival $corner]))}]
+  }
+  return $offset
+}
 
 proc near_mean {leaf} {
-  global leaf_arrival mean_arrival port_window
-  expr {abs([dict get $leaf_arrival $leaf] - $mean_arrival) <= $port_window}
+  global port_window
+  expr {[leaf_offset $leaf] <= $port_window}
+}
+
+proc chain_end_allowed {flop} {
+  set name [$flop getName]
+  expr {![string match *gate_enable* $name] && ![string match *sync* $name]}
 }
 
 set old_nets {}
@@ -288,7 +308,10 @@ dict for {chain flops} $chain_members {
       lassign [centre $flop] flop_x flop_y
       set cost [expr {abs($flop_x - $out_x) + abs($flop_y - $out_y)}]
       if {![near_mean $leaf]} {
-        set cost [expr {1e12 + abs([dict get $leaf_arrival $leaf] - $mean_arrival)}]
+        set cost [expr {1e12 + [leaf_offset $leaf]}]
+      }
+      if {![chain_end_allowed $flop]} {
+        set cost [expr {2e12 + $cost}]
       }
       if {$cost < $last_cost} {
         set last $flop
@@ -327,7 +350,7 @@ dict for {chain flops} $chain_members {
       }
       set cost [expr {double($distance) / $dbu}]
       if {$arrival ne ""} {
-        set later [expr {[dict get $leaf_arrival $leaf] - $arrival - $later_allowed}]
+        set later [expr {[dict get $leaf_arrival $leaf fast] - $arrival - $later_allowed}]
         set cost [expr {$cost + $later_weight * max(0.0, $later)}]
       }
       if {$cost < $best_cost} {
@@ -338,7 +361,7 @@ dict for {chain flops} $chain_members {
     set members [leaf_order [dict get $chain_leaves $best] $x $y]
     lappend order {*}$members
     lassign [centre [lindex $members end]] x y
-    set arrival [dict get $leaf_arrival $best]
+    set arrival [dict get $leaf_arrival $best fast]
     dict unset chain_leaves $best
   }
   lappend order $last

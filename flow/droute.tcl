@@ -7,9 +7,6 @@ set run_dir $::env(RUN_DIR)
 
 read_db $run_dir/4_groute.odb
 read_guides $run_dir/4_groute.guide
-set ::clock_tree_built 1
-source constraints/flow.sdc
-set_propagated_clock [all_clocks]
 source flow/layers.tcl
 source flow/notch.tcl
 
@@ -33,6 +30,16 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $run_dir/5_route_first.spef
 read_spef -corner slow $run_dir/5_route_first.spef
 read_spef -corner fast $run_dir/5_route_first.spef
+
+# The constraints are read once the wires are extracted, so that the ports
+# are timed from the register that sign-off takes as the reference, the one
+# nearest the mean arrival on the extraction. Read on the guides alone, they
+# took a register some picoseconds off it.
+source flow/port_reference.tcl
+port_reference
+set ::clock_tree_built 1
+source constraints/flow.sdc
+set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   puts [format "Before repair, %-4s setup WNS %8.2f  hold WNS %8.2f" $corner \
     [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]

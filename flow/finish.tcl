@@ -6,9 +6,6 @@ source flow/libraries.tcl
 set run_dir $::env(RUN_DIR)
 
 read_db $run_dir/5_route.odb
-set ::clock_tree_built 1
-source constraints/flow.sdc
-set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -42,6 +39,14 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $run_dir/6_final.spef
 read_spef -corner slow $run_dir/6_final.spef
 read_spef -corner fast $run_dir/6_final.spef
+
+# The constraints follow the extraction, so that the ports are timed from
+# the register nearest the mean arrival on the extracted wires.
+source flow/port_reference.tcl
+port_reference
+set ::clock_tree_built 1
+source constraints/flow.sdc
+set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -31,6 +31,25 @@ proc step_down {master} {
   return "[lindex $smaller [expr {$index + 1}]]_ASAP7_75t_$vt"
 }
 
+# Input paths step through sizes and thresholds, the finest steps that the
+# delay cells give, from the slowest to the fastest.
+set input_hold_keep 8.4
+set input_ladder {}
+foreach base $smaller {
+  foreach vt {R L SL} {
+    lappend input_ladder ${base}_ASAP7_75t_$vt
+  }
+}
+
+proc step_input {master} {
+  global input_ladder
+  set index [lsearch $input_ladder $master]
+  if {$index < 0 || $index == [llength $input_ladder] - 1} {
+    return ""
+  }
+  return [lindex $input_ladder [expr {$index + 1}]]
+}
+
 # Hold cells in a chain in front of a pin, each driving that chain alone
 proc hold_chain {pin_name} {
   set chain {}
@@ -59,8 +78,11 @@ puts "Hold trim: [llength $short] endpoints below $setup_aim ps of setup slack"
 
 # A hold cell that is already the smallest is taken out of its chain, and
 # put back if the endpoint's hold falls below the margin.
-proc take_out {inst pin_name} {
+proc take_out {inst pin_name {keep ""}} {
   global block hold_keep
+  if {$keep eq ""} {
+    set keep $hold_keep
+  }
   set name     [$inst getName]
   set master   [$inst getMaster]
   set location [$inst getLocation]
@@ -78,7 +100,7 @@ proc take_out {inst pin_name} {
     $load connect $in_net
   }
   odb::dbInst_destroy $inst
-  if {[get_property [get_pins $pin_name] slack_min] >= $hold_keep} {
+  if {[get_property [get_pins $pin_name] slack_min] >= $keep} {
     odb::dbNet_destroy $out_net
     if {[$in_net getWire] ne "NULL"} {
       odb::dbWire_destroy [$in_net getWire]
@@ -121,6 +143,52 @@ foreach pin_name $short {
     }
   }
 }
+
+# ----------------------------------------------------------------------------
+# Input paths: one delay structure each, no cell more than hold needs
+# ----------------------------------------------------------------------------
+
+# Each input path keeps only the delay that sign-off's hold at the fast
+# corner needs for the block's hold margin, so its setup no longer follows
+# a cell that an earlier round left. Cells step down while hold allows, and
+# a cell at the last step is taken out where hold still allows.
+set input_pins {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ni {rst_n scan_en test_mode}} {
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+      lappend input_pins [get_full_name $pin]
+    }
+  }
+}
+set input_pins [lsort -unique $input_pins]
+set input_stepped 0
+set input_removed 0
+foreach pin_name $input_pins {
+  if {[get_pins -quiet $pin_name] eq ""} continue
+  foreach name [hold_chain $pin_name] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    while {1} {
+      set old [[$inst getMaster] getName]
+      set new [step_input $old]
+      if {$new eq ""} break
+      $inst swapMaster [[ord::get_db] findMaster $new]
+      if {[get_property [get_pins $pin_name] slack_min] < $input_hold_keep} {
+        $inst swapMaster [[ord::get_db] findMaster $old]
+        break
+      }
+      incr input_stepped
+    }
+    if {[step_input [[$inst getMaster] getName]] eq ""} {
+      if {[take_out $inst $pin_name $input_hold_keep]} {
+        incr input_removed
+      }
+    }
+  }
+}
+puts [format "Hold trim: %d input endpoints, %d steps, %d cells taken out" \
+  [llength $input_pins] $input_stepped $input_removed]
+
 global_connect
 puts [format "Hold trim: %d steps, %d cells taken out, worst setup %.2f ps, worst hold %.2f ps" $stepped $removed \
   [worst_slack -max] [worst_slack -min]]

@@ -33,6 +33,16 @@ if {[file exists flow/scan_stitch.tcl]} {
 }
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Clusters stand on legal sites, fixed from here on, and the legal
+# placement moves the other cells off them.
+if {[file exists flow/spares.tcl]} {
+  source flow/spares.tcl
+}
+
+# ----------------------------------------------------------------------------
 # Ports and electrical repair
 # ----------------------------------------------------------------------------
 
@@ -68,6 +78,9 @@ check_placement -verbose
 # Reports and save
 # ----------------------------------------------------------------------------
 
+if {[info procs spare_reach] ne ""} {
+  spare_reach "legal placement"
+}
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

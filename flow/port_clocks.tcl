@@ -1,67 +1,82 @@
 # ============================================================================
-# port_clocks.tcl : port registers clocked near the mean arrival
+# port_clocks.tcl : port registers on clock leaves of their own
 # ============================================================================
 
-# Sign-off times every port against the registers' mean clock arrival, and
-# limits the port registers' skew from it to 5% of the period at the slow
-# corner. On the routed extraction the port registers spread some 40 ps
-# either side of the mean, where the placement estimates of the tree show
-# 11 ps, and moving them then to far leaves broke the layout. So this runs
-# after the tree on estimates and again on the routed extraction
-# (port_clock_stage route), where it leaves the parasitics as read and only
-# edits: each early group of port registers on one leaf gets delay buffers
-# of its own, and each late register moves to a leaf nearby just ahead of
-# the mean. Hold is repaired in the next round, on a new extraction.
+# Sign-off times every port from the register nearest the mean clock arrival
+# and limits the port registers' spread around that mean. Shared with other
+# registers, a port register could stand anywhere within 25 ps of the mean,
+# and the hold cells on its input followed it a whole cell at a time. So the
+# port registers are taken off their leaves after the tree is built, and each
+# group of them nearby gets a leaf buffer of its own, hung on a tree net and
+# sized so that the group's arrival stays within 5 ps of the mean at both
+# corners. On the routed extraction (port_clock_stage route) the leaf buffers
+# are only sized again, and the round reroutes their nets.
 if {![info exists port_clock_stage]} {
   set port_clock_stage tree
 }
-set period       [get_property [get_clocks clk] period]
-set port_window  [expr {0.04 * $period}]
-set target       -8.0
-set buffer_delay 20.0
-set leaf_reach   40.0
 set block        [ord::get_db_block]
 set dbu          [$block getDbUnitsPerMicron]
-
-proc clock_arrival {iterm} {
-  set name [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]
-  get_property [get_pins "$name/[[$iterm getMTerm] getName]"] arrival_max_rise
-}
-
-proc mean_arrival {} {
-  set sum 0.0
-  set count 0
-  foreach pin [get_pins -hierarchical */CLK] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival ne "" && $arrival ne "INF"} {
-      set sum [expr {$sum + $arrival}]
-      incr count
-    }
+set port_window  5.0
+set group_reach  [expr {round(12.0 * $dbu)}]
+set group_size   16
+set leaf_masters {}
+foreach vt {R L SL} {
+  foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f BUFx8} {
+    lappend leaf_masters [[ord::get_db] findMaster ${size}_ASAP7_75t_$vt]
   }
-  expr {$sum / $count}
 }
 
-# Clock gate above a clock net, or the root
-proc clock_domain {net} {
-  while {$net ne "NULL"} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return root
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match "ICG*" $master]} {
-      return [$inst getName]
-    }
-    if {![regexp {^(BUF|INV|CKINV)} $master]} {
-      return root
-    }
-    set net [[$inst findITerm A] getNet]
+proc rising_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
   }
-  return root
+  return ""
 }
 
-# Registers behind the data inputs and ahead of the outputs
+proc pin_name {iterm} {
+  return "[string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+}
+
+proc register_means {} {
+  global mean
+  set ::clock_tree_built 1
+  foreach corner {slow fast} {
+    dict set mean $corner [mean_clock_arrival clk $corner]
+  }
+}
+
+# Offsets of a group's registers from the mean, worst first, at each corner
+proc group_offsets {group} {
+  global mean groups
+  set result {}
+  foreach corner {slow fast} {
+    set low inf
+    set high -inf
+    foreach iterm [dict get $groups $group registers] {
+      set arrival [rising_arrival [pin_name $iterm] $corner]
+      if {$arrival eq ""} continue
+      set offset [expr {$arrival - [dict get $mean $corner]}]
+      set low  [expr {min($low, $offset)}]
+      set high [expr {max($high, $offset)}]
+    }
+    lappend result $low $high
+  }
+  return $result
+}
+
+proc group_error {offsets} {
+  set worst 0.0
+  foreach value $offsets {
+    set worst [expr {max($worst, abs($value))}]
+  }
+  return $worst
+}
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
 set data_inputs {}
 foreach port [all_inputs -no_clocks] {
   if {[get_full_name $port] ni {rst_n scan_en test_mode}} {
@@ -72,154 +87,292 @@ set port_registers {}
 foreach cell [concat [get_fanout -from $data_inputs -endpoints_only -only_cells -flat] \
   [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat]] {
   set register [$block findInst [get_full_name $cell]]
-  if {$register ne "NULL" && [$register findITerm CLK] ne "NULL"} {
+  if {$register ne "NULL" && [$register findITerm CLK] ne "NULL"
+      && ![[$register getMaster] isBlock] && ![string match spare_* [$register getName]]} {
     lappend port_registers $register
   }
 }
 set port_registers [lsort -unique $port_registers]
 
-proc port_spread {registers mean} {
-  set spread {}
-  foreach register $registers {
-    lappend spread [expr {[clock_arrival [$register findITerm CLK]] - $mean}]
+# ----------------------------------------------------------------------------
+# Leaves of their own
+# ----------------------------------------------------------------------------
+
+# Tree nets above a leaf, nearest first, up to and including a clock gate's
+# output or the last buffer below the root.
+proc tree_taps {net} {
+  set taps {}
+  while {$net ne "NULL" && [llength $taps] < 5} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      lappend taps [$net getName]
+      break
+    }
+    if {![string match BUF* $master]} break
+    lappend taps [$net getName]
+    set net [[$inst findITerm A] getNet]
   }
-  lsort -real $spread
+  return $taps
 }
 
-if {$port_clock_stage ne "route"} {
+if {$port_clock_stage eq "tree"} {
   estimate_parasitics -placement
-}
-set spread [port_spread $port_registers [mean_arrival]]
-puts [format "Port clocks: %d port registers, %+.1f to %+.1f ps from the mean on the %s stage" \
-  [llength $port_registers] [lindex $spread 0] [lindex $spread end] $port_clock_stage]
-
-# ----------------------------------------------------------------------------
-# Early registers: a delay buffer a leaf
-# ----------------------------------------------------------------------------
-
-set delay_count 0
-set rounds [expr {$port_clock_stage eq "route" ? 1 : 3}]
-for {set round 1} {$round <= $rounds} {incr round} {
-  if {$port_clock_stage ne "route"} {
-    estimate_parasitics -placement
-  }
-  set mean [mean_arrival]
-  set early [dict create]
+  set groups [dict create]
+  set by_domain [dict create]
   foreach register $port_registers {
     set clock_pin [$register findITerm CLK]
-    set arrival [clock_arrival $clock_pin]
-    if {$arrival < $mean - $port_window} {
-      dict lappend early [[$clock_pin getNet] getName] [list $clock_pin $arrival]
-    }
+    set taps [tree_taps [$clock_pin getNet]]
+    dict lappend by_domain [lindex $taps end] [list $register $taps]
   }
-  puts [format "Port clocks: round %d, mean %.1f ps, %d leaves with early port registers" \
-    $round $mean [dict size $early]]
-  if {[dict size $early] == 0} break
-  dict for {net_name entries} $early {
-    set x 0
-    set y 0
-    set names {}
-    set latest -inf
-    foreach entry $entries {
-      lassign $entry pin arrival
-      set latest [expr {max($latest, $arrival)}]
-      lassign [$pin getAvgXY] found pin_x pin_y
-      incr x $pin_x
-      incr y $pin_y
-      lappend names [get_pins "[string map {[ \\[ ] \\]} [[$pin getInst] getName]]/CLK"]
-    }
-    set count [llength $entries]
-    set cell [expr {$count <= 8 ? "BUFx2_ASAP7_75t_R" : "BUFx4_ASAP7_75t_R"}]
-    set stages [expr {max(1, min(3, round(($mean + $target - $latest) / $buffer_delay)))}]
-    set location [list [expr {double($x) / $count / $dbu}] [expr {double($y) / $count / $dbu}]]
-    for {set stage 0} {$stage < $stages} {incr stage} {
-      insert_buffer -buffer_cell $cell -load_pins $names -location $location \
-        -buffer_name port_clock_delay -net_name port_clock_delay
-      incr delay_count
-    }
-    if {$port_clock_stage eq "route"} {
-      set net [$block findNet $net_name]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+
+  # Groups of nearby registers under one gate or the root
+  set index 0
+  dict for {domain entries} $by_domain {
+    set entries [lsort -command {apply {{a b} {
+      set box_a [[lindex $a 0] getLocation]
+      set box_b [[lindex $b 0] getLocation]
+      expr {[lindex $box_a 0] - [lindex $box_b 0]}
+    }}} $entries]
+    while {[llength $entries]} {
+      lassign [[lindex $entries 0 0] getLocation] seed_x seed_y
+      set members {}
+      set rest {}
+      foreach entry $entries {
+        lassign [[lindex $entry 0] getLocation] x y
+        if {[llength $members] < $group_size && abs($x - $seed_x) <= $group_reach
+            && abs($y - $seed_y) <= $group_reach} {
+          lappend members $entry
+        } else {
+          lappend rest $entry
+        }
+      }
+      set entries $rest
+
+      set name port_leaf_$index
+      set buffer [odb::dbInst_create $block [lindex $leaf_masters 2] $name]
+      set net [odb::dbNet_create $block $name]
+      $net setSigType CLOCK
+      [$buffer findITerm Y] connect $net
+      set registers {}
+      set taps {}
+      set old_nets {}
+      set sum_x 0
+      set sum_y 0
+      foreach entry $members {
+        lassign $entry register register_taps
+        set clock_pin [$register findITerm CLK]
+        lappend old_nets [$clock_pin getNet]
+        $clock_pin disconnect
+        $clock_pin connect $net
+        lappend registers $clock_pin
+        lassign [$clock_pin getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+        foreach tap [lrange $register_taps 1 end] {
+          if {$tap ni $taps} {
+            lappend taps $tap
+          }
+        }
+      }
+      if {![llength $taps]} {
+        set taps [list [lindex [lindex $members 0 1] 0]]
+      }
+
+      # The old leaves come last, for groups that end early
+      foreach entry $members {
+        set leaf [lindex $entry 1 0]
+        if {$leaf ni $taps} {
+          lappend taps $leaf
+        }
+      }
+      $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect [$block findNet [lindex $taps 0]]
+      dict set groups $name [dict create buffer $buffer delay "" registers $registers taps $taps tried {}]
+      incr index
+
+      # Leaf buffers left without loads go
+      foreach old [lsort -unique $old_nets] {
+        set loaded 0
+        foreach iterm [$old getITerms] {
+          incr loaded [$iterm isInputSignal]
+        }
+        set driver [$old getFirstOutput]
+        if {!$loaded && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+          set inst [$driver getInst]
+          $inst setDoNotTouch 0
+          odb::dbInst_destroy $inst
+          odb::dbNet_destroy $old
+        }
       }
     }
   }
 
-  # The repairs leave clock buffers and clock nets alone
+  # Tree buffers that drive nothing now go too
+  set dropped 1
+  while {$dropped} {
+    set dropped 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL" || [$output getSigType] ne "CLOCK" || [llength [$output getBTerms]]} continue
+      set loaded 0
+      foreach iterm [$output getITerms] {
+        incr loaded [$iterm isInputSignal]
+      }
+      if {$loaded} continue
+      foreach group [dict keys $groups] {
+        dict set groups $group taps [lsearch -all -inline -not -exact [dict get $groups $group taps] [$output getName]]
+      }
+      $inst setDoNotTouch 0
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr dropped
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  puts "Port clocks: [llength $port_registers] port registers on [dict size $groups] leaves of their own"
+} else {
+  set groups [dict create]
   foreach inst [$block getInsts] {
-    if {[string match port_clock_delay* [$inst getName]]} {
+    if {![regexp {^port_leaf_[0-9]+$} [$inst getName]]} continue
+    $inst setDoNotTouch 0
+    set registers {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend registers $iterm
+      }
+    }
+    set delay [$block findInst [$inst getName]_delay]
+    if {$delay ne "NULL"} {
+      $delay setDoNotTouch 0
+    } else {
+      set delay ""
+    }
+    dict set groups [$inst getName] [dict create buffer $inst delay $delay registers $registers \
+      taps [list [[[$inst findITerm A] getNet] getName]] tried {}]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Tap and size of each leaf
+# ----------------------------------------------------------------------------
+
+# A size is tried in place, since the parasitics hold. A new tap needs fresh
+# estimates, so taps change once a round for every group still outside the
+# window, to the tap whose own arrival moves the group nearest the mean.
+# Best size of one buffer of a group, tried in place
+proc size_buffer {group buffer} {
+  global leaf_masters
+  set best_master [$buffer getMaster]
+  set best_offsets [group_offsets $group]
+  foreach master $leaf_masters {
+    if {$master eq $best_master} continue
+    $buffer swapMaster $master
+    set offsets [group_offsets $group]
+    if {[group_error $offsets] < [group_error $best_offsets]} {
+      set best_master $master
+      set best_offsets $offsets
+    }
+  }
+  $buffer swapMaster $best_master
+  return $best_offsets
+}
+
+set rounds [expr {$port_clock_stage eq "tree" ? 5 : 1}]
+for {set round 1} {$round <= $rounds} {incr round} {
+  register_means
+  set outside 0
+  set moved 0
+  dict for {group entry} $groups {
+    set buffer [dict get $entry buffer]
+    set offsets [group_offsets $group]
+    if {[group_error $offsets] > $port_window} {
+      set offsets [size_buffer $group $buffer]
+    }
+    if {[group_error $offsets] > $port_window && [dict get $entry delay] ne ""} {
+      set offsets [size_buffer $group [dict get $entry delay]]
+    }
+    dict set groups $group offsets $offsets
+    if {[group_error $offsets] <= $port_window} continue
+    incr outside
+    if {$port_clock_stage ne "tree" || $round == $rounds} continue
+
+    # Next tap: the one whose arrival makes up the group's mean offset
+    set head [expr {[dict get $entry delay] ne "" ? [dict get $entry delay] : $buffer}]
+    set input [$head findITerm A]
+    set now [$input getNet]
+    set shift_slow [expr {([lindex $offsets 0] + [lindex $offsets 1]) / 2.0}]
+    set shift_fast [expr {([lindex $offsets 2] + [lindex $offsets 3]) / 2.0}]
+    set now_slow [rising_arrival [pin_name $input] slow]
+    set now_fast [rising_arrival [pin_name $input] fast]
+    set best_tap $now
+    set best_cost [expr {max(abs($shift_slow), abs($shift_fast))}]
+    foreach tap_name [dict get $entry taps] {
+      set tap [$block findNet $tap_name]
+      if {$tap eq "NULL" || $tap eq $now || $tap_name in [dict get $entry tried]} continue
+      set driver [$tap getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set tap_slow [rising_arrival [pin_name $driver] slow]
+      set tap_fast [rising_arrival [pin_name $driver] fast]
+      if {$tap_slow eq "" || $tap_fast eq ""} continue
+      set cost [expr {max(abs($shift_slow + $tap_slow - $now_slow), abs($shift_fast + $tap_fast - $now_fast))}]
+      if {$cost < $best_cost} {
+        set best_tap $tap
+        set best_cost $cost
+      }
+    }
+    if {$best_tap ne $now} {
+      dict set groups $group tried [concat [dict get $groups $group tried] [list [$now getName]]]
+      $input disconnect
+      $input connect $best_tap
+      incr moved
+    } elseif {$shift_slow + $shift_fast < -$port_window && [dict get $entry delay] eq ""} {
+
+      # Early with no later tap: a delay stage ahead of the leaf buffer
+      set delay [odb::dbInst_create $block [lindex $leaf_masters 0] ${group}_delay]
+      set net [odb::dbNet_create $block ${group}_delay]
+      $net setSigType CLOCK
+      $input disconnect
+      [$delay findITerm A] connect $now
+      [$delay findITerm Y] connect $net
+      $input connect $net
+      $delay setLocation {*}[$buffer getLocation]
+      $delay setPlacementStatus PLACED
+      dict set groups $group delay $delay
+      incr moved
+    }
+  }
+  puts [format "Port clocks: round %d, mean %.1f ps slow and %.1f ps fast, %d of %d leaves outside %.0f ps, %d changed" \
+    $round [dict get $mean slow] [dict get $mean fast] $outside [dict size $groups] $port_window $moved]
+  if {!$moved} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+# The repairs leave the leaf buffers and their nets alone
+set spread {inf -inf inf -inf}
+dict for {group entry} $groups {
+  set buffer [dict get $entry buffer]
+  foreach inst [list $buffer [dict get $entry delay]] {
+    if {$inst ne ""} {
       $inst setDoNotTouch 1
       [[$inst findITerm Y] getNet] setSigType CLOCK
     }
   }
+  lassign [dict get $entry offsets] slow_low slow_high fast_low fast_high
+  set spread [list [expr {min([lindex $spread 0], $slow_low)}] [expr {max([lindex $spread 1], $slow_high)}] \
+    [expr {min([lindex $spread 2], $fast_low)}] [expr {max([lindex $spread 3], $fast_high)}]]
+  puts [format "Port clocks: %-14s %-22s %2d registers, slow %+6.1f %+6.1f, fast %+6.1f %+6.1f ps" $group \
+    [[$buffer getMaster] getName] [llength [dict get $entry registers]] $slow_low $slow_high $fast_low $fast_high]
 }
-
-# ----------------------------------------------------------------------------
-# Late registers: a nearby leaf near the mean
-# ----------------------------------------------------------------------------
-
-if {$port_clock_stage ne "route"} {
-  estimate_parasitics -placement
-}
-set mean [mean_arrival]
-set leaves {}
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
-        && ![[[$iterm getInst] getMaster] isBlock]} {
-      lappend leaves [list $net [clock_arrival $iterm] [clock_domain $net] [$driver getInst]]
-      break
-    }
-  }
-}
-set moved 0
-set left {}
-foreach register $port_registers {
-  set clock_pin [$register findITerm CLK]
-  set arrival [clock_arrival $clock_pin]
-  if {$arrival <= $mean + $port_window} continue
-  set own [$clock_pin getNet]
-  set domain [clock_domain $own]
-  set box [$register getBBox]
-  set best ""
-  set best_distance [expr {$leaf_reach * $dbu}]
-  foreach leaf $leaves {
-    lassign $leaf net leaf_arrival leaf_domain driver
-    if {$net eq $own || $leaf_domain ne $domain || $leaf_arrival > $mean
-        || $leaf_arrival < $mean - 0.5 * $port_window} continue
-    set dbox [$driver getBBox]
-    set distance [expr {abs([$dbox xMin] - [$box xMin]) + abs([$dbox yMin] - [$box yMin])}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    lappend left [$register getName]
-    continue
-  }
-  $clock_pin disconnect
-  $clock_pin connect $best
-  foreach net [list $own $best] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  incr moved
-}
-
-# Spread after the edits; on the routed stage the new clock nets have no
-# parasitics until the round reroutes them, so the spread is the one before.
-if {$port_clock_stage ne "route"} {
-  estimate_parasitics -placement
-  set mean [mean_arrival]
-  set spread [port_spread $port_registers $mean]
-}
-puts [format "Port clocks: %d delay buffers, %d late registers moved, %d left late; port registers %+.1f to %+.1f ps from the mean %.1f ps%s" \
-  $delay_count $moved [llength $left] [lindex $spread 0] [lindex $spread end] $mean \
-  [expr {$port_clock_stage eq "route" ? " before the edits" : ""}]]
-foreach name $left {
-  puts "Port clocks: $name has no leaf near the mean within $leaf_reach um"
-}
+puts [format "Port clocks: %s stage, port registers %+.1f to %+.1f ps from the mean at the slow corner, %+.1f to %+.1f ps at the fast one" \
+  $port_clock_stage {*}$spread]
