@@ -58,9 +58,15 @@ if {[info exists ::port_reference]} {
   set outside_min $outside
 }
 
+# Input hold is repaired and trimmed with 5.5 ps of allowance, so that the
+# repair margin (HOLD_SLACK_MARGIN, 5 ps) leaves sign-off the block's 8.1 ps
+# of hold on every input. The flow read input hold 1.4 to 2.3 ps above
+# sign-off at the fast corner.
+set input_hold_allowance -5.5
+
 # Hint stream from the adjacent unpacker
 set_input_delay  {*}$outside -max 249 [get_ports {hint_tvalid hint_tdata[*] hint_tuser hint_tlast}]
-set_input_delay  {*}$outside_min -min 0   [get_ports {hint_tvalid hint_tdata[*] hint_tuser hint_tlast}]
+set_input_delay  {*}$outside_min -min $input_hold_allowance   [get_ports {hint_tvalid hint_tdata[*] hint_tuser hint_tlast}]
 set_output_delay {*}$outside -max 249 [get_ports hint_tready]
 set_output_delay {*}$outside_min -min 0   [get_ports hint_tready]
 
@@ -68,11 +74,11 @@ set_output_delay {*}$outside_min -min 0   [get_ports hint_tready]
 set_output_delay {*}$outside -max 313 [get_ports {preq_valid preq_data[*]}]
 set_output_delay {*}$outside_min -min 0   [get_ports {preq_valid preq_data[*]}]
 set_input_delay  {*}$outside -max 313 [get_ports preq_ready]
-set_input_delay  {*}$outside_min -min 0   [get_ports preq_ready]
+set_input_delay  {*}$outside_min -min $input_hold_allowance   [get_ports preq_ready]
 
 # Patches from the reference cache
 set_input_delay  {*}$outside -max 313 [get_ports {patch_tvalid patch_tdata[*] patch_tuser[*] patch_tlast}]
-set_input_delay  {*}$outside_min -min 0   [get_ports {patch_tvalid patch_tdata[*] patch_tuser[*] patch_tlast}]
+set_input_delay  {*}$outside_min -min $input_hold_allowance   [get_ports {patch_tvalid patch_tdata[*] patch_tuser[*] patch_tlast}]
 set_output_delay {*}$outside -max 313 [get_ports patch_tready]
 set_output_delay {*}$outside_min -min 0   [get_ports patch_tready]
 
@@ -80,11 +86,11 @@ set_output_delay {*}$outside_min -min 0   [get_ports patch_tready]
 set_output_delay {*}$outside -max 249 [get_ports {result_tvalid result_tdata[*] result_tlast}]
 set_output_delay {*}$outside_min -min 0   [get_ports {result_tvalid result_tdata[*] result_tlast}]
 set_input_delay  {*}$outside -max 249 [get_ports result_tready]
-set_input_delay  {*}$outside_min -min 0   [get_ports result_tready]
+set_input_delay  {*}$outside_min -min $input_hold_allowance   [get_ports result_tready]
 
 # Reset and test ports
 set_input_delay  {*}$outside -max 249 [get_ports {rst_n test_mode scan_in[*]}]
-set_input_delay  {*}$outside_min -min 0   [get_ports {rst_n test_mode scan_in[*]}]
+set_input_delay  {*}$outside_min -min $input_hold_allowance   [get_ports {rst_n test_mode scan_in[*]}]
 set_output_delay {*}$outside -max 249 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside_min -min 0   [get_ports {scan_out[*]}]
 
@@ -97,6 +103,6 @@ set_output_delay {*}$outside_min -min 0   [get_ports {scan_out[*]}]
 # its shift budget: 4 ns from the tester and 14 cycles (8.75 ns, under the
 # 10 ns shift period) to reach the scan flops and clock gates.
 set_input_delay  {*}$outside -max 4000 [get_ports scan_en]
-set_input_delay  {*}$outside_min -min 0    [get_ports scan_en]
+set_input_delay  {*}$outside_min -min $input_hold_allowance    [get_ports scan_en]
 set_multicycle_path -setup 14 -from [get_ports scan_en]
 set_multicycle_path -hold  13 -from [get_ports scan_en]

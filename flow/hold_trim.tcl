@@ -33,7 +33,7 @@ proc step_down {master} {
 
 # Input paths step through sizes and thresholds, the finest steps that the
 # delay cells give, from the slowest to the fastest.
-set input_hold_keep 8.4
+set input_hold_keep [expr {$::env(HOLD_SLACK_MARGIN) + 0.5}]
 set input_ladder {}
 foreach base $smaller {
   foreach vt {R L SL} {

@@ -5,6 +5,8 @@
 # The register whose clock arrival lies nearest the mean of all registers at
 # each corner, as sign-off picks it with one corner loaded. The constraints
 # then time setup from the slow corner's and hold from the fast corner's.
+source /opt/signoff/sdc.tcl
+
 # It runs ahead of the constraints on a bare clock, since the port delays
 # can't be set again once they name a reference pin.
 proc port_reference {} {
