@@ -143,7 +143,8 @@ views: gds lef liberty netlist spef sdc
 
 gds:     $(VIEWS)/final.gds
 lef:     $(VIEWS)/$(DESIGN_NAME).lef
-liberty: $(VIEWS)/$(DESIGN_NAME)_slow.lib $(VIEWS)/$(DESIGN_NAME)_fast.lib
+liberty: $(VIEWS)/$(DESIGN_NAME)_slow.lib $(VIEWS)/$(DESIGN_NAME)_fast.lib \
+         $(VIEWS)/$(DESIGN_NAME)_slow_arcs.tsv $(VIEWS)/$(DESIGN_NAME)_fast_arcs.tsv
 netlist: $(VIEWS)/$(DESIGN_NAME).v
 spef:    $(VIEWS)/$(DESIGN_NAME).spef
 sdc:     $(VIEWS)/$(DESIGN_NAME).sdc $(VIEWS)/$(DESIGN_NAME)_1600.sdc
@@ -175,6 +176,14 @@ $(VIEWS)/$(DESIGN_NAME)_%.lib: $(FLOW)/6_final.odb flow/timing_view.tcl constrai
 	@mkdir -p $(VIEWS) $(LOGS)
 	@echo "== timing view $*"
 	@VIEW_CORNER=$* $(PNR_RUN) flow/timing_view.tcl > $(LOGS)/8_timing_$*.log 2>&1 || { tail -20 $(LOGS)/8_timing_$*.log; exit 1; }
+
+# The views check compares each view with the layout's own arcs, timed apart
+# from the view at the check's slew and load.
+$(VIEWS)/$(DESIGN_NAME)_%_arcs.tsv: $(FLOW)/6_final.odb flow/view_arcs.tcl constraints/func.sdc
+	@mkdir -p $(VIEWS) $(LOGS)
+	@echo "== timing view arcs $*"
+	@VIEW_CORNER=$* VIEW_SLEW=$(VIEW_SLEW) VIEW_LOAD=$(VIEW_LOAD) $(PNR_RUN) flow/view_arcs.tcl \
+	  > $(LOGS)/8_arcs_$*.log 2>&1 || { tail -20 $(LOGS)/8_arcs_$*.log; exit 1; }
 
 $(VIEWS)/$(DESIGN_NAME).v: $(FLOW)/6_final.odb
 	@mkdir -p $(VIEWS)

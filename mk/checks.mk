@@ -85,6 +85,7 @@ check-views:
 	  --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --lef $(VIEWS)/$(DESIGN_NAME).lef \
 	  --abstract-table $(ABSTRACT_TABLE) \
 	  --liberty $(VIEWS)/$(DESIGN_NAME)_slow.lib $(VIEWS)/$(DESIGN_NAME)_fast.lib \
+	  --arcs $(VIEWS)/$(DESIGN_NAME)_slow_arcs.tsv $(VIEWS)/$(DESIGN_NAME)_fast_arcs.tsv \
 	  --sdc $(VIEWS)/$(GRADE_NAME).sdc --netlist $(VIEWS)/$(DESIGN_NAME).v --spef $(VIEWS)/$(DESIGN_NAME).spef \
 	  --config $(SIGNOFF_CONFIG) --period $(CLOCK_PERIOD) --top-layer $(TOP_SIGNAL_LAYER) \
 	  --supply-layer $(SUPPLY_LAYER) --notch-reach $(NOTCH_REACH) --slew $(VIEW_SLEW) --load $(VIEW_LOAD)

@@ -27,13 +27,27 @@ EPSILON          = 0.0005
 # The SDC's uncertainties and derates. The model's arcs hold neither the
 # uncertainty nor the far side's clock, so budgets count from the mean
 # clock arrival, late in setup checks and early in hold checks, as the
-# timer counts a delay given from a reference pin. The clock-to-output arcs
-# are written without derates, which the top puts on the macro's delays as
-# on any cell's, while the setup and hold arcs hold them already.
+# timer counts a delay given from a reference pin. The arcs hold the
+# derates themselves.
 SETUP_UNCERTAINTY = 20.0
 HOLD_UNCERTAINTY  = 8.0
 EARLY_DERATE      = 0.95
 LATE_DERATE       = 1.05
+
+# Every arc must lie this close to the routed layout's own timing. The
+# writer's setup tables add up the effects of the clock and the data slew
+# as if they were apart, which is up to 1.6 ps off where both are 20 ps. A
+# derate left off one side moves an arc by 5% of its clock or data delay,
+# 7 ps or more for the clock at FF.
+ARC_TOLERANCE     = 2.0
+ARC_KINDS         = {
+    "setup":               ("setup", "setup_rising", "constraint"),
+    "hold":                ("hold", "hold_rising", "constraint"),
+    "clock_to_output_max": ("clock-to-output max", "rising_edge", "late"),
+    "clock_to_output_min": ("clock-to-output min", "rising_edge", "early"),
+    "clock_tree_min":      ("clock tree min", "min_clock_tree_path", "tree"),
+    "clock_tree_max":      ("clock tree max", "max_clock_tree_path", "tree"),
+}
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--design", required=True, help="top module and macro name")
@@ -42,6 +56,7 @@ parser.add_argument("--tech", required=True, help="technology LEF, for the layer
 parser.add_argument("--lef", required=True)
 parser.add_argument("--abstract-table", required=True, help="pins, OVERLAP and SIZE that the abstract must keep")
 parser.add_argument("--liberty", nargs="+", required=True)
+parser.add_argument("--arcs", nargs="+", required=True, help="the routed layout's port arcs, one table a corner")
 parser.add_argument("--sdc", required=True)
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--spef", required=True)
@@ -51,7 +66,7 @@ parser.add_argument("--top-layer", required=True, help="highest layer of the mac
 parser.add_argument("--supply-layer", required=True)
 parser.add_argument("--notch-reach", type=float, required=True, help="microns a notch pin may stand inside")
 parser.add_argument("--slew", type=float, required=True, help="clock and data slew at the pins, ps")
-parser.add_argument("--load", type=float, required=True, help="output load, fF")
+parser.add_argument("--load", type=float, required=True, help="output load beyond the block's own net, fF")
 parser.add_argument("--compare", help="sign-off timing folder of the functional mode, for a table of port slacks")
 parser.add_argument("--ports", nargs="*", default=[], help="ports for the table")
 arguments = parser.parse_args()
@@ -569,6 +584,32 @@ def lookup(table, templates, first, second=None):
 
 unread = {name for entry in config.get("allow", []) if entry.get("what") == "unread_input" for name in entry["names"]}
 
+# The layout's arcs, timed with both derates at the check's slew and load
+references = {}
+for path in arguments.arcs:
+    try:
+        lines = read_text(path).splitlines()
+    except OSError as error:
+        fault("arcs", "table %s unread (%s)" % (path, error.strerror))
+        continue
+    point = re.match(r"# corner (\w+) slew ([\d.]+) load ([\d.]+)$", lines[1]) if len(lines) > 3 else None
+    if not point or lines[2].split("\t") != ["port", "arc", "rise", "fall"]:
+        fault("arcs", "table %s has no corner, slew, load and columns" % path)
+        continue
+    if float(point.group(2)) != arguments.slew or float(point.group(3)) != arguments.load:
+        fault("arcs", "table %s timed at %s ps and %s fF" % (path, point.group(2), point.group(3)))
+    table = {}
+    for number, line in enumerate(lines[3:], start=4):
+        try:
+            name, kind, rise, fall = line.split("\t")
+            if kind not in ARC_KINDS:
+                raise ValueError(kind)
+            table[(name, kind)] = {edge: None if text == "-" else float(text)
+                                   for edge, text in (("rise", rise), ("fall", fall))}
+        except ValueError:
+            fault("arcs", "line %d of %s unread" % (number, path))
+    references[point.group(1)] = (path, table)
+
 libraries = {}
 for path in arguments.liberty:
     raw = read_text(path)
@@ -616,6 +657,11 @@ for path in arguments.liberty:
                   for group in groups for table in group["groups"] if table["type"] in tables]
         return pick(values) if values else None
 
+    # The load axis of a clock-to-output table is the whole net, the block's
+    # own part of it given as the pin's capacitance.
+    def net_load(name):
+        return float(pins[name]["attrs"].get("capacitance", 0)) + arguments.load
+
     clock_pin = pins.get("clk", {"attrs": {}})
     earliest = worst(arcs("clk", "min_clock_tree_path"), ("cell_rise",), arguments.slew, None, min)
     latest = worst(arcs("clk", "max_clock_tree_path"), ("cell_rise",), arguments.slew, None, max)
@@ -655,8 +701,9 @@ for path in arguments.liberty:
         if not early_groups or not late_groups:
             no_arcs.append(name)
             continue
-        latest_out = LATE_DERATE * worst(late_groups, ("cell_rise", "cell_fall"), arguments.slew, arguments.load, max)
-        earliest_out = EARLY_DERATE * worst(early_groups, ("cell_rise", "cell_fall"), arguments.slew, arguments.load, min)
+        load = net_load(name)
+        latest_out = worst(late_groups, ("cell_rise", "cell_fall"), arguments.slew, load, max)
+        earliest_out = worst(early_groups, ("cell_rise", "cell_fall"), arguments.slew, load, min)
         budget = first_match(BUDGETS, name)
         port_margins[(name, "setup")] = late + arguments.period - SETUP_UNCERTAINTY - budget - latest_out
         port_margins[(name, "hold")] = earliest_out - early - HOLD_UNCERTAINTY
@@ -676,6 +723,61 @@ for path in arguments.liberty:
     notes.append("%s: clock tree %.1f to %.1f ps, mean arrival %.1f ps; least margins in ps: %s" % (
         view, earliest or 0, latest or 0, mean, ", ".join(summary)))
     libraries[corner] = port_margins
+
+    # Every arc against the layout's own timing, but for the ports already
+    # found without their arcs
+    if corner not in references:
+        fault(view, "no table of the layout's arcs at the %s corner" % corner)
+        continue
+    table_path, table = references[corner]
+    built = {}
+    for name, pin in pins.items():
+        if name in no_arcs:
+            continue
+        for group in pin["groups"]:
+            if group["type"] != "timing":
+                continue
+            for kind, (title, timing_type, side) in ARC_KINDS.items():
+                if group["attrs"].get("timing_type") != timing_type:
+                    continue
+                if side in ("early", "late") and ("sdf_cond" in group["attrs"]) != (side == "early"):
+                    continue
+                if side == "constraint":
+                    second = arguments.slew
+                elif side == "tree":
+                    second = None
+                else:
+                    second = net_load(name)
+                for edge in ("rise", "fall"):
+                    wanted = "%s_constraint" % edge if side == "constraint" else "cell_%s" % edge
+                    for table_group in group["groups"]:
+                        if table_group["type"] == wanted:
+                            arc = built.setdefault((name, kind), {"rise": None, "fall": None})
+                            arc[edge] = lookup(table_group, templates, arguments.slew, second)
+    unmatched = sorted(key for key in set(built) ^ set(table) if key[0] not in no_arcs)
+    unmatched += sorted(key for key in set(built) & set(table)
+                        if [value is None for value in built[key].values()] != [value is None for value in table[key].values()])
+    if unmatched:
+        fault(view, "%d arcs not in both the view and %s (%s %s)" % (len(unmatched), table_path, *unmatched[0]))
+    differences = {}
+    for key in sorted(set(built) & set(table)):
+        for edge in ("rise", "fall"):
+            if built[key][edge] is not None and table[key][edge] is not None:
+                differences.setdefault(key[1], []).append((built[key][edge] - table[key][edge], key[0], edge))
+    largest = []
+    for kind, (title, timing_type, side) in ARC_KINDS.items():
+        values = differences.get(kind, [])
+        if not values:
+            fault(view, "no %s arcs to compare" % title)
+            continue
+        difference, name, edge = max(values, key=lambda value: abs(value[0]))
+        largest.append("%s %+.1f (%s %s)" % (title, difference, name, edge))
+        off = sum(abs(value[0]) > ARC_TOLERANCE for value in values)
+        if off:
+            fault(view, "%d of %d %s arcs off the layout's by more than %.1f ps" % (
+                off, len(values), title, ARC_TOLERANCE))
+    notes.append("%s against %s: %d arcs; largest differences in ps: %s" % (
+        view, table_path, sum(len(values) for values in differences.values()), ", ".join(largest)))
 
 # ----------------------------------------------------------------------------
 # Port slacks against the sign-off run
@@ -715,4 +817,5 @@ if faults:
     details = "; ".join("%s: %d (%s)" % (view, len(items), items[0]) for view, items in faults.items())
     print("check_views: FAIL %s" % details)
     sys.exit(1)
-print("check_views: PASS lef, abstract against its table, liberty %s, sdc, netlist and spef" % " and ".join(sorted(libraries)))
+print("check_views: PASS lef, abstract against its table, liberty %s with every arc within %.1f ps of the layout's, "
+      "sdc, netlist and spef" % (" and ".join(sorted(libraries)), ARC_TOLERANCE))

@@ -108,7 +108,8 @@ build   = '''sed -i '0,/^    LAYER M1 ;/s//    LAYER M4 ;\n      RECT  210 90 22
 command = "make check-views"
 says    = "check_views: FAIL lef: 1 (1 obstructions on M4 in the notch)"
 needs   = ["build/flow/6_final.def", "build/flow/final/bluebottle_mcf.lef", "build/flow/final/bluebottle_mcf_slow.lib",
-           "build/flow/final/bluebottle_mcf_fast.lib", "build/flow/final/bluebottle_mcf.sdc",
+           "build/flow/final/bluebottle_mcf_fast.lib", "build/flow/final/bluebottle_mcf_slow_arcs.tsv",
+           "build/flow/final/bluebottle_mcf_fast_arcs.tsv", "build/flow/final/bluebottle_mcf.sdc",
            "build/flow/final/bluebottle_mcf.v", "build/flow/final/bluebottle_mcf.spef"]
 
 [[fault]]
@@ -117,7 +118,8 @@ build   = "sed -i '0,/timing_type : setup_rising;/s//timing_type : hold_rising;/
 command = "make check-views"
 says    = "check_views: FAIL liberty_fast: 1 (1 ports without their arcs (hint_tlast))"
 needs   = ["build/flow/6_final.def", "build/flow/final/bluebottle_mcf.lef", "build/flow/final/bluebottle_mcf_slow.lib",
-           "build/flow/final/bluebottle_mcf_fast.lib", "build/flow/final/bluebottle_mcf.sdc",
+           "build/flow/final/bluebottle_mcf_fast.lib", "build/flow/final/bluebottle_mcf_slow_arcs.tsv",
+           "build/flow/final/bluebottle_mcf_fast_arcs.tsv", "build/flow/final/bluebottle_mcf.sdc",
            "build/flow/final/bluebottle_mcf.v", "build/flow/final/bluebottle_mcf.spef"]
 
 # The workload trace with every refine_in change moved 2,034 ps (three
@@ -152,7 +154,20 @@ build   = '''sed -i '/^  PIN hint_tdata\[0\]$/,/^  END hint_tdata\[0\]$/s/RECT  
 command = "make check-views"
 says    = "check_views: FAIL abstract: 1 (pin hint_tdata[0] moved from M4 0 3.264 0.24 3.288 to M4 0 3.216 0.24 3.24)"
 needs   = ["build/flow/6_final.def", "build/flow/final/bluebottle_mcf.lef", "build/flow/final/bluebottle_mcf_slow.lib",
-           "build/flow/final/bluebottle_mcf_fast.lib", "build/flow/final/bluebottle_mcf.sdc",
+           "build/flow/final/bluebottle_mcf_fast.lib", "build/flow/final/bluebottle_mcf_slow_arcs.tsv",
+           "build/flow/final/bluebottle_mcf_fast_arcs.tsv", "build/flow/final/bluebottle_mcf.sdc",
+           "build/flow/final/bluebottle_mcf.v", "build/flow/final/bluebottle_mcf.spef"]
+
+# The fast view with its late clock-to-output arcs derated early, as a view
+# derated early on every arc has them.
+[[fault]]
+name    = "timing_view_one_sided"
+build   = '''awk '/timing\(\)/{late=0} /timing_type : rising_edge;/{late=1} /sdf_cond/{late=0} /^ *cell_(rise|fall)\(/{scale=late} /^ *}/{scale=0} scale && /"/{text=""; rest=$0; while (match(rest, /-?[0-9.]+/)) {text=text substr(rest, 1, RSTART-1) sprintf("%.2f", substr(rest, RSTART, RLENGTH)*0.95/1.05); rest=substr(rest, RSTART+RLENGTH)} $0=text rest} {print}' build/flow/final/bluebottle_mcf_fast.lib > build/flow/final/one_sided.lib && mv build/flow/final/one_sided.lib build/flow/final/bluebottle_mcf_fast.lib'''
+command = "make check-views"
+says    = "check_views: FAIL liberty_fast: 1 (426 of 426 clock-to-output max arcs off the layout's by more than 2.0 ps)"
+needs   = ["build/flow/6_final.def", "build/flow/final/bluebottle_mcf.lef", "build/flow/final/bluebottle_mcf_slow.lib",
+           "build/flow/final/bluebottle_mcf_fast.lib", "build/flow/final/bluebottle_mcf_slow_arcs.tsv",
+           "build/flow/final/bluebottle_mcf_fast_arcs.tsv", "build/flow/final/bluebottle_mcf.sdc",
            "build/flow/final/bluebottle_mcf.v", "build/flow/final/bluebottle_mcf.spef"]
 
 # The power check's instance table cut after its first 100,000 lines, as a

@@ -114,6 +114,18 @@ command = "make check-sram-clocks GRADE=1600"
 says    = "sram_clocks: FAIL 6_final fast: 1 (u_luma_queue.g_bank\\[0\\].u_bank.u_ram/wclk leads by"
 needs   = ["build/flow/6_final.def", "build/flow/6_final.spef"]
 
+# The fast view with its late clock-to-output arcs derated early, as a view
+# derated early on every arc has them.
+[[fault]]
+name    = "timing_view_one_sided"
+build   = '''awk '/timing\(\)/{late=0} /timing_type : rising_edge;/{late=1} /sdf_cond/{late=0} /^ *cell_(rise|fall)\(/{scale=late} /^ *}/{scale=0} scale && /"/{text=""; rest=$0; while (match(rest, /-?[0-9.]+/)) {text=text substr(rest, 1, RSTART-1) sprintf("%.2f", substr(rest, RSTART, RLENGTH)*0.95/1.05); rest=substr(rest, RSTART+RLENGTH)} $0=text rest} {print}' build/flow/final/bluebottle_mcf_fast.lib > build/flow/final/one_sided.lib && mv build/flow/final/one_sided.lib build/flow/final/bluebottle_mcf_fast.lib'''
+command = "make check-views GRADE=1600"
+says    = "check_views: FAIL liberty_fast: 1 (426 of 426 clock-to-output max arcs off the layout's by more than 2.0 ps)"
+needs   = ["build/flow/6_final.def", "build/flow/final/bluebottle_mcf.lef", "build/flow/final/bluebottle_mcf_slow.lib",
+           "build/flow/final/bluebottle_mcf_fast.lib", "build/flow/final/bluebottle_mcf_slow_arcs.tsv",
+           "build/flow/final/bluebottle_mcf_fast_arcs.tsv", "build/flow/final/bluebottle_mcf_1600.sdc",
+           "build/flow/final/bluebottle_mcf.v", "build/flow/final/bluebottle_mcf.spef"]
+
 # -----------------------------------------------------------------------------
 # Hand-off views of the grade, committed by make update-views
 # -----------------------------------------------------------------------------
