@@ -54,9 +54,14 @@ Placement script for the SoC     ``flow/soc_place.tcl``
 
 The timing views were written one corner a session, from constraints
 without the driving cell of the boundary, so that the top does not count a
-port's driver twice. Their clock-to-output arcs carry no on-chip variation
-derate, while their setup and hold arcs do, so the top must apply its own
-5% derate to the macro's output delays. The SRAM macros inside have typical
+port's driver twice. Every arc already holds on-chip variation at both
+derates of the functional constraints. A setup arc takes the late data and
+the early clock delay, a hold arc the late clock and the early data delay,
+and the maximum and minimum clock-to-output and clock tree arcs take the late
+and the early derate. The top therefore leaves the block's arcs out of its
+own derate, with early and late derates of 1.0 on each instance of the macro
+for cell delays and cell checks (``set_timing_derate`` with ``-cell_delay``
+and ``-cell_check`` on the instance). The SRAM macros inside have typical
 timing views only, so every figure that rests on them is an estimate.
 
 2. Pins
