@@ -376,9 +376,19 @@ Check                               What it holds                               
 ``scripts/sram_duty.py``            share of cycles with each SRAM enable asserted   ``make sram-duty``
                                     in the workload run, over the whole run and
                                     the steady-state window
+``scripts/setup_reach.py``          share of setup endpoints of each unit with at    ``make setup-reach``
+                                    least 25, 35 and 50 ps of slack, and its worst
+                                    slack, at SS on sign-off's extraction, one
+                                    grade a session, failing on a unit without
+                                    endpoints or a report line not read
 ==================================  ===============================================  ============================
 
 The SRAM clock check failed on the clock tree stage's DEF with one ICGx4
 replaced by ICGx1, where it read a lead of 6.8 ps at FF and a slew of 293 ps
 at SS. The power breakdown and the duty script failed on the cut, missing
 and altered inputs listed in the power 01 record, section 6.
+
+The setup shares failed on a missing extraction (the session stops), on a
+report line with an unreadable slack, on a report without the endpoints of
+``u_search``, and on a cut report whose worst slack differs from the
+session's.
