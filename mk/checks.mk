@@ -140,11 +140,17 @@ $(SCAN_SHIFT_DIR)/cells_R.v: $(wildcard $(KIT_CELLS)/*.v)
 $(SCAN_SHIFT_DIR)/cells_%.v: $(SCAN_SHIFT_DIR)/cells_R.v
 	@sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $< > $@
 
+# Every scan flop of the netlist, spares included, for the test to tell
+# chain flops from spare flops
 check-scan: $(foreach vt,R L SL,$(SCAN_SHIFT_DIR)/cells_$(vt).v)
 	@printf '%s\n' $(foreach vt,R L SL,-v $(SCAN_SHIFT_DIR)/cells_$(vt).v) \
 	  models/fakeram7_64x256.sv models/fakeregfile_64x64.sv \
 	  $(LAYOUT_NETLIST) scripts/scan_shift_tb.sv > $(SCAN_SHIFT_DIR)/files.f
-	@$(call SCAN_SHIFT_RUN,$(SCAN_SHIFT_DIR)/files.f,$(SCAN_CHAINS)) > $(SCAN_SHIFT_DIR)/shift.log 2>&1; \
+	@awk '$$1 ~ /^SDF/ && $$3 ~ /^\(/ { name = $$2; sub(/^\\/, "", name); print name }' \
+	  $(LAYOUT_NETLIST) > $(SCAN_SHIFT_DIR)/flops.txt && test -s $(SCAN_SHIFT_DIR)/flops.txt \
+	  || { echo "scan_shift: FAIL no scan flops read from $(LAYOUT_NETLIST)"; exit 1; }
+	@$(call SCAN_SHIFT_RUN,$(SCAN_SHIFT_DIR)/files.f,$(SCAN_CHAINS),$(SCAN_SHIFT_DIR)/flops.txt) \
+	  > $(SCAN_SHIFT_DIR)/shift.log 2>&1; \
 	  status=$$?; grep -h "^scan_shift:" $(SCAN_SHIFT_DIR)/shift.log || tail -5 $(SCAN_SHIFT_DIR)/shift.log; \
 	  [ $$status -eq 0 ] && grep -q "^scan_shift: PASS" $(SCAN_SHIFT_DIR)/shift.log
 

@@ -48,12 +48,18 @@ module scan_shift_tb;
   // Chain lengths from the stitch's order
   // ----------------------------------------------------------------------------
 
-  int lengths [CHAINS];
-  int longest;
+  int    lengths [CHAINS];
+  int    longest;
+  int    chain_of [string];
+  int    spare_flops;
+  int    spares_chained;
+  int    flops_unchained;
+  string first_misplaced;
 
   initial begin
     string path;
     string line;
+    string name;
     int    file;
     int    chain;
     int    position;
@@ -67,8 +73,39 @@ module scan_shift_tb;
     end
     foreach (lengths[k]) lengths[k] = 0;
     while ($fgets(line, file) > 0) begin
-      if (line.len() > 0 && line[0] != "#" && $sscanf(line, "%d %d", chain, position) == 2) begin
+      if (line.len() > 0 && line[0] != "#") begin
+        if ($sscanf(line, "%d %d %s", chain, position, name) != 3 || chain < 0 || chain >= CHAINS) begin
+          $fatal(1, "scan_shift: unreadable line in %s: %s", path, line);
+        end
         lengths[chain]++;
+        chain_of[name] = chain;
+      end
+    end
+    $fclose(file);
+
+    // Spare flops are tied off and stand in no chain, so every scan flop
+    // of the netlist is either a chain flop or a spare.
+    if (!$value$plusargs("flops=%s", path)) begin
+      $fatal(1, "scan_shift: no +flops=FILE");
+    end
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $fatal(1, "scan_shift: cannot read %s", path);
+    end
+    spare_flops = 0;
+    spares_chained = 0;
+    flops_unchained = 0;
+    while ($fgets(line, file) > 0) begin
+      if ($sscanf(line, "%s", name) != 1) continue;
+      if (name.substr(0, 5) == "spare_") begin
+        spare_flops++;
+        if (chain_of.exists(name)) begin
+          spares_chained++;
+          if (first_misplaced == "") first_misplaced = name;
+        end
+      end else if (!chain_of.exists(name)) begin
+        flops_unchained++;
+        if (first_misplaced == "") first_misplaced = name;
       end
     end
     $fclose(file);
@@ -132,12 +169,18 @@ module scan_shift_tb;
                  k, lengths[k], wrong[k], first[k]);
       end
     end
+    if (spares_chained > 0 || flops_unchained > 0) begin
+      $display("scan_shift: FAIL %0d spare flops in chains, %0d other scan flops in none (%s)",
+               spares_chained, flops_unchained, first_misplaced);
+    end
     if (failed > 0) begin
       $display("scan_shift: FAIL %0d of %0d chains", failed, CHAINS);
+    end
+    if (failed > 0 || spares_chained > 0 || flops_unchained > 0) begin
       $fatal(1);
     end
-    $display("scan_shift: PASS %0d chains of %0d to %0d flops, %0d bits compared",
-             CHAINS, shortest, longest, compared);
+    $display("scan_shift: PASS %0d chains of %0d to %0d flops, %0d bits compared, %0d spare flops left out",
+             CHAINS, shortest, longest, compared, spare_flops);
     $finish;
   end
 
