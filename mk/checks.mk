@@ -22,6 +22,12 @@ TURN_AROUND_LIMIT   = 10
 # Half of the 20 um channel between paired banks
 SLICE_REACH         = 10
 
+# Spare cells: every standard cell within this many microns of a cluster,
+# in x and in y, and the spares that a later change connects
+SPARE_REACH         = 10
+SPARES_USED         = flow/spares_used.txt
+PLACED_DEF         ?= $(FLOW)/2_place.def
+
 # Hand-off views
 CLOCK_PERIOD        = $(GRADE_PERIOD)
 SUPPLY_LAYER        = M7
@@ -34,9 +40,9 @@ NOTCH_REACH         = 0
 # The checks read the layout as it stands and never rebuild it, so that a
 # planted fault is checked as planted. A missing file fails the check.
 .PHONY: checks check-floorplan check-slices check-slvt check-scan check-views check-turn-around check-soc-place \
-        check-sram-clocks
+        check-sram-clocks check-spares
 checks: check-floorplan check-slices check-slvt check-scan check-views check-turn-around check-soc-place \
-        check-sram-clocks
+        check-sram-clocks check-spares
 
 # ----------------------------------------------------------------------------
 # Layout
@@ -53,6 +59,10 @@ check-slices:
 
 check-slvt:
 	@python3 scripts/slvt_share.py $(LAYOUT_NETLIST) --limit $(SLVT_LIMIT)
+
+check-spares:
+	@python3 scripts/check_spares.py --def $(LAYOUT_DEF) --placed $(PLACED_DEF) --lef $(CHECK_LEFS) \
+	  --chains $(SCAN_CHAINS) --used $(SPARES_USED) --reach $(SPARE_REACH)
 
 # Lead, slew, gate enable setup and hold of every SRAM clock pin, one corner
 # a session, on the routed layout by default (SRAM_CLOCK_STAGE=3_cts after

@@ -63,7 +63,7 @@ print-signoff-config:
 	@echo $(SIGNOFF_CONFIG)
 
 GRADE_CHECKS_1475 = checks bench-poppy bench-poppy-random power-breakdown sram-clock-activity sram-duty
-GRADE_CHECKS_1600 = check-views check-sram-clocks power-breakdown sram-clock-activity
+GRADE_CHECKS_1600 = check-views check-sram-clocks power-breakdown sram-clock-activity check-spares
 
 signoff-checks: $(GRADE_CHECKS_$(GRADE))
 

@@ -43,15 +43,21 @@ class Library:
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
             kind = re.search(r"CLASS\s+([\w ]+?)\s*;", body)
             pins = {}
+            directions = {}
             for pin in re.finditer(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1(?=\s)", body, re.S | re.M):
                 rects = [tuple(float(value) for value in rect.split())
                          for rect in re.findall(r"RECT\s+([-\d.\s]+);", pin.group(2))]
                 pins[pin.group(1)] = rects
+                direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
+                use = re.search(r"USE\s+(\w+)", pin.group(2))
+                directions[pin.group(1)] = (direction.group(1) if direction else "",
+                                            use.group(1) if use else "SIGNAL")
             self.masters[name] = {
                 "width": float(size.group(1)),
                 "height": float(size.group(2)),
                 "class": kind.group(1) if kind else "",
                 "pins": pins,
+                "directions": directions,
             }
 
     def is_macro(self, master):
@@ -116,6 +122,17 @@ class Design:
             self.pins[name] = {"layer": layer.group(1), "rect": rect}
 
         self.text = text
+
+    def nets(self):
+        """Connections and use of every net in NETS, as name: (pins, use)."""
+        found = {}
+        for statement in statements(section(self.text, "NETS")):
+            head = statement.split("+", 1)
+            name = plain(head[0].split()[1])
+            pins = [(plain(instance), pin) for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head[0])]
+            use = re.search(r"\+\s+USE\s+(\w+)", statement)
+            found[name] = (pins, use.group(1) if use else "SIGNAL")
+        return found
 
     def vias(self):
         """Layers of the vias that the DEF defines itself."""

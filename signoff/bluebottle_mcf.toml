@@ -183,6 +183,30 @@ command = "make check-sram-clocks"
 says    = "sram_clocks: FAIL 6_final fast: 1 (u_luma_queue.g_bank\\[0\\].u_bank.u_ram/wclk leads by"
 needs   = ["build/flow/6_final.def", "build/flow/6_final.spef"]
 
+# The spare check on three planted faults: one spare a site east of its
+# place at placement, one spare input cut from its cluster's low net, and
+# one spare flop appended to a scan chain.
+[[fault]]
+name    = "spare_moved"
+build   = '''awk '$2 == "spare_0_0_inv0" { for (i = 3; i < NF; i++) if ($i == "FIXED") $(i + 2) += 54 } { print }' build/flow/6_final.def > build/flow/moved.def && mv build/flow/moved.def build/flow/6_final.def'''
+command = "make check-spares"
+says    = "check_spares: FAIL places: 1 (spare_0_0_inv0 at ("
+needs   = ["build/flow/6_final.def", "build/flow/2_place.def", "build/flow/scan_chains.txt"]
+
+[[fault]]
+name    = "spare_input_open"
+build   = "sed -i '0,/ ( spare_0_0_nand0 A )/s///' build/flow/6_final.def"
+command = "make check-spares"
+says    = "check_spares: FAIL ties: 1 (spare_0_0_nand0 A open)"
+needs   = ["build/flow/6_final.def", "build/flow/2_place.def", "build/flow/scan_chains.txt"]
+
+[[fault]]
+name    = "spare_flop_chained"
+build   = "echo '0 1038 spare_0_0_flop0 0 0' >> build/flow/scan_chains.txt"
+command = "make check-spares"
+says    = "check_spares: FAIL chains: 1 (spare_0_0_flop0 in chain 0 at 1038)"
+needs   = ["build/flow/6_final.def", "build/flow/2_place.def", "build/flow/scan_chains.txt"]
+
 # -----------------------------------------------------------------------------
 # Hand-off views, committed by make update-views
 # -----------------------------------------------------------------------------
