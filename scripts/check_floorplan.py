@@ -25,6 +25,7 @@ PIN_SIDES = [
 VERTICAL_LAYER   = "M4"
 HORIZONTAL_LAYER = "M5"
 MACRO_ORIENTS    = {"N", "S", "FN", "FS"}
+SPARE            = re.compile(r"^spare_\d+_\d+_[a-z]+\d+$")
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="layout", required=True)
@@ -83,7 +84,11 @@ def component_box(name):
 # Utilization inside the outline
 # ----------------------------------------------------------------------------
 
+# Spares occupy rows like any cell, so they count in the utilization, and
+# their own share is given beside it.
 cell_area = 0.0
+spare_area = 0.0
+spare_count = 0
 for name, component in design.components.items():
     master = library.masters.get(component["master"])
     if master is None:
@@ -92,8 +97,12 @@ for name, component in design.components.items():
     if library.is_physical(component["master"]):
         continue
     cell_area += master["width"] * master["height"]
+    if SPARE.match(name):
+        spare_area += master["width"] * master["height"]
+        spare_count += 1
 outline_area = polygon_area(outline) / design.units ** 2
 utilization = 100.0 * cell_area / outline_area
+spare_share = 100.0 * spare_area / outline_area
 if utilization < arguments.utilization or utilization > arguments.utilization + arguments.growth:
     fault("utilization", "%.1f%% outside %.0f to %.0f%%" % (
         utilization, arguments.utilization, arguments.utilization + arguments.growth))
@@ -211,7 +220,8 @@ with open(arguments.chains) as handle:
 scan_ports = len([name for name in design.pins if name.startswith("scan_in[")])
 lengths = [len(chains[chain]) for chain in sorted(chains)]
 listed = [instance for chain in chains.values() for instance in chain]
-scan_flops = {name for name, component in design.components.items() if component["master"].startswith("SDF")}
+scan_flops = {name for name, component in design.components.items()
+              if component["master"].startswith("SDF") and not SPARE.match(name)}
 if len(chains) != scan_ports or sorted(chains) != list(range(scan_ports)):
     fault("chains", "%d chains for %d scan inputs" % (len(chains), scan_ports))
 if lengths and max(lengths) - min(lengths) > 1:
@@ -223,9 +233,10 @@ if len(listed) != len(set(listed)) or set(listed) != scan_flops:
 # Summary
 # ----------------------------------------------------------------------------
 
-figures = "utilization %.1f%% (target %.0f%%), %d pins, %d macros, %d chains of %s flops" % (
-    utilization, arguments.utilization, len(design.pins), len(macros), len(chains),
-    "%d to %d" % (min(lengths), max(lengths)) if lengths else "no")
+figures = "utilization %.1f%% (target %.0f%%), spares %d cells of %.1f um2 (%.2f%% of the outline), %d pins, " \
+          "%d macros, %d chains of %s flops" % (
+              utilization, arguments.utilization, spare_count, spare_area, spare_share, len(design.pins),
+              len(macros), len(chains), "%d to %d" % (min(lengths), max(lengths)) if lengths else "no")
 if faults:
     details = "; ".join("%s: %d (%s)" % (check, len(items), items[0]) for check, items in faults.items())
     print("check_floorplan: FAIL %s; %s" % (details, figures))

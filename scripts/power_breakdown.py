@@ -22,6 +22,7 @@ HOLD_CELL  = re.compile(r"^HB")
 CLOCK_PINS = {"CLK", "clk", "wclk", "rclk"}
 
 # Names that the flow gives the cells that it inserts
+SPARE_NAME  = re.compile(r"^spare_\d+_\d+_([a-z]+)\d+$")
 TREE_NAME   = re.compile(r"^(clkbuf_|sram_clock_buffer_)")
 HOLD_NAME   = re.compile(r"^hold\d+$")
 REPAIR_NAME = re.compile(r"^rebuffer\d+$")
@@ -34,7 +35,9 @@ ORIGINS = [
 ]
 
 GROUPS = ["SRAM macros (views)", "SRAM macros (fixed)", "registers", "clock tree",
-          "setup-repair buffers and inverters", "hold cells", "other combinational", "physical cells"]
+          "setup-repair buffers and inverters", "hold cells", "other combinational", "spare cells",
+          "physical cells"]
+SPARE_KINDS = {"flop": "flops", "gate": "clock gates", "tiehi": "tie cells", "tielo": "tie cells"}
 
 parser = argparse.ArgumentParser()
 parser.add_argument("folder", help="sign-off output folder of a power run (report.json, power/instances.tsv)")
@@ -171,6 +174,8 @@ drivers = {}
 for name, connections in pins.items():
     master = cells[name]
     for pin, net in connections.items():
+        if not net or SPARE_NAME.match(name):
+            continue
         if (pin == "Y" and BUFFER.match(master)) or (pin == "GCLK" and CLOCK_GATE.match(master)):
             drivers[net] = name
 ports = set(re.findall(r"^\s*input\s+(?:\[[^\]]*\]\s*)?(\w+)\s*;", netlist, re.M))
@@ -198,8 +203,11 @@ def clock_source(net):
     return source
 
 
+# Spare flops and gates are clocked by their tie cell, so they are left out.
 clock_of = {}
 for name, master in cells.items():
+    if SPARE_NAME.match(name):
+        continue
     if REGISTER.match(master) or CLOCK_GATE.match(master) or MACRO.match(master):
         for pin in CLOCK_PINS & set(pins[name]):
             source = clock_source(pins[name][pin])
@@ -217,6 +225,9 @@ def unit_of(name):
 
 
 def group_of(name, master):
+    spare = SPARE_NAME.match(name)
+    if spare:
+        return "spare cells", SPARE_KINDS.get(spare.group(1), "logic gates and buffers")
     if MACRO.match(master):
         return "SRAM macros (views)", master
     if REGISTER.match(master):
