@@ -22,6 +22,12 @@ TURN_AROUND_LIMIT   = 10
 # Half of the 20 um channel between paired banks
 SLICE_REACH         = 10
 
+# Spare cells: every standard cell within this many microns of a cluster,
+# in x and in y, and the spares that a later change connects
+SPARE_REACH         = 10
+SPARES_USED         = flow/spares_used.txt
+PLACED_DEF         ?= $(FLOW)/2_place.def
+
 # Hand-off views
 CLOCK_PERIOD        = $(GRADE_PERIOD)
 SUPPLY_LAYER        = M7
@@ -34,9 +40,9 @@ NOTCH_REACH         = 0
 # The checks read the layout as it stands and never rebuild it, so that a
 # planted fault is checked as planted. A missing file fails the check.
 .PHONY: checks check-floorplan check-slices check-slvt check-scan check-views check-turn-around check-soc-place \
-        check-sram-clocks
+        check-sram-clocks check-spares
 checks: check-floorplan check-slices check-slvt check-scan check-views check-turn-around check-soc-place \
-        check-sram-clocks
+        check-sram-clocks check-spares
 
 # ----------------------------------------------------------------------------
 # Layout
@@ -53,6 +59,10 @@ check-slices:
 
 check-slvt:
 	@python3 scripts/slvt_share.py $(LAYOUT_NETLIST) --limit $(SLVT_LIMIT)
+
+check-spares:
+	@python3 scripts/check_spares.py --def $(LAYOUT_DEF) --placed $(PLACED_DEF) --lef $(CHECK_LEFS) \
+	  --chains $(SCAN_CHAINS) --used $(SPARES_USED) --reach $(SPARE_REACH)
 
 # Lead, slew, gate enable setup and hold of every SRAM clock pin, one corner
 # a session, on the routed layout by default (SRAM_CLOCK_STAGE=3_cts after
@@ -141,11 +151,17 @@ $(SCAN_SHIFT_DIR)/cells_R.v: $(wildcard $(KIT_CELLS)/*.v)
 $(SCAN_SHIFT_DIR)/cells_%.v: $(SCAN_SHIFT_DIR)/cells_R.v
 	@sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $< > $@
 
+# Every scan flop of the netlist, spares included, for the test to tell
+# chain flops from spare flops
 check-scan: $(foreach vt,R L SL,$(SCAN_SHIFT_DIR)/cells_$(vt).v)
 	@printf '%s\n' $(foreach vt,R L SL,-v $(SCAN_SHIFT_DIR)/cells_$(vt).v) \
 	  models/fakeram7_64x256.sv models/fakeregfile_64x64.sv \
 	  $(LAYOUT_NETLIST) scripts/scan_shift_tb.sv > $(SCAN_SHIFT_DIR)/files.f
-	@$(call SCAN_SHIFT_RUN,$(SCAN_SHIFT_DIR)/files.f,$(SCAN_CHAINS)) > $(SCAN_SHIFT_DIR)/shift.log 2>&1; \
+	@awk '$$1 ~ /^SDF/ && $$3 ~ /^\(/ { name = $$2; sub(/^\\/, "", name); print name }' \
+	  $(LAYOUT_NETLIST) > $(SCAN_SHIFT_DIR)/flops.txt && test -s $(SCAN_SHIFT_DIR)/flops.txt \
+	  || { echo "scan_shift: FAIL no scan flops read from $(LAYOUT_NETLIST)"; exit 1; }
+	@$(call SCAN_SHIFT_RUN,$(SCAN_SHIFT_DIR)/files.f,$(SCAN_CHAINS),$(SCAN_SHIFT_DIR)/flops.txt) \
+	  > $(SCAN_SHIFT_DIR)/shift.log 2>&1; \
 	  status=$$?; grep -h "^scan_shift:" $(SCAN_SHIFT_DIR)/shift.log || tail -5 $(SCAN_SHIFT_DIR)/shift.log; \
 	  [ $$status -eq 0 ] && grep -q "^scan_shift: PASS" $(SCAN_SHIFT_DIR)/shift.log
 
