@@ -433,9 +433,10 @@ report_clock_skew
 report_clock_skew -hold
 
 # ----------------------------------------------------------------------------
-# Port registers near the mean arrival
+# Gated branches and port registers near the mean arrival
 # ----------------------------------------------------------------------------
 
+source flow/gate_balance.tcl
 source flow/port_clocks.tcl
 
 # ----------------------------------------------------------------------------

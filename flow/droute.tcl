@@ -70,7 +70,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $run_dir/5_route_third.spef
 read_spef -corner slow $run_dir/5_route_third.spef
 read_spef -corner fast $run_dir/5_route_third.spef
-set edits [list flow/hold_trim.tcl]
+set edits [list flow/port_clocks.tcl flow/hold_trim.tcl]
 set round_name 5_route_hold_trim
 source flow/repair_round.tcl
 

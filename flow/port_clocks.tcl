@@ -26,6 +26,17 @@ foreach vt {R L SL} {
   }
 }
 
+# A delay stage drives one pin, so the delay cells serve it too
+set delay_masters [list [lindex $leaf_masters 0]]
+foreach vt {R L} {
+  foreach size {HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
+    lappend delay_masters [[ord::get_db] findMaster ${size}_ASAP7_75t_$vt]
+  }
+}
+foreach vt {L SL} {
+  lappend delay_masters [[ord::get_db] findMaster BUFx2_ASAP7_75t_$vt]
+}
+
 proc rising_arrival {pin corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
   if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -266,11 +277,10 @@ if {$port_clock_stage eq "tree"} {
 # estimates, so taps change once a round for every group still outside the
 # window, to the tap whose own arrival moves the group nearest the mean.
 # Best size of one buffer of a group, tried in place
-proc size_buffer {group buffer} {
-  global leaf_masters
+proc size_buffer {group buffer masters} {
   set best_master [$buffer getMaster]
   set best_offsets [group_offsets $group]
-  foreach master $leaf_masters {
+  foreach master $masters {
     if {$master eq $best_master} continue
     $buffer swapMaster $master
     set offsets [group_offsets $group]
@@ -292,15 +302,15 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set buffer [dict get $entry buffer]
     set offsets [group_offsets $group]
     if {[group_error $offsets] > $port_window} {
-      set offsets [size_buffer $group $buffer]
+      set offsets [size_buffer $group $buffer $leaf_masters]
     }
     if {[group_error $offsets] > $port_window && [dict get $entry delay] ne ""} {
-      set offsets [size_buffer $group [dict get $entry delay]]
+      set offsets [size_buffer $group [dict get $entry delay] $delay_masters]
     }
     dict set groups $group offsets $offsets
     if {[group_error $offsets] <= $port_window} continue
     incr outside
-    if {$port_clock_stage ne "tree" || $round == $rounds} continue
+    if {$round == $rounds && ($port_clock_stage eq "tree" || [dict get $entry delay] ne "")} continue
 
     # Next tap: the one whose arrival makes up the group's mean offset
     set head [expr {[dict get $entry delay] ne "" ? [dict get $entry delay] : $buffer}]
@@ -312,7 +322,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set now_fast [rising_arrival [pin_name $input] fast]
     set best_tap $now
     set best_cost [expr {max(abs($shift_slow), abs($shift_fast))}]
-    foreach tap_name [dict get $entry taps] {
+    foreach tap_name [expr {$port_clock_stage eq "tree" ? [dict get $entry taps] : {}}] {
       set tap [$block findNet $tap_name]
       if {$tap eq "NULL" || $tap eq $now || $tap_name in [dict get $entry tried]} continue
       set driver [$tap getFirstOutput]
@@ -349,7 +359,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   puts [format "Port clocks: round %d, mean %.1f ps slow and %.1f ps fast, %d of %d leaves outside %.0f ps, %d changed" \
     $round [dict get $mean slow] [dict get $mean fast] $outside [dict size $groups] $port_window $moved]
-  if {!$moved} break
+  if {!$moved || $port_clock_stage ne "tree"} break
   detailed_placement
   estimate_parasitics -placement
 }

@@ -45,6 +45,7 @@ CLASSES = [
     ("sad_slices",   "SAD array slices",        "#d4157f", "#d4157f"),
     ("u_search",     "search",                  "#b8b820", "#b8b820"),
     ("u_result_out", "result output",           "#17becf", "#17becf"),
+    ("spares",       "spare cell clusters",     "#000000", "#000000"),
     ("pins",         "signal pins",             "#101010", "#101010"),
     ("outline",      None,                      None,      "#505050"),
     ("labels",       None,                      "#202020", "#202020"),
@@ -52,7 +53,7 @@ CLASSES = [
 ]
 LEGEND_ORDER = ["u_hint_in", "u_cluster", "u_luma_queue", "u_sched",
                 "u_patch_in", "patch_slices", "sad_slices", "sad_tree",
-                "u_search", "u_result_out", "cells", "macros",
+                "u_search", "u_result_out", "spares", "cells", "macros",
                 "straps", "pins"]
 
 PATCH_SLICE = re.compile(r"^u_patch_store\..*\.(read_data_q|align_q)\[")
@@ -66,6 +67,8 @@ counts  = dict.fromkeys(keys, 0)
 
 
 def cell_class(name, master):
+    if name.startswith("spare_"):
+        return "spares"
     if PATCH_SLICE.match(name):
         return "patch_slices"
     if SAD_SLICE.match(name):
@@ -103,6 +106,11 @@ for name, component in design.components.items():
         macro_groups.setdefault(group, db.Region()).insert(box)
     else:
         key = cell_class(name, component["master"])
+
+    # A spare is a few sites wide, so it is drawn a micron larger to show
+    # at the picture's scale.
+    if key == "spares":
+        box = box.enlarged(round(0.6 * units), round(0.6 * units))
     regions[key].insert(box)
     counts[key] += 1
 
@@ -131,7 +139,7 @@ for pin in design.pins.values():
     counts["pins"] += 1
 regions["pins"] &= db.Region(outline)
 
-missing = [key for key in ("macros", "patch_slices", "sad_slices", "straps", "pins") if counts[key] == 0]
+missing = [key for key in ("macros", "patch_slices", "sad_slices", "spares", "straps", "pins") if counts[key] == 0]
 if missing:
     sys.exit("picture: no %s found in %s" % (", ".join(missing), arguments.layout))
 
