@@ -58,7 +58,8 @@ write_spef $run_dir/5_route_second.spef
 read_spef -corner slow $run_dir/5_route_second.spef
 read_spef -corner fast $run_dir/5_route_second.spef
 set port_clock_stage route
-set edits [list flow/port_clocks.tcl]
+set gate_balance_stage route
+set edits [list flow/gate_balance.tcl flow/port_clocks.tcl]
 set round_name 5_route_port_skew
 source flow/repair_round.tcl
 
@@ -70,7 +71,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $run_dir/5_route_third.spef
 read_spef -corner slow $run_dir/5_route_third.spef
 read_spef -corner fast $run_dir/5_route_third.spef
-set edits [list flow/port_clocks.tcl flow/hold_trim.tcl]
+set edits [list flow/gate_balance.tcl flow/port_clocks.tcl flow/hold_trim.tcl]
 set round_name 5_route_hold_trim
 source flow/repair_round.tcl
 

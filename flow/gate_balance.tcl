@@ -10,6 +10,9 @@
 # buffer ahead of its clock pin, and each late gate a faster threshold,
 # whichever leaves the group nearest the mean at both corners. SRAM clock
 # gates are left as sram_clocks.tcl hung them.
+if {![info exists gate_balance_stage]} {
+  set gate_balance_stage tree
+}
 set balance_window 5.0
 set balance_sample 24
 set balance_masters {}
@@ -95,9 +98,34 @@ foreach corner {slow fast} {
 set delayed {}
 set swapped 0
 set index 0
+while {[$block findInst gate_balance_$index] ne "NULL"} {
+  incr index
+}
 dict for {gate entry} $balance_gates {
   lassign [gate_offsets $gate] slow fast
   dict set balance_gates $gate before [list $slow $fast]
+  set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match gate_balance_* [[$driver getInst] getName]]} {
+
+    # On the routed extraction a delay buffer is only sized again
+    set buffer [$driver getInst]
+    $buffer setDoNotTouch 0
+    if {[offset_error [list $slow $fast]] > $balance_window} {
+      set best [$buffer getMaster]
+      set best_error [offset_error [list $slow $fast]]
+      foreach master $balance_masters {
+        $buffer swapMaster $master
+        set error [offset_error [gate_offsets $gate]]
+        if {$error < $best_error} {
+          set best $master
+          set best_error $error
+        }
+      }
+      $buffer swapMaster $best
+    }
+    $buffer setDoNotTouch 1
+    continue
+  }
   if {$slow + $fast < -2.0 * $balance_window && ![$gate isDoNotTouch]} {
     set clock_pin [$gate findITerm CLK]
     set tap [$clock_pin getNet]
@@ -132,7 +160,7 @@ dict for {gate entry} $balance_gates {
   }
 }
 
-if {[llength $delayed]} {
+if {[llength $delayed] && $gate_balance_stage eq "tree"} {
   detailed_placement
   estimate_parasitics -placement
   foreach entry $delayed {
