@@ -57,17 +57,19 @@ proc register_means {} {
   }
 }
 
-# Offsets of a group's registers from the mean, worst first, at each corner
+# Offsets of a group's registers from its aim, lowest and highest, at each
+# corner
 proc group_offsets {group} {
   global mean groups
   set result {}
   foreach corner {slow fast} {
     set low inf
     set high -inf
+    set aim [expr {[dict get $mean $corner] + [dict get $groups $group aim $corner]}]
     foreach iterm [dict get $groups $group registers] {
       set arrival [rising_arrival [pin_name $iterm] $corner]
       if {$arrival eq ""} continue
-      set offset [expr {$arrival - [dict get $mean $corner]}]
+      set offset [expr {$arrival - $aim}]
       set low  [expr {min($low, $offset)}]
       set high [expr {max($high, $offset)}]
     }
@@ -105,6 +107,29 @@ foreach cell [concat [get_fanout -from $data_inputs -endpoints_only -only_cells 
 }
 set port_registers [lsort -unique $port_registers]
 
+# Registers behind the inputs are clocked a little late at the slow corner
+# and a little early at the fast one, inside the window. An input path's
+# hold at FF sets the delay cells on it, and each ps of them costs about
+# 2.5 ps of setup at SS, so this buys some 20 ps of setup on the inputs.
+# Output registers aim at the mean.
+set input_registers [dict create]
+foreach cell [get_fanout -from $data_inputs -endpoints_only -only_cells -flat] {
+  dict set input_registers [string map {\\ {}} [get_full_name $cell]] 1
+}
+set input_aim  {slow 4.0 fast -4.0}
+set output_aim {slow 0.0 fast 0.0}
+set port_aim   1.5
+
+proc group_aim {registers} {
+  global input_registers input_aim output_aim
+  foreach iterm $registers {
+    if {[dict exists $input_registers [string map {\\ {}} [[$iterm getInst] getName]]]} {
+      return $input_aim
+    }
+  }
+  return $output_aim
+}
+
 # ----------------------------------------------------------------------------
 # Leaves of their own
 # ----------------------------------------------------------------------------
@@ -136,7 +161,8 @@ if {$port_clock_stage eq "tree"} {
   foreach register $port_registers {
     set clock_pin [$register findITerm CLK]
     set taps [tree_taps [$clock_pin getNet]]
-    dict lappend by_domain [lindex $taps end] [list $register $taps]
+    set kind [expr {[dict exists $input_registers [string map {\\ {}} [$register getName]]] ? "input" : "output"}]
+    dict lappend by_domain [list [lindex $taps end] $kind] [list $register $taps]
   }
 
   # Groups of nearby registers under one gate or the root
@@ -202,7 +228,8 @@ if {$port_clock_stage eq "tree"} {
       $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
       $buffer setPlacementStatus PLACED
       [$buffer findITerm A] connect [$block findNet [lindex $taps 0]]
-      dict set groups $name [dict create buffer $buffer delay "" registers $registers taps $taps tried {}]
+      dict set groups $name [dict create buffer $buffer delay "" registers $registers taps $taps tried {} \
+        aim [group_aim $registers]]
       incr index
 
       # Leaf buffers left without loads go
@@ -265,7 +292,7 @@ if {$port_clock_stage eq "tree"} {
       set delay ""
     }
     dict set groups [$inst getName] [dict create buffer $inst delay $delay registers $registers \
-      taps [list [[[$inst findITerm A] getNet] getName]] tried {}]
+      taps [list [[[$inst findITerm A] getNet] getName]] tried {} aim [group_aim $registers]]
   }
 }
 
@@ -301,14 +328,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
   dict for {group entry} $groups {
     set buffer [dict get $entry buffer]
     set offsets [group_offsets $group]
-    if {[group_error $offsets] > $port_window} {
+    if {[group_error $offsets] > $port_aim} {
       set offsets [size_buffer $group $buffer $leaf_masters]
     }
-    if {[group_error $offsets] > $port_window && [dict get $entry delay] ne ""} {
+    if {[group_error $offsets] > $port_aim && [dict get $entry delay] ne ""} {
       set offsets [size_buffer $group [dict get $entry delay] $delay_masters]
     }
     dict set groups $group offsets $offsets
-    if {[group_error $offsets] <= $port_window} continue
+    if {[group_error $offsets] <= $port_aim} continue
     incr outside
     if {$round == $rounds && ($port_clock_stage eq "tree" || [dict get $entry delay] ne "")} continue
 
@@ -357,8 +384,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
       incr moved
     }
   }
-  puts [format "Port clocks: round %d, mean %.1f ps slow and %.1f ps fast, %d of %d leaves outside %.0f ps, %d changed" \
-    $round [dict get $mean slow] [dict get $mean fast] $outside [dict size $groups] $port_window $moved]
+  puts [format "Port clocks: round %d, mean %.1f ps slow and %.1f ps fast, %d of %d leaves over %.1f ps from their aim, %d changed" \
+    $round [dict get $mean slow] [dict get $mean fast] $outside [dict size $groups] $port_aim $moved]
   if {!$moved || $port_clock_stage ne "tree"} break
   detailed_placement
   estimate_parasitics -placement
@@ -379,10 +406,16 @@ dict for {group entry} $groups {
     }
   }
   lassign [dict get $entry offsets] slow_low slow_high fast_low fast_high
+  set slow_aim [dict get $entry aim slow]
+  set fast_aim [dict get $entry aim fast]
+  set slow_low  [expr {$slow_low + $slow_aim}]
+  set slow_high [expr {$slow_high + $slow_aim}]
+  set fast_low  [expr {$fast_low + $fast_aim}]
+  set fast_high [expr {$fast_high + $fast_aim}]
   set spread [list [expr {min([lindex $spread 0], $slow_low)}] [expr {max([lindex $spread 1], $slow_high)}] \
     [expr {min([lindex $spread 2], $fast_low)}] [expr {max([lindex $spread 3], $fast_high)}]]
-  puts [format "Port clocks: %-14s %-22s %2d registers, slow %+6.1f %+6.1f, fast %+6.1f %+6.1f ps" $group \
-    [[$buffer getMaster] getName] [llength [dict get $entry registers]] $slow_low $slow_high $fast_low $fast_high]
+  puts [format "Port clocks: %-14s %-22s %2d registers, aim %+4.1f %+4.1f, slow %+6.1f %+6.1f, fast %+6.1f %+6.1f ps" $group \
+    [[$buffer getMaster] getName] [llength [dict get $entry registers]] $slow_aim $fast_aim $slow_low $slow_high $fast_low $fast_high]
 }
 puts [format "Port clocks: %s stage, port registers %+.1f to %+.1f ps from the mean at the slow corner, %+.1f to %+.1f ps at the fast one" \
   $port_clock_stage {*}$spread]
