@@ -19,13 +19,18 @@ PNR              := laypnr
 PNR_RUN           = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 
 # ----------------------------------------------------------------------------
-# Open tools for the stream merge and view timing
+# Open tools for the stream merge and timing
 # ----------------------------------------------------------------------------
 
 STREAM           := klayout
 STREAM_RUN        = $(STREAM) -zz
 STA              := sta
 STA_RUN           = $(STA) -no_init -no_splash -threads $(THREADS) -exit
+
+# The port path tables need sign-off's own timer, since the router's reads a
+# port delay's reference register otherwise (README.rst, section 4).
+TIMER            := openroad
+TIMER_RUN         = $(TIMER) -no_init -no_splash -threads $(THREADS) -exit
 
 # ----------------------------------------------------------------------------
 # Simulation and equivalence
