@@ -231,3 +231,4 @@ include mk/checks.mk
 include mk/verify.mk
 include mk/power.mk
 include mk/repair.mk
+include mk/ports.mk

@@ -1,0 +1,46 @@
+# ============================================================================
+# ports.mk : port path tables of a routed layout
+# ============================================================================
+
+# The layout is read as it stands and never rebuilt. The timer reads the
+# finished DEF, with sign-off's own extraction of the grade's configuration.
+PORT_LAYOUT        ?= $(FLOW)/6_final.def
+PORT_SPEF_DIR      ?= build/signoff/$(GRADE_NAME)/parasitics
+PORT_PATHS_DIR     ?= build/port_paths/$(GRADE_NAME)
+
+# Release 1.3 targets: a hold cell is needed where hold at FF falls below
+# the first without it, and an interface's worst input setup moves by at
+# most the second between two runs that differ only in placement density
+PORT_HOLD_LIMIT     = 8.1
+PORT_SWING_LIMIT    = 10
+
+.PHONY: port-paths port-paths-compare
+
+# ----------------------------------------------------------------------------
+# One run, one corner a session
+# ----------------------------------------------------------------------------
+
+$(PORT_PATHS_DIR)/%.tsv: FORCE
+	@mkdir -p $(PORT_PATHS_DIR)
+	@rm -f $@
+	@PORT_CORNER=$* PORT_LAYOUT=$(PORT_LAYOUT) PORT_SPEF_DIR=$(PORT_SPEF_DIR) PORT_SDC=$(GRADE_FUNC_SDC) \
+	  PORT_TABLE=$@ PORT_HOLD_LIMIT=$(PORT_HOLD_LIMIT) \
+	  $(TIMER_RUN) flow/port_paths.tcl > $(PORT_PATHS_DIR)/$*.log 2>&1; \
+	  code=$$?; line=$$(grep -h '^port_paths:' $(PORT_PATHS_DIR)/$*.log); \
+	  if [ $$code -ne 0 ] || [ ! -s $@ ]; then \
+	    echo "$${line:-port_paths: FAIL $*: no table, see $(PORT_PATHS_DIR)/$*.log}"; rm -f $@; exit 1; \
+	  fi; \
+	  echo "$$line"
+
+port-paths: $(PORT_PATHS_DIR)/slow.tsv $(PORT_PATHS_DIR)/fast.tsv
+	@python3 scripts/port_paths.py $(PORT_PATHS_DIR) --csv $(PORT_PATHS_DIR)/ports.csv \
+	  --hold-limit $(PORT_HOLD_LIMIT)
+
+# ----------------------------------------------------------------------------
+# Two runs of make port-paths, at one grade
+# ----------------------------------------------------------------------------
+
+port-paths-compare:
+	@test -n "$(RUN_A)" && test -n "$(RUN_B)" \
+	  || { echo "port_paths: FAIL give RUN_A and RUN_B, two folders of make port-paths"; exit 1; }
+	@python3 scripts/port_paths.py $(RUN_A) $(RUN_B) --limit $(PORT_SWING_LIMIT) --hold-limit $(PORT_HOLD_LIMIT)
