@@ -376,9 +376,16 @@ Check                               What it holds                               
 ``scripts/sram_duty.py``            share of cycles with each SRAM enable asserted   ``make sram-duty``
                                     in the workload run, over the whole run and
                                     the steady-state window
+``flow/port_paths.tcl``,            each data port's setup at SS and hold at FF on   ``make port-paths``,
+``scripts/port_paths.py``           sign-off's extraction; no hold cell on an        ``make port-paths-compare``
+                                    input whose removal keeps +8.1 ps of hold at
+                                    FF; each interface's worst input setup moves
+                                    by at most 10 ps between two runs
 ==================================  ===============================================  ============================
 
 The SRAM clock check failed on the clock tree stage's DEF with one ICGx4
 replaced by ICGx1, where it read a lead of 6.8 ps at FF and a slew of 293 ps
 at SS. The power breakdown and the duty script failed on the cut, missing
-and altered inputs listed in the power 01 record, section 6.
+and altered inputs listed in the power 01 record, section 6. The port path
+script failed on cut and missing tables and on a copy whose patch inputs
+gained 15 ps of setup (ports 01 record, section 6).

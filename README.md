@@ -203,6 +203,7 @@ command `signoff`. `build/` may be a link to a cache folder.
 | `make check-sram-clocks` | lead, pin slew, gate enable setup and macro hold of every SRAM clock pin (`SRAM_CLOCK_STAGE=3_cts` after the clock tree) |
 | `make power-breakdown`, `make sram-clock-activity` | sign-off's power figure by group, and each SRAM clock pin's pulses against its enable, from the copy of the power check's files in `build/power/run` (`run_1600` for the 1.6 GHz grade) |
 | `make sram-duty`, `make register-load`, `make repair-breakdown` | SRAM enable shares and register load shares of the workload run, setup-repair buffers by stage, unit and tree |
+| `make port-paths`, `make port-paths-compare RUN_A=... RUN_B=...` | every data port's setup at SS and hold at FF on sign-off's extraction (`PORT_LAYOUT`, `PORT_SPEF_DIR`), the hold cells on each input and whether each is needed, and the port registers' clock arrival; two such runs compared by interface (`runs/ports01_input_paths.rst`) |
 
 Each flow stage is redone only when the content of its inputs changes. The
 clock tree stage reads the scan chains from the placement stage's own file,
