@@ -241,3 +241,4 @@ include mk/verify.mk
 include mk/power.mk
 include mk/repair.mk
 include mk/reach.mk
+include mk/ports.mk

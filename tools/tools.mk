@@ -29,6 +29,11 @@ STA_RUN           = $(STA) -no_init -no_splash -threads $(THREADS) -exit
 TIMER            := openroad
 TIMER_RUN         = $(TIMER) -no_init -no_splash -threads $(THREADS) -exit
 
+# The port path tables need sign-off's own timer, since the router's reads a
+# port delay's reference register otherwise (README.rst, section 4).
+TIMER            := openroad
+TIMER_RUN         = $(TIMER) -no_init -no_splash -threads $(THREADS) -exit
+
 # ----------------------------------------------------------------------------
 # Simulation and equivalence
 # ----------------------------------------------------------------------------
