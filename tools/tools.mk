@@ -26,11 +26,10 @@ STREAM           := klayout
 STREAM_RUN        = $(STREAM) -zz
 STA              := sta
 STA_RUN           = $(STA) -no_init -no_splash -threads $(THREADS) -exit
-TIMER            := openroad
-TIMER_RUN         = $(TIMER) -no_init -no_splash -threads $(THREADS) -exit
 
-# The port path tables need sign-off's own timer, since the router's reads a
-# port delay's reference register otherwise (README.rst, section 4).
+# The setup shares and the port path tables need sign-off's own timer, since
+# the router's reads a port delay's reference register otherwise (README.rst,
+# section 4).
 TIMER            := openroad
 TIMER_RUN         = $(TIMER) -no_init -no_splash -threads $(THREADS) -exit
 
