@@ -37,7 +37,7 @@ export CTS_ROOT_BUF            = BUFx16f_ASAP7_75t_R
 export CTS_MAX_SLEW            = 50
 export CTS_MAX_SKEW            = 25
 export SETUP_SLACK_MARGIN      = 10
-export HOLD_SLACK_MARGIN       = 8.5
+export HOLD_SLACK_MARGIN       = 5
 export CORNERS                 = slow fast
 
 # ----------------------------------------------------------------------------

@@ -88,7 +88,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $run_dir/5_route_fourth.spef
 read_spef -corner slow $run_dir/5_route_fourth.spef
 read_spef -corner fast $run_dir/5_route_fourth.spef
-set edits [list flow/setup_repair.tcl flow/hold_trim.tcl]
+set edits [list flow/setup_repair.tcl flow/hold_trim.tcl flow/hold_margin.tcl]
 set round_name 5_route_last
 source flow/repair_round.tcl
 

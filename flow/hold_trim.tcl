@@ -12,13 +12,13 @@
 # extraction (flow 24: -12.0 ps against -2.3 ps), and flow F still missed
 # 625 ps by 4.2 ps on patch inputs that kept 22 ps of hold slack at FF in
 # sign-off, so the setup aim carries 20 ps over the flow's margin and the
-# hold aim 1.5 ps.
+# hold aim 5 ps.
 
 # Hold first, on the extraction that follows the port clock edits
 repair_hold
 
 set setup_aim    [expr {$::env(SETUP_SLACK_MARGIN) + 20.0}]
-set hold_keep    [expr {$::env(HOLD_SLACK_MARGIN) + 1.5}]
+set hold_keep    [expr {$::env(HOLD_SLACK_MARGIN) + 5.0}]
 set smaller      {HB4xp67 HB3xp67 HB2xp67 HB1xp67 BUFx2}
 
 proc step_down {master} {
@@ -33,7 +33,7 @@ proc step_down {master} {
 
 # Input paths step through sizes and thresholds, the finest steps that the
 # delay cells give, from the slowest to the fastest.
-set input_hold_keep $::env(HOLD_SLACK_MARGIN)
+set input_hold_keep [expr {$::env(HOLD_SLACK_MARGIN) + 0.5}]
 set input_ladder {}
 foreach base $smaller {
   foreach vt {R L SL} {

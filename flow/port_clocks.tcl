@@ -110,13 +110,13 @@ set port_registers [lsort -unique $port_registers]
 # Registers behind the inputs are clocked a little late at the slow corner
 # and a little early at the fast one, inside the window. An input path's
 # hold at FF sets the delay cells on it, and each ps of them costs about
-# 2.5 ps of setup at SS, so this buys some 20 ps of setup on the inputs.
+# 2.5 ps of setup at SS, so this buys some 15 ps of setup on the inputs.
 # Output registers aim at the mean.
 set input_registers [dict create]
 foreach cell [get_fanout -from $data_inputs -endpoints_only -only_cells -flat] {
   dict set input_registers [string map {\\ {}} [get_full_name $cell]] 1
 }
-set input_aim  {slow 4.0 fast -4.0}
+set input_aim  {slow 3.0 fast -3.0}
 set output_aim {slow 0.0 fast 0.0}
 set port_aim   1.5
 
