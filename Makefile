@@ -85,7 +85,7 @@ $(FLOW)/1_floorplan.odb: $(STAMPS)/floorplan.sha
 
 $(STAMPS)/place.sha: FORCE $(FLOW)/1_floorplan.odb
 	@$(STAMP) $@ $(FLOW)/1_floorplan.odb flow/place.tcl flow/layers.tcl \
-	  $(wildcard flow/slices.tcl flow/scan_stitch.tcl) $(FLOW_SDC) $(LIBRARIES) -- $(SETTING_WORDS)
+	  $(wildcard flow/slices.tcl flow/scan_stitch.tcl flow/spares.tcl) $(FLOW_SDC) $(LIBRARIES) -- $(SETTING_WORDS)
 $(FLOW)/2_place.odb: $(STAMPS)/place.sha
 	$(call run_stage,place,2_place)
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# place.tcl : bit slices, global and detailed placement
+# place.tcl : bit slices, spare cells, global and detailed placement
 # ============================================================================
 
 source flow/libraries.tcl
@@ -30,6 +30,16 @@ global_placement -timing_driven -density $density -pad_left $padding -pad_right 
 if {[file exists flow/scan_stitch.tcl]} {
   source flow/scan_stitch.tcl
   global_placement -timing_driven -density $density -pad_left $padding -pad_right $padding -incremental
+}
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Clusters stand on legal sites, fixed from here on, and the legal
+# placement moves the other cells off them.
+if {[file exists flow/spares.tcl]} {
+  source flow/spares.tcl
 }
 
 # ----------------------------------------------------------------------------
@@ -68,6 +78,9 @@ check_placement -verbose
 # Reports and save
 # ----------------------------------------------------------------------------
 
+if {[info procs spare_reach] ne ""} {
+  spare_reach "legal placement"
+}
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
