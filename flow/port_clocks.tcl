@@ -32,6 +32,8 @@ proc mean_arrival {} {
   set sum 0.0
   set count 0
   foreach pin [get_pins -hierarchical */CLK] {
+    # Spare cells have their clock pins tied low, with no arrival (-INF)
+    if {[string match spare_* [get_full_name $pin]]} continue
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival ne "" && $arrival ne "INF"} {
       set sum [expr {$sum + $arrival}]
