@@ -122,13 +122,25 @@ run_check constrained endpoints {
   set setup_file $work_dir/check_setup.txt
   check_setup -verbose -unconstrained_endpoints -no_clock > $setup_file
   set handle [open $setup_file]
-  set warnings {}
+  set listed [dict create]
+  set text ""
   foreach line [split [read $handle] \n] {
     if {[regexp {^Warning: (.*)$} $line -> text]} {
-      lappend warnings $text
+      dict set listed $text {}
+    } elseif {$text ne "" && [regexp {^\s+(\S+)$} $line -> pin]} {
+      dict lappend listed $text $pin
     }
   }
   close $handle
+
+  # Spare flops have their clock pins tied low, so check_setup counts them
+  # as unclocked. A warning that names spare cells alone is passed.
+  set warnings {}
+  dict for {text pins} $listed {
+    if {![llength $pins] || [llength [lsearch -all -inline -not $pins spare_*]]} {
+      lappend warnings $text
+    }
+  }
   report_item constrained endpoints [expr {[llength $warnings] == 0}] \
     [expr {[llength $warnings] ? [join $warnings " "] : "no unconstrained endpoint or unclocked register"}]
 }
