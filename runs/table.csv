@@ -49,3 +49,4 @@ flowF,64413,final (fourth routed round; sign-off -5.6 ps at 625 and +20.4 ps at 
 flowG,61525,final (scheduler and search RTL; hold trim within 30 ps; sign-off +2.6 ps at 625),-5.1,-10.5,8.4,,,,grade02_closure.rst
 flowH,61525,final (last round's hold through the trim; sign-off +4.2 ps at 625 and +30.2 ps at 678; release 1.2),0.6,0,8.0,,0,,grade02_closure.rst
 flowI,61525,final (every input endpoint trimmed to the hold margin; sign-off +4.2 ps at 625 and +32.5 ps at 678; input swing stayed; not kept),0.5,0,8.1,,,,grade02_closure.rst
+spares01,61525,final (flow H with 113 spare clusters and 1611 spare cells; sign-off +16.8 ps at 678 and -9.2 ps at 625 on input paths),-0.9,-0.9,8.7,,0,30273,spares01_clusters.rst
