@@ -1,5 +1,5 @@
 # ============================================================================
-# place.tcl : bit slices, global and detailed placement
+# place.tcl : bit slices, spare cells, global and detailed placement
 # ============================================================================
 
 source flow/libraries.tcl
