@@ -62,7 +62,7 @@ check-slvt:
 
 check-spares:
 	@python3 scripts/check_spares.py --def $(LAYOUT_DEF) --placed $(PLACED_DEF) --lef $(CHECK_LEFS) \
-	  --chains $(SCAN_CHAINS) --used $(SPARES_USED) --reach $(SPARE_REACH)
+	  --chains $(SCAN_CHAINS) --used $(SPARES_USED) --reach $(SPARE_REACH) --slices $(FLOW)/slices.txt
 
 # Lead, slew, gate enable setup and hold of every SRAM clock pin, one corner
 # a session, on the routed layout by default (SRAM_CLOCK_STAGE=3_cts after

@@ -77,7 +77,7 @@ TEST_STEPS := units bench bench-lanes2 bench-poppy signoff-function \
               final flow-gate flow-gate-shift equiv-synth equiv signoff-early \
               check-floorplan-placed check-floorplan check-slices check-slvt check-scan \
               check-turn-around check-sram-clocks check-sram-clocks-1600 views check-views \
-              check-views-1600 check-soc-place
+              check-views-1600 check-soc-place check-spares
 
 PENDING_KEY_check-floorplan        := check_floorplan
 PENDING_KEY_check-floorplan-placed := check_floorplan

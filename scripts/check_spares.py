@@ -37,6 +37,7 @@ parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--chains", required=True, help="chain order written by the stitch")
 parser.add_argument("--used", required=True, help="spares that a later change connects, one a line")
 parser.add_argument("--reach", type=float, required=True, help="microns from a cell to a cluster, in x and in y")
+parser.add_argument("--slices", required=True, help="slice registers written by the placement stage")
 arguments = parser.parse_args()
 
 faults = {}
@@ -184,12 +185,60 @@ for key, members in sorted(clusters.items()):
         cluster_boxes.append((key, (min(b[0] for b in boxes), min(b[1] for b in boxes),
                                     max(b[2] for b in boxes), max(b[3] for b in boxes))))
 
+# Slice regions: a bank's read data and alignment columns, and the SAD
+# array from its first tier to its last, each with a micron around it. The
+# columns of facing banks then touch across their channel and make one
+# region. No cluster may stand in one, so cells inside are reached from the
+# region's ends, and their distance is given apart.
+region_boxes = {}
+for line in read_lines(arguments.slices, "slice registers"):
+    if line.startswith("#") or not line.strip():
+        continue
+    fields = line.split()
+    if len(fields) < 7:
+        give_up("unread line in %s: %s" % (arguments.slices, line))
+    group, key = fields[1], fields[2]
+    if fields[0] not in design.components or design.components[fields[0]]["x"] is None:
+        give_up("slice register %s is not placed in %s" % (fields[0], arguments.layout))
+    region = "bank " + key if group in ("read_data", "align") else "sad"
+    x0, y0, x1, y1 = box(design.components[fields[0]])
+    if region in region_boxes:
+        left, bottom, right, top = region_boxes[region]
+        region_boxes[region] = (min(left, x0), min(bottom, y0), max(right, x1), max(top, y1))
+    else:
+        region_boxes[region] = (x0, y0, x1, y1)
+if "sad" not in region_boxes:
+    give_up("no SAD slice registers in %s" % arguments.slices)
+margin = 1.0 * design.units
+regions = [(left - margin, bottom - margin, right + margin, top + margin)
+           for left, bottom, right, top in region_boxes.values()]
+merged = True
+while merged:
+    merged = False
+    for first in range(len(regions)):
+        for second in range(first + 1, len(regions)):
+            a, b = regions[first], regions[second]
+            if a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]:
+                regions[first] = (min(a[0], b[0]), min(a[1], b[1]), max(a[2], b[2]), max(a[3], b[3]))
+                del regions[second]
+                merged = True
+                break
+        if merged:
+            break
+
+
+def in_region(x, y):
+    return any(left <= x <= right and bottom <= y <= top for left, bottom, right, top in regions)
+
+
 reach = arguments.reach * design.units
 cell_area = 0.0
 spare_area = 0.0
 cells = 0
 worst_x = worst_y = 0
 far = []
+inside = 0
+inside_far = []
 for name, component in design.components.items():
     master = component["master"]
     if library.is_physical(master) or library.is_macro(master):
@@ -212,6 +261,11 @@ for name, component in design.components.items():
         if nearest is None or max(distance_x, distance_y) < max(nearest[0], nearest[1]):
             nearest = (distance_x, distance_y, key)
     if nearest is None:
+        continue
+    if in_region(middle_x, middle_y):
+        inside += 1
+        if max(nearest[0], nearest[1]) > reach:
+            inside_far.append(max(nearest[0], nearest[1]))
         continue
     worst_x = max(worst_x, nearest[0])
     worst_y = max(worst_y, nearest[1])
@@ -340,7 +394,9 @@ for row in range(max(row for column, row in clusters), -1, -1):
 print("check_spares: area %.1f um2, %.2f%% of the %.1f um2 of standard cells, spares included" % (
     spare_area, 100.0 * spare_area / cell_area, cell_area))
 print("check_spares: nearest cluster of %d cells at most %.1f um in x and %.1f um in y, %d over %g um" % (
-    cells, microns(worst_x), microns(worst_y), len(far), arguments.reach))
+    cells - inside, microns(worst_x), microns(worst_y), len(far), arguments.reach))
+print("check_spares: %d cells inside %d slice regions, reached from their ends: %d over %g um, worst %.1f um" % (
+    inside, len(regions), len(inside_far), arguments.reach, microns(max(inside_far, default=0))))
 for check, items in faults.items():
     print("check_spares: FAIL %s: %d (%s)" % (check, len(items), items[0]))
 if faults:

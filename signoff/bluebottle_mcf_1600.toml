@@ -135,21 +135,21 @@ name    = "spare_moved"
 build   = '''awk '$2 == "spare_0_0_inv0" { for (i = 3; i < NF; i++) if ($i == "FIXED") $(i + 2) += 54 } { print }' build/flow/6_final.def > build/flow/moved.def && mv build/flow/moved.def build/flow/6_final.def'''
 command = "make check-spares"
 says    = "check_spares: FAIL places: 1 (spare_0_0_inv0 at ("
-needs   = ["build/flow/6_final.def", "build/flow/2_place.def", "build/flow/scan_chains.txt"]
+needs   = ["build/flow/6_final.def", "build/flow/2_place.def", "build/flow/scan_chains.txt", "build/flow/slices.txt"]
 
 [[fault]]
 name    = "spare_input_open"
 build   = "sed -i '0,/ ( spare_0_0_nand0 A )/s///' build/flow/6_final.def"
 command = "make check-spares"
 says    = "check_spares: FAIL ties: 1 (spare_0_0_nand0 A open)"
-needs   = ["build/flow/6_final.def", "build/flow/2_place.def", "build/flow/scan_chains.txt"]
+needs   = ["build/flow/6_final.def", "build/flow/2_place.def", "build/flow/scan_chains.txt", "build/flow/slices.txt"]
 
 [[fault]]
 name    = "spare_flop_chained"
 build   = "echo '0 1038 spare_0_0_flop0 0 0' >> build/flow/scan_chains.txt"
 command = "make check-spares"
 says    = "check_spares: FAIL chains: 1 (spare_0_0_flop0 in chain 0 at 1038)"
-needs   = ["build/flow/6_final.def", "build/flow/2_place.def", "build/flow/scan_chains.txt"]
+needs   = ["build/flow/6_final.def", "build/flow/2_place.def", "build/flow/scan_chains.txt", "build/flow/slices.txt"]
 
 # -----------------------------------------------------------------------------
 # Hand-off views of the grade, committed by make update-views
