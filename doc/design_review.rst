@@ -203,8 +203,9 @@ G1     The static drop scales with power. 2.80% on VDD    serious   The grid is 
        would admit 3.34% and the grade would fail the 3%            the drop at the grade's power binds, not the     (``scripts/ir_map.py``)
        limit once its fixes add a few mW                            power goal
 G2     The ``preq_data_q`` family's worst slack was       minor     Row corrected, and the patch input row names     Both grades' worst paths read by family on
-       given as the ``preq_ready`` path, which would have           its cause (up to three hold cells, 214 ps at     every candidate layout
-       missed the 1.475 GHz grade by 3.9 ps; re-timed,              SS)                                              (``scripts/timing_families.py``)
+       given as the ``preq_ready`` path, which would                its cause (up to three hold cells, 214 ps at     every candidate layout
+       have missed the 1.475 GHz grade by 3.9 ps;                   SS)                                              (``scripts/timing_families.py``)
+       re-timed,
        that path is -23.0 ps at 625 ps and the -30.3 ps
        endpoint is reached by a register path
 G3     Closing 625 ps gives register paths 53 ps at       minor     Gains stated by path kind; the swing is removed  Port paths' setup at both grades on two runs
@@ -252,3 +253,54 @@ G4     ``make power-breakdown`` at both grades on sign-off 06's power
        folders: 148.3 mW and 160.4 mW, with the fixed SRAM allowance at
        34.6 mW and 37.5 mW (design specification, section 9.2)
 =====  =========================================================================
+
+9. Release 1.3 review
+=====================
+
+Release 1.3 (Bluebottle-MCF architecture plan, section 15) was reviewed once
+before its design work, from the requirements, the plan and the kit's cell
+views for sizes and delays, working cases across ordinary operation, limits
+and mode changes, and the budgets. Each finding was checked against the plan
+and the figures of release 1.2, and the plan was corrected. The findings and
+their fixes are listed in the table below.
+
+=====  =================================================  ========  ===============================================  ==============================================
+No.    Failing case                                       Severity  Fix                                              Test or run
+=====  =================================================  ========  ===============================================  ==============================================
+E1     Spares of R at the smallest drive: an R NAND2      serious   Spare gates and flops LVT at x1 (buffer x4),     Setup shares by unit at both grades on the
+       takes 54 ps at 2 fF against 23 ps for an LVT                 outside the SLVT share; the specification        release layout (``make setup-reach``); the
+       NAND2x1, and an R flop's clock to output is 23 ps            gives, per unit and grade, the share of          spare check reads each spare's cell
+       slower than the LVT cell's, so a spare added to a            endpoints with at least 35 ps of setup slack
+       cone closed with a few ps at 625 ps fails setup
+E2     ``patch_tdata[281]`` kept four hold cells, of      serious   A hold cell is needed where, without it,         Per input path, sign-off's hold at FF and its
+       which sign-off needs three: without one, its hold            sign-off's hold at FF falls below +8.1 ps;       hold cells, before and after, at both grades
+       at FF falls to about +5 ps, below the block's                that path's gain is at most one cell             (``make port-paths``)
+       +8.1 ps, so "no unneeded hold cell" contradicted
+       the hold margin
+E3     Hold cells on an input follow its hold at FF in    serious   Port registers on leaves of their own within     Both density runs timed by sign-off's
+       steps of 40 to 70 ps at SS, and that hold                    5 ps of the mean at both corners; one delay      extraction at both grades; port register
+       follows the port register's arrival, which could             structure per input sized from sign-off's FF     arrival at both corners on both runs
+       move by 25 ps; matching extractions alone moves              extraction in the smallest steps; the swing      (``make port-paths-compare``)
+       no arrival, and the swing had no setting and no              measured per interface between placement
+       measure                                                      densities 0.60 and 0.62
+E4     Views derated one-sided are optimistic: an         serious   Each view written from a session holding both    The views check compares every arc with the
+       input's hold arc is the clock latency plus the               derates, the clock and data parts of each arc    routed layout's timing under both derates,
+       hold time less the data delay, and takes the                 taking opposite ones; the integration notes      and fails on a view written one-sided
+       clock late and the data early                                ask the top to leave the block's arcs out of     (planted fault ``timing_view_one_sided``)
+                                                                    its own derate
+E5     The chains are stitched before the tree exists,    serious   After the tree, each chain's last flop is        Port register skew at both grades; the scan
+       so a last flop near the mean arrival cannot be               exchanged for one near the mean at both          check (16 chains, balance, shift simulation)
+       chosen then                                                  corners; balanced chains, none ending on a
+                                                                    synchronizer
+E6     A cluster's area was given as 1.3 um2; the kit's   minor     Figures corrected                                The spare check's count and area
+       views give about 1.55 um2
+E7     The spare check's rule "inputs tied, outputs       minor     A later change lists the spares that it uses,    The spare check, seen to fail on planted
+       open" fails for every spare a later change uses              and the tie rules apply to the others            faults
+E8     A dont_touch spare flop stops the tree builder     minor     Gates carry dont_touch; flops are kept out of    The flow's clock tree stage on the spared
+                                                                    the rounds by name                               placement
+E9     No spare clock gate: a changed enable on part of   minor     One clock gate of the design's gate cell in      The spare check's count by kind
+       a gated group needs a new gate or a hold mux per             every fourth cluster
+       bit
+=====  =================================================  ========  ===============================================  ==============================================
+
+The review eased no requirement.

@@ -251,8 +251,71 @@ honours OVERLAP or must be placed fixed.
 8. Scan
 =======
 
-Sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]``, with 997 or
-998 flops each, at up to 100 MHz with ``scan_en`` and ``test_mode`` high.
+Sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]``, with 1,037 or
+1,038 flops each, at up to 100 MHz with ``scan_en`` and ``test_mode`` high.
 ASAP7's scan flops have only an inverted output, so a chain inverts between
 stages. The chain order of the delivered layout is written by the flow to
 ``build/flow/scan_chains.txt`` for the pattern generator.
+
+9. Metal-only changes
+=====================
+
+From release 1.3 the standard-cell rows carry spare cells, so that a later
+change of function or timing can be made in the metal and via layers alone,
+with the base layers of the release unchanged. Clusters stand on a grid of
+about 15 um over the rows, clear of the slice columns, the macro halos and
+the SAD array's slice tiers. The mix of a cluster is given in the table
+below. Every spare is LVT (``_ASAP7_75t_L``), so that a spare costs what
+the cell it stands in for would.
+
+=================  ===========================  =================
+Kind               Cell                         Per cluster
+=================  ===========================  =================
+Inverter           ``INVx1_ASAP7_75t_L``        2
+NAND2              ``NAND2x1_ASAP7_75t_L``      2
+NOR2               ``NOR2x1_ASAP7_75t_L``       2
+AOI22              ``AOI22x1_ASAP7_75t_L``      1
+OAI22              ``OAI22x1_ASAP7_75t_L``      1
+XOR2               ``XOR2x1_ASAP7_75t_L``       1
+Buffer             ``BUFx4_ASAP7_75t_L``        1
+Register           ``SDFHx1_ASAP7_75t_L``       2
+Tie high, tie low  ``TIEHIx1``, ``TIELOx1``     1 each
+Clock gate         ``ICGx1_ASAP7_75t_L``        1 in every fourth
+=================  ===========================  =================
+
+A spare is named ``spare_<column>_<row>_<kind><n>``. The cluster's TIELO
+drives the net ``spare_<column>_<row>_low``, which ties every input of the
+other spares, the flops' clock, data, scan input and scan enable among them.
+Every spare output is open, so the spares draw no clock power and stand in
+no scan chain and no clock tree.
+
+A change is made as follows.
+
+1. Rebuild the routed database from the release commit with an empty
+   ``build/`` (``make final``, at the thread count of the release run). The
+   flow is deterministic at a fixed thread count, so the rebuilt
+   ``build/flow/6_final.odb`` and ``6_final.def`` are the release's. They are
+   the start of the change.
+2. List the spares that the change uses in ``flow/spares_used.txt``, one
+   name a line. The spare check (``make check-spares``) then leaves their
+   connections alone and keeps the tie rules for all others.
+3. Write the reconnection as a script under ``eco/`` that disconnects the
+   used spares' inputs from their cluster's low net and connects them and
+   their outputs to the changed nets, and run it with ``make eco``. The
+   round reroutes only the touched nets and writes ``build/flow/7_eco.odb``.
+   No cell is added, removed, moved or resized.
+4. Sign off the change with a configuration whose ``[frozen]`` table names
+   the release's ``6_final.def`` as its start and keeps ``base_layers``,
+   ``pins`` and ``outline``, and ``ports``. The frozen check then shows
+   that no cell was added, removed or moved and that pins, outline and
+   ports are those of the release.
+
+Release 1.3 connects no spare, and the procedure has not been run on it.
+The ECO round takes the fillers out and places them again, which must give
+the same fill for the frozen check to pass.
+
+A spare gate added to a cone costs about 25 to 35 ps at the slow corner,
+gate and detour together. The design specification gives, for each unit and
+speed grade, the share of setup endpoints with at least 35 ps of slack on
+the release layout, which tells where a change of this kind fits.
+

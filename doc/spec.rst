@@ -639,7 +639,7 @@ Port register skew                                  33.9 ps               31.3 p
 Power at the workload run                           160 mW                173 mW
 Static drop per rail, at the grade's power          3%                    3%
 SRAM allowance of the drop, 64x256 and 64x64        2.5 and 1.2 mW        2.71 and 1.30 mW
-Throughput                                          one block every 64 cycles (23.0 and 25.0 M blocks/s)
+Throughput, one block every 64 cycles               23.0 M blocks/s       25.0 M blocks/s
 SLVT share, refine turn-around, layers, outline     as released           the same
 ==================================================  ====================  ====================
 
@@ -668,7 +668,7 @@ stage was added. The table below gives them.
 
 ==========================================  ===========  ============================================================
 Family                                      Worst at     Fix
-                                            625 ps (1.1)
+                                            625 ps, 1.1
 ==========================================  ===========  ============================================================
 Clustering, seeds to distance, argmin       -35.1 ps     absolute differences registered, all six pairs of seeds
                                                          compared at once, the nearest seed one-hot with a copy for

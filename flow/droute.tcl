@@ -92,5 +92,20 @@ set edits [list flow/setup_repair.tcl flow/hold_trim.tcl flow/hold_margin.tcl]
 set round_name 5_route_last
 source flow/repair_round.tcl
 
+# ----------------------------------------------------------------------------
+# Input registers off the mean, inside the window
+# ----------------------------------------------------------------------------
+
+# Only the port leaves are sized and the hold cells stepped, so the rest of
+# the routed design keeps what the rounds above gave it.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $run_dir/5_route_fifth.spef
+read_spef -corner slow $run_dir/5_route_fifth.spef
+read_spef -corner fast $run_dir/5_route_fifth.spef
+set port_input_aim {slow 3.0 fast -3.0}
+set edits [list flow/port_clocks.tcl flow/hold_trim.tcl flow/hold_margin.tcl]
+set round_name 5_route_inputs
+source flow/repair_round.tcl
+
 write_db  $run_dir/5_route.odb
 write_def $run_dir/5_route.def

@@ -7,11 +7,22 @@
 # the whole repair put hold cells on thousands of register paths and cost
 # 17 ps of setup at the slow corner, so the few endpoints under the margin
 # get a delay cell each on their own pin: every scan input, and a data input
-# only where its setup can carry the cell.
-set hold_target   9.0
+# only where its setup can carry the cell. Sign-off read a scan link 1.5 ps
+# under the flow at 9 ps. Input paths keep the structure that the hold trim
+# left them.
+set hold_target   10.5
 set setup_room    60.0
 set delay_master  HB1xp67_ASAP7_75t_R
 set block         [ord::get_db_block]
+
+set input_pins [dict create]
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ni {rst_n scan_en test_mode}} {
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+      dict set input_pins [get_full_name $pin] 1
+    }
+  }
+}
 
 set added 0
 set left {}
@@ -25,7 +36,7 @@ foreach pin $candidates {
   set slack [get_property $pin slack_min]
   if {$slack eq "" || $slack eq "INF" || $slack >= $hold_target} continue
   set name [get_full_name $pin]
-  if {[string match spare_* $name]} continue
+  if {[string match spare_* $name] || [dict exists $input_pins $name]} continue
   set is_scan [string match */SI $name]
   if {!$is_scan} {
     set setup [get_property $pin slack_max]

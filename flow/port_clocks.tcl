@@ -107,16 +107,19 @@ foreach cell [concat [get_fanout -from $data_inputs -endpoints_only -only_cells 
 }
 set port_registers [lsort -unique $port_registers]
 
-# Registers behind the inputs are clocked a little late at the slow corner
-# and a little early at the fast one, inside the window. An input path's
-# hold at FF sets the delay cells on it, and each ps of them costs about
-# 2.5 ps of setup at SS, so this buys some 15 ps of setup on the inputs.
-# Output registers aim at the mean.
+# Port registers aim at the mean. The last routed round has the registers
+# behind the inputs clocked 3 ps late at the slow corner and 3 ps early at
+# the fast one, inside the window (port_input_aim): an input path's hold at
+# FF sets the delay cells on it, and each ps of them costs about 2.5 ps of
+# setup at SS.
 set input_registers [dict create]
 foreach cell [get_fanout -from $data_inputs -endpoints_only -only_cells -flat] {
   dict set input_registers [string map {\\ {}} [get_full_name $cell]] 1
 }
-set input_aim  {slow 3.0 fast -3.0}
+if {![info exists port_input_aim]} {
+  set port_input_aim {slow 0.0 fast 0.0}
+}
+set input_aim  $port_input_aim
 set output_aim {slow 0.0 fast 0.0}
 set port_aim   1.5
 
