@@ -31,14 +31,12 @@ proc step_down {master} {
   return "[lindex $smaller [expr {$index + 1}]]_ASAP7_75t_$vt"
 }
 
-# Input paths step through sizes and thresholds, the finest steps that the
-# delay cells give, from the slowest to the fastest.
+# Input paths step through the SLVT delay cells, the finest steps that they
+# give, by their delay at FF from the slowest to the fastest.
 set input_hold_keep [expr {$::env(HOLD_SLACK_MARGIN) + 0.5}]
 set input_ladder {}
-foreach base $smaller {
-  foreach vt {R L SL} {
-    lappend input_ladder ${base}_ASAP7_75t_$vt
-  }
+foreach base {HB4xp67 HB3xp67 HB2xp67 BUFx2 HB1xp67} {
+  lappend input_ladder ${base}_ASAP7_75t_SL
 }
 
 proc step_input {master} {
