@@ -96,13 +96,15 @@ source flow/repair_round.tcl
 # Input registers off the mean, inside the window
 # ----------------------------------------------------------------------------
 
-# Only the port leaves are sized and the hold cells stepped, so the rest of
-# the routed design keeps what the rounds above gave it.
+# Only the port leaves are sized and the input delay cells stepped and put
+# on SLVT cells, so the rest of the routed design keeps what the rounds above
+# gave it.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $run_dir/5_route_fifth.spef
 read_spef -corner slow $run_dir/5_route_fifth.spef
 read_spef -corner fast $run_dir/5_route_fifth.spef
 set port_input_aim {slow 3.0 fast -3.0}
+set input_cells_slvt 1
 set edits [list flow/port_clocks.tcl flow/hold_trim.tcl flow/hold_margin.tcl]
 set round_name 5_route_inputs
 source flow/repair_round.tcl

@@ -7,12 +7,12 @@
 # the whole repair put hold cells on thousands of register paths and cost
 # 17 ps of setup at the slow corner, so the few endpoints under the margin
 # get a delay cell each on their own pin: every scan input, and a data input
-# only where its setup can carry the cell. Sign-off read scan links 1.5 to
-# 3 ps under the flow. Input paths keep the structure that the hold trim
+# only where its setup can carry the cell. Sign-off read a scan link 1.5 ps
+# under the flow at 9 ps. Input paths keep the structure that the hold trim
 # left them.
-set hold_target   12.5
+set hold_target   10.5
 set setup_room    60.0
-set delay_master  HB1xp67_ASAP7_75t_SL
+set delay_master  HB1xp67_ASAP7_75t_R
 set block         [ord::get_db_block]
 
 set input_pins [dict create]

@@ -31,12 +31,14 @@ proc step_down {master} {
   return "[lindex $smaller [expr {$index + 1}]]_ASAP7_75t_$vt"
 }
 
-# Input paths step through the SLVT delay cells, the finest steps that they
-# give, by their delay at FF from the slowest to the fastest.
+# Input paths step through sizes and thresholds, the finest steps that the
+# delay cells give, from the slowest to the fastest.
 set input_hold_keep [expr {$::env(HOLD_SLACK_MARGIN) + 0.5}]
 set input_ladder {}
-foreach base {HB4xp67 HB3xp67 HB2xp67 BUFx2 HB1xp67} {
-  lappend input_ladder ${base}_ASAP7_75t_SL
+foreach base $smaller {
+  foreach vt {R L SL} {
+    lappend input_ladder ${base}_ASAP7_75t_$vt
+  }
 }
 
 proc step_input {master} {
@@ -186,6 +188,39 @@ foreach pin_name $input_pins {
 }
 puts [format "Hold trim: %d input endpoints, %d steps, %d cells taken out" \
   [llength $input_pins] $input_stepped $input_removed]
+
+# SLVT delay cells take 1.7 times their FF delay at SS, against 2.0 times
+# for RVT, so in the last round each input delay cell becomes the fastest
+# SLVT cell that still keeps the path's hold, where that gains setup. Only
+# the input paths change, so the rest of the routed design keeps what the
+# rounds before gave it.
+if {[info exists input_cells_slvt] && $input_cells_slvt} {
+  set slvt_cells {}
+  foreach base {HB1xp67 BUFx2 HB2xp67 HB3xp67 HB4xp67} {
+    lappend slvt_cells [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+  }
+  set converted 0
+  foreach pin_name $input_pins {
+    if {[get_pins -quiet $pin_name] eq ""} continue
+    foreach name [hold_chain $pin_name] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} continue
+      set old [$inst getMaster]
+      set setup [get_property [get_pins $pin_name] slack_max]
+      foreach master $slvt_cells {
+        if {$master eq $old} break
+        $inst swapMaster $master
+        if {[get_property [get_pins $pin_name] slack_min] >= $input_hold_keep
+            && [get_property [get_pins $pin_name] slack_max] > $setup} {
+          incr converted
+          break
+        }
+        $inst swapMaster $old
+      }
+    }
+  }
+  puts [format "Hold trim: %d input delay cells on SLVT cells" $converted]
+}
 
 global_connect
 puts [format "Hold trim: %d steps, %d cells taken out, worst setup %.2f ps, worst hold %.2f ps" $stepped $removed \

@@ -53,14 +53,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 
 # Hold repair alone may take the delay cells, so that no other repair puts a
 # weak delay cell on a long wire as a buffer.
-# Hold is repaired with SLVT delay cells and buffers alone. Their delay at SS
-# is 1.7 times that at FF, against 2.0 times for RVT, so a path that needs a
-# given delay at FF for hold gives up 15% less of its setup at SS.
 proc repair_hold {} {
-  unset_dont_use {HB*xp67_ASAP7_75t_SL}
-  set_dont_use {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}
+  unset_dont_use {HB*xp67_ASAP7*}
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-  unset_dont_use {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}
   set_dont_use {HB*xp67_ASAP7*}
 }
 
