@@ -50,17 +50,26 @@ proc step_input {master} {
   return [lindex $input_ladder [expr {$index + 1}]]
 }
 
-# Hold cells in a chain in front of a pin, each driving that chain alone
+# Hold cells in a chain in front of a pin, each driving that chain alone.
+# In the last round the chain also runs through the buffer that stands at
+# an input port, since the repair puts most input hold cells between the
+# port and its buffer, where the rounds before never trimmed them.
 proc hold_chain {pin_name} {
+  global input_cells_slvt
+  set through [expr {[info exists input_cells_slvt] && $input_cells_slvt}]
   set chain {}
   set net [get_nets -of_objects [get_pins $pin_name]]
   while {1} {
     set drivers [get_pins -of_objects $net -filter "direction == output"]
     if {[llength $drivers] != 1} break
     set cell [get_cells -of_objects $drivers]
-    if {![string match hold* [get_full_name $cell]]} break
     if {[llength [get_pins -of_objects $net -filter "direction == input"]] != 1} break
-    lappend chain [get_full_name $cell]
+    set name [get_full_name $cell]
+    if {[string match hold* $name]} {
+      lappend chain $name
+    } elseif {!$through || ![string match input* $name]} {
+      break
+    }
     set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
   }
   return $chain
