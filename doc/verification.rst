@@ -112,6 +112,14 @@ Gate-level runs, synthesized and final     24 of 24, flow H                  sig
 Unit benches, ten units, L = 4 and L = 2   all pass                          ``make units``
 =========================================  ================================  =====================
 
+Release 1.3 leaves the RTL of release 1.2 unchanged (``rtl/`` is the same
+as at commit 317e69c): it adds spare cells and changes the clock tree, the
+port leaves and the delay cells in the layout only. The 40-start reset sweep
+and both mutant draws read the RTL alone, so they were not run again on it;
+the gate-level runs, the sign-off bench, coverage and mutant checks and the
+equivalence of the routed netlist with the RTL were run on release 1.3's
+layout by its sign-off.
+
 The reset sweep, coverage and mutant figures above come from the RTL of
 release 1.2 (commit 11b4e11, sections 3 and 4), the gate-level figures and
 the sign-off bench from release 1.2's sign-off 06 (flow H), and the others

@@ -104,7 +104,13 @@ proc take_out {inst pin_name {keep ""}} {
       lappend loads $iterm
     }
   }
+  # The port buffers are dont_touch and are released for the reconnection
+  set kept {}
   foreach load $loads {
+    if {[[$load getInst] isDoNotTouch]} {
+      lappend kept [$load getInst]
+      [$load getInst] setDoNotTouch 0
+    }
     $load disconnect
     $load connect $in_net
   }
@@ -113,6 +119,9 @@ proc take_out {inst pin_name {keep ""}} {
     odb::dbNet_destroy $out_net
     if {[$in_net getWire] ne "NULL"} {
       odb::dbWire_destroy [$in_net getWire]
+    }
+    foreach load_inst $kept {
+      $load_inst setDoNotTouch 1
     }
     return 1
   }
@@ -125,6 +134,9 @@ proc take_out {inst pin_name {keep ""}} {
   foreach load $loads {
     $load disconnect
     $load connect $out_net
+  }
+  foreach load_inst $kept {
+    $load_inst setDoNotTouch 1
   }
   return 0
 }
