@@ -109,5 +109,21 @@ set edits [list flow/port_clocks.tcl flow/hold_trim.tcl flow/hold_margin.tcl]
 set round_name 5_route_inputs
 source flow/repair_round.tcl
 
+# ----------------------------------------------------------------------------
+# Setup once more, with more in hand
+# ----------------------------------------------------------------------------
+
+# Sign-off read two register paths between gated branches 1.7 ps short at
+# 625 ps on the layout of the rounds above, where the flow read them a few
+# ps better, so a last setup round aims 20 ps over the slow corner.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $run_dir/5_route_sixth.spef
+read_spef -corner slow $run_dir/5_route_sixth.spef
+read_spef -corner fast $run_dir/5_route_sixth.spef
+set setup_round_margin 20.0
+set edits [list flow/setup_repair.tcl flow/hold_trim.tcl flow/hold_margin.tcl]
+set round_name 5_route_setup
+source flow/repair_round.tcl
+
 write_db  $run_dir/5_route.odb
 write_def $run_dir/5_route.def
