@@ -93,7 +93,7 @@ set round_name 5_route_last
 source flow/repair_round.tcl
 
 # ----------------------------------------------------------------------------
-# Input registers off the mean, inside the window
+# Input registers early at the fast corner, inside the window
 # ----------------------------------------------------------------------------
 
 # Only the port leaves are sized and the input delay cells stepped and put
@@ -103,7 +103,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $run_dir/5_route_fifth.spef
 read_spef -corner slow $run_dir/5_route_fifth.spef
 read_spef -corner fast $run_dir/5_route_fifth.spef
-set port_input_aim {slow 3.0 fast -3.0}
+set port_input_aim {slow 0.0 fast -3.0}
 set input_cells_slvt 1
 set edits [list flow/port_clocks.tcl flow/hold_trim.tcl flow/hold_margin.tcl]
 set round_name 5_route_inputs

@@ -108,10 +108,11 @@ foreach cell [concat [get_fanout -from $data_inputs -endpoints_only -only_cells 
 set port_registers [lsort -unique $port_registers]
 
 # Port registers aim at the mean. The last routed round has the registers
-# behind the inputs clocked 3 ps late at the slow corner and 3 ps early at
-# the fast one, inside the window (port_input_aim): an input path's hold at
-# FF sets the delay cells on it, and each ps of them costs about 2.5 ps of
-# setup at SS.
+# behind the inputs clocked 3 ps early at the fast corner, inside the window
+# (port_input_aim): an input path's hold at FF sets the delay cells on it,
+# and each ps of them costs about 2 ps of setup at SS. Clocked 3 ps late at
+# the slow corner as well, they gave the slow timing view an input hold
+# arc 1.2 ps over the hint inputs' budget.
 set input_registers [dict create]
 foreach cell [get_fanout -from $data_inputs -endpoints_only -only_cells -flat] {
   dict set input_registers [string map {\\ {}} [get_full_name $cell]] 1
