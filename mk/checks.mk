@@ -22,9 +22,11 @@ TURN_AROUND_LIMIT   = 10
 # Half of the 20 um channel between paired banks
 SLICE_REACH         = 10
 
-# Spare cells: every standard cell within this many microns of a cluster,
-# in x and in y, and the spares that a later change connects
-SPARE_REACH         = 10
+# Spare cells: every standard cell outside the slice regions within about
+# 10 um of a cluster, in x and in y, and the spares that a later change
+# connects. The grid's rows stand 15.66 um apart, so a cell midway between
+# two clusters' rows lies up to 10.9 um from both.
+SPARE_REACH         = 11
 SPARES_USED         = flow/spares_used.txt
 PLACED_DEF         ?= $(FLOW)/2_place.def
 
