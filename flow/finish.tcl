@@ -8,6 +8,23 @@ set run_dir $::env(RUN_DIR)
 read_db $run_dir/5_route.odb
 
 # ----------------------------------------------------------------------------
+# Net names
+# ----------------------------------------------------------------------------
+
+# The leaf, delay and balance buffers of the tree scripts drive nets of their
+# own names, and a Verilog netlist may not give a net and an instance one
+# name: read back, those nets lost their parasitics.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_clock"
+    incr renamed
+  }
+}
+puts "Net names: $renamed nets renamed apart from their instances"
+
+# ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
 

@@ -1,0 +1,121 @@
+=====================================================
+Ports 02: closure of release 1.3 with spare cells
+=====================================================
+
+1. Runs
+=======
+
+Every run below starts from the same synthesized netlist (release 1.2's RTL
+and synthesis) with the spare clusters of ``flow/spares.tcl``, at placement
+density 0.60 unless stated, and was built by ``make final`` on 7 or 8
+threads. Placement, the clock tree and every routed round are deterministic
+at a given set of inputs: J2 was built twice, once from the clock tree on
+8 threads and once from synthesis on 7, and gave the same figures in every
+log line, and a rerun of the placement wrote the same DEF byte for byte. The
+flow times 625 ps with the 1.6 GHz grade's port budgets. Its figure is the
+final report's setup WNS at SS; the sign-off figures come from
+``signoff run ... --only slack`` on the same layout, under each grade's
+configuration.
+
+====  ====================================================  ===========  =============  ================  ===========
+Run   Change against the run before                         Flow, SS     Sign-off       Sign-off 625 ps   Hold at FF
+                                                                         678 ps
+====  ====================================================  ===========  =============  ================  ===========
+J1    Spares, port leaves at the mean, reference            -11.61 ps    not run        not run           not run
+      registers per corner on the extraction, input
+      delay structures stepped down, input hold
+      allowance 5.5 ps
+J2    Gated branches balanced after the tree and on the     -5.87 ps     +16.07 ps      -9.92 ps, 15      +5.26 ps
+      routed extraction                                                                 input endpoints   (scan link)
+J3    Input registers aimed +4/-4 ps, hold margin 8.5 ps    -23.12 ps    not run        not run           not run
+      for the whole repair (TNS -2,128 ps)
+J4    Hold margin 5 ps again, scan link delay cells under   -34.22 ps    not run        not run           not run
+      9 ps, input registers aimed +3/-3 ps from the tree
+J5    Input registers at the mean from the tree             -14.94 ps    +19.59 ps      -6.41 ps, 3       +7.48 ps
+                                                                                        input endpoints
+J6    Last routed round: input registers aimed +3/-3 ps,    -19.54 ps    +21.84 ps      -4.16 ps, 3       +7.48 ps
+      input delay cells stepped again; scan link cells
+      under 10.5 ps, inputs left out
+J7    SLVT delay cells alone for the hold repair, scan      -66.25 ps    not run        not run           not run
+      link cells under 12.5 ps
+J8    J7 without its last round                             -66.25 ps    not run        not run           not run
+J9    J6 with the last round's input delay cells on SLVT    -6.50 ps     +21.69 ps      -4.31 ps, 3       +7.48 ps
+      delay cells                                                                       input endpoints
+J10   Input delay chains followed through the port buffer   -18.90 ps    +30.64 ps      -1.69 ps, 2       +7.48 ps
+      in the last round                                                                 register
+                                                                                        endpoints
+J11   A sixth routed round repairs setup with a 20 ps       -19.63 ps    +36.82 ps      +3.14 ps          +7.46 ps
+      margin
+J12   The last round clocks input registers 3 ps early at   -18.28 ps    +30.46 ps      +3.34 ps          +7.02 ps
+      FF only (J11's slow view failed the views check)
+====  ====================================================  ===========  =============  ================  ===========
+
+The flow's figure from J5 on is that of ``scan_out[5]``, an output path that
+the router's timer reads 54 ps worse than sign-off's (ports 01 record);
+sign-off read it at +34.8 ps at 625 ps in J11. J3, J4, J7 and J8 were not
+timed by sign-off, since the flow read register paths 20 to 60 ps short.
+A repair of J4's routed layout by the router's own routed repair gained
+0.2 ps in three rounds, which shows that those layouts were short at their
+placement and tree, not at their last rounds.
+
+2. Causes and fixes
+===================
+
+The spares take 1.7% of the cell area at fixed places, in the clustering
+engine's rows among others, and the first routed layouts with them missed
+625 ps by 5 to 34 ps in the flow. Sign-off's misses on J2, J5, J6 and J9
+were input paths: ``patch_tdata`` inputs carried 180 ps of delay cells at
+SS, because their hold at FF takes about 45 ps of delay. The reference
+register and a port register share only the top of the tree, so the 5%
+derates on the rest of both clock paths take about 17 ps of hold at FF,
+and the RVT delay cells that the repair chose take twice their FF delay at
+SS. Three fixes were made to that cause:
+
+- The hold trim steps every input delay cell down while hold allows, and
+  in the last round follows the chain through the port buffer, where the
+  repair had put most input delay cells (J2 to J9 never trimmed them).
+- In the last round each input delay cell becomes the fastest SLVT delay
+  cell that keeps the path's hold. An SLVT delay cell takes 1.7 times its
+  FF delay at SS, against 2.0 times for RVT (at 20 ps slew and 0.72 fF:
+  HB2xp67 SLVT 25.6 and 15.1 ps, RVT 40.5 and 20.2 ps).
+- In the last round the input registers' leaves are sized to arrive 3 ps
+  early at FF, inside the 5 ps window.
+
+SLVT delay cells for the whole hold repair (J7) and scan link cells under
+12.5 ps put 198 cells into the routed rows and left register paths of the
+clustering engine 66 ps short after the reroute, so they were not kept. A
+hold margin of 8.5 ps for the whole repair (J3) put hold cells on thousands
+of register paths and cost 17 ps of setup. J10's last miss, two register
+paths between gated branches of the clustering engine, was mended by a
+setup round with a 20 ps margin on the extraction (J11). J11 clocked the
+input registers 3 ps late at SS as well, which made the slow timing view's
+hold arc of ``hint_tdata[58]`` 1.2 ps too long for its budget; J12 keeps
+the fast corner's aim only.
+
+3. Release layout
+=================
+
+J12 is the release layout. Its sign-off slack is given in the table below,
+from ``signoff run ... --only slack`` on the layout of commit 7ab13fd and
+again in the whole runs of the release record.
+
+=====================  ==============  ==============  ==============
+Figure                 Release 1.2     J12, 678 ps     J12, 625 ps
+=====================  ==============  ==============  ==============
+Setup, func, SS        +30.2, +4.2 ps  +30.46 ps       +3.34 ps
+Hold, FF               +8.1 ps         +7.02 ps        +7.02 ps
+Worst setup endpoint                   ``preq_ready``  ``sum_x[15]`` to
+                                       input           ``snapshot_x``
+=====================  ==============  ==============  ==============
+
+Two of release 1.2's margins are not kept. At 625 ps the worst path, from
+a cluster's sum register to the snapshot registers behind another clock
+gate, keeps 3.3 ps, against 4.2 ps in release 1.2; and the worst hold, a
+scan link from the luma queue to the hint input at FF, keeps 7.0 ps
+against 8.1 ps. Both are released at their best figure. The setup margin
+was attempted by the gate balance (J2), the input structure and aims (J6,
+J9, J10) and the last setup round (J11). The hold margin was attempted by a
+hold margin of 8.5 ps for the whole repair (J3), delay cells on scan links
+under 9 and 10.5 ps (J4 to J6) and under 12.5 ps with SLVT cells (J7). The
+flow reads that scan link 3.5 ps better than sign-off, so its cells stop
+short of sign-off's margin.
