@@ -304,3 +304,53 @@ E9     No spare clock gate: a changed enable on part of   minor     One clock ga
 =====  =================================================  ========  ===============================================  ==============================================
 
 The review eased no requirement.
+
+10. Release 1.3 coverage status
+===============================
+
+The covering tests and runs of section 9 stand as given below, on flow J12
+(the release layout), its whole sign-off runs under both configurations
+(sign-off 07) and the density run V12 (ports 02 record). G3's row of
+section 8 is covered by E3's run.
+
+=====  =========================================================================
+No.    Result
+=====  =========================================================================
+E1     Every spare gate and flop is LVT at x1 and the buffer x4 (``make
+       check-spares``). The share of setup endpoints with at least 35 ps of
+       slack is 99.9% at 678 ps and 95.4% at 625 ps, by unit in the design
+       specification, section 13.3
+E2     Per input, sign-off's hold at FF and its hold cells at both grades
+       (``make port-paths``): ``patch_tdata[281]`` keeps two cells, both
+       needed, and +66 ps of setup at 625 ps (+5.4 ps in release 1.2); 89
+       of the 1,993 input hold cells are not needed by the rule, so the
+       target is missed and released at that figure (ports 02 record,
+       section 5)
+E3     J12 and V12, at densities 0.60 and 0.62, timed by sign-off at both
+       grades: each interface's worst input setup moves by 15 to 41 ps, and
+       the port registers stand -4.8 to +24.4 ps from the mean at SS and
+       -7.8 to +7.1 ps at FF on J12. The target is missed and released at
+       that figure; G3 is not closed (ports 02 record, section 5)
+E4     ``make check-views`` compares every arc of both views with the routed
+       layout's timing under both derates within 2 ps and passes at both
+       grades; it fails on a fast view whose late clock-to-output arcs take
+       the early derate (planted fault ``timing_view_one_sided``, views 02
+       record)
+E5     Chain ends chosen on leaves within 10 ps of the mean at both corners,
+       never on an SRAM gate's enable register or a synchronizer. Port
+       register skew in sign-off 07: 24.4 ps at SS under both grades, 9.5 ps
+       inside 33.9 ps and 6.9 ps inside 31.3 ps, set by chain 4's last flop
+       (``u_cluster.lane_x[56]``). The scan check passes
+       with 16 chains of 1,037 to 1,038 flops and 226 spare flops left out
+E6     113 clusters, 1,611 cells, 213.6 um2 (1.82 um2 a cluster without its
+       clock gate), 1.69% of the cell area, counted by ``make check-spares``
+E7     ``flow/spares_used.txt`` is empty; the spare check fails on a spare
+       moved, a spare input left open and a spare flop in a chain (planted
+       faults ``spare_moved``, ``spare_input_open``, ``spare_flop_chained``)
+E8     The spare flops carry no dont_touch and stay out of every round by
+       name; the tree is built on the spared placement with the spare flops'
+       clocks tied low, and no spare stands in a chain file or on a clock net
+E9     29 clusters hold a clock gate, where column + 2 row is a multiple of
+       4 (``make check-spares``)
+=====  =========================================================================
+

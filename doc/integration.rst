@@ -109,7 +109,7 @@ macro's bottom edge and VSS 10.8 um above each VDD strap, which gives 192
 feed points on VDD and 177 on VSS.
 
 With those feed points the macro's own static drop is given in the table
-below for each grade (sign-off 06, flow H), against the specification's 3%
+below for each grade (sign-off 07, flow J12), against the specification's 3%
 for each rail, which is this level's share of the whole drop. The power is
 drawn at TT on the workload run of the macro's testbench, one block every
 64 cycles after fill, with the run's clock at the grade's period.
@@ -117,12 +117,13 @@ drawn at TT on the workload run of the macro's testbench, one block every
 =========  =========  ========  ========
 Grade      Power      VDD drop  VSS drop
 =========  =========  ========  ========
-1.475 GHz  148.3 mW   1.53%     1.38%
-1.6 GHz    160.4 mW   1.66%     1.50%
+1.475 GHz  149.2 mW   1.45%     1.39%
+1.6 GHz    161.4 mW   1.57%     1.50%
 =========  =========  ========  ========
 
 Release 1.1 drew 145.2 mW with 2.80% and 2.49% of drop. Release 1.2 runs the
-macro's M5 straps every 2.7 um, which halved the drop per mW. The SoC grid's drop from
+macro's M5 straps every 2.7 um, which halved the drop per mW, and drew
+148.3 mW and 160.4 mW with 1.53% and 1.66% on VDD. The SoC grid's drop from
 the bumps to the M8 straps comes on top of it. A coarser M8 pitch must be
 checked again for drop. The figures rest on the SRAM views and on the
 specification's charge of 2.5 mW for each 64x256 and 1.2 mW for each 64x64
@@ -133,15 +134,16 @@ macro, so they are estimates.
 
 Port budgets count from the mean clock arrival at the macro's registers, so
 the top must balance its clock to that arrival, which the timing views give
-as the clock pin's latency. The figures of flow H (release 1.2) are given
-in the table below, from its timing views, which serve both grades.
+as the clock pin's latency. The figures of flow J12 (release 1.3) are given
+in the table below, from its timing views, which serve both grades. The
+earliest and latest sinks carry the early and the late derate.
 
 ==========================  ================  ================
 Figure                      Slow corner       Fast corner
 ==========================  ================  ================
-Mean arrival (latency)      419.1 ps          223.0 ps
-Clock tree, earliest sink   281.8 ps          149.4 ps
-Clock tree, latest sink     465.1 ps          256.8 ps
+Mean arrival (latency)      401.8 ps          219.3 ps
+Clock tree, earliest sink   259.0 ps          140.1 ps
+Clock tree, latest sink     492.8 ps          263.8 ps
 ==========================  ================  ================
 
 The port budgets of each grade count from that arrival and are listed in
@@ -162,7 +164,8 @@ is clocked 45 to 90 ps ahead of the registers at the fast corner, so that
 the SRAM's 50 ps hold is met with few delay cells. The top balances to the
 mean arrival and never to an SRAM's pin, and it needs no clock of its own
 into the macro. Release 1.0 had a mean arrival of 391.9 ps (slow) and 214.3
-ps (fast), and release 1.1 385.6 ps and 217.9 ps.
+ps (fast), release 1.1 385.6 ps and 217.9 ps, and release 1.2 419.1 ps and
+223.0 ps.
 
 5. Reset
 ========

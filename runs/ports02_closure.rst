@@ -47,7 +47,8 @@ J10   Input delay chains followed through the port buffer   -18.90 ps    +30.64 
 J11   A sixth routed round repairs setup with a 20 ps       -19.63 ps    +36.82 ps      +3.14 ps          +7.46 ps
       margin
 J12   The last round clocks input registers 3 ps early at   -18.28 ps    +30.46 ps      +3.34 ps          +7.02 ps
-      FF only (J11's slow view failed the views check)
+      FF only (J11's slow view failed the views check)                                                    (+9.70 ps,
+                                                                                                          section 3)
 ====  ====================================================  ===========  =============  ================  ===========
 
 The flow's figure from J5 on is that of ``scan_out[5]``, an output path that
@@ -92,30 +93,94 @@ input registers 3 ps late at SS as well, which made the slow timing view's
 hold arc of ``hint_tdata[58]`` 1.2 ps too long for its budget; J12 keeps
 the fast corner's aim only.
 
-3. Release layout
+3. Nets named like their drivers
+================================
+
+The whole sign-off run of J12 failed its parasitics check: 155 of 87,229
+loaded nets had no or partial parasitics, every one of them a port leaf, a
+delay stage or a gate balance net. The tree scripts had given each new net
+the name of the buffer that drives it, and a Verilog netlist may not give a
+net and an instance one name, so the netlist that sign-off reads lost those
+nets' parasitics. The finishing stage now renames the 176 nets that share a
+name with an instance (``<name>_clock``), and the layout is otherwise the
+same. Every sign-off figure of J2 to J12 in the table of section 1 was read
+with those nets' wires missing, so the port registers behind them arrived a
+few ps early there; the figures compare the runs with each other, and the
+hold of +5.3 to +7.5 ps at FF that they show on scan links into port
+registers was an effect of the missing wires. The scan link delay cells of
+``flow/hold_margin.tcl`` (53 in J12) were added against that reading, and
+with every wire read they may not all be needed; this was not checked.
+
+4. Release layout
 =================
 
-J12 is the release layout. Its sign-off slack is given in the table below,
-from ``signoff run ... --only slack`` on the layout of commit 7ab13fd and
-again in the whole runs of the release record.
+J12 with the renamed nets is the release layout. Its sign-off slack with
+every net's parasitics is given in the table below, from ``signoff run ...
+--only parasitics,slack`` on the layout of commit 5b76a1d, and again in the
+whole runs of the release record.
 
-=====================  ==============  ==============  ==============
+=====================  ==============  ==============  ==================
 Figure                 Release 1.2     J12, 678 ps     J12, 625 ps
-=====================  ==============  ==============  ==============
+=====================  ==============  ==============  ==================
 Setup, func, SS        +30.2, +4.2 ps  +30.46 ps       +3.34 ps
-Hold, FF               +8.1 ps         +7.02 ps        +7.02 ps
+Hold, FF               +8.1 ps         +9.70 ps        +9.70 ps
 Worst setup endpoint                   ``preq_ready``  ``sum_x[15]`` to
                                        input           ``snapshot_x``
-=====================  ==============  ==============  ==============
+=====================  ==============  ==============  ==================
 
-Two of release 1.2's margins are not kept. At 625 ps the worst path, from
-a cluster's sum register to the snapshot registers behind another clock
-gate, keeps 3.3 ps, against 4.2 ps in release 1.2; and the worst hold, a
-scan link from the luma queue to the hint input at FF, keeps 7.0 ps
-against 8.1 ps. Both are released at their best figure. The setup margin
-was attempted by the gate balance (J2), the input structure and aims (J6,
-J9, J10) and the last setup round (J11). The hold margin was attempted by a
-hold margin of 8.5 ps for the whole repair (J3), delay cells on scan links
-under 9 and 10.5 ps (J4 to J6) and under 12.5 ps with SLVT cells (J7). The
-flow reads that scan link 3.5 ps better than sign-off, so its cells stop
-short of sign-off's margin.
+One of release 1.2's margins is not kept. At 625 ps the worst path, from a
+cluster's sum register to the snapshot registers behind another clock gate,
+keeps 3.3 ps, against 4.2 ps in release 1.2. It is released at its best
+figure. The setup margin was attempted by the gate balance (J2), the input
+structure and aims (J6, J9, J10) and the last setup round (J11).
+
+5. Port paths on two densities
+==============================
+
+Flow J12 and the same flow with the placement density at 0.62 (run V12,
+``PLACE_DENSITY=0.62``, every other input the same) were timed by sign-off
+at both grades (``signoff run ... --only slack``), and ``make port-paths``
+read each port on sign-off's own extraction. J12's extraction is that of
+the 1.6 GHz configuration with every net's wires; the extraction does not
+depend on the period. V12 misses 625 ps by 23.8 ps (register paths of the
+clustering engine and the scheduler's request inputs) and meets 678 ps by
++12.4 ps. The lines below are from ``make port-paths-compare`` at 678 ps.
+
+.. code-block:: text
+
+   interface     pp_j12     pp_v13  change       p0    p10    p50    p90   p100
+   hint           +48.4      +26.1   -22.3    -71.1  -17.3   +0.8  +19.7  +84.3
+   patch          +69.9      +55.0   -14.9    -50.9  -27.4  -10.6   +3.4  +16.5
+   preq           +34.5      +12.4   -22.1    -22.1  -22.1  -22.1  -22.1  -22.1
+   result         +55.5      +96.6   +41.2    +41.2  +41.2  +41.2  +41.2  +41.2
+
+The changes at 625 ps are the same, since the port budgets scale with the
+period (hint +16.4 to -5.9 ps, patch +43.9 to +29.1 ps, request +8.5 to
+-13.6 ps, result +23.4 to +64.6 ps). The table below gives the port
+registers' arrival from the mean and the hold cells on the inputs of both
+runs.
+
+=====================================  =====================  =====================
+Figure                                 J12 (0.60)             V12 (0.62)
+=====================================  =====================  =====================
+Mean clock arrival, SS and FF          418.7 and 228.2 ps     401.6 and 231.0 ps
+Port registers from the mean, SS       -4.8 to +24.4 ps       -9.8 to +17.1 ps
+Port registers from the mean, FF       -7.8 to +7.1 ps        -14.8 to +17.8 ps
+Hold cells on inputs                   1,993                  2,054
+Not needed one at a time (E2's rule)   89 (69 together)       47 (35 together)
+Input hold at FF, worst                +10.6 ps               +7.5 ps
+=====================================  =====================  =====================
+
+Each interface's worst input setup moves by 15 to 41 ps between the two
+runs, so the target of 10 ps is missed. The port registers do not hold
+within 5 ps of the mean: the leaves are tuned on the placement's estimates
+and on each routed extraction, but the gated branches and the tree above
+them move by 10 to 20 ps between the two runs, and the widest registers at
+SS are chain ends on the scan interface (+24.4 ps in J12, within the
+33.9 and 31.3 ps limits). Of the 1,993 input hold cells of J12, 89 are not
+needed by E2's rule. The flow keeps 5.5 ps of allowance over its repair
+margin on input hold, set when it read input hold above sign-off, and
+sign-off reads J12's worst input hold at +10.6 ps, 2.5 ps over the 8.1 ps
+that it needs; the trim also follows only chains whose cells each drive one
+load. How the 89 cells split between these two causes was not measured.
+Both targets are released at these figures.

@@ -50,3 +50,15 @@ flowG,61525,final (scheduler and search RTL; hold trim within 30 ps; sign-off +2
 flowH,61525,final (last round's hold through the trim; sign-off +4.2 ps at 625 and +30.2 ps at 678; release 1.2),0.6,0,8.0,,0,,grade02_closure.rst
 flowI,61525,final (every input endpoint trimmed to the hold margin; sign-off +4.2 ps at 625 and +32.5 ps at 678; input swing stayed; not kept),0.5,0,8.1,,,,grade02_closure.rst
 spares01,61525,final (flow H with 113 spare clusters and 1611 spare cells; sign-off +16.8 ps at 678 and -9.2 ps at 625 on input paths),-0.9,-0.9,8.7,,0,30273,spares01_clusters.rst
+flowJ1,61525,final (spares; port leaves at the mean; reference registers per corner; input hold allowance 5.5 ps),-11.6,-103.3,3.7,,0,,ports02_closure.rst
+flowJ2,61525,final (gated branches balanced on the tree and routed extraction; sign-off +16.1 ps at 678 and -9.9 ps at 625 on inputs),-5.9,-147.0,5.8,,0,,ports02_closure.rst
+flowJ3,61525,final (input registers aimed 4 ps either side; hold margin 8.5 ps for the whole repair; not kept),-23.1,-2127.7,10.8,,0,,ports02_closure.rst
+flowJ4,61525,final (hold margin 5 ps; scan link delay cells; input aims from the tree; not kept),-34.2,-5475.3,4.3,,0,,ports02_closure.rst
+flowJ5,61525,final (input registers at the mean from the tree; sign-off +19.6 ps at 678 and -6.4 ps at 625),-14.9,-27.2,2.8,,0,,ports02_closure.rst
+flowJ6,61525,final (last round aims input registers; sign-off +21.8 ps at 678 and -4.2 ps at 625),-19.5,-30.2,4.7,,0,,ports02_closure.rst
+flowJ7,61525,final (SLVT cells for the whole hold repair; scan link cells under 12.5 ps; not kept),-66.3,-714.7,3.0,,0,,ports02_closure.rst
+flowJ9,61525,final (last round's input delay cells on SLVT cells; sign-off +21.7 ps at 678 and -4.3 ps at 625),-6.5,-13.5,4.3,,0,,ports02_closure.rst
+flowJ10,61525,final (input chains followed through the port buffer; sign-off +30.6 ps at 678 and -1.7 ps at 625),-18.9,-29.7,3.9,,0,,ports02_closure.rst
+flowJ11,61525,final (sixth routed round aims 20 ps of setup; sign-off +36.8 ps at 678 and +3.1 ps at 625; slow view failed the views check),-19.6,-19.7,5.0,,0,,ports02_closure.rst
+flowJ12,61525,final (input registers early at FF only; nets renamed apart from instances; sign-off +34.5 ps at 678 and +3.3 ps at 625; release 1.3),-18.3,-18.3,5.7,,0,,ports02_closure.rst
+flowV12,61525,final (flow J12 at placement density 0.62; sign-off +12.4 ps at 678 and -23.8 ps at 625; port path comparison),-29.3,-6423.3,4.7,,0,,ports02_closure.rst
