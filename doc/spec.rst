@@ -809,14 +809,16 @@ that cause as follows.
   and time setup from the slow corner's reference register and hold from
   the fast corner's, as sign-off picks them one corner a session
   (``flow/port_reference.tcl``).
-- Hold is repaired with SLVT delay cells and buffers, and each input path's
-  delay structure is then stepped down through the SLVT delay cells by
-  their delay at FF, and cells are taken out, while the path keeps the
-  hold that sign-off needs. The flow reads input hold 1.4 to 2.3 ps above
-  sign-off at FF, so it keeps 5.5 ps more than the repair margin on inputs.
-- A last routed round sizes the input registers' leaves to arrive 3 ps
-  late at SS and 3 ps early at FF, inside the window, and steps the input
-  delay cells again to what hold then needs.
+- After each routed hold repair, each input path's delay cells are stepped
+  down through the delay cells' sizes and thresholds, and taken out, while
+  the path keeps its hold. The flow keeps 5.5 ps of allowance over
+  its repair margin on input hold.
+- A fifth routed round sizes the input registers' leaves to arrive 3 ps
+  early at FF, inside the window, follows each input's delay chain through
+  its port buffer, and puts each input delay cell on the fastest SLVT delay
+  cell that keeps the path's hold. An SLVT delay cell takes 1.7 times its
+  FF delay at SS, against 2.0 times for RVT. A sixth round repairs setup
+  with a 20 ps margin on the extraction.
 - Each chain's last flop is chosen after the tree, on a leaf within 10 ps
   of the mean at both corners, nearest ``scan_out``, and never a flop that
   loads an SRAM gate's enable or a synchronizer. As a port register it
