@@ -335,7 +335,9 @@ E4     ``make check-views`` compares every arc of both views with the routed
        layout's timing under both derates within 2 ps and passes at both
        grades; it fails on a fast view whose late clock-to-output arcs take
        the early derate (planted fault ``timing_view_one_sided``, views 02
-       record)
+       record). The writer had already derated the setup and hold arcs on
+       both sides; its clock-to-output and clock tree arcs carried no derate
+       at all, and are now scaled by both
 E5     Chain ends chosen on leaves within 10 ps of the mean at both corners,
        never on an SRAM gate's enable register or a synchronizer. Port
        register skew in sign-off 07: 24.4 ps at SS under both grades, 9.5 ps
