@@ -143,3 +143,87 @@ The own checks printed these verdicts, among others:
    power_breakdown: report 149.18 mW, groups 149.18 mW (0.000% apart), 173358 instances
    power_breakdown: report 161.38 mW, groups 161.38 mW (0.000% apart), 173358 instances
    sram_clock_activity: PASS 26 clock pins of 18 macros pulse only in their enabled cycles
+
+5. Release runs
+===============
+
+``make release`` then ran each configuration with ``--release`` on the same
+checkout and build (about 48 minutes). Both gave SIGNOFF PASS with 30
+checks passed, the record check comparing each run's figures with
+``runs/signoff.csv`` as sign-off 07 wrote them. The lock line is left out
+as above.
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      4 of 4 items passed, 2 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 42 s
+   PASS  placement    4 of 4 items passed, 43 s
+   PASS  structure    7 of 7 items passed, 49 s
+   PASS  design       14 of 14 items passed, 54 s
+   PASS  bench        15 of 15 items passed, 60 s
+   PASS  grid         7 of 7 items passed, 64 s
+   PASS  macros       11 of 11 items passed, 98 s
+   PASS  crossings    3 of 3 items passed, 116 s
+   PASS  coverage     3 of 3 items passed, 122 s
+   PASS  equiv        6 of 6 items passed, 145 s
+   PASS  parasitics   3 of 3 items passed, 221 s
+   PASS  electrical   13 of 13 items passed, 222 s
+   PASS  corners      11 of 11 items passed, 228 s
+   PASS  slack        48 of 48 items passed, 229 s
+   PASS  lvs          7 of 7 items passed, 292 s
+   PASS  mutants      2 of 2 items passed, 322 s
+   PASS  rtl          7 of 7 items passed, 382 s
+   PASS  gatesim      24 of 24 items passed, 396 s
+   PASS  power        3 of 3 items passed, 474 s
+   PASS  routing      6 of 6 items passed, 490 s
+   PASS  ir           2 of 2 items passed, 603 s
+   PASS  drc          3 of 3 items passed, 604 s
+   PASS  exceptions   3 of 3 items passed, 1327 s
+   PASS  constrained  19 of 19 items passed, 1327 s
+   PASS  clocks       10 of 10 items passed, 1328 s
+   PASS  sdc          20 of 20 items passed, 1328 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       16 of 16 items passed, 102 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS bluebottle_mcf: 30 passed; not applicable: lock, frozen, antenna, levels
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 28 s
+   PASS  size         2 of 2 items passed, 30 s
+   PASS  structure    7 of 7 items passed, 32 s
+   PASS  grid         7 of 7 items passed, 45 s
+   PASS  bench        15 of 15 items passed, 46 s
+   PASS  coverage     3 of 3 items passed, 62 s
+   PASS  design       14 of 14 items passed, 63 s
+   PASS  macros       11 of 11 items passed, 70 s
+   PASS  crossings    3 of 3 items passed, 89 s
+   PASS  equiv        6 of 6 items passed, 99 s
+   PASS  parasitics   3 of 3 items passed, 200 s
+   PASS  electrical   13 of 13 items passed, 201 s
+   PASS  slack        48 of 48 items passed, 207 s
+   PASS  corners      11 of 11 items passed, 210 s
+   PASS  lvs          7 of 7 items passed, 253 s
+   PASS  rtl          7 of 7 items passed, 344 s
+   PASS  gatesim      24 of 24 items passed, 380 s
+   PASS  routing      6 of 6 items passed, 420 s
+   PASS  power        3 of 3 items passed, 437 s
+   PASS  mutants      2 of 2 items passed, 530 s
+   PASS  drc          3 of 3 items passed, 536 s
+   PASS  ir           2 of 2 items passed, 538 s
+   PASS  exceptions   3 of 3 items passed, 1269 s
+   PASS  constrained  19 of 19 items passed, 1270 s
+   PASS  clocks       10 of 10 items passed, 1270 s
+   PASS  sdc          20 of 20 items passed, 1271 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       6 of 6 items passed, 51 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS bluebottle_mcf_1600: 30 passed; not applicable: lock, frozen, antenna, levels
+

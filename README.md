@@ -10,69 +10,108 @@ four pixel lanes (one block every 64 cycles), and one layout is signed off in
 two speed grades: 1.475 GHz (678 ps) under the locked limits and 1.6 GHz
 (625 ps) under a configuration of its own. Release 1.1 gated every SRAM clock
 pin and lowered the workload power from 200.6 mW to 145.2 mW. Release 1.2
-adds the 1.6 GHz grade on the same outline, pins and macro places.
+adds the 1.6 GHz grade on the same outline, pins and macro places. Release
+1.3 places 113 clusters of spare cells through the rows, so that a later
+change can be made in the metal layers alone, and closes release 1.2's open
+port path findings at their causes.
 
-![Layout of flow H: placed cells with registers coloured by unit, the slice registers and the SAD array at the notch's corner, SRAM macros, pins and M7 straps](doc/layout.png)
+![Layout of flow J12: placed cells with registers coloured by unit, the slice registers and the SAD array at the notch's corner, the spare clusters, SRAM macros, pins and M7 straps](doc/layout.png)
 
-The picture is drawn by `make picture` from the routed DEF of flow H (release 1.2).
-Registers are coloured by unit along the data flow: from the hint pins on the
-west edge, through clustering and the luma queue, to the SAD array at the
-notch's inner corner, then through search to the result pins on the east
-edge. The patch store's read-data and alignment slice registers (brown) stand
-beside their banks' data pins. The SAD lane-input and partial-sum slice
-registers (magenta) form four tiers below the notch's corner, among the adder
-tree's registers (pink). Logic, buffers and hold cells are grey, and filler,
-decap and tap cells are not drawn. The notch is left empty for the reference
-cache.
+The picture is drawn by `make picture` from the routed DEF of flow J12
+(release 1.3). Registers are coloured by unit along the data flow: from the
+hint pins on the west edge, through clustering and the luma queue, to the
+SAD array at the notch's inner corner, then through search to the result
+pins on the east edge. The patch store's read-data and alignment slice
+registers (brown) stand beside their banks' data pins. The SAD lane-input
+and partial-sum slice registers (magenta) form four tiers below the notch's
+corner, among the adder tree's registers (pink). The spare clusters (black)
+stand on a 15 um grid over the rows, clear of the slice columns, the SAD
+tiers and the macro halos, and are drawn a micron larger than they are.
+Logic, buffers and hold cells are grey, and filler, decap and tap cells are
+not drawn. The notch is left empty for the reference cache.
 
 ## Status
 
-Release 1.2 is **signed off** at both grades: one `make signoff` of commit
-317e69c, on a build made from an empty `build/` (flow H), gave **SIGNOFF
-PASS** under `signoff/bluebottle_mcf.toml` (30 checks passed, none failed, 4
-not applicable) and under `signoff/bluebottle_mcf_1600.toml` (30 checks
-passed, none failed, 4 not applicable), and every own check passed at both
-grades (sign-off 06, `runs/signoff06_release12.rst`). `make release` then
-gave SIGNOFF PASS under the release bars for both (31 checks passed, 3 not
-applicable, each). The block is one level, so no flat timing across a
-hierarchy is needed. The table gives the targets of both grades against
-sign-off 06 and flow H.
+Release 1.3 is **signed off** at both grades: one `make signoff` of commit
+5b76a1d, on a build made from an empty `build/` (flow J12), gave **SIGNOFF
+PASS** under `signoff/bluebottle_mcf.toml` (29 checks passed, none failed, 5 not applicable) and under
+`signoff/bluebottle_mcf_1600.toml` (29 checks passed, none failed, 5 not applicable), and every own check passed at
+both grades (sign-off 07, `runs/signoff07_release13.rst`). The lock check
+had no locked copy to compare in that clone, and `signoff lock` passes on
+the working checkout. `make release`
+then gave SIGNOFF PASS under the release bars for both (30 checks passed and 4 not applicable, each). The table
+gives the targets of both grades against sign-off 07 and flow J12.
 
 | Target (specification) | 1.475 GHz limit | 1.475 GHz measured | 1.6 GHz limit | 1.6 GHz measured | Source |
 |---|---|---|---|---|---|
-| Clock, func, SS with 5% OCV | 678 ps, setup slack >= 0 | +30.2 ps | 625 ps, setup slack >= 0 | +4.2 ps | sign-off slack |
-| Hold, func and shift, FF and SS | >= 0 | +8.1 ps | >= 0 | +8.1 ps | sign-off slack |
-| Port register skew, SS | <= 33.9 ps | 30.2 ps | <= 31.3 ps | 30.2 ps | sign-off clocks |
-| Uncertainty | 20 ps setup, 8 ps hold | as limited | the same | as limited | sign-off sdc |
-| Port budgets | hints, results 270 ps; patches, requests 340 ps | met | 249 ps; 313 ps | met | sign-off sdc, slack |
-| Throughput, X L | <= 256 | 64 x 4 = 256 | <= 256 | 64 x 4 = 256 | workload run |
-| Power at the workload | <= 160 mW | 148.3 mW | <= 173 mW | 160.4 mW | sign-off power, goal |
-| Static IR drop per rail, at the grade's power | <= 3% | 1.53% VDD, 1.38% VSS | <= 3% | 1.66% VDD, 1.50% VSS | sign-off ir |
-| SLVT share | <= 35% of cells | 19.0% | the same | 19.0% | `make check-slvt` |
+| Clock, func, SS with 5% OCV | 678 ps, setup slack >= 0, release 1.2's +30.2 ps kept | +34.5 ps | 625 ps, setup slack >= 0, release 1.2's +4.2 ps kept | +3.3 ps (margin target missed) | sign-off slack |
+| Hold, func and shift, FF and SS | >= 0, release 1.2's +8.1 ps kept | +9.7 ps | the same | +9.7 ps | sign-off slack |
+| Port register skew, SS | <= 33.9 ps, 5 ps inside | 24.4 ps (9.5 ps inside) | <= 31.3 ps, 5 ps inside | 24.4 ps (6.9 ps inside) | sign-off clocks |
+| Power at the workload | <= 160 mW | 149.2 mW | <= 173 mW | 161.4 mW | sign-off power, goal |
+| Static IR drop per rail, at the grade's power | <= 3% | 1.45% VDD, 1.39% VSS | <= 3% | 1.57% VDD, 1.50% VSS | sign-off ir |
+| SLVT share | <= 35% of cells | 20.0% of 81,784 (1,611 spares, LVT) | the same | the same | `make check-slvt` |
+| Spare cells | about 80 clusters, every cell within about 10 um | 113 clusters, 1,611 cells, 213.6 um2 (1.69%); 10.9 um worst outside the slice regions | | | `make check-spares` |
+| Input port paths | no unneeded hold cell; swing <= 10 ps between densities 0.60 and 0.62 | 89 of 1,993 cells not needed; swing 15 to 41 ps (targets missed) | | | `make port-paths`, ports 02 record |
+| Hand-off views | both derates on every arc; abstract as release 1.0 | pass | the grade's constraints | pass | `make check-views` (`GRADE=1600`), sign-off rebuilt |
 | Refine turn-around | <= 10 cycles | 8 cycles | the same | 8 cycles | `make check-turn-around` |
-| Covered cache latency at L = 4 | 750 cycles (locked run) | 763 cycles keep 64 cycles a block | the same | the same | latency runs |
-| Cells | about 80,000 placed | 61,507 synthesized, 82,425 placed, 18 macros | | | sign-off size, `make check-slvt` |
+| Throughput, X L | <= 256 | 64 x 4 = 256 | <= 256 | 64 x 4 = 256 | workload run |
+| Cells | about 80,000 placed | 61,507 synthesized, 81,784 placed, 18 macros | | | sign-off size, `make check-slvt` |
 | Router and DRC | no violation | 0 and 0 | | | sign-off routing, drc |
-| Coverage, mutants | 90%, 85% and 70% | 100% lines and branches, 27 of 30 and 18 of 20 | | | sign-off coverage, mutants |
 | Scan | 16 chains, balanced | 16 chains of 1,037 to 1,038 flops, shift simulation passes | | | `make check-scan` |
-| SRAM clock lead at FF | 45 to 90 ps | 52.9 to 76.7 ps | the same | the same, enable setup at least 72.5 ps at SS | `make check-sram-clocks` (`GRADE=1600`) |
-| Hand-off views | abstract, timing, constraints; pins, OVERLAP and SIZE as release 1.0 | pass | the grade's constraints | pass | `make check-views` (`GRADE=1600`), sign-off rebuilt |
 
-The sign-off figures come from sign-off 06 (`runs/signoff.csv`, under the
+The sign-off figures come from sign-off 07 (`runs/signoff.csv`, under the
 names `bluebottle_mcf` and `bluebottle_mcf_1600`), the flow figures from
-flow H (grade 02 record). Every figure that rests on the SRAM macros is an
-estimate, because their views are typical only. The setup of the input port
-paths still moves by 8 to 43 ps between two runs that differ in one setting
-(grade 02 record, section 7), though every input path meets both grades in
-the four runs compared there; the cause is named there and is not removed. The
-port register skew of 30.2 ps leaves 1.1 ps of the 1.6 GHz grade's
-31.3 ps, set by a scan chain's last flop ahead of `scan_out`.
+flow J12 (ports 02 record). Every figure that rests on the SRAM macros is an
+estimate, because their views are typical only.
 
-Nothing is listed in `signoff/pending`. Five mutants of the first draw and
-three of the second survive in the sign-off count, which runs without the
-RTL's assertions. Assertions catch seven of them when planted by hand, and
-no test can tell the eighth (`header_sequence[16]` stuck at 1) from the
-design (verification record, section 4).
+Open and weak: the setup margin at 625 ps is +3.3 ps against release 1.2's
++4.2 ps, set by two register paths between gated branches of the
+clustering engine. The input port paths' setup still moves by 15 to 41 ps
+between two runs that differ only in the placement density, the port
+registers stand up to 24.4 ps from the mean at SS (the plan asked for
+5 ps), and 89 input hold cells are not needed by the review's rule; the
+causes are named in the ports 02 record, and these three targets are
+released at their figures. The grid gives 113 clusters and 1.69% of the
+cell area where the plan estimated about 80 and 1.0%, since a cluster takes
+1.82 um2 and the 15 um grid keeps one in every grid box beside a macro
+halo. The spare check holds "about 10 um" at 11 um (the worst cell outside
+the slice regions stands 10.9 um away), and cells inside the slice regions,
+where no cluster may stand, lie up to 19.3 um from a cluster. The scan link
+delay cells of the last rounds were added against sign-off readings that
+the missing parasitics of the port leaf nets had spoiled, and may not all
+be needed. The metal-only procedure of the integration notes has not been
+run. Nothing is listed in `signoff/pending`. The CI script passed in a
+fresh clone of 5b76a1d with an empty HOME (24 passed, 0 failed).
+
+## Release 1.3: spare cells and port paths
+
+Release 1.3 keeps release 1.2's RTL, function, ports, pins, abstract,
+outline, macro places, scan chain count, both grades' limits and every
+target, and re-closes the layout with spare cells (specification, section
+13):
+
+- 113 clusters of LVT spare cells (two inverters, NAND2 and NOR2, one AOI22,
+  OAI22, XOR2, x4 buffer, two flops of the design's register cell, TIEHI
+  and TIELO, and a clock gate in every fourth cluster) stand on a 15 um grid
+  over the rows, tied low through their own TIELO, fixed from the placement
+  on, in no chain and on no clock net (`flow/spares.tcl`, `make
+  check-spares`); the integration notes, section 9, give the metal-only
+  procedure, and the specification gives each unit's share of endpoints
+  with 35 ps of setup slack at both grades;
+- port registers stand on clock leaves of their own, gated branches are
+  balanced after the tree and on each routed extraction, the routed rounds
+  time the ports from sign-off's reference registers, and each input's
+  delay cells are stepped down to what hold needs and put on SLVT delay
+  cells (`flow/port_clocks.tcl`, `gate_balance.tcl`, `port_reference.tcl`,
+  `hold_trim.tcl`);
+- each chain ends on a flop within 10 ps of the mean at both corners, never
+  on an SRAM gate's enable register or a synchronizer;
+- every arc of the timing views holds both derates, so the top leaves the
+  block's arcs out of its own derate (`runs/views02_derates.rst`).
+
+The closure is recorded in `runs/spares01_clusters.rst` (the spares on
+release 1.2's flow) and `runs/ports02_closure.rst` (flows J1 to J12 and the
+two density runs).
 
 ## Release 1.2: the 1.6 GHz grade
 
@@ -142,29 +181,29 @@ buffers, two trials not kept) and `runs/flow23_sram_gates.rst`.
 
 ## Release
 
-Release 1.2 is commit 317e69c. A build of it made from an empty `build/`
-(flow H) gave SIGNOFF PASS under both configurations in `make signoff`, with
-every own check passing at both grades (sign-off 06), and `make release`
-then ran each configuration with `--release` on the same checkout, and both
-gave SIGNOFF PASS (31 checks passed, 3 not applicable, each).
-The verdict lines of all four runs stand in `runs/signoff06_release12.rst`.
-Commit 317e69c adds only the hand-off views and the picture to 40b66b0, from
-which the build was made; later commits change documents, the recorded
-figures and the CI steps only. To rebuild release 1.2, check out 317e69c,
-make `build/` empty and run `make signoff` and then `make release`. The CI
-script passed in a fresh clone with an empty HOME on d2940be, whose flow
-inputs equal 317e69c's (23 passed, 0 failed).
+Release 1.3 is commit 5b76a1d. A build of it made from an empty `build/`
+(flow J12) gave SIGNOFF PASS under both configurations in `make signoff`,
+with every own check passing at both grades (sign-off 07), and `make
+release` then ran each configuration with `--release` on the same checkout,
+and both gave SIGNOFF PASS. The verdict lines of all four runs stand in
+`runs/signoff07_release13.rst`. The flow is deterministic: the clean build's
+`6_final.def` equals the one that the views and the picture of the commit
+were made from, byte for byte. Later commits change documents and recorded
+figures only. To rebuild release 1.3, check out 5b76a1d, make `build/`
+empty and run `make signoff` and then `make release`.
 
-Release 1.1 is commit 3c01f06 (sign-off 05, `runs/signoff05_release11.rst`):
-check out that commit, make `build/` empty and run `make signoff` and then
-`signoff run signoff/bluebottle_mcf.toml --release`. Release 1.0 is commit
-4b0b8c0 (sign-off 04, `runs/signoff04_release.rst`), rebuilt the same way.
-The hand-off views are in `views/` and, with the GDS, netlist and SPEF, in
-`build/flow/final/` after `make views`. The abstract's pins, OVERLAP and SIZE
-equal release 1.0's, so the SoC floorplan is unchanged, and the timing views
-carry the new clock latency (integration notes, section 4). The views serve
-both grades; only the constraints differ (`views/bluebottle_mcf.sdc` and
-`views/bluebottle_mcf_1600.sdc`).
+Release 1.2 is commit 317e69c (sign-off 06, `runs/signoff06_release12.rst`),
+release 1.1 is commit 3c01f06 (sign-off 05, `runs/signoff05_release11.rst`)
+and release 1.0 is commit 4b0b8c0 (sign-off 04, `runs/signoff04_release.rst`).
+Each is rebuilt by checking out its commit, making `build/` empty and
+running `make signoff` and then `make release` (release 1.2) or `signoff
+run signoff/bluebottle_mcf.toml --release` (releases 1.1 and 1.0). The
+hand-off views are in `views/` and, with the GDS, netlist and SPEF, in
+`build/flow/final/` after `make views`. The abstract's pins, OVERLAP and
+SIZE equal release 1.0's, so the SoC floorplan is unchanged; the timing
+views carry the new clock latency and both derates (integration notes,
+section 4). The views serve both grades; only the constraints differ
+(`views/bluebottle_mcf.sdc` and `views/bluebottle_mcf_1600.sdc`).
 
 ## Layout of the repository
 
@@ -176,7 +215,7 @@ both grades; only the constraints differ (`views/bluebottle_mcf.sdc` and
 | `model/` | reference model of the specification, a SystemVerilog package |
 | `tests/` | unit benches, bench run scripts, trace modules of the workload run |
 | `constraints/` | `func.sdc`, `shift.sdc`, the 1.6 GHz grade's `func_1600.sdc` and `shift_1600.sdc`, the flow's repair constraints and the synthesis margin |
-| `flow/` | floorplan, grid, placement, scan, slices, clock tree, routing, ECO and view scripts |
+| `flow/` | floorplan, grid, placement, spare cells, scan, slices, clock tree, port leaves and gate balance, routing, hold trim, ECO and view scripts |
 | `tools/` | tool names and options, the synthesis script, and which tool runs each step (`tools/README.rst`) |
 | `mk/`, `scripts/` | own checks, the CI gate and the test and sign-off targets |
 | `signoff/` | sign-off configurations of both grades, locked limits, the 1.6 GHz grade's limits, feed points and open items |
@@ -195,7 +234,7 @@ command `signoff`. `build/` may be a link to a cache folder.
 |---|---|
 | `make test` | what CI runs: unit benches, the top-level bench at 4 and 2 lanes and in four states, sign-off of lock, design, bench, coverage and mutants, the flow to the routed and finished layout, the routed-layout gate in both modes, equivalence of the synthesized and routed netlists with the RTL, the early sign-off on the placed layout, and the own checks |
 | `make` | the flow from synthesis to GDS, every hand-off view (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) under `build/flow/final/`, and the layout picture |
-| `make signoff` | the layout, each grade's power check alone (for its planted faults), each grade's whole sign-off run with its figures recorded in `runs/signoff.csv`, every own check under the 1.475 GHz grade (floorplan, slices, SLVT share, scan shift, views, turn-around, SoC placement trial, SRAM clocks, power breakdown, SRAM clock pulses, SRAM enable duty, four-state and random-start reset runs) and again those that read the period or the constraints under the 1.6 GHz grade |
+| `make signoff` | the layout, each grade's power check alone (for its planted faults), each grade's whole sign-off run with its figures recorded in `runs/signoff.csv`, every own check under the 1.475 GHz grade (floorplan, slices, SLVT share, scan shift, views, turn-around, SoC placement trial, SRAM clocks, spare cells, power breakdown, SRAM clock pulses, SRAM enable duty, four-state and random-start reset runs) and again those that read the period or the constraints under the 1.6 GHz grade |
 | `make release` | each grade's whole run again under the release bars |
 | `make <check> GRADE=1600` | an own check under the 1.6 GHz grade's constraints, period and power folder |
 | `make update-views` | copies the small hand-off views into `views/` |
@@ -203,6 +242,8 @@ command `signoff`. `build/` may be a link to a cache folder.
 | `make check-sram-clocks` | lead, pin slew, gate enable setup and macro hold of every SRAM clock pin (`SRAM_CLOCK_STAGE=3_cts` after the clock tree) |
 | `make power-breakdown`, `make sram-clock-activity` | sign-off's power figure by group, and each SRAM clock pin's pulses against its enable, from the copy of the power check's files in `build/power/run` (`run_1600` for the 1.6 GHz grade) |
 | `make sram-duty`, `make register-load`, `make repair-breakdown` | SRAM enable shares and register load shares of the workload run, setup-repair buffers by stage, unit and tree |
+| `make check-spares` | spare count by kind and cluster, each cell's reach, cell types, ties, open outputs, chains, clock nets and places against the placement stage (`flow/spares_used.txt` lists spares that a change uses) |
+| `make setup-reach` | each unit's share of setup endpoints with 25, 35 and 50 ps of slack at SS on sign-off's extraction (`REACH_SPEF`, `GRADE=1600`) |
 | `make port-paths`, `make port-paths-compare RUN_A=... RUN_B=...` | every data port's setup at SS and hold at FF on sign-off's extraction (`PORT_LAYOUT`, `PORT_SPEF_DIR`), the hold cells on each input and whether each is needed, and the port registers' clock arrival; two such runs compared by interface (`runs/ports01_input_paths.rst`) |
 
 Each flow stage is redone only when the content of its inputs changes. The
