@@ -7,8 +7,9 @@ EQUIV_THREADS      ?= 4
 EQUIV_WALL_S       ?= 900
 EQUIV_STAGES       ?= $(FLOW)/synth/stages
 EQUIV_SYNTH_NET    ?= $(FLOW)/synth/synth.v
-EQUIV_ROUTE_NET    ?= $(FLOW)/6_final.v
-EQUIV_ROUTE_DB     ?= $(FLOW)/5_route.odb
+EQUIV_ROUTE_NET    ?= $(LAYOUT)/6_final.v
+EQUIV_ROUTE_DB     ?= $(LAYOUT)/6_final.odb
+EQUIV_RTL          ?= $(RTL)
 EQUIV_CLOCKS        = $(sort $(shell sed -n 's/^create_clock.*get_ports \([A-Za-z_0-9]*\)\].*/\1/p' $(FLOW_SDC)))
 EQUIV_SCAN_HOLD    := scan_en=0 test_mode=0
 EQUIV_SCAN_OUTPUTS := scan_out
@@ -37,7 +38,7 @@ define equiv_run
 	\
 	echo "equiv $(1): reference from the RTL"; \
 	$(SYNTH) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(EQUIV_LIBS)) --threads $(EQUIV_THREADS) \
-	  $(addprefix --remove-port ,$(4)) --findings $$work/in/ref.findings -o $$work/in/ref.v $(RTL) \
+	  $(addprefix --remove-port ,$(4)) --findings $$work/in/ref.findings -o $$work/in/ref.v $(EQUIV_RTL) \
 	  > $$work/ref.log 2>&1 || { tail -5 $$work/ref.log; echo "equiv $(1): FAIL, no reference"; exit 1; }; \
 	\
 	cp $(2) $$work/in/netlist.v; \
@@ -98,8 +99,10 @@ endef
 equiv-synth:
 	@$(call equiv_run,synth,$(EQUIV_SYNTH_NET),,)
 
-# The finish stage writes the routed netlist, which is checked against the
-# routed database so that a netlist left over from an older layout fails.
+# The changed layout's netlist against the changed RTL. The ECO stage writes
+# the netlist with its database, so a netlist older than it fails.
+equiv: EQUIV_RTL = $(ECO_RTL)
+equiv: eco-sources
 equiv:
 	@if [ -e $(EQUIV_ROUTE_DB) ] && [ $(EQUIV_ROUTE_DB) -nt $(EQUIV_ROUTE_NET) ]; then \
 	  echo "equiv route: FAIL, $(EQUIV_ROUTE_NET) is older than $(EQUIV_ROUTE_DB)"; exit 1; \
