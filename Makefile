@@ -16,6 +16,10 @@ SHELL          := /bin/bash
 
 FLOW           := build/flow
 LOGS           := $(FLOW)/logs
+
+# The base layers are release 1.3's layout, rebuilt in $(FLOW). The layout
+# that is handed off and signed off is the metal-only change made on it.
+LAYOUT         := build/eco
 STAMPS         := $(FLOW)/stamps
 export RUN_DIR := $(FLOW)
 export THREADS
@@ -49,7 +53,7 @@ endef
 
 .DEFAULT_GOAL  := all
 .PHONY: all synth floorplan place cts groute route final
-all: final gds views picture
+all: final eco gds views picture
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -114,29 +118,30 @@ $(FLOW)/6_final.odb: $(STAMPS)/final.sha
 # ECO on the routed database
 # ----------------------------------------------------------------------------
 
-.PHONY: eco
-eco: $(FLOW)/7_eco.odb
+# A timing repair round; the metal-only change is the eco target of
+# mk/eco.mk.
+.PHONY: repair-round
+repair-round: $(FLOW)/7_eco.odb
 
-$(STAMPS)/eco.sha: FORCE $(FLOW)/6_final.odb
-	@$(STAMP) $@ $(FLOW)/6_final.odb flow/eco.tcl flow/repair_round.tcl flow/notch.tcl $(wildcard eco/*.tcl) \
+$(STAMPS)/repair_round.sha: FORCE $(FLOW)/6_final.odb
+	@$(STAMP) $@ $(FLOW)/6_final.odb flow/eco.tcl flow/repair_round.tcl flow/notch.tcl \
 	  $(FLOW_SDC) $(LIBRARIES) -- $(SETTING_WORDS)
-$(FLOW)/7_eco.odb: $(STAMPS)/eco.sha
+$(FLOW)/7_eco.odb: $(STAMPS)/repair_round.sha
 	$(call run_stage,eco,7_eco)
 
 # ============================================================================
 # Hand-off views
 # ============================================================================
 
-VIEWS          := $(FLOW)/final
+VIEWS          := $(LAYOUT)/final
 GDS_FILES      := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 LEF_FILES      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                   $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 
-# The picture is drawn from a routed DEF, by default the one that the
-# finishing stage writes beside its database.
-PICTURE_DEF    ?= $(FLOW)/6_final.def
-PICTURE_PNG    ?= $(FLOW)/layout.png
+# The picture is drawn from a routed DEF, by default the changed layout.
+PICTURE_DEF    ?= $(LAYOUT)/6_final.def
+PICTURE_PNG    ?= $(LAYOUT)/layout.png
 
 .PHONY: views gds lef liberty netlist spef sdc picture
 views: gds lef liberty netlist spef sdc
@@ -151,47 +156,55 @@ sdc:     $(VIEWS)/$(DESIGN_NAME).sdc $(VIEWS)/$(DESIGN_NAME)_1600.sdc
 picture: $(PICTURE_PNG)
 
 # The stream tool finds the cell LEFs relative to the DEF's folder, so its
-# technology file is made at run time beside the DEF.
-$(FLOW)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
-	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-	  --lef-files $(LEF_FILES) --reference-dir $(VIEWS)
+# technology file is made at run time beside the DEF. Both the base layers
+# and the changed layout are streamed, for the comparison of their masks.
+define stream_rules
+$(1)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $$< --output $$@ \
+	  --lef-files $(LEF_FILES) --reference-dir $(1)/final
 
-$(VIEWS)/final.gds: $(FLOW)/6_final.odb $(FLOW)/klayout.lyt
-	@mkdir -p $(VIEWS) $(LOGS)
-	@echo "== stream merge"
+$(1)/final/final.gds: $(1)/6_final.odb $(1)/klayout.lyt
+	@mkdir -p $(1)/final $(1)/logs
+	@echo "== stream merge of $(1)"
 	@GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(STREAM_RUN) -rd design_name=$(DESIGN_NAME) \
-	  -rd in_def=$(VIEWS)/final.def -rd in_files="$(GDS_FILES)" -rd seal_file="" \
-	  -rd out_file=$@ -rd tech_file=$(FLOW)/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/7_gds.log 2>&1 || { tail -20 $(LOGS)/7_gds.log; exit 1; }
+	  -rd in_def=$(1)/final/final.def -rd in_files="$(GDS_FILES)" -rd seal_file="" \
+	  -rd out_file=$$@ -rd tech_file=$(1)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(1)/logs/7_gds.log 2>&1 || { tail -20 $(1)/logs/7_gds.log; exit 1; }
+endef
+$(eval $(call stream_rules,$(FLOW)))
+$(eval $(call stream_rules,$(LAYOUT)))
 
-$(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).sdc $(VIEWS)/$(DESIGN_NAME)_1600.sdc &: $(FLOW)/6_final.odb \
+$(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).sdc $(VIEWS)/$(DESIGN_NAME)_1600.sdc &: $(LAYOUT)/6_final.odb \
   flow/views.tcl scripts/abstract_outline.py constraints/func.sdc constraints/func_1600.sdc
-	@mkdir -p $(VIEWS)
-	$(call run_stage,views,8_views)
-	@python3 scripts/abstract_outline.py --lef $(VIEWS)/$(DESIGN_NAME).raw.lef --def $(FLOW)/6_final.def \
+	@mkdir -p $(VIEWS) $(LAYOUT)/logs
+	@echo "== views"
+	@RUN_DIR=$(LAYOUT) $(PNR_RUN) flow/views.tcl > $(LAYOUT)/logs/8_views.log 2>&1 \
+	  || { tail -20 $(LAYOUT)/logs/8_views.log; exit 1; }
+	@python3 scripts/abstract_outline.py --lef $(VIEWS)/$(DESIGN_NAME).raw.lef --def $(LAYOUT)/6_final.def \
 	  --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --output $(VIEWS)/$(DESIGN_NAME).lef
 	@rm $(VIEWS)/$(DESIGN_NAME).raw.lef
 
-$(VIEWS)/$(DESIGN_NAME)_%.lib: $(FLOW)/6_final.odb flow/timing_view.tcl constraints/func.sdc
-	@mkdir -p $(VIEWS) $(LOGS)
+$(VIEWS)/$(DESIGN_NAME)_%.lib: $(LAYOUT)/6_final.odb flow/timing_view.tcl constraints/func.sdc
+	@mkdir -p $(VIEWS) $(LAYOUT)/logs
 	@echo "== timing view $*"
-	@VIEW_CORNER=$* $(PNR_RUN) flow/timing_view.tcl > $(LOGS)/8_timing_$*.log 2>&1 || { tail -20 $(LOGS)/8_timing_$*.log; exit 1; }
+	@RUN_DIR=$(LAYOUT) VIEW_CORNER=$* $(PNR_RUN) flow/timing_view.tcl > $(LAYOUT)/logs/8_timing_$*.log 2>&1 \
+	  || { tail -20 $(LAYOUT)/logs/8_timing_$*.log; exit 1; }
 
 # The views check compares each view with the layout's own arcs, timed apart
 # from the view at the check's slew and load.
-$(VIEWS)/$(DESIGN_NAME)_%_arcs.tsv: $(FLOW)/6_final.odb flow/view_arcs.tcl constraints/func.sdc
-	@mkdir -p $(VIEWS) $(LOGS)
+$(VIEWS)/$(DESIGN_NAME)_%_arcs.tsv: $(LAYOUT)/6_final.odb flow/view_arcs.tcl constraints/func.sdc
+	@mkdir -p $(VIEWS) $(LAYOUT)/logs
 	@echo "== timing view arcs $*"
-	@VIEW_CORNER=$* VIEW_SLEW=$(VIEW_SLEW) VIEW_LOAD=$(VIEW_LOAD) $(PNR_RUN) flow/view_arcs.tcl \
-	  > $(LOGS)/8_arcs_$*.log 2>&1 || { tail -20 $(LOGS)/8_arcs_$*.log; exit 1; }
+	@RUN_DIR=$(LAYOUT) VIEW_CORNER=$* VIEW_SLEW=$(VIEW_SLEW) VIEW_LOAD=$(VIEW_LOAD) $(PNR_RUN) flow/view_arcs.tcl \
+	  > $(LAYOUT)/logs/8_arcs_$*.log 2>&1 || { tail -20 $(LAYOUT)/logs/8_arcs_$*.log; exit 1; }
 
-$(VIEWS)/$(DESIGN_NAME).v: $(FLOW)/6_final.odb
+$(VIEWS)/$(DESIGN_NAME).v: $(LAYOUT)/6_final.odb
 	@mkdir -p $(VIEWS)
-	cp $(FLOW)/6_final.v $@
+	cp $(LAYOUT)/6_final.v $@
 
-$(VIEWS)/$(DESIGN_NAME).spef: $(FLOW)/6_final.odb
+$(VIEWS)/$(DESIGN_NAME).spef: $(LAYOUT)/6_final.odb
 	@mkdir -p $(VIEWS)
-	cp $(FLOW)/6_final.spef $@
+	cp $(LAYOUT)/6_final.spef $@
 
 # The netlist and SPEF are timed once by another timer, with the committed
 # form of the constraints, and compared with sign-off's slack.
@@ -213,6 +226,7 @@ update-views: lef liberty sdc
 	@echo "views: $(COMMITTED_VIEWS) copied from $(VIEWS)"
 
 $(FLOW)/6_final.def: $(FLOW)/6_final.odb
+$(LAYOUT)/6_final.def: $(LAYOUT)/6_final.odb
 
 $(PICTURE_PNG): $(PICTURE_DEF) scripts/picture.py scripts/layout.py
 	@mkdir -p $(LOGS)
@@ -242,3 +256,4 @@ include mk/power.mk
 include mk/repair.mk
 include mk/reach.mk
 include mk/ports.mk
+include mk/eco.mk

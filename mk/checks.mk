@@ -5,11 +5,11 @@
 include tools/scan_shift.mk
 
 CHECK_LEFS          = $(LEF_FILES)
-LAYOUT_DEF         ?= $(FLOW)/6_final.def
-LAYOUT_NETLIST     ?= $(FLOW)/6_final.v
+LAYOUT_DEF         ?= $(LAYOUT)/6_final.def
+LAYOUT_NETLIST     ?= $(LAYOUT)/6_final.v
 FLOORPLAN_DEF      ?= $(LAYOUT_DEF)
 SCAN_CHAINS         = $(FLOW)/scan_chains.txt
-SCAN_SHIFT_DIR      = $(FLOW)/scan_shift
+SCAN_SHIFT_DIR      = $(LAYOUT)/scan_shift
 KIT_CELLS           = $(PLATFORM_DIR)/verilog/stdcell
 
 # Specification's targets
@@ -70,13 +70,14 @@ check-spares:
 # a session, on the routed layout by default (SRAM_CLOCK_STAGE=3_cts after
 # the clock tree)
 SRAM_CLOCK_STAGE   ?= 6_final
+SRAM_CLOCK_DIR     ?= $(if $(filter 6_final,$(SRAM_CLOCK_STAGE)),$(LAYOUT),$(FLOW))
 
 check-sram-clocks:
 	@mkdir -p $(LOGS)
 	@status=0; \
 	for corner in fast slow; do \
 	  log=$(LOGS)/sram_clocks_$(SRAM_CLOCK_STAGE)_$${corner}$(GRADE_SUFFIX).log; \
-	  REPORT_STAGE=$(SRAM_CLOCK_STAGE) REPORT_SDC=$(GRADE_FUNC_SDC) CORNERS=$$corner \
+	  RUN_DIR=$(SRAM_CLOCK_DIR) REPORT_STAGE=$(SRAM_CLOCK_STAGE) REPORT_SDC=$(GRADE_FUNC_SDC) CORNERS=$$corner \
 	    $(PNR_RUN) flow/sram_clock_report.tcl > $$log 2>&1; \
 	  code=$$?; \
 	  verdict=$$(grep -h '^sram_clocks: \(PASS\|FAIL\)' $$log); \
@@ -175,13 +176,13 @@ TRACE_DIR           = build/tb/trace
 TRACE_VCD           = $(TRACE_DIR)/workload.vcd
 TRACE_SCOPE         = mcf_tb.dut.u_search.u_trace
 TRACE_RUN           = $(filter test=workload$(comma)%,$(BENCH_RUNS))
-TRACE_SOURCES       = $(RTL) $(sort $(wildcard models/*.sv)) tests/unit/ICGx1_ASAP7_75t_R.sv \
-                      model/mcf_model.sv tb/mcf_tb.sv tb/trace_search.sv
+TRACE_SOURCES       = $(ECO_RTL) $(sort $(wildcard models/*.sv)) tests/unit/ICGx1_ASAP7_75t_R.sv \
+                      $(ECO_SRC)/model/mcf_model.sv $(ECO_SRC)/tb/mcf_tb.sv tb/trace_search.sv
 comma              := ,
 
 # The trace is made again only when a source is newer, so that a planted
 # edit of it is read as planted.
-$(TRACE_VCD): $(TRACE_SOURCES) tb/trace_search.vlt tests/bench.mk
+$(TRACE_VCD): $(ECO_SRC)/applied $(TRACE_SOURCES) tb/trace_search.vlt tests/bench.mk
 	@test -n "$(TRACE_RUN)" || { echo "turn_around: FAIL no workload run in BENCH_RUNS"; exit 1; }
 	@rm -rf $(TRACE_DIR)
 	@mkdir -p $(TRACE_DIR)

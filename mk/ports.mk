@@ -4,7 +4,7 @@
 
 # The layout is read as it stands and never rebuilt. The timer reads the
 # finished DEF, with sign-off's own extraction of the grade's configuration.
-PORT_LAYOUT        ?= $(FLOW)/6_final.def
+PORT_LAYOUT        ?= $(LAYOUT)/6_final.def
 PORT_SPEF_DIR      ?= build/signoff/$(GRADE_NAME)/parasitics
 PORT_PATHS_DIR     ?= build/port_paths/$(GRADE_NAME)
 

@@ -3,7 +3,7 @@
 # ============================================================================
 
 REACH_DIR           = build/reach
-REACH_DEF          ?= $(FLOW)/final/final.def
+REACH_DEF          ?= $(LAYOUT)/final/final.def
 REACH_SPEF         ?= build/signoff/$(GRADE_NAME)/parasitics/SS.spef
 REACH_REPORT        = $(REACH_DIR)/endpoints$(GRADE_SUFFIX).rpt
 REACH_LOG           = $(LOGS)/setup_reach$(GRADE_SUFFIX).log

@@ -10,8 +10,10 @@ UNIT_BENCHES    := $(patsubst tests/unit/%_tb.sv,%,$(wildcard tests/unit/*_tb.sv
 # ----------------------------------------------------------------------------
 
 .PHONY: units
-units:
-	@status=0; for unit in $(UNIT_BENCHES); do tests/unit/run.sh $$unit || status=1; done; exit $$status
+units: eco-sources
+	@status=0; for unit in $(UNIT_BENCHES); do \
+	  BUILD_DIR=$(CURDIR)/build $(ECO_SRC)/tests/unit/run.sh $$unit || status=1; \
+	done; exit $$status
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -19,7 +21,7 @@ units:
 
 # The function group needs only the sources, so CI runs it on every landing.
 .PHONY: signoff-function signoff-early signoff-timing signoff signoff-checks print-signoff-config
-signoff-function:
+signoff-function: eco-sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 signoff-early: $(FLOW)/2_place.def
@@ -35,7 +37,7 @@ signoff-timing:
 # checks on the same layout: all of them under the 1.475 GHz grade, and again
 # those that read the period or the constraints under the 1.6 GHz grade.
 # Every check runs, whatever failed before it.
-signoff: final gds views
+signoff: final eco gds views
 	@status=0; \
 	for grade in $(GRADES); do \
 	  $(MAKE) --no-print-directory signoff-power GRADE=$$grade || status=1; \
