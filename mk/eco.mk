@@ -61,6 +61,41 @@ $(ECO_SRC)/design.json: design.json $(ECO_SRC)/applied
 eco-sources: $(ECO_SRC)/design.json
 
 # ----------------------------------------------------------------------------
+# Base layers
+# ----------------------------------------------------------------------------
+
+# Release 1.3's finished DEF as a whole and its GDS layer by layer, so that
+# the change is made on the layers that were released. make base-checksums
+# writes both files from a rebuilt base.
+BASE_DEF_SUM     := eco/base_release13_def.sha256
+BASE_GDS_SUMS    := eco/base_release13_gds.txt
+
+.PHONY: base-check base-checksums
+
+# The check reads the base as it stands and never rebuilds it, so that a
+# planted fault is judged as planted.
+base-check:
+	@sum=$$(sha256sum < $(FLOW)/6_final.def | cut -d' ' -f1); \
+	  expected=$$(grep -v '^#' $(BASE_DEF_SUM) | cut -d' ' -f1); \
+	  if [ "$$sum" != "$$expected" ]; then \
+	    echo "base_check: FAIL $(FLOW)/6_final.def has SHA-256 $$sum, release 1.3's is $$expected"; exit 1; \
+	  fi
+	@$(PYTHON_EXE) scripts/gds_layers.py verify $(FLOW)/final/final.gds --against $(BASE_GDS_SUMS) \
+	  || { echo "base_check: FAIL the GDS of the base differs from release 1.3's"; exit 1; }
+	@echo "base_check: PASS the base's DEF and GDS layers equal release 1.3's"
+
+$(ECO_DIR)/base.ok: $(FLOW)/6_final.def $(FLOW)/final/final.gds $(BASE_DEF_SUM) $(BASE_GDS_SUMS) scripts/gds_layers.py
+	@mkdir -p $(ECO_DIR)
+	@rm -f $@
+	@$(MAKE) --no-print-directory base-check
+	@touch $@
+
+base-checksums: $(FLOW)/6_final.def $(FLOW)/final/final.gds
+	@{ echo "# Release 1.3's finished DEF, written by make base-checksums"; \
+	   echo "$$(sha256sum < $(FLOW)/6_final.def | cut -d' ' -f1)  6_final.def"; } > $(BASE_DEF_SUM)
+	@$(PYTHON_EXE) scripts/gds_layers.py checksum $(FLOW)/final/final.gds --output $(BASE_GDS_SUMS)
+
+# ----------------------------------------------------------------------------
 # Metal-only change on the routed base
 # ----------------------------------------------------------------------------
 
@@ -84,7 +119,7 @@ endef
 .PHONY: eco
 eco: $(LAYOUT)/6_final.odb
 
-$(ECO_DIR)/stamps/eco.sha: FORCE $(FLOW)/6_final.odb $(ECO_SYNTH)/synth.v $(ECO_SRC)/design.json
+$(ECO_DIR)/stamps/eco.sha: FORCE $(ECO_DIR)/base.ok $(ECO_SYNTH)/synth.v $(ECO_SRC)/design.json
 	@$(STAMP) $@ $(FLOW)/6_final.def $(ECO_SYNTH)/synth.v $(ECO_SCRIPTS) constraints/func.sdc constraints/func_1600.sdc \
 	  $(FLOW_SDC) $(LIBRARIES) flow/spares_used.txt -- $(ECO_TWO_GATE_PS) $(ECO_MARGIN_PS)
 
