@@ -101,7 +101,7 @@ Address  Register     Value                        Reset
 =======  ===========  ===========================  ==========================
 0x00     POSITION     [15:0] block column x,       x = 0, y = 0
                       [31:16] block row y
-0x01     FRAME        [15:0] width W in blocks,    W = 120, H = 68
+0x01     FRAME        [15:0] width W in blocks,    W = 240, H = 135
                       [31:16] height H in blocks
 0x02     REFERENCE    [7:0] reference id           0
 =======  ===========  ===========================  ==========================
