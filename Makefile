@@ -228,10 +228,10 @@ update-views: lef liberty sdc
 $(FLOW)/6_final.def: $(FLOW)/6_final.odb
 $(LAYOUT)/6_final.def: $(LAYOUT)/6_final.odb
 
-$(PICTURE_PNG): $(PICTURE_DEF) scripts/picture.py scripts/layout.py
+$(PICTURE_PNG): $(PICTURE_DEF) scripts/picture.py scripts/layout.py flow/spares_used.txt
 	@mkdir -p $(LOGS)
 	@echo "== picture"
-	@$(PYTHON_EXE) scripts/picture.py --def $(PICTURE_DEF) --lef $(LEF_FILES) --out $@ \
+	@$(PYTHON_EXE) scripts/picture.py --def $(PICTURE_DEF) --lef $(LEF_FILES) --used flow/spares_used.txt --out $@ \
 	  > $(LOGS)/9_picture.log 2>&1 || { tail -20 $(LOGS)/9_picture.log; exit 1; }
 
 # ============================================================================

@@ -153,3 +153,20 @@ $(LAYOUT)/6_final.odb: $(ECO_DIR)/stamps/eco.sha
 	  LOADS_LABEL=changed $(PNR_RUN) flow/eco_loads.tcl)
 	@grep -h "^eco_edit:\|^eco_def:\|^Corner [a-z]" $(ECO_DIR)/logs/edit.log $(ECO_DIR)/logs/prepare.log \
 	  $(ECO_DIR)/logs/splice.log $(ECO_DIR)/logs/finish.log
+
+# ----------------------------------------------------------------------------
+# Masks of the change
+# ----------------------------------------------------------------------------
+
+# The layers and 10 um windows that the change touched, and the flow's DRC
+# deck on every changed window and its neighbours in both GDS. Sign-off's
+# DRC samples a fifth of the die's windows, which may hold none of them.
+MASK_DIR         := $(ECO_DIR)/masks
+
+.PHONY: check-masks
+check-masks:
+	@mkdir -p $(MASK_DIR)
+	@set -o pipefail; $(PYTHON_EXE) scripts/gds_layers.py compare $(FLOW)/final/final.gds $(LAYOUT)/final/final.gds \
+	  --output $(MASK_DIR)/windows.txt | tee $(MASK_DIR)/compare.txt
+	@set -o pipefail; $(PYTHON_EXE) scripts/window_drc.py --base $(FLOW)/final/final.gds --changed $(LAYOUT)/final/final.gds \
+	  --windows $(MASK_DIR)/windows.txt --work $(MASK_DIR)/drc --jobs 4 | tee $(MASK_DIR)/drc.txt

@@ -64,7 +64,8 @@ release:
 print-signoff-config:
 	@echo $(SIGNOFF_CONFIG)
 
-GRADE_CHECKS_1475 = checks bench-poppy bench-poppy-random power-breakdown sram-clock-activity sram-duty
+GRADE_CHECKS_1475 = base-check checks check-masks bench-poppy bench-poppy-random power-breakdown sram-clock-activity \
+                    sram-duty
 GRADE_CHECKS_1600 = check-views check-sram-clocks power-breakdown sram-clock-activity check-spares
 
 signoff-checks: $(GRADE_CHECKS_$(GRADE))
@@ -76,7 +77,7 @@ signoff-checks: $(GRADE_CHECKS_$(GRADE))
 # Each step runs even when an earlier one failed. A step that fails while
 # signoff/pending lists its own check by name counts as pending, not passed.
 TEST_STEPS := units bench bench-lanes2 bench-poppy signoff-function \
-              final flow-gate flow-gate-shift equiv-synth equiv signoff-early \
+              final flow-gate flow-gate-shift equiv-synth eco base-check gds check-masks equiv signoff-early \
               check-floorplan-placed check-floorplan check-slices check-slvt check-scan \
               check-turn-around check-sram-clocks check-sram-clocks-1600 views check-views \
               check-views-1600 check-soc-place check-spares

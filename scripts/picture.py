@@ -17,6 +17,7 @@ parser.add_argument("--def", dest="layout", required=True)
 parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--width", type=int, default=800, help="pixels")
+parser.add_argument("--used", help="spares that a change connects, one instance name a line")
 arguments = parser.parse_args()
 
 library = Library(arguments.lef)
@@ -46,6 +47,7 @@ CLASSES = [
     ("u_search",     "search",                  "#b8b820", "#b8b820"),
     ("u_result_out", "result output",           "#17becf", "#17becf"),
     ("spares",       "spare cell clusters",     "#000000", "#000000"),
+    ("used_spares",  "spares in use",           "#00e5ff", "#003a5c"),
     ("pins",         "signal pins",             "#101010", "#101010"),
     ("outline",      None,                      None,      "#505050"),
     ("labels",       None,                      "#202020", "#202020"),
@@ -53,7 +55,7 @@ CLASSES = [
 ]
 LEGEND_ORDER = ["u_hint_in", "u_cluster", "u_luma_queue", "u_sched",
                 "u_patch_in", "patch_slices", "sad_slices", "sad_tree",
-                "u_search", "u_result_out", "spares", "cells", "macros",
+                "u_search", "u_result_out", "spares", "used_spares", "cells", "macros",
                 "straps", "pins"]
 
 PATCH_SLICE = re.compile(r"^u_patch_store\..*\.(read_data_q|align_q)\[")
@@ -61,12 +63,19 @@ SAD_SLICE   = re.compile(r"^u_sad_array\..*\.(patch_lane_q|source_lane_q|partial
 REGISTER    = re.compile(r"^(SDF|DFF)")
 PHYSICAL    = ("DECAP", "FILLER", "TAPCELL")
 
+used = set()
+if arguments.used:
+    with open(arguments.used) as handle:
+        used = {line.strip() for line in handle if line.strip() and not line.startswith("#")}
+
 keys    = [key for key, *_ in CLASSES]
 regions = {key: db.Region() for key in keys}
 counts  = dict.fromkeys(keys, 0)
 
 
 def cell_class(name, master):
+    if name in used:
+        return "used_spares"
     if name.startswith("spare_"):
         return "spares"
     if PATCH_SLICE.match(name):
@@ -111,6 +120,8 @@ for name, component in design.components.items():
     # at the picture's scale.
     if key == "spares":
         box = box.enlarged(round(0.6 * units), round(0.6 * units))
+    elif key == "used_spares":
+        box = box.enlarged(round(1.2 * units), round(1.2 * units))
     regions[key].insert(box)
     counts[key] += 1
 
@@ -139,7 +150,8 @@ for pin in design.pins.values():
     counts["pins"] += 1
 regions["pins"] &= db.Region(outline)
 
-missing = [key for key in ("macros", "patch_slices", "sad_slices", "spares", "straps", "pins") if counts[key] == 0]
+expected = ("macros", "patch_slices", "sad_slices", "spares", "straps", "pins") + (("used_spares",) if used else ())
+missing = [key for key in expected if counts[key] == 0]
 if missing:
     sys.exit("picture: no %s found in %s" % (", ".join(missing), arguments.layout))
 

@@ -234,6 +234,30 @@ command = "make check-spares"
 says    = "check_spares: FAIL chains: 1 (spare_0_0_flop0 in chain 0 at 1038)"
 needs   = ["build/eco/6_final.def", "build/flow/2_place.def", "build/flow/scan_chains.txt", "build/flow/slices.txt"]
 
+# The release 1.4 change put back by halves: the patched RTL with the
+# frame width, or the height, at release 1.3's reset value must fail the
+# bench, since the mutant draw cannot be made to take the constants.
+[[fault]]
+name    = "frame_width_reset_120"
+build   = "sed -i '/FRAME_WIDTH_RESET/s/d240;/d120;/' build/eco/src/rtl/mcf_pkg.sv"
+fails   = "bench"
+needs   = ["build/eco/src/rtl/mcf_pkg.sv"]
+
+[[fault]]
+name    = "frame_height_reset_68"
+build   = "sed -i '/FRAME_HEIGHT_RESET/s/d135;/d68;/' build/eco/src/rtl/mcf_pkg.sv"
+fails   = "bench"
+needs   = ["build/eco/src/rtl/mcf_pkg.sv"]
+
+# One component of the base moved by a site: the base check must stop the
+# ECO stage on a base that is not release 1.3's.
+[[fault]]
+name    = "base_cell_moved"
+build   = '''awk '$2 == "spare_0_0_inv0" { for (i = 3; i < NF; i++) if ($i == "FIXED") $(i + 2) += 54 } { print }' build/flow/6_final.def > build/flow/moved.def && mv build/flow/moved.def build/flow/6_final.def'''
+command = "make base-check"
+says    = "base_check: FAIL build/flow/6_final.def has SHA-256"
+needs   = ["build/flow/6_final.def", "build/flow/final/final.gds"]
+
 # -----------------------------------------------------------------------------
 # Hand-off views, committed by make update-views
 # -----------------------------------------------------------------------------
