@@ -94,6 +94,7 @@ base-checksums: $(FLOW)/6_final.def $(FLOW)/final/final.gds
 	@{ echo "# Release 1.3's finished DEF, written by make base-checksums"; \
 	   echo "$$(sha256sum < $(FLOW)/6_final.def | cut -d' ' -f1)  6_final.def"; } > $(BASE_DEF_SUM)
 	@$(PYTHON_EXE) scripts/gds_layers.py checksum $(FLOW)/final/final.gds --output $(BASE_GDS_SUMS)
+	@sed -i "1i # Release 1.3's GDS layer by layer, written by make base-checksums" $(BASE_GDS_SUMS)
 
 # ----------------------------------------------------------------------------
 # Metal-only change on the routed base
