@@ -119,6 +119,10 @@ class Records:
         for index in self.via_cells:
             cell = self.layout.cell(index)
             self.via_layers[index] = {self.keys[layer] for layer in self.keys if not cell.shapes(layer).is_empty()}
+        self.via_records = {}
+        for via, member, text in self.vias:
+            for key in self.via_layers[via]:
+                self.via_records.setdefault(key, []).append(text)
 
     def layers(self):
         keys = set()
@@ -139,9 +143,7 @@ class Records:
                     continue
                 prefix = cell.name + "\t"
                 records.extend(prefix + shape_text(shape) for shape in shapes.each())
-        for via, member, text in self.vias:
-            if key in self.via_layers[via]:
-                records.append(text)
+        records.extend(self.via_records.get(key, []))
         return records
 
     def hierarchy(self):
