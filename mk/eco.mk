@@ -170,4 +170,4 @@ check-masks:
 	@set -o pipefail; $(PYTHON_EXE) scripts/gds_layers.py compare $(FLOW)/final/final.gds $(LAYOUT)/final/final.gds \
 	  --output $(MASK_DIR)/windows.txt | tee $(MASK_DIR)/compare.txt
 	@set -o pipefail; $(PYTHON_EXE) scripts/window_drc.py --base $(FLOW)/final/final.gds --changed $(LAYOUT)/final/final.gds \
-	  --windows $(MASK_DIR)/windows.txt --work $(MASK_DIR)/drc --jobs 4 | tee $(MASK_DIR)/drc.txt
+	  --windows $(MASK_DIR)/windows.txt --work $(MASK_DIR)/drc --jobs 4 --metal | tee $(MASK_DIR)/drc.txt
