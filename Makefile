@@ -246,6 +246,7 @@ clean-flow:
 # Verification, checks and sign-off
 # ============================================================================
 
+include mk/eco.mk
 include tools/equiv.mk
 include tools/sim.mk
 include tests/bench.mk
@@ -256,4 +257,3 @@ include mk/power.mk
 include mk/repair.mk
 include mk/reach.mk
 include mk/ports.mk
-include mk/eco.mk
