@@ -356,3 +356,87 @@ E9     29 clusters hold a clock gate, where column + 2 row is a multiple of
        4 (``make check-spares``)
 =====  =========================================================================
 
+
+11. Release 1.4 review
+======================
+
+Release 1.4 (Bluebottle-MCF architecture plan, section 16) was reviewed
+once before its design work, from the requirements, the plan, the
+implementation's files for figures and the sign-off command's notes,
+working cases across ordinary operation, limits and mode changes, and the
+budgets. Each finding was checked against the plan, the sign-off notes and
+release 1.3's figures, and the plan was corrected. The findings and their
+fixes are listed in the table below.
+
+=====  =================================================  ========  ===============================================  ==============================================
+No.    Failing case                                       Severity  Fix                                              Test or run
+=====  =================================================  ========  ===============================================  ==============================================
+F1     Sign-off's DRC on this kit checks 103 of the       serious   The GDS comparison lists the changed 10 um       The ECO's DRC of the changed windows and their
+       die's 512 windows of 10 um. The change lies in a             windows, and the flow's KLayout deck runs on     neighbours in both GDS (``make check-masks``),
+       handful of windows, so the chance that none is               every changed window and its neighbours in       with its window list, in the change record
+       checked is about 13%, and a rule that only the               both GDS; no marker may stand in the changed
+       deck holds could stand in the new masks under                one that release 1.3 did not hold there
+       SIGNOFF PASS
+F2     On a routed database the router also moves         serious   Every other net held: in a session from the      Sign-off's frozen check with the layers above
+       neighbours and clock trunks, whatever their wire             DEF the held nets become special with their      M3 at both grades; the changed nets' loads and
+       type. The registers stand beside the hint port               shapes, the changed nets alone are routed on     every endpoint compared with release 1.3 at
+       registers, whose leaves release 1.3 tuned, so a              M2 and M3 and spliced into the patched DEF;      both grades
+       moved leaf shifts port timing and skew, and the              the frozen check keeps the wires and vias of
+       masks grow to M4 to M7 unseen by a keep list                 every layer above M3; no margin given back
+       without wires
+F3     The rebuilt release 1.3 database was the only      serious   Checksums of release 1.3's final DEF and of      The base check before the ECO stage, seen to
+       base, so a later tool version that legalizes one             its GDS layer by layer are committed, and the    stop on a base that differs (planted fault
+       cell differently passes every check while the new            ECO stage stops unless the rebuild matches       ``base_cell_moved``)
+       masks fit a base that was never released                     them
+F4     The spare gates follow the whole old cone, so the  minor     Each bit's gate form chosen from the worst       The ECO stage's slack tables of the seven cut
+       FRAME write's handshake, address decode and the              setup slack into its cut point from every        points and the taps' loads, before and after,
+       16-bit decrement reach the D pins through them;              start point and into every load of each tapped   at both grades
+       the plan budgeted only the reset path                        net, at both grades; one gate in the data path
+                                                                    where the slack is short
+F5     Sign-off draws its mutants at random, and no       minor     Two planted faults put back the old constants    Sign-off's planted faults
+       setting adds one, so the reset constants may not             (W = 120, H = 68); each must fail the bench      ``frame_width_reset_120`` and
+       be drawn                                                                                                      ``frame_height_reset_68``
+=====  =================================================  ========  ===============================================  ==============================================
+
+The review eased no requirement. It also found four faults in release
+1.3's records, mended in this release: the ports 02 record gave J12's setup
+at 678 ps as +30.46 ps where sign-off 07 reads +34.50 ps on the release
+layout, and labelled the density run V12 by its folder name; the
+integration notes described an ECO round that would take the fill out and
+reroute none of a metal-only change's nets; and the open items that need
+new base layers are to stay listed as open.
+
+12. Release 1.4 coverage status
+===============================
+
+The covering tests and runs of section 11 stand as given below, on the
+release build of the change and its whole sign-off runs under both
+configurations (sign-off 08, ECO 01 record).
+
+=====  =========================================================================
+No.    Result
+=====  =========================================================================
+F1     The change touches M1, V1, M2, V2 and M3 in six windows of 10 um. The
+       deck ran on those and their neighbours, 22 windows, in both GDS and
+       found the same 26,332 markers in each, none new (``make
+       check-masks``). The deck flags M2 and M3 spacing only corner to
+       corner, so parallel spacing of the new wires rests on the router's
+       check of the routed nets and on sign-off's routing and DRC checks
+F2     Every net but the 24 changed ones was held as special wiring while
+       they were routed on M2 and M3. Sign-off's frozen check passes at both
+       grades with ``base_layers``, ``pins``, ``pin_order``, ``outline``,
+       ``ports``, ``clock_tree`` and the layers V3 to V9, M4 to M9 and Pad
+       kept. Endpoints outside the changed cones and the taps' loads that
+       moved by more than 0.1 ps are named with the wire that moved them in
+       the ECO 01 record
+F3     The base check holds the rebuilt DEF to release 1.3's SHA-256 and the
+       GDS to its 38 layer checksums and hierarchy, and stops the ECO stage
+       on a base with one cell moved by a site (``base_cell_moved``)
+F4     The slack tables of the cut points (every start point) and the taps'
+       loads at both grades are in ``build/eco/slack_*.txt`` and in the ECO
+       01 record. One bit, ``frame_last_x[7]`` with 55.4 ps at 625 ps, took
+       one gate in its data path; the other six took a NOR2 and an inverter
+F5     The bench fails on both planted faults, in the directed run and in
+       reset_traffic (``BENCH FAIL`` with the block after (239, 134) at
+       (240, 134) or (0, 135) where (0, 0) is due)
+=====  =========================================================================

@@ -292,30 +292,48 @@ other spares, the flops' clock, data, scan input and scan enable among them.
 Every spare output is open, so the spares draw no clock power and stand in
 no scan chain and no clock tree.
 
-A change is made as follows.
+A change is made as follows. Release 1.4's change of the FRAME reset was
+made this way.
 
-1. Rebuild the routed database from the release commit with an empty
-   ``build/`` (``make final``, at the thread count of the release run). The
-   flow is deterministic at a fixed thread count, so the rebuilt
-   ``build/flow/6_final.odb`` and ``6_final.def`` are the release's. They are
-   the start of the change.
-2. List the spares that the change uses in ``flow/spares_used.txt``, one
-   name a line. The spare check (``make check-spares``) then leaves their
-   connections alone and keeps the tie rules for all others.
-3. Write the reconnection as a script under ``eco/`` that disconnects the
-   used spares' inputs from their cluster's low net and connects them and
-   their outputs to the changed nets, and run it with ``make eco``. The
-   round reroutes only the touched nets and writes ``build/flow/7_eco.odb``.
-   No cell is added, removed, moved or resized.
-4. Sign off the change with a configuration whose ``[frozen]`` table names
-   the release's ``6_final.def`` as its start and keeps ``base_layers``,
-   ``pins`` and ``outline``, and ``ports``. The frozen check then shows
-   that no cell was added, removed or moved and that pins, outline and
-   ports are those of the release.
+1. The frozen design's RTL, benches and flow scripts stay as the release
+   left them. The change of function is a patch in ``eco/``, which make
+   applies to a copy of the sources in ``build/eco/src``, and every check of
+   the function reads that copy.
+2. ``make final`` rebuilds the release's routed database from its own RTL,
+   and ``make base-check`` holds its finished DEF to the release's SHA-256
+   and its GDS to the release's checksums layer by layer (``eco/``). The ECO
+   stage does not start on a base that differs.
+3. ``make eco`` runs the ECO stage on the rebuilt database. It synthesizes
+   the changed RTL, finds the registers whose function changes, takes
+   sign-off's extraction of the base (``signoff run ... --only parasitics``),
+   times every cut point from every start point and every candidate reset
+   tap's loads at both grades, picks each bit's gate form and the nearest
+   free spares, and connects them. The spares' freed inputs are cut from
+   their low nets by taking out only the branches to them. In a session
+   from the DEF every other net is made special with its shapes as special
+   wires, so that the router moves nothing else, and the changed nets alone
+   are routed on M2 and M3 and spliced into the base DEF. The stage writes
+   ``build/eco/6_final.{odb,def,v,spef,sdc}`` and the loads of every
+   changed net timed before and after.
+4. The stage checks its spares against ``flow/spares_used.txt``, which is
+   committed with the change. The spare check keeps the tie rules for every
+   other spare.
+5. ``make check-masks`` compares the GDS of the release and the change layer
+   by layer, lists the 10 um windows that hold a change and runs the flow's
+   KLayout deck on each of them and its neighbours in both, failing on a
+   marker that the release did not have there.
+6. Both grades' configurations name the rebuilt ``build/flow/6_final.def``
+   as the frozen start and keep ``base_layers``, ``pins``, ``pin_order``,
+   ``outline``, ``ports``, ``clock_tree`` and every wire and via above M3,
+   so that sign-off itself shows which masks may have changed.
 
-Release 1.3 connects no spare, and the procedure has not been run on it.
-The ECO round takes the fillers out and places them again, which must give
-the same fill for the frozen check to pass.
+Release 1.4 used 14 spares of four clusters and changed the M1, V1, M2, V2
+and M3 masks in six windows of 10 um. The hand-off views of the change are
+the GDS, the netlist, the SPEF and the abstract, whose pins, size and
+OVERLAP are unchanged and whose obstructions on M1 to M3 follow the new
+wires. The timing views' values differ from release 1.3's by at most
+0.12 ps at SS and 0.07 ps at FF (on the hint and scan ports beside the
+change), and the SoC keeps its constraints.
 
 A spare gate added to a cone costs about 25 to 35 ps at the slow corner,
 gate and detour together. The design specification gives, for each unit and

@@ -917,7 +917,113 @@ both derates, within 2 ps, and fails on a view written one-sided. The top
 therefore leaves the block's arcs out of its own derate (integration notes,
 section 4).
 
-14. Runs
+14. Release 1.4: FRAME reset by a metal-only change
+===================================================
+
+Release 1.4 changes the FRAME register's reset value to the SoC's default
+stream, 3840x2160, and makes the change in the metal and via layers of
+release 1.3 alone. Every cell of release 1.3, its place and the fill, the
+ports, pins, abstract, outline, macro places, scan chains, clock tree and
+both grades' limits stay as released.
+
+14.1 Function
+-------------
+
+The frame is kept as W - 1 and H - 1 blocks (interface, section 3.2). The
+table below gives the reset values of the two registers and the seven bits
+that change.
+
+==================  ======================  ======================  =====================
+Register            Release 1.3             Release 1.4             Bits that change
+==================  ======================  ======================  =====================
+``frame_last_x``    119 (0x0077), W = 120   239 (0x00EF), W = 240   3 and 7 rise, 4 falls
+``frame_last_y``    67 (0x0043), H = 68     134 (0x0086), H = 135   2 and 7 rise, 0 and 6
+                                                                    fall
+==================  ======================  ======================  =====================
+
+The registers' clock gate already opens on reset, and the wrap compares and
+the write path are unchanged. rtl/, model/ and tb/ stay as release 1.3 had
+them, so that make rebuilds the base layers from them. The change is the
+patch ``eco/frame_reset.patch`` (the two constants of ``mcf_pkg``), and the
+model and benches take it in ``eco/frame_reset_bench.patch``. Make applies
+both to a copy of the sources, which every check of the function reads.
+
+14.2 Base layers
+----------------
+
+The base is release 1.3's routed database, rebuilt by the unchanged flow
+from release 1.3's RTL. Before the change is made, its finished DEF is held
+to release 1.3's SHA-256 and its GDS to release 1.3's checksums, layer by
+layer (``eco/base_release13_def.sha256``, ``eco/base_release13_gds.txt``,
+``make base-check``), so that the change fits the layers that were
+released. The changed RTL is synthesized only as the reference of sign-off's
+equivalence check.
+
+14.3 Gate forms
+---------------
+
+The registers whose reset value changes are found by name, since synthesis
+names each register after its reset value. Their reset is synchronous and
+folded by synthesis into the hold and load selects of each bit, so the ECO
+forces the new value after the whole old cone: a bit that rises takes
+``next | reset``, a bit that falls ``next & ~reset``. ``reset`` is tapped from
+the nearest net of ``reset_front``'s tree that is high in reset and is wired
+on M3 or below, with each load counted as 2 um more. Where a D net climbs to
+M4, the force moves to the last gate's single-input term (bit 4 of
+``frame_last_x``: its AOI21's B input, forced high).
+
+A two-gate form (a NOR2 and an inverter in the data path) is taken where
+the worst setup slack into the cut point, from every start point and at
+both grades on sign-off's SS extraction of the base, is at least 50 ps, the
+form's delay with its detour, plus a margin of 20 ps. A shorter bit takes
+one gate in its data path, on the complement that an inverter of its cone
+already has. The spares are the nearest free ones of the kinds needed, taken
+by cluster. The table below gives each bit's form, from the ECO stage's own
+report (``build/eco/spares.txt``) of the release build.
+
+====  ====  =====================  =============  ======================  =======  ========
+Bit   Goes  Form                   Slack, 625 ps  Spares                  Detour   Tap
+====  ====  =====================  =============  ======================  =======  ========
+x[7]  up    NAND2, reset inverter  55.4 ps        spare_10_3_nand0, inv0  6.6 um   net1688
+y[6]  down  inverter, NOR2         73.5 ps        spare_9_3_inv0, nor0    3.8 um   net11584
+x[4]  down  NOR2, inverter (B)     82.6 ps        spare_10_3_nor0, inv1   6.6 um   net1688
+y[7]  up    NOR2, inverter         87.4 ps        spare_9_3_nor1, inv1    3.8 um   net11584
+y[2]  up    NOR2, inverter         89.9 ps        spare_9_4_nor0, inv0    14.6 um  net11584
+x[3]  up    NOR2, inverter         99.7 ps        spare_11_3_nor0, inv0   12.3 um  net1688
+y[0]  down  inverter, NOR2         114.8 ps       spare_9_4_inv1, nor1    14.9 um  net11584
+====  ====  =====================  =============  ======================  =======  ========
+
+The slack is the worst into the cut point at 625 ps, the tighter grade,
+before the change, and the detour is the farther spare's distance from its
+register. Fourteen spares of four clusters are used, listed in
+``flow/spares_used.txt``. The inverter that drove bit 7's D pin keeps its
+place with its output open.
+
+14.4 Wiring and masks
+---------------------
+
+The router moves neighbours and clock trunks of a routed database whatever
+their wire type, so the ECO stage holds every other net: in a session from
+the DEF, each net but the changed ones becomes special with its shapes as
+special wires, the 24 changed nets (seven cut nets, 14 new nets, the two
+reset taps and the inverter's open output) are routed on M2 and M3 alone,
+and their wiring is spliced into the base DEF. The freed spare inputs are
+cut from their clusters' low nets by taking out only the branches that led
+to them, all on M1 to M3. No cell is added, removed, moved or resized, and
+the fill stays as it is.
+
+The masks cut again are M1, V1, M2, V2 and M3, in six windows of 10 um
+(columns 14 to 17 and rows 5 and 6, from 140 to 180 um in x and 50 to 70 um
+in y). M1 and V1 change only by the vias that land on the spares' pins.
+Sign-off's DRC on this kit runs on a sample of the die's windows (103 of
+512), which may hold none of the change, so the ECO's mask check
+(``make check-masks``) runs the flow's KLayout deck on every changed window
+and its neighbours, 22 windows, in both GDS, and fails on any marker that
+release 1.3 did not hold there. Note that the deck flags M2 and M3 spacing
+only corner to corner, so parallel spacing rests on the router's check of
+the routed nets and on sign-off's routing check.
+
+15. Runs
 ========
 
 The run table in ``runs/`` lists every flow run that decided something, with

@@ -407,3 +407,65 @@ The setup shares failed on a missing extraction (the session stops), on a
 report line with an unreadable slack, on a report without the endpoints of
 ``u_search``, and on a cut report whose worst slack differs from the
 session's.
+
+6. Release 1.4
+==============
+
+Release 1.4 changes the FRAME register's reset to 240 by 135 blocks. The
+frozen sources stay as release 1.3 left them, and the change to the RTL,
+model and benches is a pair of patches that make applies to a copy of the
+sources (``eco/frame_reset.patch``, ``eco/frame_reset_bench.patch``). Every
+bench, sign-off's function checks and the own checks read that copy. The
+bench's changes against release 1.3 are listed in the table below.
+
+===============================  ==========================================================================
+File and run                     Change
+===============================  ==========================================================================
+model                            reset frame 240 by 135; its own raster check wraps (238, 134), (239, 134)
+                                 to (0, 0)
+bench, directed                  the far-corner pair moves to (239, 134), and the next block is due at
+                                 (0, 0): y wraps at 135. New, with no FRAME write in the run: POSITION
+                                 (238, 40), then blocks at (238, 40), (239, 40) and (0, 41): x wraps at 240
+bench, reset_traffic             new last section: a FRAME write whose W - 1 and H - 1 differ from their
+                                 reset values in every bit, a reset of 8 edges in the fourth block after
+                                 it with three blocks in flight, a POSITION write to (239, 134) that must
+                                 be on offer in the first cycle after the reset, and the next blocks due
+                                 at (239, 134) and (0, 0)
+hint unit bench                  reference reset frame 240 by 135 (it reaches no wrap of the reset frame)
+===============================  ==========================================================================
+
+The run names and count, the configuration run's own FRAME write of 120 by
+68 and the cache model's picture of 1920 by 1088 are unchanged. Blocks
+beyond x = 119 or y = 67 therefore read edge-extended reference pixels, as
+out-of-frame origins did before, and their positions and results are still
+checked exactly. Release 1.3's bench on the changed RTL fails only the
+directed run, at the block after (119, 67), which it expected at (0, 0).
+
+The results on the patched sources are given in the table below. The unit
+benches, the bench at both lane counts and the Poppy runs were run with the
+make targets named; coverage and the two mutant draws by ``signoff run
+signoff/bluebottle_mcf.toml --only design,bench,coverage,mutants`` and the
+same with ``--seed 2``, each with its own ``--out``.
+
+===========================================  ==============================================
+Run                                          Result
+===========================================  ==============================================
+Unit benches, L = 4 and 2 (``make units``)   20 of 20 pass
+Bench in Verilator, L = 4 and 2              12 of 12 pass at each, 64 and 128 cycles a block
+12 runs in four states (``bench-poppy``)     12 of 12 pass
+Starts 1 to 40, three runs each              120 of 120 exit 0
+Coverage                                     913 of 913 lines, 265 of 265 branches
+Mutants, first draw                          27 of 30 and 18 of 20
+Mutants, second draw (``--seed 2``)          29 of 30 and 18 of 20
+Planted ``frame_width_reset_120``            bench fails (directed and reset_traffic)
+Planted ``frame_height_reset_68``            bench fails (directed and reset_traffic)
+===========================================  ==============================================
+
+Both draws give release 1.2's figures and leave the survivors of section 4.
+Neither draw takes the reset constants, which the mutants check draws at
+random, so two planted faults put back W = 120 and H = 68, one at a time,
+and each fails sign-off's bench check: the block after (239, 134) comes at
+(240, 134) or at (0, 135) where (0, 0) is due. A further fault planted by
+hand, in which the frame registers keep their written bits through a reset,
+fails the reset_traffic run alone, which shows that the mid-traffic reset
+test sees each frame bit.

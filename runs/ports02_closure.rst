@@ -47,8 +47,8 @@ J10   Input delay chains followed through the port buffer   -18.90 ps    +30.64 
 J11   A sixth routed round repairs setup with a 20 ps       -19.63 ps    +36.82 ps      +3.14 ps          +7.46 ps
       margin
 J12   The last round clocks input registers 3 ps early at   -18.28 ps    +30.46 ps      +3.34 ps          +7.02 ps
-      FF only (J11's slow view failed the views check)                                                    (+9.70 ps,
-                                                                                                          section 3)
+      FF only (J11's slow view failed the views check)                       (+34.50 ps,                      (+9.70 ps,
+                                                                             section 4)                       section 3)
 ====  ====================================================  ===========  =============  ================  ===========
 
 The flow's figure from J5 on is that of ``scan_out[5]``, an output path that
@@ -114,19 +114,30 @@ with every wire read they may not all be needed; this was not checked.
 4. Release layout
 =================
 
-J12 with the renamed nets is the release layout. Its sign-off slack with
-every net's parasitics is given in the table below, from ``signoff run ...
---only parasitics,slack`` on the layout of commit 5b76a1d, and again in the
-whole runs of the release record.
+J12 with the renamed nets (commit 5b76a1d) is the release layout. The
+table below gives each figure with the run and extraction that it comes
+from. The J12 column of section 1 came from ``signoff run ... --only
+parasitics,slack`` on the layout of commit 7ab13fd, before the renaming of
+section 3, so that 155 nets were read without their wires. That run took
+its port delays from ``u_cluster.seed_x[6]``, the register nearest a mean
+clock arrival of 418.40 ps at SS. With every net's wires (sign-off 07, a
+whole run of 5b76a1d from an empty build) the mean is 418.69 ps and the
+reference register is ``u_cluster.snapshot_y[1][5]``, and the worst setup
+path at 678 ps, the ``preq_ready`` input into ``u_sched.preq_data_q[17]``,
+reads +34.50 ps. The 4.0 ps between the two readings is the input budget
+following the reference register. At 625 ps both runs read +3.34 ps on a
+register path, which no port delay touches.
 
-=====================  ==============  ==============  ==================
-Figure                 Release 1.2     J12, 678 ps     J12, 625 ps
-=====================  ==============  ==============  ==================
-Setup, func, SS        +30.2, +4.2 ps  +30.46 ps       +3.34 ps
-Hold, FF               +8.1 ps         +9.70 ps        +9.70 ps
-Worst setup endpoint                   ``preq_ready``  ``sum_x[15]`` to
-                                       input           ``snapshot_x``
-=====================  ==============  ==============  ==================
+=====================  ==============  =====================  =====================  ====================
+Figure                 Release 1.2     J12 before renaming,   Release layout,        Release layout,
+                                       678 ps (--only run)    678 ps (sign-off 07)   625 ps (sign-off 07)
+=====================  ==============  =====================  =====================  ====================
+Setup, func, SS        +30.2, +4.2 ps  +30.46 ps              +34.50 ps              +3.34 ps
+Hold, FF               +8.1 ps         +7.02 ps               +9.70 ps               +9.70 ps
+Worst setup endpoint                   ``preq_ready`` input   ``preq_ready`` input   ``sum_x[15]`` to
+                                                                                     ``snapshot_x``
+Port reference, SS                     ``seed_x[6]``          ``snapshot_y[1][5]``   ``snapshot_y[1][5]``
+=====================  ==============  =====================  =====================  ====================
 
 One of release 1.2's margins is not kept. At 625 ps the worst path, from a
 cluster's sum register to the snapshot registers behind another clock gate,
@@ -144,11 +155,13 @@ read each port on sign-off's own extraction. J12's extraction is that of
 the 1.6 GHz configuration with every net's wires; the extraction does not
 depend on the period. V12 misses 625 ps by 23.8 ps (register paths of the
 clustering engine and the scheduler's request inputs) and meets 678 ps by
-+12.4 ps. The lines below are from ``make port-paths-compare`` at 678 ps.
++12.4 ps. The lines below are from ``make port-paths-compare`` at 678 ps,
+with the columns named after the runs (the tool printed the folder names
+``pp_j12`` and ``pp_v13``; the second is V12's).
 
 .. code-block:: text
 
-   interface     pp_j12     pp_v13  change       p0    p10    p50    p90   p100
+   interface        J12        V12  change       p0    p10    p50    p90   p100
    hint           +48.4      +26.1   -22.3    -71.1  -17.3   +0.8  +19.7  +84.3
    patch          +69.9      +55.0   -14.9    -50.9  -27.4  -10.6   +3.4  +16.5
    preq           +34.5      +12.4   -22.1    -22.1  -22.1  -22.1  -22.1  -22.1
