@@ -47,7 +47,7 @@ CLASSES = [
     ("u_search",     "search",                  "#b8b820", "#b8b820"),
     ("u_result_out", "result output",           "#17becf", "#17becf"),
     ("spares",       "spare cell clusters",     "#000000", "#000000"),
-    ("used_spares",  "spares in use",           "#00e5ff", "#003a5c"),
+    ("used_spares",  "spares in use",           "#ffffff", "#000000"),
     ("pins",         "signal pins",             "#101010", "#101010"),
     ("outline",      None,                      None,      "#505050"),
     ("labels",       None,                      "#202020", "#202020"),
@@ -121,7 +121,7 @@ for name, component in design.components.items():
     if key == "spares":
         box = box.enlarged(round(0.6 * units), round(0.6 * units))
     elif key == "used_spares":
-        box = box.enlarged(round(1.2 * units), round(1.2 * units))
+        box = box.enlarged(round(1.5 * units), round(1.5 * units))
     regions[key].insert(box)
     counts[key] += 1
 
