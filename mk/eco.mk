@@ -171,3 +171,22 @@ check-masks:
 	  --output $(MASK_DIR)/windows.txt | tee $(MASK_DIR)/compare.txt
 	@set -o pipefail; $(PYTHON_EXE) scripts/window_drc.py --base $(FLOW)/final/final.gds --changed $(LAYOUT)/final/final.gds \
 	  --windows $(MASK_DIR)/windows.txt --work $(MASK_DIR)/drc --jobs 4 --metal | tee $(MASK_DIR)/drc.txt
+
+# ----------------------------------------------------------------------------
+# Endpoints moved by the change
+# ----------------------------------------------------------------------------
+
+# Every endpoint's slack at the grade against the base's, both from
+# sign-off's own runs, grouped by cause: the changed cones, the reset taps'
+# loads, the port budgets and the coupling of the new wires.
+ECO_BASE_TIMING  ?= build/signoff/base_timing$(GRADE_SUFFIX)
+ECO_NEW_TIMING   ?= build/signoff/$(GRADE_NAME)
+
+.PHONY: eco-endpoints
+eco-endpoints:
+	@test -s $(ECO_BASE_TIMING)/timing/func/SS/sta.tsv \
+	  || signoff run $(SIGNOFF_CONFIG) --only slack --out $(ECO_BASE_TIMING) -D flow=$(FLOW) > /dev/null
+	@python3 scripts/eco_endpoints.py --base-timing $(ECO_BASE_TIMING)/timing/func/SS/sta.tsv \
+	  --new-timing $(ECO_NEW_TIMING)/timing/func/SS/sta.tsv --base-spef $(ECO_BASE_TIMING)/parasitics/SS.spef \
+	  --new-spef $(ECO_NEW_TIMING)/parasitics/SS.spef --def $(LAYOUT)/6_final.def --cones $(ECO_DIR)/cones.txt \
+	  --changed $(ECO_DIR)/changed_nets.txt
