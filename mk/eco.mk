@@ -183,10 +183,20 @@ ECO_BASE_TIMING  ?= build/signoff/base_timing$(GRADE_SUFFIX)
 ECO_NEW_TIMING   ?= build/signoff/$(GRADE_NAME)
 
 .PHONY: eco-endpoints
+eco-endpoints: THREADS = 4
 eco-endpoints:
+	@mkdir -p $(ECO_DIR)/endpoints
 	@test -s $(ECO_BASE_TIMING)/timing/func/SS/sta.tsv \
 	  || signoff run $(SIGNOFF_CONFIG) --only slack --out $(ECO_BASE_TIMING) -D flow=$(FLOW) > /dev/null
-	@python3 scripts/eco_endpoints.py --base-timing $(ECO_BASE_TIMING)/timing/func/SS/sta.tsv \
-	  --new-timing $(ECO_NEW_TIMING)/timing/func/SS/sta.tsv --base-spef $(ECO_BASE_TIMING)/parasitics/SS.spef \
-	  --new-spef $(ECO_NEW_TIMING)/parasitics/SS.spef --def $(LAYOUT)/6_final.def --cones $(ECO_DIR)/cones.txt \
-	  --changed $(ECO_DIR)/changed_nets.txt
+	@python3 scripts/eco_endpoints.py $(ECO_ENDPOINT_ARGS) --list $(ECO_DIR)/endpoints/coupling$(GRADE_SUFFIX).txt > /dev/null
+	@PATHS_DEF=$(LAYOUT)/6_final.def PATHS_SPEF=$(ECO_NEW_TIMING)/parasitics/SS.spef PATHS_SDC=$(GRADE_FUNC_SDC) \
+	  PATHS_LIST=$(ECO_DIR)/endpoints/coupling$(GRADE_SUFFIX).txt PATHS_REPORT=$(ECO_DIR)/endpoints/paths$(GRADE_SUFFIX).rpt \
+	  $(TIMER_RUN) flow/eco_paths.tcl > $(ECO_DIR)/logs/eco_paths$(GRADE_SUFFIX).log 2>&1 \
+	  || { tail -5 $(ECO_DIR)/logs/eco_paths$(GRADE_SUFFIX).log; echo "eco_endpoints: FAIL paths"; exit 1; }
+	@set -o pipefail; python3 scripts/eco_endpoints.py $(ECO_ENDPOINT_ARGS) --paths $(ECO_DIR)/endpoints/paths$(GRADE_SUFFIX).rpt \
+	  | tee $(ECO_DIR)/endpoints/endpoints$(GRADE_SUFFIX).txt
+
+ECO_ENDPOINT_ARGS = --base-timing $(ECO_BASE_TIMING)/timing/func/SS/sta.tsv \
+  --new-timing $(ECO_NEW_TIMING)/timing/func/SS/sta.tsv --base-spef $(ECO_BASE_TIMING)/parasitics/SS.spef \
+  --new-spef $(ECO_NEW_TIMING)/parasitics/SS.spef --def $(LAYOUT)/6_final.def --cones $(ECO_DIR)/cones.txt \
+  --changed $(ECO_DIR)/changed_nets.txt
