@@ -418,8 +418,8 @@ No.    Result
 =====  =========================================================================
 F1     The change touches M1, V1, M2, V2 and M3 in six windows of 10 um. The
        deck ran on those and their neighbours, 22 windows, in both GDS and
-       found the same 26,332 markers in each, none new (``make
-       check-masks``). The deck flags M2 and M3 spacing only corner to
+       found the same 25,507 markers in each on the metal layers, none new
+       (``make check-masks``; 26,332 with every layer, in a working build). The deck flags M2 and M3 spacing only corner to
        corner, so parallel spacing of the new wires rests on the router's
        check of the routed nets and on sign-off's routing and DRC checks
 F2     Every net but the 24 changed ones was held as special wiring while

@@ -1005,8 +1005,9 @@ place with its output open.
 The router moves neighbours and clock trunks of a routed database whatever
 their wire type, so the ECO stage holds every other net: in a session from
 the DEF, each net but the changed ones becomes special with its shapes as
-special wires, the 24 changed nets (seven cut nets, 14 new nets, the two
-reset taps and the inverter's open output) are routed on M2 and M3 alone,
+special wires, the 24 changed nets (six cut nets, bit 7's old D net, now
+the open output of its inverter, and the complement that its NAND2 reads,
+14 new nets and the two reset taps) are routed on M2 and M3 alone,
 and their wiring is spliced into the base DEF. The freed spare inputs are
 cut from their clusters' low nets by taking out only the branches that led
 to them, all on M1 to M3. No cell is added, removed, moved or resized, and

@@ -394,6 +394,18 @@ Check                               What it holds                               
                                     input whose removal keeps +8.1 ps of hold at
                                     FF; each interface's worst input setup moves
                                     by at most 10 ps between two runs
+``scripts/gds_layers.py``           a GDS's checksums layer by layer, and the        ``make base-check``,
+                                    layers, cells and 10 um windows that differ      ``make check-masks``
+                                    between two GDS, failing on a change below M1,
+                                    in a child cell or in the hierarchy
+``scripts/window_drc.py``           the flow's KLayout deck on every changed window  ``make check-masks``
+                                    and its neighbours in both GDS, failing on a
+                                    marker that the base does not hold there
+``scripts/eco_def.py``              a low net's branches to freed spare inputs cut   ``make eco``
+                                    on M1 to M3 alone, every remaining pin still
+                                    joined; routed nets spliced with their wiring
+``scripts/eco_endpoints.py``        every endpoint that moved by more than 0.1 ps    ``make eco-endpoints``
+                                    against the base, with its cause and wire
 ==================================  ===============================================  ============================
 
 The SRAM clock check failed on the clock tree stage's DEF with one ICGx4
@@ -407,6 +419,17 @@ The setup shares failed on a missing extraction (the session stops), on a
 report line with an unreadable slack, on a report without the endpoints of
 ``u_search``, and on a cut report whose worst slack differs from the
 session's.
+
+The base check failed on the base DEF with one spare moved by a site
+(planted fault ``base_cell_moved``). The GDS layer checksums failed on a
+copy with M2, V2 and M3 shapes added, naming those layers; the comparison
+failed on a copy with an Active shape added, a NAND2 moved and an M1 shape
+of a TIEHI cell edited; the window DRC failed on an M2 wire planted corner
+to corner with another, where the deck reported a new M2.S.6 marker. The
+DEF splice failed on a routed DEF cut short, and the pruning on a list of
+kept pins that left a freed pin's branch on M4. The endpoint comparison
+failed on a timing table without its clock sinks and on one cut before its
+port reference line.
 
 6. Release 1.4
 ==============

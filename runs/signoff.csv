@@ -10,10 +10,10 @@ bluebottle_mcf,exceptions,4
 bluebottle_mcf,hold_slack_ns,0.009703
 bluebottle_mcf,period_ns,0.678
 bluebottle_mcf,power_mw,149.176
-bluebottle_mcf,setup_slack_ns,0.034504
-bluebottle_mcf,synth_cells,61507
+bluebottle_mcf,setup_slack_ns,0.037556
+bluebottle_mcf,synth_cells,61699
 bluebottle_mcf,timed_endpoints,74202
-bluebottle_mcf,wire_length_um,986365
+bluebottle_mcf,wire_length_um,986529
 bluebottle_mcf_1600,bench_cycles_per_block,64
 bluebottle_mcf_1600,bench_pixel_lanes,4
 bluebottle_mcf_1600,block_interval_x_lanes,256
@@ -24,8 +24,8 @@ bluebottle_mcf_1600,excepted_endpoints,0
 bluebottle_mcf_1600,exceptions,4
 bluebottle_mcf_1600,hold_slack_ns,0.009703
 bluebottle_mcf_1600,period_ns,0.625
-bluebottle_mcf_1600,power_mw,161.385
+bluebottle_mcf_1600,power_mw,161.386
 bluebottle_mcf_1600,setup_slack_ns,0.003341
-bluebottle_mcf_1600,synth_cells,61507
+bluebottle_mcf_1600,synth_cells,61699
 bluebottle_mcf_1600,timed_endpoints,74202
-bluebottle_mcf_1600,wire_length_um,986365
+bluebottle_mcf_1600,wire_length_um,986529

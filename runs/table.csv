@@ -62,3 +62,4 @@ flowJ10,61525,final (input chains followed through the port buffer; sign-off +30
 flowJ11,61525,final (sixth routed round aims 20 ps of setup; sign-off +36.8 ps at 678 and +3.1 ps at 625; slow view failed the views check),-19.6,-19.7,5.0,,0,,ports02_closure.rst
 flowJ12,61525,final (input registers early at FF only; nets renamed apart from instances; sign-off +34.5 ps at 678 and +3.3 ps at 625; release 1.3),-18.3,-18.3,5.7,,0,,ports02_closure.rst
 flowV12,61525,final (flow J12 at placement density 0.62; sign-off +12.4 ps at 678 and -23.8 ps at 625; port path comparison),-29.3,-6423.3,4.7,,0,,ports02_closure.rst
+eco01,61525,eco (metal-only FRAME reset on flow J12: 14 spares and 24 nets on M2 and M3; sign-off +37.6 ps at 678 and +3.3 ps at 625; release 1.4),-7.9,-8.0,5.7,,0,,eco01_frame_reset.rst

@@ -48,8 +48,8 @@ def timing(path):
                                                              fields[6] if len(fields) > 6 else "")
             elif fields[0] == "reference":
                 reference = fields[2]
-    if not slacks or not sinks:
-        fail(f"no endpoint or clock sink in {path}")
+    if not slacks or not sinks or reference is None:
+        fail(f"no endpoint, clock sink or port reference register in {path}")
     return slacks, reference, sinks
 
 
