@@ -1024,6 +1024,29 @@ release 1.3 did not hold there. Note that the deck flags M2 and M3 spacing
 only corner to corner, so parallel spacing rests on the router's check of
 the routed nets and on sign-off's routing check.
 
+14.5 Timing and power
+---------------------
+
+The table below gives sign-off's figures of the changed layout against
+release 1.3's (sign-off 08 and 07, both from an empty build).
+
+================================  ======================  ======================
+Figure                            678 ps                  625 ps
+================================  ======================  ======================
+Worst setup, func, SS             +37.6 ps (+34.5 ps)     +3.3 ps (+3.3 ps)
+Worst cut point, setup            +78.3 ps (+108.4 ps)    +25.3 ps (+55.4 ps)
+Hold, FF                          +9.7 ps (+9.7 ps)       +9.7 ps (+9.7 ps)
+Port register skew, SS            24.4 ps (24.4 ps)       24.4 ps (24.4 ps)
+Power at the workload             149.18 mW (149.18 mW)   161.39 mW (161.38 mW)
+================================  ======================  ======================
+
+The gates of the change cost their cut points 30 to 78 ps, and none sets
+either grade's worst path. The worst setup at 678 ps, a port path, gains
+3.1 ps because sign-off's port reference register changed: the new wires
+beside 11 clock nets move the mean clock arrival by 0.4 fs, and the
+register nearest it is another. Every endpoint that moved by more than
+0.1 ps is named with its cause in the ECO 01 record.
+
 15. Runs
 ========
 

@@ -18,7 +18,8 @@ each grade's power check alone, the whole recorded run under
 under the 1.6 GHz grade. Both whole runs gave SIGNOFF PASS, every own
 check passed, and ``make signoff`` exited 0 after 4,893 s. The clone has no
 locked copy beside it, so its lock check had nothing to compare; ``signoff
-lock`` passes on the working checkout. The patched DEF of the clean build
+lock`` passes on the working checkout; the lock line is left out of the
+lists below. The patched DEF of the clean build
 equals the working build's byte for byte. ``make release`` followed on the
 same checkout (section 5).
 
@@ -33,7 +34,6 @@ failing without its fault (ECO 01 record, section 8).
 
    PASS  power        3 of 3 items passed, 280 s
    PASS  power        3 of 3 items passed, 277 s
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  rebuilt      4 of 4 items passed, 1 s
    N/A   antenna      the kit has no antenna rules
    PASS  placement    4 of 4 items passed, 42 s
@@ -74,7 +74,6 @@ failing without its fault (ECO 01 record, section 8).
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  rebuilt      1 of 1 items passed, 0 s
    N/A   antenna      the kit has no antenna rules
    PASS  placement    4 of 4 items passed, 35 s
