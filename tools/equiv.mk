@@ -10,6 +10,10 @@ EQUIV_SYNTH_NET    ?= $(FLOW)/synth/synth.v
 EQUIV_ROUTE_NET    ?= $(LAYOUT)/6_final.v
 EQUIV_ROUTE_DB     ?= $(LAYOUT)/6_final.odb
 EQUIV_RTL          ?= $(RTL)
+EQUIV_MODE         ?= replace
+EQUIV_RESET        ?=
+EQUIV_RESET_CYCLES ?= 8
+EQUIV_REGISTERS    ?=
 EQUIV_CLOCKS        = $(sort $(shell sed -n 's/^create_clock.*get_ports \([A-Za-z_0-9]*\)\].*/\1/p' $(FLOW_SDC)))
 EQUIV_SCAN_HOLD    := scan_en=0 test_mode=0
 EQUIV_SCAN_OUTPUTS := scan_out
@@ -32,11 +36,11 @@ EQUIV_LIBS          = $(foreach vt,RVT LVT SLVT,$(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ
 define equiv_run
 	work=$$(realpath -m $(EQUIV_DIR)/$(1)); \
 	rm -rf $$work; mkdir -p $$work/in; \
-	for input in $(2) $(EQUIV_STAGES)/hints.lec $(EQUIV_LIBS); do \
+	for input in $(2) $(if $(EQUIV_STAGES),$(EQUIV_STAGES)/hints.lec) $(EQUIV_LIBS); do \
 	  [ -s $$input ] || { echo "equiv $(1): FAIL, $$input is missing"; exit 1; }; \
 	done; \
 	\
-	echo "equiv $(1): reference from the RTL"; \
+	echo "equiv $(1): reference from $(if $(filter %.v,$(EQUIV_RTL)),$(EQUIV_RTL),the RTL)"; \
 	$(SYNTH) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(EQUIV_LIBS)) --threads $(EQUIV_THREADS) \
 	  $(addprefix --remove-port ,$(4)) --findings $$work/in/ref.findings -o $$work/in/ref.v $(EQUIV_RTL) \
 	  > $$work/ref.log 2>&1 || { tail -5 $$work/ref.log; echo "equiv $(1): FAIL, no reference"; exit 1; }; \
@@ -49,7 +53,7 @@ define equiv_run
 	    echo "equiv $(1): FAIL, $$port is still an output of the netlist"; exit 1; \
 	  fi; \
 	done; \
-	cp -r $(EQUIV_STAGES) $$work/in/stages; \
+	$(if $(EQUIV_STAGES),cp -r $(EQUIV_STAGES) $$work/in/stages;) \
 	\
 	golden_x=free; \
 	if grep -Eq '^(x|undriven|full_case|parallel_case) ' $$work/in/ref.findings; then golden_x=dont_care; fi; \
@@ -62,18 +66,21 @@ define equiv_run
 	  echo "verilog_design1_top: '$(DESIGN_NAME)'"; \
 	  echo "verilog_design2_top: '$(DESIGN_NAME)'"; \
 	  echo "liberty_files: [$${libraries%, }]"; \
-	  echo "mode: replace"; \
+	  echo "mode: $(EQUIV_MODE)"; \
+	  [ -z "$(EQUIV_REGISTERS)" ] || echo "registers: $(EQUIV_REGISTERS)"; \
+	  [ -z "$(EQUIV_RESET)" ] || echo "reset: {$(subst =,: ,$(EQUIV_RESET))}"; \
+	  [ -z "$(EQUIV_RESET)" ] || echo "reset_cycles: $(EQUIV_RESET_CYCLES)"; \
 	  echo "golden_x: $$golden_x"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [$${clocks%, }]"; \
 	  [ -z "$$constants" ] || echo "constants: {$${constants%, }}"; \
-	  echo "hints: ['in/stages']"; \
+	  [ -z "$(EQUIV_STAGES)" ] || echo "hints: ['in/stages']"; \
 	  echo "threads: $(EQUIV_THREADS)"; \
 	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
 	  echo "report_json: report.json"; \
 	  echo "log_file: eqcheck.log"; } > $$work/job.yaml; \
 	\
-	echo "equiv $(1): $(2) against the RTL, golden_x $$golden_x, up to $(EQUIV_WALL_S) s"; \
+	echo "equiv $(1): $(2) against the reference, golden_x $$golden_x, up to $(EQUIV_WALL_S) s"; \
 	start=$$(date +%s); \
 	code=0; (cd $$work && $(EQUIV) --config job.yaml > eqcheck.out 2>&1) || code=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
@@ -99,12 +106,24 @@ endef
 equiv-synth:
 	@$(call equiv_run,synth,$(EQUIV_SYNTH_NET),,)
 
-# The changed layout's netlist against the changed RTL. The ECO stage writes
-# the netlist with its database, so a netlist older than it fails.
-equiv: EQUIV_RTL = $(ECO_RTL)
-equiv: eco-sources
-equiv:
+# The changed layout's netlist against the changed RTL, in two proofs: the
+# changed RTL's synthesis against the RTL, guided by its own stages, and the
+# layout's netlist against that synthesis, register by register. The layout
+# keeps release 1.3's cells, so no synthesis stage leads from the changed
+# RTL to it, and a direct proof found no relation in 900 s. The ECO stage
+# writes the netlist with its database, so a netlist older than it fails.
+equiv: EQUIV_RTL = $(ECO_SYNTH)/synth.v
+equiv: EQUIV_STAGES =
+equiv: equiv-eco-synth
 	@if [ -e $(EQUIV_ROUTE_DB) ] && [ $(EQUIV_ROUTE_DB) -nt $(EQUIV_ROUTE_NET) ]; then \
 	  echo "equiv route: FAIL, $(EQUIV_ROUTE_NET) is older than $(EQUIV_ROUTE_DB)"; exit 1; \
 	fi
 	@$(call equiv_run,route,$(EQUIV_ROUTE_NET),$(EQUIV_SCAN_HOLD),$(EQUIV_SCAN_OUTPUTS))
+
+# The changed RTL's synthesis, sign-off's equivalence reference after the
+# metal-only change, against the changed RTL.
+.PHONY: equiv-eco-synth
+equiv-eco-synth: EQUIV_RTL = $(ECO_RTL)
+equiv-eco-synth: EQUIV_STAGES = $(ECO_SYNTH)/stages
+equiv-eco-synth: eco-sources
+	@$(call equiv_run,eco_synth,$(ECO_SYNTH)/synth.v,,)
