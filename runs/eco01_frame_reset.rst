@@ -242,3 +242,12 @@ fault of the 1.475 GHz configuration (``refine_three_cycles_late``) was seen
 to fail without its fault in a working build: the turn-around trace asked
 for the patched sources' marker before the ECO's make include was read. The
 include was moved and the build made again from an empty ``build/``.
+
+The first CI dry run of the change (a fresh clone of 0d6af79 with an empty
+HOME) passed 27 steps and failed one: eqcheck gave no answer in 900 s on
+the changed layout's netlist against the changed RTL, guided by release
+1.3's synthesis stages, and again with the changed synthesis's stages, with
+none, and with the reset named. The netlist is made of release 1.3's cells,
+which no synthesis stage of the changed RTL leads to. The step now proves
+the changed synthesis against the changed RTL and the netlist against that
+synthesis, which pass in 19 s and 40 s (tools notes, section 3).

@@ -166,3 +166,16 @@ cells. The own checks printed these verdicts, among others:
    power_breakdown: report 161.39 mW, groups 161.39 mW (0.000% apart), 173358 instances
    power_breakdown: report's own groups: clock 10.39, sequential 26.65, combinational 28.31, macro 96.04, leakage 2.51 mW
    power_breakdown: tables in build/power/power_breakdown_1600.csv
+
+5. Release runs
+===============
+
+``make release`` then ran each configuration with ``--release`` on the same
+checkout and build (2,837 s). Both gave SIGNOFF PASS with 31 checks passed,
+the record check comparing each run's figures with ``runs/signoff.csv`` as
+sign-off 08 wrote them. The verdict lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS bluebottle_mcf: 31 passed; not applicable: lock, antenna, levels
+   SIGNOFF PASS bluebottle_mcf_1600: 31 passed; not applicable: lock, antenna, levels
