@@ -17,10 +17,11 @@ SHELL          := /bin/bash
 FLOW           := build/flow
 LOGS           := $(FLOW)/logs
 
-# The base layers are release 1.3's layout, rebuilt in $(FLOW). The layout
-# that is handed off and signed off is the metal-only change made on it.
-LAYOUT         := build/eco
+# The layout that is handed off and signed off. A metal-only change writes
+# its own (mk/eco.mk) on the layout built here.
+LAYOUT         := $(FLOW)
 STAMPS         := $(FLOW)/stamps
+ECO_LAYOUT     := build/eco
 export RUN_DIR := $(FLOW)
 export THREADS
 
@@ -53,7 +54,7 @@ endef
 
 .DEFAULT_GOAL  := all
 .PHONY: all synth floorplan place cts groute route final
-all: final eco gds views picture
+all: final gds views picture
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -139,7 +140,7 @@ LEF_FILES      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                   $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 
-# The picture is drawn from a routed DEF, by default the changed layout.
+# The picture is drawn from a routed DEF, by default the finished layout.
 PICTURE_DEF    ?= $(LAYOUT)/6_final.def
 PICTURE_PNG    ?= $(LAYOUT)/layout.png
 
@@ -156,8 +157,8 @@ sdc:     $(VIEWS)/$(DESIGN_NAME).sdc $(VIEWS)/$(DESIGN_NAME)_1600.sdc
 picture: $(PICTURE_PNG)
 
 # The stream tool finds the cell LEFs relative to the DEF's folder, so its
-# technology file is made at run time beside the DEF. Both the base layers
-# and the changed layout are streamed, for the comparison of their masks.
+# technology file is made at run time beside the DEF. A metal-only change's
+# layout is streamed as well, for the comparison of its masks.
 define stream_rules
 $(1)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $$< --output $$@ \
@@ -172,7 +173,7 @@ $(1)/final/final.gds: $(1)/6_final.odb $(1)/klayout.lyt
 	  -r $(FLOW_HOME)/util/def2stream.py > $(1)/logs/7_gds.log 2>&1 || { tail -20 $(1)/logs/7_gds.log; exit 1; }
 endef
 $(eval $(call stream_rules,$(FLOW)))
-$(eval $(call stream_rules,$(LAYOUT)))
+$(eval $(call stream_rules,$(ECO_LAYOUT)))
 
 $(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).sdc $(VIEWS)/$(DESIGN_NAME)_1600.sdc &: $(LAYOUT)/6_final.odb \
   flow/views.tcl scripts/abstract_outline.py constraints/func.sdc constraints/func_1600.sdc
@@ -226,7 +227,7 @@ update-views: lef liberty sdc
 	@echo "views: $(COMMITTED_VIEWS) copied from $(VIEWS)"
 
 $(FLOW)/6_final.def: $(FLOW)/6_final.odb
-$(LAYOUT)/6_final.def: $(LAYOUT)/6_final.odb
+$(ECO_LAYOUT)/6_final.def: $(ECO_LAYOUT)/6_final.odb
 
 $(PICTURE_PNG): $(PICTURE_DEF) scripts/picture.py scripts/layout.py flow/spares_used.txt
 	@mkdir -p $(LOGS)

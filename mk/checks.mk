@@ -176,13 +176,13 @@ TRACE_DIR           = build/tb/trace
 TRACE_VCD           = $(TRACE_DIR)/workload.vcd
 TRACE_SCOPE         = mcf_tb.dut.u_search.u_trace
 TRACE_RUN           = $(filter test=workload$(comma)%,$(BENCH_RUNS))
-TRACE_SOURCES       = $(ECO_RTL) $(sort $(wildcard models/*.sv)) tests/unit/ICGx1_ASAP7_75t_R.sv \
-                      $(ECO_SRC)/model/mcf_model.sv $(ECO_SRC)/tb/mcf_tb.sv tb/trace_search.sv
+TRACE_SOURCES       = $(RTL) $(sort $(wildcard models/*.sv)) tests/unit/ICGx1_ASAP7_75t_R.sv \
+                      model/mcf_model.sv tb/mcf_tb.sv tb/trace_search.sv
 comma              := ,
 
 # The trace is made again only when a source is newer, so that a planted
 # edit of it is read as planted.
-$(TRACE_VCD): $(ECO_SRC)/applied $(TRACE_SOURCES) tb/trace_search.vlt tests/bench.mk
+$(TRACE_VCD): $(TRACE_SOURCES) tb/trace_search.vlt tests/bench.mk
 	@test -n "$(TRACE_RUN)" || { echo "turn_around: FAIL no workload run in BENCH_RUNS"; exit 1; }
 	@rm -rf $(TRACE_DIR)
 	@mkdir -p $(TRACE_DIR)

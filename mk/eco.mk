@@ -1,10 +1,12 @@
 # ============================================================================
-# eco.mk : metal-only change on release 1.3's base layers
+# eco.mk : metal-only change on the released base layers
 # ============================================================================
 
-# The base layers are built from rtl/, tb/ and model/ as release 1.3 left
-# them. The change of function is a set of patches in eco/, applied to a
-# copy of the sources, and every check of the function reads that copy.
+# The base layers are built from rtl/, tb/ and model/ as the last all-layer
+# release left them. A change of function is a set of patches in eco/,
+# applied to a copy of the sources, and every check of the function reads
+# that copy while the change is made. Release 1.5 carries no patch, and
+# neither make signoff nor CI runs this stage.
 ECO_DIR          := build/eco
 ECO_SRC          := $(ECO_DIR)/src
 ECO_PATCHES      := $(sort $(wildcard eco/*.patch))
@@ -32,8 +34,8 @@ $(ECO_SRC)/applied: $(ECO_SOURCES) $(ECO_PATCHES)
 # Synthesis of the changed RTL
 # ----------------------------------------------------------------------------
 
-# Only the reference of sign-off's equivalence: the layout keeps release
-# 1.3's netlist.
+# Only the reference of sign-off's equivalence: the layout keeps the base's
+# netlist.
 ECO_SYNTH        := $(ECO_DIR)/synth
 
 .PHONY: eco-synth
@@ -64,11 +66,12 @@ eco-sources: $(ECO_SRC)/design.json
 # Base layers
 # ----------------------------------------------------------------------------
 
-# Release 1.3's finished DEF as a whole and its GDS layer by layer, so that
-# the change is made on the layers that were released. make base-checksums
-# writes both files from a rebuilt base.
-BASE_DEF_SUM     := eco/base_release13_def.sha256
-BASE_GDS_SUMS    := eco/base_release13_gds.txt
+# The base release's finished DEF as a whole and its GDS layer by layer, so
+# that a change is made on the layers that were released. make
+# base-checksums writes both files from the release build.
+BASE_RELEASE     := 1.5
+BASE_DEF_SUM     := eco/base_release$(subst .,,$(BASE_RELEASE))_def.sha256
+BASE_GDS_SUMS    := eco/base_release$(subst .,,$(BASE_RELEASE))_gds.txt
 
 .PHONY: base-check base-checksums
 
@@ -78,11 +81,11 @@ base-check:
 	@sum=$$(sha256sum < $(FLOW)/6_final.def | cut -d' ' -f1); \
 	  expected=$$(grep -v '^#' $(BASE_DEF_SUM) | cut -d' ' -f1); \
 	  if [ "$$sum" != "$$expected" ]; then \
-	    echo "base_check: FAIL $(FLOW)/6_final.def has SHA-256 $$sum, release 1.3's is $$expected"; exit 1; \
+	    echo "base_check: FAIL $(FLOW)/6_final.def has SHA-256 $$sum, release $(BASE_RELEASE)'s is $$expected"; exit 1; \
 	  fi
 	@$(PYTHON_EXE) scripts/gds_layers.py verify $(FLOW)/final/final.gds --against $(BASE_GDS_SUMS) \
-	  || { echo "base_check: FAIL the GDS of the base differs from release 1.3's"; exit 1; }
-	@echo "base_check: PASS the base's DEF and GDS layers equal release 1.3's"
+	  || { echo "base_check: FAIL the GDS of the base differs from release $(BASE_RELEASE)'s"; exit 1; }
+	@echo "base_check: PASS the base's DEF and GDS layers equal release $(BASE_RELEASE)'s"
 
 $(ECO_DIR)/base.ok: $(FLOW)/6_final.def $(FLOW)/final/final.gds $(BASE_DEF_SUM) $(BASE_GDS_SUMS) scripts/gds_layers.py
 	@mkdir -p $(ECO_DIR)
@@ -91,10 +94,11 @@ $(ECO_DIR)/base.ok: $(FLOW)/6_final.def $(FLOW)/final/final.gds $(BASE_DEF_SUM) 
 	@touch $@
 
 base-checksums: $(FLOW)/6_final.def $(FLOW)/final/final.gds
-	@{ echo "# Release 1.3's finished DEF, written by make base-checksums"; \
+	@mkdir -p eco
+	@{ echo "# Release $(BASE_RELEASE)'s finished DEF, written by make base-checksums"; \
 	   echo "$$(sha256sum < $(FLOW)/6_final.def | cut -d' ' -f1)  6_final.def"; } > $(BASE_DEF_SUM)
 	@$(PYTHON_EXE) scripts/gds_layers.py checksum $(FLOW)/final/final.gds --output $(BASE_GDS_SUMS)
-	@sed -i "1i # Release 1.3's GDS layer by layer, written by make base-checksums" $(BASE_GDS_SUMS)
+	@sed -i "1i # Release $(BASE_RELEASE)'s GDS layer by layer, written by make base-checksums" $(BASE_GDS_SUMS)
 
 # ----------------------------------------------------------------------------
 # Metal-only change on the routed base
@@ -118,13 +122,13 @@ define eco_step
 endef
 
 .PHONY: eco
-eco: $(LAYOUT)/6_final.odb
+eco: $(ECO_LAYOUT)/6_final.odb
 
 $(ECO_DIR)/stamps/eco.sha: FORCE $(ECO_DIR)/base.ok $(ECO_SYNTH)/synth.v $(ECO_SRC)/design.json
 	@$(STAMP) $@ $(FLOW)/6_final.def $(ECO_SYNTH)/synth.v $(ECO_SCRIPTS) constraints/func.sdc constraints/func_1600.sdc \
 	  $(FLOW_SDC) $(LIBRARIES) flow/spares_used.txt -- $(ECO_TWO_GATE_PS) $(ECO_MARGIN_PS)
 
-$(LAYOUT)/6_final.odb: $(ECO_DIR)/stamps/eco.sha
+$(ECO_LAYOUT)/6_final.odb: $(ECO_DIR)/stamps/eco.sha
 	@mkdir -p $(ECO_DIR)/logs
 	@$(call eco_step,base_parasitics,signoff run signoff/$(DESIGN_NAME).toml --only parasitics \
 	  --out $(ECO_BASE_PARASITICS) -D flow=$(FLOW))
@@ -167,9 +171,9 @@ MASK_DIR         := $(ECO_DIR)/masks
 .PHONY: check-masks
 check-masks:
 	@mkdir -p $(MASK_DIR)
-	@set -o pipefail; $(PYTHON_EXE) scripts/gds_layers.py compare $(FLOW)/final/final.gds $(LAYOUT)/final/final.gds \
+	@set -o pipefail; $(PYTHON_EXE) scripts/gds_layers.py compare $(FLOW)/final/final.gds $(ECO_LAYOUT)/final/final.gds \
 	  --output $(MASK_DIR)/windows.txt | tee $(MASK_DIR)/compare.txt
-	@set -o pipefail; $(PYTHON_EXE) scripts/window_drc.py --base $(FLOW)/final/final.gds --changed $(LAYOUT)/final/final.gds \
+	@set -o pipefail; $(PYTHON_EXE) scripts/window_drc.py --base $(FLOW)/final/final.gds --changed $(ECO_LAYOUT)/final/final.gds \
 	  --windows $(MASK_DIR)/windows.txt --work $(MASK_DIR)/drc --jobs 4 --metal | tee $(MASK_DIR)/drc.txt
 
 # ----------------------------------------------------------------------------
@@ -189,7 +193,7 @@ eco-endpoints:
 	@test -s $(ECO_BASE_TIMING)/timing/func/SS/sta.tsv \
 	  || signoff run $(SIGNOFF_CONFIG) --only slack --out $(ECO_BASE_TIMING) -D flow=$(FLOW) > /dev/null
 	@python3 scripts/eco_endpoints.py $(ECO_ENDPOINT_ARGS) --list $(ECO_DIR)/endpoints/coupling$(GRADE_SUFFIX).txt > /dev/null
-	@PATHS_DEF=$(LAYOUT)/6_final.def PATHS_SPEF=$(ECO_NEW_TIMING)/parasitics/SS.spef PATHS_SDC=$(GRADE_FUNC_SDC) \
+	@PATHS_DEF=$(ECO_LAYOUT)/6_final.def PATHS_SPEF=$(ECO_NEW_TIMING)/parasitics/SS.spef PATHS_SDC=$(GRADE_FUNC_SDC) \
 	  PATHS_LIST=$(ECO_DIR)/endpoints/coupling$(GRADE_SUFFIX).txt PATHS_REPORT=$(ECO_DIR)/endpoints/paths$(GRADE_SUFFIX).rpt \
 	  $(TIMER_RUN) flow/eco_paths.tcl > $(ECO_DIR)/logs/eco_paths$(GRADE_SUFFIX).log 2>&1 \
 	  || { tail -5 $(ECO_DIR)/logs/eco_paths$(GRADE_SUFFIX).log; echo "eco_endpoints: FAIL paths"; exit 1; }
@@ -198,5 +202,5 @@ eco-endpoints:
 
 ECO_ENDPOINT_ARGS = --base-timing $(ECO_BASE_TIMING)/timing/func/SS/sta.tsv \
   --new-timing $(ECO_NEW_TIMING)/timing/func/SS/sta.tsv --base-spef $(ECO_BASE_TIMING)/parasitics/SS.spef \
-  --new-spef $(ECO_NEW_TIMING)/parasitics/SS.spef --def $(LAYOUT)/6_final.def --cones $(ECO_DIR)/cones.txt \
+  --new-spef $(ECO_NEW_TIMING)/parasitics/SS.spef --def $(ECO_LAYOUT)/6_final.def --cones $(ECO_DIR)/cones.txt \
   --changed $(ECO_DIR)/changed_nets.txt

@@ -11,8 +11,8 @@ POWER_TOLERANCE     = 0.1
 SRAM_TRACE_DIR      = build/tb/sram_trace
 SRAM_TRACE          = $(SRAM_TRACE_DIR)/workload.vcd
 SRAM_TRACE_RUN      = $(filter test=workload$(power_comma)%,$(BENCH_RUNS))
-SRAM_TRACE_SOURCES  = $(ECO_RTL) $(sort $(wildcard models/*.sv)) tests/unit/ICGx1_ASAP7_75t_R.sv \
-                      $(ECO_SRC)/model/mcf_model.sv $(ECO_SRC)/tb/mcf_tb.sv tests/trace/trace_sram.sv tests/trace/trace_sram_enable.sv
+SRAM_TRACE_SOURCES  = $(RTL) $(sort $(wildcard models/*.sv)) tests/unit/ICGx1_ASAP7_75t_R.sv \
+                      model/mcf_model.sv tb/mcf_tb.sv tests/trace/trace_sram.sv tests/trace/trace_sram_enable.sv
 SRAM_BLOCKS         = 48
 SRAM_BLOCK_CYCLES   = 64
 power_comma        := ,
@@ -76,8 +76,8 @@ sram-duty: $(SRAM_TRACE)
 # ----------------------------------------------------------------------------
 
 LOAD_TRACE_DIR      = build/tb/register_load
-LOAD_TRACE_SOURCES  = $(ECO_RTL) $(sort $(wildcard models/*.sv)) tests/unit/ICGx1_ASAP7_75t_R.sv \
-                      $(ECO_SRC)/model/mcf_model.sv $(ECO_SRC)/tb/mcf_tb.sv tests/trace/trace_register_load.sv
+LOAD_TRACE_SOURCES  = $(RTL) $(sort $(wildcard models/*.sv)) tests/unit/ICGx1_ASAP7_75t_R.sv \
+                      model/mcf_model.sv tb/mcf_tb.sv tests/trace/trace_register_load.sv
 LOAD_GROUPS         = $(shell grep -c '^bind ' tests/trace/trace_register_load.sv)
 
 # Every group prints one line at the end of a passing run

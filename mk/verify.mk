@@ -10,10 +10,8 @@ UNIT_BENCHES    := $(patsubst tests/unit/%_tb.sv,%,$(wildcard tests/unit/*_tb.sv
 # ----------------------------------------------------------------------------
 
 .PHONY: units
-units: eco-sources
-	@status=0; for unit in $(UNIT_BENCHES); do \
-	  BUILD_DIR=$(CURDIR)/build $(ECO_SRC)/tests/unit/run.sh $$unit || status=1; \
-	done; exit $$status
+units:
+	@status=0; for unit in $(UNIT_BENCHES); do tests/unit/run.sh $$unit || status=1; done; exit $$status
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -21,7 +19,7 @@ units: eco-sources
 
 # The function group needs only the sources, so CI runs it on every landing.
 .PHONY: signoff-function signoff-early signoff-timing signoff signoff-checks print-signoff-config
-signoff-function: eco-sources
+signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 signoff-early: $(FLOW)/2_place.def
@@ -37,7 +35,7 @@ signoff-timing:
 # checks on the same layout: all of them under the 1.475 GHz grade, and again
 # those that read the period or the constraints under the 1.6 GHz grade.
 # Every check runs, whatever failed before it.
-signoff: final eco gds views
+signoff: final gds views
 	@status=0; \
 	for grade in $(GRADES); do \
 	  $(MAKE) --no-print-directory signoff-power GRADE=$$grade || status=1; \
@@ -64,8 +62,7 @@ release:
 print-signoff-config:
 	@echo $(SIGNOFF_CONFIG)
 
-GRADE_CHECKS_1475 = base-check checks check-masks bench-poppy bench-poppy-random power-breakdown sram-clock-activity \
-                    sram-duty
+GRADE_CHECKS_1475 = checks bench-poppy bench-poppy-random power-breakdown sram-clock-activity sram-duty
 GRADE_CHECKS_1600 = check-views check-sram-clocks power-breakdown sram-clock-activity check-spares
 
 signoff-checks: $(GRADE_CHECKS_$(GRADE))
@@ -77,7 +74,7 @@ signoff-checks: $(GRADE_CHECKS_$(GRADE))
 # Each step runs even when an earlier one failed. A step that fails while
 # signoff/pending lists its own check by name counts as pending, not passed.
 TEST_STEPS := units bench bench-lanes2 bench-poppy signoff-function \
-              final flow-gate flow-gate-shift equiv-synth eco base-check gds check-masks equiv signoff-early \
+              final flow-gate flow-gate-shift equiv-synth equiv signoff-early \
               check-floorplan-placed check-floorplan check-slices check-slvt check-scan \
               check-turn-around check-sram-clocks check-sram-clocks-1600 views check-views \
               check-views-1600 check-soc-place check-spares

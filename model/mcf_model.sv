@@ -54,8 +54,8 @@ package mcf_model;
   // Constants
   // ----------------------------------------------------------------------------
 
-  localparam logic [15:0] RESET_FRAME_WIDTH  = 16'd120;
-  localparam logic [15:0] RESET_FRAME_HEIGHT = 16'd68;
+  localparam logic [15:0] RESET_FRAME_WIDTH  = 16'd240;
+  localparam logic [15:0] RESET_FRAME_HEIGHT = 16'd135;
 
   // Extent of the reference pictures that the cache model holds
   localparam int PICTURE_WIDTH  = 1920;
@@ -567,10 +567,10 @@ package mcf_model;
 
       // Raster advance and its wraps
       registers = registers_reset();
-      registers = registers_write(registers, 8'h00, {16'd67, 16'd118});
+      registers = registers_write(registers, 8'h00, {16'd134, 16'd238});
       registers = registers_advance(registers);
-      failures += check_value("advance x", registers.position_x, 119);
-      failures += check_value("advance y", registers.position_y, 67);
+      failures += check_value("advance x", registers.position_x, 239);
+      failures += check_value("advance y", registers.position_y, 134);
       registers = registers_advance(registers);
       failures += check_value("frame wrap x", registers.position_x, 0);
       failures += check_value("frame wrap y", registers.position_y, 0);

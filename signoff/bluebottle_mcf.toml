@@ -3,29 +3,17 @@
 # =============================================================================
 
 include  = ["signoff/bluebottle_mcf.limits.toml", "signoff/power_sources.toml"]
-design   = "build/eco/src/design.json"
+design   = "design.json"
 patience = 3
 
-# Release 1.4 is a metal-only change on release 1.3's base layers: the
-# layout under judgement is the changed one (-D flow=DIR points at another),
-# and the function is the patched copy of the sources that the ECO stage
-# reads (mk/eco.mk).
+# The layout under judgement; -D flow=DIR points at a kept copy of a run.
 [vars]
-flow = "build/eco"
+flow = "build/flow"
 
 [files]
-synth = "build/eco/synth/synth.v"
+synth = "$flow/synth/synth.v"
 def   = "$flow/final/final.def"
 gds   = "$flow/final/final.gds"
-
-# No cell of the base is added, removed, moved or resized, fill included,
-# and no wire or via above M3 changes. The start is the base rebuilt from
-# release 1.3's netlist, held to its committed checksums by the ECO stage.
-[frozen]
-start  = "build/flow/6_final.def"
-keep   = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "release 1.4 connects spare gates on M1 to M3 alone"
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -95,44 +83,44 @@ max    = 160.0
 
 [[fault]]
 name    = "scan_link_tied_low"
-build   = '''sed -i "0,/[.]SI(/s/[.]SI([^)]*)/.SI(1'b0)/" build/eco/6_final.v'''
+build   = '''sed -i "0,/[.]SI(/s/[.]SI([^)]*)/.SI(1'b0)/" build/flow/6_final.v'''
 command = "make check-scan"
 says    = "scan_shift: FAIL 1 of 16 chains"
-needs   = ["build/eco/6_final.v", "build/flow/scan_chains.txt"]
+needs   = ["build/flow/6_final.v", "build/flow/scan_chains.txt"]
 
 [[fault]]
 name    = "slice_register_moved"
-build   = '''sed -i '0,/align_q.*FIXED ( /s/FIXED ( \([0-9]*\) /FIXED ( 1\1 /' build/eco/6_final.def'''
+build   = '''sed -i '0,/align_q.*FIXED ( /s/FIXED ( \([0-9]*\) /FIXED ( 1\1 /' build/flow/6_final.def'''
 command = "make check-slices"
 says    = "check_slices: FAIL"
-needs   = ["build/eco/6_final.def", "build/flow/slices.txt"]
+needs   = ["build/flow/6_final.def", "build/flow/slices.txt"]
 
 [[fault]]
 name    = "netlist_all_slvt"
-build   = "sed -i 's/_ASAP7_75t_R /_ASAP7_75t_SL /g' build/eco/6_final.v"
+build   = "sed -i 's/_ASAP7_75t_R /_ASAP7_75t_SL /g' build/flow/6_final.v"
 command = "make check-slvt"
 says    = "slvt_share: FAIL"
-needs   = ["build/eco/6_final.v"]
+needs   = ["build/flow/6_final.v"]
 
 [[fault]]
 name    = "abstract_shape_in_notch"
-build   = '''sed -i '0,/^    LAYER M1 ;/s//    LAYER M4 ;\n      RECT  210 90 220 100 ;\n    LAYER M1 ;/' build/eco/final/bluebottle_mcf.lef'''
+build   = '''sed -i '0,/^    LAYER M1 ;/s//    LAYER M4 ;\n      RECT  210 90 220 100 ;\n    LAYER M1 ;/' build/flow/final/bluebottle_mcf.lef'''
 command = "make check-views"
 says    = "check_views: FAIL lef: 1 (1 obstructions on M4 in the notch)"
-needs   = ["build/eco/6_final.def", "build/eco/final/bluebottle_mcf.lef", "build/eco/final/bluebottle_mcf_slow.lib",
-           "build/eco/final/bluebottle_mcf_fast.lib", "build/eco/final/bluebottle_mcf_slow_arcs.tsv",
-           "build/eco/final/bluebottle_mcf_fast_arcs.tsv", "build/eco/final/bluebottle_mcf.sdc",
-           "build/eco/final/bluebottle_mcf.v", "build/eco/final/bluebottle_mcf.spef"]
+needs   = ["build/flow/6_final.def", "build/flow/final/bluebottle_mcf.lef", "build/flow/final/bluebottle_mcf_slow.lib",
+           "build/flow/final/bluebottle_mcf_fast.lib", "build/flow/final/bluebottle_mcf_slow_arcs.tsv",
+           "build/flow/final/bluebottle_mcf_fast_arcs.tsv", "build/flow/final/bluebottle_mcf.sdc",
+           "build/flow/final/bluebottle_mcf.v", "build/flow/final/bluebottle_mcf.spef"]
 
 [[fault]]
 name    = "timing_view_setup_arc_lost"
-build   = "sed -i '0,/timing_type : setup_rising;/s//timing_type : hold_rising;/' build/eco/final/bluebottle_mcf_fast.lib"
+build   = "sed -i '0,/timing_type : setup_rising;/s//timing_type : hold_rising;/' build/flow/final/bluebottle_mcf_fast.lib"
 command = "make check-views"
 says    = "check_views: FAIL liberty_fast: 1 (1 ports without their arcs (hint_tlast))"
-needs   = ["build/eco/6_final.def", "build/eco/final/bluebottle_mcf.lef", "build/eco/final/bluebottle_mcf_slow.lib",
-           "build/eco/final/bluebottle_mcf_fast.lib", "build/eco/final/bluebottle_mcf_slow_arcs.tsv",
-           "build/eco/final/bluebottle_mcf_fast_arcs.tsv", "build/eco/final/bluebottle_mcf.sdc",
-           "build/eco/final/bluebottle_mcf.v", "build/eco/final/bluebottle_mcf.spef"]
+needs   = ["build/flow/6_final.def", "build/flow/final/bluebottle_mcf.lef", "build/flow/final/bluebottle_mcf_slow.lib",
+           "build/flow/final/bluebottle_mcf_fast.lib", "build/flow/final/bluebottle_mcf_slow_arcs.tsv",
+           "build/flow/final/bluebottle_mcf_fast_arcs.tsv", "build/flow/final/bluebottle_mcf.sdc",
+           "build/flow/final/bluebottle_mcf.v", "build/flow/final/bluebottle_mcf.spef"]
 
 # The workload trace with every refine_in change moved 2,034 ps (three
 # cycles) later, so that each turn-around reads 11 cycles.
@@ -162,25 +150,25 @@ says    = "check_soc_place: FAIL outline: 1 (u_mcf0 overlaps u_mcf1)"
 # the comparison with release 1.0's pins sees it.
 [[fault]]
 name    = "abstract_pin_moved"
-build   = '''sed -i '/^  PIN hint_tdata\[0\]$/,/^  END hint_tdata\[0\]$/s/RECT  0 3.264 0.24 3.288 ;/RECT  0 3.216 0.24 3.24 ;/' build/eco/final/bluebottle_mcf.lef'''
+build   = '''sed -i '/^  PIN hint_tdata\[0\]$/,/^  END hint_tdata\[0\]$/s/RECT  0 3.264 0.24 3.288 ;/RECT  0 3.216 0.24 3.24 ;/' build/flow/final/bluebottle_mcf.lef'''
 command = "make check-views"
 says    = "check_views: FAIL abstract: 1 (pin hint_tdata[0] moved from M4 0 3.264 0.24 3.288 to M4 0 3.216 0.24 3.24)"
-needs   = ["build/eco/6_final.def", "build/eco/final/bluebottle_mcf.lef", "build/eco/final/bluebottle_mcf_slow.lib",
-           "build/eco/final/bluebottle_mcf_fast.lib", "build/eco/final/bluebottle_mcf_slow_arcs.tsv",
-           "build/eco/final/bluebottle_mcf_fast_arcs.tsv", "build/eco/final/bluebottle_mcf.sdc",
-           "build/eco/final/bluebottle_mcf.v", "build/eco/final/bluebottle_mcf.spef"]
+needs   = ["build/flow/6_final.def", "build/flow/final/bluebottle_mcf.lef", "build/flow/final/bluebottle_mcf_slow.lib",
+           "build/flow/final/bluebottle_mcf_fast.lib", "build/flow/final/bluebottle_mcf_slow_arcs.tsv",
+           "build/flow/final/bluebottle_mcf_fast_arcs.tsv", "build/flow/final/bluebottle_mcf.sdc",
+           "build/flow/final/bluebottle_mcf.v", "build/flow/final/bluebottle_mcf.spef"]
 
 # The fast view with its late clock-to-output arcs derated early, as a view
 # derated early on every arc has them.
 [[fault]]
 name    = "timing_view_one_sided"
-build   = '''awk '/timing\(\)/{late=0} /timing_type : rising_edge;/{late=1} /sdf_cond/{late=0} /^ *cell_(rise|fall)\(/{scale=late} /^ *}/{scale=0} scale && /"/{text=""; rest=$0; while (match(rest, /-?[0-9.]+/)) {text=text substr(rest, 1, RSTART-1) sprintf("%.2f", substr(rest, RSTART, RLENGTH)*0.95/1.05); rest=substr(rest, RSTART+RLENGTH)} $0=text rest} {print}' build/eco/final/bluebottle_mcf_fast.lib > build/eco/final/one_sided.lib && mv build/eco/final/one_sided.lib build/eco/final/bluebottle_mcf_fast.lib'''
+build   = '''awk '/timing\(\)/{late=0} /timing_type : rising_edge;/{late=1} /sdf_cond/{late=0} /^ *cell_(rise|fall)\(/{scale=late} /^ *}/{scale=0} scale && /"/{text=""; rest=$0; while (match(rest, /-?[0-9.]+/)) {text=text substr(rest, 1, RSTART-1) sprintf("%.2f", substr(rest, RSTART, RLENGTH)*0.95/1.05); rest=substr(rest, RSTART+RLENGTH)} $0=text rest} {print}' build/flow/final/bluebottle_mcf_fast.lib > build/flow/final/one_sided.lib && mv build/flow/final/one_sided.lib build/flow/final/bluebottle_mcf_fast.lib'''
 command = "make check-views"
 says    = "check_views: FAIL liberty_fast: 1 (426 of 426 clock-to-output max arcs off the layout's by more than 2.0 ps)"
-needs   = ["build/eco/6_final.def", "build/eco/final/bluebottle_mcf.lef", "build/eco/final/bluebottle_mcf_slow.lib",
-           "build/eco/final/bluebottle_mcf_fast.lib", "build/eco/final/bluebottle_mcf_slow_arcs.tsv",
-           "build/eco/final/bluebottle_mcf_fast_arcs.tsv", "build/eco/final/bluebottle_mcf.sdc",
-           "build/eco/final/bluebottle_mcf.v", "build/eco/final/bluebottle_mcf.spef"]
+needs   = ["build/flow/6_final.def", "build/flow/final/bluebottle_mcf.lef", "build/flow/final/bluebottle_mcf_slow.lib",
+           "build/flow/final/bluebottle_mcf_fast.lib", "build/flow/final/bluebottle_mcf_slow_arcs.tsv",
+           "build/flow/final/bluebottle_mcf_fast_arcs.tsv", "build/flow/final/bluebottle_mcf.sdc",
+           "build/flow/final/bluebottle_mcf.v", "build/flow/final/bluebottle_mcf.spef"]
 
 # The power check's instance table cut after its first 100,000 lines, as a
 # run stopped while writing it would leave it.
@@ -189,7 +177,7 @@ name    = "power_table_truncated"
 build   = "head -n 100000 build/power/run/power/instances.tsv > build/power/run/instances.cut && mv build/power/run/instances.cut build/power/run/power/instances.tsv"
 command = "make power-breakdown"
 says    = "power_breakdown: FAIL truncated table"
-needs   = ["build/power/run/report.json", "build/power/run/power/instances.tsv", "build/eco/6_final.v"]
+needs   = ["build/power/run/report.json", "build/power/run/power/instances.tsv", "build/flow/6_final.v"]
 
 # One luma bank's write clock pulsing in every cycle in the power check's
 # activity, as a gate held open would give.
@@ -205,58 +193,49 @@ needs   = ["build/power/run/activity/activity.tcl"]
 # the 227 ps of the macro view.
 [[fault]]
 name    = "sram_gate_undersized"
-build   = '''sed -i 's/\(u_luma_queue.g_bank\\\[0\\\].u_bank.u_write_gate.u_icg\) ICGx4_ASAP7_75t_R/\1 ICGx1_ASAP7_75t_R/' build/eco/6_final.def'''
+build   = '''sed -i 's/\(u_luma_queue.g_bank\\\[0\\\].u_bank.u_write_gate.u_icg\) ICGx4_ASAP7_75t_R/\1 ICGx1_ASAP7_75t_R/' build/flow/6_final.def'''
 command = "make check-sram-clocks"
 says    = "sram_clocks: FAIL 6_final fast: 1 (u_luma_queue.g_bank\\[0\\].u_bank.u_ram/wclk leads by"
-needs   = ["build/eco/6_final.def", "build/eco/6_final.spef"]
+needs   = ["build/flow/6_final.def", "build/flow/6_final.spef"]
 
 # The spare check on three planted faults: one spare a site east of its
 # place at placement, one spare input cut from its cluster's low net, and
 # one spare flop appended to a scan chain.
 [[fault]]
 name    = "spare_moved"
-build   = '''awk '$2 == "spare_0_0_inv0" { for (i = 3; i < NF; i++) if ($i == "FIXED") $(i + 2) += 54 } { print }' build/eco/6_final.def > build/flow/moved.def && mv build/flow/moved.def build/eco/6_final.def'''
+build   = '''awk '$2 == "spare_0_0_inv0" { for (i = 3; i < NF; i++) if ($i == "FIXED") $(i + 2) += 54 } { print }' build/flow/6_final.def > build/flow/moved.def && mv build/flow/moved.def build/flow/6_final.def'''
 command = "make check-spares"
 says    = "check_spares: FAIL places: 1 (spare_0_0_inv0 at ("
-needs   = ["build/eco/6_final.def", "build/flow/2_place.def", "build/flow/scan_chains.txt", "build/flow/slices.txt"]
+needs   = ["build/flow/6_final.def", "build/flow/2_place.def", "build/flow/scan_chains.txt", "build/flow/slices.txt"]
 
 [[fault]]
 name    = "spare_input_open"
-build   = "sed -i '0,/ ( spare_0_0_nand0 A )/s///' build/eco/6_final.def"
+build   = "sed -i '0,/ ( spare_0_0_nand0 A )/s///' build/flow/6_final.def"
 command = "make check-spares"
 says    = "check_spares: FAIL ties: 1 (spare_0_0_nand0 A open)"
-needs   = ["build/eco/6_final.def", "build/flow/2_place.def", "build/flow/scan_chains.txt", "build/flow/slices.txt"]
+needs   = ["build/flow/6_final.def", "build/flow/2_place.def", "build/flow/scan_chains.txt", "build/flow/slices.txt"]
 
 [[fault]]
 name    = "spare_flop_chained"
 build   = "echo '0 1038 spare_0_0_flop0 0 0' >> build/flow/scan_chains.txt"
 command = "make check-spares"
 says    = "check_spares: FAIL chains: 1 (spare_0_0_flop0 in chain 0 at 1038)"
-needs   = ["build/eco/6_final.def", "build/flow/2_place.def", "build/flow/scan_chains.txt", "build/flow/slices.txt"]
+needs   = ["build/flow/6_final.def", "build/flow/2_place.def", "build/flow/scan_chains.txt", "build/flow/slices.txt"]
 
-# The release 1.4 change put back by halves: the patched RTL with the
-# frame width, or the height, at release 1.3's reset value must fail the
-# bench, since the mutant draw cannot be made to take the constants.
+# The frame reset put back by halves: the RTL with the frame width, or the
+# height, at release 1.3's reset value must fail the bench, since the mutant
+# draw cannot be made to take the constants.
 [[fault]]
 name    = "frame_width_reset_120"
-build   = "sed -i '/FRAME_WIDTH_RESET/s/d240;/d120;/' build/eco/src/rtl/mcf_pkg.sv"
+build   = "sed -i '/FRAME_WIDTH_RESET/s/d240;/d120;/' rtl/mcf_pkg.sv"
 fails   = "bench"
-needs   = ["build/eco/src/rtl/mcf_pkg.sv"]
+needs   = ["rtl/mcf_pkg.sv"]
 
 [[fault]]
 name    = "frame_height_reset_68"
-build   = "sed -i '/FRAME_HEIGHT_RESET/s/d135;/d68;/' build/eco/src/rtl/mcf_pkg.sv"
+build   = "sed -i '/FRAME_HEIGHT_RESET/s/d135;/d68;/' rtl/mcf_pkg.sv"
 fails   = "bench"
-needs   = ["build/eco/src/rtl/mcf_pkg.sv"]
-
-# One component of the base moved by a site: the base check must stop the
-# ECO stage on a base that is not release 1.3's.
-[[fault]]
-name    = "base_cell_moved"
-build   = '''awk '$2 == "spare_0_0_inv0" { for (i = 3; i < NF; i++) if ($i == "FIXED") $(i + 2) += 54 } { print }' build/flow/6_final.def > build/flow/moved.def && mv build/flow/moved.def build/flow/6_final.def'''
-command = "make base-check"
-says    = "base_check: FAIL build/flow/6_final.def has SHA-256"
-needs   = ["build/flow/6_final.def", "build/flow/final/final.gds"]
+needs   = ["rtl/mcf_pkg.sv"]
 
 # -----------------------------------------------------------------------------
 # Hand-off views, committed by make update-views

@@ -11,29 +11,17 @@
 
 include  = ["signoff/bluebottle_mcf_1600.limits.toml", "signoff/power_sources.toml"]
 name     = "bluebottle_mcf_1600"
-design   = "build/eco/src/design.json"
+design   = "design.json"
 patience = 3
 
-# Release 1.4 is a metal-only change on release 1.3's base layers: the
-# layout under judgement is the changed one (-D flow=DIR points at another),
-# and the function is the patched copy of the sources that the ECO stage
-# reads (mk/eco.mk).
+# The layout under judgement; -D flow=DIR points at a kept copy of a run.
 [vars]
-flow = "build/eco"
+flow = "build/flow"
 
 [files]
-synth = "build/eco/synth/synth.v"
+synth = "$flow/synth/synth.v"
 def   = "$flow/final/final.def"
 gds   = "$flow/final/final.gds"
-
-# No cell of the base is added, removed, moved or resized, fill included,
-# and no wire or via above M3 changes. The start is the base rebuilt from
-# release 1.3's netlist, held to its committed checksums by the ECO stage.
-[frozen]
-start  = "build/flow/6_final.def"
-keep   = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "release 1.4 connects spare gates on M1 to M3 alone"
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -116,52 +104,52 @@ name    = "power_table_truncated"
 build   = "head -n 100000 build/power/run_1600/power/instances.tsv > build/power/run_1600/instances.cut && mv build/power/run_1600/instances.cut build/power/run_1600/power/instances.tsv"
 command = "make power-breakdown GRADE=1600"
 says    = "power_breakdown: FAIL truncated table"
-needs   = ["build/power/run_1600/report.json", "build/power/run_1600/power/instances.tsv", "build/eco/6_final.v"]
+needs   = ["build/power/run_1600/report.json", "build/power/run_1600/power/instances.tsv", "build/flow/6_final.v"]
 
 # One luma bank's write clock gate swapped for the smallest gate in the
 # routed DEF, judged with the grade's constraints.
 [[fault]]
 name    = "sram_gate_undersized"
-build   = '''sed -i 's/\(u_luma_queue.g_bank\\\[0\\\].u_bank.u_write_gate.u_icg\) ICGx4_ASAP7_75t_R/\1 ICGx1_ASAP7_75t_R/' build/eco/6_final.def'''
+build   = '''sed -i 's/\(u_luma_queue.g_bank\\\[0\\\].u_bank.u_write_gate.u_icg\) ICGx4_ASAP7_75t_R/\1 ICGx1_ASAP7_75t_R/' build/flow/6_final.def'''
 command = "make check-sram-clocks GRADE=1600"
 says    = "sram_clocks: FAIL 6_final fast: 1 (u_luma_queue.g_bank\\[0\\].u_bank.u_ram/wclk leads by"
-needs   = ["build/eco/6_final.def", "build/eco/6_final.spef"]
+needs   = ["build/flow/6_final.def", "build/flow/6_final.spef"]
 
 # The fast view with its late clock-to-output arcs derated early, as a view
 # derated early on every arc has them.
 [[fault]]
 name    = "timing_view_one_sided"
-build   = '''awk '/timing\(\)/{late=0} /timing_type : rising_edge;/{late=1} /sdf_cond/{late=0} /^ *cell_(rise|fall)\(/{scale=late} /^ *}/{scale=0} scale && /"/{text=""; rest=$0; while (match(rest, /-?[0-9.]+/)) {text=text substr(rest, 1, RSTART-1) sprintf("%.2f", substr(rest, RSTART, RLENGTH)*0.95/1.05); rest=substr(rest, RSTART+RLENGTH)} $0=text rest} {print}' build/eco/final/bluebottle_mcf_fast.lib > build/eco/final/one_sided.lib && mv build/eco/final/one_sided.lib build/eco/final/bluebottle_mcf_fast.lib'''
+build   = '''awk '/timing\(\)/{late=0} /timing_type : rising_edge;/{late=1} /sdf_cond/{late=0} /^ *cell_(rise|fall)\(/{scale=late} /^ *}/{scale=0} scale && /"/{text=""; rest=$0; while (match(rest, /-?[0-9.]+/)) {text=text substr(rest, 1, RSTART-1) sprintf("%.2f", substr(rest, RSTART, RLENGTH)*0.95/1.05); rest=substr(rest, RSTART+RLENGTH)} $0=text rest} {print}' build/flow/final/bluebottle_mcf_fast.lib > build/flow/final/one_sided.lib && mv build/flow/final/one_sided.lib build/flow/final/bluebottle_mcf_fast.lib'''
 command = "make check-views GRADE=1600"
 says    = "check_views: FAIL liberty_fast: 1 (426 of 426 clock-to-output max arcs off the layout's by more than 2.0 ps)"
-needs   = ["build/eco/6_final.def", "build/eco/final/bluebottle_mcf.lef", "build/eco/final/bluebottle_mcf_slow.lib",
-           "build/eco/final/bluebottle_mcf_fast.lib", "build/eco/final/bluebottle_mcf_slow_arcs.tsv",
-           "build/eco/final/bluebottle_mcf_fast_arcs.tsv", "build/eco/final/bluebottle_mcf_1600.sdc",
-           "build/eco/final/bluebottle_mcf.v", "build/eco/final/bluebottle_mcf.spef"]
+needs   = ["build/flow/6_final.def", "build/flow/final/bluebottle_mcf.lef", "build/flow/final/bluebottle_mcf_slow.lib",
+           "build/flow/final/bluebottle_mcf_fast.lib", "build/flow/final/bluebottle_mcf_slow_arcs.tsv",
+           "build/flow/final/bluebottle_mcf_fast_arcs.tsv", "build/flow/final/bluebottle_mcf_1600.sdc",
+           "build/flow/final/bluebottle_mcf.v", "build/flow/final/bluebottle_mcf.spef"]
 
 # The spare check on three planted faults: one spare a site east of its
 # place at placement, one spare input cut from its cluster's low net, and
 # one spare flop appended to a scan chain.
 [[fault]]
 name    = "spare_moved"
-build   = '''awk '$2 == "spare_0_0_inv0" { for (i = 3; i < NF; i++) if ($i == "FIXED") $(i + 2) += 54 } { print }' build/eco/6_final.def > build/flow/moved.def && mv build/flow/moved.def build/eco/6_final.def'''
+build   = '''awk '$2 == "spare_0_0_inv0" { for (i = 3; i < NF; i++) if ($i == "FIXED") $(i + 2) += 54 } { print }' build/flow/6_final.def > build/flow/moved.def && mv build/flow/moved.def build/flow/6_final.def'''
 command = "make check-spares"
 says    = "check_spares: FAIL places: 1 (spare_0_0_inv0 at ("
-needs   = ["build/eco/6_final.def", "build/flow/2_place.def", "build/flow/scan_chains.txt", "build/flow/slices.txt"]
+needs   = ["build/flow/6_final.def", "build/flow/2_place.def", "build/flow/scan_chains.txt", "build/flow/slices.txt"]
 
 [[fault]]
 name    = "spare_input_open"
-build   = "sed -i '0,/ ( spare_0_0_nand0 A )/s///' build/eco/6_final.def"
+build   = "sed -i '0,/ ( spare_0_0_nand0 A )/s///' build/flow/6_final.def"
 command = "make check-spares"
 says    = "check_spares: FAIL ties: 1 (spare_0_0_nand0 A open)"
-needs   = ["build/eco/6_final.def", "build/flow/2_place.def", "build/flow/scan_chains.txt", "build/flow/slices.txt"]
+needs   = ["build/flow/6_final.def", "build/flow/2_place.def", "build/flow/scan_chains.txt", "build/flow/slices.txt"]
 
 [[fault]]
 name    = "spare_flop_chained"
 build   = "echo '0 1038 spare_0_0_flop0 0 0' >> build/flow/scan_chains.txt"
 command = "make check-spares"
 says    = "check_spares: FAIL chains: 1 (spare_0_0_flop0 in chain 0 at 1038)"
-needs   = ["build/eco/6_final.def", "build/flow/2_place.def", "build/flow/scan_chains.txt", "build/flow/slices.txt"]
+needs   = ["build/flow/6_final.def", "build/flow/2_place.def", "build/flow/scan_chains.txt", "build/flow/slices.txt"]
 
 # -----------------------------------------------------------------------------
 # Hand-off views of the grade, committed by make update-views

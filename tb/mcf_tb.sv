@@ -924,9 +924,15 @@ module mcf_tb;
     source.push_position(0, 0);
     source.push_block(KIND_MOTION);
     source.push_block(KIND_EXTREME);
-    source.push_position(119, 67);
+    source.push_position(239, 134);
     source.push_block(KIND_MOTION);
     source.push_block(KIND_NOISE);
+
+    // Row end of the reset frame
+    source.push_position(238, 40);
+    source.push_block(KIND_MOTION);
+    source.push_block(KIND_PAN);
+    source.push_block(KIND_MOTION);
     wait_idle();
 
     if (empty_seen < 6)
@@ -1205,6 +1211,7 @@ module mcf_tb;
     real phase;
     int  functional_edges;
     int  test_edges;
+    int  started;
 
     hint_idle_percent     = 10;
     request_stall_percent = 10;
@@ -1265,6 +1272,25 @@ module mcf_tb;
     apply_reset(8);
     source.push_block(KIND_MOTION);
     source.push_block(KIND_MOTION);
+    wait_idle();
+
+    // A FRAME write, then a reset in the fourth block after it. W - 1 and
+    // H - 1 differ from their reset values in every bit, so a frame bit that
+    // keeps its written value through the reset moves a wrap.
+    source.push_write(8'h01, {16'hFF7A, 16'hFF11});
+    for (int n = 0; n < 4; n++)
+      source.push_block(KIND_MOTION);
+    source.push_position(239, 134);
+    source.push_block(KIND_MOTION);
+    source.push_block(KIND_MOTION);
+    started = blocks_started;
+    while (blocks_started < started + 4)
+      @(posedge clk);
+    reset_in_transfer(STREAM_HINT, 20, 8);
+
+    // The POSITION write is on offer in the first cycle after release
+    if (hint_tvalid !== 1'b1 || hint_tuser !== 1'b1 || hint_tdata[7:0] !== 8'h00)
+      fail("POSITION write not on offer at release");
     wait_idle();
   endtask
 

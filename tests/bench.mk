@@ -24,9 +24,8 @@ BENCH_RANDOM_RUNS := test=reset_traffic,seed=11                  \
 
 .PHONY: bench bench-lanes2
 
-# The bench runs on the patched copy of the sources (mk/eco.mk).
-bench: eco-sources
-	@BUILD_DIR=$(CURDIR)/build $(ECO_SRC)/tests/bench.sh 4 $(BENCH_RUNS)
+bench:
+	@tests/bench.sh 4 $(BENCH_RUNS)
 
-bench-lanes2: eco-sources
-	@BUILD_DIR=$(CURDIR)/build $(ECO_SRC)/tests/bench.sh 2 $(BENCH_RUNS)
+bench-lanes2:
+	@tests/bench.sh 2 $(BENCH_RUNS)
