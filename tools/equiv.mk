@@ -8,7 +8,7 @@ EQUIV_WALL_S       ?= 900
 EQUIV_STAGES       ?= $(FLOW)/synth/stages
 EQUIV_SYNTH_NET    ?= $(FLOW)/synth/synth.v
 EQUIV_ROUTE_NET    ?= $(LAYOUT)/6_final.v
-EQUIV_ROUTE_DB     ?= $(LAYOUT)/6_final.odb
+EQUIV_ROUTE_DB     ?= $(LAYOUT)/5_route.odb
 EQUIV_RTL          ?= $(RTL)
 EQUIV_MODE         ?= replace
 EQUIV_RESET        ?=
@@ -106,23 +106,33 @@ endef
 equiv-synth:
 	@$(call equiv_run,synth,$(EQUIV_SYNTH_NET),,)
 
-# The changed layout's netlist against the changed RTL, in two proofs: the
-# changed RTL's synthesis against the RTL, guided by its own stages, and the
-# layout's netlist against that synthesis, register by register. The layout
-# keeps release 1.3's cells, so no synthesis stage leads from the changed
-# RTL to it, and a direct proof found no relation in 900 s. The ECO stage
-# writes the netlist with its database, so a netlist older than it fails.
-equiv: EQUIV_RTL = $(ECO_SYNTH)/synth.v
-equiv: EQUIV_STAGES =
-equiv: equiv-eco-synth
+# The finish stage writes the routed netlist, which is checked against the
+# routed database so that a netlist left over from an older layout fails.
+equiv:
 	@if [ -e $(EQUIV_ROUTE_DB) ] && [ $(EQUIV_ROUTE_DB) -nt $(EQUIV_ROUTE_NET) ]; then \
 	  echo "equiv route: FAIL, $(EQUIV_ROUTE_NET) is older than $(EQUIV_ROUTE_DB)"; exit 1; \
 	fi
 	@$(call equiv_run,route,$(EQUIV_ROUTE_NET),$(EQUIV_SCAN_HOLD),$(EQUIV_SCAN_OUTPUTS))
 
-# The changed RTL's synthesis, sign-off's equivalence reference after the
+# A metal-only change's netlist against the changed RTL, in two proofs: the
+# changed RTL's synthesis against the RTL, guided by its own stages, and the
+# changed layout's netlist against that synthesis, register by register.
+# The changed layout keeps the base's cells, so no synthesis stage leads
+# from the changed RTL to it, and a direct proof found no relation in 900 s
+# (release 1.4). The ECO stage writes the netlist with its database.
+.PHONY: equiv-eco equiv-eco-synth
+equiv-eco: EQUIV_RTL = $(ECO_SYNTH)/synth.v
+equiv-eco: EQUIV_STAGES =
+equiv-eco: EQUIV_ROUTE_NET = $(ECO_LAYOUT)/6_final.v
+equiv-eco: EQUIV_ROUTE_DB = $(ECO_LAYOUT)/6_final.odb
+equiv-eco: equiv-eco-synth
+	@if [ -e $(EQUIV_ROUTE_DB) ] && [ $(EQUIV_ROUTE_DB) -nt $(EQUIV_ROUTE_NET) ]; then \
+	  echo "equiv eco: FAIL, $(EQUIV_ROUTE_NET) is older than $(EQUIV_ROUTE_DB)"; exit 1; \
+	fi
+	@$(call equiv_run,eco,$(EQUIV_ROUTE_NET),$(EQUIV_SCAN_HOLD),$(EQUIV_SCAN_OUTPUTS))
+
+# The changed RTL's synthesis, sign-off's equivalence reference after a
 # metal-only change, against the changed RTL.
-.PHONY: equiv-eco-synth
 equiv-eco-synth: EQUIV_RTL = $(ECO_RTL)
 equiv-eco-synth: EQUIV_STAGES = $(ECO_SYNTH)/stages
 equiv-eco-synth: eco-sources

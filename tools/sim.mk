@@ -6,21 +6,19 @@ BENCH_POPPY_DIR     := build/tb/poppy
 BENCH_POPPY_FILES   := $(BENCH_POPPY_DIR)/files.f
 BENCH_PERIOD_NS     := 0.678
 
-# The patched copy of the sources (mk/eco.mk); a planted fault runs on a
-# changed copy of the RTL folder
-BENCH_SRC           ?= $(ECO_SRC)
-BENCH_RTL           ?= $(BENCH_SRC)/rtl
+# A planted fault runs on a changed copy of the RTL folder
+BENCH_RTL           ?= rtl
 BENCH_RANDOM_STARTS ?= 1 2 3
 
 .PHONY: bench-poppy bench-poppy-random $(BENCH_POPPY_FILES)
 
-$(BENCH_POPPY_FILES): $(ECO_SRC)/applied
+$(BENCH_POPPY_FILES):
 	@mkdir -p $(BENCH_POPPY_DIR)
 	@{ echo $(BENCH_RTL)/mcf_pkg.sv; \
 	   ls $(BENCH_RTL)/*.sv models/*.sv | grep -v mcf_pkg.sv; \
 	   echo tests/unit/ICGx1_ASAP7_75t_R.sv; \
-	   echo $(BENCH_SRC)/model/mcf_model.sv; \
-	   echo $(BENCH_SRC)/tb/mcf_tb.sv; } > $@
+	   echo model/mcf_model.sv; \
+	   echo tb/mcf_tb.sv; } > $@
 
 # A run passes on exit 0 with BENCH PASS as its last line of its own.
 # $(1) is the run, $(2) the log, $(3) any further options.
