@@ -16,7 +16,9 @@ the test or run that covers the finding in this repository, and section 4
 says which of them have been run. Section 3 holds the cases of a second
 review, made after the RTL existed. Sections 5 and 6 hold the review of
 release 1.1, which gates the SRAM clocks and more registers to lower the
-power at the same targets, and the state of its coverage.
+power at the same targets, and the state of its coverage. Sections 7 to 14
+hold the reviews of releases 1.2 to 1.5 and their coverage in the same
+form.
 
 2. Findings
 ===========
@@ -439,4 +441,98 @@ F4     The slack tables of the cut points (every start point) and the taps'
 F5     The bench fails on both planted faults, in the directed run and in
        reset_traffic (``BENCH FAIL`` with the block after (239, 134) at
        (240, 134) or (0, 135) where (0, 0) is due)
+=====  =========================================================================
+
+
+13. Release 1.5 review
+======================
+
+Release 1.5 (Bluebottle-MCF architecture plan, section 17) was reviewed
+once before its design work, from the requirements, the plan, the
+implementation's files for figures and the sign-off command's notes,
+working cases across ordinary operation, limits and mode changes, and the
+budgets. Each finding was checked against the plan, the sign-off notes and
+the figures of releases 1.3 and 1.4, and the plan was corrected. The
+findings and their fixes are listed in the table below.
+
+=====  =================================================  ========  ===============================================  ==============================================
+No.    Failing case                                       Severity  Fix                                              Test or run
+=====  =================================================  ========  ===============================================  ==============================================
+H1     Sign-off times every port from the register        serious   The mean's move between the two density runs is  Both density runs timed by sign-off at both
+       nearest the mean clock arrival, and the mean at              a target of at most 3 ps at SS. Every subtree    grades: the mean, each port register's arrival
+       SS moved by 17.1 ps between the two density runs             is built to a fixed depth and trimmed to a       and each interface's worst input setup, with
+       (418.7 and 401.6 ps, ports 02 record). With only             fixed delay from its tap, so the mean follows    the differences by port as a distribution
+       the port leaves tied to the trunk, input setup               the trunk, and the port leaves are trimmed to
+       counted from the mean still moves by 14 to 17 ps             the measured mean on every routed extraction
+       against 10 ps, and a change of reference register
+       alone moved 2,063 port checks by up to 3.2 ps in
+       release 1.4
+H2     Equal delay to the taps does not give equal        serious   Every region's and gated group's subtree is      The project's clock check: register arrivals
+       arrival at the registers. The tree builder                   built to the level count of the largest group    by region and gated group at SS and FF, and
+       balances neither regions nor gated branches (the             and trimmed to one fixed delay from its tap at   the clock group's power, on the release layout
+       sign-off command's notes give 84 ps of skew with             both corners; the padding counts against the
+       72 gates on this kit), the west arm holds about              clock group's power cap; the arrivals are
+       9,300 endpoints against 517 in the result column,            reported by region and group in place of a
+       and gated groups of 40 to 1,024 flops lie one or             latest-register target
+       two leaf levels apart, 73 to 147 ps at SS, so a
+       latest-register target of 430 ps was out of reach
+H3     ``make signoff`` ran the metal-only stage, whose   serious   Both configurations judge the flow's own layout  Sign-off of both configurations on the release
+       base check holds release 1.3's checksums, the                and the plain sources, without a frozen table,   build; the spare check with every spare tied;
+       base and mask checks stood among the grade                   patches, a used-spare list or the base and mask  the base-checksum target's output equal to the
+       checks, and both configurations judged the                   steps. Release 1.5's checksums, written from     committed checksums
+       changed layout from a frozen start. A new base               the release build, are committed in a commit
+       differs from release 1.3's, so sign-off could not            that changes no flow input, for the next change
+       pass; the patches no longer apply to the folded
+       sources, and the used-spare list would exempt 14
+       spares from the tie rules
+H4     The latency baseline mixed two measures: 401.8 ps  minor     The target is set on sign-off's mean, from       Sign-off's clock figures; the views check; the
+       is the timing views' mean, sign-off's is 418.7               418.7 ps to at most 360 ps; the integration      integration notes, section 4
+       ps, and the 492.8 ps latest sink carries the late            notes and timing views give the new latency as
+       derate. A cut of 40 ps or more also changes what             a change from release 1.4, with what the top
+       the top balances to (in the sign-off command's               must do
+       notes, a top balanced to a latency 40 ps off
+       missed hold by 27 ps)
+H5     The 625 ps grade's binding path runs from          minor     Both gates are fed from one branch, and the      Sign-off's worst paths at 625 ps; the pair's
+       ``sum_x`` to ``snapshot_x`` between two                      pair's common-path credit is reported before     path report
+       clustering gates (+3.34 ps), which no port budget            and after
+       touches, so lower port derates gain nothing there
+H6     The trunk had taps for the west, notch and east    minor     A south-edge tap at the ``clk`` pin for those    Port register arrivals by tap in the project's
+       ports only, but the chain ends that set release              port leaves                                      clock check
+       1.3's worst port offset (+24.4 ps), the
+       ``scan_in`` heads and the ``rst_n`` and
+       ``test_mode`` registers stand behind south-edge
+       pins
+H7     With release 1.4's bench locked, a rebuild of an   minor     Older releases are rebuilt in a clone of their   The README, Rebuilding a release
+       older release's commit in the working checkout               own commit, where the current lock does not
+       fails the lock check                                         apply
+=====  =================================================  ========  ===============================================  ==============================================
+
+The review eased no requirement.
+
+14. Release 1.5 coverage status
+===============================
+
+The covering tests and runs of section 13 stand as given below. The
+release 1.5 layout has not been signed off yet, so every run on it is
+still to come.
+
+=====  =========================================================================
+No.    Result
+=====  =========================================================================
+H1     Open. The density runs of release 1.5 are to come
+H2     Open. The clock check's report by region and gated group on the release
+       layout is to come
+H3     Configuration changed, sign-off to come. From commit 6074bf0 both
+       configurations judge the flow's own layout and the plain sources, without
+       a frozen table, patches or base and mask steps, every spare is tied
+       again, and ``make signoff`` and CI no longer run the metal-only stage.
+       The sign-off run on the release build and the committed checksums are to
+       come
+H4     Open. The new latency and the change that the integration notes give are
+       to come
+H5     Open. The pair's path report before and after is to come
+H6     Open. The port register arrivals by tap are to come
+H7     Covered by the README, Rebuilding a release, whose steps rebuild every
+       release from 1.5 to 1.0 in a fresh clone of its own commit, away from the
+       locked copies of the working checkout
 =====  =========================================================================
