@@ -292,8 +292,17 @@ other spares, the flops' clock, data, scan input and scan enable among them.
 Every spare output is open, so the spares draw no clock power and stand in
 no scan chain and no clock tree.
 
-A change is made as follows. Release 1.4's change of the FRAME reset was
-made this way.
+The metal-only stage (``mk/eco.mk``) was last run for release 1.4, whose
+change of the FRAME reset it made on release 1.3's base. Release 1.5 folds
+that change into the sources and builds new base layers, so ``eco/`` holds
+no patch, its configurations carry no frozen table, and neither ``make
+signoff`` nor CI runs the stage. The next metal-only change holds its base
+to release 1.5's checksums, ``eco/base_release15_def.sha256`` and
+``eco/base_release15_gds.txt``, which ``make base-checksums`` is to write
+from the release build. They are committed in a commit that changes no
+flow input.
+
+A change is made as follows, as it was for release 1.4.
 
 1. The frozen design's RTL, benches and flow scripts stay as the release
    left them. The change of function is a patch in ``eco/``, which make
@@ -301,8 +310,9 @@ made this way.
    the function reads that copy.
 2. ``make final`` rebuilds the release's routed database from its own RTL,
    and ``make base-check`` holds its finished DEF to the release's SHA-256
-   and its GDS to the release's checksums layer by layer (``eco/``). The ECO
-   stage does not start on a base that differs.
+   and its GDS to the release's checksums layer by layer (``eco/``, written
+   by ``make base-checksums`` from the release build). The ECO stage does
+   not start on a base that differs.
 3. ``make eco`` runs the ECO stage on the rebuilt database. It synthesizes
    the changed RTL, finds the registers whose function changes, takes
    sign-off's extraction of the base (``signoff run ... --only parasitics``),
@@ -325,7 +335,10 @@ made this way.
 6. Both grades' configurations name the rebuilt ``build/flow/6_final.def``
    as the frozen start and keep ``base_layers``, ``pins``, ``pin_order``,
    ``outline``, ``ports``, ``clock_tree`` and every wire and via above M3,
-   so that sign-off itself shows which masks may have changed.
+   so that sign-off itself shows which masks may have changed. The change
+   adds this frozen table, the judged layout ``build/eco`` and the stage's
+   steps in ``make signoff`` and CI back, since release 1.5 carries none of
+   them.
 
 Release 1.4 used 14 spares of four clusters and changed the M1, V1, M2, V2
 and M3 masks in six windows of 10 um. The hand-off views of the change are
