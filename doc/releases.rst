@@ -180,6 +180,15 @@ spare cells (Bluebottle-MCF design specification, section 13):
 - every arc of the timing views holds both derates, so the top leaves the
   block's arcs out of its own derate (views 02 record).
 
+Two analysis targets came with the release. ``make setup-reach`` gives each
+unit's share of setup endpoints with 25, 35 and 50 ps of slack at SS on
+sign-off's extraction (``REACH_SPEF``, ``GRADE=1600``). ``make port-paths``
+times every data port's setup at SS and hold at FF on sign-off's extraction
+(``PORT_LAYOUT``, ``PORT_SPEF_DIR``), with the hold cells on each input,
+whether each is needed, and the port registers' clock arrival, and ``make
+port-paths-compare RUN_A=... RUN_B=...`` compares two such runs by
+interface (ports 01 record).
+
 The closure is recorded in the spares 01 record (the spares on release
 1.2's flow) and the ports 02 record (flows J1 to J12 and the two density
 runs). The main figures of sign-off 07 (flow J12) are given in the table
