@@ -78,7 +78,7 @@ simulation and equivalence tools, and the installed sign-off command
 | `make update-views` | copies the small hand-off views into `views/` |
 | `make repair-round`, `register-load`, `repair-breakdown` | a repair round on the routed layout, register load shares, repair buffers by stage and unit |
 
-The own checks are listed in the verification document, section 5, and
+The own checks are listed in Bluebottle-MCF verification, section 5, and
 the metal-only stage (`make eco`, outside `make signoff` and CI) in the
 integration notes, section 9. A flow stage is redone only when its inputs
 change, and every sign-off figure comes from an empty `build/`.
