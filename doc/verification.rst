@@ -112,6 +112,13 @@ Gate-level runs, synthesized and final     24 of 24, flow H                  sig
 Unit benches, ten units, L = 4 and L = 2   all pass                          ``make units``
 =========================================  ================================  =====================
 
+Release 1.5's plain sources, which carry the frame reset of section 6, give
+the same results in the rows of the bench at both lane counts, the runs in
+four states, the 40-start reset sweep, the throughput, coverage, both mutant
+draws and the unit benches (section 6). Sign-off's bench took 0.9 and 1.3 s
+of simulation in its two runs there, on a shared machine. The gate-level and
+cache latency rows were not run again on them.
+
 Release 1.3 leaves the RTL of release 1.2 unchanged (``rtl/`` is the same
 as at commit 317e69c): it adds spare cells and changes the clock tree, the
 port leaves and the delay cells in the layout only. The 40-start reset sweep
@@ -431,15 +438,19 @@ kept pins that left a freed pin's branch on M4. The endpoint comparison
 failed on a timing table without its clock sinks and on one cut before its
 port reference line.
 
-6. Release 1.4
+6. Frame reset
 ==============
 
-Release 1.4 changes the FRAME register's reset to 240 by 135 blocks. The
-frozen sources stay as release 1.3 left them, and the change to the RTL,
-model and benches is a pair of patches that make applies to a copy of the
-sources (``eco/frame_reset.patch``, ``eco/frame_reset_bench.patch``). Every
-bench, sign-off's function checks and the own checks read that copy. The
-bench's changes against release 1.3 are listed in the table below.
+The FRAME register resets to 240 by 135 blocks (``FRAME_WIDTH_RESET`` and
+``FRAME_HEIGHT_RESET`` in ``rtl/mcf_pkg.sv``) since release 1.4. Release 1.4
+kept release 1.3's sources and made the change as a pair of patches that
+make applied to a copy of them, and every bench and sign-off's function
+checks read that copy. Release 1.5 carries the change in ``rtl/``,
+``model/``, ``tb/`` and the hint unit bench themselves (commit 6074bf0), and
+every run reads the plain sources. These files equal release 1.3's with both
+patches applied, byte for byte, so the bench and model that judge release
+1.5 are the ones that judged release 1.4. The bench's changes against
+release 1.3 are listed in the table below.
 
 ===============================  ==========================================================================
 File and run                     Change
@@ -464,31 +475,61 @@ out-of-frame origins did before, and their positions and results are still
 checked exactly. Release 1.3's bench on the changed RTL fails only the
 directed run, at the block after (119, 67), which it expected at (0, 0).
 
-The results on the patched sources are given in the table below. The unit
-benches, the bench at both lane counts and the Poppy runs were run with the
-make targets named; coverage and the two mutant draws by ``signoff run
-signoff/bluebottle_mcf.toml --only design,bench,coverage,mutants`` and the
-same with ``--seed 2``, each with its own ``--out``.
+The results on release 1.5's sources (commit 697ea90, whose ``rtl/``,
+``model/``, ``tb/`` and ``tests/`` are those of commit 6074bf0) are given in
+the table below, with release 1.4's on the patched copy. The unit benches,
+the bench at both lane counts and the runs in four states were run with the
+make targets named, and the reset sweep by ``make bench-poppy-random
+BENCH_RANDOM_STARTS="1 2 ... 40"``. Coverage and the first mutant draw come
+from ``signoff run signoff/bluebottle_mcf.toml --only
+lock,design,bench,coverage,mutants``, the second draw from the same
+configuration with ``--only design,bench,coverage,mutants --seed 2``, each
+with its own ``--out``. The commands and report lines are kept in the bench
+05 record.
 
-===========================================  ==============================================
-Run                                          Result
-===========================================  ==============================================
-Unit benches, L = 4 and 2 (``make units``)   20 of 20 pass
-Bench in Verilator, L = 4 and 2              12 of 12 pass at each, 64 and 128 cycles a block
-12 runs in four states (``bench-poppy``)     12 of 12 pass
-Starts 1 to 40, three runs each              120 of 120 exit 0
-Coverage                                     913 of 913 lines, 265 of 265 branches
-Mutants, first draw                          27 of 30 and 18 of 20
-Mutants, second draw (``--seed 2``)          29 of 30 and 18 of 20
-Planted ``frame_width_reset_120``            bench fails (directed and reset_traffic)
-Planted ``frame_height_reset_68``            bench fails (directed and reset_traffic)
-===========================================  ==============================================
+===========================================  ===============================  ===============================
+Run                                          Release 1.4, patched copy        Release 1.5, plain sources
+===========================================  ===============================  ===============================
+Unit benches, L = 4 and 2 (``make units``)   20 of 20 pass                    20 of 20 pass
+Bench in Verilator, L = 4 and 2              12 of 12 pass at each, 64 and    12 of 12 pass at each, 64 and
+                                             128 cycles a block               128 cycles a block
+12 runs in four states (``bench-poppy``)     12 of 12 pass                    12 of 12 pass
+Starts 1 to 40, three runs each              120 of 120 exit 0                120 of 120 exit 0
+Coverage                                     913 of 913 lines, 265 of 265     913 of 913 lines, 265 of 265
+                                             branches                         branches
+Mutants, first draw                          27 of 30 and 18 of 20            27 of 30 and 18 of 20
+Mutants, second draw (``--seed 2``)          29 of 30 and 18 of 20            29 of 30 and 18 of 20
+Planted ``frame_width_reset_120``            bench fails (directed and        bench fails (directed and
+                                             reset_traffic)                   reset_traffic)
+Planted ``frame_height_reset_68``            bench fails (directed and        bench fails (directed and
+                                             reset_traffic)                   reset_traffic)
+===========================================  ===============================  ===============================
 
-Both draws give release 1.2's figures and leave the survivors of section 4.
+Both draws give release 1.2's figures and leave the survivors of section 4,
+at the same lines, because the RTL differs from release 1.2's in the two
+reset constants alone. The survivors were not planted by hand again. The
+1.6 GHz grade's configuration draws the same 50 mutants as the first draw,
+since the draw follows the RTL's text, and gave the same 27 of 30 and 18 of
+20.
+
 Neither draw takes the reset constants, which the mutants check draws at
-random, so two planted faults put back W = 120 and H = 68, one at a time,
-and each fails sign-off's bench check: the block after (239, 134) comes at
-(240, 134) or at (0, 135) where (0, 0) is due. A further fault planted by
-hand, in which the frame registers keep their written bits through a reset,
-fails the reset_traffic run alone, which shows that the mid-traffic reset
-test sees each frame bit.
+random, so two planted faults put back W = 120 and H = 68 in
+``rtl/mcf_pkg.sv``, one at a time, and each fails sign-off's bench check
+on a copy of the plain sources. The faults and the blocks that show them
+are listed in the table below.
+
+==========================  ===============  ===================================================
+Planted fault               Runs that fail   Wrong block
+==========================  ===============  ===================================================
+``frame_width_reset_120``   directed,        (240, 134) after (239, 134), where (0, 0) is due;
+                            reset_traffic    directed also (240, 40) where (0, 41) is due
+``frame_height_reset_68``   directed,        (0, 135) after (239, 134), where (0, 0) is due
+                            reset_traffic
+==========================  ===============  ===================================================
+
+The other ten runs pass on each fault. The hint unit bench passes on both,
+as it reaches no wrap of the reset frame, so only the top-level bench holds
+the constants. In release 1.4 a further fault planted by hand, in which the
+frame registers keep their written bits through a reset, failed the
+reset_traffic run alone, which showed that the mid-traffic reset test sees
+each frame bit. It was not planted again on release 1.5.
