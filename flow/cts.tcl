@@ -83,13 +83,43 @@ detailed_placement
 # Register tree
 # ----------------------------------------------------------------------------
 
-# Clock wires are estimated on M5, where the tree is routed, in place of the
-# platform's mean of all layers.
+# ----------------------------------------------------------------------------
+# Trunk to the region taps
+# ----------------------------------------------------------------------------
+
+source flow/clock_trunk.tcl
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Region subtrees
+# ----------------------------------------------------------------------------
+
+# Each register gate's output gets a tree of its own first, and each tap's
+# tree is built after them, so that it counts the time behind the gates
+# and clocks them early by that much. Built in one call, the gated groups
+# came out 100 to 150 ps after the free registers of the same tap. The
+# trunk above the taps is left as built. Clock wires are estimated on M5,
+# where the subtrees are routed, in place of the platform's mean of all
+# layers.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {[[$inst findITerm CLK] getNet] eq "NULL"} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated ne "NULL"} {
+    lappend gated_nets [$gated getName]
+  }
+}
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIST) \
+clock_tree_synthesis -clk_nets $gated_nets -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIST) \
   -max_slew $::env(CTS_MAX_SLEW) -max_skew $::env(CTS_MAX_SKEW)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] -root_buf $::env(CTS_ROOT_BUF) \
+  -buf_list $::env(CTS_BUF_LIST) -max_slew $::env(CTS_MAX_SLEW) -max_skew $::env(CTS_MAX_SKEW)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source flow/region_balance.tcl
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins on the tree
