@@ -95,7 +95,7 @@ $(FLOW)/2_place.odb: $(STAMPS)/place.sha
 	$(call run_stage,place,2_place)
 
 $(STAMPS)/cts.sha: FORCE $(FLOW)/2_place.odb
-	@$(STAMP) $@ $(FLOW)/2_place.odb $(FLOW)/2_scan_chains.txt flow/cts.tcl flow/clock_regions.tcl flow/clock_trunk.tcl flow/region_balance.tcl flow/sram_clocks.tcl flow/gate_balance.tcl flow/port_clocks.tcl flow/layers.tcl $(FLOW_SDC) $(LIBRARIES) -- $(SETTING_WORDS)
+	@$(STAMP) $@ $(FLOW)/2_place.odb $(FLOW)/2_scan_chains.txt flow/cts.tcl flow/clock_regions.tcl flow/clock_trunk.tcl flow/region_balance.tcl flow/gate_pair.tcl flow/sram_clocks.tcl flow/gate_balance.tcl flow/port_clocks.tcl flow/layers.tcl $(FLOW_SDC) $(LIBRARIES) -- $(SETTING_WORDS)
 $(FLOW)/3_cts.odb: $(STAMPS)/cts.sha
 	$(call run_stage,cts,3_cts)
 

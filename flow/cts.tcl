@@ -120,6 +120,8 @@ clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] -root_buf $::
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source flow/region_balance.tcl
+source flow/gate_pair.tcl
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins on the tree
