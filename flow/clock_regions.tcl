@@ -31,13 +31,30 @@ proc clock_regions_init {} {
     error "clock regions: luma queue or patch set 1 not found"
   }
 
+  # The outline's points come as a list of pairs in the router and as a
+  # vector object in the timer, where a plain foreach reads no point and the
+  # north arm is lost.
+  set points [[$block getDieAreaPolygon] getPoints]
+  if {[llength $points] == 1 && [info commands $points] ne ""} {
+    set vector $points
+    set points {}
+    for {set index 0} {$index < [$vector size]} {incr index} {
+      set point [$vector get $index]
+      lappend points [list [$point getX] [$point getY]]
+    }
+  }
+
   # Notch: the die's lowest edge that does not lie on y = 0
   set notch_south inf
-  foreach point [[$block getDieAreaPolygon] getPoints] {
+  foreach point $points {
     set y [lindex $point 1]
     if {$y > 0} {
       set notch_south [expr {min($notch_south, $y)}]
     }
+  }
+
+  if {$notch_south == inf} {
+    error "clock regions: no notch found in the die outline"
   }
 
   set clock_region_bounds [dict create \
