@@ -258,3 +258,4 @@ include mk/power.mk
 include mk/repair.mk
 include mk/reach.mk
 include mk/ports.mk
+include mk/clock.mk

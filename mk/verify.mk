@@ -62,8 +62,8 @@ release:
 print-signoff-config:
 	@echo $(SIGNOFF_CONFIG)
 
-GRADE_CHECKS_1475 = checks bench-poppy bench-poppy-random power-breakdown sram-clock-activity sram-duty
-GRADE_CHECKS_1600 = check-views check-sram-clocks power-breakdown sram-clock-activity check-spares
+GRADE_CHECKS_1475 = checks bench-poppy bench-poppy-random power-breakdown sram-clock-activity sram-duty check-clock
+GRADE_CHECKS_1600 = check-views check-sram-clocks power-breakdown sram-clock-activity check-spares check-clock
 
 signoff-checks: $(GRADE_CHECKS_$(GRADE))
 

@@ -198,6 +198,16 @@ command = "make check-sram-clocks"
 says    = "sram_clocks: FAIL 6_final fast: 1 (u_luma_queue.g_bank\\[0\\].u_bank.u_ram/wclk leads by"
 needs   = ["build/flow/6_final.def", "build/flow/6_final.spef"]
 
+# One hint input register's clock pin moved in the routed DEF from its
+# port leaf onto the clock port's net, ahead of the whole tree, so that it
+# arrives far from the mean at both corners.
+[[fault]]
+name    = "port_register_clock_moved"
+build   = '''sed -i -e 's/ ( u_hint_in[.]boundary_data\\\[0\\\][$]_DFF_P_ CLK )//' -e 's/^\(    - clk ( PIN clk )\)/\1 ( u_hint_in.boundary_data\\[0\\]$_DFF_P_ CLK )/' build/flow/6_final.def'''
+command = "make check-clock"
+says    = "clock_check: FAIL u_hint_in.boundary_data[0]$_DFF_P_/CLK"
+needs   = ["build/flow/6_final.def", "build/signoff/bluebottle_mcf/parasitics/SS.spef", "build/signoff/bluebottle_mcf/parasitics/FF.spef"]
+
 # The spare check on three planted faults: one spare a site east of its
 # place at placement, one spare input cut from its cluster's low net, and
 # one spare flop appended to a scan chain.

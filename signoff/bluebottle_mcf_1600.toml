@@ -115,6 +115,15 @@ command = "make check-sram-clocks GRADE=1600"
 says    = "sram_clocks: FAIL 6_final fast: 1 (u_luma_queue.g_bank\\[0\\].u_bank.u_ram/wclk leads by"
 needs   = ["build/flow/6_final.def", "build/flow/6_final.spef"]
 
+# One hint input register's clock pin moved onto the clock port's net,
+# judged with the grade's extraction and constraints.
+[[fault]]
+name    = "port_register_clock_moved"
+build   = '''sed -i -e 's/ ( u_hint_in[.]boundary_data\\\[0\\\][$]_DFF_P_ CLK )//' -e 's/^\(    - clk ( PIN clk )\)/\1 ( u_hint_in.boundary_data\\[0\\]$_DFF_P_ CLK )/' build/flow/6_final.def'''
+command = "make check-clock GRADE=1600"
+says    = "clock_check: FAIL u_hint_in.boundary_data[0]$_DFF_P_/CLK"
+needs   = ["build/flow/6_final.def", "build/signoff/bluebottle_mcf_1600/parasitics/SS.spef", "build/signoff/bluebottle_mcf_1600/parasitics/FF.spef"]
+
 # The fast view with its late clock-to-output arcs derated early, as a view
 # derated early on every arc has them.
 [[fault]]

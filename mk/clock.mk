@@ -1,0 +1,33 @@
+# ============================================================================
+# clock.mk : clock arrivals of the routed layout by region and gate
+# ============================================================================
+
+# The routed DEF is timed on sign-off's own extraction of the grade, one
+# corner a session, and every port register must arrive within the window
+# of the mean register arrival at SS and at FF.
+CLOCK_DEF          ?= $(FLOW)/6_final.def
+CLOCK_SPEF_DIR     ?= build/signoff/$(GRADE_NAME)/parasitics
+CLOCK_DIR          ?= build/clock/$(GRADE_NAME)
+CLOCK_WINDOW        = 5
+
+.PHONY: check-clock
+
+$(CLOCK_DIR)/%.tsv: FORCE
+	@mkdir -p $(CLOCK_DIR)
+	@rm -f $@
+	@CLOCK_CORNER=$* CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) CLOCK_SDC=$(GRADE_FUNC_SDC) \
+	  CLOCK_TABLE=$@ $(TIMER_RUN) flow/clock_arrivals.tcl > $(CLOCK_DIR)/$*.log 2>&1; \
+	  code=$$?; line=$$(grep -h '^clock_check:' $(CLOCK_DIR)/$*.log); \
+	  if [ $$code -ne 0 ] || [ ! -s $@ ]; then \
+	    echo "$${line:-clock_check: FAIL $*: no table, see $(CLOCK_DIR)/$*.log}"; rm -f $@; exit 1; \
+	  fi; \
+	  echo "$$line"
+
+check-clock: $(CLOCK_DIR)/slow.tsv $(CLOCK_DIR)/fast.tsv
+	@python3 scripts/clock_check.py $(CLOCK_DIR) --window $(CLOCK_WINDOW) > $(CLOCK_DIR)/report.txt 2>&1; \
+	  code=$$?; verdict=$$(grep -h '^clock_check: \(PASS\|FAIL\)' $(CLOCK_DIR)/report.txt); \
+	  grep -h '^clock_check: \(SS\|FF\) mean' $(CLOCK_DIR)/report.txt; \
+	  if [ $$code -ne 0 ] || [ -z "$$verdict" ]; then \
+	    echo "$${verdict:-clock_check: FAIL no verdict, see $(CLOCK_DIR)/report.txt}"; exit 1; \
+	  fi; \
+	  echo "$$verdict"

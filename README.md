@@ -304,6 +304,7 @@ command `signoff`. `build/` may be a link to a cache folder.
 | `make check-spares` | spare count by kind and cluster, each cell's reach, cell types, ties, open outputs, chains, clock nets and places against the placement stage (`flow/spares_used.txt` lists spares that a change uses) |
 | `make setup-reach` | each unit's share of setup endpoints with 25, 35 and 50 ps of slack at SS on sign-off's extraction (`REACH_SPEF`, `GRADE=1600`) |
 | `make port-paths`, `make port-paths-compare RUN_A=... RUN_B=...` | every data port's setup at SS and hold at FF on sign-off's extraction (`PORT_LAYOUT`, `PORT_SPEF_DIR`), the hold cells on each input and whether each is needed, and the port registers' clock arrival; two such runs compared by interface (`runs/ports01_input_paths.rst`) |
+| `make check-clock` (`GRADE=1600`) | every register's clock arrival at SS and FF on sign-off's extraction of the grade, split by tree part, clock region and gate, SRAM clock pins apart, and each port register's offset from the mean, which must be 5 ps or less at both corners (`CLOCK_DEF`, `CLOCK_SPEF_DIR`; `runs/clock01_analysis.rst`) |
 
 Each flow stage is redone only when the content of its inputs changes. The
 clock tree stage reads the scan chains from the placement stage's own file,
