@@ -200,7 +200,28 @@ in wire at SS arrives on time at SS and about 4 ps late at FF. The taps
 take no load after the tree is sized, so port leaves and SRAM clock
 buffers need taps of their own or a sizing pass after them.
 
-6. Not run
+6. Clock check
+==============
+
+``make check-clock`` runs the same split on the grade's layout and
+extraction and fails when a port register lies more than 5 ps from the mean
+at SS or FF. On R14 it fails under both grades, as release 1.4 was signed
+off at 24.4 ps; with the planted fault ``port_register_clock_moved`` it
+names the moved register. The lines below are from those runs.
+
+.. code-block:: text
+
+   R14, 1.475 and 1.6 GHz grades
+   clock_check: FAIL u_cluster.lane_x[56]$_DFF_P_/CLK +24.4 ps at SS and +5.5 ps at FF from the mean; 196 of 968 port registers lie more than 5 ps from it
+   R14 with port_register_clock_moved
+   clock_check: FAIL u_hint_in.boundary_data[0]$_DFF_P_/CLK -409.5 ps at SS and -223.7 ps at FF from the mean; 196 of 968 port registers lie more than 5 ps from it
+   R14 with CLOCK_SPEF_DIR pointing at no extraction
+   clock_check: FAIL slow: cannot read /nonexistent/SS.spef
+
+A planted fault must fail a check that passes without it, so the fault is
+judged only once a layout passes the check.
+
+7. Not run
 ==========
 
 The typical corner was not split; sign-off reads the clock slew there. Only
