@@ -77,6 +77,7 @@ simulation and equivalence tools, and the installed sign-off command
 | `make <check> GRADE=1600` | an own check under the 1.6 GHz grade |
 | `make update-views` | copies the small hand-off views into `views/` |
 | `make repair-round`, `register-load`, `repair-breakdown` | a repair round on the routed layout, register load shares, repair buffers by stage and unit |
+| `make check-clock` (`GRADE=1600`) | every register's clock arrival at SS and FF on sign-off's extraction of the grade, split by tree part, clock region and gate, SRAM clock pins apart, and each port register's offset from the mean, which must be 5 ps or less at both corners (`CLOCK_DEF`, `CLOCK_SPEF_DIR`; `runs/clock01_analysis.rst`) |
 
 The own checks are listed in Bluebottle-MCF verification, section 5, and
 the metal-only stage (`make eco`, outside `make signoff` and CI) in the
