@@ -26,7 +26,7 @@ $(CLOCK_DIR)/%.tsv: FORCE
 check-clock: $(CLOCK_DIR)/slow.tsv $(CLOCK_DIR)/fast.tsv
 	@python3 scripts/clock_check.py $(CLOCK_DIR) --window $(CLOCK_WINDOW) > $(CLOCK_DIR)/report.txt 2>&1; \
 	  code=$$?; verdict=$$(grep -h '^clock_check: \(PASS\|FAIL\)' $(CLOCK_DIR)/report.txt); \
-	  grep -h '^clock_check: \(SS\|FF\) mean' $(CLOCK_DIR)/report.txt; \
+	  grep -h '^clock_check: \(SS\|FF\) mean\|^clock_check: [0-9]* trunk taps' $(CLOCK_DIR)/report.txt; \
 	  if [ $$code -ne 0 ] || [ -z "$$verdict" ]; then \
 	    echo "$${verdict:-clock_check: FAIL no verdict, see $(CLOCK_DIR)/report.txt}"; exit 1; \
 	  fi; \

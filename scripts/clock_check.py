@@ -14,6 +14,7 @@ PARTS = ("root", "upper", "gate_arc", "leaf", "balance", "port_cells", "wire")
 PART_NAMES = {"root": "pin and root", "upper": "upper tree", "gate_arc": "clock gate", "leaf": "leaf levels",
               "balance": "balance cells", "port_cells": "port cells", "wire": "wire"}
 REGIONS = ("west", "north", "south", "result", "south_edge")
+TRUNK_HOPS = 3
 COLUMNS = ("pin", "kind", "region", "x", "y", "port", "south_edge", "gate", "arrival") + PARTS + ("stages",)
 
 
@@ -159,6 +160,39 @@ def sram_table(run):
                                                                    "least lead", "most lead"], lines)
 
 
+def tap_arrivals(run, tag):
+    """Arrival at each trunk tap's output, read off the stages of its registers."""
+    taps = {}
+    for row in run[tag]["rows"].values():
+        elapsed = 0.0
+        for stage in row["stages"].split():
+            fields = stage.split(":")
+            if len(fields) < 4:
+                fail(f"{tag}: unparsed stage {stage!r} of {row['pin']}")
+            name = fields[0]
+            elapsed += number(fields[-2], row["pin"])
+            if name.startswith("clock_trunk_") and name.rsplit("_", 1)[-1].isdigit():
+                region = name[len("clock_trunk_"):].rsplit("_", 1)[0]
+                if name == f"clock_trunk_{region}_{TRUNK_HOPS}":
+                    taps.setdefault(name, elapsed)
+                    break
+            elapsed += number(fields[-1], row["pin"])
+    return taps
+
+
+def tap_table(run):
+    arrivals = {tag: tap_arrivals(run, tag) for tag in ("SS", "FF")}
+    names = sorted(set(arrivals["SS"]) | set(arrivals["FF"]))
+    lines = [[name, f"{arrivals['SS'].get(name, float('nan')):.1f}", f"{arrivals['FF'].get(name, float('nan')):.1f}"]
+             for name in names]
+    print_table("Trunk taps, arrival at the tap cell's output (ps)", ["tap", "SS", "FF"], lines)
+    spreads = {}
+    for tag in ("SS", "FF"):
+        values = list(arrivals[tag].values())
+        spreads[tag] = max(values) - min(values) if values else float("inf")
+    return names, spreads
+
+
 def latest(run, tag):
     row = max(run[tag]["registers"].values(), key=lambda row: row["arrival"])
     print()
@@ -277,6 +311,7 @@ def main():
     sram_table(run)
     for tag in ("SS", "FF"):
         latest(run, tag)
+    taps, tap_spreads = tap_table(run)
 
     offsets = port_offsets(run)
     if not offsets:
@@ -289,12 +324,21 @@ def main():
     pin, values = max(offsets.items(), key=lambda item: max(abs(value) for value in item[1].values()))
     furthest = f"{pin} {values['SS']:+.1f} ps at SS and {values['FF']:+.1f} ps at FF"
     print()
+    print(f"clock_check: {len(taps)} trunk taps, spread {tap_spreads['SS']:.1f} ps at SS and "
+          f"{tap_spreads['FF']:.1f} ps at FF")
+    failed = False
+    if len(taps) != len(REGIONS) or max(tap_spreads.values()) > arguments.window:
+        print(f"clock_check: FAIL trunk taps: {len(taps)} of {len(REGIONS)} found, spread "
+              f"{tap_spreads['SS']:.1f} ps at SS and {tap_spreads['FF']:.1f} ps at FF, over {arguments.window:g} ps")
+        failed = True
     if over:
         print(f"clock_check: FAIL {furthest} from the mean; {len(over)} of {len(offsets)} port registers lie "
               f"more than {arguments.window:g} ps from it")
+        failed = True
+    if failed:
         sys.exit(1)
-    print(f"clock_check: PASS {len(offsets)} port registers within {arguments.window:g} ps of the mean at SS and FF; "
-          f"furthest {furthest}")
+    print(f"clock_check: PASS {len(taps)} trunk taps within {arguments.window:g} ps; {len(offsets)} port registers "
+          f"within {arguments.window:g} ps of the mean at SS and FF; furthest {furthest}")
 
 if __name__ == "__main__":
     main()
