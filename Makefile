@@ -34,7 +34,7 @@ STAMP           = flow/stamp.sh
 # Settings of flow/config.mk go into every stamp, so a value given on the
 # command line redoes the stages too.
 SETTINGS       := DIE_HEIGHT CORE_UTILIZATION MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y PLACE_DENSITY \
-                  CELL_PAD_IN_SITES_GLOBAL_PLACEMENT TRUNK_BUF TRUNK_HOPS CTS_BUF_LIST CTS_ROOT_BUF CTS_MAX_SLEW CTS_MAX_SKEW \
+                  CELL_PAD_IN_SITES_GLOBAL_PLACEMENT TRUNK_BUF TRUNK_HOPS REGION_DELAY CTS_BUF_LIST CTS_ROOT_BUF CTS_LEAF_BUF CTS_MAX_SLEW CTS_MAX_SKEW \
                   SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
                   MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENTS
 SETTING_WORDS   = $(foreach setting,$(SETTINGS),$(setting)=$(subst $(space),_,$($(setting))))

@@ -112,11 +112,13 @@ foreach inst [$block getInsts] {
 }
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -clk_nets $gated_nets -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIST) \
-  -max_slew $::env(CTS_MAX_SLEW) -max_skew $::env(CTS_MAX_SKEW)
+  -max_slew $::env(CTS_MAX_SLEW) -max_skew $::env(CTS_MAX_SKEW) \
+  -sink_clustering_buffer $::env(CTS_LEAF_BUF)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] -root_buf $::env(CTS_ROOT_BUF) \
-  -buf_list $::env(CTS_BUF_LIST) -max_slew $::env(CTS_MAX_SLEW) -max_skew $::env(CTS_MAX_SKEW)
+  -buf_list $::env(CTS_BUF_LIST) -max_slew $::env(CTS_MAX_SLEW) -max_skew $::env(CTS_MAX_SKEW) \
+  -sink_clustering_buffer $::env(CTS_LEAF_BUF)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source flow/region_balance.tcl

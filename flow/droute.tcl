@@ -59,9 +59,14 @@ read_spef -corner slow $run_dir/5_route_second.spef
 read_spef -corner fast $run_dir/5_route_second.spef
 set port_clock_stage route
 set gate_balance_stage route
+set clock_cells_may_grow 1
 set edits [list flow/gate_balance.tcl flow/port_clocks.tcl]
 set round_name 5_route_port_skew
 source flow/repair_round.tcl
+
+# Clock cells added in the round above have wires only from here on, so
+# later rounds size them and add none.
+set clock_cells_may_grow 0
 
 # ----------------------------------------------------------------------------
 # Hold, and hold cells trimmed on paths short of setup
@@ -123,6 +128,22 @@ read_spef -corner fast $run_dir/5_route_sixth.spef
 set setup_round_margin 20.0
 set edits [list flow/setup_repair.tcl flow/hold_trim.tcl flow/hold_margin.tcl]
 set round_name 5_route_setup
+source flow/repair_round.tcl
+
+# ----------------------------------------------------------------------------
+# Clock cells trimmed last
+# ----------------------------------------------------------------------------
+
+# Each reroute above moves some clock wires, so the port leaves and gate
+# buffers are sized once more, alone, on a fresh extraction: flow 4's leaves
+# ended 5 to 10 ps late at sign-off after the setup round's reroute.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $run_dir/5_route_seventh.spef
+read_spef -corner slow $run_dir/5_route_seventh.spef
+read_spef -corner fast $run_dir/5_route_seventh.spef
+set port_input_aim {slow 0.0 fast -3.0}
+set edits [list flow/gate_balance.tcl flow/port_clocks.tcl]
+set round_name 5_route_clock_trim
 source flow/repair_round.tcl
 
 write_db  $run_dir/5_route.odb

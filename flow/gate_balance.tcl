@@ -95,6 +95,28 @@ foreach corner {slow fast} {
 # Early gates: a delay buffer; late gates: a faster threshold
 # ----------------------------------------------------------------------------
 
+# The gate's threshold that leaves its registers nearest the mean
+proc swap_faster {gate} {
+  global swapped
+  set original [$gate getMaster]
+  set best $original
+  set best_error [offset_error [gate_offsets $gate]]
+  regexp {^(.*)_ASAP7_75t_} [$best getName] -> base
+  foreach vt {R L SL} {
+    set master [[ord::get_db] findMaster ${base}_ASAP7_75t_$vt]
+    if {$master eq "NULL"} continue
+    $gate swapMaster $master
+    set error [offset_error [gate_offsets $gate]]
+    if {$error < $best_error} {
+      set best $master
+      set best_error $error
+    }
+  }
+  $gate swapMaster $best
+  incr swapped [expr {$best ne $original}]
+}
+
+set raised 0
 set delayed {}
 set swapped 0
 set index 0
@@ -126,9 +148,28 @@ dict for {gate entry} $balance_gates {
     $buffer setDoNotTouch 1
     continue
   }
-  if {$slow + $fast < -2.0 * $balance_window && ![$gate isDoNotTouch]} {
+  # A buffer added on the routed extraction has no wires to be timed by, so
+  # it is added at the tree stage, or in a routed round that a later round
+  # follows to size it (clock_cells_may_grow).
+  # A gate still late on the fastest threshold is taken one level up the
+  # tree, through a delay buffer sized below.
+  set tap ""
+  if {$slow + $fast > 2.0 * $balance_window && ![$gate isDoNotTouch] && $gate_balance_stage eq "tree"} {
+    swap_faster $gate
+    lassign [gate_offsets $gate] slow fast
+    set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
+    if {$slow + $fast > 2.0 * $balance_window && $driver ne "NULL"
+        && [string match BUF* [[[$driver getInst] getMaster] getName]]
+        && ![string match clock_trunk_* [[$driver getInst] getName]]} {
+      set tap [[[$driver getInst] findITerm A] getNet]
+      incr raised
+    }
+  } elseif {$slow + $fast < -2.0 * $balance_window && ![$gate isDoNotTouch]
+            && ($gate_balance_stage eq "tree" || ([info exists clock_cells_may_grow] && $clock_cells_may_grow))} {
+    set tap [[$gate findITerm CLK] getNet]
+  }
+  if {$tap ne ""} {
     set clock_pin [$gate findITerm CLK]
-    set tap [$clock_pin getNet]
     set buffer [odb::dbInst_create $block [lindex $balance_masters 0] gate_balance_$index]
     set net [odb::dbNet_create $block gate_balance_$index]
     $net setSigType CLOCK
@@ -141,22 +182,7 @@ dict for {gate entry} $balance_gates {
     lappend delayed [list $gate $buffer]
     incr index
   } elseif {$slow + $fast > 2.0 * $balance_window && ![$gate isDoNotTouch]} {
-    set original [$gate getMaster]
-    set best $original
-    set best_error [offset_error [list $slow $fast]]
-    regexp {^(.*)_ASAP7_75t_} [$best getName] -> base
-    foreach vt {L SL} {
-      set master [[ord::get_db] findMaster ${base}_ASAP7_75t_$vt]
-      if {$master eq "NULL"} continue
-      $gate swapMaster $master
-      set error [offset_error [gate_offsets $gate]]
-      if {$error < $best_error} {
-        set best $master
-        set best_error $error
-      }
-    }
-    $gate swapMaster $best
-    incr swapped [expr {$best ne $original}]
+    swap_faster $gate
   }
 }
 
@@ -195,5 +221,5 @@ dict for {gate entry} $balance_gates {
   puts [format "Gate balance: %-60s %-20s slow %+6.1f -> %+6.1f, fast %+6.1f -> %+6.1f ps" [$gate getName] \
     [[$gate getMaster] getName] $slow_before $slow $fast_before $fast]
 }
-puts [format "Gate balance: %d gates, %d delayed, %d on a faster threshold; mean %.1f ps slow and %.1f ps fast" \
-  [dict size $balance_gates] [llength $delayed] $swapped [dict get $balance_mean slow] [dict get $balance_mean fast]]
+puts [format "Gate balance: %d gates, %d delayed (%d of them a level up), %d on a faster threshold; mean %.1f ps slow and %.1f ps fast" \
+  [dict size $balance_gates] [llength $delayed] $raised $swapped [dict get $balance_mean slow] [dict get $balance_mean fast]]

@@ -53,10 +53,20 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 
 # Hold repair alone may take the delay cells, so that no other repair puts a
 # weak delay cell on a long wire as a buffer.
+# Hold repair also resizes cells on the path, and once swapped a setup
+# rebuffer driving 15 fF for a delay cell (190 ps at SS on a scan input in
+# flow 5), so the setup repair's buffers are held while it runs.
 proc repair_hold {} {
+  set held [get_cells -quiet {rebuffer* split*}]
+  if {[llength $held]} {
+    set_dont_touch $held
+  }
   unset_dont_use {HB*xp67_ASAP7*}
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   set_dont_use {HB*xp67_ASAP7*}
+  if {[llength $held]} {
+    unset_dont_touch $held
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -14,6 +14,7 @@
 if {![info exists port_clock_stage]} {
   set port_clock_stage tree
 }
+set may_grow [expr {[info exists clock_cells_may_grow] && $clock_cells_may_grow}]
 set block        [ord::get_db_block]
 set dbu          [$block getDbUnitsPerMicron]
 set port_window  5.0
@@ -295,8 +296,14 @@ if {$port_clock_stage eq "tree"} {
     } else {
       set delay ""
     }
+    # In the first routed round a late leaf may also take a tap higher up
+    set head [expr {$delay ne "" ? $delay : $inst}]
+    set taps [list [[[$inst findITerm A] getNet] getName]]
+    if {$may_grow} {
+      set taps [lrange [tree_taps [[$head findITerm A] getNet]] 1 end]
+    }
     dict set groups [$inst getName] [dict create buffer $inst delay $delay registers $registers \
-      taps [list [[[$inst findITerm A] getNet] getName]] tried {} aim [group_aim $registers]]
+      taps $taps tried {} aim [group_aim $registers]]
   }
 }
 
@@ -341,7 +348,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     dict set groups $group offsets $offsets
     if {[group_error $offsets] <= $port_aim} continue
     incr outside
-    if {$round == $rounds && ($port_clock_stage eq "tree" || [dict get $entry delay] ne "")} continue
+    if {$round == $rounds && ($port_clock_stage eq "tree" || ([dict get $entry delay] ne "" && !$may_grow))} continue
 
     # Next tap: the one whose arrival makes up the group's mean offset
     set head [expr {[dict get $entry delay] ne "" ? [dict get $entry delay] : $buffer}]
@@ -353,7 +360,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set now_fast [rising_arrival [pin_name $input] fast]
     set best_tap $now
     set best_cost [expr {max(abs($shift_slow), abs($shift_fast))}]
-    foreach tap_name [expr {$port_clock_stage eq "tree" ? [dict get $entry taps] : {}}] {
+    foreach tap_name [expr {$port_clock_stage eq "tree" || $may_grow ? [dict get $entry taps] : {}}] {
       set tap [$block findNet $tap_name]
       if {$tap eq "NULL" || $tap eq $now || $tap_name in [dict get $entry tried]} continue
       set driver [$tap getFirstOutput]
@@ -372,7 +379,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
       $input disconnect
       $input connect $best_tap
       incr moved
-    } elseif {$shift_slow + $shift_fast < -$port_window && [dict get $entry delay] eq ""} {
+    } elseif {$shift_slow + $shift_fast < -$port_window && [dict get $entry delay] eq ""
+              && ($port_clock_stage eq "tree" || $may_grow)} {
 
       # Early with no later tap: a delay stage ahead of the leaf buffer
       set delay [odb::dbInst_create $block [lindex $leaf_masters 0] ${group}_delay]

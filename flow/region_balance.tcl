@@ -5,9 +5,11 @@
 # The tree builder balances each tap's subtree within itself, but not one
 # subtree against another: a region of 500 registers ends one or two levels
 # above one of 7,000. Each subtree's mean register arrival from its tap is
-# measured at both corners, and every subtree short of the deepest gets a
-# chain of buffers between its tap cell and its loads, sized for the least
-# error at either corner.
+# measured at both corners, and every subtree gets a chain of buffers
+# between its tap cell and its loads, sized for the least error at either
+# corner against one fixed delay (REGION_DELAY, slow and fast). The taps
+# are equal by construction, so the mean arrival then follows the trunk and
+# this delay, whatever the placement gave the deepest subtree.
 set block [ord::get_db_block]
 set pad_sample 96
 set pad_masters {}
@@ -99,12 +101,14 @@ foreach inst [$block getInsts] {
 }
 
 estimate_parasitics -placement
-set deepest {0.0 0.0}
+set deepest $::env(REGION_DELAY)
 dict for {region entry} $region_taps {
   set delays [subtree_delay $region]
   dict set region_taps $region before $delays
-  set deepest [list [expr {max([lindex $deepest 0], [lindex $delays 0])}] \
-    [expr {max([lindex $deepest 1], [lindex $delays 1])}]]
+  if {[lindex $delays 0] > [lindex $deepest 0] + 5.0} {
+    puts [format "Region balance: %s subtree %.1f ps at the slow corner, over the %.1f ps aimed at" \
+      $region [lindex $delays 0] [lindex $deepest 0]]
+  }
 }
 
 proc pad_error {region} {
@@ -149,7 +153,16 @@ dict for {region entry} $region_taps {
     $buffer setLocation {*}$location
     $buffer setPlacementStatus PLACED
     estimate_parasitics -placement
-    set trial [pad_error $region]
+    set trial inf
+    foreach master $pad_masters {
+      $buffer swapMaster $master
+      set master_error [pad_error $region]
+      if {$master_error < $trial} {
+        set trial $master_error
+        set best $master
+      }
+    }
+    $buffer swapMaster $best
     if {$trial >= $error} {
       foreach iterm $loads {
         $iterm disconnect
@@ -195,4 +208,4 @@ dict for {region entry} $region_taps {
   puts [format "Region balance: %-6s %5d sampled, %d stages, slow %6.1f -> %6.1f, fast %6.1f -> %6.1f ps from the tap" \
     $region [llength [dict get $entry pins]] [dict get $entry stages] $slow_before $slow $fast_before $fast]
 }
-puts [format "Region balance: deepest subtree %.1f ps slow and %.1f ps fast, %d padding cells" {*}$deepest $pad_count]
+puts [format "Region balance: subtrees aimed at %.1f ps slow and %.1f ps fast from the tap, %d padding cells" {*}$deepest $pad_count]
