@@ -18,6 +18,10 @@ SYNTH_RUN         = $(SYNTH) tools/synth.tcl
 PNR              := laypnr
 PNR_RUN           = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 
+# The router's own commands, for what OpenROAD's cannot ask (trunk layers
+# and lengths), sourced by flow/layers.tcl.
+export PNR_HOOKS := tools/pnr_hooks.tcl
+
 # ----------------------------------------------------------------------------
 # Open tools for the stream merge and timing
 # ----------------------------------------------------------------------------
