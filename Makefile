@@ -28,7 +28,7 @@ export THREADS
 RTL            := rtl/mcf_pkg.sv $(filter-out rtl/mcf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_SDC       := constraints/flow.sdc
 SYNTH_SDC      := $(FLOW_SDC) constraints/synth_margin.sdc
-LIBRARIES      := flow/libraries.tcl flow/config.mk tools/tools.mk
+LIBRARIES      := flow/libraries.tcl flow/config.mk tools/tools.mk $(PNR_HOOKS)
 STAMP           = flow/stamp.sh
 
 # Settings of flow/config.mk go into every stamp, so a value given on the

@@ -11,3 +11,11 @@ set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER
 foreach {layer share} $::env(ROUTING_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $share
 }
+
+# Trunk hops on the upper layers and of one length, where the router's own
+# commands allow it (PNR_HOOKS); without them the trunk keeps its double
+# width and spacing only.
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+  trunk_routing
+}
