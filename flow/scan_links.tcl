@@ -129,18 +129,11 @@ foreach cell [get_cells -quiet hold_margin*] {
 # less that cell's delay, the cell's output wire kept.
 set file [open $table.part w]
 puts $file "# corner $corner"
-set worst_link INF
-foreach pin [get_pins -hierarchical */SI] {
-  set slack [get_property $pin slack_min]
-  if {[string is double -strict $slack] && ($worst_link eq "INF" || $slack < $worst_link)} {
-    set worst_link $slack
-  }
-}
-puts $file [format "# worst_hold %.2f" $worst_link]
 puts $file [join {cell master endpoint startpoint delay hold without verdict} \t]
 set rows 0
 set unneeded 0
 set unread {}
+set worst_link INF
 dict for {end cells} $links {
   set paths [find_timing_paths -to [get_pins [escaped $end]] -path_delay min -group_path_count 1 \
     -endpoint_path_count 1]
@@ -150,6 +143,9 @@ dict for {end cells} $links {
   }
   set path  [lindex $paths 0]
   set slack [get_property $path slack]
+  if {$worst_link eq "INF" || $slack < $worst_link} {
+    set worst_link $slack
+  }
   set start [get_full_name [get_property $path startpoint]]
   set delays [dict create]
   set last ""
@@ -179,6 +175,7 @@ dict for {end cells} $links {
     incr rows
   }
 }
+puts $file [format "# worst_hold %.2f" $worst_link]
 puts $file "# rows $rows"
 close $file
 
@@ -189,5 +186,5 @@ if {[llength $unread]} {
 }
 file rename -force $table.part $table
 puts [format "scan_links: %s corner, %d delay cells on %d scan links, %d not needed for %+.1f ps,\
-  %d on other pins, worst scan input hold %+.2f ps, table %s" \
+  %d on other pins, worst hold of these links %+.2f ps, table %s" \
   $corner $rows [dict size $links] $unneeded $hold_limit $others $worst_link $table]

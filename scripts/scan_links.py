@@ -86,7 +86,7 @@ def main():
     # The rule is judged at FF; SS is shown, since sign-off reads hold there too.
     unneeded = sorted(name for name, cell in fast.items() if cell["without"] >= args.hold_limit)
     print(f"scan_links: {args.folder}")
-    print(f"  worst scan input hold {fast_headers['worst_hold']:+.2f} ps at FF,"
+    print(f"  worst hold of these links {fast_headers['worst_hold']:+.2f} ps at FF,"
           f" {slow_headers['worst_hold']:+.2f} ps at SS")
     print(f"  {'cell':<18} {'master':<20} {'scan input':<44} {'FF delay':>8} {'FF hold':>8} {'without':>8}"
           f" {'SS hold':>8} {'without':>8}")
