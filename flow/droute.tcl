@@ -125,5 +125,21 @@ set edits [list flow/setup_repair.tcl flow/hold_trim.tcl flow/hold_margin.tcl]
 set round_name 5_route_setup
 source flow/repair_round.tcl
 
+# ----------------------------------------------------------------------------
+# Hold cells that sign-off does not need
+# ----------------------------------------------------------------------------
+
+# The hold trim keeps input paths some ps above the block's hold target and
+# leaves cells that drive several endpoints, and the hold margin round added
+# its scan link cells on an earlier reading. Each is taken out where hold
+# allows on a fresh extraction.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $run_dir/5_route_seventh.spef
+read_spef -corner slow $run_dir/5_route_seventh.spef
+read_spef -corner fast $run_dir/5_route_seventh.spef
+set edits [list flow/hold_prune.tcl]
+set round_name 5_route_prune
+source flow/repair_round.tcl
+
 write_db  $run_dir/5_route.odb
 write_def $run_dir/5_route.def
