@@ -63,3 +63,6 @@ flowJ11,61525,final (sixth routed round aims 20 ps of setup; sign-off +36.8 ps a
 flowJ12,61525,final (input registers early at FF only; nets renamed apart from instances; sign-off +34.5 ps at 678 and +3.3 ps at 625; release 1.3),-18.3,-18.3,5.7,,0,,ports02_closure.rst
 flowV12,61525,final (flow J12 at placement density 0.62; sign-off +12.4 ps at 678 and -23.8 ps at 625; port path comparison),-29.3,-6423.3,4.7,,0,,ports02_closure.rst
 eco01,61525,eco (metal-only FRAME reset on flow J12: 14 spares and 24 nets on M2 and M3; sign-off +37.6 ps at 678 and +3.3 ps at 625; release 1.4),-7.9,-8.0,5.7,,0,,eco01_frame_reset.rst
+hold01a,61717,final (release 1.5 trunk and region balance as committed; sign-off +27.2 ps at 678 and +1.2 ps at 625; 19 input hold cells and 5 scan link cells not needed for +9.7 ps),-0.8,-0.8,6.4,,0,,hold01_prune.rst
+hold01b,61717,final (last routed round prunes input hold cells and scan link cells; sign-off +28.0 ps at 678 and +2.0 ps at 625; 8 and 4 left),2.0,0.0,6.0,,0,,hold01_prune.rst
+hold01c,61717,final (hold01b with the input target moved by the port reference offset; sign-off +39.3 ps at 678 and +5.1 ps at 625; hold +9.1 ps; rejected),-1.4,-1.4,4.6,,0,,hold01_prune.rst
