@@ -146,5 +146,21 @@ set edits [list flow/gate_balance.tcl flow/port_clocks.tcl]
 set round_name 5_route_clock_trim
 source flow/repair_round.tcl
 
+# ----------------------------------------------------------------------------
+# Hold cells that sign-off does not need
+# ----------------------------------------------------------------------------
+
+# The hold trim keeps input paths some ps above the block's hold target and
+# leaves cells that drive several endpoints, and the hold margin round added
+# its scan link cells on an earlier reading. Each is taken out where hold
+# allows on a fresh extraction, after the port leaves have their last size.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $run_dir/5_route_eighth.spef
+read_spef -corner slow $run_dir/5_route_eighth.spef
+read_spef -corner fast $run_dir/5_route_eighth.spef
+set edits [list flow/hold_prune.tcl]
+set round_name 5_route_prune
+source flow/repair_round.tcl
+
 write_db  $run_dir/5_route.odb
 write_def $run_dir/5_route.def
