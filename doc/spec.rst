@@ -259,7 +259,147 @@ get no hold repair in shift. Since release 1.2 the flow closes the 1.6 GHz
 grade's 625 ps and port budgets, and synthesis alone takes a further 50 ps of
 setup margin (``constraints/synth_margin.sdc``, section 12.2).
 
-6.2 Clock gates
+6.2 Clock distribution
+----------------------
+
+From release 1.5 the clock is distributed in two stages that follow the
+floorplan. A trunk of equal branches carries ``clk`` from its pin to one tap
+in each clock region, and below each tap a subtree of fixed delay reaches
+the registers (section 6.3). The trunk is drawn by ``flow/clock_trunk.tcl``
+from the die outline and the macro places, found by query, so the script
+holds no coordinates.
+
+The L-shaped core is divided into four regions, and the registers at the
+pin form a fifth group (``flow/clock_regions.tcl``). The bounds and their
+values on the release floorplan are listed in the table below.
+
+===============  ===================================================  ===============================
+Region           Bound                                                Release floorplan
+===============  ===================================================  ===============================
+West arm         west of the luma queue's east edge                   x < 145.44 um
+North arm        at or above the notch's lower edge                   y >= 87.21 um
+Result column    east of patch set 1's last bank, below the notch     x >= 306.44 um
+South body       the rest of the core                                 
+South edge       the reset synchronizer, and every sink in the        x 98.6 to 130.4 um,
+                 channel between hint tile 1 and patch set 1's        y < 50.9 um
+                 first bank, around the pin
+===============  ===================================================  ===============================
+
+The ``clk`` pin stands on the south edge at x = 114.92 um, and the trunk's
+root buffer at the nearest free place north of it, at (114.92, 2.08) um. A
+free place lies inside the core and at least 3 um from every macro and from
+the notch. Each region's tap stands at the nearest free place to its
+registers' centroid, where a register clock gate counts as its registers,
+and the south edge's tap stands at the pin. The farthest tap sets the hop
+length. It lies 241.1 um from the root (Manhattan), so every branch is
+three hops of 81 um (241.1 / 3, rounded up). Every branch has exactly
+three hops of that length, and a nearer tap is reached by a longer way,
+chosen point by point so that the rest of the way stays near an even
+share. A branch passes the same cells as every other: the root buffer, a
+branch buffer beside it, and one buffer at the end of each hop, the last
+of which drives the tap. Every trunk cell is a BUFx16f on SLVT
+(``TRUNK_BUF`` and ``TRUNK_HOPS`` in ``flow/config.mk``), and no repair
+sizes or moves them.
+
+The trunk's nets carry a non-default rule of double width and double
+spacing on M4 to M7. Each hop net is routed on M6 and M7, within 2 um of
+the longest hop's length, by the router's own command, which
+``tools/pnr_hooks.tcl`` holds and ``flow/layers.tcl`` sources for every
+routing stage. A flow without that hook keeps the non-default rule alone.
+The tap nets, which feed the subtrees, take the ordinary clock layers.
+
+The trunk of the release floorplan is given in the table below, as the
+clock tree stage prints it (``Clock trunk:`` lines in
+``build/flow/logs/3_cts.log``). The figures are those of trial layouts at
+placement density 0.60, which all gave this trunk. Sinks are the clock
+pins on the tap net before the subtrees are built, registers and register
+clock gates, and the registers count those behind the gates.
+
+======  ===============  =====  =========  ==============================================
+Region  Tap (x, y um)    Sinks  Registers  Hop ends (x, y um)
+======  ===============  =====  =========  ==============================================
+West    47.8, 86.1       3,159  5,991      (87.9, 56.1), (52.7, 10.3), (47.8, 86.1)
+North   178.8, 106.9     1,488  1,885      (182.7, 15.3), (215.9, 63.1), (178.8, 106.9)
+South   223.6, 56.9      1,357  7,079      (121.7, 76.3), (182.4, 96.6), (223.6, 56.9)
+Result  311.4, 46.6      137    520        (183.7, 14.3), (263.9, 13.6), (311.4, 46.6)
+Edge    114.9, 5.1       496    1,134      (88.9, 57.1), (46.9, 18.1), (114.9, 5.1)
+All                      6,637  16,609
+======  ===============  =====  =========  ==============================================
+
+The trunk is drawn again on every placement. A trial layout at placement
+density 0.62 put the farthest tap 239.0 um from the root, with hops of
+80 um, and each tap within 2 um of its place above.
+
+6.3 Region subtrees
+-------------------
+
+Each register clock gate is placed at its registers' centroid before the
+subtrees are built. The tree builder then builds them in two calls. The
+first builds a tree on the output of every register clock gate, and the
+second builds each tap's tree to its registers and gates, so that it
+counts the delay behind each gate and clocks the gate early by that much.
+Built in one call, the gated groups came out 100 to 150 ps after the free
+registers of the same tap. The trunk above the taps is left as built. The
+first level below a tap is a BUFx16f on LVT, the other levels are BUFx4 to
+BUFx12f on RVT, and the leaf buffers are BUFx12f on SLVT, within 50 ps of
+slew and 25 ps of skew (``CTS_*`` in ``flow/config.mk``). LVT levels above
+the leaves gained 11 ps of mean arrival for 1.3 mW more internal power at
+TT than release 1.4's RVT tree, so the levels stay on RVT.
+
+The tree builder balances each subtree within itself but not one against
+another, and the result column's 520 registers end one or two levels above
+the south body's 7,079. Every subtree is therefore padded to one fixed
+delay from its tap (``REGION_DELAY``): 205 ps at SS and 123 ps at FF, a
+little over the deepest subtree's own (the west arm's 199 and 120 ps on a
+trial layout, in the flow's estimate). ``flow/region_balance.tcl``
+measures each subtree's mean register arrival from the tap buffer's output
+on about 96 sampled registers. It adds buffers between the tap buffer and
+its loads one at a time while each brings the subtree nearer the set
+delay, at most eight, and sizes each (BUFx2 to BUFx16f on RVT, BUFx12f and
+BUFx16f on SLVT) for the least error at the worse corner. With equal taps,
+the mean register arrival then follows the trunk and this delay, whatever
+depth the placement gave each subtree. A subtree that comes out over the
+set delay cannot be padded down, and the stage reports it.
+
+The gated groups are then brought to the mean (``flow/gate_balance.tcl``).
+A gate whose registers arrive more than 5 ps after the mean, averaged
+over SS and FF, first gets a faster threshold, and one still late is taken a
+level up the tree through a delay buffer. A gate whose registers arrive
+more than 5 ps before the mean, averaged likewise, gets a delay buffer
+ahead of its clock pin.
+Each delay buffer (BUFx2 to BUFx6f or HB1) is sized for the least error at
+the worse corner.
+
+The four cluster sum gates (``u_cluster.g_cluster[*].u_gate``) are moved
+onto the clock net of the sum snapshot gate (``u_cluster.u_snapshot_gate``)
+by ``flow/gate_pair.tcl``. The 625 ps grade's binding path runs from a
+cluster sum register to the sum snapshot (Plan review findings, H5). Fed
+from different leaves, the two gates shared their clock path only down to
+the tap, and the path got little common-path credit. On one net, the path
+is common down to that net.
+
+The SRAM clock gates are fed from the trunk's root through a tree of their
+own (section 6.5). After the subtrees are built, the scan chains are
+stitched again leaf by leaf (section 10).
+
+The port registers are taken off their leaves and grouped by clock gate,
+by kind (behind an input or ahead of an output) and by place, at most 16
+registers within 12 um. Each group gets a leaf buffer of its own (BUFx2 to
+BUFx8 on RVT, LVT or SLVT) on a tree net of its branch, sized so that the
+group arrives within 5 ps of the mean at both corners, and a group that
+stays early gets a delay stage ahead of its leaf
+(``flow/port_clocks.tcl``). The port leaves and the gates' delay buffers
+are sized again at both corners on the routed extractions of the port,
+hold and input rounds, and once more, alone, in the clock trim round after
+the last setup round, on a fresh extraction, since every reroute moves
+some clock wires (``flow/droute.tcl``). Clock cells are added only at the
+clock tree stage and in the first of those rounds, and later rounds only
+size them. In the input and trim rounds the registers behind the inputs
+aim 3 ps early at FF, inside the window, because an input's hold at FF
+sets the delay cells on it. The last round, which takes out the hold cells
+that sign-off does not need, changes no clock cell.
+
+6.4 Clock gates
 ---------------
 
 Clock gates are ASAP7 ICG cells behind ``mcf_clock_gate``, with the test
@@ -296,7 +436,7 @@ unit's reset, so a synchronous reset reaches the registers behind a closed
 gate. The SRAM gates clock no registers, so their enables need no reset
 term.
 
-6.3 SRAM clocks
+6.5 SRAM clocks
 ---------------
 
 Each SRAM clock pin is driven by its own gate inside the SRAM wrapper. The
@@ -332,20 +472,21 @@ The clock tree stage builds this as follows. The 26 gates are held out of
 the register tree. Each gate is sized to ICGx4 and placed with its enable
 register beside its macro pin before the tree is built, so that the register
 is clocked by a nearby leaf and the gate drives a short wire into the 25 fF
-pin. After the register tree is built, the gates of one macro are fed by one
-BUFx8 clock buffer that stands up to 15 um from its tap on the register
-tree, toward the gates, so that buffers on one tap do not crowd beside its
-driver (flow 25 put five there and read 4.3% of static drop). The tap is
-taken on a branch free of clock gates, at the level that clocks the pins 50
-to 85 ps ahead of the registers at FF (target 65 ps), and the buffer is then
-sized between BUFx4 and BUFx12f to trim the lead toward the target. The
-stage's window lies 5 ps inside the routed window because routing moves the
-lead. The buffer keeps the gates' wire off the upper branches of the tree.
-In a flow trial with the gates hung straight on the tree, the registers'
-mean arrival rose by 49 ps at SS, their spread grew to 79 ps, and 136 port
-registers were moved at routing (flow 23b). With a buffer at each tap the
-register spread stayed within -10 to +20 ps and no port register was beyond
-28 ps.
+pin. After the register subtrees are built, the gates of one macro are fed
+by one BUFx8 clock buffer beside them. From release 1.5 the 18 buffers are
+fed from the trunk's root through a tree of their own
+(``flow/sram_clocks.tcl``). A BUFx16f on SLVT (``clock_sram_feed``) beside
+the root buffer drives it, so the tree starts at a fixed point of the trunk
+that every region's branch shares, and the taps stay equal. Each buffer is
+then sized between BUFx4 and BUFx12f, on RVT, LVT or SLVT, to bring its
+macro's lead toward 65 ps at FF where it lies more than 10 ps off. The
+stage's window of 50 to 85 ps lies 5 ps inside the routed window because
+routing moves the lead. Releases 1.1 to 1.4 hung the buffers on free
+branches of the register tree. There they loaded the upper branches by
+different amounts in each run and moved the mean arrival. At placement
+density 0.62 the stage put 13 of the 18 buffers on one level-1 net, whose
+wire delay on every register's path grew from 11.2 to 37.2 ps at SS
+(clock 01 record).
 
 The SRAM clock figures of flow 26, the layout of release 1.1,
 are given in the table below against their limits. Flow 23 had been built
@@ -365,9 +506,10 @@ Hold slack into the macros    0 or more           43.2 ps at FF, worst input
 
 The slew limit is the range for which the macro views are characterized.
 ``make check-sram-clocks`` measures every figure of the table on every SRAM
-clock pin (section 11).
+clock pin (section 11), and gives release 1.5's figures on its release
+layout.
 
-6.4 Reset
+6.6 Reset
 ---------
 
 ``rst_n`` is synchronized by a two-flop wrapper, bypassed by ``rst_n`` in test
@@ -418,7 +560,7 @@ Patch input to first register                  318 ps      boundary register, no
 =============================================  ==========  =======================================
 
 The paths that end at the SRAM macros or their clock gates lose the SRAM
-lead, because those clock pins run ahead of the registers (section 6.3).
+lead, because those clock pins run ahead of the registers (section 6.5).
 At SS the lead is up to about 140 ps (flow 26), the gate's delay included.
 A path into a macro input gets 678 ps less 20 ps of uncertainty, the lead
 and the 50 ps setup of the views. A gate samples its enable at its own
@@ -489,7 +631,9 @@ the routed database.
 Pins are on M4 on vertical edges and on M5 on horizontal ones. Hints use the
 west edge, patch requests and patches the two inner edges of the notch,
 results the east edge below the notch, and clock, reset and test the south
-edge.
+edge. ``clk`` stands at x = 114.92 um, in the channel between hint tile 1
+and patch set 1's first bank, and the clock trunk starts beside it
+(section 6.2).
 
 9. Power, IR drop and threshold voltage
 =======================================
@@ -601,7 +745,7 @@ routed database, the refine turn-around (the assertion in ``mcf_search``),
 a scan shift simulation of every chain and a short four-state reset
 simulation in which no control output is unknown after reset.
 
-The SRAM clocks of section 6.3 are checked on every SRAM clock pin, one
+The SRAM clocks of section 6.5 are checked on every SRAM clock pin, one
 corner a session, on the routed layout or after the clock tree. The check
 fails on a lead outside 45 to 90 ps at FF, a pin slew over 227 ps at SS, or
 negative setup slack on a gate's enable or hold slack into the macro. The
