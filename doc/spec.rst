@@ -379,7 +379,7 @@ the tap, and the path got little common-path credit. On one net, the path
 is common down to that net.
 
 The SRAM clock gates are fed from the trunk's root through a tree of their
-own (section 6.5). After the subtrees are built, the scan chains are
+own (section 6.6). After the subtrees are built, the scan chains are
 stitched again leaf by leaf (section 10).
 
 The port registers are taken off their leaves and grouped by clock gate,
@@ -399,7 +399,48 @@ aim 3 ps early at FF, inside the window, because an input's hold at FF
 sets the delay cells on it. The last round, which takes out the hold cells
 that sign-off does not need, changes no clock cell.
 
-6.4 Clock gates
+6.4 Clock latency
+-----------------
+
+The mean register clock arrival is what every port budget counts from and
+what the top balances its clock to (Bluebottle-MCF integration notes,
+section 4). With equal taps and subtrees of one delay it is the sum of
+three parts. Pin and root is the root buffer's delay. The trunk to a tap
+holds the wire from the pin, the branch buffer, the three hops and the tap
+buffer, where a hop (a trunk cell and 81 um of trunk wire) takes about 25
+to 35 ps at SS. The subtree is the set delay from the tap buffer's output
+to the registers, with the padding, the levels, the gate, the leaves and
+their wire. The budget is given in the table below, in ps, beside release
+1.4's arrival (clock 01 record). The trunk's figures are estimates,
+rounded from its stages on trial layouts, and the subtree's are the flow's
+setting. The sign-off column takes release 1.5's measured figures, and
+until the release is signed off it holds only the mean that sign-off read
+on trial layouts.
+
+============================  ===========  ===========  ===========  ===========  ================  ===========
+Part                          Release 1.4  Release 1.4  Release 1.5  Release 1.5  Sign-off,         Sign-off,
+                              SS           FF           estimate SS  estimate FF  release 1.5 SS    release
+                                                                                                    1.5 FF
+============================  ===========  ===========  ===========  ===========  ================  ===========
+Pin and root buffer           32.2         15.6         21           13
+Trunk to the tap              none         none         125          88
+Tree below the root or tap    386.5        212.7        205          123
+Mean register arrival         418.7        228.3        about 350    about 225    343.8 to 354.4
+                                                                                  (trial layouts)
+============================  ===========  ===========  ===========  ===========  ================  ===========
+
+At SS the estimate is 21 + 125 + 205 = 351 ps, about 350 ps against the
+360 ps target of release 1.5 (Bluebottle-MCF architecture plan, section
+17), and at FF 13 + 88 + 123 = 224 ps. Release 1.4 had no trunk, and its
+tree below the root was 226.3 ps of upper levels, 17.0 ps of gate,
+83.5 ps of leaf levels, 5.0 ps of balance and port cells and 54.7 ps of
+wire at SS. Most of the saving is in the upper tree. A trunk cell takes
+about 21 ps at SS, against 44 ps for a level of release 1.4's RVT tree,
+and each subtree serves one region only. The 10 ps left under the target
+at SS cover routing and a subtree that comes out over the set delay, which
+the padding cannot shorten.
+
+6.5 Clock gates
 ---------------
 
 Clock gates are ASAP7 ICG cells behind ``mcf_clock_gate``, with the test
@@ -436,7 +477,7 @@ unit's reset, so a synchronous reset reaches the registers behind a closed
 gate. The SRAM gates clock no registers, so their enables need no reset
 term.
 
-6.5 SRAM clocks
+6.6 SRAM clocks
 ---------------
 
 Each SRAM clock pin is driven by its own gate inside the SRAM wrapper. The
@@ -509,7 +550,7 @@ The slew limit is the range for which the macro views are characterized.
 clock pin (section 11), and gives release 1.5's figures on its release
 layout.
 
-6.6 Reset
+6.7 Reset
 ---------
 
 ``rst_n`` is synchronized by a two-flop wrapper, bypassed by ``rst_n`` in test
@@ -560,7 +601,7 @@ Patch input to first register                  318 ps      boundary register, no
 =============================================  ==========  =======================================
 
 The paths that end at the SRAM macros or their clock gates lose the SRAM
-lead, because those clock pins run ahead of the registers (section 6.5).
+lead, because those clock pins run ahead of the registers (section 6.6).
 At SS the lead is up to about 140 ps (flow 26), the gate's delay included.
 A path into a macro input gets 678 ps less 20 ps of uncertainty, the lead
 and the 50 ps setup of the views. A gate samples its enable at its own
@@ -745,7 +786,7 @@ routed database, the refine turn-around (the assertion in ``mcf_search``),
 a scan shift simulation of every chain and a short four-state reset
 simulation in which no control output is unknown after reset.
 
-The SRAM clocks of section 6.5 are checked on every SRAM clock pin, one
+The SRAM clocks of section 6.6 are checked on every SRAM clock pin, one
 corner a session, on the routed layout or after the clock tree. The check
 fails on a lead outside 45 to 90 ps at FF, a pin slew over 227 ps at SS, or
 negative setup slack on a gate's enable or hold slack into the macro. The

@@ -167,7 +167,7 @@ ungated registers carry -8.7 ps of the SS move and no gated group more than
 at SS and from -26.6 to +17.8 ps at FF; the ports 02 record gives V12's
 lowest offsets as -9.8 and -14.8 ps because its list of port registers left
 out the reset synchronizer. D62's SRAM clock pins lead by 37.3 to 109.1 ps
-at FF, outside the 45 to 90 ps window of specification section 6.5.
+at FF, outside the 45 to 90 ps window of specification section 6.6.
 
 5. Budget of the new tree
 =========================
