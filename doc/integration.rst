@@ -134,9 +134,27 @@ macro, so they are estimates.
 
 Port budgets count from the mean clock arrival at the macro's registers, so
 the top must balance its clock to that arrival, which the timing views give
-as the clock pin's latency. The figures of flow J12 (release 1.3) are given
-in the table below, from its timing views, which serve both grades. The
-earliest and latest sinks carry the early and the late derate.
+as the clock pin's latency.
+
+Release 1.5 changes that latency. A trunk of SLVT cells now carries the
+clock from its pin to one tap in each region of the core, and every
+region's subtree has one fixed delay from its tap (Bluebottle-MCF design
+specification, sections 6.2 to 6.4). Sign-off's mean register arrival
+falls from release 1.4's 418.7 ps at SS and 228.3 ps at FF to about 350 ps
+at SS, an estimate that sign-off read as 343.8 to 354.4 ps on trial
+layouts. The final figures at SS and FF are those of release 1.5's
+sign-off and its timing views.
+
+A top built for an earlier release must balance its clock again to the new
+latency, read from release 1.5's timing views at each corner, and time its
+paths to and from the macro with those views. A top left at release 1.4's
+latency would be about 70 ps off at SS. In the sign-off command's notes, a
+top balanced to a block latency only 40 ps off missed hold by 27 ps on the
+final views.
+
+The timing views' figures of flow J12 (release 1.3) are given in the table
+below for comparison. Its views serve both grades, and the earliest and
+latest sinks carry the early and the late derate.
 
 ==========================  ================  ================
 Figure                      Slow corner       Fast corner
@@ -146,8 +164,8 @@ Clock tree, earliest sink   259.0 ps          140.1 ps
 Clock tree, latest sink     492.8 ps          263.8 ps
 ==========================  ================  ================
 
-The port budgets of each grade count from that arrival and are listed in
-the table below. Minimum input and output delays are 0 in both.
+The port budgets of each grade count from the mean arrival and are listed
+in the table below. Minimum input and output delays are 0 in both.
 
 ===============================================  =========  =========
 Ports                                            1.475 GHz  1.6 GHz
