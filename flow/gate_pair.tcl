@@ -15,19 +15,21 @@ if {$snapshot_gate eq "NULL"} {
 set shared_net [[$snapshot_gate findITerm CLK] getNet]
 
 set moved 0
+set shared 0
 set old_nets {}
 foreach inst [$block getInsts] {
   if {![regexp {^u_cluster\.g_cluster\\\[[0-9]\\\]\.u_gate\.u_icg$} [$inst getName]]} continue
   set clock_pin [$inst findITerm CLK]
   set old [$clock_pin getNet]
+  incr shared
   if {$old eq $shared_net} continue
   lappend old_nets [$old getName]
   $clock_pin disconnect
   $clock_pin connect $shared_net
   incr moved
 }
-if {$moved != 4} {
-  error "gate pair: $moved cluster gates moved, 4 expected"
+if {$shared != 4} {
+  error "gate pair: $shared cluster gates found, 4 expected"
 }
 
 # Tree buffers left without loads go, up their branch
@@ -49,4 +51,4 @@ foreach name [lsort -unique $old_nets] {
     set net $input
   }
 }
-puts "Gate pair: 4 cluster gates moved onto [$shared_net getName] beside the snapshot gate"
+puts "Gate pair: 4 cluster gates on [$shared_net getName] beside the snapshot gate, $moved of them moved"
