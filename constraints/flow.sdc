@@ -58,11 +58,11 @@ if {[info exists ::port_reference]} {
   set outside_min $outside
 }
 
-# Input hold is repaired and trimmed with 5.5 ps of allowance, so that the
-# repair margin (HOLD_SLACK_MARGIN, 5 ps) leaves sign-off the block's 8.1 ps
-# of hold on every input. The flow read input hold 1.4 to 2.3 ps above
-# sign-off at the fast corner.
-set input_hold_allowance -5.5
+# Input hold is repaired and trimmed with 2.5 ps of allowance, so that the
+# repair margin (HOLD_SLACK_MARGIN, 8.5 ps) leaves sign-off the block's 9.7 ps
+# of hold on every input. The flow read input hold up to 2.3 ps above
+# sign-off at the fast corner (0.8 ps at the median).
+set input_hold_allowance -2.5
 
 # Hint stream from the adjacent unpacker
 set_input_delay  {*}$outside -max 249 [get_ports {hint_tvalid hint_tdata[*] hint_tuser hint_tlast}]

@@ -40,16 +40,16 @@ export TRUNK_HOPS              = 3
 # Delay from each tap to its registers' mean arrival, slow and fast corner:
 # a little over the deepest region's own (west arm, 199 and 120 ps).
 export REGION_DELAY            = 205 123
-# Subtree levels on RVT and the leaves on SLVT: the leaves carry the tree's
-# pins, and LVT levels above them took 1.3 mW more internal power at TT
-# than release 1.4's RVT tree for 11 ps of mean arrival.
-export CTS_BUF_LIST            = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+# Subtrees on LVT with SLVT leaf buffers: 326 ps of mean arrival at SS
+# after the tree against 363 on RVT. RVT levels above SLVT leaves (flow 7)
+# cost 10 ps of mean and saved no clock power.
+export CTS_BUF_LIST            = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUF            = BUFx16f_ASAP7_75t_L
 export CTS_LEAF_BUF            = BUFx12f_ASAP7_75t_SL
 export CTS_MAX_SLEW            = 50
 export CTS_MAX_SKEW            = 25
 export SETUP_SLACK_MARGIN      = 10
-export HOLD_SLACK_MARGIN       = 10
+export HOLD_SLACK_MARGIN       = 8.5
 export CORNERS                 = slow fast
 
 # ----------------------------------------------------------------------------
