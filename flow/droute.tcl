@@ -60,7 +60,7 @@ read_spef -corner fast $run_dir/5_route_second.spef
 set port_clock_stage route
 set gate_balance_stage route
 set clock_cells_may_grow 1
-set edits [list flow/gate_balance.tcl flow/port_clocks.tcl]
+set edits [list flow/trunk_trim.tcl flow/gate_balance.tcl flow/port_clocks.tcl]
 set round_name 5_route_port_skew
 source flow/repair_round.tcl
 
@@ -134,16 +134,18 @@ source flow/repair_round.tcl
 # Clock cells trimmed last
 # ----------------------------------------------------------------------------
 
-# Each reroute above moves some clock wires, so the trunk's taps, the port
-# leaves and the gate buffers are sized once more, alone, on a fresh
-# extraction: flow 4's leaves ended 5 to 10 ps late at sign-off after the
-# setup round's reroute.
+# Each reroute above moves some clock wires, so the port leaves and gate
+# buffers are sized once more, alone, on a fresh extraction: flow 4's leaves
+# ended 5 to 10 ps late at sign-off after the setup round's reroute. The
+# trunk is trimmed in the first port round, ahead of the hold repair: trimmed
+# here, it moved the west arm 10 ps against the others after hold was
+# repaired, and trial layout 8 missed hold by 17 ps.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $run_dir/5_route_seventh.spef
 read_spef -corner slow $run_dir/5_route_seventh.spef
 read_spef -corner fast $run_dir/5_route_seventh.spef
 set port_input_aim {slow 0.0 fast -3.0}
-set edits [list flow/trunk_trim.tcl flow/gate_balance.tcl flow/port_clocks.tcl]
+set edits [list flow/gate_balance.tcl flow/port_clocks.tcl]
 set round_name 5_route_clock_trim
 source flow/repair_round.tcl
 
