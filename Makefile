@@ -106,7 +106,7 @@ $(FLOW)/4_groute.odb: $(STAMPS)/groute.sha
 
 $(STAMPS)/route.sha: FORCE $(FLOW)/4_groute.odb
 	@$(STAMP) $@ $(FLOW)/4_groute.odb $(FLOW)/4_groute.guide flow/droute.tcl flow/repair_round.tcl \
-	  flow/gate_balance.tcl flow/port_clocks.tcl flow/port_reference.tcl flow/hold_trim.tcl flow/hold_margin.tcl flow/hold_prune.tcl flow/trunk_trim.tcl flow/setup_repair.tcl flow/notch.tcl flow/layers.tcl $(FLOW_SDC) $(LIBRARIES) -- $(SETTING_WORDS)
+	  flow/gate_balance.tcl flow/port_clocks.tcl flow/port_reference.tcl flow/hold_trim.tcl flow/hold_margin.tcl flow/hold_prune.tcl flow/trunk_trim.tcl flow/region_balance_sample.tcl flow/setup_repair.tcl flow/notch.tcl flow/layers.tcl $(FLOW_SDC) $(LIBRARIES) -- $(SETTING_WORDS)
 $(FLOW)/5_route.odb: $(STAMPS)/route.sha
 	$(call run_stage,droute,5_route)
 

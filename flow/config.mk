@@ -38,8 +38,9 @@ export TRUNK_BUF               = BUFx16f_ASAP7_75t_SL
 export TRUNK_HOPS              = 3
 
 # Delay from each tap to its registers' mean arrival, slow and fast corner:
-# a little over the deepest region's own (west arm, 199 and 120 ps).
-export REGION_DELAY            = 205 123
+# a little over the deepest region's own on LVT levels (187 to 200 ps and
+# 112 to 119 ps on trial layouts at densities 0.60 and 0.62).
+export REGION_DELAY            = 200 120
 # Subtrees on LVT with SLVT leaf buffers: 326 ps of mean arrival at SS
 # after the tree against 363 on RVT. RVT levels above SLVT leaves (flow 7)
 # cost 10 ps of mean and saved no clock power.

@@ -31,11 +31,24 @@ write_spef $run_dir/5_route_first.spef
 read_spef -corner slow $run_dir/5_route_first.spef
 read_spef -corner fast $run_dir/5_route_first.spef
 
+# The trunk's taps are trimmed first, on a bare clock, since a trim moves
+# whole regions against the reference register of the port budgets. Trimmed
+# after the reference was picked, trial layout 9 read input hold 6 ps above
+# sign-off.
+source flow/port_reference.tcl
+port_reference
+set edits [list flow/trunk_trim.tcl]
+set round_name 5_route_trunk
+source flow/repair_round.tcl
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $run_dir/5_route_trunk.spef
+read_spef -corner slow $run_dir/5_route_trunk.spef
+read_spef -corner fast $run_dir/5_route_trunk.spef
+
 # The constraints are read once the wires are extracted, so that the ports
 # are timed from the register that sign-off takes as the reference, the one
 # nearest the mean arrival on the extraction. Read on the guides alone, they
 # took a register some picoseconds off it.
-source flow/port_reference.tcl
 port_reference
 set ::clock_tree_built 1
 source constraints/flow.sdc
@@ -60,7 +73,7 @@ read_spef -corner fast $run_dir/5_route_second.spef
 set port_clock_stage route
 set gate_balance_stage route
 set clock_cells_may_grow 1
-set edits [list flow/trunk_trim.tcl flow/gate_balance.tcl flow/port_clocks.tcl]
+set edits [list flow/gate_balance.tcl flow/port_clocks.tcl]
 set round_name 5_route_port_skew
 source flow/repair_round.tcl
 
@@ -137,9 +150,9 @@ source flow/repair_round.tcl
 # Each reroute above moves some clock wires, so the port leaves and gate
 # buffers are sized once more, alone, on a fresh extraction: flow 4's leaves
 # ended 5 to 10 ps late at sign-off after the setup round's reroute. The
-# trunk is trimmed in the first port round, ahead of the hold repair: trimmed
-# here, it moved the west arm 10 ps against the others after hold was
-# repaired, and trial layout 8 missed hold by 17 ps.
+# trunk is trimmed first, ahead of every repair: trimmed here, it moved the
+# west arm 10 ps against the others after hold was repaired, and trial
+# layout 8 missed hold by 17 ps.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $run_dir/5_route_seventh.spef
 read_spef -corner slow $run_dir/5_route_seventh.spef

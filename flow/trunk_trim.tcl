@@ -76,3 +76,60 @@ foreach region $regions {
     $slow_before [tap_arrival $region slow] $fast_before [tap_arrival $region fast] {*}$aim]
 }
 puts "Trunk trim: $swapped trunk cells off $::env(TRUNK_BUF)"
+
+# ----------------------------------------------------------------------------
+# Region padding trimmed to one delay from the taps
+# ----------------------------------------------------------------------------
+
+# The padding chains were sized on placement estimates. On the extraction a
+# region's registers can stand 7 ps after the others (the north arm on
+# trial layout 9), so each chain is sized again toward the mean delay from
+# the taps of all registers, at both corners. Regions without a chain stay.
+source flow/region_balance_sample.tcl
+set region_delays [dict create]
+set total {0.0 0.0}
+set count 0
+foreach region $regions {
+  set pins [region_sample $region]
+  set weight [region_registers $region]
+  set delays [region_delay $region $pins]
+  dict set region_delays $region [dict create pins $pins weight $weight delays $delays]
+  set total [list [expr {[lindex $total 0] + $weight * [lindex $delays 0]}] [expr {[lindex $total 1] + $weight * [lindex $delays 1]}]]
+  incr count $weight
+}
+set delay_aim [list [expr {[lindex $total 0] / $count}] [expr {[lindex $total 1] / $count}]]
+
+proc pad_trim_error {region pins} {
+  global delay_aim
+  lassign [region_delay $region $pins] slow fast
+  expr {max(abs($slow - [lindex $delay_aim 0]), abs($fast - [lindex $delay_aim 1]))}
+}
+
+set pad_masters {}
+foreach size {BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f} {
+  foreach vt {R L SL} {
+    lappend pad_masters [[ord::get_db] findMaster ${size}_ASAP7_75t_$vt]
+  }
+}
+foreach region $regions {
+  set pins [dict get $region_delays $region pins]
+  set error [pad_trim_error $region $pins]
+  for {set index 0} {[set cell [$block findInst clock_pad_${region}_$index]] ne "NULL"} {incr index} {
+    $cell setDoNotTouch 0
+    set best [$cell getMaster]
+    foreach master $pad_masters {
+      $cell swapMaster $master
+      set trial [pad_trim_error $region $pins]
+      if {$trial < $error - 0.2} {
+        set error $trial
+        set best $master
+      }
+    }
+    $cell swapMaster $best
+    $cell setDoNotTouch 1
+  }
+  lassign [dict get $region_delays $region delays] slow_before fast_before
+  lassign [region_delay $region $pins] slow fast
+  puts [format "Trunk trim: %-6s registers %6.1f -> %6.1f ps slow, %6.1f -> %6.1f ps fast from the tap (aim %.1f and %.1f)" \
+    $region $slow_before $slow $fast_before $fast {*}$delay_aim]
+}
