@@ -289,6 +289,8 @@ def main():
     parser = argparse.ArgumentParser(description="Clock arrivals of a routed layout by tree part, region and gate.")
     parser.add_argument("folder", help="folder with slow.tsv and fast.tsv of flow/clock_arrivals.tcl")
     parser.add_argument("--window", type=float, default=5.0, help="largest port register offset from the mean, ps")
+    parser.add_argument("--target", type=float, default=5.0, help="port register offset aimed at, reported, ps")
+    parser.add_argument("--tap-window", type=float, default=5.0, help="largest spread of the trunk taps, ps")
     parser.add_argument("--gates", type=int, default=None, help="gated groups shown, latest first")
     parser.add_argument("--compare", help="a second folder, compared with the first")
     parser.add_argument("--names", nargs=2, default=None, help="names of the two runs")
@@ -326,10 +328,13 @@ def main():
     print()
     print(f"clock_check: {len(taps)} trunk taps, spread {tap_spreads['SS']:.1f} ps at SS and "
           f"{tap_spreads['FF']:.1f} ps at FF")
+    beyond = [pin for pin, values in offsets.items() if max(abs(value) for value in values.values()) > arguments.target]
+    print(f"clock_check: {len(beyond)} of {len(offsets)} port registers more than {arguments.target:g} ps from the "
+          f"mean at SS or FF, the target")
     failed = False
-    if len(taps) != len(REGIONS) or max(tap_spreads.values()) > arguments.window:
+    if len(taps) != len(REGIONS) or max(tap_spreads.values()) > arguments.tap_window:
         print(f"clock_check: FAIL trunk taps: {len(taps)} of {len(REGIONS)} found, spread "
-              f"{tap_spreads['SS']:.1f} ps at SS and {tap_spreads['FF']:.1f} ps at FF, over {arguments.window:g} ps")
+              f"{tap_spreads['SS']:.1f} ps at SS and {tap_spreads['FF']:.1f} ps at FF, over {arguments.tap_window:g} ps")
         failed = True
     if over:
         print(f"clock_check: FAIL {furthest} from the mean; {len(over)} of {len(offsets)} port registers lie "
@@ -337,7 +342,7 @@ def main():
         failed = True
     if failed:
         sys.exit(1)
-    print(f"clock_check: PASS {len(taps)} trunk taps within {arguments.window:g} ps; {len(offsets)} port registers "
+    print(f"clock_check: PASS {len(taps)} trunk taps within {arguments.tap_window:g} ps; {len(offsets)} port registers "
           f"within {arguments.window:g} ps of the mean at SS and FF; furthest {furthest}")
 
 if __name__ == "__main__":

@@ -208,11 +208,11 @@ command = "make check-clock"
 says    = "clock_check: FAIL u_hint_in.boundary_data[0]$_DFF_P_/CLK"
 needs   = ["build/flow/6_final.def", "build/signoff/bluebottle_mcf/parasitics/SS.spef", "build/signoff/bluebottle_mcf/parasitics/FF.spef"]
 
-# The result column's middle trunk cell swapped for a BUFx4 in the routed
+# The result column's second trunk cell swapped for a BUFx4 in the routed
 # DEF: its tap comes late, and the taps are no longer equal.
 [[fault]]
 name    = "trunk_cell_undersized"
-build   = "sed -i 's/\\(- clock_trunk_result_1\\) BUFx16f_ASAP7_75t_SL/\\1 BUFx4_ASAP7_75t_SL/' build/flow/6_final.def"
+build   = "sed -i 's/\\(- clock_trunk_result_1\\) [A-Za-z0-9_]*/\\1 BUFx4_ASAP7_75t_SL/' build/flow/6_final.def"
 command = "make check-clock"
 says    = "clock_check: FAIL trunk taps"
 needs   = ["build/flow/6_final.def", "build/signoff/bluebottle_mcf/parasitics/SS.spef", "build/signoff/bluebottle_mcf/parasitics/FF.spef"]
