@@ -49,6 +49,7 @@ CLASSES = [
     ("spares",       "spare cell clusters",     "#000000", "#000000"),
     ("used_spares",  "spares in use",           "#ffffff", "#000000"),
     ("pins",         "signal pins",             "#101010", "#101010"),
+    ("trunk",        "clock trunk and taps",    "#e8e800", "#000000"),
     ("outline",      None,                      None,      "#505050"),
     ("labels",       None,                      "#202020", "#202020"),
     ("notes",        None,                      "#808080", "#808080"),
@@ -56,12 +57,18 @@ CLASSES = [
 LEGEND_ORDER = ["u_hint_in", "u_cluster", "u_luma_queue", "u_sched",
                 "u_patch_in", "patch_slices", "sad_slices", "sad_tree",
                 "u_search", "u_result_out", "spares", "used_spares", "cells", "macros",
-                "straps", "pins"]
+                "straps", "pins", "trunk"]
 
 PATCH_SLICE = re.compile(r"^u_patch_store\..*\.(read_data_q|align_q)\[")
 SAD_SLICE   = re.compile(r"^u_sad_array\..*\.(patch_lane_q|source_lane_q|partial_sum_q)\[")
 REGISTER    = re.compile(r"^(SDF|DFF)")
 PHYSICAL    = ("DECAP", "FILLER", "TAPCELL")
+
+TRUNK_REGIONS  = ("west", "north", "south", "result", "edge")
+TRUNK_HOPS     = 3
+TRUNK_BRANCHES = [["clock_trunk_%s_%d" % (region, hop) for hop in range(TRUNK_HOPS + 1)]
+                  for region in TRUNK_REGIONS] + [["clock_sram_feed"]]
+TRUNK_CELLS    = {"clock_trunk_root"} | {name for branch in TRUNK_BRANCHES for name in branch}
 
 used = set()
 if arguments.used:
@@ -99,6 +106,7 @@ regions["outline"].insert(outline)
 # ----------------------------------------------------------------------------
 
 macro_groups = {}
+trunk_centres = {}
 for name, component in design.components.items():
     master = library.masters.get(component["master"])
     if master is None or component["x"] is None or component["master"].startswith(PHYSICAL):
@@ -115,6 +123,8 @@ for name, component in design.components.items():
         macro_groups.setdefault(group, db.Region()).insert(box)
     else:
         key = cell_class(name, component["master"])
+    if name in TRUNK_CELLS:
+        trunk_centres[name] = box.center()
 
     # A spare is a few sites wide, so it is drawn a micron larger to show
     # at the picture's scale.
@@ -149,6 +159,31 @@ for pin in design.pins.values():
     regions["pins"].insert(db.Box(*pin["rect"]).enlarged(reach, reach))
     counts["pins"] += 1
 regions["pins"] &= db.Region(outline)
+
+# ----------------------------------------------------------------------------
+# Clock trunk
+# ----------------------------------------------------------------------------
+
+# Each branch is drawn as straight lines from the root through its cells in
+# order, not along its routed wires, with a dot on the tap.
+missing = sorted(TRUNK_CELLS - set(trunk_centres))
+if missing:
+    sys.exit("picture: trunk cells %s not placed in %s" % (", ".join(missing), arguments.layout))
+
+trunk_width = round(2.0 * units)
+tap_radius  = round(3.5 * units)
+
+
+def tap_dot(centre):
+    return db.Polygon.ellipse(db.Box(centre, centre).enlarged(tap_radius, tap_radius), 32)
+
+
+for branch in TRUNK_BRANCHES:
+    points = [trunk_centres["clock_trunk_root"]] + [trunk_centres[name] for name in branch]
+    regions["trunk"].insert(db.Path(points, trunk_width, trunk_width // 2, trunk_width // 2))
+    counts["trunk"] += 1
+    if branch[-1].endswith("_%d" % TRUNK_HOPS):
+        regions["trunk"].insert(tap_dot(points[-1]))
 
 expected = ("macros", "patch_slices", "sad_slices", "spares", "straps", "pins") + (("used_spares",) if used else ())
 missing = [key for key in expected if counts[key] == 0]
@@ -217,9 +252,18 @@ for first in range(0, len(LEGEND_ORDER), rows):
     column = LEGEND_ORDER[first:first + rows]
     for row, key in enumerate(column):
         y = top_edge - row * line
-        regions[key].insert(db.Box(x, y - swatch, x + swatch, y))
-        labels.append(label(legends[key], x + swatch + round(5 * scale), y - swatch // 2, db.HAlign.HAlignLeft))
-    x += round((max(len(legends[key]) for key in column) * 8 + 40) * scale)
+        width = swatch
+        if key == "trunk":
+            width = 3 * swatch
+            tap = db.Point(x + width - tap_radius, y - swatch // 2)
+            regions[key].insert(db.Path([db.Point(x, tap.y), tap], trunk_width))
+            regions[key].insert(tap_dot(tap))
+            notes.append(label("straight lines", x + width + round(5 * scale), y - swatch // 2 - line,
+                               db.HAlign.HAlignLeft))
+        else:
+            regions[key].insert(db.Box(x, y - swatch, x + swatch, y))
+        labels.append(label(legends[key], x + width + round(5 * scale), y - swatch // 2, db.HAlign.HAlignLeft))
+    x += round((max(len(legends[key]) for key in column) * 8 + 20) * scale)
 legend_bottom = top_edge - (rows - 1) * line - swatch
 
 # ----------------------------------------------------------------------------
