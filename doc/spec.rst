@@ -297,9 +297,20 @@ three hops of that length, and a nearer tap is reached by a longer way,
 chosen point by point so that the rest of the way stays near an even
 share. A branch passes the same cells as every other: the root buffer, a
 branch buffer beside it, and one buffer at the end of each hop, the last
-of which drives the tap. Every trunk cell is a BUFx16f on SLVT
+of which drives the tap. Every trunk cell is built as a BUFx16f on SLVT
 (``TRUNK_BUF`` and ``TRUNK_HOPS`` in ``flow/config.mk``), and no repair
 sizes or moves them.
+
+Equal hops do not give equal taps on the extraction, because the wires
+beside each branch differ: on a trial layout the hop wires read 7.6 to
+11.9 ps at SS and the taps spread over 14.7 ps. The first routed round
+therefore trims the trunk (``flow/trunk_trim.tcl``), on a bare clock and
+ahead of the port reference and every repair. Each branch's cells are
+sized, tap first, among BUFx8 to BUFx16f on SLVT, LVT and RVT, toward the
+latest tap at both corners, and each region's padding chain is then sized
+toward the mean delay of all registers from their taps. On the release
+layout the trim took the taps from 122.0 to 134.1 ps at SS in the flow's
+extraction to within 2.1 ps of each other.
 
 The trunk's nets carry a non-default rule of double width and double
 spacing on M4 to M7. Each hop net is routed on M6 and M7, within 2 um of
@@ -341,22 +352,23 @@ counts the delay behind each gate and clocks the gate early by that much.
 Built in one call, the gated groups came out 100 to 150 ps after the free
 registers of the same tap. The trunk above the taps is left as built. The
 first level below a tap is a BUFx16f on LVT, the other levels are BUFx4 to
-BUFx12f on RVT, and the leaf buffers are BUFx12f on SLVT, within 50 ps of
-slew and 25 ps of skew (``CTS_*`` in ``flow/config.mk``). LVT levels above
-the leaves gained 11 ps of mean arrival for 1.3 mW more internal power at
-TT than release 1.4's RVT tree, so the levels stay on RVT.
+BUFx12f on LVT, and the leaf buffers are BUFx12f on SLVT, within 50 ps of
+slew and 25 ps of skew (``CTS_*`` in ``flow/config.mk``). RVT levels above
+the leaves cost 10 ps of mean arrival, gave the south body a subtree of 223
+to 243 ps, past the set delay below, and did not lower the clock group's
+power (clock 02 record), so the levels are LVT.
 
 The tree builder balances each subtree within itself but not one against
 another, and the result column's 520 registers end one or two levels above
 the south body's 7,079. Every subtree is therefore padded to one fixed
-delay from its tap (``REGION_DELAY``): 205 ps at SS and 123 ps at FF, a
-little over the deepest subtree's own (the west arm's 199 and 120 ps on a
-trial layout, in the flow's estimate). ``flow/region_balance.tcl``
+delay from its tap (``REGION_DELAY``): 200 ps at SS and 120 ps at FF, a
+little over the deepest subtree's own (187 to 200 ps and 112 to 119 ps on
+trial layouts at densities 0.60 and 0.62, in the flow's estimate). ``flow/region_balance.tcl``
 measures each subtree's mean register arrival from the tap buffer's output
 on about 96 sampled registers. It adds buffers between the tap buffer and
 its loads one at a time while each brings the subtree nearer the set
-delay, at most eight, and sizes each (BUFx2 to BUFx16f on RVT, BUFx12f and
-BUFx16f on SLVT) for the least error at the worse corner. With equal taps,
+delay, at most eight, choosing each from BUFx2 to BUFx16f on RVT and
+BUFx12f and BUFx16f on SLVT for the least error at the worse corner. With equal taps,
 the mean register arrival then follows the trunk and this delay, whatever
 depth the placement gave each subtree. A subtree that comes out over the
 set delay cannot be padded down, and the stage reports it.

@@ -398,9 +398,19 @@ Check                               What it holds                               
                                     endpoints or a report line not read
 ``flow/port_paths.tcl``,            each data port's setup at SS and hold at FF on   ``make port-paths``,
 ``scripts/port_paths.py``           sign-off's extraction; no hold cell on an        ``make port-paths-compare``
-                                    input whose removal keeps +8.1 ps of hold at
+                                    input whose removal keeps +9.7 ps of hold at
                                     FF; each interface's worst input setup moves
                                     by at most 10 ps between two runs
+``flow/scan_links.tcl``,            each scan link delay cell's shift-mode hold at   ``make scan-links``
+``scripts/scan_links.py``           FF with and without it on sign-off's
+                                    extraction; none whose removal keeps +9.7 ps
+``flow/clock_arrivals.tcl``,        every clock pin's arrival at SS and FF on        ``make check-clock``
+``scripts/clock_check.py``          sign-off's extraction, split by tree part,
+                                    region and gated group, SRAM clock pins
+                                    apart; the five trunk taps within 5 ps of
+                                    each other; every port register within 25 ps
+                                    of the mean, the count beyond the plan's 5 ps
+                                    reported
 ``scripts/gds_layers.py``           a GDS's checksums layer by layer, and the        ``make base-check``,
                                     layers, cells and 10 um windows that differ      ``make check-masks``
                                     between two GDS, failing on a change below M1,
@@ -414,6 +424,14 @@ Check                               What it holds                               
 ``scripts/eco_endpoints.py``        every endpoint that moved by more than 0.1 ps    ``make eco-endpoints``
                                     against the base, with its cause and wire
 ==================================  ===============================================  ============================
+
+The clock check failed on release 1.4's layout (port registers up to
+24.4 ps from the mean at SS against the plan's 5 ps, no trunk), on a port
+register's clock pin moved onto the clock port's net (-409.5 ps at SS), and
+on the result column's second trunk cell swapped for a BUFx4 (taps spread
+over 20.3 ps at SS). The scan link check failed on a missing extraction, a
+malformed table and on release 1.5's first layout, where 5 of 60 cells were
+not needed (hold 01 record).
 
 The SRAM clock check failed on the clock tree stage's DEF with one ICGx4
 replaced by ICGx1, where it read a lead of 6.8 ps at FF and a slew of 293 ps
