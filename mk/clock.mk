@@ -36,3 +36,16 @@ check-clock: $(CLOCK_DIR)/slow.tsv $(CLOCK_DIR)/fast.tsv
 	    echo "$${verdict:-clock_check: FAIL no verdict, see $(CLOCK_DIR)/report.txt}"; exit 1; \
 	  fi; \
 	  echo "$$verdict"
+
+# ----------------------------------------------------------------------------
+# Cluster sum to snapshot path, the 625 ps grade's binding path of release
+# 1.4, with its common-path credit on sign-off's extraction
+# ----------------------------------------------------------------------------
+
+.PHONY: gate-pair-report
+gate-pair-report:
+	@mkdir -p $(CLOCK_DIR)
+	@PAIR_DEF=$(CLOCK_DEF) PAIR_SPEF=$(CLOCK_SPEF_DIR)/SS.spef PAIR_SDC=$(GRADE_FUNC_SDC) \
+	  $(TIMER_RUN) flow/gate_pair_report.tcl > $(CLOCK_DIR)/gate_pair.rpt 2>&1 \
+	  || { tail -5 $(CLOCK_DIR)/gate_pair.rpt; echo "gate_pair: FAIL no report"; exit 1; }
+	@grep -h "^gate_pair:\|^Startpoint\|^Endpoint\|reconvergence\|slack (" $(CLOCK_DIR)/gate_pair.rpt
