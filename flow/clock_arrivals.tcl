@@ -5,7 +5,8 @@
 set corner $::env(CLOCK_CORNER)
 set tag    [dict get {slow SS fast FF} $corner]
 set layout $::env(CLOCK_DEF)
-set spef   $::env(CLOCK_SPEF_DIR)/$tag.spef
+set spef   [expr {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne "" ? $::env(CLOCK_SPEF) \
+              : "$::env(CLOCK_SPEF_DIR)/$tag.spef"}]
 set table  $::env(CLOCK_TABLE)
 
 foreach file [list $layout $spef $::env(CLOCK_SDC)] {

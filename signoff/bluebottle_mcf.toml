@@ -206,7 +206,7 @@ name    = "port_register_clock_moved"
 build   = '''sed -i -e 's/ ( u_hint_in[.]boundary_data\\\[0\\\][$]_DFF_P_ CLK )//' -e 's/^\(    - clk ( PIN clk )\)/\1 ( u_hint_in.boundary_data\\[0\\]$_DFF_P_ CLK )/' build/flow/6_final.def'''
 command = "make check-clock"
 says    = "clock_check: FAIL u_hint_in.boundary_data[0]$_DFF_P_/CLK"
-needs   = ["build/flow/6_final.def", "build/signoff/bluebottle_mcf/parasitics/SS.spef", "build/signoff/bluebottle_mcf/parasitics/FF.spef"]
+needs   = ["build/flow/6_final.def", "build/flow/6_final.spef"]
 
 # The result column's second trunk cell swapped for a BUFx4 in the routed
 # DEF: its tap comes late, and the taps are no longer equal.
@@ -215,7 +215,7 @@ name    = "trunk_cell_undersized"
 build   = "sed -i 's/\\(- clock_trunk_result_1\\) [A-Za-z0-9_]*/\\1 BUFx4_ASAP7_75t_SL/' build/flow/6_final.def"
 command = "make check-clock"
 says    = "clock_check: FAIL trunk taps"
-needs   = ["build/flow/6_final.def", "build/signoff/bluebottle_mcf/parasitics/SS.spef", "build/signoff/bluebottle_mcf/parasitics/FF.spef"]
+needs   = ["build/flow/6_final.def", "build/flow/6_final.spef"]
 
 # The spare check on three planted faults: one spare a site east of its
 # place at placement, one spare input cut from its cluster's low net, and
