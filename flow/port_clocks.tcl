@@ -360,8 +360,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set now_fast [rising_arrival [pin_name $input] fast]
     set best_tap $now
     set best_cost [expr {max(abs($shift_slow), abs($shift_fast))}]
-    set early_tap ""
-    set early_shift -inf
     foreach tap_name [expr {$port_clock_stage eq "tree" || $may_grow ? [dict get $entry taps] : {}}] {
       set tap [$block findNet $tap_name]
       if {$tap eq "NULL" || $tap eq $now || $tap_name in [dict get $entry tried]} continue
@@ -375,35 +373,38 @@ for {set round 1} {$round <= $rounds} {incr round} {
         set best_tap $tap
         set best_cost $cost
       }
-      set after [expr {$shift_slow + $tap_slow - $now_slow + $shift_fast + $tap_fast - $now_fast}]
-      if {$after < 0.0 && $after > $early_shift} {
-        set early_tap $tap
-        set early_shift $after
-      }
     }
 
-    # A late leaf whose next tap up is too early takes it through a delay
-    # stage, which the later rounds size: a leaf at +18 ps on trial layout
-    # 10 stayed there, its tap a level up being 45 ps earlier.
-    set raise 0
-    if {$best_tap eq $now && $early_tap ne "" && $shift_slow + $shift_fast > 2.0 * $port_window
-        && [dict get $entry delay] eq "" && $port_clock_stage ne "tree" && $may_grow} {
-      set best_tap $early_tap
-      set raise 1
+    # A leaf still late on its fastest cells speeds up the tree buffer that
+    # drives its tap, in the first routed round: the tree stage sized that
+    # buffer for the leaves it had, and on the routed extraction a hint leaf
+    # stood at +18 ps behind an overloaded BUFx6f.
+    if {$best_tap eq $now && $port_clock_stage ne "tree" && $may_grow && $shift_slow + $shift_fast > 2.0 * $port_window} {
+      set driver [$now getFirstOutput]
+      if {$driver ne "NULL" && [string match clkbuf* [[$driver getInst] getName]]} {
+        set tree_buffer [$driver getInst]
+        set kept [$tree_buffer isDoNotTouch]
+        $tree_buffer setDoNotTouch 0
+        set best_master [$tree_buffer getMaster]
+        set best_error [group_error $offsets]
+        foreach size {BUFx6f BUFx8 BUFx12f BUFx16f} {
+          foreach vt {L SL} {
+            set master [[ord::get_db] findMaster ${size}_ASAP7_75t_$vt]
+            $tree_buffer swapMaster $master
+            set error [group_error [group_offsets $group]]
+            if {$error < $best_error - 0.5} {
+              set best_master $master
+              set best_error $error
+            }
+          }
+        }
+        $tree_buffer swapMaster $best_master
+        $tree_buffer setDoNotTouch $kept
+        dict set groups $group offsets [group_offsets $group]
+        incr moved
+      }
     }
-    if {$best_tap ne $now && $raise} {
-      set delay [odb::dbInst_create $block [lindex $leaf_masters 0] ${group}_delay]
-      set net [odb::dbNet_create $block ${group}_delay]
-      $net setSigType CLOCK
-      $input disconnect
-      [$delay findITerm A] connect $best_tap
-      [$delay findITerm Y] connect $net
-      $input connect $net
-      $delay setLocation {*}[$buffer getLocation]
-      $delay setPlacementStatus PLACED
-      dict set groups $group delay $delay
-      incr moved
-    } elseif {$best_tap ne $now} {
+    if {$best_tap ne $now} {
       dict set groups $group tried [concat [dict get $groups $group tried] [list [$now getName]]]
       $input disconnect
       $input connect $best_tap
