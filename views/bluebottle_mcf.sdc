@@ -47,7 +47,7 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fa
 # ----------------------------------------------------------------------------
 
 set_propagated_clock [get_clocks clk]
-set outside [list -clock clk -reference_pin [get_pins {u_result_out.head_q[54]$_DFFE_PP_/CLK}]]
+set outside [list -clock clk -reference_pin [get_pins {u_sched.g_entry[8].entry_q[39]$_DFF_P_/CLK}]]
 
 # Hint stream from the adjacent unpacker
 set_input_delay  {*}$outside -max 270 [get_ports {hint_tvalid hint_tdata[*] hint_tuser hint_tlast}]
