@@ -512,26 +512,41 @@ The review eased no requirement.
 14. Release 1.5 coverage status
 ===============================
 
-The covering tests and runs of section 13 stand as given below. The
-release 1.5 layout has not been signed off yet, so every run on it is
-still to come.
+The covering tests and runs of section 13 stand as given below, on the
+release layout of commit 6b418fc (sign-off 09) and the density pair of the
+ports 03 record.
 
 =====  =========================================================================
 No.    Result
 =====  =========================================================================
-H1     Open. The density runs of release 1.5 are to come
-H2     Open. The clock check's report by region and gated group on the release
-       layout is to come
-H3     Configuration changed, sign-off to come. From commit 6074bf0 both
-       configurations judge the flow's own layout and the plain sources, without
-       a frozen table, patches or base and mask steps, every spare is tied
-       again, and ``make signoff`` and CI no longer run the metal-only stage.
-       The sign-off run on the release build and the committed checksums are to
-       come
-H4     Open. The new latency and the change that the integration notes give are
-       to come
-H5     Open. The pair's path report before and after is to come
-H6     Open. The port register arrivals by tap are to come
+H1     Run, partly met. Between densities 0.60 and 0.62 sign-off's mean at SS
+       moved by 1.9 ps, and 0.3 ps at FF, against at most 3 ps. Each port
+       register's own arrival moved by -7.4 to +10.3 ps at SS, 54% of them
+       within 3 ps, so the 3 ps target is missed, and the worst input setup of
+       the hint and patch interfaces moved by 4.9 and 8.4 ps, inside 10 ps,
+       while the single inputs ``preq_ready`` and ``result_tready`` moved by
+       10.6 and 16.2 ps, over it (ports 03 record)
+H2     Run. The clock check reports every register's arrival by region and gated
+       group at SS and FF on the release layout (clock 02 record); the regions'
+       means lie within 4.5 ps of each other at SS. The clock group's power is
+       11.33 mW against a cap of 9.6 mW, over it
+H3     Covered. Both configurations judged ``build/flow`` and the plain sources
+       without a frozen table, patches or base and mask steps (sign-off 09), the
+       spare check passed with every spare tied, and release 1.5's checksums
+       were written by ``make base-checksums`` from the release build
+       (``eco/base_release15_*``)
+H4     Covered. Sign-off's mean fell from 418.7 to 353.1 ps at SS and from 228.3
+       to 224.7 ps at FF; the integration notes give the change and what the top
+       must do, and the views carry the new latency
+H5     Run. The cluster sums' gates and the snapshot gate share one clock net.
+       The path from ``sum_x`` to ``snapshot_x`` at 625 ps had 33.83 ps of
+       common-path credit and +3.34 ps of slack in release 1.4, and has 33.95 ps
+       of credit and +15.5 ps of slack in release 1.5 (``make gate-pair-report
+       GRADE=1600``)
+H6     Run. The south-edge tap at the ``clk`` pin feeds the registers of the
+       pin's channel and the reset synchronizer; the chain ends, ``rst_n`` and
+       ``test_mode`` registers (the clock check's south-edge group) stand -5.9
+       to +5.0 ps at SS and -6.4 to +9.3 ps at FF from the mean
 H7     Covered by the README, Rebuilding a release, whose steps rebuild every
        release from 1.5 to 1.0 in a fresh clone of its own commit, away from the
        locked copies of the working checkout

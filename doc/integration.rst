@@ -140,10 +140,9 @@ Release 1.5 changes that latency. A trunk of SLVT cells now carries the
 clock from its pin to one tap in each region of the core, and every
 region's subtree has one fixed delay from its tap (Bluebottle-MCF design
 specification, sections 6.2 to 6.4). Sign-off's mean register arrival
-falls from release 1.4's 418.7 ps at SS and 228.3 ps at FF to about 350 ps
-at SS, an estimate that sign-off read as 343.8 to 354.4 ps on trial
-layouts. The final figures at SS and FF are those of release 1.5's
-sign-off and its timing views.
+falls from release 1.4's 418.7 ps at SS and 228.3 ps at FF to 353.1 ps at
+SS and 224.7 ps at FF (sign-off 09), a change of -65.6 ps and -3.6 ps. The timing
+views give the figures of the table below.
 
 A top built for an earlier release must balance its clock again to the new
 latency, read from release 1.5's timing views at each corner, and time its
@@ -152,17 +151,18 @@ latency would be about 70 ps off at SS. In the sign-off command's notes, a
 top balanced to a block latency only 40 ps off missed hold by 27 ps on the
 final views.
 
-The timing views' figures of flow J12 (release 1.3) are given in the table
-below for comparison. Its views serve both grades, and the earliest and
-latest sinks carry the early and the late derate.
+The timing views' figures of release 1.5 and of flow J12 (release 1.3,
+whose layout release 1.4 kept) are given in the table below. The views
+serve both grades, and the earliest and latest sinks carry the early and
+the late derate.
 
-==========================  ================  ================
-Figure                      Slow corner       Fast corner
-==========================  ================  ================
-Mean arrival (latency)      401.8 ps          219.3 ps
-Clock tree, earliest sink   259.0 ps          140.1 ps
-Clock tree, latest sink     492.8 ps          263.8 ps
-==========================  ================  ================
+==========================  ============  ============  ============  ============
+Figure                      1.5, slow     1.5, fast     1.3, slow     1.3, fast
+==========================  ============  ============  ============  ============
+Mean arrival (latency)      337.1 ps      215.4 ps      401.8 ps      219.3 ps
+Clock tree, earliest sink   218.6 ps      126.3 ps      259.0 ps      140.1 ps
+Clock tree, latest sink     382.8 ps      253.0 ps      492.8 ps      263.8 ps
+==========================  ============  ============  ============  ============
 
 The port budgets of each grade count from the mean arrival and are listed
 in the table below. Minimum input and output delays are 0 in both.

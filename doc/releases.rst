@@ -420,30 +420,33 @@ Release 1.4 stays buildable from its own commit.
 7.2 Results
 -----------
 
-The targets of release 1.5 are given in the table below with release 1.4's
-figures (sign-off 08 and the ports 02 record). The release's own results
-are to come.
+Release 1.5 is commit 6b418fc, built from an empty ``build/`` in a fresh
+clone and judged by sign-off 09. Its results are given in the table below
+with release 1.4's figures (sign-off 08 and the ports 02 record).
 
-=================================================  ==================================  ===================  ===========
+=================================================  ==================================  ===================  ======================
 Target                                             Limit                               Release 1.4          Release 1.5
-=================================================  ==================================  ===================  ===========
-SIGNOFF PASS under both configurations             every own check passing             passed (sign-off     to come
+=================================================  ==================================  ===================  ======================
+SIGNOFF PASS under both configurations             every own check passing             passed (sign-off     passed (sign-off 09)
                                                                                        08)
-Setup slack, func, SS, 678 ps and 625 ps           at least +34.5 ps and +4.2 ps       +37.6 ps, +3.3 ps    to come
-Hold slack                                         at least +9.7 ps                    +9.7 ps              to come
-Sign-off's mean clock arrival, SS                  at most 360 ps                      418.7 ps             to come
-Port registers from the mean, SS and FF            within 5 ps                         up to 24.4 ps (SS)   to come
-Density runs 0.60 and 0.62: mean at SS, each port  at most 3 ps, 3 ps and 10 ps        17.1 ps for the      to come
-register, each interface's worst input setup                                           mean, 15 to 41 ps
-                                                                                       for input setup
-Input hold cells and scan link delay cells         none that is not needed             89 input hold cells  to come
-                                                                                       not needed
-Power at the workload, 678 ps and 625 ps           at most 149.2 and 161.4 mW          149.18, 161.39 mW    to come
-Clock tree and gates group, 678 ps and 625 ps      at most 9.6 and 10.4 mW             9.60, 10.39 mW       to come
-=================================================  ==================================  ===================  ===========
+Setup slack, func, SS, 678 ps and 625 ps           at least +34.5 ps and +4.2 ps       +37.6 ps, +3.3 ps    +41.6 ps, @S1600@
+Hold slack                                         at least +9.7 ps                    +9.7 ps              +6.0 ps (missed)
+Sign-off's mean clock arrival, SS                  at most 360 ps                      418.7 ps             353.1 ps
+Port registers from the mean, SS and FF            within 5 ps                         up to 24.4 ps (SS)   up to 9.9 ps (missed)
+Density runs 0.60 and 0.62: mean at SS, each port  at most 3 ps, 3 ps and 10 ps        17.1 ps for the      1.9 ps for the mean,
+register, each interface's worst input setup                                           mean, 15 to 41 ps    up to 10.3 ps for
+                                                                                       for input setup      port registers, 4.9
+                                                                                                            to 16.2 ps for input
+                                                                                                            setup (missed)
+Input hold cells and scan link delay cells         none that is not needed             89 input hold cells  5 input hold cells
+                                                                                       not needed           not needed (missed)
+Power at the workload, 678 ps and 625 ps           at most 149.2 and 161.4 mW          149.18, 161.39 mW    149.38, 161.61 mW
+Clock tree and gates group, 678 ps and 625 ps      at most 9.6 and 10.4 mW             9.60, 10.39 mW       11.33, 12.26 mW
+=================================================  ==================================  ===================  ======================
 
-Every other target of release 1.4 is kept: static drop at most 3% per rail
-at each grade's power, SLVT at most 35%, a turn-around of 8 cycles, 64
-cycles a block, the abstract equal to release 1.0's table, the slice check,
-spare clusters on the same grid with every cell within 11 um outside the
-slice regions, 16 balanced scan chains and cells within the locked ceiling.
+The mean clock arrival fell by 65.6 ps at SS, and the 625 ps grade's
+margin rose from +3.3 ps to @S1600@. Hold at +6.0 ps, the port registers'
+5 ps window, the density pair's moves of single port registers and two
+single inputs, 5 input hold cells, and the power and clock group figures
+missed their targets and are released at the figures above (clock 02,
+ports 03 and sign-off 09 records). ``make release`` was not run.

@@ -425,32 +425,34 @@ to the registers, with the padding, the levels, the gate, the leaves and
 their wire. The budget is given in the table below, in ps, beside release
 1.4's arrival (clock 01 record). The trunk's figures are estimates,
 rounded from its stages on trial layouts, and the subtree's are the flow's
-setting. The sign-off column takes release 1.5's measured figures, and
-until the release is signed off it holds only the mean that sign-off read
-on trial layouts.
+setting. The sign-off columns take release 1.5's measured figures.
 
 ============================  ===========  ===========  ===========  ===========  ================  ===========
 Part                          Release 1.4  Release 1.4  Release 1.5  Release 1.5  Sign-off,         Sign-off,
                               SS           FF           estimate SS  estimate FF  release 1.5 SS    release
                                                                                                     1.5 FF
 ============================  ===========  ===========  ===========  ===========  ================  ===========
-Pin and root buffer           32.2         15.6         21           13
-Trunk to the tap              none         none         125          88
-Tree below the root or tap    386.5        212.7        205          123
-Mean register arrival         418.7        228.3        about 350    about 225    343.8 to 354.4
-                                                                                  (trial layouts)
+Pin and root buffer           32.2         15.6         21           13           22.2              13.0
+Trunk to the tap              none         none         125          88           129.5             91.2
+Tree below the root or tap    386.5        212.7        200          120          201.4             120.5
+Mean register arrival         418.7        228.3        about 346    about 221    353.1             224.7
 ============================  ===========  ===========  ===========  ===========  ================  ===========
 
-At SS the estimate is 21 + 125 + 205 = 351 ps, about 350 ps against the
-360 ps target of release 1.5 (Bluebottle-MCF architecture plan, section
-17), and at FF 13 + 88 + 123 = 224 ps. Release 1.4 had no trunk, and its
+At SS the estimate is 21 + 125 + 200 = 346 ps against the 360 ps target of
+release 1.5 (Bluebottle-MCF architecture plan, section 17), and at FF
+13 + 88 + 120 = 221 ps. Sign-off read 353.1 ps at SS and 224.7 ps at FF on
+the release layout (sign-off 09), whose taps stand at 150.3 to 153.3 ps at
+SS after the trunk trim; the table's sign-off columns split that mean by
+the clock check's parts on sign-off's extraction. Release 1.4 had no
+trunk, and its
 tree below the root was 226.3 ps of upper levels, 17.0 ps of gate,
 83.5 ps of leaf levels, 5.0 ps of balance and port cells and 54.7 ps of
 wire at SS. Most of the saving is in the upper tree. A trunk cell takes
 about 21 ps at SS, against 44 ps for a level of release 1.4's RVT tree,
-and each subtree serves one region only. The 10 ps left under the target
-at SS cover routing and a subtree that comes out over the set delay, which
-the padding cannot shorten.
+and each subtree serves one region only. The 14 ps left under the target
+in the estimate cover routing, the trunk trim, which slows every tap to the
+latest, and a subtree that comes out over the set delay, which the padding
+cannot shorten.
 
 6.5 Clock gates
 ---------------

@@ -66,3 +66,9 @@ eco01,61525,eco (metal-only FRAME reset on flow J12: 14 spares and 24 nets on M2
 hold01a,61717,final (release 1.5 trunk and region balance as committed; sign-off +27.2 ps at 678 and +1.2 ps at 625; 19 input hold cells and 5 scan link cells not needed for +9.7 ps),-0.8,-0.8,6.4,,0,,hold01_prune.rst
 hold01b,61717,final (last routed round prunes input hold cells and scan link cells; sign-off +28.0 ps at 678 and +2.0 ps at 625; 8 and 4 left),2.0,0.0,6.0,,0,,hold01_prune.rst
 hold01c,61717,final (hold01b with the input target moved by the port reference offset; sign-off +39.3 ps at 678 and +5.1 ps at 625; hold +9.1 ps; rejected),-1.4,-1.4,4.6,,0,,hold01_prune.rst
+clock02_3,61717,final (trunk to five taps; regions padded to 205 and 123 ps; sign-off +50.5 ps at 678 and +20.6 ps at 625; mean 349.7 ps at SS),15.6,0.0,10.4,,0,30133,clock02_closure.rst
+clock02_5,61717,final (SRAM buffers fed from the trunk's root; last clock trim round; hold margin 10 ps; sign-off +21.8 and -10.2 ps; mean 343.8 ps),-11.5,-231.9,13.8,,0,30182,clock02_closure.rst
+clock02_7,61717,final (RVT levels with SLVT leaves; trunk hops on M6 and M7 at one length; sign-off +18.7 and -7.4 ps; mean 354.4 ps),-20.1,-810.4,21.8,,0,30063,clock02_closure.rst
+clock02_8,61717,final (LVT levels; trunk trim in the last round moved the west arm after hold repair),-22.1,-59.7,-17.2,,0,30096,clock02_closure.rst
+clock02_9,61717,final (trunk trim in the first port round; sign-off +51.8 and +15.0 ps; hold +5.9 ps; mean 362.2 ps),-17.3,-153.1,10.4,,0,30035,clock02_closure.rst
+clock02_10,61717,final (trunk trim first on a bare clock; padding chains trimmed; first release build of c1f3a7b; sign-off +41.7 ps at 678; faults check failed on two own checks),-8.7,-8.7,19.1,,0,29976,clock02_closure.rst
