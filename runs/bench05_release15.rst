@@ -76,7 +76,6 @@ sign-off runs printed these lines:
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design       14 of 14 items passed, 4 s
    PASS  bench        15 of 15 items passed, 31 s
    PASS  coverage     3 of 3 items passed, 33 s

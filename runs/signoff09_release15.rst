@@ -29,7 +29,6 @@ its views, since its fix took that leaf to +31 ps.
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   frozen       the configuration freezes nothing
    PASS  rebuilt      4 of 4 items passed, 2 s
    N/A   antenna      the kit has no antenna rules
