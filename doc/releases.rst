@@ -429,7 +429,7 @@ Target                                             Limit                        
 =================================================  ==================================  ===================  ======================
 SIGNOFF PASS under both configurations             every own check passing             passed (sign-off     passed (sign-off 09)
                                                                                        08)
-Setup slack, func, SS, 678 ps and 625 ps           at least +34.5 ps and +4.2 ps       +37.6 ps, +3.3 ps    +41.6 ps, @S1600@
+Setup slack, func, SS, 678 ps and 625 ps           at least +34.5 ps and +4.2 ps       +37.6 ps, +3.3 ps    +41.6 ps, +8.9 ps
 Hold slack                                         at least +9.7 ps                    +9.7 ps              +6.0 ps (missed)
 Sign-off's mean clock arrival, SS                  at most 360 ps                      418.7 ps             353.1 ps
 Port registers from the mean, SS and FF            within 5 ps                         up to 24.4 ps (SS)   up to 9.9 ps (missed)
@@ -445,7 +445,7 @@ Clock tree and gates group, 678 ps and 625 ps      at most 9.6 and 10.4 mW      
 =================================================  ==================================  ===================  ======================
 
 The mean clock arrival fell by 65.6 ps at SS, and the 625 ps grade's
-margin rose from +3.3 ps to @S1600@. Hold at +6.0 ps, the port registers'
+margin rose from +3.3 ps to +8.9 ps. Hold at +6.0 ps, the port registers'
 5 ps window, the density pair's moves of single port registers and two
 single inputs, 5 input hold cells, and the power and clock group figures
 missed their targets and are released at the figures above (clock 02,

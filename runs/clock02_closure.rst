@@ -42,7 +42,7 @@ Run   Change against the run before                       Mean SS,    Mean SS,  
       port reference, padding chains trimmed too,
       regions aimed at 200 and 120 ps (first release
       build, commit c1f3a7b)
-11    A late port leaf on its fastest cells speeds up     about 335   353.1 ps    +41.6 ps    @S1600@    +6.0 ps
+11    A late port leaf on its fastest cells speeds up     about 335   353.1 ps    +41.6 ps    +8.9 ps    +6.0 ps
       its tap's tree buffer in the first routed port
       round (release build of 6b418fc, sign-off 09)
 ====  ==================================================  ==========  ==========  ==========  =========  ==========

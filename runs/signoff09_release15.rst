@@ -77,7 +77,39 @@ registers as below.
 3. Sign-off 09, 1.6 GHz grade
 =============================
 
-@GRADE1600@
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 34 s
+   PASS  placement    4 of 4 items passed, 35 s
+   PASS  structure    7 of 7 items passed, 39 s
+   PASS  grid         7 of 7 items passed, 53 s
+   PASS  bench        15 of 15 items passed, 58 s
+   PASS  design       14 of 14 items passed, 66 s
+   PASS  macros       11 of 11 items passed, 88 s
+   PASS  coverage     3 of 3 items passed, 105 s
+   PASS  crossings    3 of 3 items passed, 109 s
+   PASS  equiv        6 of 6 items passed, 136 s
+   PASS  parasitics   3 of 3 items passed, 216 s
+   PASS  electrical   13 of 13 items passed, 216 s
+   PASS  slack        48 of 48 items passed, 225 s
+   PASS  corners      11 of 11 items passed, 228 s
+   PASS  gatesim      24 of 24 items passed, 272 s
+   PASS  lvs          7 of 7 items passed, 289 s
+   PASS  mutants      2 of 2 items passed, 316 s
+   PASS  rtl          7 of 7 items passed, 368 s
+   PASS  power        3 of 3 items passed, 446 s
+   PASS  routing      6 of 6 items passed, 488 s
+   PASS  drc          3 of 3 items passed, 554 s
+   PASS  ir           2 of 2 items passed, 561 s
+   PASS  exceptions   3 of 3 items passed, 1199 s
+   PASS  constrained  19 of 19 items passed, 1200 s
+   PASS  sdc          20 of 20 items passed, 1200 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 606 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
 
 4. Figures
 ==========
@@ -88,15 +120,15 @@ checks' figures on the same layout.
 =============================================  =============  =============  ==================
 Figure                                         1.475 GHz      1.6 GHz        Target
 =============================================  =============  =============  ==================
-Setup, func, SS                                +41.6 ps       @S1600@        +34.5 and +4.2 ps
-Hold, FF                                       +6.0 ps        @H1600@        +9.7 ps
+Setup, func, SS                                +41.6 ps       +8.9 ps        +34.5 and +4.2 ps
+Hold, FF                                       +6.0 ps        +6.0 ps        +9.7 ps
 Mean register clock arrival, SS and FF         353.1,         the same       at most 360 ps
                                                224.7 ps                      at SS
 Port register skew, SS                         9.8 ps         the same       5 ps
 Trunk taps' spread, SS and FF                  2.9, 3.8 ps    the same       equal
 Power at the workload                          149.38 mW      161.61 mW      149.2 and 161.4 mW
 Clock group                                    11.33 mW       12.26 mW       9.6 and 10.4 mW
-Static drop, VDD and VSS                       1.46, 1.38%    @IR1600@       3%
+Static drop, VDD and VSS                       1.46, 1.38%    1.58, 1.50%       3%
 Placed cells, SLVT share                       78,264, 17.5%  the same       35% SLVT
 =============================================  =============  =============  ==================
 

@@ -27,8 +27,8 @@ check (sign-off 09).
 
 | Target | Limit | 1.475 GHz | 1.6 GHz | Run |
 |---|---|---|---|---|
-| Setup, func, SS, 5% OCV | +34.5 and +4.2 ps | +41.6 ps | @S1600@ | sign-off 09 |
-| Hold, FF and SS | +9.7 ps | +6.0 ps | @H1600@ | sign-off 09 |
+| Setup, func, SS, 5% OCV | +34.5 and +4.2 ps | +41.6 ps | +8.9 ps | sign-off 09 |
+| Hold, FF and SS | +9.7 ps | +6.0 ps | +6.0 ps | sign-off 09 |
 | Mean register clock arrival, SS | 360 ps (release 1.4: 418.7 ps) | 353.1 ps | one layout | sign-off 09 |
 | Port registers from the mean, SS and FF | 5 ps | up to 9.9 ps, 407 of 968 beyond 5 ps | one layout | clock check, sign-off 09 |
 | Trunk taps, SS and FF | equal | within 2.9 and 3.8 ps | one layout | clock check, sign-off 09 |
@@ -36,7 +36,7 @@ check (sign-off 09).
 | Input hold cells, scan link delay cells not needed | none | 5 input hold cells, no scan link cell | | ports 03, hold 01 |
 | Power at the workload | 149.2 and 161.4 mW | 149.38 mW | 161.61 mW | sign-off 09 |
 | Clock tree and gates group | 9.6 and 10.4 mW | 11.33 mW | 12.26 mW | sign-off 09 |
-| Static IR drop, VDD, VSS | 3% | 1.46%, 1.38% | @IR1600@ | sign-off 09 |
+| Static IR drop, VDD, VSS | 3% | 1.46%, 1.38% | 1.58%, 1.50% | sign-off 09 |
 | SLVT share | 35% | 17.5% | one layout | sign-off 09 |
 | Refine turn-around | 10 cycles | 8 cycles | 8 cycles | sign-off 09 |
 | Throughput, X L | 256 | 256 | 256 | sign-off 09 |
