@@ -12,9 +12,13 @@ threads in the same clone: its stamps found every stage up to date, so it
 ran each grade's power check alone, the whole recorded run under
 ``signoff/bluebottle_mcf.toml`` and under
 ``signoff/bluebottle_mcf_1600.toml``, and the own checks of both grades.
-The clone has no locked copy beside it, so its lock check had nothing to
-compare; ``signoff lock`` passes on the working checkout. ``make release``
-was not run (section 5).
+Both whole runs gave SIGNOFF PASS with 29 checks passed, every own check
+passed, and ``make signoff`` exited without an error after 5,091 s, with
+the figures recorded in ``runs/signoff.csv``. The clone has no locked copy
+beside it, so its lock check had nothing to compare; ``signoff lock``
+passes on the working checkout. ``make release`` was not run (section 5).
+A CI dry run of 6b418fc in a fresh clone with an empty ``HOME`` passed 24
+of 24 steps in 2,255 s.
 
 The first release build, of commit c1f3a7b in another fresh clone, failed
 its whole run at 1.475 GHz on the faults check alone (28 passed): the clock

@@ -21,9 +21,12 @@ each branch's cells to its tap (Bluebottle-MCF specification, section 6.2).
 ## Status: release 1.5 (commit 6b418fc, sign-off 09)
 
 Release 1.5 takes release 1.4's function as the design of record on new base
-layers whose clock distribution is planned from the floorplan. One `make signoff` of commit 6b418fc in a fresh
-clone gave **SIGNOFF PASS** under both grades' configurations with every own
-check (sign-off 09).
+layers whose clock distribution is planned from the floorplan. Its layout
+was built from an empty `build/` in a fresh clone of 6ea81f3, whose views
+make commit 6b418fc, and `make signoff` there gave **SIGNOFF PASS** under
+both grades' configurations with every own check (sign-off 09). A CI dry
+run of 6b418fc from a fresh clone with an empty `HOME` passed 24 of 24
+steps in 2,255 s.
 
 | Target | Limit | 1.475 GHz | 1.6 GHz | Run |
 |---|---|---|---|---|
