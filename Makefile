@@ -53,7 +53,7 @@ define run_stage
 endef
 
 .DEFAULT_GOAL  := all
-.PHONY: all synth floorplan place cts groute route final
+.PHONY: all synth floorplan place cts groute route close final
 all: final gds views picture
 
 # ----------------------------------------------------------------------------
@@ -80,6 +80,7 @@ place:     $(FLOW)/2_place.odb
 cts:       $(FLOW)/3_cts.odb
 groute:    $(FLOW)/4_groute.odb
 route:     $(FLOW)/5_route.odb
+close:     $(FLOW)/5_close.odb
 final:     $(FLOW)/6_final.odb
 
 $(STAMPS)/floorplan.sha: FORCE $(FLOW)/synth/synth.v
@@ -110,8 +111,16 @@ $(STAMPS)/route.sha: FORCE $(FLOW)/4_groute.odb
 $(FLOW)/5_route.odb: $(STAMPS)/route.sha
 	$(call run_stage,droute,5_route)
 
-$(STAMPS)/final.sha: FORCE $(FLOW)/5_route.odb
-	@$(STAMP) $@ $(FLOW)/5_route.odb flow/finish.tcl flow/port_reference.tcl $(FLOW_SDC) $(LIBRARIES) -- $(SETTING_WORDS)
+# The close stage: input hold, hold cells sign-off can spare and threshold
+# recovery on the routed design, timed from a fresh port reference
+$(STAMPS)/close.sha: FORCE $(FLOW)/5_route.odb
+	@$(STAMP) $@ $(FLOW)/5_route.odb flow/close.tcl flow/input_hold.tcl flow/vt_recover.tcl flow/hold_prune.tcl \
+	  flow/repair_round.tcl flow/port_reference.tcl flow/notch.tcl flow/layers.tcl $(FLOW_SDC) $(LIBRARIES) -- $(SETTING_WORDS)
+$(FLOW)/5_close.odb: $(STAMPS)/close.sha
+	$(call run_stage,close,5_close)
+
+$(STAMPS)/final.sha: FORCE $(FLOW)/5_close.odb
+	@$(STAMP) $@ $(FLOW)/5_close.odb flow/finish.tcl flow/port_reference.tcl $(FLOW_SDC) $(LIBRARIES) -- $(SETTING_WORDS)
 $(FLOW)/6_final.odb: $(STAMPS)/final.sha
 	$(call run_stage,finish,6_final)
 

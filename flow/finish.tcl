@@ -5,7 +5,7 @@
 source flow/libraries.tcl
 set run_dir $::env(RUN_DIR)
 
-read_db $run_dir/5_route.odb
+read_db $run_dir/5_close.odb
 
 # ----------------------------------------------------------------------------
 # Net names

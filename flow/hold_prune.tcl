@@ -12,9 +12,10 @@
 # register of the first routed extraction, 2.5 ps before the mean at FF on
 # that layout, so input hold reads low here and a few cells stay that
 # sign-off could spare. Moved by that offset, the round took a hint input
-# to 0.6 ps under the target (hold 01 record).
+# to 0.6 ps under the target (hold 01 record). The close stage times the
+# ports from a fresh reference and gives its own gap (::prune_input_gap).
 set prune_target        9.7
-set input_gap           2.4
+set input_gap           [expr {[info exists ::prune_input_gap] ? $::prune_input_gap : 2.4}]
 set link_gap            2.4
 set input_keep          [expr {$prune_target + $input_gap + $::input_hold_allowance}]
 set link_keep           [expr {$prune_target + $link_gap}]

@@ -3,8 +3,8 @@
 # ============================================================================
 
 GATE_DIR           ?= build/gate
-GATE_LAYOUT        ?= $(FLOW)/5_route.odb
-GATE_DRC_REPORTS   ?= $(FLOW)/5_route_drc.rpt $(FLOW)/5_route_repair_drc.rpt
+GATE_LAYOUT        ?= $(FLOW)/5_close.odb
+GATE_DRC_REPORTS   ?= $(FLOW)/5_route_drc.rpt $(FLOW)/5_route_repair_drc.rpt $(FLOW)/5_close_hold_drc.rpt
 GATE_MODE          ?= func
 GATE_SDC           ?= constraints/$(GATE_MODE).sdc
 GATE_PENDING       ?= signoff/pending

@@ -79,7 +79,7 @@ proc def_components {file} {
 
 # The finished layout's DEF must hold every cell of its database, so that
 # the stages below are read from the same run.
-set stages {place 2_place cts 3_cts groute 4_groute route 5_route finish 6_final}
+set stages {place 2_place cts 3_cts groute 4_groute route 5_route close 5_close finish 6_final}
 set stage_names {}
 set stage_components [dict create]
 foreach {name file} $stages {
