@@ -47,11 +47,11 @@ source constraints/flow.sdc
 set_propagated_clock [all_clocks]
 report_round "Before the close stage"
 
-# On release 1.5's layout with this stage, the flow read input hold at the
-# fast corner within -2.1 and +1.0 ps of sign-off on 670 of the 676 input
-# endpoints under +20 ps, and up to +7.0 ps above it only on inputs that
-# sign-off read at +14.3 ps or more. Input hold is aimed at the target plus
-# 1.2 ps in the flow's reading. A cell taken out is timed on estimated
+# On release 1.5's layout with a first form of this stage, the flow read
+# input hold at the fast corner within -2.1 and +1.0 ps of sign-off on 668
+# of the 676 input endpoints under +20 ps; six read 1.0 to 7.0 ps above it,
+# all at +14.3 ps or more in sign-off, and two 2.4 and 3.0 ps below it.
+# Input hold is aimed at the target plus 1.2 ps in the flow's reading. A cell taken out is timed on estimated
 # wires until the reroute, and sign-off read three inputs up to 1.3 ps
 # under that estimate, so the prune keeps 2.0 ps, and a last pass of swaps
 # alone mends what the reroute left under the aim (close 01 record).
