@@ -115,6 +115,7 @@ $(FLOW)/5_route.odb: $(STAMPS)/route.sha
 # recovery on the routed design, timed from a fresh port reference
 $(STAMPS)/close.sha: FORCE $(FLOW)/5_route.odb
 	@$(STAMP) $@ $(FLOW)/5_route.odb flow/close.tcl flow/input_hold.tcl flow/vt_recover.tcl flow/hold_prune.tcl \
+	  flow/hold_spare.tcl flow/hold_spare.txt \
 	  flow/repair_round.tcl flow/port_reference.tcl flow/notch.tcl flow/layers.tcl $(FLOW_SDC) $(LIBRARIES) -- $(SETTING_WORDS)
 $(FLOW)/5_close.odb: $(STAMPS)/close.sha
 	$(call run_stage,close,5_close)

@@ -9,10 +9,11 @@
 # under the hold target, while the last rounds read it above. This stage
 # times the ports from a fresh reference, as sign-off does, and makes three
 # edits: input hold cells taken to a slower threshold voltage of the same
-# footprint where an input is short of hold (flow/input_hold.tcl); cells
-# with setup slack to spare taken to a slower, less leaky threshold voltage
-# (flow/vt_recover.tcl); and input hold cells taken out where hold allows
-# (flow/hold_prune.tcl). A threshold swap keeps the cell's footprint and
+# footprint where an input is short of hold (flow/input_hold.tcl); input
+# hold cells taken out where hold allows (flow/hold_prune.tcl) and where
+# sign-off's reading spares them (flow/hold_spare.tcl); and cells with
+# setup slack to spare taken to a slower, less leaky threshold voltage
+# (flow/vt_recover.tcl). A threshold swap keeps the cell's footprint and
 # pins, so its wires stand; only cells that the prune takes out are rerouted.
 
 source flow/libraries.tcl
@@ -54,7 +55,9 @@ report_round "Before the close stage"
 # Input hold is aimed at the target plus 1.2 ps in the flow's reading. A cell taken out is timed on estimated
 # wires until the reroute, and sign-off read three inputs up to 1.3 ps
 # under that estimate, so the prune keeps 2.0 ps, and a last pass of swaps
-# alone mends what the reroute left under the aim (close 01 record).
+# alone mends what the reroute left under the aim (close 01 record). The
+# cells that sign-off's reading spares beyond that margin are listed in
+# flow/hold_spare.txt and taken out last (flow/hold_spare.tcl).
 set ::close_input_gap 1.2
 set ::prune_input_gap 2.0
 
@@ -63,7 +66,8 @@ set ::prune_input_gap 2.0
 # ----------------------------------------------------------------------------
 
 set ::input_hold_insert 1
-set edits [list flow/input_hold.tcl flow/hold_prune.tcl]
+set ::spared_ends [dict create]
+set edits [list flow/input_hold.tcl flow/hold_prune.tcl flow/hold_spare.tcl]
 set round_name 5_close_hold
 source flow/repair_round.tcl
 extract_round 5_close_hold

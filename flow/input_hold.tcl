@@ -76,6 +76,10 @@ puts [format "Input hold: %d input paths under %.1f ps at the fast corner" [llen
 foreach path $short {
   set end [get_property $path endpoint]
   set start [get_property $path startpoint]
+  if {[info exists ::spared_ends] && [dict exists $::spared_ends [get_full_name $end]]} {
+    puts "Input hold: [get_full_name $end] left to sign-off's reading (flow/hold_spare.txt)"
+    continue
+  }
   for {set step 0} {$step < 12} {incr step} {
     set now [lindex [find_timing_paths -from $start -to $end -path_delay min -corner fast] 0]
     if {$now eq "" || [get_property $now slack] >= $input_hold_aim} break

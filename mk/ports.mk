@@ -16,7 +16,7 @@ PORT_PATHS_DIR     ?= build/port_paths/$(GRADE_NAME)
 PORT_HOLD_LIMIT     = 9.7
 PORT_SWING_LIMIT    = 10
 
-.PHONY: port-paths port-paths-compare scan-links
+.PHONY: port-paths port-paths-compare scan-links hold-spare
 
 # ----------------------------------------------------------------------------
 # One run, one corner a session
@@ -37,6 +37,23 @@ $(PORT_PATHS_DIR)/%.tsv: FORCE
 port-paths: $(PORT_PATHS_DIR)/slow.tsv $(PORT_PATHS_DIR)/fast.tsv
 	@python3 scripts/port_paths.py $(PORT_PATHS_DIR) --csv $(PORT_PATHS_DIR)/ports.csv \
 	  --hold-limit $(PORT_HOLD_LIMIT)
+
+# ----------------------------------------------------------------------------
+# Input hold cells that sign-off's hold spares, for the close stage
+# ----------------------------------------------------------------------------
+
+# Written from the tables of make port-paths on sign-off's extraction of a
+# build; HOLD_SPARE_SOURCE names that build in the list's header. The close
+# stage takes the listed cells out, and sign-off's hold of the next build
+# checks the list.
+HOLD_SPARE_MARGIN   = 0.15
+HOLD_SPARE_SOURCE  ?=
+
+hold-spare:
+	@test -n "$(HOLD_SPARE_SOURCE)" \
+	  || { echo "hold_spare: FAIL give HOLD_SPARE_SOURCE, the build whose tables are read"; exit 1; }
+	@python3 scripts/hold_spare.py $(PORT_PATHS_DIR) --hold-limit $(PORT_HOLD_LIMIT) --margin $(HOLD_SPARE_MARGIN) \
+	  --source "$(HOLD_SPARE_SOURCE)" --output flow/hold_spare.txt
 
 # ----------------------------------------------------------------------------
 # Two runs of make port-paths, at one grade
