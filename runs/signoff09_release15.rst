@@ -16,7 +16,8 @@ Both whole runs gave SIGNOFF PASS with 29 checks passed, every own check
 passed, and ``make signoff`` exited without an error after 5,091 s, with
 the figures recorded in ``runs/signoff.csv``. The clone has no locked copy
 beside it, so its lock check had nothing to compare; ``signoff lock``
-passes on the working checkout. ``make release`` was not run (section 5).
+passes on the working checkout. ``make release`` followed in a later
+session on the same clone and build (section 6).
 A CI dry run of 6b418fc in a fresh clone with an empty ``HOME`` passed 24
 of 24 steps in 2,255 s.
 
@@ -167,5 +168,20 @@ the tree's LVT and SLVT cells take more internal power than release 1.4's
 RVT tree (clock 02 record). Port registers stand up to 9.9 ps from the mean
 against 5 ps, and between densities 0.60 and 0.62 the port registers and
 two single inputs move by more than their targets (ports 03 record).
-``make release`` was not run on this build, for lack of time in the
-session; release 1.5 is signed off by ``make signoff`` alone.
+``make release`` was not run in the session of this record; it followed in
+the next session (section 6). The close 01 record and sign-off 10 take
+hold, the input hold cells and the power further on the next layout.
+
+6. Release runs
+===============
+
+``make release`` ran each configuration with ``--release`` on the same
+clone and build of 6b418fc in the next session (3,948 s, beside other work
+on 8 threads). Both gave SIGNOFF PASS with 30 checks passed, the record
+check comparing each run's figures with ``runs/signoff.csv`` as sign-off
+09 wrote them. The verdict lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS bluebottle_mcf: 30 passed; not applicable: lock, frozen, antenna, levels
+   SIGNOFF PASS bluebottle_mcf_1600: 30 passed; not applicable: lock, frozen, antenna, levels
