@@ -1,2 +1,2 @@
 # Release 1.5's finished DEF, written by make base-checksums
-0a16c89144c12c6be71829e56899e0004c7186a306efdae607463319cca85639  6_final.def
+cf3d3d30bb96fb38760444f55549a5fb49c63da2fd4b67f03969ee906e6de8b5  6_final.def
