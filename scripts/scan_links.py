@@ -33,6 +33,7 @@ def read_table(path, corner):
     cells = {}
     columns = None
     rows = 0
+    empty_where = path
     with open(path) as handle:
         for line_number, line in enumerate(handle, 1):
             where = f"{path}:{line_number}"
@@ -43,7 +44,13 @@ def read_table(path, corner):
                 key, _, value = line[2:].partition(" ")
                 if key not in ("corner", "worst_hold", "rows"):
                     fail(f"{where}: unparsed header {line!r}")
-                headers[key] = value if key == "corner" else number(value, where)
+                if key == "worst_hold" and value == "inf":
+                    # No scan link has a delay cell, so no hold is worst;
+                    # taken only where the table holds no row.
+                    headers[key] = None
+                    empty_where = where
+                else:
+                    headers[key] = value if key == "corner" else number(value, where)
                 continue
             fields = line.split("\t")
             if columns is None:
@@ -67,6 +74,8 @@ def read_table(path, corner):
             fail(f"{path}: no {key} line")
     if headers["rows"] != rows:
         fail(f"{path}: {rows} rows, where the table counts {headers['rows']:.0f}")
+    if headers["worst_hold"] is None and rows:
+        fail(f"{empty_where}: 'inf' is no slack for a table of {rows} rows")
     if headers["corner"] != corner:
         fail(f"{path}: a table of the {headers['corner']} corner, not {corner}")
     return headers, cells
@@ -86,8 +95,10 @@ def main():
     # The rule is judged at FF; SS is shown, since sign-off reads hold there too.
     unneeded = sorted(name for name, cell in fast.items() if cell["without"] >= args.hold_limit)
     print(f"scan_links: {args.folder}")
-    print(f"  worst hold of these links {fast_headers['worst_hold']:+.2f} ps at FF,"
-          f" {slow_headers['worst_hold']:+.2f} ps at SS")
+    def shown(value):
+        return "none" if value is None else f"{value:+.2f} ps"
+    print(f"  worst hold of these links {shown(fast_headers['worst_hold'])} at FF,"
+          f" {shown(slow_headers['worst_hold'])} at SS")
     print(f"  {'cell':<18} {'master':<20} {'scan input':<44} {'FF delay':>8} {'FF hold':>8} {'without':>8}"
           f" {'SS hold':>8} {'without':>8}")
     for name in sorted(fast, key=lambda name: (fast[name]["without"], name)):
