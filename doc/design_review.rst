@@ -513,8 +513,11 @@ The review eased no requirement.
 ===============================
 
 The covering tests and runs of section 13 stand as given below, on the
-release layout of commit 6b418fc (sign-off 09) and the density pair of the
-ports 03 record.
+release layout of commit 6b418fc (sign-off 09), the density pair of the
+ports 03 record, and the release layout with the close stage, commit
+2e988bc (sign-off 10), whose clock cells are those of 6b418fc: sign-off 10
+read the same mean arrival (353.1 ps at SS, 224.7 ps at FF) and port
+registers within 9.9 ps of it.
 
 =====  =========================================================================
 No.    Result
@@ -533,8 +536,8 @@ H2     Run. The clock check reports every register's arrival by region and gated
 H3     Covered. Both configurations judged ``build/flow`` and the plain sources
        without a frozen table, patches or base and mask steps (sign-off 09), the
        spare check passed with every spare tied, and release 1.5's checksums
-       were written by ``make base-checksums`` from the release build
-       (``eco/base_release15_*``)
+       were written by ``make base-checksums`` from the release build with
+       the close stage and committed in 2e988bc (``eco/base_release15_*``)
 H4     Covered. Sign-off's mean fell from 418.7 to 353.1 ps at SS and from 228.3
        to 224.7 ps at FF; the integration notes give the change and what the top
        must do, and the views carry the new latency

@@ -316,9 +316,13 @@ that change into the sources and builds new base layers, so ``eco/`` holds
 no patch, its configurations carry no frozen table, and neither ``make
 signoff`` nor CI runs the stage. The next metal-only change holds its base
 to release 1.5's checksums, ``eco/base_release15_def.sha256`` and
-``eco/base_release15_gds.txt``, which ``make base-checksums`` is to write
-from the release build. They are committed in a commit that changes no
-flow input.
+``eco/base_release15_gds.txt``, which ``make base-checksums`` wrote from
+the release build of 46599e2's flow inputs. They are committed in 2e988bc,
+a commit that changes no flow input. The close stage of the release flow
+(``flow/close.tcl``) takes out the input hold cells of
+``flow/hold_spare.txt``, a list written from sign-off's extraction of the
+build before it; a metal-only change starts from the release's finished
+database and runs no close stage.
 
 A change is made as follows, as it was for release 1.4.
 

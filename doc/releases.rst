@@ -25,8 +25,10 @@ Release  Commit    Sign-off    Change
 1.2      317e69c   06          the 1.6 GHz grade on the same outline and pins
 1.3      5b76a1d   07          spare cells, port paths closed at their causes
 1.4      8a0792a   08          FRAME reset to 3840x2160 in the metal layers alone
-1.5      to come   to come     release 1.4's function on new base layers with a
-                               clock distribution planned from the floorplan
+1.5      2e988bc   10          release 1.4's function on new base layers with a
+                               clock distribution planned from the floorplan, and
+                               a close stage on the routed design (first build
+                               6b418fc, sign-off 09)
 =======  ========  ==========  ====================================================
 
 Each release is rebuilt in a clone of its own commit, as the README
@@ -410,43 +412,64 @@ count, both grades' limits and every target stay. It changes the following:
   check;
 - release 1.4's patches are folded, so ``eco/`` holds no patch. Release
   1.5's base checksums (``eco/base_release15_def.sha256`` and
-  ``eco/base_release15_gds.txt``) are to be written by ``make
-  base-checksums`` from the release build and committed in a commit that
-  changes no flow input, and the next metal-only change holds its base to
-  them (Bluebottle-MCF integration notes, section 9).
+  ``eco/base_release15_gds.txt``) are written by ``make base-checksums``
+  from the release build of 46599e2 and committed in 2e988bc, which changes
+  no flow input, and the next metal-only change holds its base to them
+  (Bluebottle-MCF integration notes, section 9);
+- a close stage on the routed design (``flow/close.tcl``), between the
+  detailed route and the finish stage, times the ports from a fresh
+  reference register, mends input hold by threshold swaps of delay cells
+  and port buffers and by delay cells, takes out the input hold cells that
+  hold allows and those that sign-off's hold spares (``flow/hold_spare.txt``,
+  written by ``make hold-spare`` from the port path tables on sign-off's
+  extraction), and moves 4,725 SLVT cells to LVT and 2,808 LVT cells to RVT
+  where setup has room, with every wire kept (close 01 record). The first
+  build of release 1.5, 6b418fc, has no close stage.
 
 Release 1.4 stays buildable from its own commit.
 
 7.2 Results
 -----------
 
-Release 1.5 is commit 6b418fc, built from an empty ``build/`` in a fresh
-clone and judged by sign-off 09. Its results are given in the table below
-with release 1.4's figures (sign-off 08 and the ports 02 record).
+Release 1.5 is commit 2e988bc, built from an empty ``build/`` in a fresh
+clone and judged by sign-off 10; its first build, 6b418fc, without the
+close stage, was judged by sign-off 09. Both passed ``make signoff`` and
+``make release``. Their results are given in the table below with release
+1.4's figures (sign-off 08 and the ports 02 record).
 
-=================================================  ==================================  ===================  ======================
-Target                                             Limit                               Release 1.4          Release 1.5
-=================================================  ==================================  ===================  ======================
-SIGNOFF PASS under both configurations             every own check passing             passed (sign-off     passed (sign-off 09)
-                                                                                       08)
-Setup slack, func, SS, 678 ps and 625 ps           at least +34.5 ps and +4.2 ps       +37.6 ps, +3.3 ps    +41.6 ps, +8.9 ps
-Hold slack                                         at least +9.7 ps                    +9.7 ps              +6.0 ps (missed)
-Sign-off's mean clock arrival, SS                  at most 360 ps                      418.7 ps             353.1 ps
-Port registers from the mean, SS and FF            within 5 ps                         up to 24.4 ps (SS)   up to 9.9 ps (missed)
-Density runs 0.60 and 0.62: mean at SS, each port  at most 3 ps, 3 ps and 10 ps        17.1 ps for the      1.9 ps for the mean,
-register, each interface's worst input setup                                           mean, 15 to 41 ps    up to 10.3 ps for
-                                                                                       for input setup      port registers, 4.9
-                                                                                                            to 16.2 ps for input
-                                                                                                            setup (missed)
-Input hold cells and scan link delay cells         none that is not needed             89 input hold cells  5 input hold cells
-                                                                                       not needed           not needed (missed)
-Power at the workload, 678 ps and 625 ps           at most 149.2 and 161.4 mW          149.18, 161.39 mW    149.38, 161.61 mW
-Clock tree and gates group, 678 ps and 625 ps      at most 9.6 and 10.4 mW             9.60, 10.39 mW       11.33, 12.26 mW
-=================================================  ==================================  ===================  ======================
+=================================================  ==============================  =================  ==================  ==================
+Target                                             Limit                           Release 1.4        1.5, first build    Release 1.5
+                                                                                                      (sign-off 09)       (sign-off 10)
+=================================================  ==============================  =================  ==================  ==================
+SIGNOFF PASS under both configurations             every own check passing         passed             passed              passed
+Setup slack, func, SS, 678 ps and 625 ps           at least +34.5 and +4.2 ps      +37.6, +3.3 ps     +41.6, +8.9 ps      +41.6, +8.7 ps
+Hold slack                                         at least +9.7 ps                +9.7 ps            +6.0 ps (missed)    +9.9 ps
+Sign-off's mean clock arrival, SS                  at most 360 ps                  418.7 ps           353.1 ps            353.1 ps
+Port registers from the mean, SS and FF            within 5 ps                     up to 24.4 ps      up to 9.9 ps        up to 9.9 ps
+                                                                                   (SS)               (missed)            (missed)
+Density runs 0.60 and 0.62: mean at SS, each port  at most 3, 3 and 10 ps          17.1 ps for the    1.9 ps for the      not run again
+register, each interface's worst input setup                                       mean, 15 to 41 ps  mean, up to 10.3
+                                                                                   for input setup    ps for port
+                                                                                                      registers, 4.9 to
+                                                                                                      16.2 ps for input
+                                                                                                      setup (missed)
+Input hold cells and scan link delay cells         none that is not needed         89 input hold      5 input hold cells  none
+                                                                                   cells not needed   not needed
+                                                                                                      (missed)
+Power at the workload, 678 ps and 625 ps           at most 149.2 and 161.4 mW      149.18, 161.39 mW  149.38, 161.61 mW   148.99, 161.19 mW
+                                                                                                      (missed)
+Clock tree and gates group, 678 ps and 625 ps      at most 9.6 and 10.4 mW         9.60, 10.39 mW     11.33, 12.26 mW     11.33, 12.26 mW
+                                                                                                      (missed)            (missed)
+=================================================  ==============================  =================  ==================  ==================
 
 The mean clock arrival fell by 65.6 ps at SS, and the 625 ps grade's
-margin rose from +3.3 ps to +8.9 ps. Hold at +6.0 ps, the port registers'
-5 ps window, the density pair's moves of single port registers and two
-single inputs, 5 input hold cells, and the power and clock group figures
-missed their targets and are released at the figures above (clock 02,
-ports 03 and sign-off 09 records). ``make release`` was not run.
+margin rose from +3.3 ps to +8.7 ps. The close stage took hold from +6.0
+to +9.9 ps, left no input hold cell that sign-off's hold does not need,
+and took the power under both grades' targets by moving 4,725 SLVT cells
+to LVT and 2,808 LVT cells to RVT (close 01 record). The port registers'
+5 ps window, the density pair's moves of single port registers and the
+clock group are clock targets that three or more attempts missed, and are
+released at the figures above (clock 02, ports 03, close 01 and sign-off
+10 records). The moves of the single inputs ``preq_ready`` and
+``result_tready`` between the densities, 10.6 and 16.2 ps against 10 ps,
+stay missed, and the pair was not built again with the close stage.

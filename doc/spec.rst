@@ -1018,6 +1018,16 @@ that cause as follows.
   cell that keeps the path's hold. An SLVT delay cell takes 1.7 times its
   FF delay at SS, against 2.0 times for RVT. A sixth round repairs setup
   with a 20 ps margin on the extraction.
+- From release 1.5, a close stage on the routed design (``flow/close.tcl``)
+  times the ports from a fresh reference register at each corner, mends
+  each input under the hold target plus 1.2 ps in the flow's reading by
+  slower thresholds of its delay cells and port buffer, or by a delay cell
+  where setup has room, takes out the input hold cells that hold allows
+  with 2.0 ps kept in the flow's reading and those that sign-off's own
+  hold spares (``flow/hold_spare.txt``, written by ``make hold-spare`` from
+  the port path tables on sign-off's extraction), and moves logic with
+  setup slack to a slower threshold with every wire kept (close 01
+  record).
 - Each chain's last flop is chosen after the tree, on a leaf within 10 ps
   of the mean at both corners, nearest ``scan_out``, and never a flop that
   loads an SRAM gate's enable or a synchronizer. As a port register it

@@ -404,6 +404,10 @@ Check                               What it holds                               
 ``flow/scan_links.tcl``,            each scan link delay cell's shift-mode hold at   ``make scan-links``
 ``scripts/scan_links.py``           FF with and without it on sign-off's
                                     extraction; none whose removal keeps +9.7 ps
+``flow/hold_spare.tcl``             the close stage's list of input hold cells that  ``make close``
+                                    sign-off's hold spares names only cells of the
+                                    layout, each of its listed master; the stage
+                                    stops on a stale list
 ``flow/clock_arrivals.tcl``,        every clock pin's arrival at SS and FF on        ``make check-clock``
 ``scripts/clock_check.py``          sign-off's extraction, split by tree part,
                                     region and gated group, SRAM clock pins
@@ -455,6 +459,12 @@ DEF splice failed on a routed DEF cut short, and the pruning on a list of
 kept pins that left a freed pin's branch on M4. The endpoint comparison
 failed on a timing table without its clock sinks and on one cut before its
 port reference line.
+
+The close stage stopped on a list of spared hold cells with one name
+changed to a cell that the layout lacks (close 01 record, section 5). The
+scan link tables failed on a table of one row whose worst hold read
+``inf``, which they take only from a table with no row (sign-off 10
+record).
 
 6. Frame reset
 ==============

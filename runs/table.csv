@@ -72,3 +72,7 @@ clock02_7,61717,final (RVT levels with SLVT leaves; trunk hops on M6 and M7 at o
 clock02_8,61717,final (LVT levels; trunk trim in the last round moved the west arm after hold repair),-22.1,-59.7,-17.2,,0,30096,clock02_closure.rst
 clock02_9,61717,final (trunk trim in the first port round; sign-off +51.8 and +15.0 ps; hold +5.9 ps; mean 362.2 ps),-17.3,-153.1,10.4,,0,30035,clock02_closure.rst
 clock02_10,61717,final (trunk trim first on a bare clock; padding chains trimmed; first release build of c1f3a7b; sign-off +41.7 ps at 678; faults check failed on two own checks),-8.7,-8.7,19.1,,0,29976,clock02_closure.rst
+close01_c1,61699,final (close stage on release 1.5's routed layout: input hold swaps and cells aimed 2.5 ps over the target; prune at 2.4 ps; threshold recovery; sign-off +42.4 ps at 678 and +8.7 ps at 625; hold +10.45 ps; 149.00 mW; 19 unneeded hold cells),-7.9,-7.9,8.5,,0,,close01_hold_power.rst
+close01_c3,61699,final (aim and prune 1.2 ps over the target; sign-off +8.7 ps at 625; hold +9.10 ps; 161.18 mW at 625),-7.9,-7.9,7.4,,0,,close01_hold_power.rst
+close01_c4,61699,final (prune at 2.0 ps and a last swap pass; sign-off +42.2 ps at 678 and +8.7 ps at 625; hold +10.43 ps; 148.99 mW; 5 unneeded hold cells),-7.9,-7.9,8.2,,0,,close01_hold_power.rst
+close01_c5,61699,final (C4 with the five hold cells that sign-off spares taken out; sign-off hold +9.91 ps; no unneeded hold cell; release 1.5 of sign-off 10),-7.9,-7.9,6.5,,0,,close01_hold_power.rst

@@ -18,53 +18,63 @@ unit along the data flow from the west edge to the east, and the clock
 trunk drawn as straight lines from the `clk` pin on the south edge through
 each branch's cells to its tap (Bluebottle-MCF specification, section 6.2).
 
-## Status: release 1.5 (commit 6b418fc, sign-off 09)
+## Status: release 1.5 (commit 2e988bc, sign-off 10)
 
 Release 1.5 takes release 1.4's function as the design of record on new base
-layers whose clock distribution is planned from the floorplan. Its layout
-was built from an empty `build/` in a fresh clone of 6ea81f3, whose views
-make commit 6b418fc, and `make signoff` there gave **SIGNOFF PASS** under
-both grades' configurations with every own check (sign-off 09). A CI dry
-run of 6b418fc from a fresh clone with an empty `HOME` passed 24 of 24
-steps in 2,255 s.
+layers whose clock distribution is planned from the floorplan, with a close
+stage on the routed design that mends input hold, takes out the input hold
+cells that sign-off's hold spares and moves logic with setup slack to a
+slower threshold voltage (close 01 record). Its layout was built from an
+empty `build/` in a fresh clone of 46599e2, whose views and base checksums
+make commits 4af7e36 and 2e988bc, and `make signoff` there gave **SIGNOFF
+PASS** under both grades' configurations with every own check (sign-off
+10). `make release` on the same build gave SIGNOFF PASS under both
+configurations. The first build of release 1.5 (6b418fc, without the close
+stage) passed `make signoff` (sign-off 09) and `make release`.
 
 | Target | Limit | 1.475 GHz | 1.6 GHz | Run |
 |---|---|---|---|---|
-| Setup, func, SS, 5% OCV | +34.5 and +4.2 ps | +41.6 ps | +8.9 ps | sign-off 09 |
-| Hold, FF and SS | +9.7 ps | +6.0 ps | +6.0 ps | sign-off 09 |
-| Mean register clock arrival, SS | 360 ps (release 1.4: 418.7 ps) | 353.1 ps | one layout | sign-off 09 |
-| Port registers from the mean, SS and FF | 5 ps | up to 9.9 ps, 407 of 968 beyond 5 ps | one layout | clock check, sign-off 09 |
-| Trunk taps, SS and FF | equal | within 2.9 and 3.8 ps | one layout | clock check, sign-off 09 |
-| Densities 0.60 and 0.62: mean, port registers, input setup | 3, 3 and 10 ps | 1.9 ps; 54% of port registers within 3 ps, up to 10.3 ps; 4.9 and 8.4 ps, preq 10.6 ps, result 16.2 ps | | ports 03 |
-| Input hold cells, scan link delay cells not needed | none | 5 input hold cells, no scan link cell | | ports 03, hold 01 |
-| Power at the workload | 149.2 and 161.4 mW | 149.38 mW | 161.61 mW | sign-off 09 |
-| Clock tree and gates group | 9.6 and 10.4 mW | 11.33 mW | 12.26 mW | sign-off 09 |
-| Static IR drop, VDD, VSS | 3% | 1.46%, 1.38% | 1.58%, 1.50% | sign-off 09 |
-| SLVT share | 35% | 17.5% | one layout | sign-off 09 |
-| Refine turn-around | 10 cycles | 8 cycles | 8 cycles | sign-off 09 |
-| Throughput, X L | 256 | 256 | 256 | sign-off 09 |
-| Cells | about 80,000 | 78,264, 18 macros | one layout | sign-off 09 |
-| Router and DRC | no violation | 0, 0 | 0, 0 | sign-off 09 |
-| Scan | 16 balanced chains | 16 chains | one layout | sign-off 09 |
+| Setup, func, SS, 5% OCV | +34.5 and +4.2 ps | +41.6 ps | +8.7 ps | sign-off 10 |
+| Hold, FF and SS | +9.7 ps | +9.9 ps | +9.9 ps | sign-off 10 |
+| Mean register clock arrival, SS | 360 ps (release 1.4: 418.7 ps) | 353.1 ps | one layout | sign-off 10 |
+| Port registers from the mean, SS and FF | 5 ps | up to 9.9 ps; 391 of 968 beyond 5 ps on the flow's extraction | one layout | sign-off 10, clock check |
+| Trunk taps, SS and FF | equal | within 3.2 and 2.3 ps on the flow's extraction | one layout | clock check, sign-off 10 |
+| Densities 0.60 and 0.62: mean, port registers, input setup | 3, 3 and 10 ps | 1.9 ps; 54% of port registers within 3 ps, up to 10.3 ps; 4.9 and 8.4 ps, preq 10.6 ps, result 16.2 ps | | ports 03 (first build) |
+| Input hold cells, scan link delay cells not needed | none | no input hold cell, no scan link cell | | close 01, sign-off 10 |
+| Power at the workload | 149.2 and 161.4 mW | 148.99 mW | 161.19 mW | sign-off 10 |
+| Clock tree and gates group | 9.6 and 10.4 mW | 11.33 mW | 12.26 mW | sign-off 10 |
+| Static IR drop, VDD, VSS | 3% | 1.44%, 1.37% | 1.56%, 1.48% | sign-off 10, release runs |
+| SLVT share | 35% | 11.4% | one layout | sign-off 10 |
+| Refine turn-around | 10 cycles | 8 cycles | 8 cycles | sign-off 10 |
+| Throughput, X L | 256 | 256 | 256 | sign-off 10 |
+| Cells | about 80,000 | 78,255, 18 macros | one layout | sign-off 10 |
+| Router and DRC | no violation | 0, 0 | 0, 0 | sign-off 10 |
+| Scan | 16 balanced chains | 16 chains | one layout | sign-off 10 |
 
-The figures stand in `runs/signoff.csv`, the sign-off 09 record and the
-clock 02 and ports 03 records. Figures that rest on the SRAM macros are
-estimates, because their views are typical only.
+The figures stand in `runs/signoff.csv`, the sign-off 10 record and the
+close 01, clock 02 and ports 03 records. Figures that rest on the SRAM
+macros are estimates, because their views are typical only.
 
-Closed: SIGNOFF PASS at both grades with every own check, setup at both
-grades, the mean clock arrival (353.1 ps at SS, from 418.7 ps), equal
-trunk taps, the mean's move between densities (1.9 ps), no unneeded scan
-link delay cell, and every target of release 1.4 that the table does not
-list. Open, each released at the figure shown with its cause in the clock
-02, ports 03 and sign-off 09 records: hold at +6.0 ps against +9.7 ps on
-the patch and hint inputs, 5 input hold cells that sign-off does not need,
-port registers up to 9.9 ps from the mean against 5 ps (a leaf can be
-trimmed only by size on the routed layout), the port registers' and two
-single inputs' moves between densities, and the power (149.38 and
-161.61 mW, 0.18 and 0.21 mW over) with the clock group at 11.33 and
-12.26 mW against 9.6 and 10.4 mW, since the new tree's LVT and SLVT cells
-take more internal power than release 1.4's RVT tree. `make release` was
-not run for release 1.5. Nothing stands in `signoff/pending`.
+Closed: SIGNOFF PASS at both grades with every own check and under the
+release bars, setup at both grades, hold, the mean clock arrival (353.1 ps
+at SS, from 418.7 ps), equal trunk taps, the mean's move between densities
+(1.9 ps), no unneeded input hold cell or scan link delay cell, power at
+both grades, and every target of release 1.4 that the table does not list.
+
+Open, each released at the figure shown with its cause in the clock 02,
+ports 03 and close 01 records. Clock targets, each missed by three or more
+attempts: port registers up to 9.9 ps from the mean against
+5 ps (a leaf can be trimmed only by size on the routed layout), the port
+registers' moves between densities and the clock group at 11.33 mW
+and 12.26 mW against 9.6 and 10.4 mW, since the new tree's LVT and
+SLVT cells take more internal power than release 1.4's RVT tree. The
+single inputs `preq_ready` and `result_tready` move by 10.6 and 16.2 ps
+of setup between densities against 10 ps. The density pair was built
+before the close stage and not run again. The list of spared hold cells
+(`flow/hold_spare.txt`) is written from sign-off's extraction of a build
+and holds for that build's flow: a change ahead of the close stage needs
+the list written again (`make hold-spare`). Nothing stands in
+`signoff/pending`.
 
 Each release's changes and figures stand in `doc/releases.rst`.
 
@@ -85,6 +95,7 @@ simulation and equivalence tools, and the installed sign-off command
 | `make <check> GRADE=1600` | an own check under the 1.6 GHz grade |
 | `make update-views` | copies the small hand-off views into `views/` |
 | `make repair-round`, `register-load`, `repair-breakdown` | a repair round on the routed layout, register load shares, repair buffers by stage and unit |
+| `make port-paths GRADE=1600`, `make hold-spare HOLD_SPARE_SOURCE=...` | port path tables on sign-off's extraction (in `build/signoff/`), and from them the list of input hold cells that the close stage takes out |
 | `make check-clock` (`GRADE=1600`) | every register's clock arrival at SS and FF on the flow's extraction of the finished layout (or sign-off's, `CLOCK_SPEF=` and `CLOCK_SPEF_DIR`), split by tree part, clock region and gate, SRAM clock pins apart; the trunk taps within 5 ps and each port register within 25 ps of the mean, with the count beyond the plan's 5 ps (`runs/clock02_closure.rst`) |
 
 The own checks are listed in Bluebottle-MCF verification, section 5, and
@@ -108,8 +119,8 @@ in place of `make release`.
 
 | Release | 1.5 | 1.4 | 1.3 | 1.2 | 1.1 | 1.0 |
 |---|---|---|---|---|---|---|
-| Commit | 6b418fc | 8a0792a | 5b76a1d | 317e69c | 3c01f06 | 4b0b8c0 |
-| Sign-off | 09 | 08 | 07 | 06 | 05 | 04 |
+| Commit | 2e988bc | 8a0792a | 5b76a1d | 317e69c | 3c01f06 | 4b0b8c0 |
+| Sign-off | 10 | 08 | 07 | 06 | 05 | 04 |
 
 The views stand in `build/flow/final/` after the rebuild, and release 1.4's
 in `build/eco/final/`.
@@ -121,7 +132,7 @@ in `build/eco/final/`.
 | `rtl/`, `models/` | RTL, one module per file (`mcf_pkg.sv` holds `PIXEL_LANES`), SRAM models |
 | `tb/`, `model/`, `tests/` | testbench, reference model, unit benches |
 | `constraints/` | both grades' func and shift constraints, the flow's repair constraints, the synthesis margin |
-| `flow/` | floorplan, grid, placement, spares, scan, slices, clock tree, port leaves, gate balance, routing, hold trim, repair, metal-only change, views |
+| `flow/` | floorplan, grid, placement, spares, scan, slices, clock tree, port leaves, gate balance, routing, hold trim, close stage, repair, metal-only change, views |
 | `eco/` | a metal-only change's patches and base checksums |
 | `tools/` | tool names, options and steps |
 | `mk/`, `scripts/` | own checks, CI gate, test and sign-off targets |
