@@ -29,8 +29,11 @@ empty `build/` in a fresh clone of 46599e2, whose views and base checksums
 make commits 4af7e36 and 2e988bc, and `make signoff` there gave **SIGNOFF
 PASS** under both grades' configurations with every own check (sign-off
 10). `make release` on the same build gave SIGNOFF PASS under both
-configurations. The first build of release 1.5 (6b418fc, without the close
-stage) passed `make signoff` (sign-off 09) and `make release`.
+configurations, and a CI dry run of 2e988bc with an empty `HOME` passed 24
+of 24 steps. The figures below come from that build of 2e988bc; later
+commits change only documents, records and the scan link tables' reader.
+The first build of release 1.5 (6b418fc, without the close stage) passed
+`make signoff` (sign-off 09) and `make release`.
 
 | Target | Limit | 1.475 GHz | 1.6 GHz | Run |
 |---|---|---|---|---|
