@@ -554,3 +554,23 @@ H7     Covered by the README, Rebuilding a release, whose steps rebuild every
        release from 1.5 to 1.0 in a fresh clone of its own commit, away from the
        locked copies of the working checkout
 =====  =========================================================================
+
+15. Findings on release 1.5's RTL and documents
+===============================================
+
+Release 1.5's RTL and documents were checked against the interface
+specification by running its legal modes and by measuring its stated cycle
+figures at the ports. The findings are listed in the table below.
+
+=====  =================================================  ========  ===============================================  ==============================================
+No.    Failing case                                       Severity  Fix                                              Test or run
+=====  =================================================  ========  ===============================================  ==============================================
+K1     Scan shift (``scan_en`` and ``test_mode`` high)    serious   Each unit's reset flags are cleared while its    The unit benches shift at random points in
+       opens every gate, and the RTL's assertions fired             ``test_enable`` is high and the top's while      mid-job, then reset and check a job in full;
+       in it: ``gate_closed_when_idle`` in all eight                ``scan_en`` is high, so the assertions stand     the divider bench fails on the old RTL by
+       dividers at the first shift edge, ``job_held``               down in shift and start again after the next     ``gate_closed_when_idle``; synthesis equal
+       and ``radix_four_step`` in shift, and                        reset; every property is unchanged               byte for byte and the layout equal to release
+       ``job_done_shown`` after it, because the flags                                                                1.5's (bench 06 record)
+       that start the assertions stayed set through the
+       shift
+=====  =================================================  ========  ===============================================  ==============================================

@@ -102,8 +102,9 @@ Reset runs, 3 runs from 40 random starts   120 of 120 exit 0, commit         ``m
                                            11b4e11                           section 3
 Throughput, X L                            64.00 x 4 = 256                   workload run
 Cache latency at full rate, L = 4          763 cycles, commit 11b4e11        latency runs
-Line and branch coverage                   100%, 913 of 913 lines and 265    sign-off coverage, section 4
-                                           of 265 branches, commit 11b4e11
+Line and branch coverage                   100%, 894 of 894 lines and 264    sign-off coverage, bench 06
+                                           of 264 branches, 22 shift points  record
+                                           left out (section 3)
 Mutants, first draw, all modules           27 of 30, commit 11b4e11          sign-off mutants, section 4
 Mutants, first draw, control logic         18 of 20, commit 11b4e11          sign-off mutants, section 4
 Mutants, second draw, all modules          29 of 30, commit 11b4e11          sign-off mutants, section 4
@@ -169,12 +170,26 @@ reset tree stage by stage from the first low ``rst_n``, so
 starts on the fifth edge. Each unit starts its assertions on the edge after
 its reset has been seen on two edges in a row. After the first edge the
 three branch registers all carry ``reset_tree[1]``, so such a reset has
-reached every unit. The properties themselves are unchanged. The flags and
-the assertions stand under ``ifndef SYNTHESIS``, and synthesis of the
-changed RTL (``make synth``) gives a netlist byte-identical to the one of
-the current layout (SHA-256 166d1720).
+reached every unit. The properties themselves are unchanged.
 
-The runs before and after the change are compared in the table below.
+A scan shift loads every register behind an open gate and leaves the state
+as arbitrary as power-up does. Each unit therefore clears its flags while
+its ``test_enable`` is high, and the top clears its own while ``scan_en`` is
+high, so the assertions stand down in shift and start again after the next
+reset, as after power-up. The unit benches raise ``test_enable`` at random
+points in the middle of a job, reset the unit after it and check a job in
+full, and they check that the flags are low in the shift and high again
+after the reset (bench 06 record). The top-level testbench holds
+``scan_en`` at 0, so sign-off's coverage leaves out the 22 points of the
+flags' shift branches, with that reason in both configurations.
+
+The flags and the assertions stand under ``ifndef SYNTHESIS``. Synthesis
+(``make synth``) gave byte-identical netlists before and after each of the
+two changes: SHA-256 166d1720 on release 1.2's RTL and 8c49e3e5 on release
+1.5's.
+
+The runs before and after the flags were added are compared in the table
+below.
 
 =====================================  ==========================  ==========================
 Runs                                   Before                      After

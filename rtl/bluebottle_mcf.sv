@@ -356,18 +356,25 @@ module bluebottle_mcf
 `ifndef SYNTHESIS
   // The synchronizer holds a defined value once rst_n has been low, and
   // each stage of the tree an edge later. The assertion reads reset_front
-  // at two edges, so it starts on the fifth.
+  // at two edges, so it starts on the fifth. A scan shift leaves the
+  // synchronizer and the tree arbitrary until rst_n is low again.
   logic       sync_defined = 1'b0;
   logic [4:0] tree_defined = '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sync_defined <= 1'b1;
+    end else if (scan_en !== 1'b0) begin
+      sync_defined <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    tree_defined <= {tree_defined[3:0], sync_defined};
+    if (scan_en !== 1'b0) begin
+      tree_defined <= '0;
+    end else begin
+      tree_defined <= {tree_defined[3:0], sync_defined};
+    end
   end
 
   ports_close_before_reset : assert property (

@@ -966,13 +966,20 @@ module mcf_cluster
 `ifndef SYNTHESIS
   // From a random start the reset branch registers differ only in their
   // first value, so a reset seen on two edges in a row has reached every
-  // unit. The assertions start one edge later.
+  // unit. The assertions start one edge later. A scan shift loads every
+  // register behind an open gate and leaves the state as arbitrary as at
+  // power-up, so test_enable clears both and a reset must act again.
   logic [1:0] reset_history = '0;
   logic       reset_defined = 1'b0;
 
   always_ff @(posedge clk) begin
-    reset_history <= {reset_history[0], reset};
-    reset_defined <= reset_defined || reset_history == 2'b11;
+    if (test_enable !== 1'b0) begin
+      reset_history <= '0;
+      reset_defined <= 1'b0;
+    end else begin
+      reset_history <= {reset_history[0], reset};
+      reset_defined <= reset_defined || reset_history == 2'b11;
+    end
   end
 
   for (genvar tile = 0; tile < 2; tile++) begin : g_tile_check

@@ -68,6 +68,17 @@ modes  = ["func"]
 reason = "asserted asynchronously and released through the two-stage synchronizer"
 
 # -----------------------------------------------------------------------------
+# Coverage
+# -----------------------------------------------------------------------------
+
+# The assertions' reset flags clear in scan shift. The top-level testbench
+# holds scan_en at 0, and the unit benches raise each unit's test_enable.
+[[coverage.exclude]]
+module = "*"
+text   = ["if (test_enable !== 1'b0) begin", "if (scan_en !== 1'b0) begin"]
+reason = "simulation-only assertion flags that clear in scan shift, which the top-level testbench never enters; the unit benches shift each unit in mid-job"
+
+# -----------------------------------------------------------------------------
 # Structure
 # -----------------------------------------------------------------------------
 

@@ -6,12 +6,14 @@ module mcf_cluster_tb;
   import mcf_pkg::*;
 
   // Blocks 0 to 19 come at the full rate, block 20 + g after a gap of g
-  // cycles for g = 0 to 70, and the rest at random.
+  // cycles for g = 0 to 70, and the rest at random. Scan shifts start in the
+  // random part.
   localparam int STEADY_BLOCKS = 20;
   localparam int LARGEST_GAP   = 70;
   localparam int GAP_END       = STEADY_BLOCKS + LARGEST_GAP + 1;
-  localparam int BLOCKS        = GAP_END + 80;
+  localparam int BLOCKS        = GAP_END + 140;
   localparam int RESET_BLOCK   = GAP_END + 50;
+  localparam int SHIFT_LONGEST = 300;
 
   // A block that arrives this many cycles later than the full rate has its
   // seeds due in the cycle in which the previous block's means are.
@@ -19,6 +21,7 @@ module mcf_cluster_tb;
 
   logic                  clk;
   logic                  reset = 1'b1;
+  logic                  test_enable = 1'b0;
   logic                  pixel_valid = 1'b0;
   logic [5:0]            pixel_beat = '0;
   logic [HINT_WIDTH-1:0] pixel_data = '0;
@@ -30,7 +33,7 @@ module mcf_cluster_tb;
   mcf_cluster dut (
     .clk          (clk),
     .reset        (reset),
-    .test_enable  (1'b0),
+    .test_enable  (test_enable),
     .pixel_valid  (pixel_valid),
     .pixel_beat   (pixel_beat),
     .pixel_data   (pixel_data),
@@ -230,14 +233,123 @@ module mcf_cluster_tb;
     end
   endtask
 
+  // ----------------------------------------------------------------------------
+  // Scan shifts
+  // ----------------------------------------------------------------------------
+
+  // Every gate is open in a shift, so the registers behind them load on
+  // every edge and the descriptors go unchecked until the reset after it.
+  // The beats go on. The assertions must stand down in the shift and be
+  // armed again by that reset.
+  int shift_block [$];
+  int shift_beat [$];
+  int shift_length [$];
+  int shift_reset [$];
+  int shifts;
+  int shift_left;
+  int shift_reset_start;
+  int shift_reset_end;
+  int shift_descriptors;
+  int descriptors_since_shift;
+  int unchecked;
+  int cleared_checks;
+  int armed_checks;
+  bit checking = 1'b1;
+  bit shift_armed;
+  bit armed_in_shift;
+
+  function automatic logic [8:0] units_armed();
+    return {dut.reset_defined,
+            dut.g_divide[0].u_divide_x.reset_defined, dut.g_divide[0].u_divide_y.reset_defined,
+            dut.g_divide[1].u_divide_x.reset_defined, dut.g_divide[1].u_divide_y.reset_defined,
+            dut.g_divide[2].u_divide_x.reset_defined, dut.g_divide[2].u_divide_y.reset_defined,
+            dut.g_divide[3].u_divide_x.reset_defined, dut.g_divide[3].u_divide_y.reset_defined};
+  endfunction
+
+  // Shifts start in the middle of blocks spread over the random part, the
+  // first for a single cycle and the second for the longest
+  initial begin
+    int count;
+    int spacing;
+
+    count   = $urandom_range(8, 12);
+    spacing = (BLOCKS - GAP_END - 24) / count;
+    for (int k = 0; k < count; k++) begin
+      shift_block.push_back(GAP_END + 4 + spacing * k + $urandom_range(0, spacing / 2));
+      shift_beat.push_back($urandom_range(1, 62));
+      shift_length.push_back((k == 0) ? 1 : (k == 1) ? SHIFT_LONGEST : $urandom_range(1, SHIFT_LONGEST));
+      shift_reset.push_back((k == 0) ? 2 : $urandom_range(2, 6));
+    end
+  end
+
+  function automatic bit shift_busy();
+    return shift_left > 0 || cycle <= shift_reset_end + 1;
+  endfunction
+
+  task automatic check_followed();
+    if (shifts > 0 && descriptors_since_shift == 0) begin
+      $display("cluster: cycle %0d no descriptor checked after shift %0d", cycle, shifts);
+      errors++;
+    end
+  endtask
+
+  task automatic shift_start();
+    $display("cluster: cycle %0d scan shift %0d at beat %0d of block %0d, %0d cycles, reset %0d cycles", cycle,
+             shifts + 1, beat, block_count, shift_length[shifts], shift_reset[shifts]);
+    check_followed();
+    test_enable             = 1'b1;
+    shift_left              = shift_length[shifts];
+    checking                = 1'b0;
+    shift_armed             = 1'b0;
+    armed_in_shift          = 1'b0;
+    descriptors_since_shift = 0;
+    shifts++;
+  endtask
+
+  // test_enable falls one cycle ahead of the reset
+  task automatic shift_cycle();
+    if (units_armed() !== '0 && !armed_in_shift) begin
+      $display("cluster: cycle %0d assertions armed in a scan shift, reset_defined %b", cycle, units_armed());
+      armed_in_shift = 1'b1;
+      errors++;
+    end
+    cleared_checks++;
+
+    shift_left--;
+    if (shift_left == 0) begin
+      test_enable       = 1'b0;
+      shift_reset_start = cycle + 1;
+      shift_reset_end   = cycle + 1 + shift_reset[shifts - 1];
+    end
+  endtask
+
+  task automatic check_armed();
+    if (units_armed() !== '1) begin
+      $display("cluster: cycle %0d assertions not armed after the reset, reset_defined %b", cycle, units_armed());
+      errors++;
+    end
+    armed_checks++;
+    shift_armed = 1'b1;
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Run
+  // ----------------------------------------------------------------------------
+
   always @(negedge clk) begin
     cycle++;
     pixel_valid  = 1'b0;
     header_valid = 1'b0;
     pixel_data   = {HINT_WIDTH{1'bx}};
 
+    if (cycle == shift_reset_end) begin
+      checking = 1'b1;
+    end
+
     // Descriptor check
-    if (desc_valid) begin
+    if (desc_valid && !checking) begin
+      unchecked++;
+    end else if (desc_valid) begin
       if (expected.size() == 0) begin
         $display("cluster: cycle %0d descriptor without a block", cycle);
         errors++;
@@ -260,22 +372,46 @@ module mcf_cluster_tb;
           steady_high = cycle - sent_cycle[0] > steady_high ? cycle - sent_cycle[0] : steady_high;
         end
         checked++;
+        if (shift_armed) begin
+          shift_descriptors++;
+          descriptors_since_shift++;
+        end
         void'(expected.pop_front());
         void'(sent_cycle.pop_front());
       end
     end
 
     // Reset at the start and once in the middle of a block, for four
-    // cycles each. Blocks still inside are lost.
-    if (block_count == RESET_BLOCK && beat == 20 && reset_end == 0) begin
+    // cycles each. Blocks still inside are lost. A shift may hold the
+    // block count at RESET_BLOCK past beat 20, so the first chance after it
+    // is taken.
+    if (block_count >= RESET_BLOCK && beat == 20 && reset_end == 0 && !shift_busy()) begin
       reset_end = cycle + 4;
-      dropped   = expected.size();
+      dropped  += expected.size();
       expected.delete();
       sent_cycle.delete();
       beat      = 0;
       new_block();
     end
-    reset = cycle < 6 || cycle < reset_end;
+
+    // Scan shift in the middle of a block, then its reset
+    if (shift_left > 0) begin
+      shift_cycle();
+    end else if (cycle == shift_reset_start) begin
+      dropped    += expected.size();
+      expected.delete();
+      sent_cycle.delete();
+      beat        = 0;
+      wait_cycles = 0;
+      new_block();
+    end else if (cycle == shift_reset_end + 1 && shifts > 0) begin
+      check_armed();
+    end else if (shifts < shift_block.size() && !shift_busy() && !reset && block_count >= shift_block[shifts]
+                 && beat == shift_beat[shifts] && (shifts == 0 || descriptors_since_shift > 0)) begin
+      shift_start();
+    end
+
+    reset = cycle < 6 || cycle < reset_end || (cycle >= shift_reset_start && cycle < shift_reset_end);
 
     // Beats
     if (!reset && block_count < BLOCKS) begin
@@ -317,7 +453,7 @@ module mcf_cluster_tb;
       end
     end
 
-    if ((block_count == BLOCKS && expected.size() == 0) || cycle > BLOCKS * 400) begin
+    if ((block_count == BLOCKS && expected.size() == 0 && !shift_busy()) || cycle > BLOCKS * 400) begin
       finish_run();
     end
   end
@@ -336,6 +472,20 @@ module mcf_cluster_tb;
     end
     $display("cluster: full rate latency %0d to %0d cycles, %0d final divisions delayed by a seed division",
              steady_low, steady_high, delayed);
+    check_followed();
+    if (shifts != shift_block.size() || shift_busy()) begin
+      $display("cluster: %0d of %0d scan shifts completed", shifts - shift_busy(), shift_block.size());
+      errors++;
+    end
+    if (cleared_checks == 0 || armed_checks != shifts) begin
+      $display("cluster: reset_defined checked low in %0d cycles and high after %0d of %0d resets", cleared_checks,
+               armed_checks, shifts);
+      errors++;
+    end
+    if (reset_end == 0) begin
+      $display("cluster: no reset in the middle of a block");
+      errors++;
+    end
     if (steady_low != steady_high) begin
       $display("cluster: latency varies at the full rate");
       errors++;
@@ -348,6 +498,10 @@ module mcf_cluster_tb;
       $display("cluster: %0d descriptors for %0d blocks", checked, BLOCKS - dropped);
       errors++;
     end
+    $display("cluster: %0d scan shifts of %0d to %0d cycles, %0d descriptors checked after them, %0d unchecked in them",
+             shifts, shift_length.min()[0], shift_length.max()[0], shift_descriptors, unchecked);
+    $display("cluster: reset_defined checked in %0d shift cycles and after %0d resets, %0d errors", cleared_checks,
+             armed_checks, errors);
     if (errors == 0) begin
       $display("UNIT PASS");
     end else begin

@@ -6,9 +6,11 @@ module mcf_divider_tb;
 
   localparam int LATENCY   = 9;
   localparam int DIVISIONS = 40000;
+  localparam int SHIFTS    = 12;
 
   logic               clk;
   logic               reset = 1'b1;
+  logic               test_enable = 1'b0;
   logic               start = 1'b0;
   logic signed [31:0] numerator = '0;
   logic        [16:0] divisor = 17'd1;
@@ -21,7 +23,7 @@ module mcf_divider_tb;
   mcf_divider dut (
     .clk         (clk),
     .reset       (reset),
-    .test_enable (1'b0),
+    .test_enable (test_enable),
     .start       (start),
     .numerator   (numerator),
     .divisor     (divisor),
@@ -107,58 +109,178 @@ module mcf_divider_tb;
     busy_next_seen <= busy_next;
   end
 
+  // ----------------------------------------------------------------------------
+  // Scan shift phases
+  // ----------------------------------------------------------------------------
+
+  // A shift starts in the middle of a division and leaves the divider in an
+  // arbitrary state, so its outputs go unchecked until a reset has acted.
+  // The assertions must stand down in the shift and be armed again before
+  // the division that follows the reset, which is checked in full.
+  typedef enum int {RUNNING, SHIFTING, SHIFT_END, RESETTING, REARMING} phase_t;
+
+  phase_t phase = RUNNING;
+  int     shift_points[$];
+  int     shift_left;
+  bit     armed_in_shift;
+  int     reset_left;
+  int     shifts;
+  int     dropped;
+  int     cleared_checks;
+  int     rearm_checks;
+  int     shift_jobs;
+  bit     shift_job_due;
+
+  function automatic int shift_length();
+    return ($urandom_range(0, 3) == 0) ? $urandom_range(1, 4) : $urandom_range(5, 300);
+  endfunction
+
+  initial begin
+    for (int k = 0; k < SHIFTS; k++) begin
+      shift_points.push_back($urandom_range(100, DIVISIONS - 100));
+    end
+    shift_points.sort();
+  end
+
+  task automatic random_inputs();
+    logic signed [31:0] value;
+    logic        [16:0] weight;
+
+    pick(value, weight);
+    numerator = value;
+    divisor   = weight;
+    start     = busy ? $urandom_range(0, 49) == 0 : $urandom_range(0, 2) != 0;
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Cycle
+  // ----------------------------------------------------------------------------
+
   always @(negedge clk) begin
     logic signed [31:0] value;
     logic        [16:0] weight;
     logic               take;
 
     cycle++;
-    if (done) begin
-      if (due != cycle) begin
-        fail($sformatf("done, expected at cycle %0d", due));
-      end else if (longint'(quotient) != expected) begin
-        fail($sformatf("result %0d, expected %0d", quotient, expected));
+    if (phase == RUNNING || phase == REARMING) begin
+      if (done) begin
+        if (due != cycle) begin
+          fail($sformatf("done, expected at cycle %0d", due));
+        end else if (longint'(quotient) != expected) begin
+          fail($sformatf("result %0d, expected %0d", quotient, expected));
+        end else if (shift_job_due) begin
+          shift_jobs++;
+        end
+        shift_job_due = 1'b0;
+        checked++;
+      end else if (due == cycle) begin
+        fail("no done");
+        shift_job_due = 1'b0;
       end
-      checked++;
-    end else if (due == cycle) begin
-      fail("no done");
-    end
-    if (busy != (due > cycle)) begin
-      fail($sformatf("busy %0b", busy));
-    end
-    if (cycle > 1 && busy != busy_next_seen) begin
-      fail($sformatf("busy %0b, early busy %0b", busy, busy_next_seen));
+      if (busy != (due > cycle)) begin
+        fail($sformatf("busy %0b", busy));
+      end
+      if (cycle > 1 && busy != busy_next_seen) begin
+        fail($sformatf("busy %0b, early busy %0b", busy, busy_next_seen));
+      end
     end
 
-    reset = cycle < 4;
     start = 1'b0;
-    if (!reset && issued < DIVISIONS) begin
-      pick(value, weight);
-      numerator = value;
-      divisor   = weight;
-      if (due > cycle) begin
-        take = $urandom_range(0, 49) == 0;
-      end else begin
-        take = $urandom_range(0, 2) != 0;
-      end
-      if (take) begin
-        start = 1'b1;
-        if (due > cycle) begin
-          abandoned++;
-        end
-        if (due == cycle) begin
-          back_to_back++;
-        end
-        expected = rounded(longint'(value), longint'(weight));
-        due      = cycle + LATENCY;
-        issued++;
-      end
-    end
+    case (phase)
 
-    if (issued == DIVISIONS && due < cycle) begin
-      $display("divider: %0d divisions, %0d abandoned, %0d started in the cycle of done, %0d errors",
-               checked, abandoned, back_to_back, errors);
-      if (errors == 0 && checked == DIVISIONS - abandoned) begin
+      // Shift, with the inputs going on at random
+      SHIFTING: begin
+        if (dut.reset_defined !== 1'b0 && !armed_in_shift) begin
+          fail("assertions armed in a scan shift");
+          armed_in_shift = 1'b1;
+        end
+        cleared_checks++;
+        random_inputs();
+        shift_left--;
+        if (shift_left == 0) begin
+          test_enable = 1'b0;
+          phase       = SHIFT_END;
+        end
+      end
+
+      // One cycle with test_enable low, then a reset on at least two edges
+      SHIFT_END: begin
+        reset      = 1'b1;
+        reset_left = $urandom_range(2, 6);
+        phase      = RESETTING;
+      end
+
+      RESETTING: begin
+        reset_left--;
+        if (reset_left == 0) begin
+          reset = 1'b0;
+          phase = REARMING;
+        end
+      end
+
+      // Assertions back on, then a division checked in full
+      REARMING: begin
+        if (dut.reset_defined !== 1'b1) begin
+          fail("assertions not armed again after the reset");
+        end else begin
+          rearm_checks++;
+        end
+        pick(value, weight);
+        numerator     = value;
+        divisor       = weight;
+        start         = 1'b1;
+        expected      = rounded(longint'(value), longint'(weight));
+        due           = cycle + LATENCY;
+        shift_job_due = 1'b1;
+        issued++;
+        phase         = RUNNING;
+      end
+
+      default: begin
+        reset = cycle < 4;
+
+        // Shift in the middle of a division, which is then lost
+        if (shift_points.size() > 0 && issued >= shift_points[0] && !shift_job_due
+            && due >= cycle + 2 && due < cycle + LATENCY) begin
+          void'(shift_points.pop_front());
+          test_enable    = 1'b1;
+          shift_left     = shift_length();
+          armed_in_shift = 1'b0;
+          phase          = SHIFTING;
+          due            = 0;
+          shifts++;
+          dropped++;
+          random_inputs();
+        end else if (!reset && issued < DIVISIONS) begin
+          pick(value, weight);
+          numerator = value;
+          divisor   = weight;
+          if (due > cycle) begin
+            take = !shift_job_due && $urandom_range(0, 49) == 0;
+          end else begin
+            take = $urandom_range(0, 2) != 0;
+          end
+          if (take) begin
+            start = 1'b1;
+            if (due > cycle) begin
+              abandoned++;
+            end
+            if (due == cycle) begin
+              back_to_back++;
+            end
+            expected = rounded(longint'(value), longint'(weight));
+            due      = cycle + LATENCY;
+            issued++;
+          end
+        end
+      end
+    endcase
+
+    if (phase == RUNNING && issued == DIVISIONS && due < cycle) begin
+      $display("divider: %0d divisions, %0d abandoned, %0d started in the cycle of done, %0d lost in %0d scan shifts over %0d cycles, %0d armed again, %0d checked after a shift, %0d errors",
+               checked, abandoned, back_to_back, dropped, shifts, cleared_checks, rearm_checks, shift_jobs, errors);
+      if (errors == 0 && checked == DIVISIONS - abandoned - dropped && shifts == SHIFTS
+          && rearm_checks == SHIFTS && rearm_checks > 0 && shift_jobs == SHIFTS && cleared_checks >= SHIFTS) begin
         $display("UNIT PASS");
       end else begin
         $display("UNIT FAIL");

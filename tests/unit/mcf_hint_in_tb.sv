@@ -5,12 +5,13 @@
 module mcf_hint_in_tb;
   import mcf_pkg::*;
 
-  localparam int BLOCKS      = 150;
+  localparam int BLOCKS      = 200;
   localparam int FAST_BLOCKS = 20;
   localparam int RESET_BLOCK = 90;
 
   logic                  clk;
   logic                  reset = 1'b1;
+  logic                  test_enable = 1'b0;
   logic                  hint_tvalid = 1'b0;
   logic                  hint_tready;
   logic [HINT_WIDTH-1:0] hint_tdata = '0;
@@ -30,7 +31,7 @@ module mcf_hint_in_tb;
   mcf_hint_in dut (
     .clk             (clk),
     .reset           (reset),
-    .test_enable     (1'b0),
+    .test_enable     (test_enable),
     .hint_tvalid     (hint_tvalid),
     .hint_tready     (hint_tready),
     .hint_tdata      (hint_tdata),
@@ -241,18 +242,127 @@ module mcf_hint_in_tb;
   int max_in_flight;
   bit fast_phase = 1'b1;
 
+  // Output checks are off while a scan shift leaves the state arbitrary
+  bit checking = 1'b1;
+
+  // ----------------------------------------------------------------------------
+  // Scan shift
+  // ----------------------------------------------------------------------------
+
+  // Each shift starts inside a block, with pixels arriving, half the slots
+  // taken or a configuration beat offered in turn, while the stream and the
+  // releases go on. It ends with a cycle of test_enable low and a reset, and
+  // the next shift waits until a whole block has been checked after it.
+  localparam int SHIFT_LONGEST = 300;
+  localparam int SHIFT_WAIT    = 2000;
+
+  int shift_total;
+  int shift_block [$];
+  int shifts_done;
+  int shift_left;
+  int shift_shortest = SHIFT_LONGEST;
+  int shift_longest;
+  int shift_waited;
+  int shift_reset_end;
+  bit shifting;
+  bit shift_reset_due;
+  bit armed_check_due;
+  int blocks_after_shift;
+  int blocks_after_shifts;
+  int defined_checks;
+
+  initial begin
+    int window;
+    shift_total = $urandom_range(8, 12);
+    window      = (BLOCKS - FAST_BLOCKS - 20) / shift_total;
+    for (int shift = 0; shift < shift_total; shift++) begin
+      shift_block.push_back(FAST_BLOCKS + 5 + shift * window + $urandom_range(0, window / 2));
+    end
+  end
+
+  function automatic bit block_under_way(int kind);
+    case (kind)
+      0:       return hint_tvalid && beat_count inside {[1:62]};
+      1:       return started - released >= LUMA_SLOTS / 2;
+      default: return hint_tvalid && offered.user;
+    endcase
+  endfunction
+
+  // The reset inside block RESET_BLOCK must not fall inside a shift
+  function automatic bit shift_due();
+    if (shift_block.size() == 0 || blocks_queued < shift_block[0]) return 1'b0;
+    if (fast_phase || reset || cycle < reset_end || blocks_queued > BLOCKS - 5) return 1'b0;
+    if (shifts_done != 0 && blocks_after_shift == 0) return 1'b0;
+    return reset_end != 0 || blocks_queued < RESET_BLOCK - 8;
+  endfunction
+
+  task automatic start_shift();
+    int length;
+    case (shifts_done)
+      0:       length = 1;
+      1:       length = SHIFT_LONGEST;
+      default: length = $urandom_range(0, 2) == 0 ? $urandom_range(1, 8) : $urandom_range(1, SHIFT_LONGEST);
+    endcase
+    shift_shortest = length < shift_shortest ? length : shift_shortest;
+    shift_longest  = length > shift_longest ? length : shift_longest;
+    void'(shift_block.pop_front());
+    test_enable  = 1'b1;
+    checking     = 1'b0;
+    shifting     = 1'b1;
+    shift_left   = length - 1;
+    shift_waited = 0;
+    shifts_done++;
+  endtask
+
+  task automatic step_shift();
+    if (shift_reset_due) begin
+      shift_reset_end = cycle + (shifts_done == 1 ? 2 : $urandom_range(2, 6));
+      beats.delete();
+      release_due.delete();
+      released = started;
+      queue_block(1'b0);
+      shift_reset_due    = 1'b0;
+      armed_check_due    = 1'b1;
+      checking           = 1'b1;
+      blocks_after_shift = 0;
+    end else if (shifting) begin
+      if (dut.reset_defined !== 1'b0) begin
+        $display("hint_in: cycle %0d assertions armed during a scan shift", cycle);
+        errors++;
+      end
+      defined_checks++;
+      if (shift_left == 0) begin
+        // The chains leave every register at a value of their own, so the
+        // control registers take random values at the end of the shift.
+        dut.in_flight      = 5'($urandom);
+        dut.block_sequence = 16'($urandom);
+        dut.luma_slot      = 4'($urandom);
+        test_enable     = 1'b0;
+        shifting        = 1'b0;
+        shift_reset_due = 1'b1;
+      end else begin
+        shift_left--;
+      end
+    end else if (shift_due()) begin
+      shift_waited++;
+      if (block_under_way(shifts_done % 3) || (shift_waited > SHIFT_WAIT && started > released)) begin
+        start_shift();
+      end
+    end
+  endtask
+
   always @(negedge clk) begin
     cycle++;
 
     // Transfer of the previous edge
     if (transferred) begin
-      if (PIXEL_LANES == 2 && last_transfer == cycle - 1) begin
+      if (checking && PIXEL_LANES == 2 && last_transfer == cycle - 1) begin
         $display("hint_in: cycle %0d beats in two consecutive cycles", cycle);
         errors++;
       end
       last_transfer = cycle;
       if (!offered.user && beat_count == 0) begin
-        if (started - released >= LUMA_SLOTS) begin
+        if (checking && started - released >= LUMA_SLOTS) begin
           $display("hint_in: cycle %0d first beat with %0d blocks in flight", cycle, started - released);
           errors++;
         end
@@ -276,15 +386,15 @@ module mcf_hint_in_tb;
     end
 
     // Outputs
-    if (luma_write != pixel_valid || luma_write_beat != pixel_beat) begin
+    if (checking && (luma_write != pixel_valid || luma_write_beat != pixel_beat)) begin
       $display("hint_in: cycle %0d luma write apart from the pixel beat", cycle);
       errors++;
     end
-    if (header_valid && !pixel_valid) begin
+    if (checking && header_valid && !pixel_valid) begin
       $display("hint_in: cycle %0d header without a pixel beat", cycle);
       errors++;
     end
-    if (pixel_valid) begin
+    if (checking && pixel_valid) begin
       if (expected.size() == 0) begin
         $display("hint_in: cycle %0d pixel beat without a transfer", cycle);
         errors++;
@@ -306,6 +416,10 @@ module mcf_hint_in_tb;
           errors++;
         end
         checked++;
+        if (header_valid && shifts_done != 0) begin
+          blocks_after_shift++;
+          blocks_after_shifts++;
+        end
       end
     end
 
@@ -317,14 +431,26 @@ module mcf_hint_in_tb;
       released = started;
       queue_block(1'b0);
     end
+    step_shift();
     if (cycle == reset_release + 1 && !hint_tready) begin
       $display("hint_in: cycle %0d not ready in the first cycle after reset", cycle);
       errors++;
     end
-    if (reset && !(cycle < 5 || cycle < reset_end)) begin
+
+    // Assertions back once a shift's reset has acted
+    if (cycle == reset_release + 1 && armed_check_due) begin
+      if (dut.reset_defined !== 1'b1) begin
+        $display("hint_in: cycle %0d assertions not armed after the reset that followed a scan shift", cycle);
+        errors++;
+      end
+      defined_checks++;
+      armed_check_due = 1'b0;
+    end
+
+    if (reset && !(cycle < 5 || cycle < reset_end || cycle < shift_reset_end)) begin
       reset_release = cycle;
     end
-    reset = cycle < 5 || cycle < reset_end;
+    reset = cycle < 5 || cycle < reset_end || cycle < shift_reset_end;
     if (reset) begin
       model_reset();
     end
@@ -370,6 +496,12 @@ module mcf_hint_in_tb;
       $display("hint_in: at most %0d blocks in flight", max_in_flight);
       errors++;
     end
+    if (shifts_done < 5 || blocks_after_shift == 0 || armed_check_due) begin
+      $display("hint_in: %0d scan shifts, %0d blocks checked after the last", shifts_done, blocks_after_shift);
+      errors++;
+    end
+    $display("hint_in: %0d scan shifts of %0d to %0d cycles, %0d assertion arming checks, %0d blocks checked after them",
+             shifts_done, shift_shortest, shift_longest, defined_checks, blocks_after_shifts);
     $display("hint_in: %0d pixel beats, %0d cycles for %0d fast blocks, %0d errors",
              checked, fast_cycles, FAST_BLOCKS, errors);
     if (errors == 0) begin

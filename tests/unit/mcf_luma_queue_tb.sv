@@ -5,12 +5,14 @@
 module mcf_luma_queue_tb;
   import mcf_pkg::*;
 
-  localparam int CYCLES     = 20000;
-  localparam int BANKS      = 8;
-  localparam int PORTS      = 2 * BANKS;
-  localparam int TEST_START = 4000;
-  localparam int TEST_END   = 4200;
-  localparam int LONG_GAP   = 16;
+  localparam int CYCLES      = 20000;
+  localparam int BANKS       = 8;
+  localparam int PORTS       = 2 * BANKS;
+  localparam int TEST_START  = 4000;
+  localparam int TEST_END    = 4200;
+  localparam int RESET_START = 5000;
+  localparam int RESET_END   = RESET_START + 4;
+  localparam int LONG_GAP    = 16;
 
   logic          clk;
   logic          reset = 1'b1;
@@ -236,6 +238,32 @@ module mcf_luma_queue_tb;
   endtask
 
   // ----------------------------------------------------------------------------
+  // Assertion arming
+  // ----------------------------------------------------------------------------
+
+  // The assertions stand down from the first edge with test_enable high
+  // until a reset has been seen on two edges in a row.
+  int  defined_checks;
+
+  task automatic check_test_state();
+    if (port_test) begin
+      if (dut.reset_defined !== 1'b0) begin
+        $display("ERROR cycle %0d: assertions armed with test_enable high", cycle - 1);
+        errors++;
+      end
+      defined_checks++;
+    end
+  endtask
+
+  task automatic check_armed();
+    if (dut.reset_defined !== 1'b1) begin
+      $display("ERROR cycle %0d: assertions not armed after the reset that followed test_enable", cycle);
+      errors++;
+    end
+    defined_checks++;
+  endtask
+
+  // ----------------------------------------------------------------------------
   // Stimulus
   // ----------------------------------------------------------------------------
 
@@ -292,6 +320,7 @@ module mcf_luma_queue_tb;
 
   // One cycle: check the edge before, take the current command, give the next
   task automatic step();
+    check_test_state();
     check_clocks();
     check_rows();
     take_command();
@@ -356,13 +385,28 @@ module mcf_luma_queue_tb;
     directed = 1'b0;
     check_runs();
 
-    // Random traffic, with one phase of test_enable high
+    // Random traffic, with one phase of test_enable high and a reset after
+    // it, which the assertions need before they take up again. The reset
+    // comes after the last command has landed, and the first command after
+    // it in its first cycle.
     while (cycle < CYCLES) begin
       case ((cycle / 1000) % 3)
         0:       begin write_percent = 100; read_percent = 100; end
         1:       begin write_percent = 50;  read_percent = 30;  end
         default: begin write_percent = 10;  read_percent = 80;  end
       endcase
+      if (cycle >= RESET_START - 4 && cycle < RESET_END - 1) begin
+        write_percent = 0;
+        read_percent  = 0;
+      end
+      if (cycle == RESET_END - 1) begin
+        write_percent = 100;
+        read_percent  = 100;
+      end
+      if (cycle == RESET_END) begin
+        check_armed();
+      end
+      reset            = cycle >= RESET_START && cycle < RESET_END;
       test_enable_next = cycle >= TEST_START - 1 && cycle < TEST_END - 1;
       step();
     end
@@ -374,8 +418,8 @@ module mcf_luma_queue_tb;
       errors++;
     end
 
-    $display("%0d reads checked, %0d macro clock edges checked, %0d errors", reads_checked, clock_edges_checked,
-             errors);
+    $display("%0d reads checked, %0d macro clock edges checked, %0d assertion arming checks, %0d errors",
+             reads_checked, clock_edges_checked, defined_checks, errors);
     if (errors == 0) begin
       $display("UNIT PASS");
     end else begin

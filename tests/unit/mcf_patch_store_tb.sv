@@ -249,6 +249,32 @@ module mcf_patch_store_tb;
   endtask
 
   // ----------------------------------------------------------------------------
+  // Assertion arming
+  // ----------------------------------------------------------------------------
+
+  // The assertions stand down from the first edge with test_enable high
+  // until a reset has been seen on two edges in a row.
+  int  defined_checks;
+
+  task automatic check_test_state();
+    if (port_test) begin
+      if (dut.reset_defined !== 1'b0) begin
+        $display("ERROR cycle %0d: assertions armed with test_enable high", cycle - 1);
+        errors++;
+      end
+      defined_checks++;
+    end
+  endtask
+
+  task automatic check_armed();
+    if (dut.reset_defined !== 1'b1) begin
+      $display("ERROR cycle %0d: assertions not armed after the reset that followed test_enable", cycle);
+      errors++;
+    end
+    defined_checks++;
+  endtask
+
+  // ----------------------------------------------------------------------------
   // Stimulus
   // ----------------------------------------------------------------------------
 
@@ -308,6 +334,7 @@ module mcf_patch_store_tb;
 
   // One cycle: check the edge before, take the current command, give the next
   task automatic step();
+    check_test_state();
     check_clocks();
     check_rows();
     take_command();
@@ -377,8 +404,9 @@ module mcf_patch_store_tb;
     check_runs();
 
     // Random traffic, with one phase of test_enable high and a reset after
-    // the last command has landed. The first command after the reset comes
-    // in its first cycle.
+    // the last command has landed, which the assertions also need before
+    // they take up again after test_enable. The first command after the
+    // reset comes in its first cycle.
     while (cycle < CYCLES) begin
       active_set = (cycle / 300) % 2 == 1;
       case ((cycle / 1000) % 3)
@@ -394,6 +422,9 @@ module mcf_patch_store_tb;
         write_percent = 100;
         read_percent  = 100;
       end
+      if (cycle == RESET_END) begin
+        check_armed();
+      end
       reset            = cycle >= RESET_START && cycle < RESET_END;
       test_enable_next = cycle >= TEST_START - 1 && cycle < TEST_END - 1;
       step();
@@ -406,8 +437,8 @@ module mcf_patch_store_tb;
       errors++;
     end
 
-    $display("%0d reads checked, %0d macro clock edges checked, %0d errors", reads_checked, clock_edges_checked,
-             errors);
+    $display("%0d reads checked, %0d macro clock edges checked, %0d assertion arming checks, %0d errors",
+             reads_checked, clock_edges_checked, defined_checks, errors);
     if (errors == 0) begin
       $display("UNIT PASS");
     end else begin

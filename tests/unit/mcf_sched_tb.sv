@@ -9,6 +9,7 @@ module mcf_sched_tb;
 
   logic         clk;
   logic         reset = 1'b1;
+  logic         test_enable = 1'b0;
   logic         desc_valid = 1'b0;
   block_desc_t  desc = '0;
   logic         preq_valid;
@@ -27,7 +28,7 @@ module mcf_sched_tb;
   mcf_sched dut (
     .clk                (clk),
     .reset              (reset),
-    .test_enable        (1'b0),
+    .test_enable        (test_enable),
     .desc_valid         (desc_valid),
     .desc               (desc),
     .preq_valid         (preq_valid),
@@ -49,6 +50,9 @@ module mcf_sched_tb;
 
   int  cycle;
   int  errors;
+
+  // Output checks are off while a scan shift leaves the state arbitrary
+  bit  checking = 1'b1;
 
   // ----------------------------------------------------------------------------
   // Reference model
@@ -99,6 +103,7 @@ module mcf_sched_tb;
   int           filled;
   int           finished;
   int           released;
+  int           released_after_shift;
 
   // ----------------------------------------------------------------------------
   // Clustering model
@@ -138,21 +143,24 @@ module mcf_sched_tb;
   int   ready_percent;
   int   slowest_requests;
   int   last_request_cycle;
+  bit   full_rate_checked;
 
   task automatic check_request();
     if (preq_valid && preq_ready) begin
       if (requested >= received) begin
-        $display("ERROR cycle %0d: request with no block waiting", cycle);
-        errors++;
+        if (checking) begin
+          $display("ERROR cycle %0d: request with no block waiting", cycle);
+          errors++;
+        end
       end else begin
-        if (preq_data !== request(blocks[requested], requests_issued[requested])) begin
+        if (checking && preq_data !== request(blocks[requested], requests_issued[requested])) begin
           $display("ERROR cycle %0d: request %h, expected %h", cycle, preq_data,
                    request(blocks[requested], requests_issued[requested]));
           errors++;
         end
         requests_issued[requested]++;
         if (requests_issued[requested] == 5) begin
-          if (cycle - desc_cycle[requested] > 7 && cycle - last_request_cycle > 7) begin
+          if (checking && cycle - desc_cycle[requested] > 7 && cycle - last_request_cycle > 7) begin
             slowest_requests++;
           end
           last_request_cycle = cycle;
@@ -181,7 +189,7 @@ module mcf_sched_tb;
     // The next block to fill is in the queue and the block two earlier has
     // ended its search
     expected_ready = filled < received && filled - finished < 2;
-    if (fill_ready !== expected_ready || (fill_ready && fill_sequence !== 16'(filled))) begin
+    if (checking && (fill_ready !== expected_ready || (fill_ready && fill_sequence !== 16'(filled)))) begin
       $display("ERROR cycle %0d: fill_ready %b block %0d, expected %b block %0d",
                cycle, fill_ready, fill_sequence, expected_ready, filled);
       errors++;
@@ -216,6 +224,8 @@ module mcf_sched_tb;
   int        filled_prior;
   int        finished_prior;
   int        jobs_checked;
+  int        jobs_after_shifts;
+  int        shifts_done;
 
   function automatic sad_job_t expected_job(int number);
     sad_job_t expected;
@@ -239,25 +249,28 @@ module mcf_sched_tb;
     // Valid a cycle after the oldest block is loaded, low for a cycle after
     // each job_done
     expected_valid = filled_prior > finished_prior && !job_done_prior;
-    if (job_valid !== expected_valid) begin
+    if (checking && job_valid !== expected_valid) begin
       $display("ERROR cycle %0d: job_valid %b, expected %b", cycle, job_valid, expected_valid);
       errors++;
     end
 
-    if (searching && job !== job_held) begin
+    if (checking && searching && job !== job_held) begin
       $display("ERROR cycle %0d: job changed during its search", cycle);
       errors++;
     end
 
     if (job_valid && !searching) begin
-      if (job !== expected_job(finished)) begin
+      if (checking && job !== expected_job(finished)) begin
         $display("ERROR cycle %0d: job %h, expected %h", cycle, job, expected_job(finished));
         errors++;
       end
       searching    = 1'b1;
       job_held     = job;
       search_end   = cycle + $urandom_range(0, search_length);
-      jobs_checked++;
+      if (checking) begin
+        jobs_checked++;
+        if (shifts_done != 0) jobs_after_shifts++;
+      end
     end
 
     if (searching && cycle >= search_end) begin
@@ -275,11 +288,126 @@ module mcf_sched_tb;
 
   task automatic check_release();
     release_expected = job_done;
-    if (slot_release !== release_expected) begin
+    if (checking && slot_release !== release_expected) begin
       $display("ERROR cycle %0d: slot_release %b, expected %b", cycle, slot_release, release_expected);
       errors++;
     end
     if (slot_release) released++;
+    if (slot_release && checking) released_after_shift++;
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Scan shift
+  // ----------------------------------------------------------------------------
+
+  // Each shift starts in the middle of a job, with requests going out,
+  // patches arriving or a search running in turn, while traffic goes on.
+  // It ends with a cycle of test_enable low and a reset, and the next shift
+  // waits until a block has gone through in full after that reset.
+  localparam int SHIFT_LONGEST = 300;
+  localparam int SHIFT_WAIT    = 2000;
+
+  int  shift_total;
+  int  shift_start [$];
+  int  shift_left;
+  int  shift_shortest;
+  int  shift_longest;
+  int  shift_waited;
+  bit  shifting;
+  bit  shift_reset_due;
+  bit  armed_check_due;
+  int  defined_checks;
+
+  task automatic plan_shifts();
+    int window;
+    shift_total    = $urandom_range(10, 16);
+    window         = (CYCLES - 3000) / shift_total;
+    shift_shortest = SHIFT_LONGEST;
+    shift_longest  = 0;
+    for (int shift = 0; shift < shift_total; shift++) begin
+      shift_start.push_back(500 + shift * window + $urandom_range(0, window / 2));
+    end
+  endtask
+
+  function automatic bit job_under_way(int kind);
+    case (kind)
+      0:       return requested < received && requests_issued[requested] inside {[1:4]};
+      1:       return filling;
+      default: return searching;
+    endcase
+  endfunction
+
+  // The mid-run reset must not fall inside a shift or its reset
+  function automatic bit shift_due();
+    if (shift_start.size() == 0 || cycle < shift_start[0]) return 1'b0;
+    if (shifts_done != 0 && released_after_shift == 0) return 1'b0;
+    if (cycle > CYCLES / 2 - SHIFT_LONGEST - 20 && cycle <= CYCLES / 2 + 10) return 1'b0;
+    return cycle <= CYCLES - 2500;
+  endfunction
+
+  task automatic start_shift();
+    int length;
+    case (shifts_done)
+      0:       length = 1;
+      1:       length = SHIFT_LONGEST;
+      default: length = $urandom_range(0, 2) == 0 ? $urandom_range(1, 8) : $urandom_range(1, SHIFT_LONGEST);
+    endcase
+    shift_shortest = length < shift_shortest ? length : shift_shortest;
+    shift_longest  = length > shift_longest ? length : shift_longest;
+    void'(shift_start.pop_front());
+    test_enable  = 1'b1;
+    checking     = 1'b0;
+    shifting     = 1'b1;
+    shift_left   = length - 1;
+    shift_waited = 0;
+    shifts_done++;
+  endtask
+
+  task automatic step_shift();
+    if (shifting) begin
+      if (dut.reset_defined !== 1'b0) begin
+        $display("ERROR cycle %0d: assertions armed during a scan shift", cycle);
+        errors++;
+      end
+      defined_checks++;
+      if (shift_left == 0) begin
+        // The chains leave every register at a value of their own, so the
+        // control registers take random values at the end of the shift.
+        dut.job_valid_q   = 1'($urandom);
+        dut.occupancy_q   = 5'($urandom);
+        dut.waiting_q     = 5'($urandom);
+        dut.loaded_q      = 2'($urandom);
+        dut.job_slot_q    = 4'($urandom);
+        dut.stage_valid_q = 1'($urandom);
+        dut.skid_valid_q  = 1'($urandom);
+        test_enable     = 1'b0;
+        shifting        = 1'b0;
+        shift_reset_due = 1'b1;
+      end else begin
+        shift_left--;
+      end
+    end else if (shift_due()) begin
+      shift_waited++;
+      if (job_under_way(shifts_done % 3) || (shift_waited > SHIFT_WAIT && received > released)) begin
+        start_shift();
+      end
+    end
+  endtask
+
+  // Reset with the port ready, checking that every output stays quiet
+  task automatic reset_in_traffic(int edges);
+    reset = 1'b1;
+    restart();
+    preq_ready = 1'b1;
+    for (int i = 0; i < edges; i++) begin
+      @(negedge clk);
+      cycle++;
+      if (preq_valid || fill_ready || job_valid || slot_release) begin
+        $display("ERROR cycle %0d: activity during reset", cycle);
+        errors++;
+      end
+    end
+    reset = 1'b0;
   endtask
 
   // ----------------------------------------------------------------------------
@@ -312,6 +440,7 @@ module mcf_sched_tb;
 
   initial begin
     restart();
+    plan_shifts();
     slowest_requests   = 0;
     last_request_cycle = 0;
     repeat (4) @(negedge clk);
@@ -329,11 +458,22 @@ module mcf_sched_tb;
         default: begin desc_percent = 100; ready_percent = 100; fill_latency = 0;   search_length = 0;   end
       endcase
 
-      if (cycle == 4000) begin
+      if (cycle >= 4000 && !full_rate_checked) begin
+        full_rate_checked = 1'b1;
         if (slowest_requests != 0) begin
           $display("ERROR: %0d blocks with slow requests at full rate", slowest_requests);
           errors++;
         end
+      end
+
+      // Assertions back after a shift's reset, before the next job
+      if (armed_check_due) begin
+        if (dut.reset_defined !== 1'b1) begin
+          $display("ERROR cycle %0d: assertions not armed after the reset that followed a scan shift", cycle);
+          errors++;
+        end
+        defined_checks++;
+        armed_check_due = 1'b0;
       end
 
       // Counts as the registers saw them one and two edges ago
@@ -349,27 +489,34 @@ module mcf_sched_tb;
       drive_search();
       drive_desc();
 
+      // A shift's reset follows its cycle of test_enable low
+      if (shift_reset_due) begin
+        reset_in_traffic(shifts_done == 1 ? 2 : $urandom_range(2, 6));
+        shift_reset_due      = 1'b0;
+        armed_check_due      = 1'b1;
+        checking             = 1'b1;
+        released_after_shift = 0;
+      end else begin
+        step_shift();
+      end
+
       // Reset in mid-traffic drops every block
       if (cycle == CYCLES / 2 + 5) begin
         @(negedge clk);
         cycle++;
-        reset = 1'b1;
-        restart();
-        preq_ready = 1'b1;
-        for (int i = 0; i < 4; i++) begin
-          @(negedge clk);
-          cycle++;
-          if (preq_valid || fill_ready || job_valid || slot_release) begin
-            $display("ERROR cycle %0d: activity during reset", cycle);
-            errors++;
-          end
-        end
-        reset = 1'b0;
+        reset_in_traffic(4);
       end
 
       @(negedge clk);
     end
 
+    if (shifts_done < 5 || (shifts_done != 0 && released_after_shift == 0)) begin
+      $display("ERROR: %0d scan shifts, %0d blocks released after the last", shifts_done, released_after_shift);
+      errors++;
+    end
+
+    $display("%0d scan shifts of %0d to %0d cycles, %0d assertion arming checks, %0d jobs checked after them",
+             shifts_done, shift_shortest, shift_longest, defined_checks, jobs_after_shifts);
     $display("%0d blocks requested, %0d jobs checked, %0d errors", requested, jobs_checked, errors);
     if (errors == 0) begin
       $display("UNIT PASS");

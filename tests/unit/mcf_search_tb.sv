@@ -5,10 +5,11 @@
 module mcf_search_tb;
   import mcf_pkg::*;
 
-  localparam int HALVES     = 4 / PIXEL_LANES;
-  localparam int JOBS       = 160;
-  localparam int FAST_JOBS  = 60;
-  localparam int RESET_JOB  = 110;
+  localparam int HALVES        = 4 / PIXEL_LANES;
+  localparam int JOBS          = 160;
+  localparam int FAST_JOBS     = 60;
+  localparam int RESET_JOB     = 110;
+  localparam int SHIFT_LONGEST = 300;
 
   // ----------------------------------------------------------------------------
   // Design under test
@@ -16,6 +17,7 @@ module mcf_search_tb;
 
   logic         clk;
   logic         reset = 1'b1;
+  logic         test_enable = 1'b0;
   logic         job_valid = 1'b0;
   sad_job_t     job = '0;
   logic         job_done;
@@ -45,7 +47,7 @@ module mcf_search_tb;
   mcf_search u_search (
     .clk            (clk),
     .reset          (reset),
-    .test_enable    (1'b0),
+    .test_enable    (test_enable),
     .job_valid      (job_valid),
     .job            (job),
     .job_done       (job_done),
@@ -72,7 +74,7 @@ module mcf_search_tb;
   mcf_sad_array u_sad_array (
     .clk         (clk),
     .reset       (reset),
-    .test_enable (1'b0),
+    .test_enable (test_enable),
     .lane_valid  (lane_valid),
     .lane_half   (lane_half),
     .lane_first  (lane_first),
@@ -86,7 +88,7 @@ module mcf_search_tb;
   mcf_result_out u_result_out (
     .clk           (clk),
     .reset         (reset),
-    .test_enable   (1'b0),
+    .test_enable   (test_enable),
     .result_valid  (result_valid),
     .result        (result),
     .result_space  (result_space),
@@ -370,6 +372,99 @@ module mcf_search_tb;
   endtask
 
   // ----------------------------------------------------------------------------
+  // Scan shifts
+  // ----------------------------------------------------------------------------
+
+  // The scheduler's job register sits behind a gate that a shift opens, so
+  // the job takes a new value in every shift cycle and the outputs go
+  // unchecked until the reset after it. The assertions must stand down in
+  // the shift and be armed again by that reset, before the next job starts.
+  int shift_job [$];
+  int shift_read [$];
+  int shift_length [$];
+  int shift_reset [$];
+  int shifts;
+  int shift_left;
+  int shift_jobs;
+  int jobs_since_shift;
+  int cleared_checks;
+  int armed_checks;
+  bit shift_armed;
+  bit armed_in_shift;
+  bit rearm_due;
+  bit middle_reset_done;
+
+  function automatic logic [2:0] units_armed();
+    return {u_search.reset_defined, u_sad_array.reset_defined, u_result_out.reset_defined};
+  endfunction
+
+  // Shifts start in the middle of jobs spread over the run, the first for a
+  // single cycle and the second for the longest
+  task automatic plan_shifts();
+    int count = $urandom_range(8, 14);
+    int spacing = (JOBS - 24) / count;
+
+    for (int k = 0; k < count; k++) begin
+      shift_job.push_back(4 + spacing * k + $urandom_range(0, spacing / 2));
+      shift_read.push_back($urandom_range(1, 51));
+      shift_length.push_back((k == 0) ? 1 : (k == 1) ? SHIFT_LONGEST : $urandom_range(1, SHIFT_LONGEST));
+      shift_reset.push_back((k == 0) ? 2 : $urandom_range(2, 6));
+    end
+  endtask
+
+  task automatic check_followed();
+    if (shifts > 0 && jobs_since_shift == 0) begin
+      $display("ERROR cycle %0d: no job checked after shift %0d", cycle, shifts);
+      errors++;
+    end
+  endtask
+
+  task automatic shift_start();
+    $display("cycle %0d: scan shift %0d in read %0d of job %0d, %0d cycles, reset %0d cycles", cycle, shifts + 1,
+             command_index, pending[0].job.block.sequence_number, shift_length[shifts], shift_reset[shifts]);
+    check_followed();
+    test_enable      = 1'b1;
+    shift_left       = shift_length[shifts];
+    shift_armed      = 1'b0;
+    armed_in_shift   = 1'b0;
+    jobs_since_shift = 0;
+    shifts++;
+  endtask
+
+  // One cycle with test_enable low, then the reset drops every job in flight
+  task automatic shift_cycle();
+    if (units_armed() !== 3'b000 && !armed_in_shift) begin
+      $display("ERROR cycle %0d: assertions armed in a scan shift, reset_defined %b", cycle, units_armed());
+      armed_in_shift = 1'b1;
+      errors++;
+    end
+    cleared_checks++;
+
+    shift_left--;
+    if (shift_left == 0) begin
+      test_enable = 1'b0;
+      next_cycle();
+      reset     = 1'b1;
+      job_valid = 1'b0;
+      repeat (shift_reset[shifts - 1]) next_cycle();
+      reset     = 1'b0;
+      finished += results.size();
+      drop_all();
+      rearm_due = 1'b1;
+    end
+  endtask
+
+  task automatic check_armed();
+    if (units_armed() !== 3'b111) begin
+      $display("ERROR cycle %0d: assertions not armed after the reset, reset_defined %b", cycle, units_armed());
+      errors++;
+    end
+    armed_checks++;
+    rearm_due   = 1'b0;
+    shift_armed = 1'b1;
+  endtask
+
+  // ----------------------------------------------------------------------------
   // Result stream
   // ----------------------------------------------------------------------------
 
@@ -390,6 +485,10 @@ module mcf_search_tb;
         if (beat == 1) begin
           void'(results.pop_front());
           finished++;
+          if (shift_armed) begin
+            shift_jobs++;
+            jobs_since_shift++;
+          end
         end
         beat ^= 1;
       end
@@ -423,12 +522,17 @@ module mcf_search_tb;
     longest_interval   = 0;
     present_at         = 0;
     cycle              = -5;
+    plan_shifts();
 
     repeat (5) next_cycle();
     reset = 1'b0;
 
     while (finished < JOBS) begin
       fast = created <= FAST_JOBS;
+
+      if (rearm_due) begin
+        check_armed();
+      end
 
       // The scheduler shows the next job in the cycle after job_done
       if (pop_next) begin
@@ -441,6 +545,11 @@ module mcf_search_tb;
       end
       job_valid = pending.size() > 0 && cycle >= present_at;
       job       = job_valid ? pending[0].job : sad_job_t'({$urandom, $urandom});
+      if (shift_left > 0) begin
+        for (int bit_index = 0; bit_index < $bits(sad_job_t); bit_index += 32) begin
+          job[bit_index +: 32] = $urandom;
+        end
+      end
 
       result_tready = fast || $urandom_range(0, 3) != 0 || (cycle / 400) % 3 == 1;
 
@@ -452,11 +561,16 @@ module mcf_search_tb;
       end
 
       // Outputs of this cycle, all from registers
-      check_cycle();
-      check_stream();
+      if (shift_left == 0) begin
+        check_cycle();
+        check_stream();
+      end
 
-      // Reset in the middle of a job drops every block in flight
-      if (created == RESET_JOB && command_index == 30) begin
+      // Reset in the middle of a job drops every block in flight. A shift
+      // before it may carry created past RESET_JOB, so the first chance is
+      // taken.
+      if (created >= RESET_JOB && !middle_reset_done && command_index == 30 && shift_left == 0) begin
+        middle_reset_done = 1'b1;
         next_cycle();
         reset     = 1'b1;
         job_valid = 1'b0;
@@ -464,6 +578,11 @@ module mcf_search_tb;
         reset     = 1'b0;
         finished += results.size();
         drop_all();
+      end else if (shift_left > 0) begin
+        shift_cycle();
+      end else if (shifts < shift_job.size() && created >= shift_job[shifts] && command_index == shift_read[shifts]
+                   && (shifts == 0 || jobs_since_shift > 0)) begin
+        shift_start();
       end
 
       next_cycle();
@@ -475,6 +594,25 @@ module mcf_search_tb;
       end
     end
 
+    check_followed();
+    if (!middle_reset_done) begin
+      $display("ERROR: no reset in the middle of a job");
+      errors++;
+    end
+    if (shifts != shift_job.size() || rearm_due || shift_left > 0) begin
+      $display("ERROR: %0d of %0d scan shifts completed", shifts - (rearm_due || shift_left > 0), shift_job.size());
+      errors++;
+    end
+    if (cleared_checks == 0 || armed_checks != shifts) begin
+      $display("ERROR: reset_defined checked low in %0d cycles and high after %0d of %0d resets", cleared_checks,
+               armed_checks, shifts);
+      errors++;
+    end
+
+    $display("lanes %0d, %0d scan shifts of %0d to %0d cycles, %0d jobs checked after them", PIXEL_LANES, shifts,
+             shift_length.min()[0], shift_length.max()[0], shift_jobs);
+    $display("lanes %0d, reset_defined checked in %0d shift cycles and after %0d resets", PIXEL_LANES,
+             cleared_checks, armed_checks);
     $display("lanes %0d, %0d jobs, longest interval between jobs %0d cycles, %0d errors", PIXEL_LANES,
              finished, longest_interval, errors);
     if (longest_interval > BLOCK_PERIOD) begin
