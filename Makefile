@@ -269,3 +269,4 @@ include mk/repair.mk
 include mk/reach.mk
 include mk/ports.mk
 include mk/clock.mk
+include mk/cycles.mk

@@ -573,4 +573,13 @@ K1     Scan shift (``scan_en`` and ``test_mode`` high)    serious   Each unit's 
        ``job_done_shown`` after it, because the flags                                                                1.5's (bench 06 record)
        that start the assertions stayed set through the
        shift
+K2     The documents gave a search time of 60 cycles      minor     Search time 52 + 8 + 1 = 61 cycles; one latency  Port traces of the bench runs and the latency
+       (61 as built), two definitions of the cache                  definition in the integration notes with its     sweep at both lane counts (bench 07 record)
+       latency 32 cycles apart with figures under                   measured figures; the first request's edge
+       neither, request timing from an internal point               after beat 63; the request port's rules, when
+       only, no transfer rule for the request port, no              ``test_mode`` may change, 80 requests
+       rule for changing ``test_mode``, no bound on                 outstanding and the mode decision's reset
+       outstanding requests, and no reset rule for the              stated; the cross-reference corrected
+       mode decision, and cited the wrong section for
+       the schedule
 =====  =================================================  ========  ===============================================  ==============================================

@@ -192,6 +192,8 @@ ps (fast), release 1.1 385.6 ps and 217.9 ps, and release 1.2 419.1 ps and
 synchronizer. It must stay low for at least 8 rising edges of ``clk``. The
 reference cache's request and patch path for this macro must be reset by the
 same reset, so that no patch of an earlier request arrives after release.
+The mode decision's result input must be reset by the same reset, because a
+reset can end a result packet after its first beat.
 The behaviour of each port during and after reset is given in the table
 below.
 
@@ -214,15 +216,36 @@ edges.
 6. Reference cache
 ==================
 
-The cache must return each request's 45 beats in request order, echo the
-request's ``preq_data[39:32]`` on ``patch_tuser``, and answer origins
+The cache must return each request's nine beats in request order, echo
+the request's ``preq_data[39:32]`` on ``patch_tuser``, and answer origins
 outside the frame with edge-extended pixels. The macro checks the echoed tag
 against the expected order and reports a mismatch in the result's status
-field. A latency of up to 763 cycles at L = 4 (762 in release 1.1), from a
-block's last request to the last beat of its patches, keeps the full rate of
-one block every 64 cycles at either grade, since the latency counts cycles. Beyond that, the macro slows by about one cycle a block for every 19
-cycles of extra latency, so 900 cycles give 71.2 cycles a block. The figures
-come from the testbench's latency runs (verification record, section 2).
+field. The macro has at most 80 requests (16 blocks) outstanding and issues
+no more until patches return, so the cache must answer each request without
+waiting for a later one.
+
+The cache latency is counted in rising edges of ``clk``, from the edge that
+takes a request to the edge that takes the last beat of its patch, while no
+earlier patch is still being sent. A block's five requests leave on
+consecutive edges and its 45 beats follow back to back, so they end the
+latency plus 32 edges after its last request. The largest latency that
+keeps the full rate is given in the table below for each lane count. It
+holds at either grade, since the latency counts cycles.
+
+=====  ==========================  ==========================================
+L      Largest full-rate latency   Interval after every 16th block beyond it
+=====  ==========================  ==========================================
+4      764 cycles                  64 cycles and the excess latency
+2      1,610 cycles                128 cycles and the excess latency
+=====  ==========================  ==========================================
+
+Beyond that latency the 16 blocks in flight fill the luma ring, so the macro
+takes 16 blocks at the full rate and then waits for the excess. Over many
+blocks the interval grows by one cycle a block for every 16 cycles of
+latency beyond the full-rate figure, so 900 cycles give 72.5 cycles a block
+at L = 4.
+
+The figures come from the latency runs of the bench 07 record.
 
 7. Placement in the SoC
 =======================

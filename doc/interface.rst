@@ -2,9 +2,9 @@
 .. interface.rst : ports, registers and results of Bluebottle-MCF
 .. ===========================================================================
 
-=====================================
+======================================
 Bluebottle-MCF interface specification
-=====================================
+======================================
 
 1. Overview
 ===========
@@ -16,7 +16,7 @@ patch for each candidate and for the zero vector, verifies the five candidates
 with a sum of absolute differences (SAD), refines the best one over its eight
 integer neighbors and sends two 128-bit result beats. Everything in this
 document is seen at the ports. The internal schedule is described in the
-design specification, section 5.
+design specification, section 4.
 
 Every port is synchronous to ``clk``. Each stream follows AXI4-Stream rules: a
 transfer happens on a rising edge of ``clk`` where valid and ready are both
@@ -172,6 +172,10 @@ Bits         Field           Value
 63:48        sequence        the block's sequence number
 ===========  ==============  ================================================
 
+The request port follows the same rules as the streams: a request transfers
+on a rising edge with ``preq_valid`` and ``preq_ready`` high, and
+``preq_valid`` and ``preq_data`` hold until then.
+
 ``preq_data[39:32]`` is the value that the patch beats must echo on
 ``patch_tuser``. Two candidates with one integer position still give two
 requests. Origins may lie outside the frame, and the reference cache then
@@ -270,7 +274,9 @@ is taken as the first beat of a block.
 Reset discards every block in flight. Registers return to the values in
 section 3.2, and the sequence number returns to 0. The reference cache's
 request and patch path for this block must be reset by the same reset, so
-that no patch of an earlier request arrives after release.
+that no patch of an earlier request arrives after release. The mode
+decision's result input must be reset by the same reset, because a reset can
+end a result packet after its first beat.
 
 9. Ordering and throughput
 ==========================
@@ -291,8 +297,7 @@ case in which two requests meet on one resource is fixed as below.
 
 With every result accepted and every patch returned in time, the block takes
 one block every ``256 / L`` cycles. The reference cache's latency that this
-allows, from a block's last request to the last beat of its patches, is
-stated in the integration notes.
+allows is defined and stated in the integration notes, section 6.
 
 10. Test ports
 ==============
@@ -303,4 +308,9 @@ reset synchronizer is bypassed, so ``rst_n`` reaches the reset tree directly
 and every reset release takes effect exactly two rising edges earlier. With ``scan_en`` = 1
 and ``test_mode`` = 1 the clock shifts sixteen scan chains from ``scan_in``
 to ``scan_out`` at up to 100 MHz. Chains hold every functional register but
-the reset synchronizer, and their lengths differ by at most one.
+the reset synchronizer, and their lengths differ by at most one. A shift
+leaves the registers in an arbitrary state, so the block must be reset
+before it is used in functional mode again.
+
+``test_mode`` may change at any time except between a rise of ``rst_n`` and
+the second rising edge after it.

@@ -130,7 +130,8 @@ pipeline stage was added (grade 02 record):
   148.3 mW on the release).
 
 The refine turn-around stays at 8 cycles, the seed latency at 10 cycles, and
-a cache latency of up to 763 cycles keeps the full rate. The power by group
+a cache latency of up to 764 cycles (the bench's setting of 763) keeps the
+full rate. The power by group
 at both grades is given in the Bluebottle-MCF design specification, section
 9.2. The main figures of releases 1.1 and 1.2 are compared in the table
 below.

@@ -41,13 +41,15 @@ SAD lanes                                   16 L                     64
 SAD work per block                          13 evaluations x 16 / L  52 cycles
 Refine turn-around, limit                   fixed                    10 cycles
 Refine turn-around, as built                fixed                    8 cycles
-Search time per block                       52 + 8                   60 cycles
+Search time per block                       52 + 8 + 1               61 cycles
 Patch beats per block                       5 x 9                    45
 ==========================================  =======================  ============
 
-The search takes 60 of the 64 cycles of a block period, so four cycles are
-left. Any stage added to the turn-around loop costs throughput once the search
-exceeds T. The testbench's sustained workload measures the mean interval X
+The search takes 61 of the 64 cycles of a block period, so three cycles are
+left. The last of the 61 is the cycle after ``job_done``, in which
+``job_valid`` is low while the scheduler's job register loads the next
+block. Any stage added to the turn-around loop costs throughput once the
+search exceeds T. The testbench's sustained workload measures the mean interval X
 between result packets, and the sign-off goal holds X L to at most 256.
 
 3. Units
@@ -165,8 +167,16 @@ patches by as many blocks as the queue holds. The request stage moves on
 whenever the skid register behind it is empty, and a request that leaves
 the stage while ``preq_ready`` is low waits there. ``preq_ready`` therefore
 loads only the port and skid registers, and with the port always ready the
-requests leave in the same cycles as without the skid register. The patch sets alternate by
-block, and the set of block n + 2 is filled only after the search of block n
+requests leave in the same cycles as without the skid register.
+
+At the ports, a block whose requests wait behind no earlier block's
+transfers its first request 95 edges after the edge that takes its beat 63
+at the full rate and at most 112 edges after it (159 and 176 at L = 2), with
+``preq_ready`` high, and the other four on the next four edges. These are
+the 90 and 107 cycles above (154 and 171 at L = 2), three cycles to the first
+request and the edges of the boundary and request registers.
+
+The patch sets alternate by block, and the set of block n + 2 is filled only after the search of block n
 has ended, so the filling set is only written and the active set only read.
 
 A search job starts once all 45 beats of the oldest block are in its set. It
@@ -192,13 +202,13 @@ limit of 10 cycles in every simulation.
 -------------------------------
 
 A block holds its luma slot from its first hint beat to the end of its
-search, so the 16-slot ring covers 16 T = 1,024 cycles at L = 4. Of these the
-block spends about 155 cycles up to its last request, 45 beats receiving
-patches and 60 cycles of search. The reference-cache latency that keeps the
-full throughput, from a block's last request to the last beat of its patches,
-is therefore about 760 cycles at L = 4. A longer latency lowers the
-throughput in proportion. The integration notes state the figure measured by
-the testbench.
+search, so the 16-slot ring covers 16 T = 1,024 cycles at L = 4. The block's
+last request leaves 162 cycles after its first beat (section 4.2), its last
+patch beat comes the cache latency plus 32 cycles after that (integration
+notes, section 6), its search starts four cycles later and takes 61 cycles.
+The cache latency that keeps the full throughput is therefore about
+1,024 - 162 - 32 - 4 - 61 = 765 cycles at L = 4, and the testbench measured
+764 (integration notes, section 6). A longer latency lowers the throughput.
 
 5. Memories
 ===========
@@ -906,7 +916,7 @@ Refine turn-around                         10 cycles            8 cycles in all 
 Seed latency S and the hint tile write     write delayed by S   S = 10, unchanged; the tile access assertion holds
                                                                 in every bench run
 Covered cache latency at L = 4             the locked bench's   750 cycles keep 64.00 cycles a block; the largest
-                                           750 cycles           latency that does is 763 cycles (762 in release 1.1)
+                                           750 cycles           setting that does is 763 cycles (762 in release 1.1)
 =========================================  ===================  ====================================================
 
 The covered latency grows by one cycle because a request may now wait in

@@ -16,7 +16,7 @@ and takes results with ready patterns of its own. Every result beat is
 compared with the reference model ``mcf_model`` (``model/mcf_model.sv``), a
 SystemVerilog package of the specification's registers, clustering,
 rounding, requests, SAD search and result fields. The cache model returns
-each request's 45 beats in request order after a latency set by plusarg,
+each request's nine beats in request order after a latency set by plusarg,
 echoes the request's tag, takes its pixels from a deterministic function of
 reference id and position, and drops its in-flight patches at reset.
 
@@ -101,7 +101,8 @@ Reset runs, 3 runs from 3 random starts    9 of 9 pass (section 3)           ``m
 Reset runs, 3 runs from 40 random starts   120 of 120 exit 0, commit         ``make bench-poppy-random``,
                                            11b4e11                           section 3
 Throughput, X L                            64.00 x 4 = 256                   workload run
-Cache latency at full rate, L = 4          763 cycles, commit 11b4e11        latency runs
+Cache latency at full rate, L = 4          N = 763 (764 cycles), release     latency runs, bench 07
+                                           1.5                               record
 Line and branch coverage                   100%, 894 of 894 lines and 264    sign-off coverage, bench 06
                                            of 264 branches, 22 shift points  record
                                            left out (section 3)
@@ -145,11 +146,13 @@ that each SRAM clock pin has an edge exactly in the cycles whose enable is
 high, and a directed case that opens and closes every gate. Each of their
 new checks failed on a planted gate fault in a copy of the RTL.
 
-The cache latency is measured from a request to the last beat of its patch.
-On the RTL of release 1.2 the latency run with ``+latency=N`` keeps 64.00
-cycles a block up to 763 cycles at L = 4 (762 in release 1.1) and gives
-64.05 at 764. The throughput falls by about one cycle a block for every 19
-cycles beyond that, so a latency of 900 cycles gives 71.2 cycles a block.
+The bench's cache offers a patch's first beat N - 8 cycles after its
+request for ``+latency=N``, and the port takes it an edge later, so the
+setting gives the latency of the integration notes, section 6, of N + 1
+cycles. The latency run keeps 64.00 cycles a block up to N = 763 at L = 4
+(762 in release 1.1) and 128.00 up to N = 1,609 at L = 2. Its 40 blocks hold
+one wait for the excess latency in the 19 intervals that it averages, so
+N = 900 reads 71.21 cycles a block (bench 07 record).
 
 3. Assertions from a random start
 =================================

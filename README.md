@@ -99,6 +99,7 @@ simulation and equivalence tools, and the installed sign-off command
 | `make update-views` | copies the small hand-off views into `views/` |
 | `make repair-round`, `register-load`, `repair-breakdown` | a repair round on the routed layout, register load shares, repair buffers by stage and unit |
 | `make port-paths GRADE=1600`, `make hold-spare HOLD_SPARE_SOURCE=...` | port path tables on sign-off's extraction (in `build/signoff/`), and from them the list of input hold cells that the close stage takes out |
+| `make port-timing` (`LANES=2`) | cycle figures at the ports from traced bench runs: request timing, cache latency, search starts, outstanding requests, result packets (bench 07 record) |
 | `make check-clock` (`GRADE=1600`) | every register's clock arrival at SS and FF on the flow's extraction of the finished layout (or sign-off's, `CLOCK_SPEF=` and `CLOCK_SPEF_DIR`), split by tree part, clock region and gate, SRAM clock pins apart; the trunk taps within 5 ps and each port register within 25 ps of the mean, with the count beyond the plan's 5 ps (`runs/clock02_closure.rst`) |
 
 The own checks are listed in Bluebottle-MCF verification, section 5, and
