@@ -474,3 +474,17 @@ released at the figures above (clock 02, ports 03, close 01 and sign-off
 10 records). The moves of the single inputs ``preq_ready`` and
 ``result_tready`` between the densities, 10.6 and 16.2 ps against 10 ps,
 stay missed, and the pair was not built again with the close stage.
+
+7.3 Assertions in shift and port figures
+----------------------------------------
+
+Commit 66d5769 keeps release 1.5's layout. The RTL's assertions stand down
+in scan shift until the next reset, and the unit benches shift every unit
+with assertions in mid-job (bench 06 record). The assertions stand under
+``ifndef SYNTHESIS``, so synthesis gives release 1.5's netlist byte for
+byte, and a fresh clone rebuilt release 1.5's DEF and GDS. The documents
+give the search time (61 cycles at L = 4), the request timing, the cache
+latency with one definition (764 cycles at full rate) and the requests
+outstanding as measured at the ports (bench 07 record). ``make signoff`` of
+66d5769 in a fresh clone passed under both configurations with every own
+check (sign-off 11) and read sign-off 10's figures.

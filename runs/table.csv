@@ -76,3 +76,4 @@ close01_c1,61699,final (close stage on release 1.5's routed layout: input hold s
 close01_c3,61699,final (aim and prune 1.2 ps over the target; sign-off +8.7 ps at 625; hold +9.10 ps; 161.18 mW at 625),-7.9,-7.9,7.4,,0,,close01_hold_power.rst
 close01_c4,61699,final (prune at 2.0 ps and a last swap pass; sign-off +42.2 ps at 678 and +8.7 ps at 625; hold +10.43 ps; 148.99 mW; 5 unneeded hold cells),-7.9,-7.9,8.2,,0,,close01_hold_power.rst
 close01_c5,61699,final (C4 with the five hold cells that sign-off spares taken out; sign-off hold +9.91 ps; no unneeded hold cell; release 1.5 of sign-off 10),-7.9,-7.9,6.5,,0,,close01_hold_power.rst
+signoff11,61699,final (release 1.5's DEF and GDS rebuilt from commit 66d5769; SIGNOFF PASS under both configurations with every own check; figures equal to sign-off 10),-7.9,-7.9,6.5,,0,,signoff11_assertions.rst

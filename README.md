@@ -18,7 +18,7 @@ unit along the data flow from the west edge to the east, and the clock
 trunk drawn as straight lines from the `clk` pin on the south edge through
 each branch's cells to its tap (Bluebottle-MCF specification, section 6.2).
 
-## Status: release 1.5 (commit 2e988bc, sign-off 10)
+## Status: release 1.5 (commit 2e988bc, sign-off 10), sources at 66d5769 (sign-off 11)
 
 Release 1.5 takes release 1.4's function as the design of record on new base
 layers whose clock distribution is planned from the floorplan, with a close
@@ -34,6 +34,16 @@ of 24 steps. The figures below come from that build of 2e988bc; later
 commits change only documents, records and the scan link tables' reader.
 The first build of release 1.5 (6b418fc, without the close stage) passed
 `make signoff` (sign-off 09) and `make release`.
+
+Commit 66d5769 keeps release 1.5's layout. Its RTL's assertions stand down
+in scan shift until the next reset (bench 06 record), and its documents
+give the search time, the request timing and the cache latency as measured
+at the ports (bench 07 record). The assertions stand under
+`ifndef SYNTHESIS`, so synthesis gives release 1.5's netlist byte for byte,
+and a fresh clone of 66d5769 rebuilt release 1.5's finished DEF and GDS
+(`make base-check`). `make signoff` there gave **SIGNOFF PASS** under both
+configurations with every own check (sign-off 11), with the figures of
+sign-off 10 below.
 
 | Target | Limit | 1.475 GHz | 1.6 GHz | Run |
 |---|---|---|---|---|
@@ -76,8 +86,10 @@ of setup between densities against 10 ps. The density pair was built
 before the close stage and not run again. The list of spared hold cells
 (`flow/hold_spare.txt`) is written from sign-off's extraction of a build
 and holds for that build's flow: a change ahead of the close stage needs
-the list written again (`make hold-spare`). Nothing stands in
-`signoff/pending`.
+the list written again (`make hold-spare`). The top's own assertion flags
+stand down in shift by the same rule as the units', but no bench drives
+`scan_en` at the top, since the locked testbench ties it low. Nothing
+stands in `signoff/pending`.
 
 Each release's changes and figures stand in `doc/releases.rst`.
 
