@@ -98,7 +98,9 @@ R5     Notch empty of cells and wires in the floorplan check
 R6     Workload run gives 64.00 cycles a block; the tile assertion holds
 R7     Directed run with pans and empty clusters back to back passes against
        the model
-R8     750 cycles of cache latency keep 64.00 cycles a block, 900 give 71.21
+R8     Bench settings of 750 and 900 cycles (latencies of 751 and 901 cycles,
+       integration notes, section 6) keep 64.00 cycles a block and read 71.21
+       in the run's window
 R9     Superseded by S4: the outputs now close on the first edge of reset from
        a register, and the reset runs check that no transfer completes from
        the second edge

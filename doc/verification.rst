@@ -34,8 +34,8 @@ configuration          small frames and FRAME wrap, writes inside blocks, ignore
                        addresses, 16-bit position wrap
 errors                 hint framing, wrong echoed tag, patch TLAST errors               R10
 ties                   flat, striped and tiled references, distance ties
-latency_covered        cache latency of 750 cycles at L = 4 keeps full rate             R8
-latency_beyond         cache latency of 900 cycles shows the slowdown                   R8
+latency_covered        ``+latency=750`` (751 cycles) at L = 4 keeps full rate           R8
+latency_beyond         ``+latency=900`` (901 cycles) shows the slowdown                 R8
 backpressure           held results and requests, single-cycle result releases
 reset_sweep            reset in every cycle of a block, request, patch beat, search     R9, R10
                        and result beat, at the 8-edge minimum, also in test mode
