@@ -20,7 +20,10 @@ an error after 9,409 s, on a machine that also ran a CI dry run for its
 last 35 minutes. The figures written to ``runs/signoff.csv`` equal sign-off
 10's in every row. The clone has no locked copy beside it, so its lock
 check had nothing to compare; ``signoff lock`` passes on the working
-checkout. ``make release`` was not run on this commit.
+checkout. ``make release`` was not run on this commit. The CI dry run
+(``.ci/run`` in another fresh clone of 66d5769 with an empty ``HOME``)
+passed 24 of 24 steps in 2,883 s, with nothing listed in
+``signoff/pending``.
 
 2. Sign-off 11, 1.475 GHz grade
 ===============================

@@ -43,7 +43,8 @@ at the ports (bench 07 record). The assertions stand under
 and a fresh clone of 66d5769 rebuilt release 1.5's finished DEF and GDS
 (`make base-check`). `make signoff` there gave **SIGNOFF PASS** under both
 configurations with every own check (sign-off 11), with the figures of
-sign-off 10 below.
+sign-off 10 below, and a CI dry run of 66d5769 with an empty `HOME` passed
+24 of 24 steps. Later commits change only documents and records.
 
 | Target | Limit | 1.475 GHz | 1.6 GHz | Run |
 |---|---|---|---|---|
