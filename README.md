@@ -30,9 +30,9 @@ make commits 4af7e36 and 2e988bc, and `make signoff` there gave **SIGNOFF
 PASS** under both grades' configurations with every own check (sign-off
 10). `make release` on the same build gave SIGNOFF PASS under both
 configurations, and a CI dry run of 2e988bc with an empty `HOME` passed 24
-of 24 steps. The figures below come from that build of 2e988bc; later
-commits change only documents, records and the scan link tables' reader.
-The first build of release 1.5 (6b418fc, without the close stage) passed
+of 24 steps. The figures below come from that build of 2e988bc. Commits
+up to f465e81 changed only documents, records and the scan link tables'
+reader. The first build of release 1.5 (6b418fc, without the close stage) passed
 `make signoff` (sign-off 09) and `make release`.
 
 Commit 66d5769 keeps release 1.5's layout. Its RTL's assertions stand down
