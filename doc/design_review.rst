@@ -584,4 +584,12 @@ K2     The documents gave a search time of 60 cycles      minor     Search time 
        outstanding requests, and no reset rule for the              stated; the cross-reference corrected
        mode decision, and cited the wrong section for
        the schedule
+K3     The documents gave the interval beyond the         minor     The integration notes give the band at L = 4,    Long stream runs at 425 latencies at each lane
+       full-rate cache latency as one cycle a block for             up to 3 cycles in 16 blocks above the rule, and  count, checked against the notes' statement
+       every 16 cycles of excess, with the wait in one              that the wait can be spread over up to four      (``make latency-stream``, bench 08 record)
+       interval after every 16th block; at L = 4 from               intervals in 16 blocks (five at L = 2) within
+       769 to 786 cycles the mean is up to 3 cycles in              22 cycles of the full-rate figure
+       16 blocks above that, and within 22 cycles of
+       the full-rate figure the wait is spread over
+       several intervals
 =====  =================================================  ========  ===============================================  ==============================================

@@ -233,7 +233,8 @@ keeps the full rate is given in the table below for each lane count. It
 holds at either grade, since the latency counts cycles.
 
 =====  ==========================  ==========================================
-L      Largest full-rate latency   Interval after every 16th block beyond it
+L      Largest full-rate latency   Interval after every 16th block, from 23
+                                   cycles beyond it
 =====  ==========================  ==========================================
 4      764 cycles                  64 cycles and the excess latency
 2      1,610 cycles                128 cycles and the excess latency
@@ -243,9 +244,15 @@ Beyond that latency the 16 blocks in flight fill the luma ring, so the macro
 takes 16 blocks at the full rate and then waits for the excess. Over many
 blocks the interval grows by one cycle a block for every 16 cycles of
 latency beyond the full-rate figure, so 900 cycles give 72.5 cycles a block
-at L = 4.
+at L = 4. At L = 4 a latency of 769 to 786 cycles costs up to 3 cycles more
+in each 16 blocks than that (64.5 cycles a block at 769, against 64.31).
+Within 22 cycles of the full-rate figure the wait can be spread over up to
+four intervals in each 16 blocks at L = 4, and up to five at L = 2, so the
+table's single interval holds from 23 cycles beyond it.
 
-The figures come from the latency runs of the bench 07 record.
+The full-rate figures come from the latency runs of the bench 07 record,
+and the intervals beyond them from the long stream runs of the bench 08
+record.
 
 7. Placement in the SoC
 =======================

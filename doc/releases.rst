@@ -488,3 +488,14 @@ latency with one definition (764 cycles at full rate) and the requests
 outstanding as measured at the ports (bench 07 record). ``make signoff`` of
 66d5769 in a fresh clone passed under both configurations with every own
 check (sign-off 11) and read sign-off 10's figures.
+
+7.4 Interval beyond the full-rate latency
+-----------------------------------------
+
+The integration notes, section 6, now give the interval between blocks
+beyond the full-rate cache latency as measured over long streams: the rule
+of one cycle a block for every 16 cycles of excess holds at every latency
+run except at L = 4 from 769 to 786 cycles, where the mean is up to 3
+cycles in 16 blocks above it, and within 22 cycles of the full-rate figure
+the wait can be spread over several intervals (bench 08 record). The RTL
+and the layout are release 1.5's.

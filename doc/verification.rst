@@ -103,6 +103,10 @@ Reset runs, 3 runs from 40 random starts   120 of 120 exit 0, commit         ``m
 Throughput, X L                            64.00 x 4 = 256                   workload run
 Cache latency at full rate, L = 4          N = 763 (764 cycles), release     latency runs, bench 07
                                            1.5                               record
+Interval beyond the full-rate latency,     equal to the integration notes'   ``make latency-stream``,
+long streams, 425 latencies at L = 4 and   rule, up to 3 cycles in 16        bench 08 record
+at L = 2                                   blocks above it at L = 4 from
+                                           769 to 786 cycles, as stated
 Line and branch coverage                   100%, 894 of 894 lines and 264    sign-off coverage, bench 06
                                            of 264 branches, 22 shift points  record
                                            left out (section 3)
@@ -152,7 +156,12 @@ setting gives the latency of the integration notes, section 6, of N + 1
 cycles. The latency run keeps 64.00 cycles a block up to N = 763 at L = 4
 (762 in release 1.1) and 128.00 up to N = 1,609 at L = 2. Its 40 blocks hold
 one wait for the excess latency in the 19 intervals that it averages, so
-N = 900 reads 71.21 cycles a block (bench 07 record).
+N = 900 reads 71.21 cycles a block (bench 07 record). The interval over many
+blocks beyond the full-rate latency is measured by a bench of its own, which
+streams 2,000 blocks (1,000 at L = 2) with every port ready at each latency
+from 4 cycles under the full-rate figure to 420 cycles beyond it, and
+checks the statement of the integration notes, section 6 (``make
+latency-stream``, bench 08 record).
 
 3. Assertions from a random start
 =================================

@@ -51,3 +51,46 @@ port-timing: $(PORT_TIMING_DIR)/bench
 	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Block interval against the cache latency over long streams
+# ----------------------------------------------------------------------------
+
+# One run a latency, from the full-rate figure to 420 cycles beyond it, and
+# the statement of the integration notes, section 6, that the runs check
+STREAM_DIR      = build/tb/latency_stream_lanes$(LANES)
+STREAM_JOBS    ?= 8
+STREAM_SOURCES  = $(RTL) $(sort $(wildcard models/*.sv)) tests/unit/ICGx1_ASAP7_75t_R.sv \
+                  tests/stream/latency_stream_tb.sv
+ifeq ($(LANES),2)
+STREAM_FULL     = 1610
+STREAM_BLOCKS   = 1000
+STREAM_BAND     =
+STREAM_SPLIT    = 5
+else
+STREAM_FULL     = 764
+STREAM_BLOCKS   = 2000
+STREAM_BAND     = 769:786
+STREAM_SPLIT    = 4
+endif
+STREAM_FIRST    = $(shell echo $$(($(STREAM_FULL) - 4)))
+STREAM_LAST     = $(shell echo $$(($(STREAM_FULL) + 420)))
+
+.PHONY: latency-stream
+
+$(STREAM_DIR)/bench: $(STREAM_SOURCES)
+	@rm -rf $(STREAM_DIR)
+	@mkdir -p $(STREAM_DIR)
+	@verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal \
+	  +define+MCF_PIXEL_LANES=$(LANES) --top-module latency_stream_tb --Mdir $(STREAM_DIR) -o bench \
+	  $(STREAM_SOURCES) > $(STREAM_DIR)/build.log 2>&1 \
+	  || { tail -20 $(STREAM_DIR)/build.log; echo "latency_stream: FAIL build, see $(STREAM_DIR)/build.log"; exit 1; }
+
+latency-stream: $(STREAM_DIR)/bench
+	@rm -rf $(STREAM_DIR)/runs && mkdir -p $(STREAM_DIR)/runs
+	@seq $(STREAM_FIRST) $(STREAM_LAST) | xargs -P $(STREAM_JOBS) -I{} sh -c \
+	  'timeout 600 $(STREAM_DIR)/bench +latency={} +blocks=$(STREAM_BLOCKS) +period_ns=$(BENCH_PERIOD_NS) \
+	     > $(STREAM_DIR)/runs/run_{}.log 2>&1 || echo "latency_stream: run {} exited $$?"'
+	@python3 scripts/latency_stream.py $(STREAM_DIR)/runs --lanes $(LANES) --full-rate $(STREAM_FULL) \
+	  --first $(STREAM_FIRST) --last $(STREAM_LAST) --band "$(STREAM_BAND)" --band-excess 3 \
+	  --split $(STREAM_SPLIT) --single-from 23 --table $(STREAM_DIR)/table.csv

@@ -80,6 +80,8 @@ macro takes 16 blocks at the full rate and then waits for the excess. Over
 many blocks that is one cycle a block for every 16 cycles of excess, which
 the documents give. This long-run figure is derived from the two waits seen
 in each 40-block run, since the locked bench has no longer latency run.
+The long stream runs of the bench 08 record measure it at 425 latencies at
+each lane count: it holds except at L = 4 from 769 to 786 cycles.
 
 3. Not shown
 ============

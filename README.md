@@ -44,7 +44,9 @@ and a fresh clone of 66d5769 rebuilt release 1.5's finished DEF and GDS
 (`make base-check`). `make signoff` there gave **SIGNOFF PASS** under both
 configurations with every own check (sign-off 11), with the figures of
 sign-off 10 below, and a CI dry run of 66d5769 with an empty `HOME` passed
-24 of 24 steps. Later commits change only documents and records.
+24 of 24 steps. Later commits change only documents, records and a bench
+of the block interval over long streams (`make latency-stream`, bench 08
+record), which neither the layout nor sign-off reads.
 
 | Target | Limit | 1.475 GHz | 1.6 GHz | Run |
 |---|---|---|---|---|
@@ -89,8 +91,12 @@ before the close stage and not run again. The list of spared hold cells
 and holds for that build's flow: a change ahead of the close stage needs
 the list written again (`make hold-spare`). The top's own assertion flags
 stand down in shift by the same rule as the units', but no bench drives
-`scan_en` at the top, since the locked testbench ties it low. Nothing
-stands in `signoff/pending`.
+`scan_en` at the top, since the locked testbench ties it low. The hint
+input unit bench fails 3 of 200 seeds other than its default at L = 4 (bench
+06 record). At L = 4 a cache latency of 769 to 786 cycles costs up to 3
+cycles in 16 blocks more than the integration notes' rule, and the cause in
+the RTL (some first requests 98 edges after beat 63, not 95) is not traced
+(bench 08 record). Nothing stands in `signoff/pending`.
 
 Each release's changes and figures stand in `doc/releases.rst`.
 
@@ -113,6 +119,7 @@ simulation and equivalence tools, and the installed sign-off command
 | `make repair-round`, `register-load`, `repair-breakdown` | a repair round on the routed layout, register load shares, repair buffers by stage and unit |
 | `make port-paths GRADE=1600`, `make hold-spare HOLD_SPARE_SOURCE=...` | port path tables on sign-off's extraction (in `build/signoff/`), and from them the list of input hold cells that the close stage takes out |
 | `make port-timing` (`LANES=2`) | cycle figures at the ports from traced bench runs: request timing, cache latency, search starts, outstanding requests, result packets (bench 07 record) |
+| `make latency-stream` (`LANES=2`) | block interval against the cache latency over long streams, one run a latency up to 420 cycles beyond the full-rate figure, checked against the integration notes, section 6 (bench 08 record) |
 | `make check-clock` (`GRADE=1600`) | every register's clock arrival at SS and FF on the flow's extraction of the finished layout (or sign-off's, `CLOCK_SPEF=` and `CLOCK_SPEF_DIR`), split by tree part, clock region and gate, SRAM clock pins apart; the trunk taps within 5 ps and each port register within 25 ps of the mean, with the count beyond the plan's 5 ps (`runs/clock02_closure.rst`) |
 
 The own checks are listed in Bluebottle-MCF verification, section 5, and
