@@ -454,7 +454,22 @@ Check                               What it holds                               
                                     joined; routed nets spliced with their wiring
 ``scripts/eco_endpoints.py``        every endpoint that moved by more than 0.1 ps    ``make eco-endpoints``
                                     against the base, with its cause and wire
+``scripts/port_timing.py``          cycle figures at the ports from a traced bench   ``make port-timing``
+                                    run: search starts, first requests, latency,
+                                    outstanding requests, result packets
+``scripts/latency_stream.py``       block interval against the cache latency over    ``make latency-stream``
+                                    long streams, against the integration notes'
+                                    statement, section 6; every run and latency
+                                    present, and each run's least latency equal to
+                                    its setting
 ==================================  ===============================================  ============================
+
+The port timing script failed on a trace without the patch signals and on
+a trace cut before the first block (bench 07 record). The long stream
+script failed on the integration notes' earlier rule, on a narrower band,
+on fewer intervals a wait, on one interval from the first cycle of excess,
+on a failed run, a missing run and a run with a block line lost, and its
+bench on a cache one edge late (bench 08 record).
 
 The clock check failed on release 1.4's layout (port registers up to
 24.4 ps from the mean at SS against the plan's 5 ps, no trunk), on a port
