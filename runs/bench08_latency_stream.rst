@@ -84,8 +84,28 @@ At L = 4:
 - In that band some blocks send their first request 98 edges after the
   edge that takes their beat 63 (96 and 97 at a few latencies), against
   95 everywhere else. At 769 each such block is the one just before a wait,
-  and the wait is 8 cycles where the excess is 5. The cause in the RTL was
-  not traced.
+  and the wait is 8 cycles where the excess is 5.
+- The cause is in the cluster unit, whose eight dividers serve both the
+  seed division of a block and the final division of the block before it
+  (specification, section 4.1). Beyond the full-rate latency the hint
+  stream waits before a block's first beat, and that block's seed division
+  moves by the wait. The cluster events of the probe runs below show that
+  from 769 to 786 cycles, and at no other latency from 765 to 800, some
+  blocks take their cluster snapshot 5 to 8 cycles after the next block's
+  seed issue. The 9-cycle seed division then still holds the dividers, the
+  final division waits 1 to 3 cycles, and the descriptor comes 11 to 13
+  cycles after the snapshot instead of 10. That block's requests and
+  search come as much later, and the following wait grows by as much. No
+  final division was abandoned at any of these latencies. A wait under 5
+  cycles ends its seed division before the snapshot, and from 23 cycles of
+  excess the first wait already moves the seed issue past the final
+  division.
+
+  .. code-block:: text
+
+     build/tb/latency_stream_lanes4/bench +latency=N +blocks=400 +probe=8000:24000
+       (N = 765 to 800; the EVENT lines give each seed issue, snapshot,
+        final issue, final abort and descriptor)
 - Runs of the bench's default 136 blocks, read by hand over the 64
   intervals from block 56 to block 120, give the rule exactly at 775 and
   776 cycles; over whole periods both are 0.35 cycles in 16 blocks above
@@ -106,5 +126,6 @@ integration notes state.
 The runs hold every port ready and the pixel data random; the intervals
 with held ports, other pixel data or a cache whose latency varies were
 not measured here. Latencies past 420 cycles beyond the full-rate figure
-were not run. The cause of the later first requests in the band at L = 4
-is not traced.
+were not run. The cluster events were probed at L = 4 from 765 to 800
+cycles only, not at L = 2, where the wait is spread over several
+intervals within 22 cycles of excess but the mean keeps the rule.

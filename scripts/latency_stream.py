@@ -81,7 +81,7 @@ def read_run(path, latency):
         if line in ("STREAM PASS",) or line.startswith("STREAM FAIL"):
             verdict = line
             continue
-        if line.startswith("ERROR"):
+        if line.startswith("ERROR") or re.fullmatch(r"EVENT \d+ \w+", line):
             continue
         fail("%s: line not understood: %s" % (path, line))
     if verdict != "STREAM PASS":

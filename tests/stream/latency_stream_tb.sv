@@ -8,7 +8,8 @@
 // notes, section 6), unless an earlier patch is still being sent. The pixel
 // data are random. The bench prints the edges of each block's first hint
 // beat, beat 63, first request and last result beat, and the latencies that
-// it gave; scripts/latency_stream.py reads them.
+// it gave; scripts/latency_stream.py reads them. +probe=FROM:TO also prints
+// the cluster's division events in that window of edges.
 
 `timescale 1ns/1ps
 
@@ -231,6 +232,41 @@ module latency_stream_tb;
       patch_tdata  <= patch_word();
     end else begin
       patch_tvalid <= 1'b0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Cluster events, for +probe=FROM:TO (edges)
+  // --------------------------------------------------------------------------
+
+  // The seed division of a block and the final division of the block before
+  // it share the cluster's dividers (specification, section 4.1).
+  longint probe_from = 0;
+  longint probe_to   = -1;
+
+  initial begin
+    string window;
+    if ($value$plusargs("probe=%s", window))
+      if ($sscanf(window, "%d:%d", probe_from, probe_to) != 2)
+        $fatal(1, "STREAM FAIL: +probe=%s is not FROM:TO", window);
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && edge_no >= probe_from && edge_no <= probe_to) begin
+      if (hint_tvalid && hint_tready && hint_tlast)
+        $display("EVENT %0d beat_63", edge_no);
+      if (hint_tvalid && !hint_tready)
+        $display("EVENT %0d hint_held", edge_no);
+      if (dut.u_cluster.seed_issue)
+        $display("EVENT %0d seed_issue", edge_no);
+      if (dut.u_cluster.snapshot_take)
+        $display("EVENT %0d snapshot", edge_no);
+      if (dut.u_cluster.final_issue)
+        $display("EVENT %0d final_issue", edge_no);
+      if (dut.u_cluster.final_abort)
+        $display("EVENT %0d final_abort", edge_no);
+      if (dut.u_cluster.desc_valid)
+        $display("EVENT %0d descriptor", edge_no);
     end
   end
 

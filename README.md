@@ -94,9 +94,10 @@ stand down in shift by the same rule as the units', but no bench drives
 `scan_en` at the top, since the locked testbench ties it low. The hint
 input unit bench fails 3 of 200 seeds other than its default at L = 4 (bench
 06 record). At L = 4 a cache latency of 769 to 786 cycles costs up to 3
-cycles in 16 blocks more than the integration notes' rule, and the cause in
-the RTL (some first requests 98 edges after beat 63, not 95) is not traced
-(bench 08 record). Nothing stands in `signoff/pending`.
+cycles in 16 blocks more than the integration notes' rule, since a block's
+final division then waits for the next block's seed division on the shared
+dividers (bench 08 record); the notes state it. Nothing stands in
+`signoff/pending`.
 
 Each release's changes and figures stand in `doc/releases.rst`.
 
