@@ -46,7 +46,9 @@ configurations with every own check (sign-off 11), with the figures of
 sign-off 10 below, and a CI dry run of 66d5769 with an empty `HOME` passed
 24 of 24 steps. Later commits change only documents, records and a bench
 of the block interval over long streams (`make latency-stream`, bench 08
-record), which neither the layout nor sign-off reads.
+record), which neither the layout nor sign-off reads; a CI dry run of
+1fcd61b, whose test inputs equal the head's, passed 24 of 24 steps with an
+empty `HOME`.
 
 | Target | Limit | 1.475 GHz | 1.6 GHz | Run |
 |---|---|---|---|---|
